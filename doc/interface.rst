@@ -1,0 +1,410 @@
+Hunter-CAP interface specification
+==================================
+
+Hunter-CAP takes eight PHY lanes, cuts their traffic into time-stamped
+records and sends the records, oldest first, on one 256-bit AXI4-Stream
+capture port. This document gives what is seen at the ports of both levels
+and in the registers, closely enough to verify the design from it. Field
+positions and codes are also in ``rtl/common/hunter_pkg.sv``, which the RTL,
+the reference model and the testbench share.
+
+Bit 0 is the least significant bit everywhere. On a PHY word, bit 0 is the
+first bit on the line.
+
+Tile ports
+----------
+
+================================ ===== ============= =============================================
+Port                             Dir   Clock         Function
+================================ ===== ============= =============================================
+``core_clk``                     in                  core clock, 941 ps
+``core_rst_n``                   in    async         core reset, active low
+``lane_rclk_<i>``                in                  recovered clock of lane i, 1,777 ps shortest
+``lane_rst_n_<i>``               in    async         reset of lane i, active low
+``lane_rx_data_<i>[39:0]``       in    lane_rclk_i   PHY word
+``lane_rx_rate_<i>[1:0]``        in    lane_rclk_i   0 = 6G, 1 = 12G, 2 = 24G, 3 = no rate
+``cap_tdata[255:0]``             out   core_clk      record word
+``cap_tvalid``                   out   core_clk      AXI4-Stream valid
+``cap_tlast``                    out   core_clk      last word of a record
+``cap_tuser[7:0]``               out   core_clk      [2:0] lane, [3] header word, [7:4] zero
+``cap_tready``                   in    core_clk      AXI4-Stream ready
+``apb_clk``                      in                  APB clock, 5 ns
+``apb_rst_n``                    in    async         APB reset, active low
+``apb_psel``, ``apb_penable``,   in    apb_clk       APB requester signals
+``apb_pwrite``,
+``apb_paddr[11:0]``,
+``apb_pwdata[31:0]``
+``apb_prdata[31:0]``,            out   apb_clk       APB completer signals
+``apb_pready``, ``apb_pslverr``
+``scan_clk``                     in                  scan shift clock, 10 ns
+``test_mode``                    in    static        selects ``scan_clk`` at every clock input
+``scan_en``                      in    static        scan shift enable
+``scan_in[35:0]``                in    scan_clk      chain inputs, lane i on 4i to 4i+3, top on 32 to 35
+``scan_out[35:0]``               out   scan_clk      chain outputs
+================================ ===== ============= =============================================
+
+Every input and output has a flop at the port, except ``cap_tready``, which
+drives only the pop of the capture FIFO.
+
+Partition ports
+---------------
+
+``hunter_lane`` has the same PHY, core and test ports as one lane of the
+tile (``lane_rclk``, ``lane_rst_n``, ``lane_rx_data[39:0]``,
+``lane_rx_rate[1:0]``, ``core_clk``, ``core_rst_n``, ``scan_clk``,
+``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``) and these
+towards the top.
+
+========================= ===== ============ ===============================================
+Port                      Dir   Clock        Function
+========================= ===== ============ ===============================================
+``rec_valid``             out   core_clk     an entry is on the record port
+``rec_kind[1:0]``         out   core_clk     entry kind, see below
+``rec_data[255:0]``       out   core_clk     entry word
+``rec_lane_reset``        out   core_clk     the lane's core side is in reset
+``time_gray[47:0]``       in    core_clk     Gray-coded time base
+``cfg_data[23:0]``        in    apb_clk      held lane settings word
+``cfg_toggle``            in    apb_clk      flips when ``cfg_data`` holds a new word
+``cfg_ack``               out   lane_rclk    follows ``cfg_toggle`` once the word is taken
+``cfg_reload``            out   lane_rclk    flips to ask for a whole reload after a lane reset
+``status_data[31:0]``     out   lane_rclk    held lane status snapshot
+``status_toggle``         out   lane_rclk    flips when ``status_data`` holds a new snapshot
+``status_ack``            in    apb_clk      follows ``status_toggle`` once the snapshot is taken
+========================= ===== ============ ===============================================
+
+All partition outputs come from flops. ``core_rst_n`` reaches the partition
+unsynchronized and is synchronized inside it.
+
+Line coding
+-----------
+
+12G and 6G
+~~~~~~~~~~
+
+A PHY word holds four 10-bit characters, character 0 in bits [9:0]. The
+characters are 8b/10b coded with running disparity carried from one
+character to the next. ``comma_align`` looks for K28.5 at every bit offset
+and, once it has seen it at one offset three times with no K28.5 at any
+other offset in between, rotates the stream so that K28.5 sits in character 0
+(lock). Three K28.5 characters at another offset, seen before one at the
+locked offset, move the lock there. After alignment each word is one dword:
+character k gives byte k, so byte 0 (bits [7:0]) carries the K character of
+a primitive. A character that is not in the code table, or that breaks
+running disparity, sets the record's code-error flag.
+
+24G
+~~~
+
+The stream is cut into 300-bit Reed-Solomon codewords, 7.5 PHY words each.
+Symbol k of a codeword is bits [10k+9:10k] of it. Symbols 0 to 25 carry two
+130-bit blocks (block A is codeword bits [129:0], block B bits [259:130]) and
+symbols 26 to 29 are parity. The code is RS(30,26) over GF(2^10) with
+primitive polynomial x^10 + x^3 + 1. The codeword polynomial is
+c(x) = sum of s_k x^(29-k), and g(x) = (x - a^0)(x - a^1)(x - a^2)(x - a^3),
+with a the root of the primitive polynomial whose value is 2. The decoder
+corrects up to two symbol errors per codeword. A codeword with more errors
+is passed on uncorrected and flagged.
+
+A block is a 2-bit header (bits [1:0]) and a 128-bit payload (bits
+[129:2]) of four dwords, dword j in payload bits [32j+31:32j]. Header 01 is a
+data block of four data dwords. Header 10 is a control block, in which a
+dword is a primitive when its byte 0 is 8'hBC and a data dword otherwise.
+Headers 00 and 11 are invalid. A transmitter puts data dwords into a
+control block only beside a primitive in the same block, and never a data
+dword whose byte 0 is 8'hBC.
+
+The payload is scrambled by the self-synchronizing scrambler
+x^58 + x^39 + 1, running over the payload bits of consecutive blocks in
+order (block A before block B), bit 0 first. The descrambler output bit is
+the received bit XOR the received bits 39 and 58 places earlier.
+
+``block_lock`` tests a candidate codeword boundary on each codeword. A
+codeword whose two block headers are both valid counts as good. After 32
+good codewords in a row the lane is locked. An unlocked lane slips the
+boundary by one bit after any bad codeword. A locked lane loses lock after 8
+bad codewords within 32. The RS decoder runs only on locked codewords.
+
+Dwords and primitives
+~~~~~~~~~~~~~~~~~~~~~
+
+After either path, a dword is a primitive when byte 0 is K28.5 (8'hBC) or
+K28.3 (8'h7C) and it was marked as a control character (12G and 6G) or
+appeared in a control block (24G). The lane knows these primitives.
+
+Dword values are written with byte 3 first, so 32'h7B4A4ABC has byte 0 =
+8'hBC.
+
+============ =============== ===== ===============================
+Primitive    Dword           Class Kind
+============ =============== ===== ===============================
+ALIGN        32'h7B4A4ABC    1     SAS and SATA
+SOF          32'hF0F0B0BC    2     SAS frame start
+EOF          32'hF0F0D0BC    3     SAS frame end
+SATA_SOF     32'h3737B57C    4     SATA frame start
+SATA_EOF     32'hD5D5B57C    5     SATA frame end
+SYNC         32'hB5B5957C    6     SATA
+HOLD         32'hD5D5AA7C    7     SATA, pauses a frame
+HOLDA        32'h9595AA7C    8     SATA
+R_RDY        32'h4A4A4A7C    9     SATA
+R_OK         32'h3535357C    10    SATA
+R_ERR        32'h5656567C    11    SATA
+ACK          32'h1010A0BC    12    SAS
+NAK          32'h1010C0BC    13    SAS
+RRDY         32'h1010E0BC    14    SAS
+IDLE         32'hA0A0A0BC    15    SAS
+other        any other       0     unknown primitive
+============ =============== ===== ===============================
+
+A frame is the dwords between a start (SOF or SATA_SOF) and the next end
+(EOF or SATA_EOF). Inside a frame, primitives are removed and never
+recorded. The data dwords of a frame, its last one being the CRC, are
+descrambled. The scrambler is a 16-bit register s[15:0], set to 16'hFFFF at
+each frame start. For each data dword it steps 32 times. Each step gives the
+output bit s[15] and then shifts s to {s[14:0], s[15]^s[14]^s[12]^s[3]}. The
+output of step n is XORed into dword bit n. Primitives do not step it.
+
+The CRC is CRC-32 with polynomial 32'h04C11DB7 and initial value
+32'hFFFFFFFF over the descrambled data dwords before the CRC dword, each
+dword from bit 31 down to bit 0, unreflected. The frame is good when the
+descrambled CRC dword equals the bitwise complement of the final register.
+
+Records
+-------
+
+A record is one header word and 1 to 16 data words. Data words carry eight
+dwords each, dword j in bits [32j+31:32j], filled in arrival order. The last
+data word is filled with zeros above the last dword.
+
+* Frame records carry the frame's descrambled data dwords, the CRC dword
+  included. A frame of more than 128 data dwords is cut into a first
+  record, continued records and a last record.
+* A frame record is also closed and continued when the frame pauses for 64
+  lane clocks with no data dword (SATA HOLD, for instance), and at the
+  latest 128 lane clocks after its first dword, whatever its length.
+* A primitive record holds one primitive outside a frame, in dword 0 of its
+  only data word, when its class bit is set in the lane's primitive mask and
+  the lane records primitives.
+* When the lane counts repeats, a primitive that repeats opens a run
+  record. The run is closed when another dword arrives, when the count
+  reaches 65,535, and at the latest 128 lane clocks after its first dword.
+  A run record has one data word holding the primitive in dword 0, and the
+  repeat count in its header.
+
+Every record is stamped with the time at which its first dword passed the
+stamping point in ``time_stamp``, and carries the stamp of its frame's
+start. Stamps of one lane never decrease.
+
+Header word
+~~~~~~~~~~~
+
+========== ======================================================================
+Bits       Field
+========== ======================================================================
+[47:0]     record stamp
+[95:48]    frame stamp (the stamp of the frame's first record; equal to the
+           record stamp for a whole or first piece and for primitives)
+[98:96]    lane number, written by the top
+[101:99]   type: 0 frame, 1 primitive, 2 run
+[103:102]  piece: 0 whole, 1 first, 2 continued, 3 last
+[108:104]  length in data words, 1 to 16
+[109]      CRC checked (last or whole piece of a frame)
+[110]      CRC error (with [109])
+[111]      code error seen in the record's dwords (8b/10b) or invalid block header
+[112]      an RS codeword of the record was corrected
+[113]      an RS codeword of the record was uncorrectable
+[114]      abort: the lane dropped this record (rate change, lock loss, core reset)
+[115]      drop: records of this lane were lost before this one
+[131:116]  dropped record count since the previous committed record, saturating
+[133:132]  line rate of the lane
+[149:134]  repeat count of a run record, else 0
+[157:150]  dwords in the record, 1 to 128
+[189:158]  the primitive of a primitive or run record, the start dword of a frame
+[193:190]  primitive class of [189:158]
+[255:194]  zero
+========== ======================================================================
+
+Fields [98:96], [115] and [131:116] are zero in the partition's header and
+are filled in by the top as the header is written to the buffer.
+
+Record port and lane FIFO entries
+---------------------------------
+
+The lane sends one entry on every lane clock, through its FIFO, to the
+record port. ``rec_kind`` gives its kind.
+
+====== ================ ======================================================
+Kind   Name             Word
+====== ================ ======================================================
+0      data             a record's data word
+1      header           the record's header, sent after its last data word
+2      marker           [47:0] the lane's time; no record is open
+3      record marker    [47:0] the stamp of the open record
+====== ================ ======================================================
+
+A marker tells the top that no later record of the lane can carry a stamp
+older than its time. The lane sends a marker on every lane clock on which it
+has no data word or header to send. A record's entries are contiguous apart
+from record markers. A header with the abort bit set ends the open record
+without committing it.
+
+The FIFO holds 8 entries. It is written at most once a lane clock and read
+whenever it is not empty, so it never fills.
+
+Capture port
+------------
+
+A record leaves as its header word followed by its data words, one word
+per beat, with ``cap_tlast`` on the last data word. ``cap_tuser[2:0]`` is the
+lane and ``cap_tuser[3]`` is 1 on the header word. ``cap_tvalid`` stays high
+from the first to the last word of a record unless the output FIFO runs
+empty, which it never does while the record's words are in the buffer and
+the port is ready. Any pause of ``cap_tready`` loses nothing.
+
+Ordering
+--------
+
+Stamps are compared modulo 2^48: a is older than b when (b - a) mod 2^48
+lies in 1 to 2^47 - 1. For each lane the merge keeps a bound:
+
+* the stamp of its oldest committed record, if it has one;
+* else the time of its last marker or record marker, if the lane is
+  enabled, not in reset, not stalled, and has sent a marker since its last
+  reset or enable;
+* else none.
+
+A committed record is emitted when its stamp is the oldest of all bounds.
+Equal stamps go to the lower lane number. A lane's committed records stay in
+the comparison while the lane is disabled, in reset or stalled, so they leave
+in stamp order. Records of a lane that is left out may be older than
+records already emitted from other lanes, by at most the time that it was
+left out.
+
+A record takes at most eight core cycles from its header's entry on the
+partition's record port to its header word on the capture port, when it
+is the oldest, no other record is leaving and ``cap_tready`` is high.
+
+Buffer
+------
+
+Each lane has a 128-word buffer in four 128x64 SRAMs (slice j holds bits
+[64j+63:64j]). The writer reserves a header slot when a record's first entry
+arrives, writes the data words after it and writes the header into the slot
+at the end. A record is committed when its header is written. The writer
+keeps a write pointer, a commit pointer, and the merge's read pointer. The
+eight oldest committed headers (start, length, stamp) are kept in flops. When
+more records are committed, the writer reads their headers back from the
+buffer, on the lane's read port in cycles that the merge leaves free.
+
+A record is dropped, the write pointer returning to the commit pointer,
+when:
+
+* it does not fit between the write pointer and the read pointer;
+* its header has the abort bit set;
+* the lane's core side enters reset (``rec_lane_reset``);
+* the lane is flagged as stalled;
+* the filters reject it at its header.
+
+The first four count as lost, and the lane's next committed record carries
+the drop flag and the number lost. Filtered records are counted in
+``LANE_DROPS`` only.
+
+After a reset, a stall, a clear of a stall or an enable, the writer takes no
+entry of the lane until it has seen a marker (kind 2) or a header, which it
+discards. The merge takes the lane's marker bound back at its first marker.
+
+A lane whose record port carries no entry for 256 core cycles is flagged
+stalled, its open record is dropped, and its later entries are discarded
+until software clears the flag.
+
+Collisions on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ ==================================================
+Case                                             Outcome
+================================================ ==================================================
+two lanes' oldest records have equal stamps      the lower lane number is emitted first
+a header and ``rec_lane_reset`` in one cycle     reset wins, the record is dropped and counted
+a header and a stall flag in one cycle           the stall wins, the record is dropped and counted
+the merge and the header refill want one lane's  the merge reads, the refill waits
+read port
+a write and a read of one buffer word            cannot happen: the write pointer never enters the
+                                                 words between the read and commit pointers
+APB write to a lane's register during a          the latest value reaches the lane; values written
+settings transfer                                in between may be skipped
+APB write and a reload request at one time       one transfer carries the current register values
+software clears a stall as the lane stalls again the new stall stays flagged
+================================================ ==================================================
+
+Resets
+------
+
+Every reset is asynchronous and active low at the pin. Each domain
+synchronizes its own reset, asserting at once and releasing on its own
+clock. Copies of a reset that enter another domain pass through a two-flop
+synchronizer there, so they assert and release on that domain's clock.
+
+========================= ============================================================
+Reset alone               Effect
+========================= ============================================================
+``core_rst_n``            Time base restarts at 0. Writers, header queues, merge and
+                          capture FIFO are emptied. A record that was leaving the
+                          capture port is cut without ``cap_tlast``; ``cap_tvalid`` is
+                          low while the reset lasts. Each lane drops its open record
+                          and its stamp pipeline and restarts at the next frame start.
+                          The lane FIFOs restart empty. Lanes keep their lock.
+                          Settings in the core domain return to reset values and are
+                          reloaded from the registers.
+``lane_rst_n_<i>``        Lane i loses lock and empties its FIFO. The top drops lane
+                          i's open record and counts it. Lane i's committed records
+                          stay and leave in order. Lane i's settings are reloaded.
+                          Other lanes and the capture stream go on.
+``apb_rst_n``             Registers return to their reset values, which are then
+                          sent to the core and to every lane. ``apb_pready`` is low
+                          while the reset lasts.
+========================= ============================================================
+
+The lane FIFO's two sides reset together by a handshake. The core side
+holds its read side empty from its own reset until the lane side has shown,
+through a synchronized acknowledge, that it has emptied its write side. A
+lane reset is seen by the core side through the same acknowledge. A lane
+whose clock has stopped therefore keeps its FIFO's core side in reset, and
+the lane is treated as in reset, until its clock runs again.
+
+Registers
+---------
+
+APB transfers take one wait state: ``apb_pready`` rises in the second
+access cycle. An address that is not listed reads 0 and returns
+``apb_pslverr``. Writes to read-only registers are ignored without error.
+
+======= =============== ==== =========== ======================================================
+Offset  Name            Type Reset       Fields
+======= =============== ==== =========== ======================================================
+0x000   ID              RO   0x48434150  identification
+0x004   LANE_ENABLE     RW   0x00        [7:0] lane enables
+0x008   FILTER          RW   0x07        [0] frames, [1] primitives, [2] runs are accepted;
+                                         [3] frames with a CRC error, [4] records with a code
+                                         error are rejected
+0x00C   STALL           W1C  0x00        [7:0] stalled lanes; write 1 to clear
+0x020+4i LANE_CTRL_i    RW   0x0000      [1] rate override, [3:2] rate, [4] record primitives,
+                                         [5] count repeats, [23:8] primitive class mask
+0x040+4i LANE_STATUS_i  RO   0           [0] locked, [2:1] rate in use, [15:8] RS corrected
+                                         codewords, [23:16] RS uncorrectable codewords,
+                                         [31:24] code errors; counters saturate, clear on lane
+                                         reset
+0x060+4i LANE_DROPS_i   RO   0           [15:0] lost records, [31:16] filtered records;
+                                         saturating, clear on core reset
+======= =============== ==== =========== ======================================================
+
+The lane settings word (``cfg_data``) is LANE_CTRL_i[23:1] shifted to bits
+[23:1] with LANE_ENABLE[i] in bit 0. With the rate override set the lane
+decodes at LANE_CTRL_i[3:2] and ignores ``lane_rx_rate``. A change of the rate
+in use relocks the lane and drops its open record.
+
+Settings reach a destination as a held word and a toggle. The destination
+takes the word two or three of its clocks after the toggle and answers by
+``cfg_ack``. A write that arrives during a transfer is sent when the
+transfer ends. After a reset of either end the destination's copy is at its
+reset value until a whole reload arrives, which the destination requests
+by ``cfg_reload`` and the APB side also starts after its own reset.
+Status snapshots travel the other way with the same scheme.
