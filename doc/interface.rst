@@ -192,7 +192,7 @@ data word is filled with zeros above the last dword.
 
 Every record is stamped with the time at which its first dword passed the
 stamping point in ``time_stamp``, and carries the stamp of its frame's
-start. Stamps of one lane never decrease.
+start. Between core resets, stamps of one lane never decrease.
 
 Header word
 ~~~~~~~~~~~

@@ -1,0 +1,697 @@
+Hunter-CAP plan
+===============
+
+Hunter-CAP is one capture tile of a storage protocol analyzer chip that
+carries four of them. A tile taps the eight serial lanes of a SAS wide port,
+four in each direction. It decodes each lane at 6, 12 or 24 Gb/s, cuts the
+traffic into time-stamped records, and sends the records of all eight lanes,
+oldest first, on one 256-bit AXI4-Stream capture port. The tile is built in
+ASAP7 with a 1.0625 GHz core clock and comes to about 210,000 placed cells
+and 32 SRAM macros.
+
+The ports, registers, record format and ordering rules are specified in the
+interface specification, and this plan does not repeat them. It describes
+the design behind them, with its floorplan and clocking, and derives the
+main sizes and margins. Figures given as estimates are replaced by the first
+synthesis and placement records in runs/.
+
+Levels
+------
+
+The tile has two levels. Each lane is a hardened partition that is placed
+eight times. The top holds the record buffers, the merge, the time base and
+the register bank. The names below are the ones that the sign-off limits
+use.
+
+=========== ================= ============================ ===================== =================
+Level       Module            Instances                    Own cells (estimate)  Sign-off name
+=========== ================= ============================ ===================== =================
+partition   ``hunter_lane``   ``u_lane0`` to ``u_lane7``,  24,000                ``hunter_lane``
+                              all R0
+top         ``hunter_tile``   one                          18,000 and 32 SRAMs   ``hunter_tile``
+=========== ================= ============================ ===================== =================
+
+The size of a lane follows ``RS_SYMBOLS_PER_CLOCK``, the number of
+Reed-Solomon symbols that the decoder takes in one lane clock. It is a
+parameter of the project package and is never overridden at an instance. It
+starts at 4, and the first synthesis sets it to the value from 4 to 8 whose
+placed lane comes nearest 24,000 cells. A larger value decodes a codeword in
+fewer clocks and shortens the lane's latency. The line rate does not change.
+
+Operation
+---------
+
+Lane partition
+~~~~~~~~~~~~~~
+
+A lane runs on its recovered clock from the PHY pins to its output FIFO and
+on the core clock after it. Each lane clock brings one 40-bit PHY word, which
+goes through these units in order.
+
+==================== ===================================================================
+Unit                 Function
+==================== ===================================================================
+``lane_input``       port flops for the PHY word and the rate
+``block_lock``       24G: finds the 300-bit codeword boundary and holds lock
+``rs_decoder``       24G: RS(30,26) syndromes, error locator for two errors, Chien
+                     search and Forney, ``RS_SYMBOLS_PER_CLOCK`` symbols a clock, with
+                     counts of corrected and uncorrectable codewords
+``block_decoder``    24G: splits each codeword into two 130-bit blocks and descrambles
+                     the payload
+``comma_align``      12G and 6G: rotates the stream by 0 to 39 bits so that K28.5 lands
+                     in character 0
+``decoder_8b10b``    12G and 6G: four decoders with running disparity, code and
+                     disparity errors flagged
+``dword_stream``     joins both paths into up to two dwords a clock, each with its
+                     control flag
+``primitive_detect`` primitives, frame delimiters and frame descrambling
+``frame_check``      CRC-32 over the frame, 64 bits a clock
+``time_stamp``       synchronizes the Gray time base, converts it to binary in two
+                     pipeline stages and gives each lane clock its time
+``record_build``     packs dwords into 256-bit words, sends the header after the data
+                     and sends a marker on each lane clock without a word
+``lane_fifo``        8 entries of 256 bits and a 2-bit kind, Gray pointers, lane clock
+                     to core clock
+``lane_output``      core-clock port flops of the record port
+==================== ===================================================================
+
+A codeword is 7.5 lane words long, so each stage of the RS decoder takes the
+end of one codeword and the start of the next in the same clock. It then
+keeps up with one codeword every 7.5 clocks at every value of
+``RS_SYMBOLS_PER_CLOCK`` from 4 to 8. A decoder that took whole codewords
+only would need 8 clocks for each at 4 symbols a clock and would fall behind.
+
+As an example, take a 1 KB SAS DATA frame on a 12G lane. With its 24-byte
+frame header and its CRC it is 263 data dwords, and 8b/10b brings one of
+them in each lane clock (3.33 ns). The lane cuts the frame into three
+records: a first record of 16 data words (128 dwords), a continued record of
+16 data words, and a last record of one data word that holds the remaining
+seven dwords and carries the CRC result. Each record carries the stamp of its
+own first dword and the stamp of the frame's start. In the lane FIFO the
+first record shows up as a data entry on every eighth lane clock, a record
+marker (kind 3) with the record's stamp on the seven clocks in between, and
+its header after the sixteenth data word.
+
+Top
+~~~
+
+==================== ===================================================================
+Unit                 Function
+==================== ===================================================================
+``apb_regs``         register bank on the APB clock
+``config_sync``      carries settings to the core clock and to each lane as a held
+                     word and a toggle, and status back the same way
+``time_base``        48-bit binary counter on the core clock, Gray-coded in a register
+                     at the tile centre and sent to all lanes
+``record_writer``    one per lane: capture filters, buffer writes, commit and rewind,
+                     and the lane's header queue with its refill
+``record_ram``       wrapper of one ``fakeregfile_128x64`` two-port SRAM, both ports
+                     on the core clock
+``merge``            picks the oldest committed record across lanes and reads it out,
+                     one word a cycle
+``read_path``        read address beside each lane's SRAMs and the mux tree to the
+                     centre, with flops only where its wire needs them
+``capture_output``   output FIFO of 8 words whose head register drives the capture port
+==================== ===================================================================
+
+Each lane has a buffer of 128 words of 256 bits in four SRAMs side by side,
+one 64-bit slice in each. It works like the receiver FIFOs of the event
+builder in the ATLAS Module Controller Chip presentation (slides
+"Architecture: Receiver Channel" and "Architecture: Event Builder"). The
+writer keeps a write pointer that moves with each word, a commit pointer at
+the end of the last complete record, and the merge's read pointer. It
+reserves a header slot when a record's first entry arrives, writes the data
+words behind it, and writes the header into the slot last, which commits the
+record. A record that cannot be completed sends the write pointer back to
+the commit pointer, just as the event builder reloads its write pointer from
+its last-event pointer on overflow. The interface specification (section
+Buffer) lists when a record is dropped and how the loss is reported.
+
+The partition's port flops drive the SRAM write pins directly, so the top
+adds no flop stage on the write side. A 256-bit entry is written in one core
+cycle, and a lane delivers at most one entry per lane clock (562.5 MHz), so
+the write port always keeps up.
+
+Continuing the example, the lane's writer reserves a slot when the first data
+word arrives, writes the 16 data words behind it and fills the slot when the
+header comes. The frame leaves the capture port as three records of 17, 17
+and 2 words, each with ``cap_tlast`` on its last word, possibly with records
+of other lanes between them.
+
+Header queue
+~~~~~~~~~~~~
+
+The eight oldest committed headers of each lane are kept in flops beside the
+lane's SRAMs, 60 bits each (start 7, length 5, stamp 48). A buffer can hold
+up to 64 committed records of two words, far more than the queue, and the
+headers of the others stay only in the buffer. Whenever the
+merge leaves the lane's read port idle, the writer reads the next of them
+back and appends it to the queue. Its slot follows from the last queued
+record's start and length, because records lie back to back. A record is
+therefore never dropped for lack of a queue entry, only for lack of buffer
+space or for the other reasons in the interface specification. While the
+queue is empty and committed records remain in the buffer, the lane's bound
+is not known, and the merge waits for the refill instead of using the lane's
+marker time.
+
+Merge
+~~~~~
+
+For each lane the merge keeps a bound, which is the stamp of the lane's
+oldest committed record if it has one, else the time of its last marker. It
+emits the committed record whose stamp is the oldest bound, ties going to
+the lower lane number, and compares stamps modulo 2^48. The exact rule is in
+the interface specification (section Ordering). Each lane sends an entry on
+every lane clock, a marker when it has no word to send, so the merge never
+waits on a lane that has nothing to send. A marker cannot overtake a record,
+since both travel through the same FIFO.
+
+The select-and-update loop takes two core cycles. That is the length of the
+shortest record (a header and one data word), so the merge can retire a
+record every second cycle and keep the capture port busy in every cycle. In
+the first cycle it compares all 28 pairs of lane bounds. In the second it
+picks the oldest and updates the chosen lane's bound. The loop cannot be
+pipelined further, because each select depends on the bounds that the
+previous one updated. To keep long wires out of it, the merge holds the
+stamps and lengths of each lane's two oldest committed records, and the
+lane's marker time, in flops at the centre. A committed header's stamp goes
+from the partition's port flops straight to these copies, and a select moves
+the second entry up without waiting on the lane. The grant then goes out
+along the strip, and the lane's read address flops load the record's start
+from the lane's header queue.
+
+The merge issues a read only while the output FIFO's registered free count
+covers every word in flight plus one. Up to four words are between the read
+address and the FIFO, so a pause of ``cap_tready`` of any length loses
+nothing. With ``cap_tready`` high the FIFO holds only a few words, and the
+merge keeps reading one word a cycle.
+
+Every open record, counted runs of repeated primitives included, is closed
+at the latest 128 lane clocks after its first dword and continued in a new
+record with its own stamp. A lane's bound therefore moves on at least every
+128 lane clocks, which is 853 ns at 6G. Without this rule, a long run of
+ALIGN or IDLE primitives on one lane would keep its record open and hold the
+merge for all lanes for as long as the run lasted. At 12G and 6G a lane that
+sends data continuously fills 16 data words in exactly 128 lane clocks, so
+the age limit and the length limit close such a record together.
+
+Lanes left out and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane that is disabled, in reset or stalled loses only its marker bound.
+Its committed records stay in the comparison and leave in stamp order. The
+marker bound comes back with the first marker (kind 2) that the lane sends
+afterwards. Records of such a lane can be older than records already sent
+from other lanes, by at most the time for which it was left out.
+
+A lane whose record port carries no entry for 256 core cycles (241 ns) is
+flagged stalled. A running lane sends an entry on every lane clock, at most
+6.7 ns apart at 6G, so only a stopped lane clock trips the timer. The stall
+drops the lane's open record, and the writer discards the lane's entries
+until software clears the flag. Record markers (kind 3) are sent only inside
+a record, so the writer can tell whether the stream is inside one. After a
+clear, a reset or an enable, it waits for a marker of kind 2 or a header,
+which it discards, and starts with the next entry. It never commits the tail
+of a record whose start it did not see.
+
+Clocks and modes
+----------------
+
+================================= ============ ========== ================= ===========
+Clock (SDC name)                  Source       Period     Uncertainty       Levels
+                                                          setup / hold
+================================= ============ ========== ================= ===========
+``core_clk``                      chip PLL     941 ps     28 / 8 ps         both
+``lane_rclk`` (partition),        PHY          1,777 ps   45 / 8 ps         both
+``lane_rclk_0`` to ``_7`` (tile)
+``apb_clk``                       management   5,000 ps   150 / 8 ps        top
+``scan_clk``                      tester       10,000 ps  150 / 8 ps        both
+================================= ============ ========== ================= ===========
+
+All four clocks are asynchronous to each other. The lane clock is recovered
+by the PHY with spread spectrum down to -5,000 ppm, and 1,777 ps is its
+shortest period, at 24G. The targets give no uncertainty for the scan
+clock, and we use the APB value of 150 ps for its setup.
+
+========= ============== ============ ========== =========================
+Rate      Line rate      Lane clock   Period     Payload dwords per clock
+========= ============== ============ ========== =========================
+24G       22.5 Gbaud     562.5 MHz    1,778 ps   1.07 (256 of 300 bits)
+12G       12 Gbaud       300 MHz      3,333 ps   1
+6G        6 Gbaud        150 MHz      6,667 ps   1
+========= ============== ============ ========== =========================
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1, and a clock mux at each functional clock input of each
+level selects ``scan_clk``. There is no separate capture mode in this
+release. Clock gates sit throughout the design, each with a test enable
+driven by ``scan_en``.
+
+Resets
+------
+
+Each functional clock has its own reset pin (``core_rst_n``,
+``lane_rst_n_<i>``, ``apb_rst_n``), asynchronous and active low. Each domain
+synchronizes its own reset, which asserts at once and releases on the
+domain's clock, so a lane whose recovered clock has stopped still enters
+reset. The synchronizer flops are the kit's set-reset flop behind the
+``reset_sync`` wrapper. They stay off the scan chains and their outputs are
+held inactive in ``test_mode``. All other flops use a synchronous reset
+from these synchronizers, because no ASAP7 scan flop has an asynchronous
+reset.
+
+A copy of a reset that enters another domain (each lane reset into the core
+domain, the core reset into each lane domain) passes through a two-flop
+synchronizer on that domain's clock. It asserts and releases synchronously
+there. Only a domain's own reset asserts asynchronously inside it, and no
+running logic ever sees a reset edge that is not aligned to its clock.
+
+The lane FIFO's two sides reset together by a handshake. From its own reset
+on, the core side holds its read side empty until the lane side has
+acknowledged, through a synchronized signal, that it has emptied its write
+side. A lane reset reaches the core side through the same acknowledge. A lane
+whose clock has stopped therefore keeps its FIFO's core side in reset, and
+the lane counts as in reset, until its clock runs again. Neither side can
+read entries that the other side left from before a reset.
+
+What a reset of one domain alone does at the ports is given in the interface
+specification (section Resets). In short, a core reset restarts the time
+base and makes every lane drop its open record and its stamp pipeline, so no
+record carries a stamp from before the time base restarted. A lane reset
+drops that lane's open record in the top and leaves its committed records to
+leave in order. After any reset the merge takes a lane back at its first
+marker, and the settings of every domain that was reset are reloaded whole.
+No port accepts a transfer while the logic behind it is in reset.
+
+Sizes and margins
+-----------------
+
+All figures in this section are estimates. The first synthesis and
+placement records replace them.
+
+Throughput
+~~~~~~~~~~
+
+The capture port moves one 256-bit word per core cycle, 1,062.5 million
+words a second. Eight lanes at 24G carry 19.2 Gb/s of payload each, 600
+million dwords a second. Packed eight to a word with a header for every 16
+data words, that is about 80 million words a second per lane and 640 million
+for the tile, 60% of the port. The rest leaves room for short records,
+partly filled last words and primitive records. A lane that records every
+primitive at 24G produces more than the port can carry, and its losses are
+counted as drops. The workload run must show that the port moves a word in
+at least 99% of the core cycles in which ``cap_tready`` is high and a
+committed record waits (``bench_capture_words_pct``).
+
+Lane FIFO depth
+~~~~~~~~~~~~~~~
+
+The lane FIFO is written at most once a lane clock (562.5 MHz) and read once
+a core cycle (1,062.5 MHz) while it holds an entry. An entry becomes visible
+to the core side within three core cycles (2.8 ns), and the freed place is
+seen by the lane side within three lane clocks (5.3 ns). The lane side thus
+sees at most six entries in use, and 8 entries never fill.
+
+Buffer occupancy while one lane holds the merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest time that one lane can hold back the others is its longest open
+record, 128 lane clocks, plus the FIFO and write latency. At 6G with
+spread spectrum that is about 870 ns. A 24G lane writes about 80 million
+words a second of frame records, which is 70 words in that time, 55% of its
+128-word buffer. Frame traffic therefore never overflows a buffer because
+another lane is slow. A busy lane that records primitives can overflow its
+own buffer, and the loss is counted.
+
+Area
+~~~~
+
+We size each level from its flop count, at 0.36 um2 a scan flop
+(``SDFHx1`` is 0.3645 um2) and 0.09 um2 for any other cell, a two-input gate
+plus its share of buffers. Utilization is placed cells and macros over the
+level's own area, 58% in a partition and 52% at the top.
+
+=========== ======= =========== =========== ============= ==================
+Level       Flops   Other cells Cell area   Macros        Level area
+=========== ======= =========== =========== ============= ==================
+partition   5,300   18,700      3,600 um2                 6,200 um2 at 58%
+top         8,500   10,000      4,000 um2   8,990 um2     25,000 um2 at 52%
+tile        50,900  159,600     32,800 um2  8,990 um2     74,600 um2
+=========== ======= =========== =========== ============= ==================
+
+In a lane the FIFO alone is 2,064 flops (8 entries of 258 bits) and the
+record port 260. The rest is the decoders, the stamp pipeline and the record
+builder. At the top the header queues are 3,840 flops (8 lanes, 8 entries of
+60 bits), the output FIFO 2,130 (8 words of 256 data, last and user bits,
+with its pointers), the read path about 1,000, and the merge's copies of the
+lane bounds 768. Pointers, counters, the time base and the register bank
+make up the rest. The 32 SRAMs are 8.36 x 33.6 um each, 8,990 um2 in all.
+
+Outline and partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile sits between the PHY row to the south and the capture memory
+writer to the north, which makes it about 5.5 times as wide as it is tall.
+74,600 um2 at 5.5:1 gives 640.5 x 116.5 um, and we take 640 x 117 um.
+
+================ ========================== ======================================
+Region           Size                       Contents
+================ ========================== ======================================
+port strip       640 x 3 um, south          port buffers of the PHY pins
+partitions       8 of 79 x 78 um, pitch 80  lanes 0 to 7, west to east, 1 um
+                 um                         channels
+buffer strip     640 x 36 um, north         32 SRAMs in one row and the top's logic
+================ ========================== ======================================
+
+A partition of 6,200 um2 at a pitch of 80 um with a 1 um channel is 79 um
+wide and 78.5 um tall, and we take 78 um (6,162 um2, which puts 3,600 um2 of
+cells at about 58%). The channels are well under the 10 um limit, because
+the top routes over the partitions on M6 and M7 and needs no room between
+them.
+
+Strip height against the SRAM height
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs must stand upright in the strip with their long edge north-south,
+which needs 33.6 um plus a 0.45 um halo at each end, 34.5 um in all. The
+strip's height is the top's area less the port strip (1,920 um2) and the
+channels (seven of 1 x 78 um and a half channel at each end, 624 um2), over
+the tile's width:
+
+  (25,000 - 1,920 - 624) / 640 = 35.1 um
+
+That leaves 0.6 um over 34.5 um, and rounding the outline up to 117 um
+gives 36 um. At a width of 640 um, the strip stays at 34.5 um or more while
+the top's own cells come to at least 3,810 um2 at 52%, 5% under the
+estimate. If the first synthesis gives less, or the strip comes out under
+34.5 um for any other reason, the SRAM arrangement is redesigned before the
+floorplan scripts go further. The outline is fixed at RTL freeze.
+
+The strip holds the SRAMs (267.5 um of its width), a lane column of about 35
+um for each lane, and a gap of about 90 um at the centre. The centre holds
+the merge, the time base and the output FIFO, about 1,900 um2 of cells. The
+four SRAM groups of each half then sit in slots of about 69 um, up to 40 um
+from the centre of their lane.
+
+Latency allocation
+~~~~~~~~~~~~~~~~~~
+
+A record takes at most eight core cycles from its header's entry on the
+partition's record port to its header word on the capture port. We allocate
+them as below. A core cycle leaves 913 ps after setup uncertainty. We count
+100 ps for a flop's clock-to-output and 30 ps for its setup at the slow
+corner, 55 ps for a simple gate, and about 60 ps per 100 um for a wire on M6
+with repeaters (11.9 ohm and 0.18 fF per um). The SRAM gives its read data
+240 ps after its clock, 218 ps in its typical-only view plus the 10% derate
+that sign-off applies to such a view, and needs 55 ps of setup on the same
+basis. The SRAM figures are therefore estimates too.
+
+===== ======================================== =========== ====== ========= =======
+Cycle Work                                     Place       Gates  Longest   Slack
+                                                                  wire      (ps)
+===== ======================================== =========== ====== ========= =======
+1     header from the port flops to the SRAM   lane        2      330 um    473
+      write pins and the header queue, stamp   column,
+      to the merge's bound copy                centre
+2     modular compare of all 28 lane pairs     centre      10     local     213
+3     select and update, grant flops           centre      6      local     433
+4     grant along the strip, read address to   strip       2      330 um    448
+      the lane's SRAMs
+5     SRAM read, data to the side flops of     lane        1      20 um     548
+      the mux tree                             column
+6     mux tree to the centre, output FIFO      strip,      4      330 um    363
+      write                                    centre
+7     FIFO head register on the capture port   centre      0      local     368
+8     spare
+===== ======================================== =========== ====== ========= =======
+
+In cycle 6 the word goes straight into the FIFO's head register when the
+FIFO is empty, and that register is the port flop. In cycle 7 the slack is
+what remains after the 425 ps output budget. The compare in cycle 2 is the
+tightest stage, and it has no long wire.
+
+Where a stage cannot make its cycle with its wire, we schedule clock
+latency rather than add a cycle. The candidates are the SRAM read clocks
+(early) and the flops of the mux tree and the merge (late), each by at most
+150 ps. The SRAM write clocks are scheduled 40 ps early from the start,
+which covers the SRAMs' hold without a buffer on each write pin (see Hold
+buffers). We keep a table of intended and achieved latency at the slow
+corner for each macro and each scheduled register group, each within 15 ps
+of its intent.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers. Every
+tile input and output has a flop at the port except ``cap_tready``, which
+drives only the pop of the output FIFO, so its budget never reaches the
+merge. The tile's budgets are given in the integration notes (section Ports).
+The partition's budgets follow from them and from the top's wire.
+
+===================================== ============ =================================== ===================
+Partition port                        Clock        Top's share                         Partition budget
+===================================== ============ =================================== ===================
+``lane_rx_data``, ``lane_rx_rate``    lane_rclk    30 ps through the port strip        input 650 ps
+``time_gray[47:0]``                   crossing     arrivals at the partition pins      0 to 150 ps from
+                                                   within 250 ps                       pin to first stage
+``rec_valid``, ``rec_kind``,          core_clk     300 ps to the SRAM pins and the     output 300 ps
+``rec_data``, ``rec_lane_reset``                   writer                              (hold 0)
+``cfg_data``, ``cfg_toggle``,         crossing     1,100 ps from the APB-side flops    600 ps
+``status_ack``
+``status_data``, ``status_toggle``,   crossing     4,300 ps to the APB-side flops      600 ps
+``cfg_ack``, ``cfg_reload``
+``lane_rst_n``                        asynchronous 30 ps through the port strip        300 ps
+``core_rst_n``                        asynchronous 700 ps from the tile pin              300 ps
+``scan_in[3:0]``, ``scan_out[3:0]``   scan_clk     1,000 ps from and to the west pins  input and output
+                                                                                       5,500 ps
+===================================== ============ =================================== ===================
+
+The PHY input budget at the tile is 620 ps. The data crosses the 3 um port
+strip to the partition's south edge with at most one buffer, which we allow
+30 ps, so the partition gets 650 ps. That still leaves 1,777 - 45 - 650 =
+1,082 ps for the port flops, which sit at the pins.
+
+The Gray bus must reach every lane with under 400 ps of skew across its bits
+and across lanes. The Gray value changes one bit per core cycle (941 ps), so
+with that skew each lane samples either the current count or the one before,
+never a mix. The top delivers all 384 bits (48 bits to each of 8 lanes) to
+the partition pins within a window of 250 ps, counted from the core clock at
+the tile pin. The near lanes are about 40 um and the far ones about 320 um
+from the Gray register, which spreads the arrivals by about 170 ps before
+any balancing. Inside a partition each bit takes 0 to 150 ps from its pin to
+its first synchronizer stage, which sits at the north edge. The two windows
+add to 400 ps. These paths are bounded by a maximum delay with the clock
+latency ignored and have no hold check.
+
+The record port drives the SRAM write pins and the writer in the lane column
+above. The output budget is the time that the top needs from the partition
+pin to the SRAM: up to 80 um of wire (60 ps), two gates of write control
+that set the enable and choose between the header slot and the write pointer
+(110 ps), the SRAM's setup (55 ps) and the 40 ps early write clock. That is
+265 ps, and we round it up to 300 ps for the few hold buffers that remain.
+The partition then has 941 - 28 - 300 = 613 ps for its port flop's
+clock-to-output and the wire to its pin, of which it needs about 120. The
+top adds any hold delay on these paths, so the partition's hold budget is
+0. A budget of wire and setup alone (about 120 ps) would leave the top no
+time for the write control.
+
+A held word with a toggle needs its data settled within one period of the
+destination clock after it was launched, because the toggle takes at least
+that long through its synchronizer. Into a lane that is 1,777 ps, shared as
+600 ps inside the partition and 1,100 ps in the top, which reaches lane 7
+from the register bank at the west end over about 640 um (about 500 ps with
+the launching flop). Towards the APB clock it is 5,000 ps, shared as 600 ps
+and 4,300 ps. The resets are bounded only to keep their wires short, and the
+scan ports take 45% of the scan period at the tile pins (4,500 ps each way,
+as APB takes 2.25 of 5 ns) plus 1,000 ps of the top's wire to the farthest
+partition. For a crossing, reset or scan port the partition's figure is a
+maximum delay from the pin to the first synchronizer stage or capturing
+flop, or from the launching flop to the pin.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+=============== =============== ============== ================== =========
+Clock           Tile limit      Top's share    Partition's share  Skew
+=============== =============== ============== ================== =========
+``core_clk``    595 ps          345 ps         250 ps             100 ps
+``lane_rclk``   350 ps          30 ps          320 ps             80 ps
+=============== =============== ============== ================== =========
+
+Insertion is counted from the tile pin to any register or macro clock pin
+through the hierarchy, and skew outside the scheduled offsets. The core
+clock enters at the north centre, and its farthest partition pins are about
+340 um away along the strip. The top's 345 ps covers its clock mux and a
+trunk of that length. Inside a partition the core clock reaches only the
+FIFO read side, the record port flops and the crossings, about 300 registers
+in 79 x 78 um, which fit well within 250 ps with the partition's own clock
+mux. The top's own registers and SRAMs are balanced to the partitions'
+register arrival as given in the partition's timing views, so that the
+100 ps skew holds across the hierarchy. A lane clock goes from its tile pin
+straight across the port strip into its partition, which has no other
+lane-clock load in the top. We give the port strip 30 ps and the partition
+320 ps.
+
+IR drop
+~~~~~~~
+
+The static IR-drop limit is 3% per rail. A partition's supply pins sit on
+the top's grid, so the drop inside a partition adds to the drop in the top.
+We share the limit as 1% inside a partition and 2% in the top. The
+partition's current spreads from M5 straps over at most half a strap pitch,
+while the top carries the whole tile's current from the bumps through the M8
+and M9 mesh and the via stacks, which is why the top gets the larger share.
+A partition is analyzed alone, with its supply pins as ideal sources. The
+top is analyzed with the bumps as sources, each SRAM at 2.5 mW (80 mW for
+all 32), and each partition as the load of its own workload power.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers are limited to 8% of cell area in a partition (about 290 um2)
+and 10% at the top (about 400 um2). The top's largest hold load is the SRAM
+write side, 2,304 pins (32 SRAMs with 64 data, 7 address and one enable pins
+each, the write mask tied high). The SRAM's view asks for 50 ps of hold at
+every corner. At the fast corner the partition's port flop gives about 40 ps
+of clock-to-output and the wire a few more, against the 50 ps, the 8 ps of
+hold uncertainty and the variation between the two clock branches. With the
+write clock balanced to the partitions, each pin would need about 35 ps
+more, one ``HB4xp67`` (0.10 um2) each, 235 um2 in all, more than half of the
+top's budget. With the write clocks 40 ps early these pins need almost
+nothing, and the 40 ps of setup that this costs is already in the record
+port's output budget. The paths from the partitions' port flops into the
+merge's bound copies, which may be scheduled late, and the scan chains take
+the rest of the budget. The first placement's hold repair gives the real
+figure.
+
+Scan chains
+~~~~~~~~~~~
+
+=========== ======= ===================== =============================
+Level       Chains  Flops (estimate)      Longest chain (estimate)
+=========== ======= ===================== =============================
+partition   4       5,300                 about 1,330
+top         4       8,500                 about 2,130
+=========== ======= ===================== =============================
+
+One load of the longest chain takes about 2,130 cycles of ``scan_clk``,
+21.3 us. The count of four chains per level is fixed by the tile's 36 scan
+ports, so the top's chains are longer than the lanes'.
+
+Floorplan
+---------
+
+The tile lies between the PHY row (south) and the capture memory writer
+(north). Lane i's PHY pins sit on the south edge at lane i's pitch, lane 0
+westmost, in bit order, and the PHY's lane pitch must match the partition
+pitch of 80 um. The capture port, ``core_clk`` and ``core_rst_n`` are at the
+north centre. APB and the test ports are at the west end.
+
+The eight partitions stand in a row above the 3 um port strip, all in R0.
+Each takes its PHY pins and ``lane_rclk`` on its south edge, in bit order
+under the tile pins. The record port, ``time_gray``, ``core_clk``, the
+settings and status ports and the scan ports are on its north edge.
+Partitions route on M1 to M5. The top routes to M7 and crosses the
+partitions on M6 and M7. M8 and M9 carry power only.
+
+The buffer strip holds the 32 SRAMs in one row, four above each lane, in
+pairs whose pin edges face a logic column between them. The SRAM's pins lie
+on one long edge on M4, so in each pair the west macro is mirrored (MY) and
+the east one is not (R0). The lane's ``record_writer``, header queue, read
+address flops and the side flops of the mux tree sit in those columns. The
+merge, the time base and the output FIFO sit in the gap at the centre, under
+the capture port, and ``apb_regs`` is at the west end. The read mux tree runs
+along the strip on M6.
+
+The floorplan scripts find every object by query: SRAMs by their master,
+partitions by their module, ports by their name pattern. Channels, halos and
+pin positions are derived from the figures above.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north centre. The top builds a trunk along the
+strip that feeds each partition's ``core_clk`` pin, the register clusters
+of the top and the 64 clock pins of the SRAMs. The read and write clock pins
+of an SRAM hang on separate branches, because they get different offsets.
+The partition is built first, and its timing views give its core clock
+latency, to which the top balances its own sinks. The intended offsets are
+40 ps early on the SRAM write clocks and none elsewhere until the first
+placement shows a stage that needs one.
+
+Each lane clock enters its partition at the south edge and clocks the lane
+side of that partition only. Every clock passes a clock mux at each level's
+input, which selects ``scan_clk`` in ``shift``. Clock gates carry a test
+enable held by ``scan_en``.
+
+Power
+-----
+
+M1 and M2 carry the standard-cell rails. A partition has M5 straps and its
+supply pins on M5. The top has M5 straps over its own cells and over the
+SRAMs, whose supply stripes are on M4, and a mesh on M8 and M9 that reaches
+the partitions' pins and the SRAMs through via stacks. Power enters at bumps
+on M9, a VDD and a VSS bump every 50 um.
+
+Scan
+----
+
+Scan is full, and every flop except the synchronizers' first stages and the
+reset synchronizers is on a chain. Each partition has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``) and the top has four. The tile brings
+lane i's chains out on bits 4i to 4i+3 and the top's on bits 32 to 35. A
+chain stays on one clock tree where it can, and a lockup latch (``DLLx1``)
+sits where it changes tree, as it does in a lane between the lane clock and
+the core clock. ASAP7's scan flop has only an inverted output, so chains
+invert between flops.
+
+Verification
+------------
+
+The interface specification and a SystemVerilog reference model come before
+the RTL. The top-level testbench is written from the specification by an
+engineer other than the RTL's author. It drives all eight PHY streams, APB
+and the capture port, and compares the capture stream with the model word
+for word. The lane partition is tested where it stands, through the tile.
+The runs are listed in the test plan of the tile testbench. Among them, each reset is
+tested alone in mid-traffic and with an access in the first cycle after it
+ends, and the workload runs all eight lanes at 24G and prints
+``FIGURE capture_words_pct``.
+
+The ordering rules and the writer's commit and rewind are model-checked in
+Murphi before the merge and writer RTL is written, at the smallest size at
+which requests collide: two lanes, a lane FIFO of two entries, records of up
+to two data words, a header queue of two entries and a time base of eight
+steps. The model covers the lanes' entries, the FIFO crossing with its reset
+handshake, both kinds of reset, stalls, enables, the writers and the merge,
+and treats an entry that a state does not expect as an error. It checks that
+no record is lost, duplicated or emitted out of order, that a record's data
+stays with its header, and that nothing deadlocks. ``make model`` runs it
+outside CI. Its findings go into this plan, and each counterexample becomes
+a testbench run.
+
+Sign-off is the ``signoff`` command with one configuration for the partition
+and one for the top. Our own scripts cover what it does not measure: a scan
+shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, flat timing across the hierarchy,
+utilization, skew, insertion, the scheduled latency table, the Gray bus
+skew, the hold-buffer area and the SLVT share of at most 32%. A short script
+in CI holds the placed design to the floorplan and scan targets.
+
+Estimates
+---------
+
+These figures are estimates until the named run replaces them.
+
+==================================================== ===========================================
+Figure                                               Replaced by
+==================================================== ===========================================
+cells, flops and area of each level                  first synthesis of each level
+``RS_SYMBOLS_PER_CLOCK``                             first synthesis of the lane
+outline, partition size, strip height                first placement of the lane and the top
+stage slack, wire delay, scheduled offsets           first placement, then the clock tree
+SRAM clock-to-output and setup                       none, as the SRAM has only a typical view
+hold-buffer area                                     first hold repair of each level
+insertion and skew                                   first clock tree of each level
+scan chain lengths                                   first scan stitching
+==================================================== ===========================================
