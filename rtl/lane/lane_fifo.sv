@@ -97,10 +97,13 @@ module lane_fifo
   );
 
   assign full = (write_gray == {~read_gray_lane[POINTER_BITS-1:POINTER_BITS-2], read_gray_lane[POINTER_BITS-3:0]});
-  assign write_enable = write_valid && !full;
+  assign write_enable = write_valid && !full && !lane_ack;
 
+  // The write side resets from the registered acknowledge, one lane clock
+  // after the hold, so that the core side is already in reset when the
+  // cleared write pointer reaches it and never reads stale rows.
   always_ff @(posedge lane_clk) begin
-    if (lane_hold) begin
+    if (lane_ack) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_enable) begin
