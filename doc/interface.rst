@@ -66,7 +66,7 @@ Port                      Dir   Clock        Function
 ``cfg_data[23:0]``        in    apb_clk      held lane settings word
 ``cfg_toggle``            in    apb_clk      flips when ``cfg_data`` holds a new word
 ``cfg_ack``               out   lane_rclk    follows ``cfg_toggle`` once the word is taken
-``cfg_reload``            out   lane_rclk    flips to ask for a whole reload after a lane reset
+``cfg_reload``            out   lane_rclk    high from a lane reset until the next word is taken
 ``status_data[31:0]``     out   lane_rclk    held lane status snapshot
 ``status_toggle``         out   lane_rclk    flips when ``status_data`` holds a new snapshot
 ``status_ack``            in    apb_clk      follows ``status_toggle`` once the snapshot is taken
