@@ -1,0 +1,138 @@
+# Hunter-CAP tile, functional mode (ps, fF)
+
+set lanes {0 1 2 3 4 5 6 7}
+
+# Clocks
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+foreach lane $lanes {
+  create_clock -name lane_rclk_$lane -period 1777 [get_ports lane_rclk_$lane]
+  set_clock_uncertainty -setup 45 [get_clocks lane_rclk_$lane]
+  set_clock_uncertainty -hold 8 [get_clocks lane_rclk_$lane]
+}
+
+create_clock -name apb_clk -period 5000 [get_ports apb_clk]
+set_clock_uncertainty -setup 150 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+# Test controls
+# Functional mode holds the clock muxes on the functional clocks and every
+# scan flop on its D input, because both pins are static outside test.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The tester's clock is idle outside shift. The partitions' views show
+# their scan_clk pins as clock pins, since their clock muxes are inside.
+set_case_analysis 0 [get_ports scan_clk]
+
+# Port drivers and loads
+set_load 25 [all_outputs]
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+source /opt/signoff/sdc.tcl
+
+# PHY receive ports
+foreach lane $lanes {
+  set phy_inputs [get_ports [list lane_rx_data_${lane}[*] lane_rx_rate_${lane}[*]]]
+  set_input_delay {*}[at_mean_arrival lane_rclk_$lane] -max 620 $phy_inputs
+  set_input_delay {*}[at_mean_arrival lane_rclk_$lane] -min 0 $phy_inputs
+}
+
+# Capture port
+set capture_outputs [get_ports {cap_tdata[*] cap_tvalid cap_tlast cap_tuser[*]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 425 $capture_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $capture_outputs
+set_input_delay {*}[at_mean_arrival core_clk] -max 470 [get_ports cap_tready]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports cap_tready]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}[at_mean_arrival apb_clk] -max 2250 $apb_inputs
+set_input_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_inputs
+set_output_delay {*}[at_mean_arrival apb_clk] -max 2250 $apb_outputs
+set_output_delay {*}[at_mean_arrival apb_clk] -min 0 $apb_outputs
+
+# Resets
+# Each reset asserts asynchronously and is released by the synchronizers of
+# its domain in the top and the partitions. The bound covers a net across
+# the whole width of the tile, and runs through the partitions' views, which
+# count the partition's own share (at most 300 ps) at their reset pins. The
+# nominal delay on each reset's own clock makes those pins timed checks,
+# which the bound then replaces.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
+foreach lane $lanes {
+  set_input_delay -clock lane_rclk_$lane 0 [get_ports lane_rst_n_$lane]
+}
+set reset_inputs [get_ports [concat core_rst_n apb_rst_n [lmap lane $lanes { string cat lane_rst_n_ $lane }]]]
+set_max_delay 600 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# Scan ports
+# The chains carry no functional data, and shift mode times them against
+# scan_clk. Here they get a nominal delay so that no port is left open. A
+# scan input reaches only SI pins, which the crossing bounds below cover
+# where the first flop is on the APB clock or inside a partition.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 100 $scan_inputs
+set_input_delay -clock core_clk -min 0 $scan_inputs
+set_output_delay -clock core_clk -max 100 $scan_outputs
+set_output_delay -clock core_clk -min 0 $scan_outputs
+# The last flop of each chain also drives its scan output, which carries
+# nothing in this mode.
+set_false_path -to $scan_outputs
+
+# Time base into the partitions
+# The Gray bus goes from one register at the centre to a synchronizer per bit
+# in each partition, and its skew across bits and lanes must stay under
+# 400 ps. The partition's view counts its own pin-to-flop delay, bounded at
+# 150 ps there, as the setup time of its pin, so a bound of 400 ps to the
+# pins leaves the top at least 250 ps and holds the whole bus to 400 ps.
+set time_pins [get_pins -hierarchical */time_gray*]
+set_max_delay 400 -ignore_clock_latency -from [get_clocks core_clk] -to $time_pins
+set_false_path -hold -from [get_clocks core_clk] -to $time_pins
+
+# Scan inputs of the partitions
+# A partition's scan input reaches flops of both its clocks, so the nominal
+# delay on the core clock becomes a crossing into each lane clock here. The
+# time base above has its own tighter bound on the same clock pair.
+foreach lane $lanes {
+  set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_rclk_$lane]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_rclk_$lane]
+}
+
+# Lane settings and status
+# Held words and toggles between the APB registers and each partition. The
+# word is read at least two lane clocks (3,554 ps) after its toggle. The
+# partition's view counts its own share, bounded at 600 ps there, into the
+# setup times and clock-to-output arcs of its pins, so 1,200 ps here holds
+# each whole path to that and leaves over 2 ns to spare.
+foreach lane $lanes {
+  set_max_delay 1200 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks lane_rclk_$lane]
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks lane_rclk_$lane]
+  set_max_delay 1200 -ignore_clock_latency -from [get_clocks lane_rclk_$lane] -to [get_clocks apb_clk]
+  set_false_path -hold -from [get_clocks lane_rclk_$lane] -to [get_clocks apb_clk]
+}
+
+# Core settings, status and counters
+# Held words with synchronized toggles between the APB and core clocks. One
+# core period keeps each word ahead of its toggle.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Derates
+# The SRAM has only a typical view, so it takes 10% where cells take 5%.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
