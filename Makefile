@@ -1,0 +1,166 @@
+# Hunter-CAP build: synthesis, layout stages, checks and sign-off runs
+
+include tools/tools.mk
+-include models/model.mk
+-include mk/checks.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LEVEL ?= hunter_lane
+BUILD ?= build
+OUT := $(BUILD)/$(LEVEL)
+LOGS := $(OUT)/logs
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Sources of each level
+LANE_FILES ?= rtl/lane/files.f
+TILE_FILES ?= rtl/tile/files.f
+hunter_lane_lists := $(LANE_FILES)
+hunter_tile_lists := $(LANE_FILES) $(TILE_FILES)
+hunter_tile_boxes := -blackbox hunter_lane -blackbox fakeregfile_128x64
+FILE_LISTS := $($(LEVEL)_lists)
+
+# Layout sessions read these
+export DESIGN_NAME := $(LEVEL)
+export RESULTS_DIR := $(OUT)
+export REPORTS_DIR := $(OUT)/reports
+
+FUNC_SDC := constraints/$(LEVEL).func.sdc
+SHIFT_SDC := constraints/$(LEVEL).shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC)
+LANE_VIEWS := $(BUILD)/hunter_lane/views/hunter_lane.lef $(BUILD)/hunter_lane/views/hunter_lane_slow.lib \
+	$(BUILD)/hunter_lane/views/hunter_lane_fast.lib
+
+# The RTL files that the level's lists name
+list_sources = $(shell sed -e 's://.*::' -e 's:\#.*::' $(1) 2>/dev/null)
+
+# A stage runs only when the content of its inputs differs from that of its
+# last good run, which its stamp file holds as one SHA-256 sum. Arguments:
+# stage, inputs, command, log.
+define stage
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@sum=$$( (echo "$(1) $(LEVEL)"; for file in $(2); do echo "$$file"; cat "$$file" || exit 1; done) | sha256sum | cut -d' ' -f1) || exit 1; \
+	stamp=$(OUT)/$(1).stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	  echo "$(LEVEL) $(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(LEVEL) $(1)"; \
+	  start=$$(date +%s); \
+	  if ( $(3) ); then \
+	    echo $$sum > $$stamp; \
+	    echo "$(LEVEL) $(1): $$(( $$(date +%s) - start )) s" | tee -a $(OUT)/run_times.txt; \
+	  else \
+	    tail -n 30 $(4); echo "$(LEVEL) $(1) failed, see $(4)"; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: help synth floorplan global_place place views ci-flow check-design check-floorplan \
+	check-floorplan-bad early early-lane early-tile eqcheck clean-level ci
+
+help:
+	@echo "make synth|floorplan|global_place|place|views LEVEL=hunter_lane|hunter_tile"
+	@echo "make ci-flow eqcheck early early-lane early-tile"
+	@echo "make check-design|check-floorplan LEVEL=... STAGE=2_1_global_place|2_place"
+	@echo "make check-floorplan-bad"
+
+# Synthesis
+SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(FILE_LISTS) $(call list_sources,$(FILE_LISTS))
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(call synthesize,$(LEVEL),$(FUNC_SDC),$(OUT),$(FILE_LISTS) $($(LEVEL)_boxes)) > $(LOGS)/synth.log 2>&1,$(LOGS)/synth.log)
+	@cat $(OUT)/synth_summary.txt
+
+# Layout stages
+ifeq ($(LEVEL),hunter_tile)
+floorplan: synth lane-views
+FLOORPLAN_VIEWS := $(LANE_VIEWS)
+else
+floorplan: synth
+FLOORPLAN_VIEWS :=
+endif
+
+floorplan:
+	$(call stage,1_floorplan,$(OUT)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl scripts/scan_swap.tcl $(FLOORPLAN_VIEWS),$(call layout,flow/floorplan.tcl,$(LOGS)/1_floorplan.log) > /dev/null,$(LOGS)/1_floorplan.log)
+
+global_place: floorplan
+	$(call stage,2_1_global_place,$(OUT)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl scripts/scan_stitch.tcl,$(call layout,flow/global_place.tcl,$(LOGS)/2_1_global_place.log) > /dev/null,$(LOGS)/2_1_global_place.log)
+	@cat $(REPORTS_DIR)/2_1_global_place_timing.txt
+
+place: global_place
+	$(call stage,2_place,$(OUT)/2_1_global_place.odb $(FLOW_COMMON) flow/place.tcl,$(call layout,flow/place.tcl,$(LOGS)/2_place.log) > /dev/null,$(LOGS)/2_place.log)
+	@cat $(REPORTS_DIR)/2_place_timing.txt $(REPORTS_DIR)/2_place_area.txt
+
+# Abstract and timing views of the placed lane, one session a corner; the
+# tile's flow reads the slow and fast ones, and sign-off all three
+views: place
+	$(call stage,views,$(OUT)/2_place.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/views.tcl,\
+	  $(call layout,flow/views.tcl,$(LOGS)/views_abstract.log) > /dev/null && \
+	  VIEW_CORNER=slow $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) > /dev/null && \
+	  VIEW_CORNER=typical $(call layout,flow/views.tcl,$(LOGS)/views_typical.log) > /dev/null && \
+	  VIEW_CORNER=fast $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) > /dev/null,$(LOGS)/views_*.log)
+
+lane-views:
+	$(MAKE) views LEVEL=hunter_lane
+
+# Later stages (cts, route, finish, views of the tile, signoff) follow place.
+
+# Checks of a placed level: unconstrained endpoints and unmatched constraints
+# in either mode, illegal macros and unconnected supplies
+STAGE ?= 2_1_global_place
+check-design:
+	@mkdir -p $(LOGS)
+	CHECK_STAGE=$(STAGE) CHECK_MODE=func $(call layout,scripts/check_design.tcl,$(LOGS)/check_design_func.log) > /dev/null
+	CHECK_STAGE=$(STAGE) CHECK_MODE=shift $(call layout,scripts/check_design.tcl,$(LOGS)/check_design_shift.log) > /dev/null
+	@cat $(REPORTS_DIR)/check_design.txt
+
+# The lane through global placement, as CI runs it
+ci-flow:
+	$(MAKE) global_place LEVEL=hunter_lane
+	$(MAKE) check-design LEVEL=hunter_lane STAGE=2_1_global_place
+
+# Floorplan and scan targets of a placed level
+check-floorplan:
+	CHECK_STAGE=$(STAGE) $(call layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log) > /dev/null
+	@cat $(REPORTS_DIR)/check_floorplan_$(STAGE).txt
+
+# The check must fail on the bad case, a lane with a PHY pin moved north,
+# and fail for that reason rather than for want of a database.
+BAD_REPORTS := $(BUILD)/hunter_lane/reports/bad_case
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/hunter_lane/logs
+	@rm -f $(BAD_REPORTS)/check_floorplan_2_1_global_place.txt
+	@if CHECK_STAGE=2_1_global_place CHECK_EDIT=tests/cases/floorplan_pin_on_north_edge.tcl DESIGN_NAME=hunter_lane \
+	    RESULTS_DIR=$(BUILD)/hunter_lane REPORTS_DIR=$(BAD_REPORTS) \
+	    $(call layout,scripts/check_floorplan.tcl,$(BUILD)/hunter_lane/logs/check_floorplan_bad.log) > /dev/null; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	elif grep -q "^MISS  pins on their edges: {lane_rx_data\[7\] north}" $(BAD_REPORTS)/check_floorplan_2_1_global_place.txt; then \
+	  grep MISS $(BAD_REPORTS)/check_floorplan_2_1_global_place.txt; \
+	  echo "check-floorplan-bad: the check failed on the moved pin, as it must"; \
+	else \
+	  echo "check-floorplan-bad: the check did not run through, see $(BUILD)/hunter_lane/logs/check_floorplan_bad.log"; exit 1; \
+	fi
+
+# Sign-off's early run: the lane on its placed DEF, the tile on its netlist
+early: early-lane early-tile
+
+early-lane:
+	$(MAKE) global_place LEVEL=hunter_lane
+	signoff run signoff/hunter_lane.toml -j $(THREADS) --early $(BUILD)/hunter_lane/2_1_global_place.def
+
+early-tile:
+	$(MAKE) synth LEVEL=hunter_tile
+	signoff run signoff/hunter_tile.toml -j $(THREADS) --early $(BUILD)/hunter_tile/synth.v
+
+# Equivalence of the last netlist of ci-flow with the RTL
+eqcheck:
+	$(MAKE) global_place LEVEL=hunter_lane
+	$(call equivalence,hunter_lane,$(LANE_FILES),$(BUILD)/hunter_lane/2_1_global_place.v,$(BUILD)/hunter_lane/eqcheck)
+
+clean-level:
+	rm -rf $(OUT)
+
+ci:
+	bash mk/ci.sh

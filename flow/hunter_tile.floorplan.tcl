@@ -1,0 +1,183 @@
+# Tile floorplan
+
+set db [ord::get_db]
+set lane_master_object [$db findMaster $lane_master]
+set sram_master_object [$db findMaster $sram_master]
+set lane_width [expr {double([$lane_master_object getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master_object getHeight]) / $dbu}]
+set sram_width [expr {double([$sram_master_object getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master_object getHeight]) / $dbu}]
+
+# Partitions by the PHY port that feeds them
+set lane_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set net [[$inst findITerm {lane_rx_data[0]}] getNet]
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^lane_rx_data_(\d+)\[0\]$} [$bterm getName] -> lane]} { dict set lane_insts $lane $inst }
+  }
+}
+if {[dict size $lane_insts] != 8} { error "found [dict size $lane_insts] partitions fed by the PHY ports, 8 wanted" }
+
+# SRAMs by the partition and record slice that write them
+set sram_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set source [sram_writer $inst]
+  if {$source eq "NULL" || ![regexp {^rec_data\[(\d+)\]$} [[$source getMTerm] getName] -> bit]} {
+    error "[$inst getName]: its write data does not come from a partition's record port"
+  }
+  set lane [lsearch -exact [dict values $lane_insts] [$source getInst]]
+  dict set sram_insts [lindex [dict keys $lane_insts] $lane] [expr {$bit / 64}] $inst
+}
+
+# Outline
+# Eight partitions at the lane pitch set the width. The height gives the
+# top's own cells and the SRAMs the target utilization over the tile's core
+# less the partitions.
+set margin [snap_up $core_margin $row_height]
+set margin_x [snap_up $margin $site_width]
+set core_width [snap_up [expr {8 * $lane_pitch}] $site_width]
+set top_area [expr {($placed_area + $macro_area - 8 * $lane_width * $lane_height) / $utilization}]
+set lane_row_top [expr {$port_strip + $lane_height + $lane_channel}]
+set strip_height [expr {$top_area / $core_width - $port_strip - $lane_channel - ($core_width - 8 * $lane_width) * $lane_height / $core_width}]
+if {$strip_height < $min_strip_height} {
+  puts [format "outline: the area gives a north strip of %.1f um, raised to %.1f um for the SRAMs" $strip_height $min_strip_height]
+  set strip_height $min_strip_height
+}
+set core_height [snap_up [expr {$lane_row_top + $strip_height}] $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "outline: %.3f x %.3f um (%.2f:1), north strip %.1f um, top cells %.1f um2 with scan" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$core_height - $lane_row_top}] $cell_area]
+
+# Partitions along the south edge, lane 0 at the west end
+set lane_y [expr {$margin + [snap_up $port_strip $row_height]}]
+dict for {lane inst} $lane_insts {
+  set x [expr {$margin_x + $lane * $lane_pitch + ($lane_pitch - $lane_width) / 2}]
+  place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0
+}
+
+# SRAM row
+# Above each partition stand its four slices in two pairs, each pair's pin
+# edges facing a logic column (MY on the west, R0 on the east). Lanes 0 to 3
+# pack from the west end zone and lanes 4 to 7 from the east one, which
+# leaves the gap at the centre for the merge, time base and output FIFO.
+# SRAMs that stand back to back keep a small gap, since place_macro snaps
+# them to the tracks.
+set pair_width [expr {2 * $sram_width + $logic_column + $sram_gap}]
+set group_width [expr {2 * $pair_width}]
+set sram_y [expr {$margin + $core_height - $sram_height - ($core_height - $lane_row_top - $sram_height) / 2}]
+set sram_y [snap_down $sram_y $row_height]
+dict for {lane slices} $sram_insts {
+  if {$lane < 4} {
+    set group_x [expr {$margin_x + $end_zone + $lane * $group_width}]
+  } else {
+    set group_x [expr {$margin_x + $core_width - $end_zone - (8 - $lane) * $group_width}]
+  }
+  dict for {slice inst} $slices {
+    set pair [expr {$slice / 2}]
+    set x [expr {$group_x + $sram_gap / 2 + $pair * $pair_width}]
+    if {$slice % 2} {
+      set x [expr {$x + $sram_width + $logic_column}]
+      set orientation R0
+    } else {
+      set orientation MY
+    }
+    place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $sram_y] -orientation $orientation
+  }
+}
+set centre_gap [expr {$core_width - 2 * $end_zone - 8 * $group_width}]
+puts [format "SRAM row: groups of %.2f um, centre gap %.2f um" $group_width $centre_gap]
+
+# Centre logic
+# The registers of the merge, the time base and the output FIFO are held to
+# the centre gap, under the capture port and between the two halves of the
+# SRAM row, and their logic follows them. Only registers keep the module's
+# name in the flat netlist.
+set centre_x0 [expr {$margin_x + ($core_width - $centre_gap) / 2}]
+set centre_x1 [expr {$centre_x0 + $centre_gap}]
+set centre_y0 [expr {$margin + $lane_row_top}]
+set centre_y1 [expr {$margin + $core_height}]
+set region [odb::dbRegion_create $block centre]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {int($centre_x0 * $dbu)}] [expr {int($centre_y0 * $dbu)}] \
+  [expr {int($centre_x1 * $dbu)}] [expr {int($centre_y1 * $dbu)}]
+set group [odb::dbGroup_create $region centre]
+foreach module $centre_modules {
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first "$module." [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} { error "no cells of $module for the centre region" }
+  puts "centre region: $module, $members cells"
+}
+
+# Grid: rails on M1 and M2, M5 straps over the top's own rows and SRAMs,
+# and the M8 and M9 mesh to the bumps, which reaches the partitions' M5
+# supply pins by via stacks
+proc power_grid {} {
+  global supply_pin_layer bump_pitch lane_master sram_master
+  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 10.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $lane_master -halo {0.5 0.5 0.5 0.5}
+  add_pdn_connect -grid partitions -layers {M5 M8}
+
+  define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+  add_pdn_connect -grid srams -layers {M4 M5}
+  add_pdn_connect -grid srams -layers {M5 M8}
+}
+
+# Pins
+# Each PHY pin stands on the south edge straight below the partition pin that
+# it feeds. The capture port and the core clock and reset take the north edge
+# over the centre gap, and APB, scan and test take the west edge.
+proc place_level_pins {} {
+  global block dbu die_width die_height centre_gap core_width margin_x pin_layer_horizontal pin_layer_vertical
+  set south {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^lane_(rx_data|rx_rate|rclk|rst_n)_\d+} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+        lappend south [$bterm getName]
+      }
+    }
+  }
+  set centre_from [expr {$margin_x + ($core_width - $centre_gap) / 2}]
+  set centre_to [expr {$centre_from + $centre_gap}]
+  set north {}
+  set west {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $south} continue
+    if {[regexp {^(cap_|core_)} $name]} {
+      lappend north $name
+    } else {
+      lappend west $name
+    }
+  }
+  set_io_pin_constraint -region top:$centre_from-$centre_to -pin_names $north
+  set_io_pin_constraint -region left:* -pin_names $west
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+}

@@ -1,0 +1,64 @@
+# Layout settings of both levels
+
+set level $::env(DESIGN_NAME)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Libraries
+set vt_list {R L SL}
+set slow_tag SS
+set fast_tag FF
+set typical_tag TT
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set lane_master hunter_lane
+set sram_master fakeregfile_128x64
+# Repairs take neither the sub-x1 cells, which crowd the pins, nor SLVT,
+# whose share of cells is bounded.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+
+# Floorplan
+set lane_pitch 80.0
+set lane_channel 1.0
+# Rows keep this far from a macro, the SRAMs' keep-out for their pin access
+set macro_halo 1.0
+# M1 carries the rails and the cell pins, so signals start on M2.
+set min_routing_layer M2
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+if {$level eq "hunter_lane"} {
+  set utilization 0.58
+  # Port buffers, repair and the scan_en tree add to the area after the
+  # floorplan, 5% on the lane's first placements.
+  set placement_growth 0.05
+  set core_margin 0.54
+  set max_routing_layer M5
+  set supply_pin_layer M5
+} else {
+  set utilization 0.52
+  # Timing-driven placement and repair buffer the long wires along the strip,
+  # which added 50 to 60% to the top's cells on its first placements.
+  set placement_growth 0.55
+  set core_margin 1.08
+  set max_routing_layer M7
+  set supply_pin_layer M9
+  set port_strip 3.0
+  set min_strip_height 34.5
+  # Logic column between the pin edges of an SRAM pair, which holds a lane's
+  # writer and read address flops, and the free zone at the west end (APB,
+  # scan). The rest of the strip's width is the centre gap (merge, time
+  # base, output FIFO), about 120 um with these values.
+  set logic_column 12.0
+  set sram_gap 1.0
+  set end_zone 20.0
+  set centre_modules {u_merge u_time_base u_capture_output}
+  set bump_pitch 50.0
+}
+
+# Scan
+set scan_chains 4
+# Chains are cut from a serpentine over bands of ten rows.
+set scan_band 2.7
+
+# Placement
+set place_density_margin 0.08

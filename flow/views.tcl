@@ -1,0 +1,47 @@
+# Views of the placed partition for the top
+
+source flow/settings.tcl
+
+set results_dir $::env(RESULTS_DIR)
+set views_dir $results_dir/views
+file mkdir $views_dir
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# The abstract, or with VIEW_CORNER set the Liberty of that corner
+if {![info exists ::env(VIEW_CORNER)]} {
+  read_db $results_dir/2_place.odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+  exit
+}
+
+# One corner a session, since a view written with several corners loaded
+# takes the slow clock-to-output at the fast corner too.
+set corner $::env(VIEW_CORNER)
+set tag [dict get [list slow $slow_tag typical $typical_tag fast $fast_tag] $corner]
+source flow/common.tcl
+foreach file [cell_libraries $tag] {
+  read_liberty $file
+}
+read_db $results_dir/2_place.odb
+
+# The port drivers stay out of the view, which would otherwise count the
+# clock port's driver into every arc.
+set ::sdc_without_drivers 1
+read_sdc constraints/$level.func.sdc
+source $platform_dir/setRC.tcl
+
+# One view serves both modes of the top: the test controls are freed, so that
+# scan_clk reaches every register through the clock muxes beside the
+# functional clocks, and the scan ports are timed against it.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+set_input_delay -clock scan_clk 0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk 0 [get_ports {scan_out[*]}]
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$corner $views_dir/${level}_$corner.lib
