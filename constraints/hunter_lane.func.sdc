@@ -33,10 +33,12 @@ set_input_delay {*}[at_mean_arrival lane_rclk] -min 0 $phy_inputs
 
 # Record port
 # The port flops drive the SRAM write pins in the top directly. The top keeps
-# 55 ps for the SRAM setup (50 ps in its typical-only view, plus the 10%
-# derate) and 65 ps for up to 100 um of wire with one repeater.
+# 300 ps: 55 ps for the SRAM setup (50 ps in its typical-only view, plus the
+# 10% derate), 60 ps for up to 100 um of wire with one repeater, 110 ps for
+# the writer's header-field mux and write-enable gates, and 75 ps of margin
+# for the top's clock skew to the SRAMs.
 set record_outputs [get_ports {rec_valid rec_kind[*] rec_data[*] rec_lane_reset}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 120 $record_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 300 $record_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $record_outputs
 
 # Time base

@@ -1,0 +1,49 @@
+# Tile top sign-off
+include = "signoff/hunter_tile.limits.toml"
+design = "designs/hunter_tile.json"
+
+[files]
+synth = "build/hunter_tile/synth.v"
+def = "build/hunter_tile/6_final.def"
+gds = "build/hunter_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hunter_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hunter_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/tile/fakeregfile_128x64_model.sv"]
+
+[[macro]]
+name = "hunter_lane"
+lef = "build/hunter_lane/views/hunter_lane.lef"
+gds = "build/hunter_lane/6_final.gds"
+lib = { slow = "build/hunter_lane/views/hunter_lane_slow.lib", fast = "build/hunter_lane/views/hunter_lane_fast.lib", typical = "build/hunter_lane/views/hunter_lane_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 25
