@@ -1,0 +1,403 @@
+// Record writer of one lane, between the partition's record port and the
+// lane's buffer. Data words are written behind a header slot reserved at the
+// commit pointer, and the header fills the slot and commits the record. A
+// record that is lost or filtered sends the write pointer back to the commit
+// pointer. The eight oldest committed headers are queued here, with the
+// stamps of the first two in the merge, and later ones are read back from
+// the buffer in cycles the merge leaves free.
+module record_writer #(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         rec_valid,
+  input  logic [1:0]   rec_kind,
+  input  logic [255:0] rec_data,
+  input  logic         rec_lane_reset,
+
+  input  logic         enable,
+  input  logic [4:0]   filter,
+  input  logic         stall_clear,
+
+  output logic         ram_write,
+  output logic [6:0]   ram_write_address,
+  output logic [255:0] ram_write_data,
+
+  input  logic         pop,
+  input  logic         grant,
+  input  logic         grant_last,
+  output logic         refill_read,
+  output logic [6:0]   refill_address,
+  input  logic [127:0] refill_data,
+
+  output logic [6:0]   head_start,
+  output logic [4:0]   head_length,
+  output logic [3:0]   queue_count,
+  output logic         bound_valid,
+  output logic         stamp_load,
+  output logic [47:0]  update_stamp,
+  output logic [47:0]  third_stamp,
+  output logic [47:0]  marker_time,
+  output logic         refill_waiting,
+
+  output logic         stalled,
+  output logic [15:0]  lost_count,
+  output logic [15:0]  filtered_count
+);
+
+  import hunter_pkg::*;
+
+  logic [7:0]  write_pointer;
+  logic [7:0]  commit_pointer;
+  logic [7:0]  read_pointer;
+  logic [7:0]  used;
+  logic        rewind;
+  logic        synced;
+  logic        record_open;
+  logic        marker_valid;
+  logic [7:0]  idle_cycles;
+  logic [15:0] drops_since_commit;
+  logic        drop_flag;
+  logic [4:0]  release_length;
+
+  logic        is_data;
+  logic        is_header;
+  logic        is_marker;
+  logic        is_record_marker;
+  logic        counting;
+  logic        stall_now;
+  logic        leave;
+  logic        accepting;
+  logic        fits_first;
+  logic        fits_next;
+  logic        can_data;
+  logic        can_header;
+  logic        data_written;
+  logic        overflow;
+  logic        header_taken;
+  logic        aborted;
+  logic        rejected;
+  logic        commit;
+  logic        lost;
+  logic        marker_taken;
+  logic [2:0]  record_type;
+
+  logic [6:0]  pending;
+  logic        pending_any;
+  logic        refill_arriving;
+  logic        refill_select;
+  logic        refill_request;
+  logic        direct;
+  logic        push;
+  logic        entry_write;
+  logic        catch_up;
+  logic [6:0]  push_start;
+  logic [4:0]  push_length;
+  logic [6:0]  entry_start [8];
+  logic [4:0]  entry_length [8];
+  logic [47:0] entry_stamp [8];
+
+  // Record port decode
+  assign is_data = rec_valid & (rec_kind == KIND_DATA);
+  assign is_header = rec_valid & (rec_kind == KIND_HEADER);
+  assign is_marker = rec_valid & (rec_kind == KIND_MARKER);
+  assign is_record_marker = rec_valid & (rec_kind == KIND_MARKER_RECORD);
+
+  // Stall timer
+  assign counting = enable & ~stalled & ~rec_lane_reset;
+  assign stall_now = counting & ~rec_valid & (idle_cycles == 8'hFF);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_cycles <= '0;
+    end else if (~counting | rec_valid) begin
+      idle_cycles <= '0;
+    end else begin
+      idle_cycles <= idle_cycles + 8'd1;
+    end
+  end
+
+  // A new stall wins over a clear that arrives with it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stalled <= 1'b0;
+    end else if (stall_now) begin
+      stalled <= 1'b1;
+    end else if (stall_clear) begin
+      stalled <= 1'b0;
+    end
+  end
+
+  // Entry handling
+  assign leave = rec_lane_reset | ~enable | stalled | stall_now;
+  assign accepting = synced & ~leave;
+  assign used = write_pointer - read_pointer;
+  assign fits_first = used < 8'd127;
+  assign fits_next = ~used[7];
+
+  assign record_type = rec_data[HDR_TYPE_LSB +: 3];
+  assign aborted = rec_data[HDR_LANE_ABORT];
+  assign rejected = ((record_type == TYPE_FRAME) & ~filter[0])
+                  | ((record_type == TYPE_PRIMITIVE) & ~filter[1])
+                  | ((record_type == TYPE_RUN) & ~filter[2])
+                  | (record_type > TYPE_RUN)
+                  | ((record_type == TYPE_FRAME) & filter[3] & rec_data[HDR_CRC_CHECKED] & rec_data[HDR_CRC_ERROR])
+                  | (filter[4] & rec_data[HDR_CODE_ERROR]);
+
+  assign data_written = accepting & is_data & (record_open ? fits_next : fits_first);
+  assign overflow = accepting & is_data & ~(record_open ? fits_next : fits_first);
+  assign header_taken = accepting & is_header & record_open;
+  assign commit = header_taken & ~aborted & ~rejected;
+  assign lost = overflow | (header_taken & aborted) | (record_open & (rec_lane_reset | stall_now));
+  assign marker_taken = (accepting & (is_marker | is_record_marker)) | (~synced & ~leave & is_marker);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      synced <= 1'b0;
+    end else if (leave | overflow) begin
+      synced <= 1'b0;
+    end else if (~synced & (is_marker | is_header)) begin
+      synced <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_open <= 1'b0;
+    end else if (leave | overflow | header_taken) begin
+      record_open <= 1'b0;
+    end else if (data_written) begin
+      record_open <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_taken) begin
+      marker_time <= rec_data[47:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_valid <= 1'b0;
+    end else if (leave) begin
+      marker_valid <= 1'b0;
+    end else if (marker_taken) begin
+      marker_valid <= 1'b1;
+    end
+  end
+
+  // Buffer pointers
+  assign rewind = leave | overflow | (header_taken & ~commit);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+    end else if (rewind) begin
+      write_pointer <= commit_pointer;
+    end else if (data_written) begin
+      write_pointer <= write_pointer + (record_open ? 8'd1 : 8'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_pointer <= '0;
+    end else if (commit) begin
+      commit_pointer <= write_pointer;
+    end
+  end
+
+  // The read pointer moves when the SRAM reads the record's last word, one
+  // cycle after its grant, so a write never meets that read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= '0;
+    end else if (grant & grant_last) begin
+      read_pointer <= read_pointer + {3'b000, release_length} + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      release_length <= entry_length[0];
+    end
+  end
+
+  // Buffer write straight from the port flops
+  assign can_data = synced & enable & ~stalled & (record_open ? fits_next : fits_first);
+  assign can_header = synced & enable & ~stalled & record_open;
+  assign ram_write = rec_valid & ~rec_kind[1] & (rec_kind[0] ? can_header : can_data);
+  assign ram_write_address = rec_kind[0] ? commit_pointer[6:0]
+                           : (record_open ? write_pointer[6:0] : write_pointer[6:0] + 7'd1);
+
+  always_comb begin
+    ram_write_data = rec_data;
+    if (rec_kind[0]) begin
+      ram_write_data[HDR_LANE_LSB +: 3] = 3'(LANE);
+      ram_write_data[HDR_BUFFER_DROP] = drop_flag;
+      ram_write_data[HDR_DROP_COUNT_LSB +: 16] = drops_since_commit;
+    end
+  end
+
+  // Drop counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drops_since_commit <= '0;
+      drop_flag <= 1'b0;
+    end else if (commit) begin
+      drops_since_commit <= '0;
+      drop_flag <= 1'b0;
+    end else if (lost) begin
+      drops_since_commit <= drops_since_commit + {15'd0, ~&drops_since_commit};
+      drop_flag <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_count <= '0;
+    end else if (lost) begin
+      lost_count <= lost_count + {15'd0, ~&lost_count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filtered_count <= '0;
+    end else if (header_taken & ~aborted & rejected) begin
+      filtered_count <= filtered_count + {15'd0, ~&filtered_count};
+    end
+  end
+
+  // Header queue and refill
+  // A committed header goes straight into the queue only when no older
+  // committed header waits in the buffer. Otherwise it is counted, and the
+  // refill reads the headers back in order, one at a time.
+  assign pending_any = (pending != 7'd0) | refill_arriving;
+  assign direct = commit & ~pending_any & (queue_count != 4'd8);
+  assign refill_request = (pending != 7'd0) & ~refill_arriving & (queue_count != 4'd8);
+  assign refill_read = refill_request & ~grant;
+  assign push = direct | refill_arriving;
+
+  // Queue entries are written for every header, and the merge's stamp copies
+  // for every header but an abort, which keeps the filters off their clock
+  // gate enables. The count moves only on a commit, so a filtered header
+  // leaves an unused entry behind. Its stamp is still a lower bound for the
+  // lane's later records, so the merge may take it as the bound of an empty
+  // queue.
+  assign entry_write = header_taken | refill_arriving;
+  assign push_start = refill_select ? refill_address : commit_pointer[6:0];
+  assign push_length = refill_select ? refill_data[HDR_LENGTH_LSB +: 5] : rec_data[HDR_LENGTH_LSB +: 5];
+  assign update_stamp = refill_select ? refill_data[HDR_STAMP_LSB +: 48] : rec_data[HDR_STAMP_LSB +: 48];
+  assign stamp_load = refill_arriving
+                    | (header_taken & ~aborted & ~pending_any & (queue_count != 4'd8))
+                    | (marker_taken & (queue_count == 4'd0) & ~pending_any);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else if ((commit & ~direct) & ~refill_read) begin
+      pending <= pending + 7'd1;
+    end else if (~(commit & ~direct) & refill_read) begin
+      pending <= pending - 7'd1;
+    end
+  end
+
+  // The word multiplexers take their select from a copy of the flag, which
+  // keeps their 60 loads off the queue control.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_arriving <= 1'b0;
+      refill_select <= 1'b0;
+    end else begin
+      refill_arriving <= refill_read;
+      refill_select <= refill_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_address <= '0;
+    end else if (refill_arriving) begin
+      refill_address <= refill_address + {2'b00, refill_data[HDR_LENGTH_LSB +: 5]} + 7'd1;
+    end else if (commit & ~direct & ~pending_any) begin
+      refill_address <= commit_pointer[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + {3'b000, push} - {3'b000, pop};
+    end
+  end
+
+  // Queue entries, each behind its own clock gate
+  // The entries move up in the cycle after a pop, which keeps the pop off
+  // their enables. The count drops at once, so in that cycle the queue sits
+  // one entry above its place, and a push lands where the entries will be.
+  // The merge pops at most every second cycle, never while they move.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      catch_up <= 1'b0;
+    end else begin
+      catch_up <= pop;
+    end
+  end
+
+  for (genvar entry = 0; entry < 8; entry++) begin : gen_entry
+    logic       shift;
+    logic       load;
+    logic       entry_clock;
+    logic [6:0] start;
+    logic [4:0] length;
+
+    if (entry < 7) begin : gen_shift
+      assign shift = catch_up & (queue_count > 4'(entry));
+    end else begin : gen_last
+      assign shift = 1'b0;
+    end
+    assign load = entry_write & (queue_count == 4'(entry));
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (shift | load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      start <= shift ? entry_start[(entry + 1) % 8] : push_start;
+      length <= shift ? entry_length[(entry + 1) % 8] : push_length;
+    end
+
+    assign entry_start[entry] = start;
+    assign entry_length[entry] = length;
+
+    // The merge holds the stamps of the first two entries
+    if (entry >= 2) begin : gen_stamp
+      logic [47:0] stamp;
+
+      always_ff @(posedge entry_clock) begin
+        stamp <= shift ? entry_stamp[(entry + 1) % 8] : update_stamp;
+      end
+
+      assign entry_stamp[entry] = stamp;
+    end else begin : gen_no_stamp
+      assign entry_stamp[entry] = '0;
+    end
+  end
+
+  pop_spacing_check : assert property (@(posedge clk) disable iff (rst) !(pop && catch_up));
+
+  assign head_start = entry_start[0];
+  assign head_length = entry_length[0];
+  assign third_stamp = entry_stamp[2];
+  assign refill_waiting = pending_any;
+  assign bound_valid = (queue_count != 4'd0) | pending_any | marker_valid;
+
+endmodule
