@@ -1,7 +1,8 @@
 // APB register bank with one wait state.
 // The requester signals are registered at the port, so the setup phase is seen
 // in the first access cycle, where the access is decoded and performed and the
-// response flops are loaded for the second. Status arrives as snapshots from
+// response flops are loaded for the second. A transfer whose setup phase fell
+// in the APB reset is taken from its access phase. Status arrives as snapshots from
 // the lanes and from the core, each taken under its own toggle and ack.
 module apb_regs (
   input  logic         clk,
@@ -40,6 +41,7 @@ module apb_regs (
   logic [23:0] pwdata_port;
 
   logic        access;
+  logic        served;
   logic        write;
   logic [4:0]  word;
   logic [2:0]  lane;
@@ -76,7 +78,19 @@ module apb_regs (
   end
 
   // Decode
-  assign access = psel_port & ~penable_port;
+  // An access phase that has not been answered yet counts as a new transfer,
+  // so that a requester that started during the reset is still served.
+  assign access = psel_port & (~penable_port | ~served);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      served <= 1'b0;
+    end else if (access) begin
+      served <= 1'b1;
+    end else if (~psel_port | ~penable_port) begin
+      served <= 1'b0;
+    end
+  end
   assign write = access & pwrite_port;
   assign word = paddr_port[6:2];
   assign lane = paddr_port[4:2];
