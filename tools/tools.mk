@@ -9,6 +9,9 @@ THREADS := 8
 # Synthesis of one level: level, constraints, output folder, file lists and -blackbox words
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4)
 
+# Settings of the router's own repair, read by the placement stage
+export REPAIR_SETTINGS := tools/repair_settings.tcl
+
 # One layout session: script and log
 layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
