@@ -57,11 +57,11 @@ define stage
 	fi
 endef
 
-.PHONY: help synth floorplan global_place place views ci-flow check-design check-floorplan \
+.PHONY: help synth floorplan global_place place views picture ci-flow check-design check-floorplan \
 	check-floorplan-bad early early-lane early-tile eqcheck clean-level ci
 
 help:
-	@echo "make synth|floorplan|global_place|place|views LEVEL=hunter_lane|hunter_tile"
+	@echo "make synth|floorplan|global_place|place|views|picture LEVEL=hunter_lane|hunter_tile"
 	@echo "make ci-flow eqcheck early early-lane early-tile"
 	@echo "make check-design|check-floorplan LEVEL=... STAGE=2_1_global_place|2_place"
 	@echo "make check-floorplan-bad"
@@ -90,7 +90,7 @@ global_place: floorplan
 	@cat $(REPORTS_DIR)/2_1_global_place_timing.txt
 
 place: global_place
-	$(call stage,2_place,$(OUT)/2_1_global_place.odb $(FLOW_COMMON) flow/place.tcl,$(call layout,flow/place.tcl,$(LOGS)/2_place.log) > /dev/null,$(LOGS)/2_place.log)
+	$(call stage,2_place,$(OUT)/2_1_global_place.odb $(FLOW_COMMON) flow/place.tcl $(REPAIR_SETTINGS),$(call layout,flow/place.tcl,$(LOGS)/2_place.log) > /dev/null,$(LOGS)/2_place.log)
 	@cat $(REPORTS_DIR)/2_place_timing.txt $(REPORTS_DIR)/2_place_area.txt
 
 # Abstract and timing views of the placed lane, one session a corner; the
@@ -104,6 +104,13 @@ views: place
 
 lane-views:
 	$(MAKE) views LEVEL=hunter_lane
+
+# Picture of the placed level, drawn by OpenROAD's viewer without a display
+PICTURE := $(REPORTS_DIR)/$(subst hunter_,,$(LEVEL))_placed.png
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=2_place PICTURE_FILE=$(PICTURE) \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+	@echo "picture: $(PICTURE)"
 
 # Later stages (cts, route, finish, views of the tile, signoff) follow place.
 

@@ -584,8 +584,36 @@ Floorplan
 The tile lies between the PHY row (south) and the capture memory writer
 (north). Lane i's PHY pins sit on the south edge at lane i's pitch, lane 0
 westmost, in bit order, and the PHY's lane pitch must match the partition
-pitch of 80 um. The capture port, ``core_clk`` and ``core_rst_n`` are at the
+pitch of 96 um. The capture port, ``core_clk`` and ``core_rst_n`` are at the
 north centre. APB and the test ports are at the west end.
+
+The outline follows from the placed areas of the first placements. The
+tile is eight lane pitches wide, and its height is the 3 um port strip, a
+partition, a 1 um channel and the north strip, inside core margins of
+1.08 um. A lane places about 5,050 um2 of cells with scan and repair
+(4,809 um2 from synthesis with scan, plus 5%), which at 58% needs
+8,710 um2 of core. The top places about 9,030 um2 of its own cells beside
+8,989 um2 of SRAMs, which at 52% needs about 34,650 um2. That area is
+spread over the whole width, so the north strip is about the top's area
+over the width, less the port strip, the channel and the slivers between
+partitions, about 5 um in all. A wider pitch therefore makes both the
+partition and the strip lower. For example, at the planned 80 um pitch
+the partition is 113 um tall, the strip 49 um and the tile 3.8:1. The
+pitch that gives 5.5:1 is found as follows.
+
+============================== ========== ========== ==========
+Lane pitch                     80 um      94 um      96 um
+============================== ========== ========== ==========
+partition (die)                79 x 113   93 x 96    95 x 94
+north strip                    48.9 um    41.1 um    40.3 um
+tile                           642 x 168  754 x 143  770 x 140
+aspect                         3.8:1      5.3:1      5.5:1
+============================== ========== ========== ==========
+
+We take 96 um. The partition's core is then 93.9 um wide (the pitch less
+the 1 um channel and two margins of 0.54 um) and 92.9 um tall. The north
+strip of 40.3 um is above the 34.5 um that the SRAMs need standing
+upright, so the arrangement below holds.
 
 The eight partitions stand in a row above the 3 um port strip, all in R0.
 Each takes its PHY pins and ``lane_rclk`` on its south edge, in bit order
@@ -598,10 +626,24 @@ The buffer strip holds the 32 SRAMs in one row, four above each lane, in
 pairs whose pin edges face a logic column between them. The SRAM's pins lie
 on one long edge on M4, so in each pair the west macro is mirrored (MY) and
 the east one is not (R0). The lane's ``record_writer``, header queue, read
-address flops and the side flops of the mux tree sit in those columns. The
-merge, the time base and the output FIFO sit in the gap at the centre, under
-the capture port, and ``apb_regs`` is at the west end. The read mux tree runs
-along the strip on M6.
+address flops and half of its pair's side register sit in a region over
+its SRAM group, with the gates that feed only them. The merge, the time
+base, the output FIFO, the core reset synchronizer and the read path's tags
+sit in the gap at the centre, under the capture port, and ``apb_regs`` is
+at the west end. The read mux tree runs along the strip on M6.
+
+The placer keeps all other cells out of a region, so the regions cover only
+the SRAMs' height (33.6 um). The rows above and below them take the port
+buffers and the repeaters of the nets that run along the strip. The centre
+gap is the centre group's area (1,711 um2 from synthesis), grown by the top's
+placement growth of 55% and spread at 55% density over the SRAMs' height,
+which gives 144 um. Each half of the row then has
+(770 / 2 - 144 / 2 - 20) / 4 = 73 um for each lane's group of 59.4 um,
+after a 20 um zone at the end, and the groups are centred in those slots.
+Each group's centre is then at most 60 um from its partition's centre.
+The partition's ``time_gray`` pins take the middle of its north edge,
+which puts lanes 0 and 7 equally far from the Gray register at the centre
+(about 330 um).
 
 The floorplan scripts find every object by query: SRAMs by their master,
 partitions by their module, ports by their name pattern. Channels, halos and

@@ -89,10 +89,21 @@ proc place_level_pins {} {
   place_ordered_pins $phy bottom 1 [expr {$die_width - 1}]
   place_ordered_pins [bus_bits rec_data 0 255] top 1 [expr {$die_width - 1}]
   set north {}
+  set time_base {}
   foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {$name ni $phy && ![string match rec_data* $name]} { lappend north $name }
+    if {[string match time_gray* $name]} {
+      lappend time_base $name
+    } elseif {$name ni $phy && ![string match rec_data* $name]} {
+      lappend north $name
+    }
   }
   set_io_pin_constraint -region top:* -pin_names $north
+
+  # The Gray time base comes from the tile's centre to every lane within
+  # 400 ps, so its pins take the middle of the edge, which is as near the
+  # centre for lane 0 as for lane 7.
+  set middle [expr {$die_width / 2}]
+  set_io_pin_constraint -region top:[expr {$middle - 12}]-[expr {$middle + 12}] -pin_names $time_base
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1
 }

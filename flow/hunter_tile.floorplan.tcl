@@ -62,26 +62,125 @@ dict for {lane inst} $lane_insts {
   place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0
 }
 
+# Register groups
+# Each lane's writer, read address and half of its pair's side register sit
+# in the lane's SRAM group, and the merge, time base, output FIFO, core reset
+# synchronizer and the read path's tags at the centre. Only registers keep
+# their module's name in the flat netlist.
+proc group_of {name} {
+  global centre_modules
+  set name [string map {\\ {}} $name]
+  if {[regexp {^gen_lane\[(\d)\]\.u_record_writer\.} $name -> lane]} { return $lane }
+  if {[regexp {^u_read_path\.read_address\[(\d)\]} $name -> lane]} { return $lane }
+  if {[regexp {^u_read_path\.gen_pair\[(\d)\]\.word\[(\d+)\]} $name -> pair bit]} {
+    return [expr {2 * $pair + ($bit >= 128)}]
+  }
+  if {[regexp {^u_read_path\.gen_pair} $name]} { return "" }
+  if {[regexp {^u_read_path\.} $name]} { return centre }
+  foreach module $centre_modules {
+    if {[string first "$module." $name] == 0} { return centre }
+  }
+  return ""
+}
+
+proc cell_area {inst} {
+  global dbu
+  set master [$inst getMaster]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# The gates that feed only a group's registers (or its lane's SRAMs) join
+# the group, since the placer would otherwise push them out of its region
+# and stretch every path through them.
+proc absorb_logic {members targets taken} {
+  set inside [dict create]
+  foreach inst [concat $members $targets] { dict set inside [$inst getName] 1 }
+  set absorbed {}
+  set queue $members
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set source "NULL"
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set source [$pin getInst] }
+      }
+      if {$source eq "NULL" || [dict exists $inside [$source getName]] || [dict exists $taken [$source getName]]} continue
+      set master [$source getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|TIE|TAP)} [$master getName]]} continue
+      set local 1
+      foreach out [$source getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        if {[llength [[$out getNet] getBTerms]]} { set local 0 }
+        foreach load [[$out getNet] getITerms] {
+          if {![$load isOutputSignal] && ![dict exists $inside [[$load getInst] getName]]} { set local 0 }
+        }
+      }
+      if {$local} {
+        dict set inside [$source getName] 1
+        lappend absorbed $source
+        lappend queue $source
+      }
+    }
+  }
+  return $absorbed
+}
+
+set group_members [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set key [group_of [$inst getName]]
+  if {$key ne ""} { dict lappend group_members $key $inst }
+}
+set taken [dict create]
+set group_area [dict create]
+foreach key [concat centre [dict keys $sram_insts]] {
+  set targets [expr {$key eq "centre" ? {} : [dict values [dict get $sram_insts $key]]}]
+  set members [dict get $group_members $key]
+  set logic [absorb_logic $members $targets $taken]
+  dict set group_members $key [concat $members $logic]
+  set area 0.0
+  foreach inst [dict get $group_members $key] {
+    dict set taken [$inst getName] 1
+    set area [expr {$area + [cell_area $inst]}]
+  }
+  dict set group_area $key $area
+  puts [format "group %s: %d registers, %d gates, %.0f um2" $key [llength $members] [llength $logic] $area]
+}
+
 # SRAM row
 # Above each partition stand its four slices in two pairs, each pair's pin
-# edges facing a logic column (MY on the west, R0 on the east). Lanes 0 to 3
-# pack from the west end zone and lanes 4 to 7 from the east one, which
-# leaves the gap at the centre for the merge, time base and output FIFO.
-# SRAMs that stand back to back keep a small gap, since place_macro snaps
-# them to the tracks.
+# edges facing a logic column (MY on the west, R0 on the east). The centre
+# gap is sized for its group, and each half of the row spreads its four
+# lane groups evenly between the gap and the end zone, which keeps every
+# group close to its partition. SRAMs that stand back to back keep a small
+# gap, since place_macro snaps them to the tracks.
+set strip_y0 [expr {$margin + $lane_row_top}]
+set strip_y1 [expr {$margin + $core_height}]
+set sram_y [expr {$strip_y1 - $sram_height - ($strip_y1 - $strip_y0 - $sram_height) / 2}]
+set sram_y [snap_down $sram_y $row_height]
+set centre_gap [expr {[dict get $group_area centre] * (1.0 + $placement_growth) / $centre_density / $sram_height}]
+set centre_gap [snap_up $centre_gap $site_width]
 set pair_width [expr {2 * $sram_width + $logic_column + $sram_gap}]
 set group_width [expr {2 * $pair_width}]
-set sram_y [expr {$margin + $core_height - $sram_height - ($core_height - $lane_row_top - $sram_height) / 2}]
-set sram_y [snap_down $sram_y $row_height]
+set slot_width [expr {($core_width / 2 - $centre_gap / 2 - $end_zone) / 4}]
+if {$slot_width < $group_width} {
+  error [format "a centre gap of %.1f um leaves %.1f um for each lane's SRAM group of %.1f um" $centre_gap $slot_width $group_width]
+}
+set group_x [dict create]
 dict for {lane slices} $sram_insts {
   if {$lane < 4} {
-    set group_x [expr {$margin_x + $end_zone + $lane * $group_width}]
+    set slot_x [expr {$margin_x + $end_zone + $lane * $slot_width}]
   } else {
-    set group_x [expr {$margin_x + $core_width - $end_zone - (8 - $lane) * $group_width}]
+    set slot_x [expr {$margin_x + $core_width / 2 + $centre_gap / 2 + ($lane - 4) * $slot_width}]
   }
+  set x0 [snap_down [expr {$slot_x + ($slot_width - $group_width) / 2}] $site_width]
+  dict set group_x $lane $x0
   dict for {slice inst} $slices {
     set pair [expr {$slice / 2}]
-    set x [expr {$group_x + $sram_gap / 2 + $pair * $pair_width}]
+    set x [expr {$x0 + $sram_gap / 2 + $pair * $pair_width}]
     if {$slice % 2} {
       set x [expr {$x + $sram_width + $logic_column}]
       set orientation R0
@@ -91,33 +190,26 @@ dict for {lane slices} $sram_insts {
     place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $sram_y] -orientation $orientation
   }
 }
-set centre_gap [expr {$core_width - 2 * $end_zone - 8 * $group_width}]
-puts [format "SRAM row: groups of %.2f um, centre gap %.2f um" $group_width $centre_gap]
+puts [format "SRAM row: groups of %.2f um in slots of %.2f um, centre gap %.2f um" $group_width $slot_width $centre_gap]
 
-# Centre logic
-# The registers of the merge, the time base and the output FIFO are held to
-# the centre gap, under the capture port and between the two halves of the
-# SRAM row, and their logic follows them. Only registers keep the module's
-# name in the flat netlist.
+# Regions
+# The placer keeps every other cell out of a region, so the regions cover
+# only the SRAMs' height. The rows above and below stay free for the port
+# buffers and the repeaters of the nets along the strip.
+proc make_region {name x0 y0 x1 y1 members} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+}
+
 set centre_x0 [expr {$margin_x + ($core_width - $centre_gap) / 2}]
-set centre_x1 [expr {$centre_x0 + $centre_gap}]
-set centre_y0 [expr {$margin + $lane_row_top}]
-set centre_y1 [expr {$margin + $core_height}]
-set region [odb::dbRegion_create $block centre]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {int($centre_x0 * $dbu)}] [expr {int($centre_y0 * $dbu)}] \
-  [expr {int($centre_x1 * $dbu)}] [expr {int($centre_y1 * $dbu)}]
-set group [odb::dbGroup_create $region centre]
-foreach module $centre_modules {
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string first "$module." [$inst getName]] == 0} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} { error "no cells of $module for the centre region" }
-  puts "centre region: $module, $members cells"
+set band_y1 [expr {$sram_y + $sram_height}]
+make_region centre $centre_x0 $sram_y [expr {$centre_x0 + $centre_gap}] $band_y1 [dict get $group_members centre]
+dict for {lane x0} $group_x {
+  make_region lane$lane $x0 $sram_y [expr {$x0 + $group_width}] $band_y1 [dict get $group_members $lane]
 }
 
 # Grid: rails on M1 and M2, M5 straps over the top's own rows and SRAMs,

@@ -18,7 +18,9 @@ set sram_master fakeregfile_128x64
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # Floorplan
-set lane_pitch 80.0
+# The PHY's lane pitch, an eighth of the tile's width at 5.5:1 for the
+# measured areas
+set lane_pitch 96.0
 set lane_channel 1.0
 # Rows keep this far from a macro, the SRAMs' keep-out for their pin access
 set macro_halo 1.0
@@ -45,13 +47,15 @@ if {$level eq "hunter_lane"} {
   set port_strip 3.0
   set min_strip_height 34.5
   # Logic column between the pin edges of an SRAM pair, which holds a lane's
-  # writer and read address flops, and the free zone at the west end (APB,
-  # scan). The rest of the strip's width is the centre gap (merge, time
-  # base, output FIFO), about 120 um with these values.
+  # writer and read address flops, and the free zone at each end (APB and
+  # scan at the west end).
   set logic_column 12.0
   set sram_gap 1.0
   set end_zone 20.0
-  set centre_modules {u_merge u_time_base u_capture_output}
+  # The centre gap holds these and the logic that only they read, at the
+  # density below.
+  set centre_modules {u_merge u_time_base u_capture_output u_core_reset_sync}
+  set centre_density 0.55
   set bump_pitch 50.0
 }
 

@@ -256,7 +256,7 @@ if {$level ne $lane_master} {
   verdict [expr {[llength $far] == 0}] "each SRAM above its own partition" [expr {[llength $far] ? [lrange $far 0 3] : "32"}]
 }
 
-# Centre logic inside its region
+# Grouped cells inside their regions
 if {$level ne $lane_master} {
   set outside 0
   set members 0
@@ -268,7 +268,7 @@ if {$level ne $lane_master} {
       if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} { incr outside }
     }
   }
-  verdict [expr {$members > 0 && $outside == 0}] "centre modules in the centre gap" "$members registers, $outside outside"
+  verdict [expr {$members > 0 && $outside == 0}] "grouped cells inside their regions" "$members cells, $outside outside"
 }
 
 # Scan chains, traced from the scan inputs through the flops' SI pins
