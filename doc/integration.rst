@@ -27,7 +27,7 @@ minimum budget is 0.
 Interface       Pins                                         Place              Clock           Budget
 =============== ============================================ ================== =============== ======================
 PHY, lane i     ``lane_rclk_<i>``, ``lane_rst_n_<i>``,       south edge, under  ``lane_rclk_i`` input 620 ps
-                ``lane_rx_data_<i>[39:0]``,                  lane i at an 80 um
+                ``lane_rx_data_<i>[39:0]``,                  lane i at a 96 um
                 ``lane_rx_rate_<i>[1:0]``                    pitch, lane 0
                                                              westmost, in bit
                                                              order
@@ -46,7 +46,7 @@ test            ``scan_clk``, ``test_mode``, ``scan_en``,    west end           
                 ``scan_in[35:0]``, ``scan_out[35:0]``                                           4,500 ps in shift
 =============== ============================================ ================== =============== ======================
 
-The PHY's lane pitch must match the tile's partition pitch of 80 um, and its
+The PHY's lane pitch must match the tile's partition pitch of 96 um, and its
 lanes must come in the tile's order. ``test_mode`` and ``scan_en`` are
 static and must be 0 in function mode.
 

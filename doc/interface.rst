@@ -377,24 +377,24 @@ APB transfers take one wait state: ``apb_pready`` rises in the second
 access cycle. An address that is not listed reads 0 and returns
 ``apb_pslverr``. Writes to read-only registers are ignored without error.
 
-======= =============== ==== =========== ======================================================
-Offset  Name            Type Reset       Fields
-======= =============== ==== =========== ======================================================
-0x000   ID              RO   0x48434150  identification
-0x004   LANE_ENABLE     RW   0x00        [7:0] lane enables
-0x008   FILTER          RW   0x07        [0] frames, [1] primitives, [2] runs are accepted;
-                                         [3] frames with a CRC error, [4] records with a code
-                                         error are rejected
-0x00C   STALL           W1C  0x00        [7:0] stalled lanes; write 1 to clear
-0x020+4i LANE_CTRL_i    RW   0x0000      [1] rate override, [3:2] rate, [4] record primitives,
-                                         [5] count repeats, [23:8] primitive class mask
-0x040+4i LANE_STATUS_i  RO   0           [0] locked, [2:1] rate in use, [15:8] RS corrected
-                                         codewords, [23:16] RS uncorrectable codewords,
-                                         [31:24] code errors; counters saturate, clear on lane
-                                         reset
-0x060+4i LANE_DROPS_i   RO   0           [15:0] lost records, [31:16] filtered records;
-                                         saturating, clear on core reset
-======= =============== ==== =========== ======================================================
+======== =============== ==== =========== ======================================================
+Offset   Name            Type Reset       Fields
+======== =============== ==== =========== ======================================================
+0x000    ID              RO   0x48434150  identification
+0x004    LANE_ENABLE     RW   0x00        [7:0] lane enables
+0x008    FILTER          RW   0x07        [0] frames, [1] primitives, [2] runs are accepted;
+                                          [3] frames with a CRC error, [4] records with a code
+                                          error are rejected
+0x00C    STALL           W1C  0x00        [7:0] stalled lanes; write 1 to clear
+0x020+4i LANE_CTRL_i     RW   0x0000      [1] rate override, [3:2] rate, [4] record primitives,
+                                          [5] count repeats, [23:8] primitive class mask
+0x040+4i LANE_STATUS_i   RO   0           [0] locked, [2:1] rate in use, [15:8] RS corrected
+                                          codewords, [23:16] RS uncorrectable codewords,
+                                          [31:24] code errors; counters saturate, clear on lane
+                                          reset
+0x060+4i LANE_DROPS_i    RO   0           [15:0] lost records, [31:16] filtered records;
+                                          saturating, clear on core reset
+======== =============== ==== =========== ======================================================
 
 The lane settings word (``cfg_data``) is LANE_CTRL_i[23:1] shifted to bits
 [23:1] with LANE_ENABLE[i] in bit 0. With the rate override set the lane

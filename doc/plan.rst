@@ -352,22 +352,21 @@ Outline and partitions
 
 The tile sits between the PHY row to the south and the capture memory
 writer to the north, which makes it about 5.5 times as wide as it is tall.
-74,600 um2 at 5.5:1 gives 640.5 x 116.5 um, and we take 640 x 117 um.
+The first estimate, 74,600 um2 at 5.5:1, gave 640 x 117 um with partitions
+of 79 x 78 um at an 80 um pitch. The measured areas moved both, and the
+derivation under "Lane pitch and outline" below replaces it.
 
 ================ ========================== ======================================
 Region           Size                       Contents
 ================ ========================== ======================================
-port strip       640 x 3 um, south          port buffers of the PHY pins
-partitions       8 of 79 x 78 um, pitch 80  lanes 0 to 7, west to east, 1 um
+port strip       770 x 3 um, south          port buffers of the PHY pins
+partitions       8 of 95 x 94 um, pitch 96  lanes 0 to 7, west to east, 1 um
                  um                         channels
-buffer strip     640 x 36 um, north         32 SRAMs in one row and the top's logic
+buffer strip     770 x 40 um, north         32 SRAMs in one row and the top's logic
 ================ ========================== ======================================
 
-A partition of 6,200 um2 at a pitch of 80 um with a 1 um channel is 79 um
-wide and 78.5 um tall, and we take 78 um (6,162 um2, which puts 3,600 um2 of
-cells at about 58%). The channels are well under the 10 um limit, because
-the top routes over the partitions on M6 and M7 and needs no room between
-them.
+The channels are well under the 10 um limit, because the top routes over
+the partitions on M6 and M7 and needs no room between them.
 
 Strip height against the SRAM height
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
