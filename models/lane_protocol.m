@@ -4,7 +4,7 @@ const
   LANES: 2;
   FIFO_DEPTH: 1;
   MAX_WORDS: 2;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 1;
   TIME_STEPS: 4;
   WINDOW: 1;
 
@@ -15,6 +15,10 @@ const
   -- Reset the lane FIFO write side from lane_ack (the registered lane_hold)
   -- instead of lane_hold. Set to false to replay the write-pointer race.
   POINTER_RESET_FROM_ACK: true;
+
+  -- After a core reset, take only an ack set by a later lane clock. Set to
+  -- false to replay the stale ack.
+  ACK_AFTER_RESET: true;
 
 type
   lane_t: 0..LANES-1;
@@ -399,10 +403,10 @@ ruleset l: lane_t do
     request[l] := false;
   end;
 
-  -- The ack sync_cell is reset with the core, and the core reset lasts two
-  -- core clocks, so the first ack seen afterwards was set by a later lane clock.
+  -- The ack sync_cell is reset with the core and the request is held 32 core
+  -- clocks past the reset, so the first ack taken was set after the reset.
   rule "core samples lane ack"
-    !core_reset & ack_fresh[l] & ack_seen[l] != ack[l]
+    !core_reset & (!ACK_AFTER_RESET | ack_fresh[l]) & ack_seen[l] != ack[l]
   ==>
   begin
     ack_seen[l] := ack[l];

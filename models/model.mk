@@ -1,0 +1,29 @@
+# Murphi models of the record protocol and the writer and merge pipeline
+
+MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODELS := lane_protocol writer_merge
+
+.PHONY: model model-tools
+.PRECIOUS: $(BUILD)/%.c $(BUILD)/%.verifier
+model: $(MODELS:%=$(BUILD)/%.log)
+
+model-tools:
+	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
+
+$(BUILD)/%.c: $(MODEL_DIR)/%.m | model-tools
+	mkdir -p $(BUILD)
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# The verifier exits non-zero on a failed assertion, invariant or deadlock.
+# The log is kept only when the run ends with no error.
+$(BUILD)/%.log: $(BUILD)/%.verifier
+	/usr/bin/time -f 'run time %e s' $< > $@.run 2>&1 || { tail -n 60 $@.run; exit 1; }
+	grep -q 'No error found' $@.run || { tail -n 60 $@.run; exit 1; }
+	grep -v 'states explored in' $@.run > $@
+	rm -f $@.run
+	grep -A3 'State Space Explored' $@
