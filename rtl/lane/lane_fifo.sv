@@ -36,6 +36,7 @@ module lane_fifo
   logic [DEPTH-1:0][WORD_BITS-1:0] row_word;
 
   logic                    fifo_reset_request;
+  logic [5:0]              request_age;
   logic                    request_lane;
   logic                    lane_ack;
   logic                    ack_core;
@@ -51,10 +52,22 @@ module lane_fifo
   logic [POINTER_BITS-1:0] write_gray_core;
 
   // Reset handshake, core side
+  // The request stays up for at least 32 core clocks after the core reset,
+  // longer than four 6G lane clocks and the synchronizer, so that an
+  // acknowledge left over from an earlier handshake cannot end it before the
+  // lane has seen it.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      request_age <= '0;
+    end else if (!request_age[5]) begin
+      request_age <= request_age + 6'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       fifo_reset_request <= 1'b1;
-    end else if (ack_core) begin
+    end else if (ack_core && request_age[5]) begin
       fifo_reset_request <= 1'b0;
     end
   end
