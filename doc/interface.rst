@@ -295,6 +295,17 @@ eight oldest committed headers (start, length, stamp) are kept in flops. When
 more records are committed, the writer reads their headers back from the
 buffer, on the lane's read port in cycles that the merge leaves free.
 
+The read pointer moves past a record only when the record's last word
+has left the SRAM, never when its address is issued, so the writer cannot
+reuse a word that is still being read. A committed header goes straight
+into the flop queue only when no other committed header waits in the
+buffer and no refill read is in flight. Each lane has at most one refill
+read in flight, and the merge's reads go first. While a lane's flop queue
+is empty and a committed header waits in its buffer, the lane's bound is
+the stamp of the last record that it released, which no later record of
+the lane can be older than, so other lanes' strictly older records still
+leave and the rest wait for the refill.
+
 A record is dropped, the write pointer returning to the commit pointer,
 when:
 
@@ -310,7 +321,8 @@ the drop flag and the number lost. Filtered records are counted in
 
 After a reset, a stall, a clear of a stall or an enable, the writer takes no
 entry of the lane until it has seen a marker (kind 2) or a header, which it
-discards. The merge takes the lane's marker bound back at its first marker.
+discards. An abort header that ends a record with no data word is
+discarded without a drop. The merge takes the lane's marker bound back at its first marker.
 
 A lane whose record port carries no entry for 256 core cycles is flagged
 stalled, its open record is dropped, and its later entries are discarded
@@ -364,6 +376,11 @@ Reset alone               Effect
 ========================= ============================================================
 
 The lane FIFO's two sides reset together by a handshake. The core side
+raises its request on its own reset and keeps it for at least 32 core
+clocks after the reset ends, so that an acknowledge left over from an
+earlier handshake cannot end it. The lane side clears its write pointer
+one lane clock after it acknowledges, so that the core side is already in
+reset when the cleared pointer reaches it. The core side
 holds its read side empty from its own reset until the lane side has shown,
 through a synchronized acknowledge, that it has emptied its write side. A
 lane reset is seen by the core side through the same acknowledge. A lane
