@@ -1,0 +1,78 @@
+`timescale 1ns/1ps
+// APB requester with the timing checks of the register interface
+module apb_driver (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  output logic        apb_psel,
+  output logic        apb_penable,
+  output logic        apb_pwrite,
+  output logic [11:0] apb_paddr,
+  output logic [31:0] apb_pwdata,
+  input  logic [31:0] apb_prdata,
+  input  logic        apb_pready,
+  input  logic        apb_pslverr
+);
+  int transfers;
+
+  initial begin
+    transfers = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+  end
+
+  // No transfer completes while the register bank is in reset
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n && apb_pready) bench_report::fail("apb_pready high during APB reset");
+  end
+
+  // One transfer. With at_once the setup phase starts now rather than at the next falling edge, and
+  // after_reset allows extra wait states while the reset synchronizer releases.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, input bit at_once = 0,
+                          input bit after_reset = 0);
+    int waits;
+    if (!at_once) @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > 16) begin
+        bench_report::fail($sformatf("APB transfer to %03h never completed", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (!after_reset && waits != 1) begin
+      bench_report::fail($sformatf("APB transfer to %03h completed after %0d wait states, expected one", address, waits));
+    end
+    @(negedge apb_clk);
+    apb_psel = 0;
+    apb_penable = 0;
+    transfers++;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    transfer(1, address, data, unused, error);
+    if (error) bench_report::fail($sformatf("apb_pslverr on a write to %03h", address));
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    transfer(0, address, 32'h0, data, error);
+    if (error) bench_report::fail($sformatf("apb_pslverr on a read of %03h", address));
+  endtask
+endmodule

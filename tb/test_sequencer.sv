@@ -1,0 +1,1131 @@
+`timescale 1ns/1ps
+// Test sequences, one for each +test=NAME
+module test_sequencer (
+  input  logic        core_clk,
+  input  logic        apb_clk,
+  input  logic        scan_clk,
+  input  logic [7:0]  lane_rclk,
+  output logic        core_rst_n,
+  output logic        apb_rst_n,
+  output logic [7:0]  lane_rst_n,
+  output logic        test_mode,
+  output logic        scan_en,
+  output logic [35:0] scan_in,
+  output logic        apb_psel,
+  output logic        apb_penable,
+  output logic        apb_pwrite,
+  output logic [11:0] apb_paddr,
+  output logic [31:0] apb_pwdata,
+  input  logic [31:0] apb_prdata,
+  input  logic        apb_pready,
+  input  logic        apb_pslverr
+);
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] ENABLE_ADDRESS = 12'h004;
+  localparam logic [11:0] FILTER_ADDRESS = 12'h008;
+  localparam logic [11:0] STALL_ADDRESS = 12'h00C;
+  localparam logic [31:0] ID_VALUE = 32'h48434150;
+
+  localparam int CODING_6G = 0;
+  localparam int CODING_12G = 1;
+  localparam int CODING_24G = 2;
+
+  // Time for a register write to reach the core and the lanes, with margin
+  localparam realtime SETTLE = 300.0;
+
+  // Lane control words
+  localparam logic [23:0] RECORD = 24'h000010;
+  localparam logic [23:0] COUNT = 24'h000020;
+  localparam logic [23:0] SAS_MASK = 24'h700100;
+  localparam logic [23:0] SATA_MASK = 24'h0E0100;
+
+  apb_driver u_apb (
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  capture_scoreboard scoreboard;
+  capture_control    capture;
+  rs_codec           codec;
+  traffic_source     sources[8];
+  lane_stream        streams[8];
+  string             test_name;
+  longint unsigned   seed;
+  realtime           watchdog_ns;
+  logic [23:0]       ctrl_setting[8];
+  logic [7:0]        stall_expected;
+  bit                capturing[8];
+  bit                counts_checked[8];
+  int                base_code[8];
+  int                base_corrected[8];
+  int                base_failed[8];
+  bit                scan_noise;
+  bench_random       noise;
+
+  initial begin
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    lane_rst_n = 8'h00;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    scan_noise = 0;
+    stall_expected = 8'h00;
+    foreach (capturing[i]) capturing[i] = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "traffic_12g";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    watchdog_ns = 150000.0;
+    build();
+    scoreboard.verbose = $test$plusargs("verbose");
+    fork
+      watchdog();
+    join_none
+    bench_report::note($sformatf("test %s, seed %0d, core clock %0.3f ns", test_name, seed, bench_time::core_period));
+    case (test_name)
+      "traffic_6g":  run_traffic_6g();
+      "traffic_12g": run_traffic_12g();
+      "traffic_24g": run_traffic_24g();
+      "workload":    run_workload();
+      "reset_core":  run_reset_core();
+      "reset_lane":  run_reset_lane();
+      "reset_apb":   run_reset_apb();
+      "overflow":    run_overflow();
+      "filters":     run_filters();
+      "stall":       run_stall();
+      "rate_change": run_rate_change();
+      default: begin
+        bench_report::fail($sformatf("unknown test %s", test_name));
+        verdict();
+      end
+    endcase
+  end
+
+  // Scan inputs toggle with test_mode low, where they must do nothing
+  always @(negedge scan_clk) begin
+    if (scan_noise) scan_in <= {noise.word(), noise.word()};
+  end
+
+  // ---------------------------------------------------------------------------------------------------------
+  // Set-up
+
+  function void build();
+    codec = new();
+    scoreboard = new();
+    capture = new(seed);
+    noise = new(seed + 5);
+    capture.mode = capture_control::READY;
+    foreach (sources[i]) begin
+      sources[i] = new(i, seed);
+      streams[i] = new(i, sources[i], scoreboard, codec, seed);
+      bench_registry::streams[i] = streams[i];
+      ctrl_setting[i] = 24'h0;
+      counts_checked[i] = 1;
+    end
+    bench_registry::scoreboard = scoreboard;
+    bench_registry::capture = capture;
+    self_tests();
+  endfunction
+
+  // Self-tests of the bench's coders
+  function void self_tests();
+    encoder_8b10b encoder;
+    bench_random random;
+    int disparity, symbols[30];
+    int seen[int];
+    random = new(seed + 11);
+
+    if (!scoreboard.order.self_test()) bench_report::fail("stamp comparison across the 2^48 wrap");
+    else bench_report::note("stamp order across the 2^48 wrap of the time base checked in the scoreboard");
+
+    // 8b/10b code table and disparity
+    encoder = new();
+    for (int control = 0; control < 2; control++) begin
+      for (int value = 0; value < 256; value++) begin
+        if (control && value != 8'hBC && value != 8'h7C) continue;
+        for (int start = 0; start < 2; start++) begin
+          logic [9:0] code;
+          encoder.positive = start[0];
+          code = encoder.encode(value[7:0], control[0]);
+          if (seen.exists(code) && seen[code] != control * 256 + value) bench_report::fail($sformatf("8b/10b code %03h used twice", code));
+          seen[code] = control * 256 + value;
+          if (code == encoder_8b10b::violation()) bench_report::fail("8b/10b violation pattern is a valid code");
+        end
+      end
+    end
+    encoder.positive = 0;
+    disparity = -1;
+    for (int k = 0; k < 4096; k++) begin
+      logic [9:0] code;
+      logic [31:0] value;
+      bit control;
+      value = random.word();
+      control = random.percent(5);
+      if (control) value[7:0] = value[8] ? 8'hBC : 8'h7C;
+      code = encoder.encode(value[7:0], control);
+      disparity += 2 * encoder_8b10b::ones(code) - 10;
+      if (disparity != -1 && disparity != 1) begin
+        bench_report::fail("8b/10b running disparity out of bounds");
+        break;
+      end
+      if ((disparity > 0) != encoder.positive) bench_report::fail("8b/10b disparity state disagrees with the code");
+    end
+
+    // RS encoder and the two-error test
+    for (int k = 0; k < 20; k++) begin
+      int s[4], word[30];
+      int first, second;
+      for (int j = 0; j < 26; j++) symbols[j] = random.range(0, 1023);
+      codec.encode(symbols);
+      codec.syndromes(symbols, s);
+      if (s[0] != 0 || s[1] != 0 || s[2] != 0 || s[3] != 0) bench_report::fail("RS encoder gives nonzero syndromes");
+      word = symbols;
+      first = random.range(0, 14);
+      second = random.range(15, 29);
+      word[first] = word[first] ^ random.range(1, 1023);
+      word[second] = word[second] ^ random.range(1, 1023);
+      if (!codec.within_two(word)) bench_report::fail("RS test misses a two-error word");
+    end
+  endfunction
+
+  function realtime lane_period(int lane, int coding);
+    realtime base;
+    base = coding == CODING_24G ? 1.777 : (coding == CODING_12G ? 3.333 : 6.667);
+    // Spread spectrum slows the recovered clock by up to 5,000 ppm, and each lane sits elsewhere in that range
+    return base * (1.0 + 0.0007 * lane);
+  endfunction
+
+  function void set_line(int lane, int coding, bit sata, int offset, int port_rate = -1);
+    streams[lane].set_line(coding, port_rate < 0 ? coding[1:0] : port_rate[1:0], lane_period(lane, coding), offset);
+    sources[lane].set_sata(sata);
+    sources[lane].avoid_k_bytes = coding == CODING_24G;
+    ctrl_setting[lane] = sata ? (RECORD | SATA_MASK) : (RECORD | SAS_MASK);
+  endfunction
+
+  function void sas_traffic(int lane, int gap_min = 10, int gap_max = 40);
+    traffic_source source;
+    source = sources[lane];
+    source.primitives = '{traffic_source::ACK, traffic_source::NAK, traffic_source::RRDY};
+    source.frame_percent = 70;
+    source.frame_min = 3;
+    source.frame_max = 60;
+    source.gap_min = gap_min;
+    source.gap_max = gap_max;
+    source.other_percent = 25;
+    source.crc_error_percent = 6;
+    source.code_error_percent = streams[lane].coding == CODING_24G ? 0 : 6;
+    source.pause_percent = 15;
+    source.pause_min = 2;
+    source.pause_max = 54;
+    source.long_pause_percent = 20;
+  endfunction
+
+  function void sata_traffic(int lane, int gap_min = 10, int gap_max = 40);
+    sas_traffic(lane, gap_min, gap_max);
+    sources[lane].primitives = '{traffic_source::R_OK, traffic_source::R_ERR, traffic_source::R_RDY};
+    sources[lane].pause_percent = 25;
+  endfunction
+
+  function void traffic_on(logic [7:0] lanes);
+    foreach (sources[i]) if (lanes[i]) sources[i].active = 1;
+  endfunction
+
+  function void traffic_off(logic [7:0] lanes);
+    foreach (sources[i]) if (lanes[i]) sources[i].active = 0;
+  endfunction
+
+  function logic [1:0] rate_in_use(int lane);
+    if (ctrl_setting[lane][hunter_pkg::CFG_RATE_OVERRIDE]) return ctrl_setting[lane][hunter_pkg::CFG_RATE_LSB +: 2];
+    return streams[lane].port_rate;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------
+  // Registers
+
+  function logic [11:0] ctrl_address(int lane);
+    return 12'h020 + 12'(4 * lane);
+  endfunction
+
+  function logic [11:0] status_address(int lane);
+    return 12'h040 + 12'(4 * lane);
+  endfunction
+
+  function logic [11:0] drops_address(int lane);
+    return 12'h060 + 12'(4 * lane);
+  endfunction
+
+  // Register write, followed by the model
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [7:0] old_enable;
+    logic [23:0] old_ctrl[8];
+    old_enable = scoreboard.registers.lane_enable;
+    old_ctrl = scoreboard.registers.lane_ctrl;
+    u_apb.write(address, data);
+    if (address == ENABLE_ADDRESS) begin
+      scoreboard.registers.lane_enable = data[7:0];
+      foreach (old_ctrl[i]) begin
+        if (old_enable[i] == data[i]) continue;
+        scoreboard.lanes[i].settings_change(old_ctrl[i], old_enable[i], SETTLE);
+        if (data[i]) scoreboard.taken_back(i);
+        else scoreboard.left_out(i);
+      end
+    end else if (address == FILTER_ADDRESS) begin
+      scoreboard.registers.filter = data[7:0];
+      foreach (scoreboard.lanes[i]) begin
+        lane_window window;
+        window = scoreboard.open_window(i, lane_window::FILTER, "filter change");
+        window.close($realtime + SETTLE);
+      end
+    end else if (address >= 12'h020 && address < 12'h040) begin
+      int lane;
+      lane = (address - 12'h020) / 4;
+      scoreboard.registers.lane_ctrl[lane] = data[23:0];
+      ctrl_setting[lane] = data[23:0];
+      scoreboard.lanes[lane].settings_change(old_ctrl[lane], old_enable[lane], SETTLE);
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] value;
+    u_apb.read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      bench_report::fail($sformatf("register %03h reads %08h, expected %08h", address, value & mask, expected & mask));
+    end
+  endtask
+
+  // ID, unlisted addresses and read-only writes
+  task automatic register_basics();
+    logic [31:0] value;
+    bit error;
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    u_apb.transfer(0, 12'h010, 32'h0, value, error);
+    if (!error || value != 0) bench_report::fail($sformatf("unlisted address 010: data %08h, pslverr %0d", value, error));
+    u_apb.transfer(0, 12'hFFC, 32'h0, value, error);
+    if (!error || value != 0) bench_report::fail($sformatf("unlisted address FFC: data %08h, pslverr %0d", value, error));
+    u_apb.transfer(1, 12'h0A0, 32'h1234, value, error);
+    if (!error) bench_report::fail("write to unlisted address 0A0 gave no pslverr");
+    u_apb.transfer(1, ID_ADDRESS, 32'h0, value, error);
+    if (error) bench_report::fail("write to the read-only ID register gave pslverr");
+    reg_expect(ID_ADDRESS, ID_VALUE);
+    reg_expect(FILTER_ADDRESS, 32'h07, 32'h1F);
+    reg_expect(ENABLE_ADDRESS, 32'h00, 32'hFF);
+  endtask
+
+  task automatic read_status_base(input int lane);
+    logic [31:0] status;
+    u_apb.read(status_address(lane), status);
+    base_code[lane] = status[31:24];
+    base_corrected[lane] = status[15:8];
+    base_failed[lane] = status[23:16];
+    streams[lane].clear_counts();
+  endtask
+
+  task automatic wait_locked(input logic [7:0] lanes, input realtime timeout);
+    logic [7:0] locked;
+    realtime limit;
+    locked = 0;
+    limit = $realtime + timeout;
+    while ((locked & lanes) != lanes && $realtime < limit) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [31:0] status;
+        if (!lanes[i] || locked[i]) continue;
+        u_apb.read(status_address(i), status);
+        if (status[0] && status[2:1] == rate_in_use(i)) locked[i] = 1;
+      end
+      if ((locked & lanes) != lanes) #200;
+    end
+    if ((locked & lanes) != lanes) begin
+      bench_report::fail($sformatf("lanes %08b did not lock within %0.0f ns", lanes & ~locked, timeout));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic release_core();
+    @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic assert_core();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    bench_time::epoch++;
+    bench_time::core_cycle = 0;
+  endtask
+
+  task automatic release_lane(input int lane);
+    if (streams[lane].stopped) #1;
+    else @(negedge lane_rclk[lane]);
+    lane_rst_n[lane] = 1;
+  endtask
+
+  // Bring-up
+  task automatic bring_up(input logic [7:0] enable, input logic [7:0] filter, input realtime lock_time = 20000.0);
+    logic [23:0] wanted[8];
+    wanted = ctrl_setting;
+    // SATA lanes lock on ALIGN, so ALIGN is their idle until then
+    foreach (sources[i]) if (sources[i].sata) sources[i].filler = traffic_source::ALIGN;
+    bench_registry::ready = 1;
+    #40;
+    @(negedge apb_clk);
+    apb_rst_n = 1;
+    release_core();
+    for (int i = 0; i < 8; i++) release_lane(i);
+    repeat (3) @(posedge apb_clk);
+
+    // Primitives are recorded only once the lanes have locked, because a lane that has just found its
+    // block boundary may decode a few idle dwords wrongly
+    register_basics();
+    for (int i = 0; i < 8; i++) reg_write(ctrl_address(i), {8'h0, wanted[i] & ~(RECORD | COUNT)});
+    reg_write(FILTER_ADDRESS, {24'h0, filter});
+    reg_write(ENABLE_ADDRESS, {24'h0, enable});
+    reg_expect(ENABLE_ADDRESS, {24'h0, enable});
+    wait_locked(enable, lock_time);
+    foreach (sources[i]) if (sources[i].sata) sources[i].filler = traffic_source::SYNC;
+    for (int i = 0; i < 8; i++) reg_write(ctrl_address(i), {8'h0, wanted[i]});
+    for (int i = 0; i < 8; i++) reg_expect(ctrl_address(i), {8'h0, wanted[i]} & 32'hFFFF3E);
+    #(SETTLE);
+
+    start_capture(enable);
+  endtask
+
+  // The model starts on each lane at a marked dword. A lane that counts repeats is inside a run of its idle
+  // by now, so its mark is a data dword, which ends that run.
+  task automatic start_capture(input logic [7:0] lanes);
+    realtime limit;
+    bit started;
+    for (int i = 0; i < 8; i++) begin
+      if (!lanes[i]) continue;
+      read_status_base(i);
+      sources[i].push_capture_mark(ctrl_setting[i][hunter_pkg::CFG_COUNT_REPEATS]);
+      capturing[i] = 1;
+    end
+    limit = $realtime + 2000.0;
+    do begin
+      #20;
+      started = 1;
+      for (int i = 0; i < 8; i++) if (lanes[i] && !scoreboard.lanes[i].capturing) started = 0;
+    end while (!started && $realtime < limit);
+    if (!started) bench_report::fail("a lane never sent its first watched dword");
+    for (int i = 0; i < 8; i++) if (lanes[i]) streams[i].inject = 1;
+  endtask
+
+  // Lane reset alone, with PHY words in the first lane clock after the release
+  // With exact_loss the lane's open record is known to have reached the top, which must count it
+  task automatic lane_reset(input int lane, input realtime length, input bit exact_loss = 0);
+    lane_window window;
+    logic [7:0] one;
+    one = 8'h01 << lane;
+    scoreboard.lanes[lane].abort_open(exact_loss);
+    window = scoreboard.open_window(lane, lane_window::VANISH, "lane reset");
+    scoreboard.left_out(lane);
+    streams[lane].inject = 0;
+    @(negedge lane_rclk[lane]);
+    lane_rst_n[lane] = 0;
+    if (sources[lane].sata) begin
+      sources[lane].active = 0;
+      sources[lane].flush();
+    end
+    #(length);
+    release_lane(lane);
+    if (sources[lane].sata) sources[lane].push_filler(16, traffic_source::ALIGN);
+    streams[lane].clear_counts();
+    #(200 * streams[lane].period);
+    wait_locked(one, 20000.0);
+    #500;
+    read_status_base(lane);
+    streams[lane].inject = 1;
+    window.close($realtime + SETTLE);
+    scoreboard.taken_back(lane);
+    bench_report::note($sformatf("lane %0d reset for %0.0f ns and locked again", lane, length));
+  endtask
+
+  // Core reset alone, with cap_tready high in the first cycle after the release
+  task automatic core_reset(input realtime length, input realtime settle, output lane_window windows[8]);
+    capture_control_ready();
+    assert_core();
+    scoreboard.core_reset_begin(windows);
+    #(length);
+    release_core();
+    scoreboard.core_reset_end();
+    foreach (windows[i]) windows[i].close($realtime + settle);
+    bench_report::note($sformatf("core reset for %0.0f ns", length));
+  endtask
+
+  function void capture_control_ready();
+    capture.mode = capture_control::READY;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------
+  // Traffic helpers
+
+  task automatic drain_source(input int lane, input realtime timeout = 20000.0);
+    realtime limit;
+    sources[lane].active = 0;
+    limit = $realtime + timeout;
+    while (sources[lane].queue.size() > 0 && $realtime < limit) #50;
+    if (sources[lane].queue.size() > 0) bench_report::fail($sformatf("lane %0d never sent its queued dwords", lane));
+  endtask
+
+  // End-to-end latency on a quiet tile
+  task automatic latency_probe(input logic [7:0] lanes);
+    capture.mode = capture_control::READY;
+    for (int i = 0; i < 8; i++) if (lanes[i]) drain_source(i);
+    #1500;
+    for (int i = 0; i < 8; i++) begin
+      realtime limit;
+      if (!lanes[i]) continue;
+      scoreboard.lanes[i].latency_probe = 1;
+      sources[i].push_frame(8);
+      limit = $realtime + 1500.0;
+      while (scoreboard.lanes[i].latency_samples == 0 && $realtime < limit) #20;
+      #100;
+      scoreboard.lanes[i].latency_probe = 0;
+      if (scoreboard.lanes[i].latency_samples == 0) bench_report::fail($sformatf("lane %0d latency probe gave no record", i));
+    end
+  endtask
+
+  // Starts a long frame on a quiet lane and returns once count of its dwords have been sent
+  task automatic frame_under_way(input int lane, input int length, input int count);
+    realtime limit;
+    drain_source(lane);
+    #(300 * streams[lane].period);
+    sources[lane].push_frame(length);
+    limit = $realtime + 20000.0;
+    while ((scoreboard.lanes[lane].frame == null || scoreboard.lanes[lane].frame.count() < count) && $realtime < limit) #1;
+    if ($realtime >= limit) bench_report::fail($sformatf("lane %0d never sent its long frame", lane));
+  endtask
+
+  function int hold_dwords(int lane, realtime length);
+    return int'(length / streams[lane].period);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------
+  // End of a run
+
+  task automatic finish_run();
+    realtime limit;
+    bit done;
+    traffic_off(8'hFF);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    for (int i = 0; i < 8; i++) streams[i].inject = 0;
+    capture.mode = capture_control::READY;
+
+    // Repeat counting off, so every lane ends quiet
+    for (int i = 0; i < 8; i++) begin
+      logic [23:0] quiet;
+      logic [3:0] idle_class;
+      idle_class = lane_model::class_of(sources[i].filler);
+      quiet = ctrl_setting[i] & ~COUNT;
+      quiet[hunter_pkg::CFG_PRIM_MASK_LSB + idle_class] = 1'b0;
+      quiet[hunter_pkg::CFG_PRIM_MASK_LSB + hunter_pkg::PRIM_ALIGN] = 1'b0;
+      if (quiet != ctrl_setting[i]) begin
+        bench_report::note($sformatf("lane %0d stops counting repeats", i));
+        reg_write(ctrl_address(i), {8'h0, quiet});
+      end
+    end
+    #(SETTLE);
+
+    // A run that was open when counting stopped goes on until another dword ends it
+    for (int i = 0; i < 8; i++) begin
+      if (lane_model::class_of(sources[i].filler) != hunter_pkg::PRIM_OTHER && capturing[i] &&
+          scoreboard.lanes[i].candidate != null) sources[i].push_data(32'h1234_5678);
+    end
+    #800.0;
+
+    // Last frames
+    for (int i = 0; i < 8; i++) begin
+      if (capturing[i] && scoreboard.registers.lane_enable[i] && !streams[i].stopped) sources[i].push_frame(6);
+    end
+    limit = $realtime + 30000.0;
+    do begin
+      #200;
+      done = 1;
+      for (int i = 0; i < 8; i++) begin
+        if (!capturing[i] || !scoreboard.registers.lane_enable[i]) continue;
+        if (sources[i].queue.size() > 0 || scoreboard.lanes[i].captured.size() > 0 || scoreboard.lanes[i].units.size() > 0) done = 0;
+      end
+    end while (!done && $realtime < limit && bench_report::errors == 0);
+    if (!done && bench_report::errors == 0) begin
+      for (int i = 0; i < 8; i++) begin
+        if (capturing[i] && scoreboard.lanes[i].units.size() > 0) begin
+          bench_report::fail($sformatf("lane %0d: records still missing at the end, first %s", i,
+                                       scoreboard.lanes[i].units[0].describe()));
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) scoreboard.lanes[i].stop_capture();
+    scoreboard.finish();
+    final_registers();
+    verdict();
+  endtask
+
+  task automatic final_registers();
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      int lost, filtered, low, high;
+      if (!capturing[i]) continue;
+      u_apb.read(drops_address(i), value);
+      lost = value[15:0];
+      filtered = value[31:16];
+      if (lost != (scoreboard.lanes[i].lost_reported > 65535 ? 65535 : scoreboard.lanes[i].lost_reported)) begin
+        bench_report::fail($sformatf("LANE_DROPS_%0d lost %0d, records report %0d", i, lost, scoreboard.lanes[i].lost_reported));
+      end
+      low = scoreboard.lanes[i].filtered_low;
+      high = scoreboard.lanes[i].filtered_high;
+      if (filtered < (low > 65535 ? 65535 : low) || filtered > high) begin
+        bench_report::fail($sformatf("LANE_DROPS_%0d filtered %0d, expected %0d to %0d", i, filtered, low, high));
+      end
+      if (streams[i].stopped || !scoreboard.registers.lane_enable[i]) continue;
+      u_apb.read(status_address(i), value);
+      if (!value[0] || value[2:1] != rate_in_use(i)) begin
+        bench_report::fail($sformatf("LANE_STATUS_%0d %08h: lock or rate in use wrong", i, value));
+      end
+      if (counts_checked[i]) begin
+        check_count(i, "code error", value[31:24], base_code[i] + streams[i].code_violations);
+        check_count(i, "RS corrected", value[15:8], base_corrected[i] + streams[i].corrected_codewords);
+        check_count(i, "RS uncorrectable", value[23:16], base_failed[i] + streams[i].failed_codewords);
+      end
+    end
+    u_apb.read(STALL_ADDRESS, value);
+    if (value[7:0] != stall_expected) bench_report::fail($sformatf("STALL reads %02h, expected %02h", value[7:0], stall_expected));
+  endtask
+
+  function void check_count(int lane, string name, int value, int expected);
+    if (expected > 255) expected = 255;
+    if (value != expected) bench_report::fail($sformatf("LANE_STATUS_%0d %s count %0d, expected %0d", lane, name, value, expected));
+  endfunction
+
+  task automatic verdict();
+    int total_matched;
+    string summary;
+    total_matched = 0;
+    for (int i = 0; i < 8; i++) begin
+      lane_model model;
+      model = scoreboard.lanes[i];
+      total_matched += model.matched;
+      if (!capturing[i]) continue;
+      summary = $sformatf("lane %0d: %0d records matched, %0d expected records passed over, %0d lost as reported, filtered %0d to %0d, ",
+                          i, model.matched, model.skipped, model.lost_reported, model.filtered_low, model.filtered_high);
+      if (model.unreported_ends > 0) summary = {summary, $sformatf("%0d frame ends after an age or pause cut, ", model.unreported_ends)};
+      if (model.before_capture > 0) summary = {summary, $sformatf("%0d records begun before the lane was watched, ", model.before_capture)};
+      summary = {summary, $sformatf("%0d codewords (%0d corrected, %0d uncorrectable), %0d code violations, ",
+                                    streams[i].codewords, streams[i].corrected_codewords, streams[i].failed_codewords,
+                                    streams[i].code_violations)};
+      summary = {summary, $sformatf("latency probe worst %0d cycles, stamp lead worst %0d cycles", model.latency_worst,
+                                    model.stamp_lead_worst)};
+      bench_report::note(summary);
+    end
+    bench_report::note($sformatf("%0d records, %0d words on the capture port, %0d matched, %0d ordering exemptions, %0d APB transfers",
+                                 scoreboard.records, scoreboard.words, total_matched, scoreboard.order.exemptions,
+                                 u_apb.transfers));
+    if (total_matched == 0) bench_report::fail("no record was checked");
+    if (bench_report::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", bench_report::errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_ns);
+    bench_report::fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    verdict();
+  endtask
+
+  // Error limit
+  always @(posedge apb_clk) begin
+    if (bench_report::errors > bench_report::error_limit) verdict();
+  end
+
+  // ---------------------------------------------------------------------------------------------------------
+  // Tests
+
+  // 6G traffic with a 1 us HOLD
+  task automatic run_traffic_6g();
+    for (int i = 0; i < 8; i++) begin
+      set_line(i, CODING_6G, i < 4, (5 * i + 3) % 40);
+      if (i < 4) sata_traffic(i, 6, 30);
+      else sas_traffic(i, 6, 30);
+    end
+    bring_up(8'hFF, 8'h07);
+    capture.mode = capture_control::PAUSES;
+    traffic_on(8'hFF);
+    #3000;
+
+    // Data FIS with a 1 us HOLD on lane 2
+    drain_source(2);
+    sources[2].push_frame(120, 0, -1, 60, hold_dwords(2, 1000.0));
+    sources[2].active = 1;
+    #3000;
+    reg_expect(STALL_ADDRESS, 32'h0, 32'hFF);
+    #4000;
+    latency_probe(8'hFF);
+    finish_run();
+  endtask
+
+  // 12G traffic with an 8 KB Data FIS
+  task automatic run_traffic_12g();
+    for (int i = 0; i < 8; i++) begin
+      set_line(i, CODING_12G, i == 5, (7 * i + 1) % 40, i == 6 ? 3 : -1);
+      if (i == 5) sata_traffic(i, 10, 40);
+      else sas_traffic(i, 10, 40);
+    end
+    ctrl_setting[6] = ctrl_setting[6] | 24'h000002 | (24'(CODING_12G) << 2);
+    bring_up(8'hFF, 8'h07);
+    capture.mode = capture_control::PAUSES;
+    traffic_on(8'hFF);
+    #2000;
+
+    // FIS header, 2,048 data dwords and the CRC
+    drain_source(5);
+    sources[5].push_frame(2050);
+    sources[5].active = 1;
+    #2500;
+
+    // Short records on lane 1 while lane 5's record holds the merge
+    drain_source(1);
+    for (int k = 0; k < 9; k++) begin
+      sources[1].push_frame(4);
+      sources[1].push_filler(2);
+    end
+    for (int k = 0; k < 12; k++) begin
+      sources[1].push_primitive(k % 3 == 0 ? traffic_source::ACK : (k % 3 == 1 ? traffic_source::NAK : traffic_source::RRDY), 1);
+      sources[1].push_filler(2);
+    end
+    sources[1].active = 1;
+    #6000;
+    latency_probe(8'hFF);
+    finish_run();
+  endtask
+
+  // 24G traffic with RS errors
+  task automatic run_traffic_24g();
+    for (int i = 0; i < 8; i++) begin
+      set_line(i, CODING_24G, 0, (11 * i + 2) % 40);
+      sas_traffic(i, 30, 70);
+      sources[i].long_percent = 15;
+      sources[i].long_min = 130;
+      sources[i].long_max = 300;
+      streams[i].correctable_percent = i < 6 ? 90 : 40;
+      streams[i].parity_failure_percent = i < 6 ? 0 : 3;
+      streams[i].payload_failure_percent = i < 6 ? 0 : 4;
+    end
+    bring_up(8'hFF, 8'h07);
+    capture.mode = capture_control::PAUSES;
+    traffic_on(8'hFF);
+    #14000;
+    for (int i = 0; i < 8; i++) begin
+      if (streams[i].codewords < 1000) bench_report::fail($sformatf("lane %0d sent only %0d codewords", i, streams[i].codewords));
+    end
+    latency_probe(8'hFF);
+    finish_run();
+  endtask
+
+  // Saturating workload
+  task automatic run_workload();
+    lane_window windows[8];
+    longint window_cycles;
+    for (int i = 0; i < 8; i++) begin
+      set_line(i, CODING_24G, 0, (3 * i + 5) % 40);
+      // Two or three idles between records keep each lane within one FIFO entry a lane clock
+      sas_traffic(i, 2, 3);
+      sources[i].frame_percent = 25;
+      sources[i].frame_min = 4;
+      sources[i].frame_max = 12;
+      sources[i].other_percent = 100;
+      sources[i].crc_error_percent = 0;
+      sources[i].pause_percent = 0;
+    end
+    bring_up(8'hFF, 8'h07);
+    capture.mode = capture_control::READY;
+    foreach (windows[i]) windows[i] = scoreboard.open_window(i, lane_window::LOSS, "saturated merge");
+    scoreboard.keep_history = 1;
+    traffic_on(8'hFF);
+    #2000;
+
+    capture.window_start = bench_time::abs_cycle;
+    capture.measuring = 1;
+    #5000;
+    capture.measuring = 0;
+    window_cycles = capture.ready_bits.size();
+    traffic_off(8'hFF);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    #3000;
+    foreach (windows[i]) windows[i].close($realtime);
+    scoreboard.keep_history = 0;
+    #1000;
+    report_figure(window_cycles);
+    finish_run();
+  endtask
+
+  // A record counts as waiting from the latency bound after its last dword was sent until its last word
+  // leaves, because its commit cannot be seen at the ports.
+  function void report_figure(longint window_cycles);
+    int waiting_delta[];
+    longint start, stop, qualifying, moved;
+    int level;
+    waiting_delta = new[window_cycles + 1];
+    start = capture.window_start;
+    stop = start + window_cycles;
+    foreach (scoreboard.history[k]) begin
+      capture_record r;
+      longint from, to;
+      r = scoreboard.history[k];
+      if (!r.close_known) continue;
+      from = r.close_abs_cycle + lane_model::to_cycles(lane_model::latency_clocks(r.close_rate) + 2, r.close_period) + 24;
+      to = r.last_abs_cycle;
+      if (from < start) from = start;
+      if (to >= stop) to = stop - 1;
+      if (from > to) continue;
+      waiting_delta[from - start]++;
+      waiting_delta[to - start + 1]--;
+    end
+    level = 0;
+    qualifying = 0;
+    moved = 0;
+    for (longint c = 0; c < window_cycles; c++) begin
+      level += waiting_delta[c];
+      if (level > 0 && capture.ready_bits[c]) begin
+        qualifying++;
+        if (capture.moved_bits[c]) moved++;
+      end
+    end
+    bench_report::note($sformatf("throughput window of %0d cycles: %0d with cap_tready and a waiting record, %0d moved a word",
+                                 window_cycles, qualifying, moved));
+    if (qualifying == 0) begin
+      bench_report::fail("throughput window had no cycle with a waiting record");
+      return;
+    end
+    $display("FIGURE capture_words_pct %0.2f", 100.0 * real'(moved) / real'(qualifying));
+  endfunction
+
+  // Core resets
+  task automatic run_reset_core();
+    lane_window windows[8];
+    lane_window stopped_window;
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = i < 2 ? CODING_24G : (i < 5 ? CODING_12G : CODING_6G);
+      set_line(i, coding, i == 5 || i == 6, (9 * i + 4) % 40);
+      if (i == 5 || i == 6) sata_traffic(i, 10, 40);
+      else sas_traffic(i, 20, 50);
+    end
+    bring_up(8'hFF, 8'h07);
+    traffic_on(8'hFF);
+    #2000;
+
+    core_reset(200.0, 2500.0, windows);
+    #3000;
+
+    // The first record after the release carries a new stamp and leaves within the latency bound
+    traffic_off(8'hFF);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    #1500;
+    core_reset(200.0, 100.0, windows);
+    #100;
+    scoreboard.lanes[3].latency_probe = 1;
+    sources[3].push_frame(8);
+    #600;
+    scoreboard.lanes[3].latency_probe = 0;
+    if (scoreboard.lanes[3].latency_samples == 0) bench_report::fail("no record after the core reset");
+    traffic_on(8'hFF);
+    #1500;
+
+    // Lane 6's clock stops, the core is reset, and the clock runs again a microsecond later. Nothing of the
+    // lane's old FIFO contents may come back.
+    streams[6].stopped = 1;
+    stopped_window = scoreboard.open_window(6, lane_window::VANISH, "clock stopped");
+    scoreboard.left_out(6);
+    #100;
+    core_reset(200.0, 2500.0, windows);
+    scoreboard.left_out(6);
+    #1000;
+    streams[6].stopped = 0;
+    #2500;
+    stopped_window.close($realtime);
+    scoreboard.taken_back(6);
+    #2000;
+    finish_run();
+  endtask
+
+  // Lane resets
+  task automatic run_reset_lane();
+    logic [23:0] saved;
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = i == 7 ? CODING_24G : (i == 6 ? CODING_6G : CODING_12G);
+      set_line(i, coding, i == 5 || i == 6, (13 * i + 6) % 40);
+      if (i == 5 || i == 6) sata_traffic(i, 40, 80);
+      else sas_traffic(i, 40, 80);
+    end
+    bring_up(8'hFF, 8'h07);
+    traffic_on(8'hFF);
+    #2000;
+
+    // Lane 0 is reset with only a long frame's first record open, which the top must count as lost
+    frame_under_way(0, 300, 60);
+    lane_reset(0, 100.0, 1);
+    sources[0].active = 1;
+    #1000;
+
+    saved = ctrl_setting[3];
+    reg_write(ctrl_address(3), {8'h0, saved & ~24'h001000});
+    reg_write(ctrl_address(3), {8'h0, saved});
+    #(SETTLE);
+    lane_reset(3, 100.0);
+    #1200;
+
+    capture.mode = capture_control::HELD;
+    #2000;
+    lane_reset(1, 100.0);
+    #300;
+    capture.mode = capture_control::READY;
+    #1500;
+
+    lane_reset(6, 150.0);
+    sources[6].active = 1;
+    #1200;
+
+    lane_reset(7, 100.0);
+    #2000;
+    finish_run();
+  endtask
+
+  // APB reset
+  task automatic run_reset_apb();
+    logic [31:0] value;
+    bit error;
+    logic [23:0] old_ctrl[8];
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = i < 2 ? CODING_24G : (i < 6 ? CODING_12G : CODING_6G);
+      set_line(i, coding, i >= 6, (17 * i + 9) % 40);
+      if (i >= 6) sata_traffic(i, 20, 50);
+      else sas_traffic(i, 20, 50);
+    end
+    bring_up(8'hFF, 8'h07);
+    traffic_on(8'hFF);
+    #2000;
+    reg_write(ENABLE_ADDRESS, 32'h00);
+    reg_write(ENABLE_ADDRESS, 32'hFF);
+    #2000;
+
+    old_ctrl = scoreboard.registers.lane_ctrl;
+    @(negedge apb_clk);
+    apb_rst_n = 0;
+    scoreboard.registers.reset();
+    for (int i = 0; i < 8; i++) begin
+      scoreboard.lanes[i].settings_change(old_ctrl[i], 1'b1, 100.0 + SETTLE + 200.0);
+      scoreboard.left_out(i);
+      ctrl_setting[i] = 24'h0;
+    end
+    #100;
+    @(negedge apb_clk);
+    apb_rst_n = 1;
+    u_apb.transfer(0, ID_ADDRESS, 32'h0, value, error, 1, 1);
+    if (error || value != ID_VALUE) bench_report::fail($sformatf("first read after APB reset: %08h, pslverr %0d", value, error));
+    reg_expect(ENABLE_ADDRESS, 32'h00, 32'hFF);
+    reg_expect(FILTER_ADDRESS, 32'h07, 32'h1F);
+    for (int i = 0; i < 8; i++) reg_expect(ctrl_address(i), 32'h0, 32'hFFFF3E);
+    bench_report::note("APB reset: registers back at their reset values, lanes disabled");
+    #3000;
+
+    for (int i = 0; i < 8; i++) begin
+      ctrl_setting[i] = sources[i].sata ? (RECORD | SATA_MASK) : (RECORD | SAS_MASK);
+      reg_write(ctrl_address(i), {8'h0, ctrl_setting[i]});
+    end
+    reg_write(ENABLE_ADDRESS, 32'hFF);
+    #4000;
+    finish_run();
+  endtask
+
+  // Buffer overflow
+  task automatic run_overflow();
+    lane_window windows[8];
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = i < 4 ? CODING_24G : CODING_12G;
+      set_line(i, coding, i >= 6, (19 * i + 7) % 40);
+      if (i >= 6) sata_traffic(i, 4, 20);
+      else sas_traffic(i, 4, 20);
+      sources[i].frame_max = 100;
+      sources[i].pause_percent = 0;
+    end
+    bring_up(8'hFF, 8'h07);
+    traffic_on(8'hFF);
+    #1500;
+
+    foreach (windows[i]) windows[i] = scoreboard.open_window(i, lane_window::LOSS, "port held");
+    capture.mode = capture_control::HELD;
+    #4000;
+    capture.mode = capture_control::READY;
+    #3500;
+    foreach (windows[i]) windows[i].close($realtime);
+    #1000;
+
+    foreach (windows[i]) windows[i] = scoreboard.open_window(i, lane_window::LOSS, "port held");
+    capture.mode = capture_control::HELD;
+    #2500;
+    capture.mode = capture_control::PAUSES;
+    #3000;
+    capture.mode = capture_control::READY;
+    #3500;
+    foreach (windows[i]) windows[i].close($realtime);
+    #1000;
+    finish_run();
+  endtask
+
+  // Settings under traffic
+  task automatic run_filters();
+    logic [7:0] filters[8];
+    for (int i = 0; i < 8; i++) begin
+      set_line(i, CODING_12G, i >= 4 && i < 7, (23 * i + 11) % 40);
+      if (i >= 4 && i < 7) sata_traffic(i, 10, 40);
+      else sas_traffic(i, 10, 40);
+      sources[i].crc_error_percent = 15;
+      sources[i].code_error_percent = 15;
+      sources[i].frame_percent = 60;
+    end
+    // Lane 7 counts repeats of its idle and its bursts
+    ctrl_setting[7] = ctrl_setting[7] | COUNT | 24'h800000;
+    sources[7].repeat_min = 2;
+    sources[7].repeat_max = 6;
+    bring_up(8'hFF, 8'h07);
+    scan_noise = 1;
+    traffic_on(8'hFF);
+    #1500;
+
+    filters = '{8'h0F, 8'h17, 8'h1F, 8'h05, 8'h03, 8'h06, 8'h00, 8'h07};
+    foreach (filters[k]) begin
+      reg_write(FILTER_ADDRESS, {24'h0, filters[k]});
+      #1000;
+    end
+    reg_write(ctrl_address(2), {8'h0, ctrl_setting[2] & ~24'h001000});
+    #1500;
+    reg_write(ctrl_address(2), {8'h0, ctrl_setting[2] | 24'h001000});
+    #1000;
+
+    // Lane 4 is disabled while its committed records wait behind a held port
+    capture.mode = capture_control::HELD;
+    #1500;
+    reg_write(ENABLE_ADDRESS, 32'hEF);
+    #300;
+    capture.mode = capture_control::READY;
+    #2000;
+    reg_write(ENABLE_ADDRESS, 32'hFF);
+    #1500;
+    scan_noise = 0;
+    finish_run();
+  endtask
+
+  // Stalled lane
+  task automatic run_stall();
+    lane_window window;
+    realtime limit;
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = i < 6 ? CODING_12G : CODING_6G;
+      set_line(i, coding, i == 3 || i >= 6, (29 * i + 13) % 40);
+      if (i == 3 || i >= 6) sata_traffic(i, 30, 60);
+      else sas_traffic(i, 30, 60);
+    end
+    bring_up(8'hFF, 8'h07);
+    traffic_on(8'hFF);
+    #2000;
+
+    // The clock stops while the only open record of lane 2 is a frame's, so the stall drops exactly that one
+    capture.mode = capture_control::HELD;
+    #1500;
+    frame_under_way(2, 100, 60);
+    streams[2].stopped = 1;
+    scoreboard.lanes[2].frame.abort_counted = 1;
+    window = scoreboard.open_window(2, lane_window::VANISH, "lane stalled");
+    scoreboard.left_out(2);
+    #600;
+    stall_expected = 8'h04;
+    reg_expect(STALL_ADDRESS, {24'h0, stall_expected}, 32'hFF);
+    capture.mode = capture_control::READY;
+    #1500;
+    streams[2].stopped = 0;
+    #1000;
+    reg_expect(STALL_ADDRESS, {24'h0, stall_expected}, 32'hFF);
+
+    // Clear the flag while a long frame is in its second record
+    drain_source(2);
+    sources[2].push_frame(400);
+    limit = $realtime + 5000.0;
+    while ((scoreboard.lanes[2].frame == null || scoreboard.lanes[2].frame.count() < 190) && $realtime < limit) #5;
+    reg_write(STALL_ADDRESS, 32'h04);
+    stall_expected = 8'h00;
+    window.close($realtime + 2000.0);
+    scoreboard.taken_back(2);
+    sources[2].active = 1;
+    #1000;
+    reg_expect(STALL_ADDRESS, 32'h0, 32'hFF);
+    #3000;
+    finish_run();
+  endtask
+
+  // Rate changes
+  task automatic run_rate_change();
+    int from_coding[4];
+    int to_coding[4];
+    realtime bound;
+    from_coding = '{CODING_12G, CODING_6G, CODING_12G, CODING_24G};
+    to_coding = '{CODING_6G, CODING_12G, CODING_24G, CODING_12G};
+    for (int i = 0; i < 8; i++) begin
+      if (i < 4) set_line(i, from_coding[i], 0, (31 * i + 17) % 40);
+      else if (i == 4) set_line(i, CODING_6G, 1, 21);
+      else set_line(i, CODING_12G, 0, (31 * i + 17) % 40);
+      sas_traffic(i, 20, 50);
+    end
+    ctrl_setting[4] = RECORD | COUNT | SATA_MASK | 24'h004000;
+    bring_up(8'hFF, 8'h07);
+
+    // Merge never held longer than one age-limited record of the slowest lane
+    bound = lane_model::to_cycles(lane_model::AGE + lane_model::LATENCY_CLOCKS_8B10B + 2 * lane_model::CUT_TOLERANCE,
+                                  lane_period(7, CODING_6G)) + 200;
+    for (int i = 0; i < 8; i++) scoreboard.lanes[i].block_bound = longint'(bound);
+    traffic_on(8'hEF);
+    #2000;
+    for (int i = 0; i < 4; i++) begin
+      rate_change(i, to_coding[i]);
+      #1500;
+    end
+    #2000;
+    finish_run();
+  endtask
+
+  task automatic rate_change(input int lane, input int coding);
+    lane_window window;
+    realtime limit;
+    drain_source(lane);
+    sources[lane].push_frame(200);
+    limit = $realtime + 5000.0;
+    while ((scoreboard.lanes[lane].frame == null || scoreboard.lanes[lane].frame.count() < 96) && $realtime < limit) #1;
+    if ($realtime >= limit) bench_report::fail($sformatf("lane %0d frame for the rate change never started", lane));
+    sources[lane].flush();
+    streams[lane].set_line(coding, coding[1:0], lane_period(lane, coding), (lane * 7 + 3) % 40);
+    sources[lane].avoid_k_bytes = coding == CODING_24G;
+    sources[lane].code_error_percent = coding == CODING_24G ? 0 : 6;
+    scoreboard.lanes[lane].abort_open(1);
+    window = scoreboard.open_window(lane, lane_window::VANISH, "rate change");
+    counts_checked[lane] = 0;
+    #(300 * streams[lane].period);
+    wait_locked(8'h01 << lane, 20000.0);
+    window.close($realtime + SETTLE);
+    bench_report::note($sformatf("lane %0d changed rate in mid-frame and locked at rate %0d", lane, coding));
+    sources[lane].active = 1;
+  endtask
+endmodule
