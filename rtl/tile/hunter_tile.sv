@@ -116,11 +116,10 @@ module hunter_tile (
   logic [6:0]   head_start [8];
   logic [4:0]   head_length [8];
   logic [3:0]   queue_count [8];
-  logic [7:0]   bound_valid;
+  logic [7:0]   marker_valid;
   logic [7:0]   stamp_load;
   logic [47:0]  update_stamp [8];
   logic [47:0]  third_stamp [8];
-  logic [47:0]  marker_time [8];
   logic [7:0]   refill_waiting;
   logic [7:0]   stalled;
   logic [15:0]  lost_count [8];
@@ -129,6 +128,8 @@ module hunter_tile (
   logic [7:0]   grant_lanes;
   logic         grant_header;
   logic         grant_last;
+  logic         granting;
+  logic [2:0]   grant_lane;
   logic         words_in_ram;
   logic         words_in_side;
   logic [3:0]   free_count;
@@ -484,11 +485,10 @@ module hunter_tile (
       .head_start        (head_start[lane]),
       .head_length       (head_length[lane]),
       .queue_count       (queue_count[lane]),
-      .bound_valid       (bound_valid[lane]),
+      .marker_valid      (marker_valid[lane]),
       .stamp_load        (stamp_load[lane]),
       .update_stamp      (update_stamp[lane]),
       .third_stamp       (third_stamp[lane]),
-      .marker_time       (marker_time[lane]),
       .refill_waiting    (refill_waiting[lane]),
       .stalled           (stalled[lane]),
       .lost_count        (lost_count[lane]),
@@ -513,12 +513,11 @@ module hunter_tile (
     .clk             (core_clock),
     .rst             (core_reset),
     .scan_en         (scan_en),
-    .bound_valid     (bound_valid),
     .queue_count     (queue_count),
+    .marker_valid    (marker_valid),
     .stamp_load      (stamp_load),
     .update_stamp    (update_stamp),
     .third_stamp     (third_stamp),
-    .marker_time     (marker_time),
     .refill_waiting  (refill_waiting),
     .head_length     (head_length),
     .words_in_ram    (words_in_ram),
@@ -527,7 +526,9 @@ module hunter_tile (
     .pop             (pop),
     .grant_lanes     (grant_lanes),
     .grant_header    (grant_header),
-    .grant_last      (grant_last)
+    .grant_last      (grant_last),
+    .granting        (granting),
+    .grant_lane      (grant_lane)
   );
 
   read_path u_read_path (
@@ -539,6 +540,8 @@ module hunter_tile (
     .grant_lanes     (grant_lanes),
     .grant_header    (grant_header),
     .grant_last      (grant_last),
+    .granting        (granting),
+    .grant_lane      (grant_lane),
     .words_in_ram    (words_in_ram),
     .words_in_side   (words_in_side),
     .refill_read     (refill_read),
@@ -589,7 +592,7 @@ module hunter_tile (
     logic result;
     result = 1'b1;
     for (int other = 0; other < 8; other++) begin
-      result = result && (!bound_valid[other] || not_after(u_merge.head_stamp[lane], lane, u_merge.head_stamp[other], other));
+      result = result && (!u_merge.bound_valid[other] || not_after(u_merge.head_stamp[lane], lane, u_merge.head_stamp[other], other));
     end
     return result;
   endfunction

@@ -3,20 +3,21 @@
 // compare of all 28 lane pairs has no long wire. One cycle compares and
 // registers the pairwise results, the next selects the oldest bound and pops
 // that lane, which is why a record can leave every second cycle and no
-// faster. The selected record is then granted to its lane one word a cycle,
-// header first, while the capture FIFO's free count covers every word in
-// flight plus one.
+// faster. The pop reaches the writers from a register, so the merge counts a
+// lane's queue without the entry just popped until the writer has it. The
+// selected record is then granted to its lane one word a cycle, header
+// first, while the capture FIFO's free count covers every word in flight
+// plus one.
 module merge (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
 
-  input  logic [7:0]  bound_valid,
   input  logic [3:0]  queue_count [8],
+  input  logic [7:0]  marker_valid,
   input  logic [7:0]  stamp_load,
   input  logic [47:0] update_stamp [8],
   input  logic [47:0] third_stamp [8],
-  input  logic [47:0] marker_time [8],
   input  logic [7:0]  refill_waiting,
   input  logic [4:0]  head_length [8],
 
@@ -27,9 +28,16 @@ module merge (
   output logic [7:0]  pop,
   output logic [7:0]  grant_lanes,
   output logic        grant_header,
-  output logic        grant_last
+  output logic        grant_last,
+  output logic        granting,
+  output logic [2:0]  grant_lane
 );
 
+  logic        local_reset;
+  logic [3:0]  count [8];
+  logic [7:0]  bound_valid;
+  logic [7:0]  take;
+  logic [2:0]  winner_lane;
   logic [47:0] head_stamp [8];
   logic [7:0]  head_clock;
   logic [7:0]  next_clock;
@@ -42,7 +50,6 @@ module merge (
   logic        select;
   logic        issue_ok;
   logic        may_select;
-  logic        granting;
 
   logic [7:0]  current_lane;
   logic [4:0]  remaining;
@@ -85,11 +92,24 @@ module merge (
     return ~(b[47] ^ a[47] ^ borrow);
   endfunction
 
+  // Reset register beside the merge, which keeps the synchronizer's wide
+  // reset net out of the merge's own timing
+  always_ff @(posedge clk) begin
+    local_reset <= rst;
+  end
+
+  // Queue counts without the entry that is being popped
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_count
+    assign count[lane] = queue_count[lane] - {3'b000, pop[lane]};
+    assign bound_valid[lane] = (count[lane] != 4'd0) | refill_waiting[lane] | marker_valid[lane];
+  end
+
   // Bound copies of the two oldest headers
-  // With its queue empty a lane's bound is its marker time. While committed
-  // headers still wait in its buffer, the head copy keeps the last popped
-  // stamp instead, a lower bound for them, so the lane holds back every
-  // record that is not strictly older until the refill arrives.
+  // With its queue empty a lane's bound is its marker time, or the stamp on
+  // its port as the last header leaves. While committed headers still wait
+  // in its buffer, the head copy keeps the last popped stamp instead, a
+  // lower bound for them, so the lane holds back every record that is not
+  // strictly older until the refill arrives.
   for (genvar lane = 0; lane < 8; lane++) begin : gen_copy
     logic [3:0] position;
     logic       head_shift;
@@ -98,11 +118,11 @@ module merge (
     logic       next_shift;
     logic       next_load;
 
-    assign position = queue_count[lane] - {3'b000, pop[lane]};
-    assign head_shift = pop[lane] & (queue_count[lane] >= 4'd2);
+    assign position = count[lane] - {3'b000, take[lane]};
+    assign head_shift = take[lane] & (count[lane] >= 4'd2);
     assign head_load = stamp_load[lane] & (position == 4'd0);
-    assign head_marker = pop[lane] & (queue_count[lane] == 4'd1) & ~refill_waiting[lane] & ~head_load;
-    assign next_shift = pop[lane] & (queue_count[lane] >= 4'd3);
+    assign head_marker = take[lane] & (count[lane] == 4'd1) & ~refill_waiting[lane];
+    assign next_shift = take[lane] & (count[lane] >= 4'd3);
     assign next_load = stamp_load[lane] & (position == 4'd1);
 
     clock_gate u_head_gate (
@@ -122,22 +142,16 @@ module merge (
     logic [47:0] head;
     logic [47:0] next;
 
-    // The data selects follow from the queue count alone, so the pop reaches
-    // only the clock gates. With two or more queued headers a gate can only
-    // open for a shift, with fewer only for a load, or for the marker time
-    // when the last header leaves.
+    // The data selects follow from the queue count alone, so the pop and the
+    // stamp load reach only the clock gates. With two or more queued headers
+    // a gate can only open for a shift, with fewer only for a load, or for
+    // the writer's bound when the last header leaves.
     always_ff @(posedge head_clock[lane]) begin
-      if (queue_count[lane] >= 4'd2) begin
-        head <= next;
-      end else if (stamp_load[lane]) begin
-        head <= update_stamp[lane];
-      end else begin
-        head <= marker_time[lane];
-      end
+      head <= (count[lane] >= 4'd2) ? next : update_stamp[lane];
     end
 
     always_ff @(posedge next_clock[lane]) begin
-      next <= (queue_count[lane] >= 4'd3) ? third_stamp[lane] : update_stamp[lane];
+      next <= (count[lane] >= 4'd3) ? third_stamp[lane] : update_stamp[lane];
     end
 
     assign head_stamp[lane] = head;
@@ -145,13 +159,13 @@ module merge (
 
   // Compare of all pairs
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       compared_valid <= '0;
       compared_ready <= '0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         compared_valid[lane] <= bound_valid[lane];
-        compared_ready[lane] <= (queue_count[lane] != 4'd0);
+        compared_ready[lane] <= (count[lane] != 4'd0);
       end
     end
   end
@@ -200,26 +214,30 @@ module merge (
 
   assign may_select = ~selected & (remaining == 5'd0) & issue_ok;
   assign select = may_select & (|winner);
-  assign pop = winner & {8{may_select}};
+  assign take = winner & {8{may_select}};
 
   always_comb begin
     winner_length = 5'd0;
+    winner_lane = 3'd0;
     for (int lane = 0; lane < 8; lane++) begin
       winner_length = winner_length | (head_length[lane] & {5{winner[lane]}});
+      winner_lane = winner_lane | (3'(lane) & {3{winner[lane]}});
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       selected <= 1'b0;
+      pop <= '0;
     end else begin
       selected <= select;
+      pop <= take;
     end
   end
 
   // Word grants
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       remaining <= 5'd0;
       granting <= 1'b0;
       grant_lanes <= '0;
@@ -245,9 +263,12 @@ module merge (
     end
   end
 
+  // The lane number travels with the grants for the read path's tags and
+  // pair selects at the centre, which keeps those off the grant wires.
   always_ff @(posedge clk) begin
     if (select) begin
       current_lane <= winner;
+      grant_lane <= winner_lane;
     end
   end
 

@@ -1,10 +1,11 @@
 // Buffer read path from the merge's grants to the capture FIFO.
-// Each lane's read address flops sit beside its SRAMs, take the record's
-// start from the header queue at the pop and step once per granted word, and
-// cycles without a grant are left to the writer's header refill. A granted
-// word is read at the end of the grant's cycle, lands in the side register of
-// its lane pair in the next, and reaches the FIFO through a 4:1 multiplexer in
-// the one after.
+// Each lane's read address flops sit beside its SRAMs. The header grant, which
+// comes with the registered pop, reads at the head entry's start straight from
+// the header queue, and the flops then step once per granted word. Cycles
+// without a grant are left to the writer's header refill. A granted word is
+// read at the end of the grant's cycle, lands in the side register of its
+// lane pair in the next, and reaches the FIFO through a 4:1 multiplexer in the
+// one after.
 module read_path (
   input  logic         clk,
   input  logic         rst,
@@ -15,6 +16,8 @@ module read_path (
   input  logic [7:0]   grant_lanes,
   input  logic         grant_header,
   input  logic         grant_last,
+  input  logic         granting,
+  input  logic [2:0]   grant_lane,
   output logic         words_in_ram,
   output logic         words_in_side,
 
@@ -34,7 +37,6 @@ module read_path (
 );
 
   logic [6:0]   read_address [8];
-  logic [2:0]   grant_lane;
   logic [7:0]   ram_lanes;
   logic [3:0]   pair_upper;
   logic         ram_valid;
@@ -45,16 +47,26 @@ module read_path (
   logic [255:0] pair_data [4];
 
   // Read address beside each lane's SRAMs
+  // The pop reaches a lane together with its header grant, and the writer's
+  // queue still holds that record at its head in this cycle.
   for (genvar lane = 0; lane < 8; lane++) begin : gen_address
     always_ff @(posedge clk) begin
       if (pop[lane]) begin
-        read_address[lane] <= head_start[lane];
+        read_address[lane] <= head_start[lane] + 7'd1;
       end else if (grant_lanes[lane]) begin
         read_address[lane] <= read_address[lane] + 7'd1;
       end
     end
 
-    assign ram_address[lane] = grant_lanes[lane] ? read_address[lane] : refill_address[lane];
+    always_comb begin
+      if (pop[lane]) begin
+        ram_address[lane] = head_start[lane];
+      end else if (grant_lanes[lane]) begin
+        ram_address[lane] = read_address[lane];
+      end else begin
+        ram_address[lane] = refill_address[lane];
+      end
+    end
   end
 
   // Refill reads need only the two low slices
@@ -62,15 +74,8 @@ module read_path (
   assign ram_read_high = grant_lanes;
 
   // Word tags beside the data
-  always_comb begin
-    grant_lane = 3'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (grant_lanes[lane]) begin
-        grant_lane = 3'(lane);
-      end
-    end
-  end
-
+  // The tags and pair selects come from the merge's own copies of the grant,
+  // since the grant lines run out to the lanes.
   always_ff @(posedge clk) begin
     if (rst) begin
       ram_lanes <= '0;
@@ -78,7 +83,7 @@ module read_path (
       write_valid <= 1'b0;
     end else begin
       ram_lanes <= grant_lanes;
-      ram_valid <= |grant_lanes;
+      ram_valid <= granting;
       write_valid <= ram_valid;
     end
   end
@@ -87,7 +92,7 @@ module read_path (
   // 256 loads off the clock gate enables.
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      pair_upper[pair] <= grant_lanes[2 * pair + 1];
+      pair_upper[pair] <= grant_lane[0];
     end
   end
 

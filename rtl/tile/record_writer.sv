@@ -4,7 +4,8 @@
 // record that is lost or filtered sends the write pointer back to the commit
 // pointer. The eight oldest committed headers are queued here, with the
 // stamps of the first two in the merge, and later ones are read back from
-// the buffer in cycles the merge leaves free.
+// the buffer in cycles the merge leaves free. The merge's pop arrives from a
+// register, a cycle after its select.
 module record_writer #(
   parameter int LANE = 0
 ) (
@@ -35,11 +36,10 @@ module record_writer #(
   output logic [6:0]   head_start,
   output logic [4:0]   head_length,
   output logic [3:0]   queue_count,
-  output logic         bound_valid,
+  output logic         marker_valid,
   output logic         stamp_load,
   output logic [47:0]  update_stamp,
   output logic [47:0]  third_stamp,
-  output logic [47:0]  marker_time,
   output logic         refill_waiting,
 
   output logic         stalled,
@@ -49,6 +49,10 @@ module record_writer #(
 
   import hunter_pkg::*;
 
+  logic        local_reset;
+  logic        enable_copy;
+  logic [4:0]  filter_copy;
+  logic        stall_clear_copy;
   logic [7:0]  write_pointer;
   logic [7:0]  commit_pointer;
   logic [7:0]  read_pointer;
@@ -56,7 +60,7 @@ module record_writer #(
   logic        rewind;
   logic        synced;
   logic        record_open;
-  logic        marker_valid;
+  logic [47:0] marker_time;
   logic [7:0]  idle_cycles;
   logic [15:0] drops_since_commit;
   logic        drop_flag;
@@ -68,8 +72,9 @@ module record_writer #(
   logic        is_record_marker;
   logic        counting;
   logic        stall_now;
+  logic        held_off;
   logic        leave;
-  logic        accepting;
+  logic        taking;
   logic        fits_first;
   logic        fits_next;
   logic        can_data;
@@ -81,6 +86,7 @@ module record_writer #(
   logic        rejected;
   logic        commit;
   logic        lost;
+  logic        lost_seen;
   logic        marker_taken;
   logic [2:0]  record_type;
 
@@ -92,12 +98,27 @@ module record_writer #(
   logic        direct;
   logic        push;
   logic        entry_write;
-  logic        catch_up;
+  logic        port_stamp;
   logic [6:0]  push_start;
   logic [4:0]  push_length;
   logic [6:0]  entry_start [8];
   logic [4:0]  entry_length [8];
   logic [47:0] entry_stamp [8];
+
+  // Local reset and settings
+  // The synchronizer's reset and the core settings come from the centre. A
+  // register of each beside the writer gives their wires a whole cycle. The
+  // settings only change when a transfer lands, which is already two or
+  // three cycles after the APB write, so one more cycle is harmless.
+  always_ff @(posedge clk) begin
+    local_reset <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    enable_copy <= enable;
+    filter_copy <= filter;
+    stall_clear_copy <= stall_clear;
+  end
 
   // Record port decode
   assign is_data = rec_valid & (rec_kind == KIND_DATA);
@@ -106,11 +127,11 @@ module record_writer #(
   assign is_record_marker = rec_valid & (rec_kind == KIND_MARKER_RECORD);
 
   // Stall timer
-  assign counting = enable & ~stalled & ~rec_lane_reset;
+  assign counting = enable_copy & ~stalled & ~rec_lane_reset;
   assign stall_now = counting & ~rec_valid & (idle_cycles == 8'hFF);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       idle_cycles <= '0;
     end else if (~counting | rec_valid) begin
       idle_cycles <= '0;
@@ -121,40 +142,43 @@ module record_writer #(
 
   // A new stall wins over a clear that arrives with it
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       stalled <= 1'b0;
     end else if (stall_now) begin
       stalled <= 1'b1;
-    end else if (stall_clear) begin
+    end else if (stall_clear_copy) begin
       stalled <= 1'b0;
     end
   end
 
   // Entry handling
-  assign leave = rec_lane_reset | ~enable | stalled | stall_now;
-  assign accepting = synced & ~leave;
+  // An entry on the port rules out stall_now, so the entry terms take the
+  // port's reset flag and the writer's own registers only.
+  assign held_off = ~enable_copy | stalled;
+  assign leave = rec_lane_reset | held_off | stall_now;
+  assign taking = synced & ~rec_lane_reset & ~held_off;
   assign used = write_pointer - read_pointer;
   assign fits_first = used < 8'd127;
   assign fits_next = ~used[7];
 
   assign record_type = rec_data[HDR_TYPE_LSB +: 3];
   assign aborted = rec_data[HDR_LANE_ABORT];
-  assign rejected = ((record_type == TYPE_FRAME) & ~filter[0])
-                  | ((record_type == TYPE_PRIMITIVE) & ~filter[1])
-                  | ((record_type == TYPE_RUN) & ~filter[2])
+  assign rejected = ((record_type == TYPE_FRAME) & ~filter_copy[0])
+                  | ((record_type == TYPE_PRIMITIVE) & ~filter_copy[1])
+                  | ((record_type == TYPE_RUN) & ~filter_copy[2])
                   | (record_type > TYPE_RUN)
-                  | ((record_type == TYPE_FRAME) & filter[3] & rec_data[HDR_CRC_CHECKED] & rec_data[HDR_CRC_ERROR])
-                  | (filter[4] & rec_data[HDR_CODE_ERROR]);
+                  | ((record_type == TYPE_FRAME) & filter_copy[3] & rec_data[HDR_CRC_CHECKED] & rec_data[HDR_CRC_ERROR])
+                  | (filter_copy[4] & rec_data[HDR_CODE_ERROR]);
 
-  assign data_written = accepting & is_data & (record_open ? fits_next : fits_first);
-  assign overflow = accepting & is_data & ~(record_open ? fits_next : fits_first);
-  assign header_taken = accepting & is_header & record_open;
+  assign data_written = taking & is_data & (record_open ? fits_next : fits_first);
+  assign overflow = taking & is_data & ~(record_open ? fits_next : fits_first);
+  assign header_taken = taking & is_header & record_open;
   assign commit = header_taken & ~aborted & ~rejected;
   assign lost = overflow | (header_taken & aborted) | (record_open & (rec_lane_reset | stall_now));
-  assign marker_taken = (accepting & (is_marker | is_record_marker)) | (~synced & ~leave & is_marker);
+  assign marker_taken = (taking & (is_marker | is_record_marker)) | (~synced & ~rec_lane_reset & ~held_off & is_marker);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       synced <= 1'b0;
     end else if (leave | overflow) begin
       synced <= 1'b0;
@@ -164,7 +188,7 @@ module record_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       record_open <= 1'b0;
     end else if (leave | overflow | header_taken) begin
       record_open <= 1'b0;
@@ -180,7 +204,7 @@ module record_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       marker_valid <= 1'b0;
     end else if (leave) begin
       marker_valid <= 1'b0;
@@ -193,7 +217,7 @@ module record_writer #(
   assign rewind = leave | overflow | (header_taken & ~commit);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       write_pointer <= '0;
     end else if (rewind) begin
       write_pointer <= commit_pointer;
@@ -203,7 +227,7 @@ module record_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       commit_pointer <= '0;
     end else if (commit) begin
       commit_pointer <= write_pointer;
@@ -213,7 +237,7 @@ module record_writer #(
   // The read pointer moves when the SRAM reads the record's last word, one
   // cycle after its grant, so a write never meets that read.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       read_pointer <= '0;
     end else if (grant & grant_last) begin
       read_pointer <= read_pointer + {3'b000, release_length} + 8'd1;
@@ -227,8 +251,8 @@ module record_writer #(
   end
 
   // Buffer write straight from the port flops
-  assign can_data = synced & enable & ~stalled & (record_open ? fits_next : fits_first);
-  assign can_header = synced & enable & ~stalled & record_open;
+  assign can_data = synced & ~held_off & (record_open ? fits_next : fits_first);
+  assign can_header = synced & ~held_off & record_open;
   assign ram_write = rec_valid & ~rec_kind[1] & (rec_kind[0] ? can_header : can_data);
   assign ram_write_address = rec_kind[0] ? commit_pointer[6:0]
                            : (record_open ? write_pointer[6:0] : write_pointer[6:0] + 7'd1);
@@ -243,29 +267,41 @@ module record_writer #(
   end
 
   // Drop counters
+  // The counters take a loss a cycle late, which keeps the buffer fill
+  // compare off their incrementers. A commit never follows a loss in the
+  // next cycle (the writer must resync or see a data word first), so the
+  // header still carries every loss before it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
+      lost_seen <= 1'b0;
+    end else begin
+      lost_seen <= lost;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
       drops_since_commit <= '0;
       drop_flag <= 1'b0;
     end else if (commit) begin
       drops_since_commit <= '0;
       drop_flag <= 1'b0;
-    end else if (lost) begin
+    end else if (lost_seen) begin
       drops_since_commit <= drops_since_commit + {15'd0, ~&drops_since_commit};
       drop_flag <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       lost_count <= '0;
-    end else if (lost) begin
+    end else if (lost_seen) begin
       lost_count <= lost_count + {15'd0, ~&lost_count};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       filtered_count <= '0;
     end else if (header_taken & ~aborted & rejected) begin
       filtered_count <= filtered_count + {15'd0, ~&filtered_count};
@@ -276,6 +312,10 @@ module record_writer #(
   // A committed header goes straight into the queue only when no older
   // committed header waits in the buffer. Otherwise it is counted, and the
   // refill reads the headers back in order, one at a time.
+  // The room checks use the count before a pop that arrives in the same
+  // cycle, since the pop comes from the centre and the stamp load goes back
+  // there. A header that finds the queue full in that cycle goes to the
+  // buffer and comes back by the refill.
   assign pending_any = (pending != 7'd0) | refill_arriving;
   assign direct = commit & ~pending_any & (queue_count != 4'd8);
   assign refill_request = (pending != 7'd0) & ~refill_arriving & (queue_count != 4'd8);
@@ -291,13 +331,30 @@ module record_writer #(
   assign entry_write = header_taken | refill_arriving;
   assign push_start = refill_select ? refill_address : commit_pointer[6:0];
   assign push_length = refill_select ? refill_data[HDR_LENGTH_LSB +: 5] : rec_data[HDR_LENGTH_LSB +: 5];
-  assign update_stamp = refill_select ? refill_data[HDR_STAMP_LSB +: 48] : rec_data[HDR_STAMP_LSB +: 48];
   assign stamp_load = refill_arriving
                     | (header_taken & ~aborted & ~pending_any & (queue_count != 4'd8))
                     | (marker_taken & (queue_count == 4'd0) & ~pending_any);
 
+  // Stamp for the merge's copies
+  // Without a stamp load it is the stamp of any header or marker on the port,
+  // else the last marker's time. Every one of them is a lower bound for the
+  // lane's later records, which is all that the merge needs when its last
+  // queued header leaves, and the merge then selects its copy's input by the
+  // queue count alone.
+  assign port_stamp = rec_valid & (rec_kind != KIND_DATA);
+
+  always_comb begin
+    if (refill_select) begin
+      update_stamp = refill_data[HDR_STAMP_LSB +: 48];
+    end else if (port_stamp) begin
+      update_stamp = rec_data[HDR_STAMP_LSB +: 48];
+    end else begin
+      update_stamp = marker_time;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       pending <= '0;
     end else if ((commit & ~direct) & ~refill_read) begin
       pending <= pending + 7'd1;
@@ -309,7 +366,7 @@ module record_writer #(
   // The word multiplexers take their select from a copy of the flag, which
   // keeps their 60 loads off the queue control.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       refill_arriving <= 1'b0;
       refill_select <= 1'b0;
     end else begin
@@ -319,7 +376,7 @@ module record_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       refill_address <= '0;
     end else if (refill_arriving) begin
       refill_address <= refill_address + {2'b00, refill_data[HDR_LENGTH_LSB +: 5]} + 7'd1;
@@ -328,27 +385,25 @@ module record_writer #(
     end
   end
 
+  // Queue count
+  // Each way the count steps by one, and the late push and pop only pick
+  // the step.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       queue_count <= '0;
-    end else begin
-      queue_count <= queue_count + {3'b000, push} - {3'b000, pop};
+    end else if (push & ~pop) begin
+      queue_count <= queue_count + 4'd1;
+    end else if (~push & pop) begin
+      queue_count <= queue_count - 4'd1;
     end
   end
 
   // Queue entries, each behind its own clock gate
-  // The entries move up in the cycle after a pop, which keeps the pop off
-  // their enables. The count drops at once, so in that cycle the queue sits
-  // one entry above its place, and a push lands where the entries will be.
-  // The merge pops at most every second cycle, never while they move.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      catch_up <= 1'b0;
-    end else begin
-      catch_up <= pop;
-    end
-  end
-
+  // The entries move up in the cycle that the pop arrives, while the count
+  // still holds the popped entry, and a push in that cycle lands one place
+  // lower. The pop only picks between compares of the count. The merge reads
+  // the head and the third stamp only at its select, which never falls in a
+  // cycle in which the entries move.
   for (genvar entry = 0; entry < 8; entry++) begin : gen_entry
     logic       shift;
     logic       load;
@@ -357,11 +412,11 @@ module record_writer #(
     logic [4:0] length;
 
     if (entry < 7) begin : gen_shift
-      assign shift = catch_up & (queue_count > 4'(entry));
+      assign shift = pop & (queue_count > 4'(entry + 1));
     end else begin : gen_last
       assign shift = 1'b0;
     end
-    assign load = entry_write & (queue_count == 4'(entry));
+    assign load = entry_write & (pop ? (queue_count == 4'(entry + 1)) : (queue_count == 4'(entry)));
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -392,12 +447,11 @@ module record_writer #(
     end
   end
 
-  pop_spacing_check : assert property (@(posedge clk) disable iff (rst) !(pop && catch_up));
+  pop_spacing_check : assert property (@(posedge clk) disable iff (local_reset) pop |=> !pop);
 
   assign head_start = entry_start[0];
   assign head_length = entry_length[0];
   assign third_stamp = entry_stamp[2];
   assign refill_waiting = pending_any;
-  assign bound_valid = (queue_count != 4'd0) | pending_any | marker_valid;
 
 endmodule

@@ -11,13 +11,20 @@ module snapshot_source #(
   output logic             toggle
 );
 
+  logic local_reset;
   logic ack_sync;
   logic take;
   logic held_clock;
 
+  // The held word spreads between the counters and the register bank, so
+  // its reset comes from a register of its own rather than the synchronizer.
+  always_ff @(posedge clk) begin
+    local_reset <= rst;
+  end
+
   sync_cell u_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (local_reset),
     .d   (ack),
     .q   (ack_sync)
   );
@@ -25,7 +32,7 @@ module snapshot_source #(
   assign take = (ack_sync == toggle);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (local_reset) begin
       toggle <= 1'b0;
     end else if (take) begin
       toggle <= ~toggle;
@@ -34,13 +41,13 @@ module snapshot_source #(
 
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (rst | take),
+    .enable      (local_reset | take),
     .test_enable (scan_en),
     .gated_clk   (held_clock)
   );
 
   always_ff @(posedge held_clock) begin
-    if (rst) begin
+    if (local_reset) begin
       held <= '0;
     end else begin
       held <= status;
