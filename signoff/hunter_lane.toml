@@ -7,6 +7,11 @@ synth = "build/hunter_lane/synth.v"
 def = "build/hunter_lane/6_final.def"
 gds = "build/hunter_lane/6_final.gds"
 
+# The tile bench around the lane reads the record buffers through this model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/tile/fakeregfile_128x64_model.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hunter_lane.func.sdc"]
