@@ -272,6 +272,11 @@ lies in 1 to 2^47 - 1. For each lane the merge keeps a bound:
   reset or enable;
 * else none.
 
+In the cycle in which a lane's last queued header leaves, its bound may be
+taken from the header or marker on its record port in that cycle. Each of
+these is a lower bound for the lane's later records, as the rules above
+need.
+
 A committed record is emitted when its stamp is the oldest of all bounds.
 Equal stamps go to the lower lane number. A lane's committed records stay in
 the comparison while the lane is disabled, in reset or stalled, so they leave
