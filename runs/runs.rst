@@ -5,22 +5,20 @@ Setup at the slow corner and hold at the fast one, both with the
 constraints' derates, on placement parasitics. Hold is reported before any
 hold repair. Nothing has been routed yet, so overflow and DRC are not
 measured (n/m). Area is the placed cell area (at the top, of its own cells
-without the partitions and SRAMs). All runs are on commit 148724f with the
-flow changes of the run uncommitted.
+without the partitions and SRAMs). Runs 1 to 3 are on commit 148724f with the flow changes of the run
+uncommitted (they were committed as 338c0da); run 4 is on commit 491bc8e.
 
-============================== ========== ========= ====== ======================================= ============ ========== ======== === =========
-Run                            Date       Level     Stage  WNS per clock (ps)                      TNS (ps)     Hold (ps)  Overflow DRC Area um2
-============================== ========== ========= ====== ======================================= ============ ========== ======== === =========
-before these runs (80 um)      2026-12-20 partition place  core +263.4, lane +86.7                 0            +12.9      n/m      n/m 5,036
-before these runs (80 um)      2026-12-20 top       place  core -1,090.5, lanes +918, apb +1,823,  -770,247      +1.3       n/m      n/m 9,077
-                                                           bounds -757.9
-``place_01_outline_repair``    2026-12-20 partition place  core +284.5, lane +149.6                0            +13.9      n/m      n/m 5,035
-``place_01_outline_repair``    2026-12-20 top       place  core -493.4, lanes +880, apb +792,      -96,094      -0.1       n/m      n/m 9,400
-                                                           bounds -629.8
-``place_02_buffer_rebuild``    2026-12-20 partition place  core +259.6, lane +179.1                0            +16.3      n/m      n/m 4,998
-``place_02_buffer_rebuild``    2026-12-20 top       place  core +23.9, lanes +911, apb +1,343,     0 (bounds    +1.4       n/m      n/m 9,185
-                                                           bounds -75.7                            -2,374)
-``place_03_pitch``             2026-12-20 partition place  core +277.9, lane +109.4                0            +12.3      n/m      n/m 4,997
-``place_03_pitch``             2026-12-20 top       place  core -122.9, lanes +913, apb +828,      -11,632      +1.5       n/m      n/m 9,309
-                                                           bounds -148.7
-============================== ========== ========= ====== ======================================= ============ ========== ======== === =========
+.. csv-table::
+   :header: Run, Date, Level, Stage, WNS per clock (ps), TNS (ps), Hold (ps), Overflow, DRC, Area um2
+   :widths: 18, 9, 8, 6, 30, 10, 6, 6, 4, 6
+
+   "before these runs (80 um)", "2026-12-20", "partition", "place", "core +263.4, lane +86.7", "0", "+12.9", "n/m", "n/m", "5,036"
+   "before these runs (80 um)", "2026-12-20", "top", "place", "core -1,090.5, lanes +918, apb +1,823, bounds -757.9", "-770,247", "+1.3", "n/m", "n/m", "9,077"
+   "place_01_outline_repair", "2026-12-20", "partition", "place", "core +284.5, lane +149.6", "0", "+13.9", "n/m", "n/m", "5,035"
+   "place_01_outline_repair", "2026-12-20", "top", "place", "core -493.4, lanes +880, apb +792, bounds -629.8", "-96,094", "-0.1", "n/m", "n/m", "9,400"
+   "place_02_buffer_rebuild", "2026-12-20", "partition", "place", "core +259.6, lane +179.1", "0", "+16.3", "n/m", "n/m", "4,998"
+   "place_02_buffer_rebuild", "2026-12-20", "top", "place", "core +23.9, lanes +911, apb +1,343, bounds -75.7", "0 (bounds -2,374)", "+1.4", "n/m", "n/m", "9,185"
+   "place_03_pitch", "2026-12-20", "partition", "place", "core +277.9, lane +109.4", "0", "+12.3", "n/m", "n/m", "4,997"
+   "place_03_pitch", "2026-12-20", "top", "place", "core -122.9, lanes +913, apb +828, bounds -148.7", "-11,632", "+1.5", "n/m", "n/m", "9,309"
+   "place_04_top_paths", "2026-12-20", "partition", "place", "core +251.0, lane +176.2", "0", "+16.2", "n/m", "n/m", "4,997"
+   "place_04_top_paths", "2026-12-20", "top", "place", "core +19.5, lanes +898, apb +1,235, bounds -51.8", "0 (bounds -2,119)", "+4.2", "n/m", "n/m", "9,162"
