@@ -58,11 +58,11 @@ define stage
 endef
 
 .PHONY: help synth floorplan global_place place views picture ci-flow check-design check-floorplan \
-	check-floorplan-bad early early-lane early-tile eqcheck clean-level ci
+	check-floorplan-bad early early-lane early-tile equivalence clean-level ci
 
 help:
 	@echo "make synth|floorplan|global_place|place|views|picture LEVEL=hunter_lane|hunter_tile"
-	@echo "make ci-flow eqcheck early early-lane early-tile"
+	@echo "make ci-flow equivalence early early-lane early-tile"
 	@echo "make check-design|check-floorplan LEVEL=... STAGE=2_1_global_place|2_place"
 	@echo "make check-floorplan-bad"
 
@@ -162,9 +162,9 @@ early-tile:
 	signoff run signoff/hunter_tile.toml -j $(THREADS) --early $(BUILD)/hunter_tile/synth.v
 
 # Equivalence of the last netlist of ci-flow with the RTL
-eqcheck:
+equivalence:
 	$(MAKE) global_place LEVEL=hunter_lane
-	$(call equivalence,hunter_lane,$(LANE_FILES),$(BUILD)/hunter_lane/2_1_global_place.v,$(BUILD)/hunter_lane/eqcheck)
+	$(call equivalence,hunter_lane,$(LANE_FILES),$(BUILD)/hunter_lane/2_1_global_place.v,$(BUILD)/hunter_lane/equivalence)
 
 clean-level:
 	rm -rf $(OUT)

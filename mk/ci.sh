@@ -34,7 +34,7 @@ step tile-function signoff run signoff/hunter_tile.toml -j "$JOBS" --only lock,d
 
 # Partition flow through global placement, equivalence of its netlist
 step lane-flow make ci-flow
-step lane-eqcheck make eqcheck
+step lane-equivalence make equivalence
 step floorplan-check make check-floorplan LEVEL=hunter_lane STAGE=2_1_global_place
 step floorplan-check-bad make check-floorplan-bad
 

@@ -82,7 +82,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,mutants` at both levels, the
 partition's flow through global placement (`make ci-flow`), the
-equivalence check of that netlist against the RTL (`make eqcheck`), the
+equivalence check of that netlist against the RTL (`make equivalence`), the
 floorplan check and its failing case, and `signoff run --early` at both
 levels, and ends with a line `N passed, N failed`.
 
