@@ -377,7 +377,9 @@ Reset alone               Effect
                           Other lanes and the capture stream go on.
 ``apb_rst_n``             Registers return to their reset values, which are then
                           sent to the core and to every lane. ``apb_pready`` is low
-                          while the reset lasts.
+                          while the reset lasts. The lanes see the reset values
+                          only when that transfer arrives, some 100 ns after the
+                          reset, and records that end before then are captured.
 ========================= ============================================================
 
 The lane FIFO's two sides reset together by a handshake. The core side
@@ -422,6 +424,13 @@ The lane settings word (``cfg_data``) is LANE_CTRL_i[23:1] shifted to bits
 [23:1] with LANE_ENABLE[i] in bit 0. With the rate override set the lane
 decodes at LANE_CTRL_i[3:2] and ignores ``lane_rx_rate``. A change of the rate
 in use relocks the lane and drops its open record.
+
+When a lane is disabled, its open record is dropped without being counted
+as lost, and the lane sends only markers. Once enabled again it records
+from the next frame start, so a frame that spans the enable is not
+recorded. LANE_STATUS right after a lane reset reads its reset value (0),
+then rate 3 (no rate) until the port gives a rate, and then the rate in
+use.
 
 Settings reach a destination as a held word and a toggle. The destination
 takes the word two or three of its clocks after the toggle and answers by
