@@ -41,6 +41,14 @@ set_input_delay -clock scan_clk 0 $reset_inputs
 set_max_delay 300 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# Time base
+# time_gray feeds only the first stages of its synchronizers, which are on no
+# chain, so nothing they take during shift is ever shifted out. The bus keeps
+# a bound, as in the functional mode, and its hold check is cut, because the
+# functional bound of 150 ps leaves no room for hold padding.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports {time_gray[*]}]
+set_false_path -hold -from [get_ports {time_gray[*]}]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
