@@ -57,11 +57,11 @@ define stage
 	fi
 endef
 
-.PHONY: help synth floorplan global_place place views picture ci-flow check-design check-floorplan \
+.PHONY: help synth floorplan global_place place cts route finish views picture ci-flow check-design check-floorplan \
 	check-floorplan-bad early early-lane early-tile equivalence clean-level ci
 
 help:
-	@echo "make synth|floorplan|global_place|place|views|picture LEVEL=hunter_lane|hunter_tile"
+	@echo "make synth|floorplan|global_place|place|cts|route|finish|views|picture LEVEL=hunter_lane|hunter_tile"
 	@echo "make ci-flow equivalence early early-lane early-tile"
 	@echo "make check-design|check-floorplan LEVEL=... STAGE=2_1_global_place|2_place"
 	@echo "make check-floorplan-bad"
@@ -93,15 +93,6 @@ place: global_place
 	$(call stage,2_place,$(OUT)/2_1_global_place.odb $(FLOW_COMMON) flow/place.tcl $(REPAIR_SETTINGS),$(call layout,flow/place.tcl,$(LOGS)/2_place.log) > /dev/null,$(LOGS)/2_place.log)
 	@cat $(REPORTS_DIR)/2_place_timing.txt $(REPORTS_DIR)/2_place_area.txt
 
-# Abstract and timing views of the placed lane, one session a corner; the
-# tile's flow reads the slow and fast ones, and sign-off all three
-views: place
-	$(call stage,views,$(OUT)/2_place.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/views.tcl,\
-	  $(call layout,flow/views.tcl,$(LOGS)/views_abstract.log) > /dev/null && \
-	  VIEW_CORNER=slow $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) > /dev/null && \
-	  VIEW_CORNER=typical $(call layout,flow/views.tcl,$(LOGS)/views_typical.log) > /dev/null && \
-	  VIEW_CORNER=fast $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) > /dev/null,$(LOGS)/views_*.log)
-
 lane-views:
 	$(MAKE) views LEVEL=hunter_lane
 
@@ -112,7 +103,35 @@ picture: place
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 	@echo "picture: $(PICTURE)"
 
-# Later stages (cts, route, finish, views of the tile, signoff) follow place.
+# Clock trees with setup and hold repair
+cts: place
+	$(call stage,3_cts,$(OUT)/2_place.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/cts.tcl scripts/clock_report.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS),$(call layout,flow/cts.tcl,$(LOGS)/3_cts.log) > /dev/null,$(LOGS)/3_cts.log)
+	@cat $(REPORTS_DIR)/3_cts_timing.txt $(REPORTS_DIR)/3_cts_shift_timing.txt $(REPORTS_DIR)/3_cts_hold_cells.txt
+	@head -n 5 $(REPORTS_DIR)/3_cts_clocks.txt
+
+# Global routing, which fails on any overflow, repair on its wires, fill and
+# detailed routing. The global route is kept as 4_global_route.
+route: cts
+	$(call stage,5_route,$(OUT)/3_cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/route.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS),$(call layout,flow/route.tcl,$(LOGS)/5_route.log) > /dev/null,$(LOGS)/5_route.log)
+	@cat $(REPORTS_DIR)/4_global_route_overflow.txt $(REPORTS_DIR)/4_global_route_timing.txt $(REPORTS_DIR)/4_global_route_shift_timing.txt $(REPORTS_DIR)/5_route_drc_count.txt
+
+# Timing on extracted parasitics, the final netlist and the GDS
+GDS_DIR := $(OUT)/gds
+finish: route
+	$(call stage,6_final,$(OUT)/5_route.odb $(FLOW_COMMON) flow/finish.tcl scripts/clock_report.tcl scripts/hold_cells.tcl scripts/stream_gds.sh scripts/pin_shapes.py,\
+	  $(call layout,flow/finish.tcl,$(LOGS)/6_final.log) > /dev/null && \
+	  scripts/stream_gds.sh $(LEVEL) $(OUT) $(GDS_DIR) > $(LOGS)/6_gds.log 2>&1,$(LOGS)/6_*.log)
+	@cat $(REPORTS_DIR)/6_final_timing.txt $(REPORTS_DIR)/6_final_hold_cells.txt
+	@head -n 5 $(REPORTS_DIR)/6_final_clocks.txt
+
+# Abstract and timing views of the routed lane, one session a corner; the
+# tile's flow reads the slow and fast ones, and sign-off all three
+views: finish
+	$(call stage,views,$(OUT)/6_final.odb $(OUT)/6_final.spef $(FLOW_COMMON) $(SHIFT_SDC) flow/views.tcl,\
+	  $(call layout,flow/views.tcl,$(LOGS)/views_abstract.log) > /dev/null && \
+	  VIEW_CORNER=slow $(call layout,flow/views.tcl,$(LOGS)/views_slow.log) > /dev/null && \
+	  VIEW_CORNER=typical $(call layout,flow/views.tcl,$(LOGS)/views_typical.log) > /dev/null && \
+	  VIEW_CORNER=fast $(call layout,flow/views.tcl,$(LOGS)/views_fast.log) > /dev/null,$(LOGS)/views_*.log)
 
 # Checks of a placed level: unconstrained endpoints and unmatched constraints
 # in either mode, illegal macros and unconnected supplies

@@ -66,3 +66,35 @@ set scan_band 2.7
 
 # Placement
 set place_density_margin 0.08
+
+# Clock tree
+# The platform prices clock wires at 51 ohm/um, but the trunks run on M5,
+# which has 19.
+set clock_wire_layer M5
+set min_clock_routing_layer M4
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+# Below the lane clock's 80 ps, which leaves room for the routed wires
+set clock_max_skew 60
+# Hold is repaired at the fast corner to this slack, because flat timing
+# across a hierarchy can read hold inside a partition 4 to 6 ps worse than
+# the partition alone does.
+set hold_margin 6
+
+# Routing
+# The low layers carry the pin access, so global routing leaves them more
+# room, which shortens detailed routing. M2 at 0.5 and 0.6 left edges over
+# capacity beside the via stacks of the straps.
+set layer_adjustments {M2 0.4 M3 0.4 M4 0.2 M5 0.15}
+set congestion_iterations 50
+set detail_route_iterations 64
+
+# Fill
+# Each threshold voltage needs its own fillers, so that every gap matches the
+# implant of the cells beside it.
+set filler_cells {}
+foreach vt $vt_list {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -1,4 +1,4 @@
-# Views of the placed partition for the top
+# Views of the routed partition for the top
 
 source flow/settings.tcl
 
@@ -13,7 +13,7 @@ foreach vt $vt_list {
 
 # The abstract, or with VIEW_CORNER set the Liberty of that corner
 if {![info exists ::env(VIEW_CORNER)]} {
-  read_db $results_dir/2_place.odb
+  read_db $results_dir/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
   exit
 }
@@ -26,13 +26,13 @@ source flow/common.tcl
 foreach file [cell_libraries $tag] {
   read_liberty $file
 }
-read_db $results_dir/2_place.odb
+read_db $results_dir/6_final.odb
 
 # The port drivers stay out of the view, which would otherwise count the
 # clock port's driver into every arc.
 set ::sdc_without_drivers 1
+set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
-source $platform_dir/setRC.tcl
 
 # One view serves both modes of the top: the test controls are freed, so that
 # scan_clk reaches every register through the clock muxes beside the
@@ -43,5 +43,6 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 set_input_delay -clock scan_clk 0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk 0 [get_ports {scan_out[*]}]
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results_dir/6_final.spef
 write_timing_model -library_name ${level}_$corner $views_dir/${level}_$corner.lib

@@ -2,11 +2,15 @@ Runs
 ====
 
 Setup at the slow corner and hold at the fast one, both with the
-constraints' derates, on placement parasitics. Hold is reported before any
-hold repair. Nothing has been routed yet, so overflow and DRC are not
-measured (n/m). Area is the placed cell area (at the top, of its own cells
-without the partitions and SRAMs). Runs 1 to 3 are on commit 148724f with the flow changes of the run
-uncommitted (they were committed as 338c0da); run 4 is on commit 491bc8e.
+constraints' derates. Placement rows are on placement parasitics, with hold
+before any hold repair, and have no overflow or DRC figure (n/m). Routed
+rows are on extracted parasitics, with hold after repair, overflow in gcell
+edges over capacity after global routing and DRC as the router's count of
+violations. Area is the placed cell area (at the top, of its own cells
+without the partitions and SRAMs). Runs 1 to 3 are on commit 148724f with
+the flow changes of the run uncommitted (they were committed as 338c0da),
+run 4 is on commit 491bc8e, and route 1 is on commit 11b7bf5 with the new
+stages uncommitted.
 
 .. csv-table::
    :header: Run, Date, Level, Stage, WNS per clock (ps), TNS (ps), Hold (ps), Overflow, DRC, Area um2
@@ -22,3 +26,4 @@ uncommitted (they were committed as 338c0da); run 4 is on commit 491bc8e.
    "place_03_pitch", "2026-12-20", "top", "place", "core -122.9, lanes +913, apb +828, bounds -148.7", "-11,632", "+1.5", "n/m", "n/m", "9,309"
    "place_04_top_paths", "2026-12-20", "partition", "place", "core +251.0, lane +176.2", "0", "+16.2", "n/m", "n/m", "4,997"
    "place_04_top_paths", "2026-12-20", "top", "place", "core +19.5, lanes +898, apb +1,235, bounds -51.8", "0 (bounds -2,119)", "+4.2", "n/m", "n/m", "9,162"
+   "route_01_lane", "2026-12-20", "partition", "route", "core +283.6, lane +192.8", "0", "+9.1 (shift -47.7 on time_gray)", "0", "0", "5,355"

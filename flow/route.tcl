@@ -1,0 +1,89 @@
+# Global and detailed routing
+
+source flow/common.tcl
+source scripts/hold_cells.tcl
+
+set ::clock_tree_built 1
+load_stage $results_dir/3_cts.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Markers in a report of the global or the detailed router
+proc count_markers {file} {
+  set count 0
+  if {[file exists $file]} {
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $in
+  }
+  return $count
+}
+
+# Global route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $reports_dir/4_global_route_first_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 4_global_route_before_repair
+
+# Repair on the routed wires
+# The first route may leave an edge over its adjusted capacity where real
+# tracks are free. Its markers are dropped, so that the report of the route
+# below holds only what that route leaves.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+global_route -start_incremental
+if {[info exists ::env(REPAIR_SETTINGS)]} { source $::env(REPAIR_SETTINGS) }
+# Buffers stay, since those on the shift paths do nothing in this mode.
+repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -global_routing
+report_stage_timing 4_global_route
+
+# Shift hold, as at the clock tree, after the functional report
+set_mode shift
+read_sdc constraints/$level.shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports_dir/4_global_route_congestion.rpt
+
+# The router accepts edges over their adjusted capacity while they have free
+# tracks, so the stage stops here on any edge that the report lists.
+set overflow [count_markers $reports_dir/4_global_route_congestion.rpt]
+set out [open $reports_dir/4_global_route_overflow.txt w]
+puts $out "gcell edges over capacity $overflow"
+close $out
+if {$overflow > 0} {
+  error "global route: $overflow gcell edges over capacity, see $reports_dir/4_global_route_congestion.rpt"
+}
+
+save_stage 4_global_route
+estimate_parasitics -global_routing
+report_stage_timing 4_global_route_shift
+report_hold_cells 4_global_route
+
+# Fill
+# Fillers and decaps go in ahead of detailed routing, because the decaps
+# carry M1 shapes that wires laid before them could violate.
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Detailed route
+# The kit has no antenna rules, so there is nothing to repair.
+detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter $detail_route_iterations \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+set out [open $reports_dir/5_route_drc_count.txt w]
+puts $out "router violations [count_markers $reports_dir/5_route_drc.rpt]"
+close $out
+
+save_stage 5_route
