@@ -78,10 +78,10 @@ set_false_path -hold -from $reset_inputs
 # where the first flop is on the lane clock.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -max 100 $scan_inputs
-set_input_delay -clock core_clk -min 0 $scan_inputs
-set_output_delay -clock core_clk -max 100 $scan_outputs
-set_output_delay -clock core_clk -min 0 $scan_outputs
+set_input_delay {*}[at_mean_arrival core_clk] -max 100 $scan_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 100 $scan_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_outputs
 # The last flop of each chain also drives its scan output, which carries
 # nothing in this mode.
 set_false_path -to $scan_outputs

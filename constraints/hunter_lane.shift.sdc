@@ -24,6 +24,7 @@ source /opt/signoff/sdc.tcl
 # 1 ns of wire along the tile. Every register runs on scan_clk here, so the
 # functional ports take the same budget as the chains.
 set untimed {core_rst_n lane_rst_n core_clk lane_rclk scan_clk test_mode scan_en}
+foreach port [get_ports {time_gray[*]}] { lappend untimed [get_full_name $port] }
 set timed_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $untimed} { lappend timed_inputs $port }
@@ -44,9 +45,9 @@ set_false_path -hold -from $reset_inputs
 # Time base
 # time_gray feeds only the first stages of its synchronizers, which are on no
 # chain, so nothing they take during shift is ever shifted out. The bus keeps
-# a bound, as in the functional mode, and its hold check is cut, because the
-# functional bound of 150 ps leaves no room for hold padding.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports {time_gray[*]}]
+# its functional bound and takes no port delay, and its hold check is cut,
+# because that bound of 150 ps leaves no room for hold padding.
+set_max_delay 150 -ignore_clock_latency -from [get_ports {time_gray[*]}]
 set_false_path -hold -from [get_ports {time_gray[*]}]
 
 # Derates

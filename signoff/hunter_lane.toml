@@ -53,3 +53,83 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 25
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from one clock tree to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[6]", "cfg_data[7]"]
+reason = "LANE_CTRL bits 7 and 6 are reserved; the settings word keeps the register's bit positions"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset_sync.u_first_stage", "u_lane_reset_sync.u_second_stage"]
+modes = ["func"]
+reason = "the lane reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first_stage", "u_core_reset_sync.u_second_stage"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["time_gray"]
+to = ["u_time_stamp.u_sync.first_stage"]
+reason = "Gray-coded time base from the core clock, one synchronizer a bit; the bus skew is bounded by the constraints"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_toggle"]
+to = ["u_lane_settings.u_toggle_sync.first_stage"]
+reason = "settings toggle from the APB clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_data"]
+to = ["u_lane_settings.settings"]
+reason = "settings word held on the APB side and taken only after its synchronized toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["status_ack"]
+to = ["u_lane_settings.u_status_ack_sync.first_stage"]
+reason = "status acknowledge from the APB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo.fifo_reset_request", "u_lane_fifo.lane_ack"]
+reason = "lane FIFO reset handshake, each side synchronized into the other's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo.write_gray"]
+to = ["u_lane_fifo.u_write_pointer_sync.first_stage"]
+reason = "Gray write pointer of the lane FIFO into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo.read_gray"]
+to = ["u_lane_fifo.u_read_pointer_sync.first_stage"]
+reason = "Gray read pointer of the lane FIFO into the lane clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo.gen_row[*].stored_kind", "u_lane_fifo.gen_row[*].stored_word"]
+to = ["u_lane_output.rec_kind", "u_lane_output.rec_data"]
+reason = "FIFO rows written on the lane clock and read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane_fifo.gen_row[*].stored_word", "u_record_build.gen_word_row[*].stored", "u_rs_decoder.u_forney.fix_mask2[3]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of a chain drives its scan output, which is read only in shift mode"
