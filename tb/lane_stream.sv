@@ -144,7 +144,7 @@ class lane_stream;
         unknown[k] = 1;
         code_violations++;
       end else begin
-        characters[10 * k +: 10] = encoder.encode(item.value[8 * k +: 8], item.control && k == 0);
+        characters[10 * k +: 10] = encoder.encode(item.value[8 * k +: 8], (item.control && k == 0) || (k != 0 && k == item.comma_byte));
       end
     end
     append({260'h0, characters}, 40);

@@ -274,8 +274,13 @@ module test_sequencer (
       foreach (old_ctrl[i]) begin
         if (old_enable[i] == data[i]) continue;
         scoreboard.lanes[i].settings_change(old_ctrl[i], old_enable[i], SETTLE);
-        if (data[i]) scoreboard.taken_back(i);
-        else scoreboard.left_out(i);
+        if (data[i]) begin
+          scoreboard.taken_back(i);
+        end else begin
+          // A disabled lane drops its open record and starts again at the next frame start
+          scoreboard.lanes[i].abort_open(0);
+          scoreboard.left_out(i);
+        end
       end
     end else if (address == FILTER_ADDRESS) begin
       scoreboard.registers.filter = data[7:0];
@@ -310,6 +315,14 @@ module test_sequencer (
     if (!error || value != 0) bench_report::fail($sformatf("unlisted address 010: data %08h, pslverr %0d", value, error));
     u_apb.transfer(0, 12'hFFC, 32'h0, value, error);
     if (!error || value != 0) bench_report::fail($sformatf("unlisted address FFC: data %08h, pslverr %0d", value, error));
+
+    // Unaligned addresses inside listed words
+    for (int offset = 1; offset < 4; offset++) begin
+      u_apb.transfer(0, 12'(offset), 32'h0, value, error);
+      if (!error || value != 0) bench_report::fail($sformatf("unaligned address %03h: data %08h, pslverr %0d", offset, value, error));
+    end
+    u_apb.transfer(1, 12'h006, 32'hFF, value, error);
+    if (!error) bench_report::fail("write to unaligned address 006 gave no pslverr");
     u_apb.transfer(1, 12'h0A0, 32'h1234, value, error);
     if (!error) bench_report::fail("write to unlisted address 0A0 gave no pslverr");
     u_apb.transfer(1, ID_ADDRESS, 32'h0, value, error);
@@ -319,9 +332,13 @@ module test_sequencer (
     reg_expect(ENABLE_ADDRESS, 32'h00, 32'hFF);
   endtask
 
-  task automatic read_status_base(input int lane);
+  // After a lane reset no RS error has been sent yet, and the decoder only runs on locked codewords
+  task automatic read_status_base(input int lane, input bit after_reset = 0);
     logic [31:0] status;
     u_apb.read(status_address(lane), status);
+    if (after_reset && status[23:8] != 0) begin
+      bench_report::fail($sformatf("LANE_STATUS_%0d %08h: RS counts at lock, before any RS error was sent", lane, status));
+    end
     base_code[lane] = status[31:24];
     base_corrected[lane] = status[15:8];
     base_failed[lane] = status[23:16];
@@ -395,17 +412,17 @@ module test_sequencer (
     for (int i = 0; i < 8; i++) reg_expect(ctrl_address(i), {8'h0, wanted[i]} & 32'hFFFF3E);
     #(SETTLE);
 
-    start_capture(enable);
+    start_capture(enable, 1);
   endtask
 
   // The model starts on each lane at a marked dword. A lane that counts repeats is inside a run of its idle
   // by now, so its mark is a data dword, which ends that run.
-  task automatic start_capture(input logic [7:0] lanes);
+  task automatic start_capture(input logic [7:0] lanes, input bit after_reset = 0);
     realtime limit;
     bit started;
     for (int i = 0; i < 8; i++) begin
       if (!lanes[i]) continue;
-      read_status_base(i);
+      read_status_base(i, after_reset);
       sources[i].push_capture_mark(ctrl_setting[i][hunter_pkg::CFG_COUNT_REPEATS]);
       capturing[i] = 1;
     end
@@ -439,14 +456,35 @@ module test_sequencer (
     release_lane(lane);
     if (sources[lane].sata) sources[lane].push_filler(16, traffic_source::ALIGN);
     streams[lane].clear_counts();
+    rate_after_release(lane);
     #(200 * streams[lane].period);
     wait_locked(one, 20000.0);
     #500;
-    read_status_base(lane);
+    read_status_base(lane, 1);
     streams[lane].inject = 1;
     window.close($realtime + SETTLE);
     scoreboard.taken_back(lane);
     bench_report::note($sformatf("lane %0d reset for %0.0f ns and locked again", lane, length));
+  endtask
+
+  // LANE_STATUS from the first APB cycle after a lane reset. Until the lane has taken its port's rate and
+  // its settings, the rate in use may read as the reset value, as no rate or as the port's rate, and never
+  // as a rate that neither the port nor the override gives.
+  task automatic rate_after_release(input int lane);
+    logic [31:0] status;
+    logic [1:0] rate;
+    bit error;
+    realtime released;
+    released = $realtime;
+    for (int k = 0; k < 8; k++) begin
+      u_apb.transfer(0, status_address(lane), 32'h0, status, error, k > 0);
+      if (error) bench_report::fail($sformatf("apb_pslverr on a read of LANE_STATUS_%0d", lane));
+      rate = status[2:1];
+      if (rate != 2'd0 && rate != 2'd3 && rate != streams[lane].port_rate && rate != rate_in_use(lane)) begin
+        bench_report::fail($sformatf("LANE_STATUS_%0d %08h %0.0f ns after the lane reset: rate in use %0d, port rate %0d",
+                                     lane, status, $realtime - released, rate, streams[lane].port_rate));
+      end
+    end
   endtask
 
   // Core reset alone, with cap_tready high in the first cycle after the release
@@ -507,6 +545,34 @@ module test_sequencer (
 
   function int hold_dwords(int lane, realtime length);
     return int'(length / streams[lane].period);
+  endfunction
+
+  // A frame with K28.5 in byte 1, byte 2 and byte 1 of three data dwords, which puts three commas at two
+  // offsets other than the locked one. Their bytes read as 8'hBC, so the frame ends with a CRC error.
+  function void push_stray_commas(int lane);
+    int base;
+    base = sources[lane].queue.size() + 1;
+    sources[lane].push_frame(24);
+    for (int k = 0; k < 3; k++) begin
+      tx_dword item;
+      item = sources[lane].queue[base + 4 + 3 * k];
+      item.comma_byte = k == 1 ? 2 : 1;
+      item.value[8 * item.comma_byte +: 8] = 8'hBC;
+    end
+  endfunction
+
+  // Unknown primitives one bit away from a known one, each sent twice three dwords apart, so that at 24G one
+  // copy lands in each of the two dwords of a clock
+  function void push_neighbours(int lane, logic [31:0] known_value);
+    for (int b = 8; b < 32; b++) begin
+      logic [31:0] value;
+      value = known_value ^ (32'h1 << b);
+      if (lane_model::class_of(value) != hunter_pkg::PRIM_OTHER) continue;
+      repeat (2) begin
+        sources[lane].push_primitive(value, 1);
+        sources[lane].push_filler(2);
+      end
+    end
   endfunction
 
   // ---------------------------------------------------------------------------------------------------------
@@ -711,6 +777,7 @@ module test_sequencer (
 
   // 24G traffic with RS errors
   task automatic run_traffic_24g();
+    logic [31:0] known[7];
     for (int i = 0; i < 8; i++) begin
       set_line(i, CODING_24G, 0, (11 * i + 2) % 40);
       sas_traffic(i, 30, 70);
@@ -721,8 +788,17 @@ module test_sequencer (
       streams[i].parity_failure_percent = i < 6 ? 0 : 3;
       streams[i].payload_failure_percent = i < 6 ? 0 : 4;
     end
+
+    // Uncorrectable codewords on lane 0 as well
+    streams[0].parity_failure_percent = 2;
+    streams[0].payload_failure_percent = 3;
     bring_up(8'hFF, 8'h07);
     capture.mode = capture_control::PAUSES;
+
+    // Neighbours of the 24G primitives open the traffic, recorded as class 0
+    known = '{traffic_source::IDLE, traffic_source::ALIGN, traffic_source::SOF, traffic_source::EOF,
+              traffic_source::ACK, traffic_source::NAK, traffic_source::RRDY};
+    for (int i = 0; i < 8; i++) push_neighbours(i, known[i % 7]);
     traffic_on(8'hFF);
     #14000;
     for (int i = 0; i < 8; i++) begin
@@ -1016,15 +1092,27 @@ module test_sequencer (
     reg_write(ctrl_address(2), {8'h0, ctrl_setting[2] | 24'h001000});
     #1000;
 
-    // Lane 4 is disabled while its committed records wait behind a held port
+    // Commas out of place inside a frame keep lane 2's lock
+    push_stray_commas(2);
+
+    // Lane 4 is disabled in the middle of a long frame while the frame's first records wait behind a held
+    // port, and enabled again before the frame ends. The records already committed leave, and nothing of
+    // the frame follows the enable. Lane 6 commits one short frame as the port is held and is disabled with
+    // lane 4, so that record must leave in stamp order while its lane is out.
+    drain_source(4);
+    drain_source(6);
+    sources[4].push_frame(900);
+    sources[6].push_frame(12);
     capture.mode = capture_control::HELD;
-    #1500;
-    reg_write(ENABLE_ADDRESS, 32'hEF);
+    #1200;
+    reg_write(ENABLE_ADDRESS, 32'hAF);
     #300;
     capture.mode = capture_control::READY;
-    #2000;
+    #600;
     reg_write(ENABLE_ADDRESS, 32'hFF);
-    #1500;
+    sources[4].active = 1;
+    sources[6].active = 1;
+    #500;
     scan_noise = 0;
     finish_run();
   endtask
@@ -1073,7 +1161,33 @@ module test_sequencer (
     sources[2].active = 1;
     #1000;
     reg_expect(STALL_ADDRESS, 32'h0, 32'hFF);
-    #3000;
+
+    // Lane 0 stalls while idle and is cleared early in a frame's first record. It has no bound until that
+    // record's header, so a short frame on lane 1 of the quiet tile must still leave within the latency bound.
+    traffic_off(8'hFF);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    streams[0].stopped = 1;
+    window = scoreboard.open_window(0, lane_window::VANISH, "lane stalled");
+    scoreboard.left_out(0);
+    #600;
+    stall_expected = 8'h01;
+    reg_expect(STALL_ADDRESS, {24'h0, stall_expected}, 32'hFF);
+    streams[0].stopped = 0;
+    sources[0].push_frame(200);
+    limit = $realtime + 5000.0;
+    while ((scoreboard.lanes[0].frame == null || scoreboard.lanes[0].frame.count() < 40) && $realtime < limit) #5;
+    reg_write(STALL_ADDRESS, 32'h01);
+    stall_expected = 8'h00;
+    window.close($realtime + 2000.0);
+    scoreboard.taken_back(0);
+    scoreboard.lanes[1].latency_probe = 1;
+    sources[1].push_frame(8);
+    limit = $realtime + 1500.0;
+    while (scoreboard.lanes[1].latency_samples == 0 && $realtime < limit) #20;
+    scoreboard.lanes[1].latency_probe = 0;
+    if (scoreboard.lanes[1].latency_samples == 0) bench_report::fail("lane 1 latency probe after the stall clear gave no record");
+    traffic_on(8'hFF);
+    #1000;
     finish_run();
   endtask
 
