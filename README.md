@@ -50,8 +50,10 @@ Closed:
   pipeline (`make model`, outside CI), whose findings are in the
   specification and the RTL.
 * The full RTL of both levels, the reference model and the self-checking
-  tile testbench (eleven runs, all passing), with mutants at the lane
-  passing their bars (26 of 30 and 16 of 20, CI run on commit dd1c374).
+  tile testbench (eleven runs, all passing). Mutants pass their bars at
+  both levels: the lane catches 28 of 30 and 18 of 20, the tile 27 of 30
+  and 16 of 20 (sign-off runs on the bench of commit 7638ecd); the test
+  plan gives the reason for each survivor left.
 * Constraints by level and mode, synthesis, the floorplan, power grid,
   scan swap and stitching, and placement with repair at both levels.
 * Own checks: scan shift through every chain, the four-state reset check,
@@ -64,10 +66,8 @@ Open:
   measured" above.
 * The Gray time-base bus misses its 400 ps bound at placement by 51.8 ps;
   it is to be routed on M6 and M7.
-* Mutants at the tile miss their bars (25 of 30 and 13 of 20 caught,
-  against 26 and 14), which `signoff/pending` lists; the survivors at both
-  levels still want better tests. One lane survivor, the scan clock input
-  of a clock mux, cannot be seen in functional mode.
+* The eleven bench runs take about 37 s together, close to the 40 s that
+  the sign-off allows.
 * Coverage is not yet measured.
 * Known weaknesses of the specification, found by the testbench: a frame
   whose last piece is closed by the 128-clock age or a 64-clock pause just
