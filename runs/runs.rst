@@ -27,3 +27,4 @@ stages uncommitted.
    "place_04_top_paths", "2026-12-20", "partition", "place", "core +251.0, lane +176.2", "0", "+16.2", "n/m", "n/m", "4,997"
    "place_04_top_paths", "2026-12-20", "top", "place", "core +19.5, lanes +898, apb +1,235, bounds -51.8", "0 (bounds -2,119)", "+4.2", "n/m", "n/m", "9,162"
    "route_01_lane", "2026-12-20", "partition", "route", "core +283.6, lane +192.8", "0", "+9.1 (shift -47.7 on time_gray)", "0", "0", "5,355"
+   "signoff_01_lane", "2026-12-20", "partition", "sign-off", "func +97.1 (all groups), shift -386.7 on time_gray", "n/m", "+8.5", "0", "n/m", "5,355"
