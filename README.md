@@ -16,10 +16,12 @@ The picture is the placed tile of run `place_04_top_paths` (commit
 ## Status
 
 The design is **not signed off**. It is placed at both levels on the
-designed floorplans; clock trees, routing, GDS and the full sign-off run
-are not done yet, so most targets below are not measured. The figures in
-this file come from commit 491bc8e (RTL and flow) unless a row says
-otherwise.
+designed floorplans. The partition has also been taken through clock
+trees, routing and GDS and through a first sign-off run of its logic,
+timing and layout groups (`route_01_lane`, `signoff_01_lane`); the top's
+clock tree, routing, GDS and `make signoff` are not done yet, so several
+targets below are not measured. The figures in this file come from commit
+491bc8e (RTL and placement flow) unless a row says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -35,10 +37,11 @@ otherwise.
 | SLVT at most 32% of cells | 0.9% partition, 1.5% top, after synthesis | synthesis of 491bc8e |
 | Capture throughput (goal at least 99%) | 100% (`bench_capture_words_pct`) | `signoff --only bench`, tile |
 | At most eight core cycles from partition port to capture port | seven cycles; an assertion holds the bound | tile bench |
-| Core clock insertion 595 ps, lane 350 ps, skew 100 and 80 ps, scheduled offsets and latency table | not measured: no clock tree yet | |
-| Hold buffers under 8% and 10% of cell area | not measured: no hold repair yet | |
-| Static IR drop 1% partition, 2% top | not measured | |
-| DRC, LVS, antennas, routing | not measured: not routed | |
+| Core clock insertion 595 ps through the hierarchy (250 ps in a partition), lane 350 ps | partition only: core 230 ps, lane 340 ps after routing; the top has no tree yet | `route_01_lane` (07a327b) |
+| Skew 100 ps core and 80 ps lane, scheduled offsets and the latency table | partition only: 29 ps core, 49 ps lane; offsets and table not built | `route_01_lane` |
+| Hold buffers under 8% of cell area in partitions, 10% at the top | partition 5.5% (3,794 cells, 296 um2); top not measured | `route_01_lane` |
+| Static IR drop 1% partition, 2% top | partition 0.10%; top not measured | `signoff_01_lane` |
+| Routing, DRC, LVS | partition routed with no overflow and no router violation, sign-off routing check passes; DRC and LVS not run; top not routed | `route_01_lane`, `signoff_01_lane` |
 
 ## What is closed and what is open
 
@@ -61,9 +64,15 @@ Closed:
 
 Open:
 
-* Clock trees with the scheduled offsets, routing, GDS, the hand-off views
-  of the routed partition and `make signoff`; the targets marked "not
-  measured" above.
+* The top's clock tree with the scheduled offsets, its routing and GDS,
+  `make signoff` and the targets marked "not measured" above. The
+  partition's first sign-off run failed structure, crossings, shift-mode
+  slack on the time base and the scan port delays; the fixes are in
+  commit 04c0375 and the run is not repeated yet. DRC and LVS have not
+  run at either level.
+* Own scripts still to write: flat timing across the hierarchy, the
+  latency table, Gray bus skew, skew outside scheduled offsets, hold-buffer
+  area and SLVT share as scripts.
 * The Gray time-base bus misses its 400 ps bound at placement by 51.8 ps;
   it is to be routed on M6 and M7.
 * The eleven bench runs take about 37 s together, close to the 40 s that
