@@ -94,7 +94,10 @@ It runs `signoff run --only lock,design,bench,mutants` at both levels, the
 partition's flow through global placement (`make ci-flow`), the
 equivalence check of that netlist against the RTL (`make equivalence`), the
 floorplan check and its failing case, and `signoff run --early` at both
-levels, and ends with a line `N passed, N failed`.
+levels, and ends with a line `N passed, N failed`. On commit cc94569 it
+passed all eight steps in about 38 minutes on 15 cores, 31 of them in the
+two mutant runs; that is over the 20 minutes aimed at, and shortening it is
+open.
 
 Other targets:
 
