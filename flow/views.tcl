@@ -40,6 +40,10 @@ read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# Only one side of each clock mux runs in a mode. Paths between scan_clk and
+# the functional clocks would otherwise enter the view's minimum period of
+# scan_clk (10.31 ns, from a lane_rclk launch into a scan_clk capture).
+set_clock_groups -physically_exclusive -group scan_clk -group {core_clk lane_rclk}
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 set_input_delay -clock scan_clk 0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk 0 [get_ports {scan_out[*]}]

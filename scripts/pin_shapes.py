@@ -16,5 +16,9 @@ for index in layout.layer_indexes():
         if shape.is_box() or shape.is_polygon() or shape.is_path():
             top.shapes(drawing).insert(shape)
             copied += 1
-layout.write(gds)
+# Without timestamps, a rebuild of an unchanged layout streams the same bytes,
+# so that a sign-off run of the earlier file still holds.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print(f"pin shapes copied to drawing layers: {copied}")
