@@ -82,8 +82,9 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 100 $scan_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 100 $scan_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_outputs
-# The last flop of each chain also drives its scan output, which carries
-# nothing in this mode.
+# The last flop of each chain also drives its scan output. The interface
+# specification (Tile ports) gives scan_out on scan_clk alone, so nothing
+# samples it in this mode and the path is false, on the core clock too.
 set_false_path -to $scan_outputs
 
 # Time base into the partitions
@@ -97,11 +98,13 @@ set_max_delay 400 -ignore_clock_latency -from [get_clocks core_clk] -to $time_pi
 set_false_path -hold -from [get_clocks core_clk] -to $time_pins
 
 # Scan inputs of the partitions
-# A partition's scan input also reaches the SI pins of its lane side's flops.
-# The nominal delay on the core clock would make that a crossing into each
-# lane clock, which carries nothing here: scan_en holds every scan flop on
-# its D input.
-set_false_path -from $scan_inputs -to [get_clocks lane_rclk_*]
+# Chains 1 to 3 of each partition start on its lane clock, so the nominal
+# delay on the core clock makes each of those scan inputs a crossing into a
+# lane clock. It carries nothing in this mode, because scan_en holds every
+# scan flop on its D input, but as a crossing it keeps a bound of one lane
+# period and no hold check.
+set_max_delay 1777 -ignore_clock_latency -from $scan_inputs -to [get_clocks lane_rclk_*]
+set_false_path -hold -from $scan_inputs -to [get_clocks lane_rclk_*]
 
 # Lane settings and status
 # Held words and toggles between the APB registers and each partition. The

@@ -7,7 +7,10 @@ set block [ord::get_db_block]
 
 # The scan enable is freed here so that its fan-out of several thousand flops
 # gets a buffer tree, which the repair leaves alone while it is a constant.
-unset_case_analysis [get_ports scan_en]
+# The tile's test mode is freed for the same reason.
+set control_ports [get_ports scan_en]
+if {$level eq "hunter_tile"} { set control_ports [get_ports {scan_en test_mode}] }
+unset_case_analysis $control_ports
 
 # The timing-driven placer leaves chains of small buffers on the long nets
 # along the tile (twenty in 350 um on the time base), so every buffer goes
@@ -20,9 +23,24 @@ set_max_fanout 64 [current_design]
 
 estimate_parasitics -placement
 buffer_ports
-repair_design
+
+# buffer_ports leaves out constant and clock inputs. The tile's scan_clk is
+# constant here and a clock in shift mode, so it gets a clock buffer at its
+# pin instead. At the tile the repair keeps a margin for what routed wires
+# along the strip add over the placement estimate.
+if {$level eq "hunter_tile"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set scan_clock_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+  set scan_clock_at [list [expr {double([$scan_clock_pin xCenter]) / $dbu}] \
+    [expr {double([$scan_clock_pin yCenter]) / $dbu}]]
+  insert_buffer -net scan_clk -buffer_cell $clock_root_buffer -location $scan_clock_at \
+    -buffer_name scan_clk_port_buffer -net_name scan_clk_buffered
+  repair_design -slew_margin 15 -cap_margin 15
+} else {
+  repair_design
+}
 detailed_placement
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $control_ports
 
 # Setup repair at the slow corner with the constraints' derates. Hold waits
 # for the clock tree, since ideal clocks would price it wrongly.
