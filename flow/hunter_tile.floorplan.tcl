@@ -221,21 +221,43 @@ proc power_grid {} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 10.0
+
+  # M8 straps are at the layer's widest (2 um) with the 1 um gap that wide
+  # M8 wants. The first VDD strap is centred on the core edge, so that the
+  # port strip under the partitions is crossed by a strap of each net.
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.0 -starts_with POWER -allow_out_of_core
+
+  # Bump groups
+  # M9 is no wider than 2 um either, so each net has four straps under
+  # each bump pad rather than one.
+  foreach shift {-6.6 -2.2 2.2 6.6} {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$bump_pitch / 2 - 2.0}] -pitch $bump_pitch -offset [expr {10.0 + $shift}]
+  }
+
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   # Stacked vias through M6 and M7 keep the cut pitch that V6 spacing wants.
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+  # A cap on the rows keeps the M6 landing under the 0.64 um that M6 allows
+  # across its direction, and gives V6 and V7 the same rows. Over the top's
+  # own cells four rows serve, which leaves more of M6 and M7 to the router.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $lane_master -halo {0.5 0.5 0.5 0.5}
-  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
-  define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -halo {1.0 1.0 1.0 1.0}
-  add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-  add_pdn_connect -grid srams -layers {M4 M5}
-  add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}
+  # SRAM straps
+  # Each SRAM draws about 8 mW at sign-off through its M4 rails, so it gets
+  # two VDD and VSS pairs, 0.216 um wide for three columns of cuts, with
+  # stacks of eight rows up to M8: one pair on its centre line and one 2.7 um
+  # from it, away from the pins. Stacks near the pin edge block the M6 wires
+  # that the router brings down to the pins.
+  foreach {orientation offset} {R0 4.036 MY 1.336} {
+    define_pdn_grid -name srams_$orientation -voltage_domains CORE -macro -cells $sram_master -orient $orientation -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid srams_$orientation -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset $offset -number_of_straps 2
+    add_pdn_connect -grid srams_$orientation -layers {M4 M5}
+    add_pdn_connect -grid srams_$orientation -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
+  }
 }
 
 # Pins
