@@ -6,19 +6,42 @@ source scripts/hold_cells.tcl
 
 load_stage $results_dir/2_place.odb
 set_wire_rc -clock -layer $clock_wire_layer
-if {$level eq "hunter_tile"} {
-  source scripts/sram_clocks.tcl
-  detach_sram_clocks
-}
 
 # Trees
 # Each functional clock passes its scan clock mux before any load, so each
 # tree starts at a mux output. The tree builder would otherwise copy the muxes
 # into its branches, where they cost a level of insertion delay.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -no_gate_clones
-if {$level eq "hunter_tile"} {
+if {$level eq "hunter_lane"} {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -no_gate_clones
+} else {
+  # The tile's core clock runs on a trunk of its own, and the tree builder
+  # takes over below its taps. The SRAM clock pins stay off the trunk until
+  # the register trees stand.
+  source scripts/sram_clocks.tcl
+  source scripts/clock_trunk.tcl
+  detach_sram_clocks
+  set taps [build_core_trunk]
+  set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+  detailed_placement
+
+  set block [ord::get_db_block]
+  set apb_root [[[$block findInst u_apb_clock_mux.u_mux] findITerm Y] getNet]
+  split_clock_gates $apb_root $lane_pitch 16 $gate_max_loads
+  set lane_roots [lmap lane {0 1 2 3 4 5 6 7} { [$block findBTerm lane_rclk_$lane] getNet }]
+  set roots [concat $taps $apb_root $lane_roots]
+  set clock_nets [concat $roots [gated_clock_nets $roots]]
+  clock_tree_synthesis -clk_nets [lmap net $clock_nets { $net getName }] -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers -max_skew $clock_max_skew -no_gate_clones
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  unset_timing_derate
+  balance_core_trunk
+  detailed_placement
   attach_sram_clocks
+  estimate_parasitics -placement
+  match_sram_clocks $sram_write_lead
+  detailed_placement
 }
 set_propagated_clock [all_clocks]
 report_cts -out_file $reports_dir/3_cts_tree.txt
@@ -32,6 +55,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 3_cts_before_repair
+
+# Control and enable nets
+# The clock gates now sit by their registers, far from their enable logic and
+# the scan_en buffers that placement sized, so those nets are repaired again
+# with the controls freed as at placement.
+if {$level eq "hunter_tile"} {
+  set control_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $control_ports
+  estimate_parasitics -placement
+  repair_design -slew_margin 15 -cap_margin 15
+  detailed_placement
+  set_case_analysis 0 $control_ports
+  estimate_parasitics -placement
+}
 
 # Setup, then hold at the fast corner
 if {[info exists ::env(REPAIR_SETTINGS)]} { source $::env(REPAIR_SETTINGS) }

@@ -24,6 +24,11 @@ proc count_markers {file} {
 # Global route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
+# The database keeps the core trunk's wide rule but not its layers.
+if {$level eq "hunter_tile"} {
+  source scripts/clock_trunk.tcl
+  trunk_net_routing
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -39,6 +44,19 @@ report_stage_timing 4_global_route_before_repair
 set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -start_incremental
+
+# The tree builder moves the tile's clock gates to their registers, about
+# 200 um from the enable logic and the scan_en buffers that placement sized
+# for them. Those nets are repaired again on the routed wires. The controls
+# are freed first, as at placement, because a constant net gets no
+# parasitics and so shows no slew.
+if {$level eq "hunter_tile"} {
+  set control_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $control_ports
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $control_ports
+}
 if {[info exists ::env(REPAIR_SETTINGS)]} { source $::env(REPAIR_SETTINGS) }
 # Buffers stay, since those on the shift paths do nothing in this mode.
 repair_timing -setup -skip_buffer_removal

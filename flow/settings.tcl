@@ -81,6 +81,22 @@ set clock_root_buffer BUFx12_ASAP7_75t_R
 set sram_clock_buffer BUFx4_ASAP7_75t_R
 # Below the lane clock's 80 ps, which leaves room for the routed wires
 set clock_max_skew 60
+# Core clock trunk of the tile. A segment of the spine longer than the
+# repeater distance gets a repeater halfway. The partitions' registers see
+# their core_clk pin 222 ps late on average at the slow corner (the
+# partition's final clock report, 210.9 to 230.6 ps over 287 registers), and
+# the taps are delayed until the top's registers match them.
+set trunk_buffer_cell BUFx16f_ASAP7_75t_R
+set tap_buffer_cell BUFx12f_ASAP7_75t_R
+set delay_buffer_cell BUFx4_ASAP7_75t_R
+set trunk_repeat_distance 100.0
+set partition_clock_latency 222.0
+set trunk_balance_tolerance 10.0
+# The SRAM write clocks lead the registers, which gives the write inputs the
+# hold that the SRAM asks at every corner (the clock schedule).
+set sram_write_lead 40.0
+# A clock gate drives at most this many registers, with copies for the rest
+set gate_max_loads 64
 # Hold is repaired at the fast corner to this slack, because flat timing
 # across a hierarchy can read hold inside a partition 4 to 6 ps worse than
 # the partition alone does.

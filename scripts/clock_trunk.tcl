@@ -1,0 +1,561 @@
+# Core clock trunk of the tile
+#
+# The core clock enters at the north centre, drops to a spine that runs
+# between the partitions' north edges and the SRAM band, and splits there as
+# a binary tree, one leaf over each partition's core_clk pin. Each leaf
+# drives its partition's pin and two taps, which take the top's registers and
+# clock gates of their half of the partition's column. The tree builder then
+# builds only below the taps and the gates, and the taps are delayed until
+# the top's registers meet the partitions' registers.
+
+proc trunk_dbu {} {
+  return [[ord::get_db_tech] getDbUnitsPerMicron]
+}
+
+proc trunk_place {inst x y} {
+  set dbu [trunk_dbu]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc trunk_centre {object} {
+  set box [$object getBBox]
+  set dbu [trunk_dbu]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A buffer that the script places and wires, driving a new net
+proc trunk_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  trunk_place $inst $x $y
+  lappend ::trunk_cells $inst
+  return $output
+}
+
+# Two children per node, each half of the leaves; a segment longer than the
+# repeater distance gets a repeater halfway
+proc trunk_branch {name input x leaves} {
+  global trunk_buffer_cell trunk_spine_y trunk_repeat_distance
+  if {[llength $leaves] == 1} {
+    return [list [list [lindex $leaves 0] $input]]
+  }
+  set half [expr {[llength $leaves] / 2}]
+  set result {}
+  foreach side {0 1} part [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]] {
+    set child_x [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2.0}]
+    set feed $input
+    if {abs($child_x - $x) > $trunk_repeat_distance} {
+      set feed [trunk_buffer ${name}_${side}_repeater $trunk_buffer_cell [expr {($x + $child_x) / 2.0}] $trunk_spine_y $input]
+    }
+    if {[llength $part] > 1} {
+      set feed [trunk_buffer ${name}_$side $trunk_buffer_cell $child_x $trunk_spine_y $feed]
+    }
+    lappend result {*}[trunk_branch ${name}_$side $feed $child_x $part]
+  }
+  return $result
+}
+
+# A clock gate whose registers lie in several partitions' columns gets a
+# copy in each, so that no gated tree spans the strip. The read path's pair
+# gates, for one, clock the words of two lanes' groups, about 100 um apart.
+proc compare_load_y {first second} {
+  expr {[lindex [trunk_centre $first] 1] < [lindex [trunk_centre $second] 1] ? -1 : 1}
+}
+
+# A gate also gets copies where it drives more registers than max_loads, so
+# that its own tree stays one level deep and its enable keeps the time that
+# an early gate clock would take.
+proc split_clock_gates {net column_width min_loads max_loads} {
+  set block [ord::get_db_block]
+  set copies 0
+  if {![info exists ::gate_copies]} { set ::gate_copies 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set gate [$iterm getInst]
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set columns [dict create]
+    foreach load [$gated getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [trunk_centre $load] x y
+      dict lappend columns [expr {int(floor($x / $column_width))}] $load
+    }
+    if {[dict size $columns] < 2 && [$gated getITermCount] <= $max_loads + 1} continue
+
+    # Small columns join the nearest large one
+    set large [lsort -integer [lmap column [dict keys $columns] {
+      expr {[llength [dict get $columns $column]] >= $min_loads ? $column : [continue]}
+    }]]
+    if {![llength $large]} { set large [lindex [dict keys $columns] 0] }
+    set merged [dict create]
+    dict for {column loads} $columns {
+      set best [lindex $large 0]
+      foreach candidate $large {
+        if {abs($candidate - $column) < abs($best - $column)} { set best $candidate }
+      }
+      dict lappend merged $best {*}$loads
+    }
+
+    # Columns over the load limit are cut into rows of loads
+    set parts {}
+    dict for {column loads} $merged {
+      set loads [lsort -real -command compare_load_y $loads]
+      set count [expr {int(ceil(double([llength $loads]) / $max_loads))}]
+      set size [expr {int(ceil(double([llength $loads]) / $count))}]
+      for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        lappend parts [lrange $loads $first [expr {$first + $size - 1}]]
+      }
+    }
+
+    # The gate keeps the first part, and a copy takes each other one
+    foreach loads [lrange $parts 1 end] {
+      incr copies
+      set index [incr ::gate_copies]
+      set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$index]
+      foreach pin [$gate getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {$name eq "GCLK" || [$pin getNet] eq "NULL"} continue
+        [$copy findITerm $name] connect [$pin getNet]
+      }
+      set output [odb::dbNet_create $block clock_gate_copy_${index}_net]
+      $output setSigType CLOCK
+      [$copy findITerm GCLK] connect $output
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+        lassign [trunk_centre $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set group [[[lindex $loads 0] getInst] getGroup]
+      if {$group ne "NULL"} { $group addInst $copy }
+      trunk_place $copy [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    }
+  }
+  puts "clock gates: $copies copies for registers in other columns"
+}
+
+# Layers of the nets that carry the trunk's rule
+proc trunk_net_routing {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "core_trunk"} continue
+    set_net_routing -layers M6-M7 [$net getName]
+    incr count
+  }
+  puts "core trunk: $count nets on M6 and M7"
+}
+
+proc build_core_trunk {} {
+  global lane_master trunk_buffer_cell tap_buffer_cell trunk_spine_y trunk_taps trunk_cells
+  set trunk_cells {}
+  set trunk_taps {}
+  set block [ord::get_db_block]
+  set dbu [trunk_dbu]
+  set mux [$block findInst u_core_clock_mux.u_mux]
+  set root [[$mux findITerm Y] getNet]
+
+  split_clock_gates $root [expr {$::lane_pitch / 2.0}] 16 $::gate_max_loads
+
+  # Sinks of the mux output
+  set partition_pins {}
+  set scan_mux_pin ""
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $lane_master} {
+      lappend partition_pins $iterm
+    } elseif {[$inst getName] eq "u_partition_scan_clock_mux.u_mux"} {
+      set scan_mux_pin $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $partition_pins] != 8 || $scan_mux_pin eq ""} {
+    error "core clock: [llength $partition_pins] partition pins and scan mux '$scan_mux_pin' on [$root getName]"
+  }
+
+  # Spine just above the partitions' north edges
+  set lane_top 0
+  set leaves {}
+  foreach iterm $partition_pins {
+    set box [[$iterm getInst] getBBox]
+    set lane_top [expr {max($lane_top, double([$box yMax]) / $dbu)}]
+    lassign [trunk_centre $iterm] x y
+    lappend leaves [list $iterm $x [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+  set leaves [lsort -real -index 1 $leaves]
+  set trunk_spine_y [expr {$lane_top + 2.0}]
+
+  # Mux and root buffer beside the port, then the drop to the spine
+  set port [$block findBTerm core_clk]
+  lassign [trunk_centre $port] port_x port_y
+  trunk_place $mux $port_x [expr {$port_y - 4.0}]
+  set centre_x [expr {([lindex $leaves 0 1] + [lindex $leaves end 1]) / 2.0}]
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} { $iterm disconnect }
+  }
+  set drop [trunk_buffer core_trunk_root $trunk_buffer_cell $port_x [expr {$port_y - 6.0}] $root]
+  set spine [trunk_buffer core_trunk $trunk_buffer_cell $centre_x $trunk_spine_y $drop]
+
+  # The partitions' scan clock mux feeds their scan clock pins in shift mode
+  # from the spine's centre, whose tree cts.tcl builds in that mode.
+  $scan_mux_pin connect $spine
+  trunk_place [$scan_mux_pin getInst] [expr {$centre_x + 3.0}] [expr {$trunk_spine_y + 1.0}]
+
+  # Leaves over the partitions' pins, each with two taps
+  set taps {}
+  foreach branch [trunk_branch core_trunk $spine $centre_x $leaves] {
+    lassign $branch leaf feed
+    lassign $leaf pin x x0 x1
+    set name core_trunk_leaf_[[$pin getInst] getName]
+    set leaf_net [trunk_buffer $name $trunk_buffer_cell $x $trunk_spine_y $feed]
+    $pin connect $leaf_net
+    set width [expr {($x1 - $x0) / 2.0}]
+    foreach side {0 1} {
+      set tap_x [expr {$x0 + ($side + 0.5) * $width}]
+      foreach kind {gated plain} {
+        set tap [trunk_buffer ${name}_${kind}$side $tap_buffer_cell $tap_x [expr {$trunk_spine_y + 4.0}] $leaf_net]
+        lappend taps [list $tap $tap_x $kind]
+      }
+    }
+  }
+
+  set taps_only [lmap tap $taps { [lindex $tap 0] getName }]
+
+  # Each sink joins the nearest tap along the strip. Clock gates and plain
+  # registers take taps of their own, since a gated branch is a level deeper
+  # and the tree builder does not balance the two.
+  foreach iterm $sinks {
+    lassign [trunk_centre $iterm] x y
+    set kind [expr {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]] ? "gated" : "plain"}]
+    set best ""
+    set best_distance 1e9
+    foreach tap $taps {
+      if {[lindex $tap 2] ne $kind} continue
+      set distance [expr {abs([lindex $tap 1] - $x)}]
+      if {$distance < $best_distance} {
+        set best [lindex $tap 0]
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+  }
+  # The trunk's nets run on M6 and M7 at twice the width and spacing, which
+  # carry a long wire at about a third of the resistance of M5.
+  create_ndr -name core_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+  foreach inst [concat $mux $trunk_cells] {
+    set net [[$inst findITerm Y] getNet]
+    if {[lsearch -exact $taps_only [$net getName]] >= 0} continue
+    assign_ndr -ndr core_trunk -net [$net getName]
+    set_dont_touch [$net getName]
+  }
+  trunk_net_routing
+  set trunk_taps [lmap tap $taps { lindex $tap 0 }]
+  puts [format "core trunk: spine at y %.2f um, %d cells, %d taps for %d sinks" \
+    $trunk_spine_y [llength $trunk_cells] [llength $trunk_taps] [llength $sinks]]
+  return $trunk_taps
+}
+
+# Nets behind the clock gates that the given nets reach, gates behind gates
+# included
+proc gated_clock_nets {nets} {
+  set gated {}
+  set queue $nets
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL" && $output ni $gated} {
+        lappend gated $output
+        lappend queue $output
+      }
+    }
+  }
+  return $gated
+}
+
+# Register clock pins below a net, through buffers and clock gates; with
+# ungated set, through buffers alone
+proc registers_below {net {ungated 0}} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF|ASYNC)} $master]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[regexp {^BUF} $master] || (!$ungated && [regexp {^ICG} $master])} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock gates below a net, through buffers
+proc gates_below {net} {
+  set gates {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        lappend gates $inst
+      } elseif {[regexp {^BUF} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $gates
+}
+
+# Late rising arrival of core_clk at a pin, slow corner, in ps
+proc pin_arrival {name} {
+  with_output_to_variable text { report_arrival -digits 2 -scene slow [get_pins $name] }
+  if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return $late }
+  return ""
+}
+
+# Mean arrival over at most 32 of the pins, spread over the list
+proc mean_arrival {pins} {
+  if {![llength $pins]} { return "" }
+  set step [expr {max(1, [llength $pins] / 32)}]
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    set time [pin_arrival [lindex $pins $index]]
+    if {$time ne ""} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} { return "" }
+  return [expr {$total / $count}]
+}
+
+# Moves a cell's clock input to another net, past the trunk's dont_touch
+proc move_clock_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set held {}
+  foreach object [list $inst [$iterm getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      lappend held [$object getName]
+      unset_dont_touch [$object getName]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach name $held { set_dont_touch $name }
+}
+
+# One delay buffer ahead of a cell's clock input
+proc delay_clock_input {inst pin} {
+  global delay_buffer_cell
+  set name [$inst getName]
+  set touched [$inst isDoNotTouch]
+  if {$touched} { unset_dont_touch $name }
+  set net [[$inst findITerm $pin] getNet]
+  set net_touched [$net isDoNotTouch]
+  if {$net_touched} { unset_dont_touch [$net getName] }
+  lassign [trunk_centre $inst] x y
+  set cell [insert_buffer -buffer_cell $delay_buffer_cell -load_pins [list $name/$pin] \
+    -location [list [expr {$x - 1.0}] $y] -buffer_name ${name}_delay -net_name ${name}_delay]
+  if {[catch {get_full_name $cell} added]} { set added [$cell getName] }
+  set_dont_touch $added
+  if {$touched} { set_dont_touch $name }
+  if {$net_touched} {
+    set_dont_touch [$net getName]
+    set_dont_touch [[[$inst findITerm $pin] getNet] getName]
+  }
+  return [[ord::get_db_block] findInst $added]
+}
+
+# Delays a cell's clock input, a buffer at a time, until the mean arrival at
+# the pins lies within the tolerance of the target or one more buffer would
+# overshoot further than the mean falls short. Returns the buffers added.
+proc delay_to {inst pin pins target} {
+  global trunk_balance_tolerance
+  set now [mean_arrival $pins]
+  set added 0
+  set step 25.0
+  while {$now ne "" && $target - $now > max($trunk_balance_tolerance, $step / 2.0) && $added < 8} {
+    set inst [delay_clock_input $inst [expr {$added ? "A" : $pin}]]
+    set pin A
+    set before $now
+    set now [mean_arrival $pins]
+    set step [expr {max(5.0, $now - $before)}]
+    incr added
+  }
+  return [list $added $now]
+}
+
+# The partitions' registers see their pin's arrival plus their own mean
+# insertion. Each tap is delayed until its latest group of registers, those
+# of one clock gate or those without one, meets that reference. A gate whose
+# registers are still late takes its clock from higher up its tap's tree,
+# and one that is early is delayed on its own.
+proc partition_reference {} {
+  global partition_clock_latency lane_master
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set total [expr {$total + [pin_arrival [$inst getName]/core_clk]}]
+    incr count
+  }
+  return [expr {$total / $count + $partition_clock_latency}]
+}
+
+# Nets above a cell's clock input, up to and including the stop net
+proc feeds_above {inst pin stop} {
+  set feeds {}
+  set net [[$inst findITerm $pin] getNet]
+  while {$net ne "NULL"} {
+    lappend feeds $net
+    if {$net eq $stop} break
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $feeds
+}
+
+# Hangs a cell's clock input on the feed that brings the pins nearest the
+# target, a late arrival counting double since delay mends only early ones
+proc best_feed {inst pin feeds pins target} {
+  set best ""
+  set best_error 1e9
+  set index 0
+  set chosen 0
+  foreach feed $feeds {
+    move_clock_input $inst $pin $feed
+    set time [mean_arrival $pins]
+    if {$time ne ""} {
+      set error [expr {$time > $target ? 2.0 * ($time - $target) : $target - $time}]
+      if {$error < $best_error} {
+        set best $feed
+        set best_error $error
+        set chosen $index
+      }
+    }
+    incr index
+  }
+  if {$best ne ""} { move_clock_input $inst $pin $best }
+  return $chosen
+}
+
+proc balance_core_trunk {} {
+  global trunk_taps partition_clock_latency trunk_balance_tolerance lane_master reports_dir
+  set block [ord::get_db_block]
+  set reference [partition_reference]
+  set ::trunk_reference $reference
+  set out [open $reports_dir/3_cts_trunk.txt w]
+  puts $out [format "reference %.1f ps: partitions' pins %.1f ps and their own %.1f ps" \
+    $reference [expr {$reference - $partition_clock_latency}] $partition_clock_latency]
+  foreach inst $::trunk_cells {
+    puts $out [format "%-44s %-20s %8.1f ps at %s" [$inst getName] [[$inst getMaster] getName] \
+      [pin_arrival [$inst getName]/A] [join [lmap value [trunk_centre $inst] { format %.1f $value }] ,]]
+  }
+
+  puts $out [format "\n%-52s %10s %10s %8s" group before_ps after_ps buffers]
+  set gate_count 0
+  set delayed_gates 0
+  set lifted_gates 0
+  foreach tap $trunk_taps {
+    set driver [net_driver $tap]
+    set groups [list [list "" [registers_below $tap 1]]]
+    foreach gate [gates_below $tap] {
+      lappend groups [list $gate [registers_below [[$gate findITerm GCLK] getNet]]]
+    }
+    set means [lmap group $groups { mean_arrival [lindex $group 1] }]
+    set latest_index -1
+    foreach mean $means index [lsearch -all $means *] {
+      if {$mean eq ""} continue
+      if {$latest_index < 0 || $mean > [lindex $means $latest_index]} { set latest_index $index }
+    }
+    if {$latest_index < 0} continue
+    set before [lindex $means $latest_index]
+    lassign [delay_to $driver A [lindex $groups $latest_index 1] $reference] added after
+    puts $out [format "%-52s %10.1f %10.1f %8d" [$tap getName] $before $after $added]
+
+    foreach group [lrange $groups 1 end] {
+      lassign $group gate gate_pins
+      incr gate_count
+      set before [mean_arrival $gate_pins]
+      if {$before eq ""} continue
+      set lifts 0
+      if {$before - $reference > $trunk_balance_tolerance} {
+        set lifts [best_feed $gate CLK [feeds_above $gate CLK $tap] $gate_pins $reference]
+        if {$lifts} { incr lifted_gates }
+      }
+      lassign [delay_to $gate CLK $gate_pins $reference] added after
+      if {$added} { incr delayed_gates }
+      if {$added || $lifts} {
+        puts $out [format "  %-50s %10.1f %10.1f %8d%s" [$gate getName] $before $after $added \
+          [expr {$lifts ? " (fed $lifts levels up)" : ""}]]
+      }
+    }
+    set ungated [lindex $groups 0 1]
+    if {[llength $ungated]} {
+      puts $out [format "  %-50s %10s %10.1f %8s" "registers without a gate ([llength $ungated])" - [mean_arrival $ungated] -]
+    }
+  }
+  set ::trunk_reference [partition_reference]
+  puts $out "\n$delayed_gates of $gate_count clock gates delayed, $lifted_gates fed from higher up"
+  puts $out [format "reference after balancing %.1f ps" $::trunk_reference]
+  close $out
+}
+
+# Each SRAM clock pin's own buffer takes its clock from the net along its
+# branch whose arrival comes nearest the schedule (the reference, less the
+# write clock's lead), and is delayed if it is still early.
+proc match_sram_clocks {write_lead} {
+  global trunk_reference trunk_balance_tolerance reports_dir sram_master
+  set block [ord::get_db_block]
+  set out [open $reports_dir/3_cts_trunk.txt a]
+  puts $out [format "\n%-56s %9s %9s %9s %6s %6s" "SRAM clock pin" target_ps before_ps after_ps lifts delays]
+  set met 0
+  set total 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach pin {rclk wclk} {
+      incr total
+      set iterm [$inst findITerm $pin]
+      set name [$inst getName]/$pin
+      set target [expr {$trunk_reference - ($pin eq "wclk" ? $write_lead : 0.0)}]
+      set buffer [net_driver [$iterm getNet]]
+      set before [pin_arrival $name]
+
+      # Candidate feeds: the present one and up to six nets above it
+      set feeds [lrange [feeds_above $buffer A ""] 0 6]
+      set lifts [best_feed $buffer A $feeds [list $name] $target]
+      lassign [delay_to $buffer A [list $name] $target] delays after
+      if {abs($after - $target) <= $trunk_balance_tolerance} { incr met }
+      puts $out [format "%-56s %9.1f %9.1f %9.1f %6d %6d" $name $target $before $after $lifts $delays]
+    }
+  }
+  puts $out "\n$met of $total SRAM clock pins within $trunk_balance_tolerance ps of the schedule"
+  close $out
+}
