@@ -45,18 +45,6 @@ set markers [$block findMarkerCategory "Global route"]
 if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -start_incremental
 
-# The tree builder moves the tile's clock gates to their registers, about
-# 200 um from the enable logic and the scan_en buffers that placement sized
-# for them. Those nets are repaired again on the routed wires. The controls
-# are freed first, as at placement, because a constant net gets no
-# parasitics and so shows no slew.
-if {$level eq "hunter_tile"} {
-  set control_ports [get_ports {scan_en test_mode}]
-  unset_case_analysis $control_ports
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 $control_ports
-}
 if {[info exists ::env(REPAIR_SETTINGS)]} { source $::env(REPAIR_SETTINGS) }
 # Buffers stay, since those on the shift paths do nothing in this mode.
 repair_timing -setup -skip_buffer_removal
