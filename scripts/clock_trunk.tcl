@@ -371,6 +371,7 @@ proc move_clock_input {inst pin net} {
 }
 
 # One delay buffer ahead of a cell's clock input
+set clock_delays 0
 proc delay_clock_input {inst pin} {
   global delay_buffer_cell
   set name [$inst getName]
@@ -380,8 +381,11 @@ proc delay_clock_input {inst pin} {
   set net_touched [$net isDoNotTouch]
   if {$net_touched} { unset_dont_touch [$net getName] }
   lassign [trunk_centre $inst] x y
+  # Plain names, since the flat netlist's escaped brackets in a net name
+  # break the sign-off's parasitics files.
+  set index [incr ::clock_delays]
   set cell [insert_buffer -buffer_cell $delay_buffer_cell -load_pins [list $name/$pin] \
-    -location [list [expr {$x - 1.0}] $y] -buffer_name ${name}_delay -net_name ${name}_delay]
+    -location [list [expr {$x - 1.0}] $y] -buffer_name clock_delay_$index -net_name clock_delay_${index}_net]
   if {[catch {get_full_name $cell} added]} { set added [$cell getName] }
   set_dont_touch $added
   if {$touched} { set_dont_touch $name }
