@@ -92,7 +92,8 @@ own-area-checks:
 	@checks="check-utilization $(if $(filter hunter_tile,$(LEVEL)),check-channels) check-hold-area check-slvt"; \
 	failed=""; \
 	for check in $$checks; do \
-	  $(MAKE) --no-print-directory $$check LEVEL=$(LEVEL) AREA_STAGE=$(AREA_STAGE) || failed="$$failed $$check"; \
+	  stage="AREA_STAGE=$(AREA_STAGE)"; [ $$check = check-utilization ] && stage=""; \
+	  $(MAKE) --no-print-directory $$check LEVEL=$(LEVEL) $$stage || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then \
 	  echo "$(LEVEL) own area checks at $(AREA_STAGE): failed:$$failed"; exit 1; \
