@@ -41,3 +41,9 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "signoff_04_lane", "2026-12-21", "partition", "sign-off", "func and shift met (worst +97.2); bench clock item failed", "0", "+11.8", "0", "0 (deck)", "5,417"
    "signoff_01_tile", "2026-12-21", "top", "sign-off (no DRC)", "func -217.7 at SS, -8.7 at TT; shift min_period -307.3", "-6,336", "+7.8", "12", "n/m (deck not finished)", "11,290"
    "signoff_05_lane", "2026-12-21", "partition", "sign-off", "SIGNOFF PASS; func and shift met (worst +97.2)", "0", "+11.8", "0", "0 (deck)", "5,417"
+   "signoff_06_lane", "2026-12-21", "partition", "sign-off", "SIGNOFF PASS on the same layout streamed without timestamps (worst +97.2)", "0", "+11.8", "0", "0 (deck)", "5,417"
+   "signoff_02_tile (DRC only)", "2026-12-21", "top", "sign-off (DRC)", "layout of route_04_tile; 480 judged markers, all M6.W.2", "n/m", "n/m", "n/m", "480", "11,290"
+   "cts_02_tile (run i)", "2026-12-21", "top", "clock tree", "core -92.7 after repair (placement of route_04_tile); hold cells 6.55%", "-2,460.2", "+7.4", "n/m", "n/m", "9,722"
+   "route_05_tile", "2026-12-21", "top", "GDS", "core -184.5, bounds +60.9, apb +1,871; its sign-off stopped on the parasitics file", "-9,389.1", "+8.3", "17", "0", "10,104"
+   "route_06_tile", "2026-12-21", "top", "GDS", "core -184.5, bounds +60.9, apb +1,871 (route_05_tile with plain buffer names)", "-9,389.1", "+8.3", "17", "0", "10,104"
+   "signoff_03_tile", "2026-12-21", "top", "sign-off", "func -180.7 at SS (71 ends), TT +16.2; shift met; 0 judged DRC markers; IR 1.74%", "-9,214", "+8.2", "17", "0", "10,194"
