@@ -10,7 +10,7 @@ hardened lane partitions (`hunter_lane`) under one top (`hunter_tile`) with
 
 ![Routed tile, 770.2 x 179.6 um: eight partitions along the south edge, the SRAM strip above](doc/images/tile_routed.png)
 
-The picture is the routed tile of run `route_04_tile` (commit 1f166fc),
+The picture is the routed tile of run `route_06_tile` (commit 3d9e54d),
 drawn by `scripts/layout_picture.tcl`; `doc/images/lane_routed.png` is the
 routed partition.
 
@@ -19,51 +19,60 @@ routed partition.
 The design is **not signed off**. Both levels have been taken from RTL to
 GDS and through the full sign-off run and the project's own checks, and the
 RTL is frozen at commit 1f166fc. The partition passes its own sign-off
-(`signoff_05_lane`: SIGNOFF PASS); the top does not, and the partition's
-targets that only the hierarchy shows (flat timing, insertion from the
-tile pin) are missed with it. Many targets are missed, chiefly by the
-top's core clock tree, and every miss stands in `signoff/pending`. The
-figures below come from the layouts of commit 1f166fc (partition: run
-`route_02_lane`, top: run `route_04_tile`), the sign-off runs
-`signoff_05_lane` and `signoff_01_tile` on them and the own checks run on
-the same databases, unless a row says otherwise.
+(`signoff_06_lane`: SIGNOFF PASS); the top does not (`signoff_03_tile`).
+Its core clock now runs on a trunk of our own (`cts_02_tile`), which cut
+the hold cells from 18.9% to 10.9% of the top's cell area; the routed tree
+still comes out later than the clock-tree stage balanced it, so insertion,
+skew and the latency table are missed, and the capture output's clock-gate
+enables miss setup. Every miss stands in `signoff/pending`. The figures
+below come from the layouts of commit 3d9e54d (partition: run
+`route_02_lane`, rebuilt with the same result; top: run `route_06_tile`),
+the sign-off runs `signoff_06_lane` and `signoff_03_tile` on them and the
+own checks run on the same databases, unless a row says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +97.2 ps; **top -217.7 ps** at 134 ends (the flow's extraction: -233.2 ps at 147); flat **-207.8 ps** | `signoff_05_lane`, `signoff_01_tile`, `route_04_tile`, flat timing |
-| Lane clocks 1,777 ps, 45 ps uncertainty | partition met; flat across the hierarchy **-256.2 ps** on the time base into lane 7 | flat timing |
-| Hold at SS and FF, both modes | partition met in sign-off; top +8.3 ps functional; flat **-83.1 ps** in shift mode (71 ends, into the partitions' settings) | `route_04_tile`, flat timing |
-| Utilization 58% in partitions, 52% at the top, after placement with scan | partition 56.64%; **top 27.30%**, since at 52% the global route overflowed | `check-utilization`, `route_02_tile` |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +97.2 ps; **top -180.7 ps** at 71 ends, all from `cap_tready` into the capture output's clock gates (the flow's extraction: -184.5 ps at 73); flat **-176.0 ps** | `signoff_06_lane`, `signoff_03_tile`, `route_06_tile`, flat timing |
+| Lane clocks 1,777 ps, 45 ps uncertainty | partition met; flat across the hierarchy **-223.0 ps** on the time base into lane 7 (lanes 0, 1, 5, 6, 7 miss) | flat timing |
+| Hold at SS and FF, both modes | partition and top met in sign-off; flat **-243.6 ps** (SS) and **-155.8 ps** (FF) in shift mode, into the partitions' settings registers | `signoff_03_tile`, flat timing |
+| Utilization 58% in partitions, 52% at the top, after placement with scan | partition 56.64%; **top 26.69%**, since at 52% the global route overflowed | `check-utilization`, `route_02_tile` |
 | Channels between partitions at most 10 um | 1.014 um | `check-channels` |
-| Core clock insertion 595 ps through the hierarchy | **823.7 ps** | `check-insertion` |
-| Lane clock insertion 350 ps | partition alone 339.5 ps; **367.4 ps** from the tile pin | `check-insertion` |
-| Skew 100 ps core, 80 ps lane, outside scheduled offsets | partition 19.7 and 47.6 ps; **top core 182.6 ps**, lanes 47.1 ps | `check-skew` |
-| Scheduled latency within 15 ps of intent, each macro and register group | **9 of 79 rows within 15 ps**; the SRAM read clocks come 49 to 141 ps late | `check-latency` |
-| Time-base Gray bus skew under 400 ps | **443.6 ps** | `check-gray-skew` |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 6.59%; **top 18.62%** (22,731 cells) | `check-hold-area` |
+| Core clock insertion 595 ps through the hierarchy | **780.1 ps** (partitions' registers 624 to 647 ps, SRAMs 744 ps, top registers 780 ps) | `check-insertion` |
+| Lane clock insertion 350 ps | partition alone 339.5 ps; **367.5 ps** from the tile pin | `check-insertion` |
+| Skew 100 ps core, 80 ps lane, outside scheduled offsets | partition 19.7 and 47.6 ps; **top core 213.5 ps**, lanes 47.1 ps | `check-skew` |
+| Scheduled latency within 15 ps of intent, each macro and register group | **40 of 91 rows within 15 ps**: all eight partitions, the capture output and the core status; the SRAM clocks and the other groups are late, up to 106.6 ps (`doc/latency_table.rst`) | `check-latency` |
+| Time-base Gray bus skew under 400 ps | **420.7 ps** | `check-gray-skew` |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 6.59%; **top 10.79%** (12,228 cells) | `check-hold-area` |
 | SLVT at most 32% of cells | 0.04% partition, 0.03% top | `check-slvt` |
 | About 24,000 cells a lane (limit 48,000) | 26,948 cells after synthesis, 33,130 placed after routing | synthesis, `check-utilization` |
 | About 18,000 cells in the top (limit 36,000) | 33,600 cells after synthesis | synthesis |
-| Capture throughput (goal at least 99%) | 100% (`bench_capture_words_pct`) | `signoff_01_tile` |
+| Capture throughput (goal at least 99%) | 100% (`bench_capture_words_pct`) | `signoff_03_tile` |
 | At most eight core cycles from partition port to capture port | seven cycles for every record held to the bound, all eleven runs | `make bench` |
 | Coverage 90% of lines and branches | tile 99.55% and 98.65%, partition 99.54% and 98.22% | sign-off coverage |
-| Static IR drop 1% partition, 2% top | partition 0.095%; **top 10.26%** at the SRAMs | `signoff_05_lane`, `signoff_01_tile` |
-| Routing, DRC, LVS | both levels routed with no router violation and pass sign-off's routing and LVS; the partition passes DRC; **the tile's DRC did not run to its end** | `signoff_05_lane`, `signoff_01_tile` |
+| Static IR drop 1% partition, 2% top | partition 0.095%; top 1.74% on VDD and 1.76% on VSS | `signoff_06_lane`, `signoff_03_tile` |
+| Routing, DRC, LVS | both levels routed with no router violation and pass sign-off's routing and LVS; the partition passes DRC, and so does the tile: 0 judged markers in 281 windows (165,247 markers in stock rules) | `signoff_06_lane`, `signoff_03_tile`, `signoff_02_tile` |
 
 ### Sign-off runs
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
-| `signoff_05_lane` | partition | **SIGNOFF PASS**, all 26 checks (DRC, LVS, IR 0.095%, power 5.6 mW, gate-level runs, mutants, coverage, slack at every corner in both modes) | none |
-| `signoff_04_lane` | partition | SIGNOFF FAIL, 25 checks passed | bench: the scan clock's bench period, mended in commit cd4030f; run 5 repeats it |
-| `signoff_01_tile` | top | SIGNOFF FAIL, 22 checks passed (LVS, routing, crossings, equivalence, bench, gate-level runs, mutants, coverage, power 278.7 mW) | setup -217.7 ps, slew 0.587 ns at 38 pins and an unbuffered `scan_clk` port, IR drop 10.26%, the scan inputs' crossings unbounded, levels (the partition's run), check_placement (a fault of the command, listed as a `tool:` row); DRC not run to its end: a partial run's first 12 of 281 windows held 13,622 markers, mostly via enclosure along the SRAMs' lower edge |
+| `signoff_06_lane` | partition | **SIGNOFF PASS**, all 26 checks (DRC, LVS, IR 0.095%, power 5.6 mW, gate-level runs, mutants, coverage, slack at every corner in both modes), on the partition's layout streamed without timestamps | none |
+| `signoff_03_tile` | top | SIGNOFF FAIL, 22 checks passed, among them DRC (0 judged markers), LVS, routing, IR 1.74%, crossings, equivalence, bench, gate-level runs, mutants, coverage and power (324.9 mW); its FAILs of ir, drc, constrained and levels are the stale pending rows of run 1, since removed | setup at SS -180.7 ps (71 ends), slew 0.388 ns at 5 pins, check_placement (a `tool:` row) |
+| `signoff_02_tile` | top | SIGNOFF PARTIAL (`--only drc` on the layout of `route_04_tile`, 76 minutes) | 480 markers of M6.W.2 at the SRAM grid's via stacks, since mended |
+| `signoff_01_tile` | top | SIGNOFF FAIL, 22 checks passed, on `route_04_tile` | setup -217.7 ps, slew 0.587 ns, IR 10.26%, unbounded scan-input crossings, shift min_period -307 ps, levels, check_placement; DRC left to `signoff_02_tile` |
 
 Every failed item, and every miss of the own checks, stands in
 `signoff/pending` with its figure. Short excerpts of the reports are in
 the run records under `runs/`, and `runs/signoff.csv` holds the figures
-that both runs recorded. The own checks stand in where the sign-off
+that the runs recorded. The own checks stand in where the sign-off
 command cannot serve: the router's check_placement in the flow, which
-passed, for the command's check_placement on the tile.
+passed, for the command's check_placement on the tile, which stops with an
+index error on the tile's partial rows.
+
+The IR limit counts each SRAM at 2.5 mW on top of its Liberty power, as
+the sign-off's `macro_mw` adds to a macro's own power, so each SRAM draws
+about 8.4 mW in the IR and power checks against the requirements' 2.5 mW.
+The top's grid was sized for what the check measures.
 
 ## RTL freeze
 
@@ -104,27 +113,41 @@ Closed:
   check, utilization, channels, hold-buffer area, SLVT share, flat timing
   across the hierarchy, insertion, skew, the latency table, the Gray bus
   skew, the capture latency bound and the bump file against the floorplan.
+* At the top, since `signoff_01_tile`: static IR drop under 2% (grid over
+  the SRAMs rebuilt), the scan inputs' crossings bounded, the `scan_clk`
+  port buffered, shift min_period at the partitions' scan clock pins met
+  (the partition's views now keep the scan clock apart from the functional
+  clocks), the M6.W.2 markers of the SRAM grid removed, the core clock on a
+  trunk of our own with clock-gate copies and balancing, and the levels
+  check reading a partition run on the same GDS.
 
 Open (each with its figure in `signoff/pending`):
 
-* The top's core clock tree: 823.7 ps of insertion and 182.6 ps of skew
-  through the hierarchy, the latency table 49 to 141 ps off its intent at
-  the SRAMs, and from it the top's setup misses (-233.2 ps, the merge's
-  clock gates and the record writers' paths into the merge) and 18.62% of
-  hold buffers. The tree builder balances the top to the partitions'
-  insertion delay through a 770 um strip; a trunk of our own, with the
-  SRAM clocks and the scheduled offsets on it, is the next step.
-* The top's utilization, 27.30% against 52%: at 52% the read and header
+* The top's core clock: the trunk reaches the partitions' pins as planned
+  (about 380 ps), but the tree builder's nets below the taps came out up to
+  about 100 ps later routed than the clock-tree stage had priced them, so
+  the top's registers and SRAMs are late: 780.1 ps of insertion, 213.5 ps
+  of skew, and 51 of 91 rows of the latency table out of tolerance. The
+  balancing is to move to the routed database, as an ECO stage.
+* Setup at the top, -180.7 ps: `cap_tready` into the capture output's clock
+  gates, whose clocks come a gate and a buffer ahead of their registers.
+  Registering `cap_tready` before it gates the rows would remove the path,
+  an RTL change after freeze whose reason is this report.
+* Slew of 0.388 ns at the APB clock mux's functional input and at one long
+  wire's buffer (5 pins at SS).
+* The top's utilization, 26.69% against 52%: at 52% the read and header
   buses that converge on the centre overflowed the strip
   (`route_02_tile`).
-* The Gray time-base bus skew, 443.6 ps against 400 ps, and the flat setup
+* The Gray time-base bus skew, 420.7 ps against 400 ps, and the flat setup
   misses of the same paths.
-* Lane clock insertion from the tile pin, 367.4 ps against 350 ps.
-* Flat shift-mode hold into the partitions' settings registers, -83.1 ps.
+* Lane clock insertion from the tile pin, 367.5 ps against 350 ps.
+* Flat shift-mode hold into the partitions' settings registers, -243.6 ps.
+* The hold buffers at the top, 10.79% against 10%.
 * The sign-off command's own check_placement stops on the tile (a `tool:`
-  row); the router's check in the flow stands in.
-* The bench runs take 37 to 39 s of the 40 s that the sign-off allows.
-* CI takes about 34 minutes, against the 20 aimed at; the tile's mutants
+  row); the router's check in the flow stands in. Rows under the
+  partitions would give it the row index that it expects.
+* The bench runs take 37 to 41 s of the 40 s that the sign-off allows.
+* CI takes about 33 minutes, against the 20 aimed at; the tile's mutants
   are most of it.
 * Known weaknesses of the specification, found by the testbench: a frame
   whose last piece is closed by the 128-clock age or a 64-clock pause just
@@ -143,10 +166,11 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit ebf6b1c (the later commits
-touch only the README, `runs/` and the pending list) passed all eight steps
-in about 34 minutes on 15 cores, 33.5 of them in the tile's function run,
-which is over the 20 minutes aimed at.
+`N passed, N failed`. A clean clone of commit 3d9e54d (the later commits
+touch only the README, `runs/`, `doc/`, the pending list and the own area
+checks' make include) passed all eight steps in about 33 minutes on 15
+cores, 32.7 of them in the tile's function run, which is over the 20
+minutes aimed at.
 
 The full rebuild and sign-off, outside CI:
 
