@@ -12,6 +12,9 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4)
 # Settings of the router's own repair, read by the placement stage
 export REPAIR_SETTINGS := tools/repair_settings.tcl
 
+# Layer ranges of single nets, read by the clock tree and routing stages
+export NET_LAYERS := tools/net_layers.tcl
+
 # One layout session: script and log
 layout = $(LAYOUT) -exit -no_splash -threads $(THREADS) -log $(2) $(1)
 
