@@ -115,14 +115,14 @@ picture: place
 
 # Clock trees with setup and hold repair
 cts: place
-	$(call stage,3_cts,$(OUT)/2_place.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/cts.tcl scripts/sram_clocks.tcl scripts/clock_trunk.tcl scripts/clock_report.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS),$(call layout,flow/cts.tcl,$(LOGS)/3_cts.log) > /dev/null,$(LOGS)/3_cts.log)
+	$(call stage,3_cts,$(OUT)/2_place.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/cts.tcl scripts/sram_clocks.tcl scripts/clock_trunk.tcl scripts/clock_report.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),$(call layout,flow/cts.tcl,$(LOGS)/3_cts.log) > /dev/null,$(LOGS)/3_cts.log)
 	@cat $(REPORTS_DIR)/3_cts_timing.txt $(REPORTS_DIR)/3_cts_shift_timing.txt $(REPORTS_DIR)/3_cts_hold_cells.txt
 	@head -n 5 $(REPORTS_DIR)/3_cts_clocks.txt
 
 # Global routing, which fails on any overflow, repair on its wires, fill and
 # detailed routing. The global route is kept as 4_global_route.
 route: cts
-	$(call stage,5_route,$(OUT)/3_cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/route.tcl scripts/clock_trunk.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS),$(call layout,flow/route.tcl,$(LOGS)/5_route.log) > /dev/null,$(LOGS)/5_route.log)
+	$(call stage,5_route,$(OUT)/3_cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/route.tcl scripts/clock_trunk.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),$(call layout,flow/route.tcl,$(LOGS)/5_route.log) > /dev/null,$(LOGS)/5_route.log)
 	@cat $(REPORTS_DIR)/4_global_route_overflow.txt $(REPORTS_DIR)/4_global_route_timing.txt $(REPORTS_DIR)/4_global_route_shift_timing.txt $(REPORTS_DIR)/5_route_drc_count.txt
 
 # Hold repair on the extracted wires of the routed database, which routes

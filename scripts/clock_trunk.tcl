@@ -143,16 +143,18 @@ proc split_clock_gates {net column_width min_loads max_loads} {
   puts "clock gates: $copies copies for registers in other columns"
 }
 
-# Layers of the nets that carry the trunk's rule
+# Layers of the nets that carry the trunk's rule, through the tools' hook
 proc trunk_net_routing {} {
-  set count 0
+  if {![info exists ::env(NET_LAYERS)]} { error "NET_LAYERS names no hook for the trunk's layers" }
+  source $::env(NET_LAYERS)
+  set names {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne "core_trunk"} continue
-    set_net_routing -layers M6-M7 [$net getName]
-    incr count
+    lappend names [$net getName]
   }
-  puts "core trunk: $count nets on M6 and M7"
+  route_nets_on_layers $names M6-M7
+  puts "core trunk: [llength $names] nets on M6 and M7"
 }
 
 proc build_core_trunk {} {
