@@ -11,3 +11,8 @@ hold cells 10.89% of the top's cell area, 17 gcell edges over capacity at
 global route (one track at most) and no router violation. It is the layout
 of the tile's sign-off ``signoff_03_tile`` and of the own checks' figures in
 the README; its picture is ``doc/images/tile_routed.png``.
+
+A rebuild at commit f413868, where the trunk's layer command moved
+into a hook under ``tools/``, gave the same DEF, netlist and GDS byte for
+byte (GDS SHA-256 3dfb44536cc616ae...), and so did the partition's
+(2c404f1d2705f568...).

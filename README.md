@@ -25,8 +25,9 @@ the hold cells from 18.9% to 10.9% of the top's cell area; the routed tree
 still comes out later than the clock-tree stage balanced it, so insertion,
 skew and the latency table are missed, and the capture output's clock-gate
 enables miss setup. Every miss stands in `signoff/pending`. The figures
-below come from the layouts of commit 3d9e54d (partition: run
-`route_02_lane`, rebuilt with the same result; top: run `route_06_tile`),
+below come from the layouts of commit 3d9e54d, which the final commit
+rebuilds byte for byte (partition: run `route_02_lane`, rebuilt with the
+same result; top: run `route_06_tile`),
 the sign-off runs `signoff_06_lane` and `signoff_03_tile` on them and the
 own checks run on the same databases, unless a row says otherwise.
 
@@ -166,11 +167,12 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit 3d9e54d (the later commits
-touch only the README, `runs/`, `doc/`, the pending list and the own area
-checks' make include) passed all eight steps in about 33 minutes on 15
-cores, 32.7 of them in the tile's function run, which is over the 20
-minutes aimed at.
+`N passed, N failed`. A clean clone of commit d3f6caf passed all eight
+steps in about 34 minutes on 15 cores, 31 of them in the tile's function
+run, which is over the 20 minutes aimed at. The later commits move the
+trunk's layer command into a hook under `tools/` and touch the layout
+stages, which CI does not run, and the run records; a rebuild of the tile
+from them gave the DEF, netlist and GDS of `route_06_tile` byte for byte.
 
 The full rebuild and sign-off, outside CI:
 
