@@ -6,6 +6,9 @@ source scripts/hold_cells.tcl
 
 load_stage $results_dir/2_place.odb
 set_wire_rc -clock -layer $clock_wire_layer
+# The clock buffers are kept from the repairs, which would spend the SLVT
+# share on data paths, and freed only while a tree is built.
+unset_dont_use [get_lib_cells $clock_buffers]
 
 # Trees
 # Each functional clock passes its scan clock mux before any load, so each
@@ -43,6 +46,7 @@ if {$level eq "hunter_lane"} {
   match_sram_clocks $sram_write_lead
   detailed_placement
 }
+set_dont_use [get_lib_cells $clock_buffers]
 set_propagated_clock [all_clocks]
 report_cts -out_file $reports_dir/3_cts_tree.txt
 
@@ -97,8 +101,10 @@ set_propagated_clock [all_clocks]
 # clock mux at the west end.
 if {$level eq "hunter_tile"} {
   set scan_net [get_full_name [get_nets -of_objects [get_pins u_partition_scan_clock_mux.u_mux/Y]]]
+  unset_dont_use [get_lib_cells $clock_buffers]
   clock_tree_synthesis -clk_nets $scan_net -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew
+  set_dont_use [get_lib_cells $clock_buffers]
   set_propagated_clock [all_clocks]
   repair_clock_nets
   detailed_placement

@@ -2,11 +2,13 @@
 
 # Outline
 # The width follows the PHY's lane pitch less the channel to the next lane,
-# and the height gives the target utilization after placement.
+# and the height is the row count that gives the target utilization after
+# placement.
 set margin [snap_up $core_margin $row_height]
 set margin_x [snap_up $margin $site_width]
 set core_width [snap_down [expr {$lane_pitch - $lane_channel - 2 * $margin_x}] $site_width]
-set core_height [snap_up [expr {$placed_area / $utilization / $core_width}] $row_height]
+set core_height [expr {$core_rows * $row_height}]
+puts [format "utilization at the estimated placed area: %.1f%%" [expr {100.0 * $placed_area / $core_width / $core_height}]]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \

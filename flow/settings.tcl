@@ -33,6 +33,10 @@ if {$level eq "hunter_lane"} {
   # Port buffers, repair and the scan_en tree add to the area after the
   # floorplan, 5% on the lane's first placements.
   set placement_growth 0.05
+  # The outline is fixed at the specification's 58% of the frozen design's
+  # placed cells (4,940.2 um2 in route_02_lane), which on the 93.906 um core
+  # width is 90.70 um, or 336 rows. A die of 94.986 x 91.800 um.
+  set core_rows 336
   set core_margin 0.54
   set max_routing_layer M5
   set supply_pin_layer M5
@@ -75,8 +79,12 @@ set place_density_margin 0.08
 # which has 19.
 set clock_wire_layer M5
 set min_clock_routing_layer M4
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# Clock buffers are SLVT, the fastest flavour. At the slow corner a BUFx16f
+# into 20 fF takes 27.5 ps in SLVT against 43.3 ps in RVT, and a BUFx12
+# 34.3 against 52.8, so each level of a tree costs about half. The trees
+# are about 2% of the cells, well inside the specification's SLVT share.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 # Each SRAM clock pin has a buffer of its own on the register tree
 set sram_clock_buffer BUFx4_ASAP7_75t_R
 # Below the lane clock's 80 ps, which leaves room for the routed wires
@@ -86,8 +94,8 @@ set clock_max_skew 60
 # their core_clk pin 222 ps late on average at the slow corner (the
 # partition's final clock report, 210.9 to 230.6 ps over 287 registers), and
 # the taps are delayed until the top's registers match them.
-set trunk_buffer_cell BUFx16f_ASAP7_75t_R
-set tap_buffer_cell BUFx12f_ASAP7_75t_R
+set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
+set tap_buffer_cell BUFx12f_ASAP7_75t_SL
 set delay_buffer_cell BUFx4_ASAP7_75t_R
 set trunk_repeat_distance 100.0
 set partition_clock_latency 222.0
