@@ -31,7 +31,7 @@ hunter_lane_bad_reset_file = rtl/lane/lane_settings.sv
 hunter_lane_bad_reset_line = status_toggle <= 1'b0;
 hunter_tile_check_lists = $(LANE_FILES) $(TILE_FILES)
 hunter_tile_bad_reset_file = rtl/tile/capture_output.sv
-hunter_tile_bad_reset_line = head_valid <= 1'b0;
+hunter_tile_bad_reset_line = slot_valid <= '0;
 
 # Netlists of the X check at a layout stage
 XCHECK_STAGE ?=

@@ -1,8 +1,9 @@
 // Capture FIFO of eight words in front of the AXI4-Stream port.
-// The head register drives the port directly and the other seven words sit in
-// a ring of clock-gated rows behind it. A word written into an empty FIFO goes
-// straight to the head. cap_tready reaches only the pop, which steers clock
-// gate enables and pointers, never a data multiplexer.
+// Two port registers take turns on the port, and six clock-gated rows hold the
+// words behind them. A word is loaded only into a port register that was free
+// at the start of the cycle, so no clock gate enable depends on cap_tready,
+// which only steps the port pointer, the valid flags and the free count. A word
+// written into an empty FIFO goes straight to a port register.
 module capture_output (
   input  logic         clk,
   input  logic         rst,
@@ -22,7 +23,8 @@ module capture_output (
   input  logic         cap_tready
 );
 
-  localparam int ROWS = 7;
+  localparam int SLOTS = 2;
+  localparam int ROWS = 6;
   localparam int ENTRY_BITS = 261;
 
   logic [ENTRY_BITS-1:0] write_entry;
@@ -33,48 +35,96 @@ module capture_output (
   logic [ROWS-1:0]       read_row;
   logic [ENTRY_BITS-1:0] row_output;
   logic [2:0]            stored_count;
+  logic [2:0]            stored_next;
   logic                  stored_empty;
-  logic                  head_from_row;
 
-  logic                  head_valid;
-  logic [255:0]          head_data;
-  logic [4:0]            head_control;
-  logic [ENTRY_BITS-1:0] head_next;
-  logic                  head_clock;
-  logic                  head_clock_enable;
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_load;
+  logic [SLOTS-1:0]      slot_clock;
+  logic [255:0]          slot_data [SLOTS];
+  logic [4:0]            slot_control [SLOTS];
+  logic [ENTRY_BITS-1:0] slot_next;
+  logic                  slot_from_row;
+  logic                  fill_pointer;
+  logic                  port_pointer;
+  logic                  port_select;
+  logic [4:0]            port_control;
 
   logic pop;
-  logic head_open;
-  logic write_to_head;
+  logic slot_free;
+  logic load;
+  logic write_to_slot;
   logic write_to_row;
   logic take_from_row;
 
   assign write_entry = {write_header, write_lane, write_last, write_data};
 
-  // Head and pointer control
-  assign pop = head_valid & cap_tready;
-  assign head_open = pop | ~head_valid;
-  assign stored_empty = (stored_count == 3'd0);
-  assign take_from_row = head_open & ~stored_empty;
-  assign write_to_head = write_valid & head_open & stored_empty;
-  assign write_to_row = write_valid & ~write_to_head;
+  // Port pointer
+  // port_select is a copy that drives only the port multiplexer, which keeps
+  // its 261 loads off the pop.
+  assign pop = slot_valid[port_pointer] & cap_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_valid <= 1'b0;
-    end else if (head_open) begin
-      head_valid <= ~stored_empty | write_valid;
+      port_pointer <= 1'b0;
+      port_select <= 1'b0;
+    end else begin
+      port_pointer <= port_pointer ^ pop;
+      port_select <= port_pointer ^ pop;
     end
   end
 
-  // Counts step by one either way, and the late pop only picks the step
+  // Fill control
+  // The fill side sees a port register freed by a pop one cycle later. With
+  // two registers in turn that still takes a word every cycle.
+  assign slot_free = ~slot_valid[fill_pointer];
+  assign stored_empty = (stored_count == 3'd0);
+  assign take_from_row = slot_free & ~stored_empty;
+  assign write_to_slot = write_valid & slot_free & stored_empty;
+  assign write_to_row = write_valid & ~write_to_slot;
+  assign load = take_from_row | write_to_slot;
+  assign slot_load = {load & fill_pointer, load & ~fill_pointer};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_pointer <= 1'b0;
+    end else begin
+      fill_pointer <= fill_pointer ^ load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~({port_pointer, ~port_pointer} & {SLOTS{pop}})) | slot_load;
+    end
+  end
+
+  // Row count
+  always_comb begin
+    stored_next = stored_count;
+    if (write_to_row & ~take_from_row) begin
+      stored_next = stored_count + 3'd1;
+    end else if (~write_to_row & take_from_row) begin
+      stored_next = stored_count - 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stored_count <= 3'd0;
-    end else if (write_to_row & ~take_from_row) begin
-      stored_count <= stored_count + 3'd1;
-    end else if (~write_to_row & take_from_row) begin
-      stored_count <= stored_count - 3'd1;
+    end else begin
+      stored_count <= stored_next;
+    end
+  end
+
+  // The port registers' data select has its own copy of the row flag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_from_row <= 1'b0;
+    end else begin
+      slot_from_row <= (stored_next != 3'd0);
     end
   end
 
@@ -95,29 +145,16 @@ module capture_output (
     end
   end
 
-  // The head multiplexer select has its own copy of the empty flag, which
-  // keeps its 261 loads off the pointer logic.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_from_row <= 1'b0;
-    end else begin
-      head_from_row <= ~stored_empty & ~(take_from_row & ~write_to_row & (stored_count == 3'd1))
-                     | write_to_row;
-    end
-  end
-
   // Free words for the merge
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= 4'd8;
-    end else if (write_valid & ~pop) begin
-      free_count <= free_count - 4'd1;
-    end else if (~write_valid & pop) begin
-      free_count <= free_count + 4'd1;
+    end else begin
+      free_count <= free_count + 4'(pop) - 4'(write_valid);
     end
   end
 
-  // Ring rows
+  // Rows
   for (genvar row = 0; row < ROWS; row++) begin : gen_row
     assign row_write[row] = write_to_row & write_row[row];
 
@@ -144,35 +181,43 @@ module capture_output (
     end
   end
 
-  // Head register
-  // The control bits are reset, so the gate also opens during reset.
-  assign head_next = head_from_row ? row_output : write_entry;
-  assign head_clock_enable = rst | (head_open & (~stored_empty | write_valid));
+  // Port registers
+  // The control bits are reset, so the gates also open during reset.
+  assign slot_next = slot_from_row ? row_output : write_entry;
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (rst | slot_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[slot])
+    );
 
-  always_ff @(posedge head_clock) begin
-    head_data <= head_next[255:0];
-  end
+    logic [255:0] data;
+    logic [4:0]   control;
 
-  always_ff @(posedge head_clock) begin
-    if (rst) begin
-      head_control <= '0;
-    end else begin
-      head_control <= head_next[260:256];
+    always_ff @(posedge slot_clock[slot]) begin
+      data <= slot_next[255:0];
     end
+
+    always_ff @(posedge slot_clock[slot]) begin
+      if (rst) begin
+        control <= '0;
+      end else begin
+        control <= slot_next[260:256];
+      end
+    end
+
+    assign slot_data[slot] = data;
+    assign slot_control[slot] = control;
   end
 
   // Port
-  assign cap_tdata = head_data;
-  assign cap_tvalid = head_valid;
-  assign cap_tlast = head_control[0];
-  assign cap_tuser = {4'b0000, head_control[4], head_control[3:1]};
+  assign port_control = port_select ? slot_control[1] : slot_control[0];
+  assign cap_tdata = port_select ? slot_data[1] : slot_data[0];
+  assign cap_tvalid = slot_valid[port_pointer];
+  assign cap_tlast = port_control[0];
+  assign cap_tuser = {4'b0000, port_control[4], port_control[3:1]};
 
   // The merge keeps every issued word covered by free_count
   overflow_check : assert property (@(posedge clk) disable iff (rst)
