@@ -20,8 +20,9 @@ Input budgets give the latest arrival at the tile pin, and output budgets
 the time that the receiver needs after the tile pin. Both count from the
 clock edge as it arrives, on average, at the tile's port registers, so they
 already include the tile's clock insertion. Every port has a flop behind it
-except ``cap_tready``, which drives only the pop of the capture FIFO. Every
-minimum budget is 0.
+except ``cap_tready``, which reaches only flop D pins in the capture FIFO.
+The capture outputs pass a 2:1 multiplexer after their two port registers.
+Every minimum budget is 0.
 
 =============== ============================================ ================== =============== ======================
 Interface       Pins                                         Place              Clock           Budget

@@ -44,7 +44,8 @@ Port                             Dir   Clock         Function
 ================================ ===== ============= =============================================
 
 Every input and output has a flop at the port, except ``cap_tready``, which
-drives only the pop of the capture FIFO.
+reaches only flop D pins in the capture FIFO. The capture outputs come from
+one of two port registers, chosen by a flop.
 
 Partition ports
 ---------------

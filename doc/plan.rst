@@ -111,7 +111,8 @@ Unit                 Function
                      one word a cycle
 ``read_path``        read address beside each lane's SRAMs and the mux tree to the
                      centre, with flops only where its wire needs them
-``capture_output``   output FIFO of 8 words whose head register drives the capture port
+``capture_output``   output FIFO of 8 words, two port registers that take turns on the
+                     capture port and six rows behind them
 ==================== ===================================================================
 
 Each lane has a buffer of 128 words of 256 bits in four SRAMs side by side,
@@ -185,6 +186,19 @@ covers every word in flight plus one. Up to four words are between the read
 address and the FIFO, so a pause of ``cap_tready`` of any length loses
 nothing. With ``cap_tready`` high the FIFO holds only a few words, and the
 merge keeps reading one word a cycle.
+
+The FIFO's two port registers take turns on the capture port, and six
+clock-gated rows hold the words behind them. ``cap_tready`` arrives 470 ps
+into the cycle, too late for a clock gate enable, whose gated clock comes a
+gate and a buffer ahead of its registers. So a word is loaded only into a
+port register that was already free at the start of the cycle, and every
+gate enable comes from flops and the write. A pop only flips the port
+pointer and clears a valid flag. The freed register is filled in the next
+cycle while the other one is on the port, so the port still moves a word
+every cycle. For example, with ``cap_tready`` high, register 0 is on the
+port and register 1 is being loaded in one cycle, and the two swap in the
+next. A word written into an empty FIFO goes straight to a port register and
+is on the port in the next cycle, as with a single head register.
 
 Every open record, counted runs of repeated primitives included, is closed
 at the latest 128 lane clocks after its first dword and continued in a new
@@ -443,8 +457,8 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the port registers. Every
 tile input and output has a flop at the port except ``cap_tready``, which
-drives only the pop of the output FIFO, so its budget never reaches the
-merge. The tile's budgets are given in the integration notes (section Ports).
+reaches only the D pins of the output FIFO's port pointer, valid flags and
+free count, so its budget never reaches the merge or a clock gate. The tile's budgets are given in the integration notes (section Ports).
 The partition's budgets follow from them and from the top's wire.
 
 ===================================== ============ =================================== ===================
