@@ -26,6 +26,8 @@ module capture_output (
   localparam int SLOTS = 2;
   localparam int ROWS = 6;
   localparam int ENTRY_BITS = 261;
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_BITS = 256 / SELECT_COPIES;
 
   logic [ENTRY_BITS-1:0] write_entry;
   logic [ENTRY_BITS-1:0] row_entry [ROWS];
@@ -47,8 +49,11 @@ module capture_output (
   logic                  slot_from_row;
   logic                  fill_pointer;
   logic                  port_pointer;
-  logic                  port_select;
+  logic [SELECT_COPIES-1:0] port_select;
   logic [4:0]            port_control;
+
+  logic [3:0] free_kept;
+  logic [3:0] free_popped;
 
   logic pop;
   logic slot_free;
@@ -60,17 +65,18 @@ module capture_output (
   assign write_entry = {write_header, write_lane, write_last, write_data};
 
   // Port pointer
-  // port_select is a copy that drives only the port multiplexer, which keeps
-  // its 261 loads off the pop.
+  // The port multiplexer takes its select from eight copies of the pointer,
+  // each for 32 data bits, which keeps the select's buffer tree out of the
+  // output budget and its loads off the pop.
   assign pop = slot_valid[port_pointer] & cap_tready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_pointer <= 1'b0;
-      port_select <= 1'b0;
+      port_select <= '0;
     end else begin
       port_pointer <= port_pointer ^ pop;
-      port_select <= port_pointer ^ pop;
+      port_select <= {SELECT_COPIES{port_pointer ^ pop}};
     end
   end
 
@@ -146,11 +152,15 @@ module capture_output (
   end
 
   // Free words for the merge
+  // Both counts are ready before cap_tready, which only chooses between them.
+  assign free_kept = free_count - 4'(write_valid);
+  assign free_popped = free_count + 4'd1 - 4'(write_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= 4'd8;
     end else begin
-      free_count <= free_count + 4'(pop) - 4'(write_valid);
+      free_count <= pop ? free_popped : free_kept;
     end
   end
 
@@ -213,8 +223,12 @@ module capture_output (
   end
 
   // Port
-  assign port_control = port_select ? slot_control[1] : slot_control[0];
-  assign cap_tdata = port_select ? slot_data[1] : slot_data[0];
+  for (genvar part = 0; part < SELECT_COPIES; part++) begin : gen_port
+    assign cap_tdata[SELECT_BITS * part +: SELECT_BITS] = port_select[part] ? slot_data[1][SELECT_BITS * part +: SELECT_BITS]
+                                                                            : slot_data[0][SELECT_BITS * part +: SELECT_BITS];
+  end
+
+  assign port_control = port_pointer ? slot_control[1] : slot_control[0];
   assign cap_tvalid = slot_valid[port_pointer];
   assign cap_tlast = port_control[0];
   assign cap_tuser = {4'b0000, port_control[4], port_control[3:1]};
