@@ -64,6 +64,7 @@
     "files": [
       "rtl/tile/record_ram.sv",
       "rtl/tile/time_base.sv",
+      "rtl/tile/time_copy.sv",
       "rtl/tile/config_channel.sv",
       "rtl/tile/config_receiver.sv",
       "rtl/tile/config_sync.sv",

@@ -30,6 +30,7 @@
     "rtl/lane/hunter_lane.sv",
     "rtl/tile/record_ram.sv",
     "rtl/tile/time_base.sv",
+    "rtl/tile/time_copy.sv",
     "rtl/tile/config_channel.sv",
     "rtl/tile/config_receiver.sv",
     "rtl/tile/config_sync.sv",

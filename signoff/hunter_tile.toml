@@ -114,9 +114,9 @@ reason = "a partition's held status word, taken on the APB clock once its synchr
 
 [[crossing]]
 scheme = "other"
-from = ["u_time_base.time_gray"]
+from = ["gen_time_copy[*].u_time_copy.time_gray"]
 to = ["u_lane*.time_gray"]
-reason = "Gray-coded time base, synchronized bit by bit inside each partition, whose own sign-off checks the synchronizers; the constraints bound the bus skew"
+reason = "Gray-coded time base from each lane's copy register, synchronized bit by bit inside each partition, whose own sign-off checks the synchronizers; the constraints bound the bus skew"
 
 [[crossing]]
 scheme = "other"

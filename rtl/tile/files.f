@@ -1,6 +1,7 @@
 rtl/tile/fakeregfile_128x64_model.sv
 rtl/tile/record_ram.sv
 rtl/tile/time_base.sv
+rtl/tile/time_copy.sv
 rtl/tile/config_channel.sv
 rtl/tile/config_receiver.sv
 rtl/tile/config_sync.sv

@@ -71,6 +71,7 @@ module hunter_tile (
   logic         apb_clock;
   logic         apb_reset;
   logic [47:0]  time_gray;
+  logic [47:0]  lane_time_gray [8];
 
   // Partition record ports
   logic [7:0]   rec_valid;
@@ -188,6 +189,18 @@ module hunter_tile (
     .time_gray (time_gray)
   );
 
+  // Each partition takes the time base from a copy register at its own pins,
+  // so the bus skew at the synchronizers is clock skew and a short wire. The
+  // copy adds one core cycle for every lane alike.
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_time_copy
+    time_copy u_time_copy (
+      .clk       (core_clock),
+      .rst       (core_reset),
+      .time_in   (time_gray),
+      .time_gray (lane_time_gray[lane])
+    );
+  end
+
   // Lanes
   // Each partition takes its scan clock from the top's core clock tree, so
   // that in shift mode its registers are clocked as late as the top's SRAMs
@@ -208,7 +221,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[0]),
     .rec_data       (rec_data[0]),
     .rec_lane_reset (rec_lane_reset[0]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[0]),
     .cfg_data       (cfg_data[0]),
     .cfg_toggle     (cfg_toggle[0]),
     .cfg_ack        (cfg_ack[0]),
@@ -234,7 +247,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[1]),
     .rec_data       (rec_data[1]),
     .rec_lane_reset (rec_lane_reset[1]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[1]),
     .cfg_data       (cfg_data[1]),
     .cfg_toggle     (cfg_toggle[1]),
     .cfg_ack        (cfg_ack[1]),
@@ -260,7 +273,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[2]),
     .rec_data       (rec_data[2]),
     .rec_lane_reset (rec_lane_reset[2]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[2]),
     .cfg_data       (cfg_data[2]),
     .cfg_toggle     (cfg_toggle[2]),
     .cfg_ack        (cfg_ack[2]),
@@ -286,7 +299,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[3]),
     .rec_data       (rec_data[3]),
     .rec_lane_reset (rec_lane_reset[3]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[3]),
     .cfg_data       (cfg_data[3]),
     .cfg_toggle     (cfg_toggle[3]),
     .cfg_ack        (cfg_ack[3]),
@@ -312,7 +325,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[4]),
     .rec_data       (rec_data[4]),
     .rec_lane_reset (rec_lane_reset[4]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[4]),
     .cfg_data       (cfg_data[4]),
     .cfg_toggle     (cfg_toggle[4]),
     .cfg_ack        (cfg_ack[4]),
@@ -338,7 +351,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[5]),
     .rec_data       (rec_data[5]),
     .rec_lane_reset (rec_lane_reset[5]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[5]),
     .cfg_data       (cfg_data[5]),
     .cfg_toggle     (cfg_toggle[5]),
     .cfg_ack        (cfg_ack[5]),
@@ -364,7 +377,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[6]),
     .rec_data       (rec_data[6]),
     .rec_lane_reset (rec_lane_reset[6]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[6]),
     .cfg_data       (cfg_data[6]),
     .cfg_toggle     (cfg_toggle[6]),
     .cfg_ack        (cfg_ack[6]),
@@ -390,7 +403,7 @@ module hunter_tile (
     .rec_kind       (rec_kind[7]),
     .rec_data       (rec_data[7]),
     .rec_lane_reset (rec_lane_reset[7]),
-    .time_gray      (time_gray),
+    .time_gray      (lane_time_gray[7]),
     .cfg_data       (cfg_data[7]),
     .cfg_toggle     (cfg_toggle[7]),
     .cfg_ack        (cfg_ack[7]),

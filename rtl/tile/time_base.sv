@@ -1,4 +1,4 @@
-// Tile time base, binary count with a registered Gray copy for the lanes
+// Tile time base, binary count with its Gray code in a register at the centre
 module time_base (
   input  logic        clk,
   input  logic        rst,
