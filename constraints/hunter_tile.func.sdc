@@ -88,11 +88,13 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_outputs
 set_false_path -to $scan_outputs
 
 # Time base into the partitions
-# The Gray bus goes from one register at the centre to a synchronizer per bit
-# in each partition, and its skew across bits and lanes must stay under
-# 400 ps. The partition's view counts its own pin-to-flop delay, bounded at
-# 150 ps there, as the setup time of its pin, so a bound of 400 ps to the
-# pins leaves the top at least 250 ps and holds the whole bus to 400 ps.
+# Each partition's Gray bus comes from its own copy register beside its pins
+# and goes to a synchronizer per bit, and its skew across bits and lanes must
+# stay under 400 ps. The copies take the bus from the centre as an ordinary
+# core-clock path. The partition's view counts its own pin-to-flop delay,
+# bounded at 150 ps there, as the setup time of its pin, so a bound of 400 ps
+# to the pins leaves the top at least 250 ps and holds the whole bus to
+# 400 ps.
 set time_pins [get_pins -hierarchical */time_gray*]
 set_max_delay 400 -ignore_clock_latency -from [get_clocks core_clk] -to $time_pins
 set_false_path -hold -from [get_clocks core_clk] -to $time_pins

@@ -6,14 +6,15 @@ source scripts/signoff/timing_clocks.tcl
 unset_timing_derate
 figure "data arrivals without the constraints' derates, the latest of each bit's rise and fall"
 
-# The Gray register bits of the time base, by bit
+# The bits of each lane's copy register of the Gray bus, by lane and bit
 set sources [dict create]
-foreach cell [get_cells u_time_base.time_gray*] {
-  if {[regexp {time_gray\[(\d+)\]} [get_full_name $cell] -> bit]} {
-    dict set sources $bit [get_full_name $cell]
+foreach cell [get_cells gen_time_copy*.u_time_copy.time_gray*] {
+  set name [string map {\\ {}} [get_full_name $cell]]
+  if {[regexp {^gen_time_copy\[(\d)\]\.u_time_copy\.time_gray\[(\d+)\]} $name -> lane bit]} {
+    dict set sources $lane,$bit [get_full_name $cell]
   }
 }
-judge [expr {[dict size $sources] == 48}] "Gray register bits in u_time_base" [dict size $sources]
+judge [expr {[dict size $sources] == 8 * 48}] "Gray copy register bits in gen_time_copy" [dict size $sources]
 
 # Arrival at the D pin of each first synchronizer stage, counted from the
 # core clock's edge at the tile pin, so it holds the launching register's
@@ -25,6 +26,7 @@ set missing {}
 set stage_bits [dict create]
 set head "(core_clk ^) "
 foreach partition $partitions {
+  regexp {(\d+)$} $partition -> lane
   set stages [get_cells $partition/*time_stamp*first_stage*]
   if {[llength $stages] != 48} {
     lappend missing "$partition has [llength $stages] first stages"
@@ -33,7 +35,7 @@ foreach partition $partitions {
     set name [get_full_name $stage_cell]
     regexp {first_stage\[(\d+)\]} $name -> bit
     set pin [get_pins $name/D]
-    dict set stage_bits [get_full_name $pin] $bit
+    dict set stage_bits [get_full_name $pin] $lane,$bit
 
     with_output_to_variable text { report_arrival -digits 2 $pin }
     set at [string first $head $text]
@@ -46,7 +48,8 @@ foreach partition $partitions {
   }
 }
 
-# Each stage must take the Gray bit of its own number and no other.
+# Each stage must take the bit of its own number from its own lane's copy
+# and no other.
 set launching [dict create]
 set ends [find_timing_paths -path_delay max -from [get_cells [dict values $sources]] -to [get_pins [dict keys $stage_bits]] \
   -group_path_count 1000000 -endpoint_path_count 8]
@@ -63,7 +66,7 @@ dict for {pin bit} $stage_bits {
 
 judge [expr {![llength $missing]}] "first stages with an arrival from the time base" \
   [expr {[llength $missing] ? [join [lrange $missing 0 4] {; }] : "[llength $arrivals] in [llength $partitions] partitions"}]
-judge [expr {![llength $wrong_source]}] "each first stage fed by its own Gray bit" \
+judge [expr {![llength $wrong_source]}] "each first stage fed by its own lane's copy bit" \
   [expr {[llength $wrong_source] ? [join [lrange $wrong_source 0 4] {; }] : "all [llength $arrivals]"}]
 
 # Skew across every bit, edge and partition
@@ -99,12 +102,12 @@ if {[llength $arrivals]} {
   }
 }
 
-# The launching registers' own clock arrivals
+# The copy registers' own clock arrivals
 set clock_pins [lmap cell [dict values $sources] { get_pins $cell/CLK }]
 set launch [clock_arrivals core_clk $clock_pins]
 if {[dict size $launch]} {
   set lates [lmap times [dict values $launch] { lindex $times 1 }]
-  figure [format "Gray register clock arrivals from %.1f to %.1f ps" [tcl::mathfunc::min {*}$lates] \
+  figure [format "Gray copy register clock arrivals from %.1f to %.1f ps" [tcl::mathfunc::min {*}$lates] \
     [tcl::mathfunc::max {*}$lates]]
 }
 
