@@ -1,4 +1,4 @@
-# Tile testbench runs with the capture latency monitor
+# Tile testbench runs with the capture latency and time base monitors
 
 include tools/checks.mk
 
@@ -9,10 +9,10 @@ BENCH_THREADS ?= 3
 BENCH_DESIGN := designs/hunter_tile.json
 BENCH_TOP := hunter_tile_tb
 
-# The monitor reads the partitions' record ports through a bind, which the
-# sign-off's bench may not hold, so only these runs carry it.
+# The monitors read the partitions' ports through binds, which the
+# sign-off's bench may not hold, so only these runs carry them.
 BENCH_LISTS := rtl/lane/files.f rtl/tile/files.f tb/files.f
-BENCH_MONITOR := tb/latency_monitor.sv tb/latency_bind.sv
+BENCH_MONITOR := tb/latency_monitor.sv tb/latency_bind.sv tb/time_monitor.sv tb/time_bind.sv
 BENCH_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
 # Runs and the core clock period, as the sign-off takes them from the design

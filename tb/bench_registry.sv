@@ -14,4 +14,8 @@ class bench_registry;
   static int                latency_worst = 0;
   static int                latency_worst_any = 0;
   static int                latency_excused[3] = '{0, 0, 0};
+
+  // Time base at the partition pins, filled in where the build binds the time monitor into the tile
+  static bit                time_watched = 0;
+  static longint            time_checked = 0;
 endclass

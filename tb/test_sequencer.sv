@@ -731,6 +731,7 @@ module test_sequencer (
                                  u_apb.transfers));
     if (total_matched == 0) bench_report::fail("no record was checked");
     latency_summary();
+    time_summary();
     if (bench_report::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -752,6 +753,16 @@ module test_sequencer (
                                  bench_registry::latency_excused[2]));
     if (bench_registry::latency_checked == 0) bench_report::fail("capture latency: no record was held to the bound");
     else $display("FIGURE capture_latency_cycles %0d", bench_registry::latency_worst);
+  endfunction
+
+  function void time_summary();
+    if (!bench_registry::time_watched) begin
+      bench_report::note("time base not watched: this build does not bind the time monitor");
+      return;
+    end
+    bench_report::note($sformatf("time base: %0d core cycles checked at the partition pins, %0d cycles behind the count",
+                                 bench_registry::time_checked, bench_time::PIN_DELAY));
+    if (bench_registry::time_checked == 0) bench_report::fail("time base: no cycle was checked");
   endfunction
 
   task automatic watchdog();
