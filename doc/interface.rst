@@ -195,6 +195,14 @@ Every record is stamped with the time at which its first dword passed the
 stamping point in ``time_stamp``, and carries the stamp of its frame's
 start. Between core resets, stamps of one lane never decrease.
 
+The time is the tile's time base as it reaches the partition's
+``time_gray`` pins. After the k-th rising edge of ``core_clk`` that follows
+the release of ``core_rst_n`` (k of 4 or more), every partition's pins carry
+the Gray code of k - 4. That is the time base's own count two cycles late,
+one cycle for its Gray register and one for the copy register at the pins.
+The lane synchronizes this time to its own clock, so a stamp is the time as
+the lane saw it at the stamping point.
+
 Header word
 ~~~~~~~~~~~
 

@@ -102,7 +102,9 @@ Unit                 Function
 ``config_sync``      carries settings to the core clock and to each lane as a held
                      word and a toggle, and status back the same way
 ``time_base``        48-bit binary counter on the core clock, Gray-coded in a register
-                     at the tile centre and sent to all lanes
+                     at the tile centre and sent along both halves of the strip
+``time_copy``        one per lane: a register that copies the Gray bus at the
+                     partition's ``time_gray`` pins
 ``record_writer``    one per lane: capture filters, buffer writes, commit and rewind,
                      and the lane's header queue with its refill
 ``record_ram``       wrapper of one ``fakeregfile_128x64`` two-port SRAM, both ports
@@ -489,12 +491,22 @@ and across lanes. The Gray value changes one bit per core cycle (941 ps), so
 with that skew each lane samples either the current count or the one before,
 never a mix. The top delivers all 384 bits (48 bits to each of 8 lanes) to
 the partition pins within a window of 250 ps, counted from the core clock at
-the tile pin. The near lanes are about 40 um and the far ones about 320 um
-from the Gray register, which spreads the arrivals by about 170 ps before
-any balancing. Inside a partition each bit takes 0 to 150 ps from its pin to
+the tile pin. Inside a partition each bit takes 0 to 150 ps from its pin to
 its first synchronizer stage, which sits at the north edge. The two windows
 add to 400 ps. These paths are bounded by a maximum delay with the clock
 latency ignored and have no hold check.
+
+The far lanes are about 320 um from the Gray register at the centre and the
+near ones about 40 um, and with one register driving every lane the routed
+tile spread the arrivals to 420.7 ps (``check-gray-skew`` on
+``route_06_tile``). So the Gray register drives one 48-bit bus along each
+half of the strip, and a copy register (``time_copy``) beside each
+partition's pins drives that lane's ``time_gray``. The long hop from the
+centre to a copy is an ordinary core-clock path with a full period. The
+skew at the pins is then the clock skew between the eight copies plus a
+short wire from each copy. The copy adds one core cycle, the same for every
+lane, so the time at every partition's pins trails the count in the time
+base by two cycles (the Gray register and the copy).
 
 The record port drives the SRAM write pins and the writer in the lane column
 above. The output budget is the time that the top needs from the partition
@@ -656,7 +668,9 @@ after a 20 um zone at the end, and the groups are centred in those slots.
 Each group's centre is then at most 60 um from its partition's centre.
 The partition's ``time_gray`` pins take the middle of its north edge,
 which puts lanes 0 and 7 equally far from the Gray register at the centre
-(about 330 um).
+(about 330 um). Each lane's copy of the Gray bus belongs just north of
+those pins. Its registers are named
+``gen_time_copy[<lane>].u_time_copy.time_gray[<bit>]`` in the netlist.
 
 The floorplan scripts find every object by query: SRAMs by their master,
 partitions by their module, ports by their name pattern. Channels, halos and
