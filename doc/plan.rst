@@ -102,7 +102,9 @@ Unit                 Function
 ``config_sync``      carries settings to the core clock and to each lane as a held
                      word and a toggle, and status back the same way
 ``time_base``        48-bit binary counter on the core clock, Gray-coded in a register
-                     at the tile centre and sent to all lanes
+                     at the tile centre and sent along both halves of the strip
+``time_copy``        one per lane: a register that copies the Gray bus at the
+                     partition's ``time_gray`` pins
 ``record_writer``    one per lane: capture filters, buffer writes, commit and rewind,
                      and the lane's header queue with its refill
 ``record_ram``       wrapper of one ``fakeregfile_128x64`` two-port SRAM, both ports
@@ -111,7 +113,8 @@ Unit                 Function
                      one word a cycle
 ``read_path``        read address beside each lane's SRAMs and the mux tree to the
                      centre, with flops only where its wire needs them
-``capture_output``   output FIFO of 8 words whose head register drives the capture port
+``capture_output``   output FIFO of 8 words, two port registers that take turns on the
+                     capture port and six rows behind them
 ==================== ===================================================================
 
 Each lane has a buffer of 128 words of 256 bits in four SRAMs side by side,
@@ -185,6 +188,19 @@ covers every word in flight plus one. Up to four words are between the read
 address and the FIFO, so a pause of ``cap_tready`` of any length loses
 nothing. With ``cap_tready`` high the FIFO holds only a few words, and the
 merge keeps reading one word a cycle.
+
+The FIFO's two port registers take turns on the capture port, and six
+clock-gated rows hold the words behind them. ``cap_tready`` arrives 470 ps
+into the cycle, too late for a clock gate enable, whose gated clock comes a
+gate and a buffer ahead of its registers. So a word is loaded only into a
+port register that was already free at the start of the cycle, and every
+gate enable comes from flops and the write. A pop only flips the port
+pointer and clears a valid flag. The freed register is filled in the next
+cycle while the other one is on the port, so the port still moves a word
+every cycle. For example, with ``cap_tready`` high, register 0 is on the
+port and register 1 is being loaded in one cycle, and the two swap in the
+next. A word written into an empty FIFO goes straight to a port register and
+is on the port in the next cycle, as with a single head register.
 
 Every open record, counted runs of repeated primitives included, is closed
 at the latest 128 lane clocks after its first dword and continued in a new
@@ -443,8 +459,8 @@ Port budgets
 
 Port budgets count from the mean clock arrival at the port registers. Every
 tile input and output has a flop at the port except ``cap_tready``, which
-drives only the pop of the output FIFO, so its budget never reaches the
-merge. The tile's budgets are given in the integration notes (section Ports).
+reaches only the D pins of the output FIFO's port pointer, valid flags and
+free count, so its budget never reaches the merge or a clock gate. The tile's budgets are given in the integration notes (section Ports).
 The partition's budgets follow from them and from the top's wire.
 
 ===================================== ============ =================================== ===================
@@ -475,12 +491,22 @@ and across lanes. The Gray value changes one bit per core cycle (941 ps), so
 with that skew each lane samples either the current count or the one before,
 never a mix. The top delivers all 384 bits (48 bits to each of 8 lanes) to
 the partition pins within a window of 250 ps, counted from the core clock at
-the tile pin. The near lanes are about 40 um and the far ones about 320 um
-from the Gray register, which spreads the arrivals by about 170 ps before
-any balancing. Inside a partition each bit takes 0 to 150 ps from its pin to
+the tile pin. Inside a partition each bit takes 0 to 150 ps from its pin to
 its first synchronizer stage, which sits at the north edge. The two windows
 add to 400 ps. These paths are bounded by a maximum delay with the clock
 latency ignored and have no hold check.
+
+The far lanes are about 320 um from the Gray register at the centre and the
+near ones about 40 um, and with one register driving every lane the routed
+tile spread the arrivals to 420.7 ps (``check-gray-skew`` on
+``route_06_tile``). So the Gray register drives one 48-bit bus along each
+half of the strip, and a copy register (``time_copy``) beside each
+partition's pins drives that lane's ``time_gray``. The long hop from the
+centre to a copy is an ordinary core-clock path with a full period. The
+skew at the pins is then the clock skew between the eight copies plus a
+short wire from each copy. The copy adds one core cycle, the same for every
+lane, so the time at every partition's pins trails the count in the time
+base by two cycles (the Gray register and the copy).
 
 The record port drives the SRAM write pins and the writer in the lane column
 above. The output budget is the time that the top needs from the partition
@@ -642,7 +668,9 @@ after a 20 um zone at the end, and the groups are centred in those slots.
 Each group's centre is then at most 60 um from its partition's centre.
 The partition's ``time_gray`` pins take the middle of its north edge,
 which puts lanes 0 and 7 equally far from the Gray register at the centre
-(about 330 um).
+(about 330 um). Each lane's copy of the Gray bus belongs just north of
+those pins. Its registers are named
+``gen_time_copy[<lane>].u_time_copy.time_gray[<bit>]`` in the netlist.
 
 The floorplan scripts find every object by query: SRAMs by their master,
 partitions by their module, ports by their name pattern. Channels, halos and
