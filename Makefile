@@ -128,7 +128,7 @@ route: cts
 # Hold repair on the extracted wires of the routed database, which routes
 # only the nets that it changed
 eco: route
-	$(call stage,5_eco,$(OUT)/5_route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS),$(call layout,flow/eco.tcl,$(LOGS)/5_eco.log) > /dev/null,$(LOGS)/5_eco.log)
+	$(call stage,5_eco,$(OUT)/5_route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl scripts/clock_trunk.tcl scripts/sram_clocks.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),$(call layout,flow/eco.tcl,$(LOGS)/5_eco.log) > /dev/null,$(LOGS)/5_eco.log)
 	@cat $(REPORTS_DIR)/5_eco_before_timing.txt $(REPORTS_DIR)/5_eco_summary.txt
 
 # Timing on extracted parasitics, the final netlist and the GDS

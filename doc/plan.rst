@@ -536,26 +536,61 @@ flop, or from the launching flop to the pin.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
+Insertion is counted from the tile pin to any register or macro clock pin
+through the hierarchy, and skew outside the scheduled offsets. Every
+scheduled offset counts inside the limit, so a group scheduled late must
+still reach its registers within 595 ps.
+
+=================================== =========== ================================
+Share of the core clock's 595 ps    Budget      Measured
+=================================== =========== ================================
+tile pin to a partition's pin       280 ps      252 ps at the clock tree stage
+                                                (SLVT trunk, route_06_tile's
+                                                placement)
+partition pin to its registers      200 ps      150 to 177 ps (SLVT tree, the
+                                                partition at its 58% outline)
+reference: the partitions' mean     480 ps      about 415 ps
+register arrival
+top's taps and their trees          to the      each group within 10 ps of the
+                                    reference   reference after balancing
+late offsets, at most               100 ps      none scheduled
+routed error left after the ECO     15 ps
+=================================== =========== ================================
+
+The core clock enters at the north centre. Its mux and root buffer stand
+at the port, a drop of about 40 um reaches the spine just above the
+partitions, and a binary tree of BUFx16f on M6 and M7 at twice the width
+and spacing splits the spine into one leaf over each partition's pin, about
+340 um away at lanes 0 and 7. That is six buffer levels, and in SLVT each
+takes about 40 ps with its wire, against 55 to 60 ps in RVT, which put the
+partitions' pins at 358 ps before. Inside a partition the core clock passes
+its clock mux and three or four levels of SLVT buffers to about 700
+registers, 150 to 177 ps.
+
+The top's own registers and SRAMs are balanced to the reference, the
+partitions' mean register arrival, so that the 100 ps skew holds across
+the hierarchy. Their taps on each leaf arrive about 30 ps after the
+partitions' pins, which leaves the tap trees about 130 ps. The tree stage
+balances each group 25 ps early on estimated wires, since the routed wires
+below the taps came out 10 to 50 ps later than estimated in route_06_tile.
+An ECO stage on the routed database then measures each group on extracted
+wires and delays it to the reference. A group that still comes out late
+cannot be mended there, and is listed.
+
 =============== =============== ============== ================== =========
 Clock           Tile limit      Top's share    Partition's share  Skew
 =============== =============== ============== ================== =========
-``core_clk``    595 ps          345 ps         250 ps             100 ps
-``lane_rclk``   350 ps          30 ps          320 ps             80 ps
+``core_clk``    595 ps          280 ps to the  200 ps             100 ps
+                                pins, then the
+                                reference
+``lane_rclk``   350 ps          40 ps          260 ps             80 ps
 =============== =============== ============== ================== =========
 
-Insertion is counted from the tile pin to any register or macro clock pin
-through the hierarchy, and skew outside the scheduled offsets. The core
-clock enters at the north centre, and its farthest partition pins are about
-340 um away along the strip. The top's 345 ps covers its clock mux and a
-trunk of that length. Inside a partition the core clock reaches only the
-FIFO read side, the record port flops and the crossings, about 300 registers
-in 79 x 78 um, which fit well within 250 ps with the partition's own clock
-mux. The top's own registers and SRAMs are balanced to the partitions'
-register arrival as given in the partition's timing views, so that the
-100 ps skew holds across the hierarchy. A lane clock goes from its tile pin
-straight across the port strip into its partition, which has no other
-lane-clock load in the top. We give the port strip 30 ps and the partition
-320 ps.
+A lane clock goes from its tile pin straight across the port strip into its
+partition, which has no other lane-clock load in the top. The tile's port
+buffer and the strip took 34 ps in route_06_tile. Inside the partition the
+lane clock passes its mux and an SLVT tree to about 6,700 registers, 197 to
+229 ps at the 58% outline, so the lane clock totals about 265 ps.
 
 IR drop
 ~~~~~~~
@@ -680,13 +715,17 @@ Clock trees
 -----------
 
 ``core_clk`` enters at the north centre. The top builds a trunk along the
-strip that feeds each partition's ``core_clk`` pin, the register clusters
-of the top and the 64 clock pins of the SRAMs. The read and write clock pins
-of an SRAM hang on separate branches, because they get different offsets.
-The partition is built first, and its timing views give its core clock
+strip (see Clock insertion) whose leaf over each partition drives the
+partition's ``core_clk`` pin and six taps: for each half of the
+partition's column one for the clock gates and one for the other
+registers, and one each for the read and the write clock pins of the lane's
+four SRAMs. The tree builder builds only below the register taps and the
+gates. The SRAM pins take taps of their own because they get different
+offsets, and because an SRAM clock hung on a register tree loaded that tree
+after it was balanced (route_06_tile: registers up to 130 ps late). The
+partition is built first, and its timing views give its core clock
 latency, to which the top balances its own sinks. The intended offsets are
-40 ps early on the SRAM write clocks and none elsewhere until the first
-placement shows a stage that needs one.
+40 ps early on the SRAM write clocks and none elsewhere.
 
 Each lane clock enters its partition at the south edge and clocks the lane
 side of that partition only. Every clock passes a clock mux at each level's

@@ -10,17 +10,34 @@ set_wire_rc -clock -layer $clock_wire_layer
 # share on data paths, and freed only while a tree is built.
 unset_dont_use [get_lib_cells $clock_buffers]
 
+# Clock gates
+# Every gate of the RTL becomes the faster cell before the trees are built,
+# copies included, so each gated branch starts about 80 ps earlier.
+proc resize_clock_gates {} {
+  global rtl_clock_gate_cell clock_gate_cell
+  set master [[ord::get_db] findMaster $clock_gate_cell]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $rtl_clock_gate_cell} continue
+    $inst swapMaster $master
+    incr count
+  }
+  puts "clock gates: $count resized to $clock_gate_cell"
+}
+
 # Trees
 # Each functional clock passes its scan clock mux before any load, so each
 # tree starts at a mux output. The tree builder would otherwise copy the muxes
 # into its branches, where they cost a level of insertion delay.
 if {$level eq "hunter_lane"} {
+  resize_clock_gates
+  detailed_placement
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -no_gate_clones
 } else {
   # The tile's core clock runs on a trunk of its own, and the tree builder
   # takes over below its taps. The SRAM clock pins stay off the trunk until
-  # the register trees stand.
+  # the register trees stand, and then join taps of their own.
   source scripts/sram_clocks.tcl
   source scripts/clock_trunk.tcl
   detach_sram_clocks
@@ -31,6 +48,8 @@ if {$level eq "hunter_lane"} {
   set block [ord::get_db_block]
   set apb_root [[[$block findInst u_apb_clock_mux.u_mux] findITerm Y] getNet]
   split_clock_gates $apb_root $lane_pitch 16 $gate_max_loads
+  resize_clock_gates
+  detailed_placement
   set lane_roots [lmap lane {0 1 2 3 4 5 6 7} { [$block findBTerm lane_rclk_$lane] getNet }]
   set roots [concat $taps $apb_root $lane_roots]
   set clock_nets [concat $roots [gated_clock_nets $roots]]
@@ -39,11 +58,9 @@ if {$level eq "hunter_lane"} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   unset_timing_derate
-  balance_core_trunk
+  balance_core_trunk 3_cts_trunk.txt $trunk_eco_headroom
   detailed_placement
-  attach_sram_clocks
-  estimate_parasitics -placement
-  match_sram_clocks $sram_write_lead
+  connect_sram_taps $sram_write_lead
   detailed_placement
 }
 set_dont_use [get_lib_cells $clock_buffers]

@@ -1,9 +1,9 @@
-# Hold ECO on the routed database
+# Clock and hold ECO on the routed database
 #
-# Detailed routing moves some hold slacks by a few ps from what the global
-# route showed. This stage times the extracted wires at both corners, adds
-# hold buffers where a path misses the margin, and routes only the nets that
-# changed.
+# Detailed routing moves clock arrivals and hold slacks from what the
+# estimates showed. This stage times the extracted wires at both corners,
+# balances the tile's core clock groups, adds hold buffers where a path
+# misses the margin, and routes only the nets that changed.
 
 source flow/common.tcl
 source scripts/hold_cells.tcl
@@ -35,6 +35,26 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Core clock balance on the extracted wires
+# The tree stage balanced the top's taps, gates and SRAM taps a little early
+# on estimated wires. Here each group is delayed until it meets the
+# partitions' register arrival on the extracted ones, before hold repair
+# sees the final clocks.
+if {$level eq "hunter_tile"} {
+  source scripts/clock_trunk.tcl
+  source scripts/sram_clocks.tcl
+  find_trunk_taps
+  unset_timing_derate
+  # A gate is only delayed here, never fed from higher up, since that would
+  # move a routed pin to another net.
+  balance_core_trunk 5_eco_clock.txt 0.0 0
+  balance_sram_taps 5_eco_clock.txt $sram_write_lead
+  read_constraints
+  set_propagated_clock [all_clocks]
+  trunk_net_routing
+}
+
 repair_timing -hold -hold_margin $hold_margin
 
 # The new buffers have no wires yet, so shift mode reads the same extraction,

@@ -32,20 +32,19 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# Eight partitions at the lane pitch set the width. The height gives the
-# top's own cells and the SRAMs the target utilization over the tile's core
-# less the partitions.
+# Eight partitions at the lane pitch set the width, and the row count the
+# height. The area estimate below only reports the utilization it expects.
 set margin [snap_up $core_margin $row_height]
 set margin_x [snap_up $margin $site_width]
 set core_width [snap_up [expr {8 * $lane_pitch}] $site_width]
 set top_area [expr {($placed_area + $macro_area - 8 * $lane_width * $lane_height) / $utilization}]
 set lane_row_top [expr {$port_strip + $lane_height + $lane_channel}]
 set strip_height [expr {$top_area / $core_width - $port_strip - $lane_channel - ($core_width - 8 * $lane_width) * $lane_height / $core_width}]
-if {$strip_height < $min_strip_height} {
-  puts [format "outline: the area gives a north strip of %.1f um, raised to %.1f um for the SRAMs" $strip_height $min_strip_height]
-  set strip_height $min_strip_height
+puts [format "outline: the estimated area gives a north strip of %.1f um" $strip_height]
+set core_height [expr {$core_rows * $row_height}]
+if {$core_height - $lane_row_top < $min_strip_height} {
+  error [format "outline: a north strip of %.1f um is too low for the SRAMs" [expr {$core_height - $lane_row_top}]]
 }
-set core_height [snap_up [expr {$lane_row_top + $strip_height}] $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site \

@@ -41,10 +41,11 @@ if {$level eq "hunter_lane"} {
   set max_routing_layer M5
   set supply_pin_layer M5
 } else {
-  # The specification's 52% gave a strip of 46 um, whose global route left
-  # 17% of the die over capacity (78,907 gcell edges), where the read and
-  # header buses converge on the centre. A strip of 79 um at 28% routes.
-  set utilization 0.28
+  set utilization 0.52
+  # The specification's 52% of the frozen design's placed top cells and
+  # SRAMs (8,711 and 8,989 um2) over the tile less the partitions gives a
+  # die of at most 770.2 x 137.37 um. Whole rows give a core of 135.0 um.
+  set core_rows 500
   # Timing-driven placement and repair buffer the long wires along the strip,
   # which added 50 to 60% to the top's cells on its first placements.
   set placement_growth 0.55
@@ -85,24 +86,34 @@ set min_clock_routing_layer M4
 # are about 2% of the cells, well inside the specification's SLVT share.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-# Each SRAM clock pin has a buffer of its own on the register tree
-set sram_clock_buffer BUFx4_ASAP7_75t_R
 # Below the lane clock's 80 ps, which leaves room for the routed wires
 set clock_max_skew 60
 # Core clock trunk of the tile. A segment of the spine longer than the
 # repeater distance gets a repeater halfway. The partitions' registers see
-# their core_clk pin 222 ps late on average at the slow corner (the
-# partition's final clock report, 210.9 to 230.6 ps over 287 registers), and
-# the taps are delayed until the top's registers match them.
+# their core_clk pin 163 ps late on average at the slow corner (the
+# partition's clock report, 150.2 to 177.1 ps), and the taps are delayed
+# until the top's registers match them.
 set trunk_buffer_cell BUFx16f_ASAP7_75t_SL
 set tap_buffer_cell BUFx12f_ASAP7_75t_SL
+# An SRAM clock pin takes 25 fF, so the four of a lane's SRAMs need the
+# strongest buffer: a BUFx12f took 133 ps to reach them.
+set sram_tap_buffer_cell BUFx24_ASAP7_75t_SL
 set delay_buffer_cell BUFx4_ASAP7_75t_R
 set trunk_repeat_distance 100.0
-set partition_clock_latency 222.0
+set partition_clock_latency 163.0
 set trunk_balance_tolerance 10.0
+# Routed wires below the taps came out 10 to 50 ps later than the tree
+# stage's estimate (route_06_tile), so that stage balances this much early
+# and the ECO stage delays each group on the extracted wires.
+set trunk_eco_headroom 25.0
 # The SRAM write clocks lead the registers, which gives the write inputs the
 # hold that the SRAM asks at every corner (the clock schedule).
 set sram_write_lead 40.0
+# The RTL's clock gate is the kit's smallest in RVT, which takes 120 ps into
+# 15 fF at the slow corner. The flow swaps it for this one (37 ps) before
+# the trees are built.
+set rtl_clock_gate_cell ICGx1_ASAP7_75t_R
+set clock_gate_cell ICGx4_ASAP7_75t_SL
 # A clock gate drives at most this many registers, with copies for the rest
 set gate_max_loads 64
 # Hold is repaired at the fast corner to this slack, because flat timing

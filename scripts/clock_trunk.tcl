@@ -3,8 +3,9 @@
 # The core clock enters at the north centre, drops to a spine that runs
 # between the partitions' north edges and the SRAM band, and splits there as
 # a binary tree, one leaf over each partition's core_clk pin. Each leaf
-# drives its partition's pin and two taps, which take the top's registers and
-# clock gates of their half of the partition's column. The tree builder then
+# drives its partition's pin, two taps for each half of the partition's
+# column, one for its clock gates and one for its other registers, and the
+# read and write taps of its lane's SRAMs. The tree builder then
 # builds only below the taps and the gates, and the taps are delayed until
 # the top's registers meet the partitions' registers.
 
@@ -215,14 +216,30 @@ proc build_core_trunk {} {
   $scan_mux_pin connect $spine
   trunk_place [$scan_mux_pin getInst] [expr {$centre_x + 3.0}] [expr {$trunk_spine_y + 1.0}]
 
-  # Leaves over the partitions' pins, each with two taps
+  # Centre of each lane's SRAM group along the strip
+  set group_x [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    if {![regexp {gen_lane\\?\[([0-9])\\?\]} [$inst getName] -> lane]} continue
+    dict lappend group_x $lane [lindex [trunk_centre $inst] 0]
+  }
+
+  # Leaves over the partitions' pins, each with two register taps on each
+  # half of its column and two taps for its lane's SRAMs
   set taps {}
+  set ::sram_tap_nets [dict create]
   foreach branch [trunk_branch core_trunk $spine $centre_x $leaves] {
     lassign $branch leaf feed
     lassign $leaf pin x x0 x1
     set name core_trunk_leaf_[[$pin getInst] getName]
     set leaf_net [trunk_buffer $name $trunk_buffer_cell $x $trunk_spine_y $feed]
     $pin connect $leaf_net
+    set lane [regsub {^u_lane} [[$pin getInst] getName] ""]
+    set sram_x [expr {[tcl::mathop::+ {*}[dict get $group_x $lane]] / [llength [dict get $group_x $lane]]}]
+    foreach kind {read write} {
+      dict set ::sram_tap_nets $lane $kind \
+        [trunk_buffer ${name}_sram_$kind $::sram_tap_buffer_cell $sram_x [expr {$trunk_spine_y + 4.0}] $leaf_net]
+    }
     set width [expr {($x1 - $x0) / 2.0}]
     foreach side {0 1} {
       set tap_x [expr {$x0 + ($side + 0.5) * $width}]
@@ -234,6 +251,9 @@ proc build_core_trunk {} {
   }
 
   set taps_only [lmap tap $taps { [lindex $tap 0] getName }]
+  dict for {lane kinds} $::sram_tap_nets {
+    dict for {kind net} $kinds { lappend taps_only [$net getName] }
+  }
 
   # Each sink joins the nearest tap along the strip. Clock gates and plain
   # registers take taps of their own, since a gated branch is a level deeper
@@ -472,14 +492,15 @@ proc best_feed {inst pin feeds pins target} {
   return $chosen
 }
 
-proc balance_core_trunk {} {
+proc balance_core_trunk {report headroom {lift 1}} {
   global trunk_taps partition_clock_latency trunk_balance_tolerance lane_master reports_dir
   set block [ord::get_db_block]
-  set reference [partition_reference]
-  set ::trunk_reference $reference
-  set out [open $reports_dir/3_cts_trunk.txt w]
-  puts $out [format "reference %.1f ps: partitions' pins %.1f ps and their own %.1f ps" \
-    $reference [expr {$reference - $partition_clock_latency}] $partition_clock_latency]
+  set ::trunk_reference [expr {[partition_reference] - $headroom}]
+  set reference $::trunk_reference
+  set out [open $reports_dir/$report w]
+  puts $out [format "reference %.1f ps: partitions' pins %.1f ps and their own %.1f ps, less %.1f ps" \
+    [expr {$reference + $headroom}] [expr {$reference + $headroom - $partition_clock_latency}] \
+    $partition_clock_latency $headroom]
   foreach inst $::trunk_cells {
     puts $out [format "%-44s %-20s %8.1f ps at %s" [$inst getName] [[$inst getMaster] getName] \
       [pin_arrival [$inst getName]/A] [join [lmap value [trunk_centre $inst] { format %.1f $value }] ,]]
@@ -512,7 +533,7 @@ proc balance_core_trunk {} {
       set before [mean_arrival $gate_pins]
       if {$before eq ""} continue
       set lifts 0
-      if {$before - $reference > $trunk_balance_tolerance} {
+      if {$lift && $before - $reference > $trunk_balance_tolerance} {
         set lifts [best_feed $gate CLK [feeds_above $gate CLK $tap] $gate_pins $reference]
         if {$lifts} { incr lifted_gates }
       }
@@ -528,40 +549,26 @@ proc balance_core_trunk {} {
       puts $out [format "  %-50s %10s %10.1f %8s" "registers without a gate ([llength $ungated])" - [mean_arrival $ungated] -]
     }
   }
-  set ::trunk_reference [partition_reference]
+  set ::trunk_reference [expr {[partition_reference] - $headroom}]
   puts $out "\n$delayed_gates of $gate_count clock gates delayed, $lifted_gates fed from higher up"
-  puts $out [format "reference after balancing %.1f ps" $::trunk_reference]
+  puts $out [format "reference after balancing %.1f ps, less %.1f ps" [expr {$::trunk_reference + $headroom}] $headroom]
   close $out
 }
 
-# Each SRAM clock pin's own buffer takes its clock from the net along its
-# branch whose arrival comes nearest the schedule (the reference, less the
-# write clock's lead), and is delayed if it is still early.
-proc match_sram_clocks {write_lead} {
-  global trunk_reference trunk_balance_tolerance reports_dir sram_master
-  set block [ord::get_db_block]
-  set out [open $reports_dir/3_cts_trunk.txt a]
-  puts $out [format "\n%-56s %9s %9s %9s %6s %6s" "SRAM clock pin" target_ps before_ps after_ps lifts delays]
-  set met 0
-  set total 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    foreach pin {rclk wclk} {
-      incr total
-      set iterm [$inst findITerm $pin]
-      set name [$inst getName]/$pin
-      set target [expr {$trunk_reference - ($pin eq "wclk" ? $write_lead : 0.0)}]
-      set buffer [net_driver [$iterm getNet]]
-      set before [pin_arrival $name]
-
-      # Candidate feeds: the present one and up to six nets above it
-      set feeds [lrange [feeds_above $buffer A ""] 0 6]
-      set lifts [best_feed $buffer A $feeds [list $name] $target]
-      lassign [delay_to $buffer A [list $name] $target] delays after
-      if {abs($after - $target) <= $trunk_balance_tolerance} { incr met }
-      puts $out [format "%-56s %9.1f %9.1f %9.1f %6d %6d" $name $target $before $after $lifts $delays]
+# The trunk's taps in a database that a later session reads: the register
+# taps into trunk_taps and the SRAM taps into sram_tap_nets
+proc find_trunk_taps {} {
+  set ::trunk_taps {}
+  set ::sram_tap_nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^core_trunk_leaf_u_lane[0-9]_(gated|plain)[0-9]$} $name]} {
+      lappend ::trunk_taps [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^core_trunk_leaf_u_lane([0-9])_sram_(read|write)$} $name -> lane kind]} {
+      dict set ::sram_tap_nets $lane $kind [[$inst findITerm Y] getNet]
     }
   }
-  puts $out "\n$met of $total SRAM clock pins within $trunk_balance_tolerance ps of the schedule"
-  close $out
+  if {[llength $::trunk_taps] != 32 || [dict size $::sram_tap_nets] != 8} {
+    error "core trunk: [llength $::trunk_taps] register taps and [dict size $::sram_tap_nets] SRAM tap pairs found"
+  }
 }
