@@ -181,6 +181,12 @@ data word is filled with zeros above the last dword.
 * A frame record is also closed and continued when the frame pauses for 64
   lane clocks with no data dword (SATA HOLD, for instance), and at the
   latest 128 lane clocks after its first dword, whatever its length.
+* When a frame's end delimiter arrives after such a close and before any
+  further data dword, the frame ends with an end record. This is a last
+  record with a dword count of 0 and one data word, which holds the end
+  delimiter (EOF or SATA_EOF) in dword 0 and zeros above it. It is stamped
+  at the end delimiter and carries the frame's CRC result, so every frame
+  that ends has exactly one record with the CRC checked flag.
 * A primitive record holds one primitive outside a frame, in dword 0 of its
   only data word, when its class bit is set in the lane's primitive mask and
   the lane records primitives.
@@ -194,6 +200,38 @@ Every record is stamped with the time at which its first dword passed the
 stamping point in ``time_stamp``, and carries the stamp of its frame's
 start. Between core resets, stamps of one lane never decrease.
 
+As an example, a 6G SATA Data FIS of 40 data dwords that HOLD stops for
+100 lane clocks after its 20th dword leaves as a first record of 20 dwords,
+closed 64 clocks into the pause, and a last record of the other 20 dwords
+with the CRC result. If HOLD stops it for 100 lane clocks after its 40th
+dword (the CRC dword) instead, the first record holds all 40 dwords without
+a CRC result, and an end record stamped at SATA_EOF follows with it.
+
+Records the lane cannot queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane sends one FIFO entry a lane clock, and the shortest record needs
+two. Frame data words and headers wait in a queue of four entries, and
+primitive and run records in a queue of two records. A primitive or run
+record that finds its queue full is not recorded, and neither is an end
+record that finds fewer than two free entries. The lane counts each such
+record, and the next record that it queues carries the count in header bits
+[201:194] and restarts it. The count saturates at 255. It is carried by a
+record of any type, and a header with the abort bit set never carries it.
+
+Distinct recorded primitives that arrive back to back always overflow this
+queue, at 24G (about 1.07 dwords a lane clock) as well as at 12G and 6G (one
+dword a lane clock), because the lane can send at most one primitive record
+every two lane clocks. With a primitive in every dword about half of them
+are lost and counted.
+
+The count is kept through a rate change and a disable, and cleared by a
+lane reset and by a core reset. A record that carries a count and is then dropped
+or filtered at the top takes the count with it. The top's own drop count on
+the next committed record shows such a drop, and LANE_DROPS counts a
+filtered record, but the number of lane losses that it carried is not
+recovered.
+
 Header word
 ~~~~~~~~~~~
 
@@ -206,7 +244,7 @@ Bits       Field
 [98:96]    lane number, written by the top
 [101:99]   type: 0 frame, 1 primitive, 2 run
 [103:102]  piece: 0 whole, 1 first, 2 continued, 3 last
-[108:104]  length in data words, 1 to 16
+[108:104]  length in data words, 1 to 16 (1 in an end record)
 [109]      CRC checked (last or whole piece of a frame)
 [110]      CRC error (with [109])
 [111]      code error seen in the record's dwords (8b/10b) or invalid block header
@@ -217,10 +255,12 @@ Bits       Field
 [131:116]  dropped record count since the previous committed record, saturating
 [133:132]  line rate of the lane
 [149:134]  repeat count of a run record, else 0
-[157:150]  dwords in the record, 1 to 128
+[157:150]  dwords in the record, 1 to 128, or 0 in an end record
 [189:158]  the primitive of a primitive or run record, the start dword of a frame
 [193:190]  primitive class of [189:158]
-[255:194]  zero
+[201:194]  records lost in the lane since its previous queued record, saturating
+           at 255 (see Records the lane cannot queue)
+[255:202]  zero
 ========== ======================================================================
 
 Fields [98:96], [115] and [131:116] are zero in the partition's header and

@@ -68,8 +68,9 @@ Unit                 Function
 ``frame_check``      CRC-32 over the frame, 64 bits a clock
 ``time_stamp``       synchronizes the Gray time base, converts it to binary in two
                      pipeline stages and gives each lane clock its time
-``record_build``     packs dwords into 256-bit words, sends the header after the data
-                     and sends a marker on each lane clock without a word
+``record_build``     packs dwords into 256-bit words, sends the header after the data,
+                     counts the records that find no room and sends a marker on each
+                     lane clock without a word
 ``lane_fifo``        8 entries of 256 bits and a 2-bit kind, Gray pointers, lane clock
                      to core clock
 ``lane_output``      core-clock port flops of the record port
@@ -91,6 +92,27 @@ own first dword and the stamp of the frame's start. In the lane FIFO the
 first record shows up as a data entry on every eighth lane clock, a record
 marker (kind 3) with the record's stamp on the seven clocks in between, and
 its header after the sixteenth data word.
+
+``record_build`` keeps two queues in front of the FIFO: four entries of
+frame data words and headers, and two primitive or run records, each held
+as its fields and sent as a data word and a header. It sends one entry a
+lane clock, the older of the two queue heads, or a marker. A record takes at
+least two entries, so the lane can send a primitive record at most every
+second lane clock, while 24G delivers about 1.07 dwords a lane clock and 12G
+and 6G one. Traffic with a recorded primitive in every dword therefore loses
+about half of them at any rate, and no queue depth avoids that. Instead of
+losing them silently, the lane counts every record that finds its queue
+full in an 8-bit register, and the next record that it queues carries the
+count in its header and clears it. The count costs 8 flops in the register
+and 8 in each row of the short queue, and the header's reserved bits carry it,
+so the top passes it on unchanged.
+
+The age and pause rules close a piece on a timer, so a frame can end just
+after its last piece was closed, with no data dword left for a last record.
+The lane then sends an end record, a last piece of one data word that holds
+the end delimiter and carries the CRC result, with a dword count of 0 to show
+that it adds no frame data. Every frame that ends thus has one record with
+its CRC result.
 
 Top
 ~~~
@@ -298,10 +320,11 @@ million dwords a second. Packed eight to a word with a header for every 16
 data words, that is about 80 million words a second per lane and 640 million
 for the tile, 60% of the port. The rest leaves room for short records,
 partly filled last words and primitive records. A lane that records every
-primitive at 24G produces more than the port can carry, and its losses are
-counted as drops. The workload run must show that the port moves a word in
-at least 99% of the core cycles in which ``cap_tready`` is high and a
-committed record waits (``bench_capture_words_pct``).
+primitive produces more records than its FIFO can carry, two entries a
+record against one entry a lane clock, and the lane counts what it cannot
+queue (see Lane partition). The workload run must show that the port moves
+a word in at least 99% of the core cycles in which ``cap_tready`` is high
+and a committed record waits (``bench_capture_words_pct``).
 
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
