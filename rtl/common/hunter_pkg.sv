@@ -44,6 +44,8 @@ package hunter_pkg;
   localparam int HDR_DWORDS_LSB      = 150;
   localparam int HDR_PRIMITIVE_LSB   = 158;
   localparam int HDR_PRIM_CLASS_LSB  = 190;
+  localparam int HDR_LANE_LOST_LSB   = 194;
+  localparam int LANE_LOST_BITS      = 8;
 
   // Record types
   localparam logic [2:0] TYPE_FRAME     = 3'd0;

@@ -1,10 +1,13 @@
 // Record assembly and the lane's FIFO entry stream.
 // Frame data dwords are packed eight to a word, and a frame is cut into
 // pieces of at most 128 dwords, after a 64-clock pause and 128 clocks after a
-// piece's first dword. Primitives outside frames become primitive or run
-// records. Data words and frame headers wait in a word queue, primitive and
-// run records in a short queue of their own fields, and every clock sends
-// the oldest waiting entry or else a time marker.
+// piece's first dword. A frame end that finds its last piece already closed
+// gets an end record of its own, which carries the CRC result. Primitives
+// outside frames become primitive or run records. Data words and frame
+// headers wait in a word queue, primitive and run records in a short queue of
+// their own fields, and every clock sends the oldest waiting entry or else a
+// time marker. A record that finds no room is counted, and the next record
+// queued carries the count.
 module record_build
   import hunter_pkg::*;
 (
@@ -59,6 +62,7 @@ module record_build
     logic [3:0]           primitive_class;
     logic [15:0]          count;
     logic [2:0]           flags;
+    logic [LANE_LOST_BITS-1:0] lost;
   } short_entry_t;
 
   typedef struct packed {
@@ -74,6 +78,7 @@ module record_build
     logic [15:0]          repeat_count;
     logic [31:0]          primitive_dword;
     logic [3:0]           primitive_class;
+    logic [LANE_LOST_BITS-1:0] lost;
   } header_t;
 
   function automatic logic [WORD_BITS-1:0] header_word(input header_t fields, input logic [1:0] line_rate);
@@ -85,7 +90,12 @@ module record_build
     word[HDR_FRAME_STAMP_LSB +: TIME_BITS] = fields.frame_stamp;
     word[HDR_TYPE_LSB +: 3] = fields.record_type;
     word[HDR_PIECE_LSB +: 2] = fields.piece;
-    word[HDR_LENGTH_LSB +: 5] = {1'b0, last_dword[6:3]} + 5'd1;
+    // An end record has no frame dwords but one data word
+    if (fields.dwords == 8'd0) begin
+      word[HDR_LENGTH_LSB +: 5] = 5'd1;
+    end else begin
+      word[HDR_LENGTH_LSB +: 5] = {1'b0, last_dword[6:3]} + 5'd1;
+    end
     word[HDR_CRC_CHECKED] = fields.crc_checked;
     word[HDR_CRC_ERROR] = fields.crc_error;
     word[HDR_CODE_ERROR] = fields.flags[0];
@@ -97,6 +107,7 @@ module record_build
     word[HDR_DWORDS_LSB +: 8] = fields.dwords;
     word[HDR_PRIMITIVE_LSB +: 32] = fields.primitive_dword;
     word[HDR_PRIM_CLASS_LSB +: 4] = fields.primitive_class;
+    word[HDR_LANE_LOST_LSB +: LANE_LOST_BITS] = fields.lost;
     return word;
   endfunction
 
@@ -112,7 +123,12 @@ module record_build
     fields.repeat_count = (entry.count > 16'd1) ? entry.count : 16'd0;
     fields.primitive_dword = entry.dword;
     fields.primitive_class = entry.primitive_class;
+    fields.lost = entry.lost;
     return header_word(fields, line_rate);
+  endfunction
+
+  function automatic logic [LANE_LOST_BITS-1:0] one_more(input logic [LANE_LOST_BITS-1:0] count);
+    return (&count) ? count : count + 1'b1;
   endfunction
 
   function automatic logic [7:0][31:0] filled_word(input logic [7:0][31:0] word, input logic [3:0] filled);
@@ -152,6 +168,10 @@ module record_build
   logic [15:0]          run_count;
   logic [2:0]           run_flags;
   logic [6:0]           run_age;
+
+  // Records lost since the last one queued
+  logic [LANE_LOST_BITS-1:0] lost_count;
+  logic [LANE_LOST_BITS-1:0] next_lost_count;
 
   // Queues
   word_entry_t  [WORD_DEPTH-1:0]  word_queue;
@@ -230,6 +250,9 @@ module record_build
     logic       wanted;
     logic [1:0] words_before;
     int         short_index;
+    logic       end_alone;
+    logic       end_lost;
+    logic [LANE_LOST_BITS-1:0] carried;
 
     next_frame_active = frame_active;
     next_piece_open = piece_open;
@@ -271,6 +294,8 @@ module record_build
     wanted = 1'b0;
     words_before = '0;
     short_index = 0;
+    end_alone = 1'b0;
+    end_lost = 1'b0;
 
     if (cancel) begin
       // An open piece ends with an aborted header alone. An open primitive
@@ -306,6 +331,9 @@ module record_build
         header_fields.aborted = piece_overrun;
         header_fields.primitive_dword = start_dword;
         header_fields.primitive_class = start_class;
+        if (!piece_overrun) begin
+          header_fields.lost = lost_count;
+        end
       end
 
       for (int slot = 0; slot < 2; slot++) begin
@@ -326,7 +354,7 @@ module record_build
             short_push[short_index] = 1'b1;
             short_push_entry[short_index] = '{order: word_tail + 3'(words_before), stamp: next_run_stamp,
                                               dword: next_run_dword, primitive_class: next_run_class,
-                                              count: next_run_count, flags: next_run_flags};
+                                              count: next_run_count, flags: next_run_flags, lost: '0};
           end
           next_run_open = 1'b0;
         end
@@ -345,9 +373,16 @@ module record_build
           header_fields.aborted = next_piece_overrun;
           header_fields.primitive_dword = next_start_dword;
           header_fields.primitive_class = next_start_class;
+          if (!next_piece_overrun) begin
+            header_fields.lost = lost_count;
+          end
           next_piece_open = 1'b0;
           next_piece_continued = 1'b1;
         end
+
+        // A frame end that finds no piece open after its last piece was
+        // closed by age or a pause
+        end_alone = item_end[slot] && next_frame_active && next_piece_continued && !next_piece_open;
 
         // Frame start and end close the open piece. A frame that restarts
         // right after a full piece loses that dword, as its header would be
@@ -378,6 +413,9 @@ module record_build
             header_fields.aborted = next_piece_overrun;
             header_fields.primitive_dword = next_start_dword;
             header_fields.primitive_class = next_start_class;
+            if (!next_piece_overrun) begin
+              header_fields.lost = lost_count;
+            end
           end else if (item_end[slot]) begin
             next_final_pending = 1'b1;
             next_final_crc_error = item_crc_error[slot];
@@ -385,6 +423,37 @@ module record_build
           end
           next_piece_open = 1'b0;
         end
+
+        // The end record's one data word holds the end delimiter. Nothing
+        // else is queued in this clock before it, because frame data would
+        // have opened a piece and the timers act only after the items.
+        if (end_alone) begin
+          next_piece_stamp = lane_time;
+          next_piece_dwords = '0;
+          next_piece_flags = flags;
+          next_word_buffer[0] = item_dword[slot];
+          word_write[0] = 1'b1;
+          if (word_free >= 3'd2) begin
+            data_push = 1'b1;
+            data_word = filled_word(next_word_buffer, 4'd1);
+            header_push = 1'b1;
+            header_fields = '0;
+            header_fields.stamp = next_piece_stamp;
+            header_fields.frame_stamp = next_frame_stamp;
+            header_fields.record_type = TYPE_FRAME;
+            header_fields.piece = PIECE_LAST;
+            header_fields.dwords = next_piece_dwords;
+            header_fields.crc_checked = 1'b1;
+            header_fields.crc_error = item_crc_error[slot];
+            header_fields.flags = next_piece_flags;
+            header_fields.primitive_dword = next_start_dword;
+            header_fields.primitive_class = next_start_class;
+            header_fields.lost = lost_count;
+          end else begin
+            end_lost = 1'b1;
+          end
+        end
+
         if (item_start[slot] || item_end[slot]) begin
           next_frame_active = item_start[slot];
           next_piece_continued = 1'b0;
@@ -439,7 +508,7 @@ module record_build
           short_push[short_index] = 1'b1;
           short_push_entry[short_index] = '{order: word_tail + 3'(words_before), stamp: lane_time,
                                             dword: item_dword[slot], primitive_class: item_class[slot],
-                                            count: 16'd1, flags: flags};
+                                            count: 16'd1, flags: flags, lost: '0};
         end
       end
 
@@ -467,6 +536,9 @@ module record_build
         header_fields.aborted = next_piece_overrun;
         header_fields.primitive_dword = next_start_dword;
         header_fields.primitive_class = next_start_class;
+        if (!next_piece_overrun) begin
+          header_fields.lost = lost_count;
+        end
         next_piece_open = 1'b0;
         next_piece_continued = 1'b1;
       end
@@ -479,11 +551,30 @@ module record_build
           short_push_entry[short_index] = '{order: word_tail + 3'(data_push) + 3'(header_push && word_free != 3'd0),
                                             stamp: next_run_stamp, dword: next_run_dword,
                                             primitive_class: next_run_class, count: next_run_count,
-                                            flags: next_run_flags};
+                                            flags: next_run_flags, lost: '0};
         end
         next_run_open = 1'b0;
       end
     end
+
+    // Lost record count. A frame header comes before the short queue pushes
+    // of its clock in line order, and only the last of those can find the
+    // queue full, so the first accepted push takes what is left.
+    carried = (header_push && !header_fields.aborted) ? '0 : lost_count;
+    if (end_lost) begin
+      carried = one_more(carried);
+    end
+    if (short_push[0] && short_free != 2'd0) begin
+      short_push_entry[0].lost = carried;
+      carried = '0;
+    end
+    if (short_push[0] && short_free == 2'd0) begin
+      carried = one_more(carried);
+    end
+    if (short_push[1] && short_free != 2'd2) begin
+      carried = one_more(carried);
+    end
+    next_lost_count = carried;
   end
 
   // Word queue pushes in order
@@ -526,6 +617,7 @@ module record_build
       run_count <= '0;
       run_flags <= '0;
       run_age <= '0;
+      lost_count <= '0;
     end else begin
       frame_active <= next_frame_active;
       piece_open <= next_piece_open;
@@ -555,6 +647,7 @@ module record_build
       run_stamp <= next_run_stamp;
       run_count <= next_run_count;
       run_flags <= next_run_flags;
+      lost_count <= next_lost_count;
       if (run_fresh || !next_run_open) begin
         run_age <= '0;
       end else begin
