@@ -46,6 +46,10 @@ class capture_record;
     return header[hunter_pkg::HDR_DROP_COUNT_LSB +: 16];
   endfunction
 
+  function int lane_lost();
+    return header[hunter_pkg::HDR_LANE_LOST_LSB +: hunter_pkg::LANE_LOST_BITS];
+  endfunction
+
   function int repeat_count();
     return header[hunter_pkg::HDR_REPEAT_LSB +: 16];
   endfunction
@@ -78,8 +82,9 @@ class capture_record;
                             flag(hunter_pkg::HDR_CRC_ERROR), flag(hunter_pkg::HDR_CODE_ERROR),
                             flag(hunter_pkg::HDR_RS_CORRECTED), flag(hunter_pkg::HDR_RS_FAILED),
                             flag(hunter_pkg::HDR_LANE_ABORT))};
-    text = {text, $sformatf(" drop %0d/%0d rate %0d repeat %0d primitive %08h class %0d", flag(hunter_pkg::HDR_BUFFER_DROP),
-                            drop_count(), rate(), repeat_count(), primitive_dword(), primitive_class())};
+    text = {text, $sformatf(" drop %0d/%0d lane lost %0d rate %0d repeat %0d primitive %08h class %0d",
+                            flag(hunter_pkg::HDR_BUFFER_DROP), drop_count(), lane_lost(), rate(), repeat_count(),
+                            primitive_dword(), primitive_class())};
     if (words.size() > 0) text = {text, $sformatf(" first dword %08h", dword(0))};
     return text;
   endfunction

@@ -23,6 +23,12 @@ class lane_model;
   localparam int YES = 1;
   localparam int NO = 2;
 
+  // Reasons of a time cut, in record_unit's cut_reason
+  localparam int AGE_CUT = 1;
+  localparam int PAUSE_CUT = 2;
+
+  localparam int LANE_LOST_MAX = (1 << hunter_pkg::LANE_LOST_BITS) - 1;
+
   int            lane;
   register_image registers;
   bit            capturing;
@@ -57,7 +63,8 @@ class lane_model;
   int     filtered_high;
   int     matched;
   int     skipped;
-  int     unreported_ends;
+  int     lane_lost_reported;
+  int     ends_after_cut[2][4];
   bit     broken;
   bit     latency_probe;
   longint block_bound;
@@ -142,6 +149,21 @@ class lane_model;
 
   function longint arrival(record_unit u, int index);
     return u.items[index].lane_clock;
+  endfunction
+
+  // A frame's end record, after its last piece was cut by time, starts at the end delimiter
+  static function bit end_record(record_unit u, int at);
+    return u.kind == hunter_pkg::TYPE_FRAME && at > 0 && at >= u.count();
+  endfunction
+
+  static function line_dword first_line(record_unit u, int at);
+    if (u.kind != hunter_pkg::TYPE_FRAME) return u.items[at];
+    if (at == 0) return u.start;
+    return at < u.count() ? u.items[at] : u.closer;
+  endfunction
+
+  static function line_dword first_data_line(record_unit u, int at);
+    return at < u.count() ? u.items[at] : u.closer;
   endfunction
 
   function void fail(string message);
@@ -423,6 +445,10 @@ class lane_model;
     if (n <= 0) begin
       low = 0;
       high = u.aborted ? 1 : 0;
+      if (u.complete && end_record(u, from)) begin
+        low = 1;
+        high = 1;
+      end
       return;
     end
     span = arrival(u, to - 1) - arrival(u, from);
@@ -484,6 +510,12 @@ class lane_model;
     if (u.kind == hunter_pkg::TYPE_PRIMITIVE) return settings[1] ? 0 : 1;
     if (u.kind == hunter_pkg::TYPE_RUN) return settings[2] ? 0 : 1;
     if (!settings[0]) return 1;
+    if (end_record(u, from)) begin
+      if (settings[3] && !u.crc_known) return 2;
+      if (settings[3] && !u.crc_good) return 1;
+      if (settings[4] && u.gap_code[u.count()]) return 2;
+      return 0;
+    end
     ends = to >= u.count() && u.complete;
     single = to > from && piece_allowed(u, from, to - from) == YES;
     if (settings[3] && ends && single) begin
@@ -494,11 +526,14 @@ class lane_model;
     return 0;
   endfunction
 
-  // Counts the records of a stretch of u that did not appear, and returns 0 if they had to
+  // Counts the records of a stretch of u that did not appear, and returns 0 if they had to. A primitive or
+  // run record, or a frame's end record, may also be lost in the lane, which the lane's next queued record
+  // must then count. A skipped record that the lane may have sent, and the top then dropped or filtered,
+  // may have carried such a count away, so the count's lower bound starts again after it.
   function bit account_skip(record_unit u, int from, int to, inout int lost_low, inout int lost_high,
-                            inout int filter_low, inout int filter_high);
+                            inout int filter_low, inout int filter_high, inout int lane_low, inout int lane_high);
     realtime first, last;
-    bit loss, vanish, settings, filter;
+    bit loss, vanish, settings, filter, lane_losable;
     int pieces_low, pieces_high, rejected;
     if (u.blocked) return 1;
     if (u.kind != hunter_pkg::TYPE_PRIMITIVE && !u.complete && !u.aborted) return 0;
@@ -507,24 +542,34 @@ class lane_model;
       first = u.first_sent();
       last = u.first_sent();
     end else begin
-      first = from == 0 ? u.first_sent() : u.items[from].sent_at;
+      first = from == 0 ? u.first_sent() : first_line(u, from).sent_at;
       last = to >= u.count() ? u.last_sent() : u.items[to - 1].sent_at;
     end
     window_kinds(u, first, last, loss, vanish, settings, filter);
     piece_range(u, from, to, pieces_low, pieces_high);
     if (pieces_high == 0) return 1;
+    lane_losable = u.kind != hunter_pkg::TYPE_FRAME || end_record(u, from);
     if (u.abort_counted && to >= u.count()) begin
       lost_low += 1;
       lost_high += pieces_high > 1 ? pieces_high : 1;
+      lane_low = 0;
       return 1;
     end
     rejected = filtered_statically(u, from, to);
     if (rejected == 1 && !loss && !vanish && !settings) begin
       filter_low += pieces_low;
       filter_high += pieces_high;
+      lane_low = 0;
       return 1;
     end
-    if (!(loss || vanish || settings || filter || rejected != 0)) return 0;
+    if (!(loss || vanish || settings || filter || rejected != 0)) begin
+      if (!lane_losable) return 0;
+      lane_low += pieces_low;
+      lane_high += pieces_high;
+      return 1;
+    end
+    lane_low = 0;
+    if (lane_losable) lane_high += pieces_high;
     if (loss && !vanish && !settings && !filter && rejected == 0) begin
       lost_low += pieces_low;
       lost_high += pieces_high;
@@ -558,6 +603,10 @@ class lane_model;
       hunter_pkg::TYPE_FRAME: begin
         if (r.kind() != hunter_pkg::TYPE_FRAME || r.primitive_dword() != u.start_value) return NO_MATCH;
         n = r.dwords();
+        if (n == 0) begin
+          if (r.piece() != hunter_pkg::PIECE_LAST || !u.complete || !end_record(u, offset)) return NO_MATCH;
+          return stamp_fits(u, offset, r) ? MATCH : LOOSE;
+        end
         for (int k = offset; k < u.count(); k++) begin
           if (!data_matches(u, k, r)) continue;
           verdict = piece_allowed(u, k, n);
@@ -609,11 +658,16 @@ class lane_model;
     broken = 1;
   endfunction
 
+  static function bit count_fits(int value, int low, int high, int saturated);
+    return value >= low && (value <= high || (value == saturated && high >= saturated));
+  endfunction
+
   // Identical records (repeated primitives, runs of idles) are told apart by their stamps and drop counts,
   // so a candidate whose stamp or drop count does not fit is kept only until a better one turns up
   function int match_one(capture_record r);
-    int index, offset, lost_low, lost_high, filter_low, filter_high, at, n, result;
+    int index, offset, lost_low, lost_high, filter_low, filter_high, lane_low, lane_high, at, n, result;
     int fallback_index, fallback_at, fallback_n, fallback_low, fallback_high, fallback_filter_low, fallback_filter_high;
+    int fallback_lane_low, fallback_lane_high;
     int stop_index, stop_offset;
     record_unit u;
     index = 0;
@@ -622,6 +676,8 @@ class lane_model;
     lost_high = slack_lost;
     filter_low = 0;
     filter_high = 0;
+    lane_low = 0;
+    lane_high = 0;
     fallback_index = -1;
     stop_index = -1;
     while (index < units.size()) begin
@@ -635,17 +691,20 @@ class lane_model;
       result = try_unit(u, offset, r, at, n);
       if (result == DEFER) return DEFER;
       if (result == MATCH || result == LOOSE) begin
-        int low, high, skipped_low, skipped_high, drops;
+        int low, high, skipped_low, skipped_high, in_lane_low, in_lane_high;
         bit reachable;
         low = lost_low;
         high = lost_high;
         skipped_low = filter_low;
         skipped_high = filter_high;
-        reachable = at == offset || account_skip(u, offset, at, low, high, skipped_low, skipped_high);
-        drops = r.drop_count();
+        in_lane_low = lane_low;
+        in_lane_high = lane_high;
+        reachable = at == offset ||
+                    account_skip(u, offset, at, low, high, skipped_low, skipped_high, in_lane_low, in_lane_high);
         if (reachable) begin
-          if (result == MATCH && drops >= low && (drops <= high || (drops == 65535 && high >= 65535))) begin
-            commit(r, index, u, at, n, low, high, skipped_low, skipped_high);
+          if (result == MATCH && count_fits(r.drop_count(), low, high, 65535) &&
+              count_fits(r.lane_lost(), in_lane_low, in_lane_high, LANE_LOST_MAX)) begin
+            commit(r, index, u, at, n, low, high, skipped_low, skipped_high, in_lane_low, in_lane_high);
             return MATCH;
           end
           if (fallback_index < 0) begin
@@ -656,10 +715,12 @@ class lane_model;
             fallback_high = high;
             fallback_filter_low = skipped_low;
             fallback_filter_high = skipped_high;
+            fallback_lane_low = in_lane_low;
+            fallback_lane_high = in_lane_high;
           end
         end
       end
-      if (!account_skip(u, offset, u.count(), lost_low, lost_high, filter_low, filter_high)) begin
+      if (!account_skip(u, offset, u.count(), lost_low, lost_high, filter_low, filter_high, lane_low, lane_high)) begin
         stop_index = index;
         stop_offset = offset;
         break;
@@ -669,7 +730,7 @@ class lane_model;
     end
     if (fallback_index >= 0) begin
       commit(r, fallback_index, units[fallback_index], fallback_at, fallback_n, fallback_low, fallback_high,
-             fallback_filter_low, fallback_filter_high);
+             fallback_filter_low, fallback_filter_high, fallback_lane_low, fallback_lane_high);
       return MATCH;
     end
     if (stop_index >= 0) report_mismatch(r, units[stop_index], stop_offset);
@@ -678,16 +739,23 @@ class lane_model;
   endfunction
 
   function void commit(capture_record r, int index, record_unit u, int at, int n, int lost_low, int lost_high,
-                       int filter_low, int filter_high);
+                       int filter_low, int filter_high, int lane_low, int lane_high);
+    bit done;
     if (u.blocked && !in_any_window(u)) fail($sformatf("record of a disabled lane: %s", r.describe()));
-    check_record(u, at, n, r, lost_low, lost_high);
+    check_record(u, at, n, r, lost_low, lost_high, lane_low, lane_high);
     filtered_low += filter_low;
     filtered_high += filter_high;
     slack_lost = 0;
     matched++;
     skipped += index;
     for (int k = 0; k < index; k++) void'(units.pop_front());
-    if (u.kind == hunter_pkg::TYPE_PRIMITIVE || (at + n >= u.count() && (u.complete || u.aborted))) begin
+
+    // A frame whose last piece was cut by time still owes its end record
+    done = at + n >= u.count() && (u.complete || u.aborted);
+    if (u.kind == hunter_pkg::TYPE_FRAME && u.complete && !u.aborted) begin
+      done = done && (r.piece() == hunter_pkg::PIECE_LAST || r.piece() == hunter_pkg::PIECE_WHOLE);
+    end
+    if (u.kind == hunter_pkg::TYPE_PRIMITIVE || done) begin
       void'(units.pop_front());
       cursor_offset = 0;
     end else begin
@@ -720,13 +788,8 @@ class lane_model;
   function bit stamp_fits(record_unit u, int at, capture_record r);
     line_dword first, first_data;
     longint difference, early, late;
-    if (u.kind == hunter_pkg::TYPE_FRAME) begin
-      first = at == 0 ? u.start : u.items[at];
-      first_data = u.items[at];
-    end else begin
-      first = u.items[at];
-      first_data = first;
-    end
+    first = first_line(u, at);
+    first_data = u.kind == hunter_pkg::TYPE_FRAME ? first_data_line(u, at) : first;
     if (first.epoch != r.epoch) return 0;
     stamp_window(first, first_data, early, late);
     difference = signed48(r.stamp() - first.cycle[47:0]);
@@ -767,8 +830,9 @@ class lane_model;
     end
   endfunction
 
-  function void check_record(record_unit u, int at, int n, capture_record r, int lost_low, int lost_high);
-    int drops, expect_kind, expect_piece, expect_repeat, expect_dwords, rejected;
+  function void check_record(record_unit u, int at, int n, capture_record r, int lost_low, int lost_high,
+                            int lane_low, int lane_high);
+    int drops, expect_kind, expect_piece, expect_repeat, expect_dwords, expect_words, rejected;
     bit ends, must_code, may_code, must_corrected, may_corrected, must_failed, may_failed;
     bit expect_crc_checked, expect_crc_error, crc_free;
     logic [31:0] expected[$];
@@ -779,7 +843,9 @@ class lane_model;
     // Fields the top writes
     if (r.header_lane() != lane) fail($sformatf("header lane field %0d: %s", r.header_lane(), r.describe()));
     if (r.flag(hunter_pkg::HDR_LANE_ABORT)) fail($sformatf("aborted record reached the port: %s", r.describe()));
-    if (r.header[255:194] != 0) fail($sformatf("reserved header bits set: %s", r.describe()));
+    if (r.header[255:hunter_pkg::HDR_LANE_LOST_LSB + hunter_pkg::LANE_LOST_BITS] != 0) begin
+      fail($sformatf("reserved header bits set: %s", r.describe()));
+    end
     drops = r.drop_count();
     if (r.flag(hunter_pkg::HDR_BUFFER_DROP) != (drops != 0)) begin
       fail($sformatf("drop flag disagrees with the drop count: %s", r.describe()));
@@ -788,6 +854,12 @@ class lane_model;
       fail($sformatf("drop count %0d, expected %0d to %0d: %s", drops, lost_low, lost_high, r.describe()));
     end
     if (r.epoch == bench_time::epoch) lost_reported += drops;
+
+    // The lane's own count of records that found no room
+    if (!count_fits(r.lane_lost(), lane_low, lane_high, LANE_LOST_MAX)) begin
+      fail($sformatf("lane lost count %0d, expected %0d to %0d: %s", r.lane_lost(), lane_low, lane_high, r.describe()));
+    end
+    lane_lost_reported += r.lane_lost();
 
     must_code = 0;
     may_code = 0;
@@ -804,13 +876,23 @@ class lane_model;
     if (u.kind == hunter_pkg::TYPE_FRAME) begin
       ends = at + n == u.count() && u.complete;
 
-      // The specification gives no record for a frame end that arrives after the last piece was closed by
-      // its age or a pause, so such a piece is accepted as a first or continued one, without a CRC result
-      if (ends && (r.piece() == hunter_pkg::PIECE_FIRST || r.piece() == hunter_pkg::PIECE_CONTINUED) &&
+      // A piece that takes the frame's last dword may still have been cut by its age or a pause before the
+      // end delimiter came, and the frame's end record then follows with the CRC result
+      if (ends && n > 0 && (r.piece() == hunter_pkg::PIECE_FIRST || r.piece() == hunter_pkg::PIECE_CONTINUED) &&
           (u.closer.lane_clock - arrival(u, at) >= AGE - CUT_TOLERANCE ||
            u.closer.lane_clock - arrival(u, at + n - 1) >= PAUSE - CUT_TOLERANCE)) begin
         ends = 0;
-        unreported_ends++;
+      end
+
+      // How a piece before the frame's end was cut, and after which cut the end came
+      if (!ends && n > 0) begin
+        longint next;
+        next = at + n < u.count() ? arrival(u, at + n) : (u.complete ? u.closer.lane_clock : now_clock);
+        if (n == MAX_DWORDS) u.cut_reason = 0;
+        else if (next - arrival(u, at + n - 1) >= PAUSE - CUT_TOLERANCE) u.cut_reason = PAUSE_CUT;
+        else u.cut_reason = AGE_CUT;
+      end else if (ends && u.cut_reason != 0 && at > 0) begin
+        ends_after_cut[u.cut_reason - 1][n > 3 ? 3 : n]++;
       end
       expect_kind = hunter_pkg::TYPE_FRAME;
       expect_piece = at == 0 ? (ends ? hunter_pkg::PIECE_WHOLE : hunter_pkg::PIECE_FIRST)
@@ -822,6 +904,12 @@ class lane_model;
         must_code |= u.items[j].code_error;
         must_corrected |= u.items[j].rs_corrected;
         must_failed |= u.items[j].rs_failed;
+      end
+
+      // An end record holds the end delimiter in its one data word
+      if (n == 0) begin
+        expected.push_back(u.closer.value);
+        unknown.push_back(4'h0);
       end
       may_code = must_code;
       may_corrected = must_corrected;
@@ -858,8 +946,8 @@ class lane_model;
         end
       end
 
-      first = at == 0 ? u.start : u.items[at];
-      first_data = u.items[at];
+      first = first_line(u, at);
+      first_data = first_data_line(u, at);
       last = ends ? u.closer : u.items[at + n - 1];
     end else begin
       first = u.items[at];
@@ -887,7 +975,8 @@ class lane_model;
     if (r.kind() != expect_kind) fail($sformatf("type %0d, expected %0d: %s", r.kind(), expect_kind, r.describe()));
     if (r.piece() != expect_piece) fail($sformatf("piece %0d, expected %0d: %s", r.piece(), expect_piece, r.describe()));
     if (r.dwords() != expect_dwords) fail($sformatf("dword count, expected %0d: %s", expect_dwords, r.describe()));
-    if (r.length() != (expect_dwords + 7) / 8) fail($sformatf("length field: %s", r.describe()));
+    expect_words = expect_dwords == 0 ? 1 : (expect_dwords + 7) / 8;
+    if (r.length() != expect_words) fail($sformatf("length field, expected %0d: %s", expect_words, r.describe()));
     if (r.repeat_count() != expect_repeat) fail($sformatf("repeat count, expected %0d: %s", expect_repeat, r.describe()));
     if (r.rate() != u.rate) fail($sformatf("rate field, expected %0d: %s", u.rate, r.describe()));
     if (r.primitive_dword() != u.start_value || r.primitive_class() != u.start_class) begin
@@ -957,11 +1046,17 @@ class lane_model;
   // End of run
 
   function void finish();
+    int lane_low, lane_high;
+    record_unit lane_unit;
     try_match();
     if (broken) return;
     if (captured.size() > 0) begin
       fail($sformatf("%0d captured records left unmatched, first: %s", captured.size(), captured[0].describe()));
     end
+    // A record lost in the lane with no later record to carry the count is a loss that nobody reports
+    lane_low = 0;
+    lane_high = 0;
+    lane_unit = null;
     while (units.size() > 0) begin
       int low, high, filter_low, filter_high;
       record_unit u;
@@ -971,15 +1066,18 @@ class lane_model;
       filter_low = 0;
       filter_high = 0;
       if (u.epoch == bench_time::epoch && (u.complete || u.aborted || u.kind == hunter_pkg::TYPE_PRIMITIVE)) begin
-        if (!account_skip(u, cursor_offset, u.count(), low, high, filter_low, filter_high)) begin
+        if (!account_skip(u, cursor_offset, u.count(), low, high, filter_low, filter_high, lane_low, lane_high)) begin
           fail($sformatf("expected record never appeared: %s from dword or repeat %0d", u.describe(), cursor_offset));
           return;
         end
+        if (lane_low > 0 && lane_unit == null) lane_unit = u;
+        if (lane_low == 0) lane_unit = null;
         filtered_low += filter_low;
         filtered_high += filter_high;
       end
       void'(units.pop_front());
       cursor_offset = 0;
     end
+    if (lane_unit != null) fail($sformatf("record lost in the lane and never counted: %s", lane_unit.describe()));
   endfunction
 endclass

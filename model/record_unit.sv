@@ -35,6 +35,9 @@ class record_unit;
   bit          stamp_known;
   logic [47:0] first_stamp;
 
+  // How the last piece before the cursor was closed: 0 by its length or not at all, 1 by its age, 2 by a pause
+  int          cut_reason;
+
   function int count();
     return items.size();
   endfunction

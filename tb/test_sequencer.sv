@@ -717,7 +717,14 @@ module test_sequencer (
       if (!capturing[i]) continue;
       summary = $sformatf("lane %0d: %0d records matched, %0d expected records passed over, %0d lost as reported, filtered %0d to %0d, ",
                           i, model.matched, model.skipped, model.lost_reported, model.filtered_low, model.filtered_high);
-      if (model.unreported_ends > 0) summary = {summary, $sformatf("%0d frame ends after an age or pause cut, ", model.unreported_ends)};
+      if (model.lane_lost_reported > 0) summary = {summary, $sformatf("%0d lost in the lane as reported, ", model.lane_lost_reported)};
+      for (int reason = 0; reason < 2; reason++) begin
+        if (model.ends_after_cut[reason].sum() == 0) continue;
+        summary = {summary, $sformatf("frame ends after %s cuts with 0, 1, 2, more dwords: %0d %0d %0d %0d, ",
+                                      reason == 0 ? "age" : "pause", model.ends_after_cut[reason][0],
+                                      model.ends_after_cut[reason][1], model.ends_after_cut[reason][2],
+                                      model.ends_after_cut[reason][3])};
+      end
       if (model.before_capture > 0) summary = {summary, $sformatf("%0d records begun before the lane was watched, ", model.before_capture)};
       summary = {summary, $sformatf("%0d codewords (%0d corrected, %0d uncorrectable), %0d code violations, ",
                                     streams[i].codewords, streams[i].corrected_codewords, streams[i].failed_codewords,
