@@ -217,7 +217,8 @@ record that finds its queue full is not recorded, and neither is an end
 record that finds fewer than two free entries. The lane counts each such
 record, and the next record that it queues carries the count in header bits
 [201:194] and restarts it. The count saturates at 255. It is carried by a
-record of any type, and a header with the abort bit set never carries it.
+record of any type. A header with the abort bit set may show the count, but
+it does not restart it, so the next record carries it again.
 
 Distinct recorded primitives that arrive back to back always overflow this
 queue, at 24G (about 1.07 dwords a lane clock) as well as at 12G and 6G (one

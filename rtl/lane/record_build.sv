@@ -331,9 +331,7 @@ module record_build
         header_fields.aborted = piece_overrun;
         header_fields.primitive_dword = start_dword;
         header_fields.primitive_class = start_class;
-        if (!piece_overrun) begin
-          header_fields.lost = lost_count;
-        end
+        header_fields.lost = lost_count;
       end
 
       for (int slot = 0; slot < 2; slot++) begin
@@ -373,9 +371,7 @@ module record_build
           header_fields.aborted = next_piece_overrun;
           header_fields.primitive_dword = next_start_dword;
           header_fields.primitive_class = next_start_class;
-          if (!next_piece_overrun) begin
-            header_fields.lost = lost_count;
-          end
+          header_fields.lost = lost_count;
           next_piece_open = 1'b0;
           next_piece_continued = 1'b1;
         end
@@ -413,9 +409,7 @@ module record_build
             header_fields.aborted = next_piece_overrun;
             header_fields.primitive_dword = next_start_dword;
             header_fields.primitive_class = next_start_class;
-            if (!next_piece_overrun) begin
-              header_fields.lost = lost_count;
-            end
+            header_fields.lost = lost_count;
           end else if (item_end[slot]) begin
             next_final_pending = 1'b1;
             next_final_crc_error = item_crc_error[slot];
@@ -536,9 +530,7 @@ module record_build
         header_fields.aborted = next_piece_overrun;
         header_fields.primitive_dword = next_start_dword;
         header_fields.primitive_class = next_start_class;
-        if (!next_piece_overrun) begin
-          header_fields.lost = lost_count;
-        end
+        header_fields.lost = lost_count;
         next_piece_open = 1'b0;
         next_piece_continued = 1'b1;
       end
@@ -559,7 +551,9 @@ module record_build
 
     // Lost record count. A frame header comes before the short queue pushes
     // of its clock in line order, and only the last of those can find the
-    // queue full, so the first accepted push takes what is left.
+    // queue full, so the first accepted push takes what is left. An aborted
+    // header also shows the count, but the top discards it, so the count
+    // stays for the next record.
     carried = (header_push && !header_fields.aborted) ? '0 : lost_count;
     if (end_lost) begin
       carried = one_more(carried);
