@@ -115,7 +115,8 @@
       "+test=overflow",
       "+test=filters",
       "+test=stall",
-      "+test=rate_change"
+      "+test=rate_change",
+      "+test=lane_records"
     ]
   },
   "spec": "doc/interface.rst",

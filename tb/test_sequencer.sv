@@ -70,6 +70,11 @@ module test_sequencer (
   bit                scan_noise;
   bench_random       noise;
 
+  // What a run must have seen by its end: records lost in the lane, and frame ends after a cut by age
+  // (index 0) or a pause (index 1) with 0, 1, 2 or more dwords after the cut
+  bit                lane_loss_wanted[8];
+  bit                cut_end_wanted[8][2][4];
+
   initial begin
     core_rst_n = 0;
     apb_rst_n = 0;
@@ -102,6 +107,7 @@ module test_sequencer (
       "filters":     run_filters();
       "stall":       run_stall();
       "rate_change": run_rate_change();
+      "lane_records": run_lane_records();
       default: begin
         bench_report::fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -667,8 +673,26 @@ module test_sequencer (
     for (int i = 0; i < 8; i++) scoreboard.lanes[i].stop_capture();
     scoreboard.finish();
     final_registers();
+    run_goals();
     verdict();
   endtask
+
+  // A run fails when its traffic missed a case that it was written for
+  function void run_goals();
+    for (int i = 0; i < 8; i++) begin
+      if (lane_loss_wanted[i] && scoreboard.lanes[i].lane_lost_reported == 0) begin
+        bench_report::fail($sformatf("lane %0d: no record was lost in the lane, so its count went untested", i));
+      end
+      for (int reason = 0; reason < 2; reason++) begin
+        for (int after = 0; after < 4; after++) begin
+          if (cut_end_wanted[i][reason][after] && scoreboard.lanes[i].ends_after_cut[reason][after] == 0) begin
+            bench_report::fail($sformatf("lane %0d: no frame ended %0d%s dwords after a cut by %s", i, after,
+                                         after == 3 ? " or more" : "", reason == 0 ? "age" : "pause"));
+          end
+        end
+      end
+    end
+  endfunction
 
   task automatic final_registers();
     logic [31:0] value;
@@ -1298,6 +1322,101 @@ module test_sequencer (
     #2000;
     finish_run();
   endtask
+
+  // Record losses in the lane and frame ends after time cuts
+  task automatic run_lane_records();
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = (i == 2 || i == 4) ? CODING_12G : (i == 5 ? CODING_6G : CODING_24G);
+      set_line(i, coding, i == 5, (7 * i + 5) % 40);
+    end
+    ctrl_setting[1] = ctrl_setting[1] | COUNT;
+    bring_up(8'hFF, 8'h07);
+    capture.mode = capture_control::READY;
+
+    // Distinct recorded primitives back to back, each burst followed by a record that carries its count
+    foreach (lane_loss_wanted[i]) lane_loss_wanted[i] = i < 3;
+    for (int i = 0; i < 3; i += 2) begin
+      push_burst(i, 32);
+      sources[i].push_filler(40);
+      sources[i].push_frame(6);
+      sources[i].push_filler(40);
+      push_burst(i, 32);
+      sources[i].push_filler(40);
+      sources[i].push_other();
+      sources[i].push_filler(40);
+      push_burst(i, 24);
+      sources[i].push_frame(6);
+      sources[i].push_filler(40);
+      push_burst(i, 24);
+      sources[i].push_primitive(traffic_source::ACK, 1);
+      sources[i].push_filler(40);
+    end
+
+    // Runs of two and single known primitives back to back on a lane that counts repeats
+    for (int k = 0; k < 24; k++) begin
+      sources[1].push_primitive(k % 3 == 0 ? traffic_source::ACK : (k % 3 == 1 ? traffic_source::NAK : traffic_source::RRDY),
+                                k < 12 ? 2 : 1);
+    end
+    sources[1].push_filler(40);
+    sources[1].push_frame(6);
+    sources[1].push_filler(40);
+
+    // Frame ends 0, 1, 2 and 5 dwords after a cut by age and by a pause, with a CRC error in every other one
+    for (int after = 0; after < 4; after++) begin
+      for (int i = 3; i < 5; i++) begin
+        cut_end_wanted[i][0][after] = 1;
+        cut_end_wanted[i][1][after] = 1;
+      end
+      cut_end_wanted[5][1][after] = 1;
+    end
+    for (int i = 3; i < 6; i++) begin
+      int afters[4] = '{0, 1, 2, 5};
+      foreach (afters[k]) begin
+        if (i != 5) push_age_frame(i, afters[k], 50, k % 2);
+        sources[i].push_filler(10);
+        push_pause_frame(i, afters[k], 88, k % 2 == 0);
+        sources[i].push_filler(10);
+      end
+    end
+
+    // End delimiters swept across the age cut on lane 6 and across the pause cut on lane 7, at 24G
+    cut_end_wanted[6][0][0] = 1;
+    cut_end_wanted[7][1][0] = 1;
+    for (int k = 0; k < 11; k++) begin
+      push_age_frame(6, 0, 22 + 2 * k, k % 2);
+      sources[6].push_filler(10);
+      push_pause_frame(7, 0, 58 + 2 * k, k % 2);
+      sources[7].push_filler(10);
+    end
+
+    for (int i = 0; i < 8; i++) drain_source(i);
+    #1000;
+    finish_run();
+  endtask
+
+  function automatic void push_burst(int lane, int count);
+    for (int k = 0; k < count; k++) sources[lane].push_other();
+  endfunction
+
+  // 53 data dwords over 105 dwords, so that no pause closes the piece, then gap fillers in which the age
+  // limit closes it, and after that a number of data dwords before the end
+  function automatic void push_age_frame(int lane, int after, int gap, bit crc_error);
+    int gaps[$];
+    for (int j = 0; j < 53; j++) gaps.push_back(j == 0 ? 0 : 1);
+    gaps.push_back(gap);
+    for (int j = 1; j <= after; j++) gaps.push_back(0);
+    sources[lane].push_spaced_frame(53 + after, gaps, crc_error);
+  endfunction
+
+  // 20 data dwords, a pause that closes the piece, and a number of data dwords before the end
+  function automatic void push_pause_frame(int lane, int after, int pause, bit crc_error);
+    int gaps[$];
+    for (int j = 0; j < 20; j++) gaps.push_back(0);
+    gaps.push_back(pause);
+    for (int j = 1; j <= after; j++) gaps.push_back(0);
+    sources[lane].push_spaced_frame(20 + after, gaps, crc_error);
+  endfunction
 
   task automatic rate_change(input int lane, input int coding);
     lane_window window;

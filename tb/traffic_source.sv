@@ -131,6 +131,13 @@ class traffic_source;
   // dword pause_at, and a code violation into data dword violation_at.
   function void push_frame(int count, bit crc_error = 0, int violation_at = -1, int pause_at = -1,
                            int pause_length = 0);
+    int gaps[$];
+    for (int j = 0; j <= count; j++) gaps.push_back(j == pause_at ? pause_length : 0);
+    push_spaced_frame(count, gaps, crc_error, violation_at);
+  endfunction
+
+  // A frame with gaps[j] pause dwords in front of data dword j, and gaps[count] in front of the end
+  function void push_spaced_frame(int count, int gaps[$], bit crc_error = 0, int violation_at = -1);
     logic [31:0] plain[$];
     logic [31:0] mask[$];
     logic [31:0] line[$];
@@ -160,11 +167,12 @@ class traffic_source;
     push_primitive(sata ? SATA_SOF : SOF, 1);
     foreach (line[j]) begin
       tx_dword item;
-      if (j == pause_at) push_filler(pause_length, sata ? HOLD : ALIGN);
+      if (gaps[j] > 0) push_filler(gaps[j], sata ? HOLD : ALIGN);
       item = new(line[j], 0);
       if (j == violation_at) item.inject_byte = random.range(1, 2);
       queue.push_back(item);
     end
+    if (gaps[count] > 0) push_filler(gaps[count], sata ? HOLD : ALIGN);
     push_primitive(sata ? SATA_EOF : EOF, 1);
     frames++;
   endfunction
