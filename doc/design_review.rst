@@ -4,7 +4,9 @@ Hunter-CAP design review
 The plan was reviewed twice before design work, each time by working
 concrete cases through it and recomputing its budgets. The first review
 raised R1 to R10 and the review of the revised plan raised S1 to S6. Every
-finding but R10 held, and the plan was changed as shown. A finding is
+finding but R10 held, and the plan was changed as shown. T1 and T2 are
+faults of the frozen lane that the testbench found, which changed the
+specification and the lane after RTL freeze. A finding is
 critical when records can be lost, duplicated or reordered or the capture
 stream can stop, major when a stated case gives a wrong result or a target
 is missed, and minor otherwise. The last column names the runs of the tile
@@ -50,7 +52,7 @@ testbench, as its test plan lists them, or the run records in runs/.
        record too, where it carries the open record's stamp. A record that
        pauses for 64 lane clocks is closed and continued. Only a lane that
        sends no entry at all for 256 core cycles is stalled.
-     - traffic_6g
+     - traffic_6g, lane_records
    * - R4
      - Lane 2 idles with both FIFO pointers at 6. A reset of lane 2 alone
        clears only the write pointer, and the core side then reads ten
@@ -129,7 +131,7 @@ testbench, as its test plan lists them, or the run records in runs/.
        128 lane clocks after its first dword and continued in a new record
        with its own stamp. A lane's bound then moves on at least every 128
        lane clocks (853 ns at 6G).
-     - rate_change
+     - rate_change, lane_records
    * - S2
      - A lane reset asserts asynchronously in the core domain while the
        writer and merge run. A flop that sees the edge near its clock can
@@ -182,3 +184,22 @@ testbench, as its test plan lists them, or the run records in runs/.
        its write side is empty. A lane whose clock has stopped keeps the
        FIFO's core side in reset.
      - reset_core, ordering model
+   * - T1
+     - A frame's last data dwords are sent, and the age limit or a 64-clock
+       pause closes its piece before EOF arrives. No piece is open at EOF,
+       so the lane sends no record with the frame's CRC result.
+     - major
+     - The lane sends an end record, a last piece with a dword count of 0
+       whose one data word holds the end delimiter, stamped at the
+       delimiter and carrying the CRC result.
+     - lane_records, run rtl_03_lane_records
+   * - T2
+     - A 24G lane is sent distinct recorded primitives in every dword. The
+       lane can send one primitive record every two lane clocks, its queue
+       of two records fills, and the rest are lost with no flag or count.
+     - critical
+     - The lane counts every record that finds no room, and its next
+       queued record carries the count in header bits [201:194]. No queue
+       depth would avoid the loss, because the records need twice the
+       FIFO's entry rate.
+     - lane_records, run rtl_03_lane_records

@@ -45,11 +45,11 @@ own checks run on the same databases, unless a row says otherwise.
 | Time-base Gray bus skew under 400 ps | **420.7 ps** | `check-gray-skew` |
 | Hold buffers under 8% (partition) and 10% (top) of cell area | partition 6.59%; **top 10.79%** (12,228 cells) | `check-hold-area` |
 | SLVT at most 32% of cells | 0.04% partition, 0.03% top | `check-slvt` |
-| About 24,000 cells a lane (limit 48,000) | 26,948 cells after synthesis, 33,130 placed after routing | synthesis, `check-utilization` |
+| About 24,000 cells a lane (limit 48,000) | 27,324 cells after synthesis with the lane's record fix (26,948 at freeze), 33,130 placed after routing at freeze | `rtl_03_lane_records`, `check-utilization` |
 | About 18,000 cells in the top (limit 36,000) | 33,600 cells after synthesis | synthesis |
 | Capture throughput (goal at least 99%) | 100% (`bench_capture_words_pct`) | `signoff_03_tile` |
-| At most eight core cycles from partition port to capture port | seven cycles for every record held to the bound, all eleven runs | `make bench` |
-| Coverage 90% of lines and branches | tile 99.55% and 98.65%, partition 99.54% and 98.22% | sign-off coverage |
+| At most eight core cycles from partition port to capture port | seven cycles for every record held to the bound, all twelve runs | `make bench` |
+| Coverage 90% of lines and branches | tile 99.35% and 98.20%, partition 99.26% and 97.57% | sign-off coverage, `rtl_03_lane_records` |
 | Static IR drop 1% partition, 2% top | partition 0.095%; top 1.74% on VDD and 1.76% on VSS | `signoff_06_lane`, `signoff_03_tile` |
 | Routing, DRC, LVS | both levels routed with no router violation and pass sign-off's routing and LVS; the partition passes DRC, and so does the tile: 0 judged markers in 281 windows (165,247 markers in stock rules) | `signoff_06_lane`, `signoff_03_tile`, `signoff_02_tile` |
 
@@ -85,6 +85,18 @@ test mode (the partition's bench and power checks failed with it toggling,
 `signoff_03_lane`). From now on an RTL change needs a reason from a report,
 a review or a failing test.
 
+The first such change is the lane's record fix (`rtl_03_lane_records`),
+for two weaknesses that the testbench had found. A frame whose last piece
+the 128-clock age or a 64-clock pause closed just before its end got no
+record with its CRC result, and now gets an end record that carries it. A
+lane that is sent distinct recorded primitives back to back lost some of
+their records with no flag or count, and now counts every record that it
+cannot queue in the header of its next record. The partition grew from
+26,948 to 27,324 cells and from 7,397 to 7,406 flops in synthesis. Its
+bench, design check, coverage and synthesis have been run, but not its
+mutants, equivalence, layout or full sign-off, so the layout and sign-off
+figures in this README are still those of the frozen RTL.
+
 From the frozen design's layouts:
 
 | Level | Cell area | Utilization (placed cells and SRAMs over the level's area) | Outline now | Outline at the target |
@@ -101,9 +113,10 @@ Closed:
 * Two Murphi models of the record protocol and of the writer and merge
   pipeline (`make model`, outside CI), whose findings are in the
   specification and the RTL.
-* The full RTL of both levels, frozen; the reference model and the
-  self-checking tile testbench (eleven runs, all passing); coverage above
-  90% at both levels; mutants over their bars at both levels.
+* The full RTL of both levels, frozen, with the lane's record fix since;
+  the reference model and the self-checking tile testbench (twelve runs,
+  all passing); coverage above 90% at both levels; mutants over their bars
+  at both levels before the record fix.
 * Constraints by level and mode, synthesis, floorplans, power grids with
   the M8 and M9 mesh and bumps at the top, scan swap and stitching,
   placement, clock trees, routing, a hold ECO stage, extraction, GDS and
@@ -147,14 +160,16 @@ Open (each with its figure in `signoff/pending`):
 * The sign-off command's own check_placement stops on the tile (a `tool:`
   row); the router's check in the flow stands in. Rows under the
   partitions would give it the row index that it expects.
-* The bench runs take 37 to 41 s of the 40 s that the sign-off allows.
+* The bench runs take 36.5 to 43.5 s of the 40 s that the sign-off
+  allows, with the twelve runs of `rtl_03_lane_records` (the eleven
+  before took 37 to 41 s).
+* A known weakness of the specification: the lane's count of records that
+  it could not queue travels in its next record, and is lost with that
+  record when the top drops or filters it. The top's drop count or
+  LANE_DROPS then shows that a record was lost, but not how many lane
+  losses it carried.
 * CI takes about 33 minutes, against the 20 aimed at; the tile's mutants
   are most of it.
-* Known weaknesses of the specification, found by the testbench: a frame
-  whose last piece is closed by the 128-clock age or a 64-clock pause just
-  before its end gets no record with its CRC result; a 24G lane that is sent
-  distinct recorded primitives back to back drops some primitive records
-  inside the lane without a drop flag or count.
 
 ## Building and testing
 
