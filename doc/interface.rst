@@ -227,10 +227,10 @@ every two lane clocks. With a primitive in every dword about half of them
 are lost and counted.
 
 The count is kept through a rate change and a disable, and cleared by a
-lane reset and by a core reset. A record that carries a count and is then dropped
-or filtered at the top takes the count with it. The top's own drop count on
-the next committed record shows such a drop, and LANE_DROPS counts a
-filtered record, but the number of lane losses that it carried is not
+lane reset and by a core reset. A record that carries a count and is then
+dropped or filtered at the top takes the count with it. The top's own drop
+count on the next committed record shows such a drop, and LANE_DROPS counts
+a filtered record, but the number of lane losses that it carried is not
 recovered.
 
 Header word

@@ -79,7 +79,7 @@ Partition cells after synthesis                26,948            27,324
 Partition flops after synthesis                7,397             7,406
 Synthesized cell area (um2)                    4,275.5           4,310.1
 Bench runs, all passing (``make bench``)       11                12
-``lane_records``, processor time              none              2.09 to 2.58 s
+``lane_records``, processor time               none              2.09 to 2.73 s
 ``lane_records``, simulated time               none              12.8 us
 All runs in the sign-off's bench check         31 to 38 s        36.5 to 43.5 s
 Lane coverage, lines and branches              99.54%, 98.22%    99.26%, 97.57%
@@ -90,15 +90,16 @@ The cell figures come from the synthesis target (``make synth
 LEVEL=hunter_lane``) at both commits. The partition's outline is locked at
 8,720 um2 of die area and 58% utilization. At freeze the placed cells took
 4,940.2 um2 (56.64%), and 34.6 um2 more synthesized area would place at
-about 57.0%, which has not been checked by a placement. The bench times are
-Verilator processor times reported by the sign-off's bench check in four
-runs, two at each level, on commits 0bf0080 and 66cf798 (load average 7 to
-11 on 15 cores). The last pair gave 39.2 s for the partition and 41.2 s for
-the tile, of which ``lane_records`` took 2.09 and 2.32 s. Over 40 s the
-check notes that gate-level runs and mutants get slow, and it still passes.
-The other runs varied as much between the pairs (``reset_lane`` 2.9 to
-4.7 s), so the load of the machine decides the total more than the new
-run.
+about 57.1% (at the frozen ratio of placed to synthesized area), which has
+not been checked by a placement. The bench times are
+Verilator processor times reported by the sign-off's bench check in six
+runs, three at each level, on commits 0bf0080, 66cf798 and b00be75 (load
+average 7 to 11 on 15 cores). The last pair, on the final commit, gave
+42.9 s for the partition and 41.8 s for the tile, of which
+``lane_records`` took 2.73 and 2.15 s. Over 40 s the check notes that
+gate-level runs and mutants get slow, and it still passes. The other runs
+varied as much between the pairs (``reset_lane`` 2.9 to 4.7 s), so the load
+of the machine decides the total more than the new run.
 
 What was run and what was not
 -----------------------------
