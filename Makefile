@@ -6,6 +6,7 @@ include tools/tools.mk
 -include mk/bench.mk
 -include mk/area_checks.mk
 -include mk/targets.mk
+-include mk/handoff.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
