@@ -7,6 +7,7 @@ include tools/tools.mk
 -include mk/area_checks.mk
 -include mk/targets.mk
 -include mk/handoff.mk
+-include mk/size_report.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
