@@ -62,6 +62,8 @@ HANDOFF_READS = $(if $(filter hunter_tile,$(LEVEL)),$(LANE_VIEWS) $(BUILD)/hunte
 	$(BUILD)/hunter_lane/6_final.gds $(SRAM_ABSTRACT))
 HANDOFF_STAMPS = $(OUT)/6_final.stamp $(if $(filter hunter_lane,$(LEVEL)),$(OUT)/views.stamp) $(OUT)/handoff_views.stamp
 
+HANDOFF_LANE_NOTE := LEF and Liberty are the views stage's own files, which the tile's flow reads
+
 # Every file is copied and its sum compared with its source's. The MANIFEST
 # names the run, the commit and the stage sums that made the files.
 handoff-package:
@@ -83,7 +85,7 @@ handoff-package:
 	  echo "database   $(OUT)/6_final.odb, written $$(date -u -r $(OUT)/6_final.odb '+%Y-%m-%d %H:%M UTC')"; \
 	  for stamp in $(HANDOFF_STAMPS); do echo "stage sum  $$(basename $$stamp .stamp) $$(cat $$stamp)"; done; \
 	  echo "liberty    slow, typical and fast corners, each written in a session of its own"; \
-	  $(if $(filter hunter_lane,$(LEVEL)),echo "           LEF and Liberty are the views stage's own files, which the tile's flow reads";) \
+	  $(if $(filter hunter_lane,$(LEVEL)),echo "           $(HANDOFF_LANE_NOTE)";) \
 	  echo "spef       one file, since the kit has one set of extraction rules, which every corner reads"; \
 	  echo "sdc        written by the router from the final database, clock trees built, so the port"; \
 	  echo "           budgets refer to the registers nearest the mean clock arrival"; \
