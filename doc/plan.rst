@@ -104,13 +104,15 @@ Unit                 Function
 ``time_base``        48-bit binary counter on the core clock, Gray-coded in a register
                      at the tile centre and sent to all lanes
 ``record_writer``    one per lane: capture filters, buffer writes, commit and rewind,
-                     and the lane's header queue with its refill
+                     the lane's header queue with its refill, and the one stamp that
+                     the merge's copies of the lane can take next
 ``record_ram``       wrapper of one ``fakeregfile_128x64`` two-port SRAM, both ports
                      on the core clock
 ``merge``            picks the oldest committed record across lanes and reads it out,
                      one word a cycle
-``read_path``        read address beside each lane's SRAMs and the mux tree to the
-                     centre, with flops only where its wire needs them
+``read_path``        a read port beside each lane's SRAMs, and one word bus along
+                     each half of the strip, from a pair stage at its outer end past
+                     joins at the two inner lanes to the capture FIFO
 ``capture_output``   output FIFO of 8 words whose head register drives the capture port
 ==================== ===================================================================
 
@@ -172,13 +174,32 @@ record every second cycle and keep the capture port busy in every cycle. In
 the first cycle it compares all 28 pairs of lane bounds. In the second it
 picks the oldest and updates the chosen lane's bound. The loop cannot be
 pipelined further, because each select depends on the bounds that the
-previous one updated. To keep long wires out of it, the merge holds the
-stamps and lengths of each lane's two oldest committed records, and the
-lane's marker time, in flops at the centre. A committed header's stamp goes
-from the partition's port flops straight to these copies, and a select moves
-the second entry up without waiting on the lane. The grant then goes out
-along the strip, and the lane's read address flops load the record's start
-from the lane's header queue.
+previous one updated. To keep long wires out of it, the merge holds copies
+of each lane's two oldest bounds (``head`` and ``next``) in flops at the
+centre, and a select moves ``next`` up without waiting on the lane. The
+grant then goes out along the strip, and the lane's read port loads the
+record's start from its header queue.
+
+Each lane feeds its two copies through one 48-bit bound stamp. In any cycle
+the copies take at most one stamp from the lane, and which one it is follows
+from the lane's queue count less the pop in flight, the count that the merge
+already uses. The writer has the same count and selects the stamp with it.
+
+=========== ============================================= =======================
+Count       Copies that can load from the lane            Bound stamp
+=========== ============================================= =======================
+0 or 1      ``head`` or ``next``, from a header, a        stamp on the port, or
+            marker or a refill                            of the refill
+2           ``next``, from a header that arrives with a   stamp on the port, or
+            select (``head`` takes ``next``)              of the refill
+3 or more   ``next``, on a select                         third queued stamp
+=========== ============================================= =======================
+
+So ``head`` takes ``next`` when two or more are queued and the bound stamp
+otherwise, and ``next`` always takes the bound stamp. The present design
+sends both the port's stamp and the third queued stamp of every lane to the
+centre. One stamp halves those wires and adds one gate to the writer's path
+in cycle 1.
 
 The merge issues a read only while the output FIFO's registered free count
 covers every word in flight plus one. Up to four words are between the read
@@ -194,6 +215,67 @@ ALIGN or IDLE primitives on one lane would keep its record open and hold the
 merge for all lanes for as long as the run lasted. At 12G and 6G a lane that
 sends data continuously fills 16 data words in exactly 128 lane clocks, so
 the age limit and the length limit close such a record together.
+
+Read path
+~~~~~~~~~
+
+Each half of the strip carries one word bus to the capture FIFO, lanes 0 to
+3 from the west and lanes 7 to 4 from the east. Every word is written into
+the FIFO at the end of the second cycle after the one in which the merge's
+grant flops hold its grant, whichever lane it comes from. Words therefore
+arrive in the order in which they were granted, one a cycle, and the merge
+counts the words in flight as before.
+
+=================== =============================================================
+Stage               Operation
+=================== =============================================================
+read port (8)       read address beside the lane's SRAMs, loaded from the head
+                    entry's start at the pop and stepped once per granted word.
+                    In lanes 2 to 5 the merge's address and enables also pass a
+                    delay register there, so these lanes read one cycle later
+pair stage (2)      256 flops in four 64-bit slices. Takes the word of lane 0 or
+                    1 (7 or 6) as it leaves the SRAMs, picked by the two lanes'
+                    registered read flags
+join (4 x 4 slices) one AO22 cell a bit at each SRAM slice of lanes 2 to 5, fed
+                    by the lane's registered read flag and its inverse. Puts the
+                    lane's slice on the passing bus in place of the pair stage's
+                    when the flag is set
+half select         2:1 at the FIFO input, from the merge's own copy of the
+                    granted lane, with the word's tags
+=================== =============================================================
+
+Each slice of the pair stage stands beside the same slice of lane 1's (6's)
+SRAMs, and each join beside its own slice, so the bus stays one word wide at
+every point. Lane 0's data runs east slice by slice, and a cut through a
+lane's group crosses some slices that have joined and the others that have
+not yet, never both copies of one slice.
+
+For example, take a one-word record of lane 0 and then one of lane 2. The
+merge's grant flops hold lane 0's header in cycle t, its data word in t+1
+and lane 2's header in t+2. Lane 0's SRAMs read the header at the end of t,
+and it is in the pair stage at the end of t+1. In t+2 it passes lanes 2 and
+3, whose read flags are clear, and enters the FIFO. Lane 0's data word
+follows in t+3. Lane 2's header grant is held in lane 2's delay register at
+the end of t+2, read at the end of t+3, and joins the bus in t+4, two cycles
+after its grant, like the others.
+
+The writer's header refill takes a lane's read port in any cycle that the
+merge's read does not, which in lanes 2 to 5 is the delayed read. The refill
+data goes only to the writer, and the join ignores it, since the read flag
+is set only for the merge's reads. The read pointer moves when the SRAM
+reads a record's last word, which in lanes 2 to 5 is two cycles after the
+grant rather than one. The writer must move it on the delayed grant, or a
+record written into the freed space could overwrite that word before it is
+read. The ordering model takes this delay into its pipeline before the RTL
+is written, with one of its two lanes reading a cycle late.
+
+The read path holds 512 data flops in the two pair stages and about 40 in
+the delay registers, against 1,024 in the present pair side registers. The
+1,024 join cells and the 256 of the half select replace the 4:1
+multiplexer at the centre. Synthesis must keep the join cells, because
+joins merged across lanes into one gate would send two words along the
+strip to that gate. They stand behind a wrapper (``word_join``) like the
+clock gates, with the kit's AO22 cell inside.
 
 Lanes left out and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,7 +425,7 @@ In a lane the FIFO alone is 2,064 flops (8 entries of 258 bits) and the
 record port 260. The rest is the decoders, the stamp pipeline and the record
 builder. At the top the header queues are 3,840 flops (8 lanes, 8 entries of
 60 bits), the output FIFO 2,130 (8 words of 256 data, last and user bits,
-with its pointers), the read path about 1,000, and the merge's copies of the
+with its pointers), the read path about 560, and the merge's copies of the
 lane bounds 768. Pointers, counters, the time base and the register bank
 make up the rest. The 32 SRAMs are 8.36 x 33.6 um each, 8,990 um2 in all.
 
@@ -409,29 +491,49 @@ basis. The SRAM figures are therefore estimates too.
 Cycle Work                                     Place       Gates  Longest   Slack
                                                                   wire      (ps)
 ===== ======================================== =========== ====== ========= =======
-1     header from the port flops to the SRAM   lane        2      330 um    473
-      write pins and the header queue, stamp   column,
-      to the merge's bound copy                centre
+1     header from the port flops to the SRAM   lane        3      370 um    396
+      write pins and the header queue, bound   group,
+      stamp to the merge's copies              centre
 2     modular compare of all 28 lane pairs     centre      10     local     213
 3     select and update, grant flops           centre      6      local     433
-4     grant along the strip, read address to   strip       2      330 um    448
-      the lane's SRAMs
-5     SRAM read, data to the side flops of     lane        1      20 um     548
-      the mux tree                             column
-6     mux tree to the centre, output FIFO      strip,      4      330 um    363
-      write                                    centre
+4     grant along the strip, read address to   strip       2      350 um    438
+      the SRAMs of lanes 0, 1, 6 and 7, and
+      to the delay registers of lanes 2 to 5
+5     SRAM read of lanes 0, 1, 6 and 7 into    lane        1      96 um     530
+      the pair stages, delayed read address    groups
+      to the SRAMs of lanes 2 to 5
+6     SRAM read of lanes 2 to 5, joins and     strip,      4      335 um    267
+      the pair stage's word along the strip,   centre
+      half select, FIFO write
 7     FIFO head register on the capture port   centre      0      local     368
 8     spare
 ===== ======================================== =========== ====== ========= =======
 
+Cycle 1 has one gate more than before, the writer's select of the bound
+stamp, and its longest wire is lane 0's stamp, whose pins lie at the west
+end of its partition's north edge, 370 um from the merge. In cycle 4 the
+grant reaches lane 0's read port, 350 um from the merge, since lane 0's
+group now stands over its partition's centre. In cycle 5 the pair stage's
+path is the SRAM's 240 ps, a lane pitch of wire from lane 0's slice to lane
+1's (58 ps), one join and the setup, and the delayed address of lanes 2 to 5
+(a flop, two gates and 20 um into the SRAM's setup) keeps 636 ps. Cycle 6
+has two paths through the same four gates (two joins, the half select and
+the FIFO's write multiplexer). From the pair stage in lane 1's group to the
+far side of the FIFO is 335 um, which leaves 362 ps. From lane 2's first
+SRAM it is 260 um, but the path starts with the SRAM's 240 ps and leaves 267
+ps, the figure in the table.
+
 In cycle 6 the word goes straight into the FIFO's head register when the
 FIFO is empty, and that register is the port flop. In cycle 7 the slack is
 what remains after the 425 ps output budget. The compare in cycle 2 is the
-tightest stage, and it has no long wire.
+tightest stage, and it has no long wire. The record still reaches the
+capture port in cycle 7, as before. The time base's copy register at each
+partition delays every lane's time by one core cycle alike, which moves no
+record's order and is not part of this count.
 
 Where a stage cannot make its cycle with its wire, we schedule clock
 latency rather than add a cycle. The candidates are the SRAM read clocks
-(early) and the flops of the mux tree and the merge (late), each by at most
+(early) and the flops of the pair stages and the merge (late), each by at most
 150 ps. The SRAM write clocks are scheduled 40 ps early from the start,
 which covers the SRAMs' hold without a buffer on each write pin (see Hold
 buffers). We keep a table of intended and achieved latency at the slow
@@ -614,6 +716,18 @@ the 1 um channel and two margins of 0.54 um) and 92.9 um tall. The north
 strip of 40.3 um is above the 34.5 um that the SRAMs need standing
 upright, so the arrangement below holds.
 
+At RTL freeze the outline became the specification's die-area goal of at
+most 105,800 um2, for partitions of 94.99 x 91.78 um at their own 58%. At
+770.2 um wide that allows 137.37 um. Whole rows of 0.27 um give a core of
+135.0 um and a die of 770.2 x 137.16 um (105,640 um2). The port strip
+rounds up to 3.24 um, so the partitions stand from y = 4.32 to 96.10 um.
+Above the 1 um channel the north strip has 38.98 um of rows (97.10 to
+136.08 um). The SRAMs stand in the middle of it, from 99.63 to 133.23 um,
+which leaves 2.53 um of rows below them and 2.85 um above. The read and
+header paths of this plan change the top's cells by about -90 um2 and the
+time base's copy registers by about +140 um2, both within the rounding of
+the last row, so the outline stands.
+
 The eight partitions stand in a row above the 3 um port strip, all in R0.
 Each takes its PHY pins and ``lane_rclk`` on its south edge, in bit order
 under the tile pins. The record port, ``time_gray``, ``core_clk``, the
@@ -624,29 +738,161 @@ partitions on M6 and M7. M8 and M9 carry power only.
 The buffer strip holds the 32 SRAMs in one row, four above each lane, in
 pairs whose pin edges face a logic column between them. The SRAM's pins lie
 on one long edge on M4, so in each pair the west macro is mirrored (MY) and
-the east one is not (R0). The lane's ``record_writer``, header queue, read
-address flops and half of its pair's side register sit in a region over
-its SRAM group, with the gates that feed only them. The merge, the time
-base, the output FIFO, the core reset synchronizer and the read path's tags
-sit in the gap at the centre, under the capture port, and ``apb_regs`` is
-at the west end. The read mux tree runs along the strip on M6.
+the east one is not (R0). A lane's group is 59.44 um wide: two pairs of two
+8.36 um SRAMs about a 12 um column, with 1 um between pairs. The placer
+keeps all other cells out of a region, so the regions cover only the SRAMs'
+height (33.6 um). The rows above and below them take the port buffers and
+the repeaters of the nets that run along the strip.
 
-The placer keeps all other cells out of a region, so the regions cover only
-the SRAMs' height (33.6 um). The rows above and below them take the port
-buffers and the repeaters of the nets that run along the strip. The centre
-gap is the centre group's area (1,711 um2 from synthesis), grown by the top's
-placement growth of 55% and spread at 55% density over the SRAMs' height,
-which gives 144 um. Each half of the row then has
-(770 / 2 - 144 / 2 - 20) / 4 = 73 um for each lane's group of 59.4 um,
-after a 20 um zone at the end, and the groups are centred in those slots.
-Each group's centre is then at most 60 um from its partition's centre.
-The partition's ``time_gray`` pins take the middle of its north edge,
-which puts lanes 0 and 7 equally far from the Gray register at the centre
-(about 330 um).
+The centre gap is the centre group's area (1,711 um2 from synthesis),
+grown by the top's placement growth of 55% and spread at 55% density over
+the SRAMs' height, which gives 144 um (x = 313.1 to 457.1 um). Each lane's
+group stands over its own partition wherever the gap leaves room, so that
+its record port rises straight to its SRAMs and crosses no lane boundary.
+Lanes 0, 1, 6 and 7 are centred on their partitions. Lane 3 stands against
+the gap (253.7 to 313.1 um), lane 2 against lane 3 (194.2 to 253.7 um),
+and lanes 4 and 5 mirror them. Only lanes 3 and 4 reach over a neighbour's
+partition, each with one pair of SRAMs, so 128 bits of each of their
+record ports cross a lane boundary. Lanes 0 and 7 may stand up to 17 um
+inward, still over their own partitions, if the west end's units need
+more room than the 18 um left there.
+
+The register stages and units are placed by query on their instance names,
+as the present scripts do for the writers.
+
+=========================================================== =====================================
+Instances                                                   Placed in
+=========================================================== =====================================
+``gen_lane[k].u_record_writer``,                            lane k's group
+``u_read_path.gen_port[k].u_read_port``
+``u_read_path.u_pair_west``, ``u_read_path.u_pair_east``    lane 1's and lane 6's groups, slices
+                                                            0 and 1 in the west column, 2 and 3
+                                                            in the east one
+``u_read_path.gen_join[k].gen_slice[s].u_word_join``        lane k's group (k = 2 to 5), slice s
+                                                            beside the SRAM of slice s
+``u_merge``, ``u_time_base``, ``u_capture_output``,         centre gap
+``u_core_reset_sync``, the rest of ``u_read_path``
+``u_apb_regs``, ``u_config_sync``, ``u_core_settings``,     west end
+``u_core_status``
+=========================================================== =====================================
+
+The time base's copy registers (one 48-bit Gray bus along each half, a copy
+at each partition's ``time_gray`` pins) are placed by their own change and
+only counted here.
 
 The floorplan scripts find every object by query: SRAMs by their master,
 partitions by their module, ports by their name pattern. Channels, halos and
 pin positions are derived from the figures above.
+
+Cuts through the strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+We count the nets that cross a vertical line through the whole tile at each
+lane boundary and at the centre, and set them against the horizontal tracks
+on which a net can run a whole lane pitch (96 um) about that line. M3, M5
+and M7 are vertical, the partitions block M1 to M5, and M8 and M9 carry
+power only. Short nets also use tracks that the supply grid interrupts
+between its straps, and those are not counted.
+
+=================== ============================================ ========= ========= ========
+Layer and region    Taken out                                    Tracks    Height    Tracks
+                                                                 per um    (um)
+=================== ============================================ ========= ========= ========
+M2, strip rows      the rail on one of the 7 tracks of a row     22.2      5.38      120
+M4, strip rows      the M4 landings of the rail vias under       13.9      5.38      75
+                    every M5 strap, about 2 of 5.6 tracks a row
+M6, strip rows      6 tracks under each M8 strap (4-row stacks   13.4      5.38      72
+                    from the M5 straps), 12 of 94 per 6 um
+M6, over the SRAMs  11 tracks under each M8 strap (8-row stacks  11.9      33.6      400
+                    from the SRAM straps)
+M2, M4 over SRAMs   the SRAM's obstruction on M1 to M4           0         33.6      0
+M6, over the        6 tracks under each M8 strap (4-row stacks   13.6      91.78     1,248
+partitions          on the partitions' M5 pins)
+all                                                                                  1,915
+=================== ============================================ ========= ========= ========
+
+The rates are counted on the floorplan of ``route_06_tile``, whose grid
+and SRAM abstract are the ones above, and agree with the pitches within 2%.
+At the centre no SRAM lies within 48 um, so M2, M4 and M6 have their row
+rates over the whole 38.98 um, and the line has 3,178 tracks.
+
+The nets are counted by group, for the lanes on either side of the line.
+
+==================== ======================================================================
+Group                Nets
+==================== ======================================================================
+word bus             the half's read bus (256), and at the lane 2|3 and 4|5 boundaries
+                     the 128 record-port bits of lane 3 (4) that reach over the boundary
+tags                 valid, lane (3), header and last, between the centre's tag flops
+                     and the FIFO, so only at the centre line
+stamps               one bound stamp (48) per lane between the line and the merge
+controls             per lane: queue count (4), marker valid, stamp load, refill waiting,
+                     head length (5), pop and grant (14); per half the last-word grant
+                     and the outer lane's read flag to the pair stage (2)
+Gray                 one 48-bit Gray bus per half
+settings, status     per lane beyond the line: its settings word, toggle, acknowledge and
+                     reload (27), its status word, toggle and acknowledge (34), its
+                     writer's two counters and stall flag to the status snapshot (33),
+                     its enable and stall clear (2), so 96, and the filter setting (5)
+scan, reset          8 scan ports per partition beyond the line, 16 crossings of the
+                     top's chains (one a band of ten rows), and 6 others (``scan_en``,
+                     ``test_mode``, ``core_rst_n``, the core reset, the core clock trunk
+                     and the partitions' scan clock)
+==================== ======================================================================
+
+The register bank, settings and status snapshot stand at the west end, so
+the settings and status nets count the lanes east of the line.
+
+========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
+Cut        x (um)  Word  Tags Stamps Controls Gray  Settings, Scan,  Total  Share
+                                                    status    reset
+========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
+0|1        97.1    256   0    48     16       48    677       78     1,123  59%
+1|2        193.1   256   0    96     30       48    581       70     1,081  56%
+2|3        289.1   384   0    144    44       48    485       62     1,167  61%
+centre     385.1   256   6    192    58       48    389       54     1,003  32%
+4|5        481.1   384   0    144    44       48    293       46     959    50%
+5|6        577.1   256   0    96     30       48    197       38     665    35%
+6|7        673.1   256   0    48     16       48    101       30     499    26%
+========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
+
+The share is of 1,915 tracks at a lane boundary and 3,178 at the centre.
+The present read and header paths in this floorplan would give 1,695 nets
+(88%) at the 2|3 boundary, of which the read and header paths take 1,100:
+the pair register of lanes 0 and 1 (256), the three half-words of lanes 2
+and 3's pair register (384), lane 3's 128 record-port bits, two stamps per
+lane (288) and 44 controls.
+
+We want the counted nets to take at most half of the tracks at any line, on
+each layer and in total. The other half is for the nets that no count lists:
+the repeaters' stubs, the logic beside the groups, the pin access at the
+SRAM edges and the detours around the via stacks. For scale, the routed
+layout of ``route_06_tile`` (28%) crosses x = 289.1 um with 1,773 wire
+segments in the strip, 67% of that outline's 2,655 long-haul strip tracks,
+and routed with 17 gcell edges over capacity by one track. The same nets
+would fill 92% of the 34% outline's strip (1,934 tracks) and 175% of the 52%
+one's (1,013), which ``route_02_tile`` left with 428 gcell edges over
+capacity after repair and 78,907 at the first global route. That layout also
+used only 48 tracks of M6 over the partitions at that line, so the floorplan
+must steer the long nets there.
+
+The read and header paths with the Gray bus take at most 32% of any line
+(620 nets at the 2|3 boundary). The totals at the 0|1, 1|2 and 2|3
+boundaries (59%, 56% and 61%) miss the 50% target, and 4|5 sits on it.
+The excess at each of them is less than the settings and status nets,
+which keep their present form in this change. They stand as an open item
+of that form, not of the read path: one of them narrower or serial would
+bring every line under 50%.
+
+The layers are shared as follows, by net name through the router's layer
+settings. Slices 0 and 1 of the read bus and the controls run on M6 in the
+strip (172 tracks at the 2|3 boundary, 36% of 472). Slices 2 and 3, the
+record-port bits that reach over a boundary, the stamps and the Gray bus run
+on M6 over the partitions (448, 36% of 1,248), with their repeaters in the
+rows just above the partitions. The settings, status and scan nets take the
+rest on M2 and M4 in the strip rows and on M6 over the partitions. At the
+2|3 boundary no share brings every layer under 50%, because the total is
+61%.
 
 Clock trees
 -----------
@@ -744,6 +990,7 @@ cells, flops and area of each level                  first synthesis of each lev
 ``RS_SYMBOLS_PER_CLOCK``                             first synthesis of the lane
 outline, partition size, strip height                first placement of the lane and the top
 stage slack, wire delay, scheduled offsets           first placement, then the clock tree
+cut counts and track supply of the strip             first global route of the tile at 52%
 SRAM clock-to-output and setup                       none, as the SRAM has only a typical view
 hold-buffer area                                     first hold repair of each level
 insertion and skew                                   first clock tree of each level
