@@ -98,9 +98,16 @@ Top
 ==================== ===================================================================
 Unit                 Function
 ==================== ===================================================================
-``apb_regs``         register bank on the APB clock
-``config_sync``      carries settings to the core clock and to each lane as a held
-                     word and a toggle, and status back the same way
+``apb_regs``         register bank on the APB clock at the west end, which reads the
+                     lanes' status back over one return bus along the strip
+``config_sync``      the core's settings channel (a held word and a toggle), and an
+                     offer register that puts each lane's settings word on the strip
+                     in turn
+``lane_registers``   one per lane, on the APB clock beside the lane's partition pins:
+                     the lane's settings channel, its status snapshot, its drop
+                     counts and stall flag, and its stage of the return bus
+``status_hold``      one per lane, on the core clock: the writer's counts and stall
+                     flag held for the core status snapshot
 ``time_base``        48-bit binary counter on the core clock, Gray-coded in a register
                      at the tile centre and sent to all lanes
 ``record_writer``    one per lane: capture filters, buffer writes, commit and rewind,
@@ -295,6 +302,104 @@ a record, so the writer can tell whether the stream is inside one. After a
 clear, a reset or an enable, it waits for a marker of kind 2 or a header,
 which it discards, and starts with the next entry. It never commits the tail
 of a record whose start it did not see.
+
+Settings and status
+~~~~~~~~~~~~~~~~~~~
+
+The register bank stands at the west end, and each lane's own registers
+(``lane_registers``) stand beside its partition's pins. One set of buses
+along the strip joins them, so the nets that cross the strip no longer grow
+with the number of lanes beyond. Every crossing keeps its present form: a
+held word and a toggle, taken through a two-flop synchronizer and answered
+by an acknowledge.
+
+The bank keeps LANE_ENABLE and every LANE_CTRL_i as before. Its offer
+register puts one lane's settings word (LANE_CTRL_i[23:1] with
+LANE_ENABLE[i] in bit 0) on the strip with the lane's number and moves to
+the next lane on every APB clock, so each lane is offered its word once in
+eight cycles. A lane's registers hold the settings channel that
+``config_sync`` holds for it today, and the channel's held word drives
+``cfg_data``. The channel takes the offered word only in its own lane's
+turn, only while it is idle (its toggle equals the synchronized
+acknowledge), and only if the word differs from the held one or a reload is
+pending. This is the present rule with the offered word in place of the
+register, so the held word stays still from its toggle until its
+acknowledge. After the APB reset, and while ``cfg_reload`` is high after a
+lane reset, the channel sends the word offered in its next turn.
+
+For example, software writes LANE_CTRL_5 in an access cycle at whose end
+the offer register takes lane 2's word. Lanes 3, 4 and 5 follow in the next
+three cycles, lane 5 with the new word, and lane 5's channel flips
+``cfg_toggle`` at the end of the cycle after that. That is four cycles after
+the access cycle, where the present design takes one.
+
+A lane's registers also take its status snapshot (``status_data`` under
+``status_toggle`` and ``status_ack``) as the bank does today, on the APB
+clock. A read of LANE_STATUS_i, LANE_DROPS_i or STALL puts the register's
+word number (``apb_paddr[6:2]``) on the strip. Lane i's registers answer
+LANE_STATUS_i and LANE_DROPS_i with the whole word and STALL with their
+stall flag in bit i. Each lane adds its answer to a 32-bit return bus that
+runs from lane 7 to the bank through one AND-OR cell a bit in every lane,
+and the bank's read multiplexer takes the bus in place of its own snapshot
+registers. Outside a status read the word number is 0 (ID, which the bank
+answers itself), so the bus is 0. The chain's cells stand behind a wrapper
+(``return_join``, the kit's AO21 cell), because synthesis could otherwise
+merge the eight stages into one gate and bring all eight words to it.
+
+A read still completes in its access cycle. Lane 7's registers lie up to
+750 um from the bank, and the path from the address port flop to the
+``apb_prdata`` flop takes 100 ps in the flop, 110 ps to decode, 450 ps out,
+110 ps for the lane's match, 440 ps through eight chain cells, 450 ps back,
+165 ps in the read multiplexer and 30 ps of setup. These 1,855 ps leave
+about 3,000 ps of the 4,850 ps that an APB cycle has after its uncertainty.
+The offered word reaches lane 7 and is compared with its held word in
+about 1,100 ps.
+
+The core status snapshot (each lane's lost and filtered counts and stall
+flag, 264 bits) is split by lane in the same way but still taken whole.
+Each lane's 33 bits are held on the core clock in its ``status_hold`` and
+captured on the APB clock in its registers, both beside the partition. The
+snapshot's toggle and acknowledge stay at the west end, in ``u_core_status``
+and the bank. One enable from ``u_core_status`` loads all eight held parts
+in one core cycle, and one enable from the bank captures all eight in one
+APB cycle, so every read returns what it returns today. The core enable
+reaches lane 7 in about 700 ps of the core cycle's 913 ps (a flop, two
+gates, 750 um and the clock gate's setup).
+
+The core's settings channel (lane enables, filter and stall clears) stays
+at the west end with ``u_core_settings``, and its outputs still run to each
+writer. The west end gives up about 980 flops to the lanes: the held
+settings words (192), the lanes' status snapshots (256) and both sides of
+the core status snapshot (528).
+
+The interface specification sees the change as follows.
+
+============================================ ================================================
+Item                                         After this change
+============================================ ================================================
+register map, fields and reset values        unchanged
+APB access latency                           unchanged, one wait state for every register
+values read from LANE_STATUS_i,              unchanged, from the same handshakes on the
+LANE_DROPS_i and STALL                       same clocks, the core snapshot taken whole
+partition ports, their clocks and budgets    unchanged
+write to a lane's settings, channel idle     ``cfg_toggle`` flips 2 to 9 APB cycles after
+                                             the access cycle, against 1 before
+write during a transfer                      sent in the lane's first turn after the
+                                             acknowledge, up to 8 APB cycles later
+reload after a lane reset or the APB reset   sent in the lane's next turn, up to 8 APB
+                                             cycles later
+LANE_ENABLE written for several lanes        the lanes' toggles flip in turn, one lane a
+                                             cycle, instead of in one cycle
+settings write, then a status read           no order is promised, as before, and the
+                                             status can show the old setting up to 40 ns
+                                             longer
+============================================ ================================================
+
+The outcomes that the interface specification gives for a write during a
+transfer and for a write that meets a reload (section Collisions on one
+resource) still hold, because the latest value reaches the lane in both.
+Its sentence that such a write is sent when the transfer ends (section
+Registers) becomes "in the lane's first turn after the transfer ends".
 
 Clocks and modes
 ----------------
@@ -599,15 +704,17 @@ time for the write control.
 A held word with a toggle needs its data settled within one period of the
 destination clock after it was launched, because the toggle takes at least
 that long through its synchronizer. Into a lane that is 1,777 ps, shared as
-600 ps inside the partition and 1,100 ps in the top, which reaches lane 7
-from the register bank at the west end over about 640 um (about 500 ps with
-the launching flop). Towards the APB clock it is 5,000 ps, shared as 600 ps
-and 4,300 ps. The resets are bounded only to keep their wires short, and the
-scan ports take 45% of the scan period at the tile pins (4,500 ps each way,
-as APB takes 2.25 of 5 ns) plus 1,000 ps of the top's wire to the farthest
-partition. For a crossing, reset or scan port the partition's figure is a
-maximum delay from the pin to the first synchronizer stage or capturing
-flop, or from the launching flop to the pin.
+600 ps inside the partition and 1,100 ps in the top. Towards the APB clock it
+is 5,000 ps, shared as 600 ps and 4,300 ps. The top's flops on both sides now
+stand beside the partition's pins (see Settings and status) and use about
+150 ps of either share. The shares stay as they were set when the bank drove
+lane 7 over about 640 um, so the partition keeps its budgets. The resets
+are bounded only to keep their wires short, and the scan ports take 45% of
+the scan period at the tile pins (4,500 ps each way, as APB takes 2.25 of
+5 ns) plus 1,000 ps of the top's wire to the farthest partition. For a
+crossing, reset or scan port the partition's figure is a maximum delay from
+the pin to the first synchronizer stage or capturing flop, or from the
+launching flop to the pin.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -725,8 +832,11 @@ Above the 1 um channel the north strip has 38.98 um of rows (97.10 to
 136.08 um). The SRAMs stand in the middle of it, from 99.63 to 133.23 um,
 which leaves 2.53 um of rows below them and 2.85 um above. The read and
 header paths of this plan change the top's cells by about -90 um2 and the
-time base's copy registers by about +140 um2, both within the rounding of
-the last row, so the outline stands.
+time base's copy registers by about +140 um2. The settings and status
+buses add 35 flops (the offer register and a reset flop in each held part)
+and about 290 other cells net, mostly the return bus's cells, about +40 um2.
+All three are within the rounding of the last row, so the outline and the
+area table stand.
 
 The eight partitions stand in a row above the 3 um port strip, all in R0.
 Each takes its PHY pins and ``lane_rclk`` on its south edge, in bit order
@@ -772,9 +882,18 @@ Instances                                                   Placed in
                                                             beside the SRAM of slice s
 ``u_merge``, ``u_time_base``, ``u_capture_output``,         centre gap
 ``u_core_reset_sync``, the rest of ``u_read_path``
+``gen_lane[k].u_lane_registers``,                           rows between lane k's partition and
+``gen_lane[k].u_status_hold``                               the SRAMs, within lane k's pitch,
+                                                            over the partition's settings and
+                                                            status pins
 ``u_apb_regs``, ``u_config_sync``, ``u_core_settings``,     west end
 ``u_core_status``
 =========================================================== =====================================
+
+A lane's registers and held part come to about 130 flops and 58 um2 of
+cells, a quarter of the 243 um2 of rows below the SRAMs in one lane pitch.
+For lanes 3 and 4 these rows lie partly under the centre gap, whose width
+counts only the rows beside the SRAMs.
 
 The time base's copy registers (one 48-bit Gray bus along each half, a copy
 at each partition's ``time_gray`` pins) are placed by their own change and
@@ -830,30 +949,36 @@ controls             per lane: queue count (4), marker valid, stamp load, refill
                      head length (5), pop and grant (14); per half the last-word grant
                      and the outer lane's read flag to the pair stage (2)
 Gray                 one 48-bit Gray bus per half
-settings, status     per lane beyond the line: its settings word, toggle, acknowledge and
-                     reload (27), its status word, toggle and acknowledge (34), its
-                     writer's two counters and stall flag to the status snapshot (33),
-                     its enable and stall clear (2), so 96, and the filter setting (5)
+settings, status     along the whole strip: the offered settings word and its lane (27),
+                     the read's word number (5), the return bus (32), the APB clock and
+                     reset (2) and the core status snapshot's two enables (2), so 68.
+                     Per lane beyond the line its enable and stall clear from the core's
+                     settings (2), and the filter setting (5). At the 2|3 and 4|5
+                     boundaries also lane 3's (4's) counts and stall flag to its held
+                     part (33), since its group reaches over that boundary
 scan, reset          8 scan ports per partition beyond the line, 16 crossings of the
                      top's chains (one a band of ten rows), and 6 others (``scan_en``,
                      ``test_mode``, ``core_rst_n``, the core reset, the core clock trunk
                      and the partitions' scan clock)
 ==================== ======================================================================
 
-The register bank, settings and status snapshot stand at the west end, so
-the settings and status nets count the lanes east of the line.
+The core's settings stand at the west end, so only their enables and stall
+clears count the lanes east of the line, at most 19 nets with the filter.
+A lane's own settings and status nets stay within its pitch, except that
+lanes 3 and 4 may bring their writers' counts over the boundary that their
+groups reach across.
 
 ========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
 Cut        x (um)  Word  Tags Stamps Controls Gray  Settings, Scan,  Total  Share
                                                     status    reset
 ========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
-0|1        97.1    256   0    48     16       48    677       78     1,123  59%
-1|2        193.1   256   0    96     30       48    581       70     1,081  56%
-2|3        289.1   384   0    144    44       48    485       62     1,167  61%
-centre     385.1   256   6    192    58       48    389       54     1,003  32%
-4|5        481.1   384   0    144    44       48    293       46     959    50%
-5|6        577.1   256   0    96     30       48    197       38     665    35%
-6|7        673.1   256   0    48     16       48    101       30     499    26%
+0|1        97.1    256   0    48     16       48    87        78     533    28%
+1|2        193.1   256   0    96     30       48    85        70     585    31%
+2|3        289.1   384   0    144    44       48    116       62     798    42%
+centre     385.1   256   6    192    58       48    81        54     695    22%
+4|5        481.1   384   0    144    44       48    112       46     778    41%
+5|6        577.1   256   0    96     30       48    77        38     545    28%
+6|7        673.1   256   0    48     16       48    75        30     473    25%
 ========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
 
 The share is of 1,915 tracks at a lane boundary and 3,178 at the centre.
@@ -876,23 +1001,21 @@ capacity after repair and 78,907 at the first global route. That layout also
 used only 48 tracks of M6 over the partitions at that line, so the floorplan
 must steer the long nets there.
 
-The read and header paths with the Gray bus take at most 32% of any line
-(620 nets at the 2|3 boundary). The totals at the 0|1, 1|2 and 2|3
-boundaries (59%, 56% and 61%) miss the 50% target, and 4|5 sits on it.
-The excess at each of them is less than the settings and status nets,
-which keep their present form in this change. They stand as an open item
-of that form, not of the read path: one of them narrower or serial would
-bring every line under 50%.
+Every line is now under the 50% target. The 2|3 boundary is the worst at
+798 nets (42%), and the 4|5 boundary follows at 41%. The read and header
+paths with the Gray bus take at most 32% of any line (620 nets at the 2|3
+boundary). The settings and status nets, which took up to 677 nets in
+their former form (one channel per lane from the west end, at the 0|1
+boundary), take at most 116.
 
 The layers are shared as follows, by net name through the router's layer
 settings. Slices 0 and 1 of the read bus and the controls run on M6 in the
 strip (172 tracks at the 2|3 boundary, 36% of 472). Slices 2 and 3, the
 record-port bits that reach over a boundary, the stamps and the Gray bus run
 on M6 over the partitions (448, 36% of 1,248), with their repeaters in the
-rows just above the partitions. The settings, status and scan nets take the
-rest on M2 and M4 in the strip rows and on M6 over the partitions. At the
-2|3 boundary no share brings every layer under 50%, because the total is
-61%.
+rows just above the partitions. The settings and status buses and lane 3's
+counts join them there (549, 44% of 1,248). The core's settings and the
+scan and reset nets take M2 and M4 in the strip rows (77, 39% of 195).
 
 Clock trees
 -----------
@@ -910,6 +1033,14 @@ Each lane clock enters its partition at the south edge and clocks the lane
 side of that partition only. Every clock passes a clock mux at each level's
 input, which selects ``scan_clk`` in ``shift``. Clock gates carry a test
 enable held by ``scan_en``.
+
+``apb_clk`` enters at the west end. Its tree runs along the strip to every
+lane's registers, about 100 sinks beside each partition, as well as the
+bank. The specification sets no insertion or skew for it, and the paths
+between the bank and the lanes keep about 3,000 ps of slack (see Settings
+and status), so the tree is balanced only to hold them. In shift mode the
+top's chains change between the core and APB trees at every lane, with a
+lockup latch at each change.
 
 A partition's ``scan_clk`` pin is fed from the top's core clock tree, not
 from the tile's ``scan_clk`` pin, through one more clock mux that passes the
