@@ -1036,6 +1036,7 @@ module test_sequencer (
 
     saved = ctrl_setting[3];
     reg_write(ctrl_address(3), {8'h0, saved & ~24'h001000});
+    #(SETTLE);
     reg_write(ctrl_address(3), {8'h0, saved});
     #(SETTLE);
     lane_reset(3, 100.0);
@@ -1072,7 +1073,10 @@ module test_sequencer (
     bring_up(8'hFF, 8'h07);
     traffic_on(8'hFF);
     #2000;
+    // Each lane takes only the word offered in its turn, so the writes are spaced for both to reach every
+    // lane and leave its toggle where it started
     reg_write(ENABLE_ADDRESS, 32'h00);
+    #(SETTLE);
     reg_write(ENABLE_ADDRESS, 32'hFF);
     #2000;
 
