@@ -69,6 +69,9 @@
       "rtl/tile/config_receiver.sv",
       "rtl/tile/config_sync.sv",
       "rtl/tile/snapshot_source.sv",
+      "rtl/tile/status_hold.sv",
+      "rtl/tile/return_join.sv",
+      "rtl/tile/lane_registers.sv",
       "rtl/tile/apb_regs.sv",
       "rtl/tile/record_writer.sv",
       "rtl/tile/merge.sv",

@@ -102,14 +102,14 @@ reason = "held settings word, taken on the core clock once the synchronized togg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_status.held"]
-to = ["u_apb_regs.lane_drops", "u_apb_regs.stalled"]
-reason = "held counters and stall flags, taken on the APB clock once the synchronized status toggle shows them"
+from = ["gen_lane[*].u_status_hold.held"]
+to = ["gen_lane[*].u_lane_registers.drops", "gen_lane[*].u_lane_registers.stalled"]
+reason = "each lane's held counters and stall flag, taken on the APB clock beside the partition once the bank's synchronized status toggle shows them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane*.status_data"]
-to = ["u_apb_regs.gen_status[*].snapshot"]
+to = ["gen_lane[*].u_lane_registers.snapshot"]
 reason = "a partition's held status word, taken on the APB clock once its synchronized status toggle shows it"
 
 [[crossing]]
@@ -120,19 +120,19 @@ reason = "Gray-coded time base from each lane's copy register, synchronized bit 
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.status_ack"]
+from = ["gen_lane[*].u_lane_registers.status_ack"]
 to = ["u_lane*.status_ack"]
 reason = "status acknowledge toggle, synchronized inside the partition"
 
 [[crossing]]
 scheme = "other"
-from = ["u_config_sync.gen_lane[*].u_channel.toggle"]
+from = ["gen_lane[*].u_lane_registers.u_channel.toggle"]
 to = ["u_lane*.cfg_toggle"]
 reason = "settings toggle, synchronized inside the partition"
 
 [[crossing]]
 scheme = "other"
-from = ["u_config_sync.gen_lane[*].u_channel.held"]
+from = ["gen_lane[*].u_lane_registers.u_channel.held"]
 to = ["u_lane*.cfg_data"]
 reason = "held settings word, which the partition takes two lane clocks after its synchronized toggle shows it"
 
@@ -156,9 +156,9 @@ reason = "scan data, which reaches only scan inputs, unselected outside shift mo
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.*"]
+from = ["u_apb_regs.*", "gen_lane[*].u_lane_registers.*"]
 to = ["scan_out"]
-reason = "last flop of a scan chain that ends on the APB clock; its scan output carries nothing outside shift mode"
+reason = "last flop of a scan chain that ends on the APB clock, in the bank or in a lane's registers along the strip; its scan output carries nothing outside shift mode"
 
 [[crossing]]
 scheme = "other"

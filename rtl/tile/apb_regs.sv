@@ -2,12 +2,12 @@
 // The requester signals are registered at the port, so the setup phase is seen
 // in the first access cycle, where the access is decoded and performed and the
 // response flops are loaded for the second. A transfer whose setup phase fell
-// in the APB reset is taken from its access phase. Status arrives as snapshots from
-// the lanes and from the core, each taken under its own toggle and ack.
+// in the APB reset is taken from its access phase. The lanes' status and drop
+// counts are captured beside the partitions, and a read of them puts its word
+// number on the strip and takes the answer from the return bus.
 module apb_regs (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
 
   input  logic         apb_psel,
   input  logic         apb_penable,
@@ -23,13 +23,12 @@ module apb_regs (
   output logic [23:0]  lane_control [8],
   output logic [7:0]   stall_clear,
 
-  input  logic [31:0]  status_data [8],
-  input  logic [7:0]   status_toggle,
-  output logic [7:0]   status_ack,
+  output logic [4:0]   read_word,
+  input  logic [31:0]  return_data,
 
-  input  logic [263:0] core_status_data,
   input  logic         core_status_toggle,
-  output logic         core_status_ack
+  output logic         core_status_ack,
+  output logic         core_status_capture
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h4843_4150;
@@ -46,19 +45,12 @@ module apb_regs (
   logic [4:0]  word;
   logic [2:0]  lane;
   logic        listed;
+  logic        status_read;
   logic [31:0] read_value;
 
   logic [5:1]  control_low [8];
   logic [23:8] control_mask [8];
-  logic [31:0] lane_status [8];
-  logic [31:0] lane_drops [8];
-  logic [7:0]  stalled;
-  logic [7:0]  status_toggle_sync;
-  logic [7:0]  status_take;
-  logic [7:0]  status_clock;
   logic        core_status_toggle_sync;
-  logic        core_status_take;
-  logic        core_status_clock;
 
   // Port flops
   always_ff @(posedge clk) begin
@@ -137,48 +129,9 @@ module apb_regs (
     end
   end
 
-  // Lane status snapshots
-  sync_cell #(.WIDTH(8)) u_status_sync (
-    .clk (clk),
-    .rst (rst),
-    .d   (status_toggle),
-    .q   (status_toggle_sync)
-  );
-
-  // Each snapshot register sits behind a clock gate that opens as it takes a
-  // new snapshot, and during reset.
-  for (genvar index = 0; index < 8; index++) begin : gen_status
-    assign status_take[index] = status_toggle_sync[index] != status_ack[index];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        status_ack[index] <= 1'b0;
-      end else if (status_take[index]) begin
-        status_ack[index] <= status_toggle_sync[index];
-      end
-    end
-
-    clock_gate u_status_gate (
-      .clk         (clk),
-      .enable      (rst | status_take[index]),
-      .test_enable (scan_en),
-      .gated_clk   (status_clock[index])
-    );
-
-    logic [31:0] snapshot;
-
-    always_ff @(posedge status_clock[index]) begin
-      if (rst) begin
-        snapshot <= '0;
-      end else begin
-        snapshot <= status_data[index];
-      end
-    end
-
-    assign lane_status[index] = snapshot;
-  end
-
-  // Core snapshot of drop counters and stall flags
+  // Core status snapshot
+  // The toggle side loads every lane's held part at once, and the take here
+  // captures them all in the lanes' registers in one cycle.
   sync_cell u_core_status_sync (
     .clk (clk),
     .rst (rst),
@@ -186,40 +139,20 @@ module apb_regs (
     .q   (core_status_toggle_sync)
   );
 
-  assign core_status_take = core_status_toggle_sync != core_status_ack;
+  assign core_status_capture = core_status_toggle_sync != core_status_ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       core_status_ack <= 1'b0;
-    end else if (core_status_take) begin
+    end else if (core_status_capture) begin
       core_status_ack <= core_status_toggle_sync;
     end
   end
 
-  clock_gate u_core_status_gate (
-    .clk         (clk),
-    .enable      (rst | core_status_take),
-    .test_enable (scan_en),
-    .gated_clk   (core_status_clock)
-  );
-
-  always_ff @(posedge core_status_clock) begin
-    if (rst) begin
-      stalled <= '0;
-    end else begin
-      stalled <= core_status_data[263:256];
-    end
-  end
-
-  for (genvar index = 0; index < 8; index++) begin : gen_drops
-    always_ff @(posedge core_status_clock) begin
-      if (rst) begin
-        lane_drops[index] <= '0;
-      end else begin
-        lane_drops[index] <= core_status_data[32 * index +: 32];
-      end
-    end
-  end
+  // Status read on the strip
+  // The word number is 0 outside a status read, so the return bus is 0.
+  assign status_read = access & ~pwrite_port & listed & ((word == 5'd3) | word[4]);
+  assign read_word = status_read ? word : 5'd0;
 
   // Read multiplexer
   always_comb begin
@@ -230,12 +163,11 @@ module apb_regs (
           2'd0: read_value = IDENTIFICATION;
           2'd1: read_value = {24'd0, lane_enable};
           2'd2: read_value = {27'd0, filter};
-          default: read_value = {24'd0, stalled};
+          default: read_value = return_data;
         endcase
       end
       2'd1: read_value = {8'd0, lane_control[lane]};
-      2'd2: read_value = lane_status[lane];
-      default: read_value = lane_drops[lane];
+      default: read_value = return_data;
     endcase
   end
 

@@ -6,6 +6,7 @@ module config_channel #(
   input  logic             clk,
   input  logic             rst,
   input  logic [WIDTH-1:0] value,
+  input  logic             turn,
   input  logic             send,
   input  logic             ack,
   input  logic             reload,
@@ -25,8 +26,9 @@ module config_channel #(
     .q   ({reload_sync, ack_sync})
   );
 
-  // A new transfer waits for the previous one to be acknowledged
-  assign started = (toggle == ack_sync) & (reload_pending | reload_sync | send | (value != held));
+  // A new transfer waits for the previous one to be acknowledged, and a
+  // channel on a shared offer bus also for its turn
+  assign started = turn & (toggle == ack_sync) & (reload_pending | reload_sync | send | (value != held));
 
   always_ff @(posedge clk) begin
     if (rst) begin

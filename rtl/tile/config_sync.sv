@@ -1,7 +1,9 @@
-// Settings transfers from the register bank to the eight lanes and the core.
-// Each destination has its own channel with a held word and a toggle. The
-// core word also carries the stall clears written since its last transfer,
-// which the core applies once as it takes the word.
+// Settings transfers from the register bank to the core and the lanes.
+// The core has its own channel with a held word and a toggle, and its word
+// also carries the stall clears written since its last transfer, which the
+// core applies once as it takes the word. The lanes' channels stand beside
+// their partitions, and the offer register here puts one lane's word on the
+// strip in each cycle, lane 0 to 7 in turn.
 module config_sync (
   input  logic        clk,
   input  logic        rst,
@@ -11,10 +13,8 @@ module config_sync (
   input  logic [23:0] lane_control [8],
   input  logic [7:0]  stall_clear,
 
-  output logic [23:0] cfg_data [8],
-  output logic [7:0]  cfg_toggle,
-  input  logic [7:0]  cfg_ack,
-  input  logic [7:0]  cfg_reload,
+  output logic [2:0]  offer_lane,
+  output logic [23:0] offer_word,
 
   output logic [20:0] core_held,
   output logic        core_toggle,
@@ -24,22 +24,23 @@ module config_sync (
 
   localparam logic [20:0] CORE_RESET_VALUE = {8'h00, 5'h07, 8'h00};
 
+  logic [2:0] next_lane;
   logic [7:0] clear_pending;
   logic       core_started;
 
-  // Lane channels
-  for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
-    config_channel #(.WIDTH(24)) u_channel (
-      .clk     (clk),
-      .rst     (rst),
-      .value   ({lane_control[lane][23:1], lane_enable[lane]}),
-      .send    (1'b0),
-      .ack     (cfg_ack[lane]),
-      .reload  (cfg_reload[lane]),
-      .held    (cfg_data[lane]),
-      .toggle  (cfg_toggle[lane]),
-      .started ()
-    );
+  // Lane offer
+  // It resets to lane 0 with that lane's reset word, which is what the
+  // registers hold then.
+  assign next_lane = offer_lane + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_lane <= 3'd0;
+      offer_word <= '0;
+    end else begin
+      offer_lane <= next_lane;
+      offer_word <= {lane_control[next_lane][23:1], lane_enable[next_lane]};
+    end
   end
 
   // Core channel
@@ -50,6 +51,7 @@ module config_sync (
     .clk     (clk),
     .rst     (rst),
     .value   ({clear_pending, filter, lane_enable}),
+    .turn    (1'b1),
     .send    (|clear_pending),
     .ack     (core_ack),
     .reload  (core_reload),

@@ -3,7 +3,7 @@
 // The merge picks the oldest committed record across the lanes and reads it
 // out word by word into the capture FIFO, which drives the AXI4-Stream port.
 // Settings and status cross between the APB and core domains by held words
-// under toggles.
+// under toggles, and reach the lanes over buses shared along the strip.
 module hunter_tile (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -91,6 +91,10 @@ module hunter_tile (
   logic [4:0]   register_filter;
   logic [23:0]  lane_control [8];
   logic [7:0]   stall_clear_request;
+  logic [2:0]   offer_lane;
+  logic [23:0]  offer_word;
+  logic [4:0]   read_word;
+  logic [31:0]  return_chain [9];
   logic [20:0]  core_held;
   logic         core_toggle;
   logic         core_ack;
@@ -100,8 +104,9 @@ module hunter_tile (
   logic [7:0]   lane_enable;
   logic [4:0]   filter;
   logic [7:0]   stall_clear;
-  logic [263:0] core_status;
-  logic [263:0] core_status_held;
+  logic [32:0]  status_held [8];
+  logic         core_status_load;
+  logic         core_status_capture;
   logic         core_status_toggle;
   logic         core_status_ack;
 
@@ -415,27 +420,25 @@ module hunter_tile (
 
   // Registers
   apb_regs u_apb_regs (
-    .clk                (apb_clock),
-    .rst                (apb_reset),
-    .scan_en            (scan_en),
-    .apb_psel           (apb_psel),
-    .apb_penable        (apb_penable),
-    .apb_pwrite         (apb_pwrite),
-    .apb_paddr          (apb_paddr),
-    .apb_pwdata         (apb_pwdata),
-    .apb_prdata         (apb_prdata),
-    .apb_pready         (apb_pready),
-    .apb_pslverr        (apb_pslverr),
-    .lane_enable        (register_enable),
-    .filter             (register_filter),
-    .lane_control       (lane_control),
-    .stall_clear        (stall_clear_request),
-    .status_data        (status_data),
-    .status_toggle      (status_toggle),
-    .status_ack         (status_ack),
-    .core_status_data   (core_status_held),
-    .core_status_toggle (core_status_toggle),
-    .core_status_ack    (core_status_ack)
+    .clk                 (apb_clock),
+    .rst                 (apb_reset),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .lane_enable         (register_enable),
+    .filter              (register_filter),
+    .lane_control        (lane_control),
+    .stall_clear         (stall_clear_request),
+    .read_word           (read_word),
+    .return_data         (return_chain[0]),
+    .core_status_toggle  (core_status_toggle),
+    .core_status_ack     (core_status_ack),
+    .core_status_capture (core_status_capture)
   );
 
   config_sync u_config_sync (
@@ -445,10 +448,8 @@ module hunter_tile (
     .filter       (register_filter),
     .lane_control (lane_control),
     .stall_clear  (stall_clear_request),
-    .cfg_data     (cfg_data),
-    .cfg_toggle   (cfg_toggle),
-    .cfg_ack      (cfg_ack),
-    .cfg_reload   (cfg_reload),
+    .offer_lane   (offer_lane),
+    .offer_word   (offer_word),
     .core_held    (core_held),
     .core_toggle  (core_toggle),
     .core_ack     (core_ack),
@@ -471,20 +472,16 @@ module hunter_tile (
   assign filter = core_settings[12:8];
   assign stall_clear = core_settings_loaded ? core_settings[20:13] : 8'h00;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : gen_status
-    assign core_status[32 * lane +: 32] = {filtered_count[lane], lost_count[lane]};
-  end
-  assign core_status[263:256] = stalled;
-
-  snapshot_source #(.WIDTH(264)) u_core_status (
-    .clk     (core_clock),
-    .rst     (core_reset),
-    .scan_en (scan_en),
-    .status  (core_status),
-    .ack     (core_status_ack),
-    .held    (core_status_held),
-    .toggle  (core_status_toggle)
+  snapshot_source u_core_status (
+    .clk    (core_clock),
+    .rst    (core_reset),
+    .ack    (core_status_ack),
+    .toggle (core_status_toggle),
+    .load   (core_status_load)
   );
+
+  // The return bus starts empty at lane 7 and ends at the bank
+  assign return_chain[8] = '0;
 
   // Record writers and buffers
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
@@ -532,6 +529,38 @@ module hunter_tile (
         .write_data    (ram_write_data[lane][64 * slice +: 64])
       );
     end
+
+    // Settings and status beside the partition
+    status_hold u_status_hold (
+      .clk            (core_clock),
+      .rst            (core_reset),
+      .scan_en        (scan_en),
+      .load           (core_status_load),
+      .lost_count     (lost_count[lane]),
+      .filtered_count (filtered_count[lane]),
+      .stalled        (stalled[lane]),
+      .held           (status_held[lane])
+    );
+
+    lane_registers #(.LANE(lane)) u_lane_registers (
+      .clk           (apb_clock),
+      .rst           (apb_reset),
+      .scan_en       (scan_en),
+      .offer_lane    (offer_lane),
+      .offer_word    (offer_word),
+      .cfg_data      (cfg_data[lane]),
+      .cfg_toggle    (cfg_toggle[lane]),
+      .cfg_ack       (cfg_ack[lane]),
+      .cfg_reload    (cfg_reload[lane]),
+      .status_data   (status_data[lane]),
+      .status_toggle (status_toggle[lane]),
+      .status_ack    (status_ack[lane]),
+      .core_capture  (core_status_capture),
+      .core_held     (status_held[lane]),
+      .read_word     (read_word),
+      .return_in     (return_chain[lane + 1]),
+      .return_out    (return_chain[lane])
+    );
   end
 
   // Merge and read-out
