@@ -12,7 +12,8 @@ BENCH_TOP := hunter_tile_tb
 # The monitors read the partitions' ports through binds, which the
 # sign-off's bench may not hold, so only these runs carry them.
 BENCH_LISTS := rtl/lane/files.f rtl/tile/files.f tb/files.f
-BENCH_MONITOR := tb/latency_monitor.sv tb/latency_bind.sv tb/time_monitor.sv tb/time_bind.sv
+BENCH_MONITOR := tb/latency_monitor.sv tb/latency_bind.sv tb/time_monitor.sv tb/time_bind.sv tb/settings_monitor.sv \
+	tb/settings_bind.sv
 BENCH_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
 # Runs and the core clock period, as the sign-off takes them from the design
@@ -22,7 +23,10 @@ bench_period = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]
 BENCH_BAD_RUN := +test=stall
 BENCH_BAD_BOUND := 2
 
-.PHONY: bench bench-latency-bad
+# The settings delay of the frozen RTL, one APB cycle, which the lanes' turns on the offer bus cannot meet
+BENCH_BAD_SETTINGS := 1
+
+.PHONY: bench bench-latency-bad bench-settings-bad
 
 $(BENCH_OUT)/files.f: $(BENCH_LISTS) $(BENCH_MONITOR) $(BENCH_DESIGN)
 	@mkdir -p $(BENCH_OUT)
@@ -73,3 +77,18 @@ bench-latency-bad: $(BENCH_OUT)/files.f
 	  echo "bench-latency-bad: the run did not fail on the latency bound, see $$log"; exit 1; \
 	fi
 bench-latency-bad: CHECK_THREADS = $(BENCH_THREADS)
+
+# A settings bound of one cycle must fail the run with the settings monitor's own message
+bench-settings-bad: $(BENCH_OUT)/files.f
+	@args=$(BENCH_OUT)/settings_bad.f; log=$(BENCH_OUT)/settings_bad.log; \
+	{ echo "-f $(BENCH_OUT)/files.f"; echo "$(BENCH_BAD_RUN) +settings_latest=$(BENCH_BAD_SETTINGS) +period_ns=$(bench_period)"; } > $$args; \
+	if $(call simulate,$$args,$(BENCH_TOP),$(BENCH_CELL_MODELS),$$log) && grep -q "^BENCH PASS" $$log; then \
+	  echo "bench-settings-bad: the run passed with a bound of $(BENCH_BAD_SETTINGS) cycles, see $$log"; exit 1; \
+	elif grep -q "settings: lane [0-7] cfg_toggle .* APB cycles after the write, bound .*$(BENCH_BAD_SETTINGS)$$" $$log; then \
+	  grep -m 1 "settings: lane" $$log; \
+	  echo "bench-settings-bad: the run failed on the settings bound, as it must"; \
+	else \
+	  tail -n 20 $$log; \
+	  echo "bench-settings-bad: the run did not fail on the settings bound, see $$log"; exit 1; \
+	fi
+bench-settings-bad: CHECK_THREADS = $(BENCH_THREADS)

@@ -18,4 +18,10 @@ class bench_registry;
   // Time base at the partition pins, filled in where the build binds the time monitor into the tile
   static bit                time_watched = 0;
   static longint            time_checked = 0;
+
+  // Settings delay at the partition pins, filled in where the build binds the settings monitor into the tile
+  static bit                settings_watched = 0;
+  static int                settings_latest = 9;
+  static int                settings_checked = 0;
+  static int                settings_worst = 0;
 endclass
