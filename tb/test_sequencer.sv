@@ -732,6 +732,7 @@ module test_sequencer (
     if (total_matched == 0) bench_report::fail("no record was checked");
     latency_summary();
     time_summary();
+    settings_summary();
     if (bench_report::errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -763,6 +764,16 @@ module test_sequencer (
     bench_report::note($sformatf("time base: %0d core cycles checked at the partition pins, %0d cycles behind the count",
                                  bench_registry::time_checked, bench_time::PIN_DELAY));
     if (bench_registry::time_checked == 0) bench_report::fail("time base: no cycle was checked");
+  endfunction
+
+  function void settings_summary();
+    if (!bench_registry::settings_watched) begin
+      bench_report::note("settings delay not watched: this build does not bind the settings monitor");
+      return;
+    end
+    bench_report::note($sformatf("settings: %0d transfers checked at the partition pins, the slowest %0d APB cycles after its write",
+                                 bench_registry::settings_checked, bench_registry::settings_worst));
+    if (bench_registry::settings_checked == 0) bench_report::fail("settings: no transfer was checked");
   endfunction
 
   task automatic watchdog();
@@ -969,6 +980,7 @@ module test_sequencer (
   task automatic run_reset_core();
     lane_window windows[8];
     lane_window stopped_window;
+    logic [31:0] drops_before;
     for (int i = 0; i < 8; i++) begin
       int coding;
       coding = i < 2 ? CODING_24G : (i < 5 ? CODING_12G : CODING_6G);
@@ -980,8 +992,31 @@ module test_sequencer (
     traffic_on(8'hFF);
     #2000;
 
-    core_reset(200.0, 2500.0, windows);
+    // The core reset lands while a write that disables lane 7 is on its way to the lanes and the core, and
+    // while the core status is read. Lane 7 must stay out after the reset, and each read must give the
+    // snapshot from before the reset or a cleared one.
+    u_apb.read(drops_address(3), drops_before);
+    fork
+      begin
+        logic [31:0] drops;
+        logic [31:0] stall;
+        reg_write(ENABLE_ADDRESS, 32'h7F);
+        u_apb.read(drops_address(3), drops);
+        u_apb.read(STALL_ADDRESS, stall);
+        if ($isunknown(drops) || (drops != 0 && (drops[15:0] < drops_before[15:0] || drops[31:16] < drops_before[31:16]))) begin
+          bench_report::fail($sformatf("LANE_DROPS_3 %08h in the core reset, %08h before it", drops, drops_before));
+        end
+        if ($isunknown(stall) || stall[7:0] != stall_expected) begin
+          bench_report::fail($sformatf("STALL %08h in the core reset, expected %02h", stall, stall_expected));
+        end
+      end
+      begin
+        repeat (5) @(posedge apb_clk);
+        core_reset(200.0, 2500.0, windows);
+      end
+    join
     #3000;
+    reg_write(ENABLE_ADDRESS, 32'hFF);
 
     // The first record after the release carries a new stamp and leaves within the latency bound
     traffic_off(8'hFF);
@@ -1053,7 +1088,25 @@ module test_sequencer (
     sources[6].active = 1;
     #1200;
 
-    lane_reset(7, 100.0);
+    // Lane 7 is reset while its new settings word travels along the strip and a read of its status is under
+    // way. It must come back with the new word, which no longer records RRDY.
+    fork
+      begin
+        logic [23:0] quiet;
+        logic [31:0] status;
+        quiet = ctrl_setting[7];
+        quiet[hunter_pkg::CFG_PRIM_MASK_LSB + hunter_pkg::PRIM_RRDY] = 1'b0;
+        reg_write(ctrl_address(7), {8'h0, quiet});
+        u_apb.read(status_address(7), status);
+        if ($isunknown(status) || (status[2:1] != 2'd0 && status[2:1] != 2'd3 && status[2:1] != rate_in_use(7))) begin
+          bench_report::fail($sformatf("LANE_STATUS_7 %08h, read as the lane reset met its settings transfer", status));
+        end
+      end
+      begin
+        repeat (5) @(posedge apb_clk);
+        lane_reset(7, 100.0);
+      end
+    join
     #2000;
     finish_run();
   endtask
