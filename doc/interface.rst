@@ -357,6 +357,8 @@ a write and a read of one buffer word            cannot happen: the write pointe
                                                  words between the read and commit pointers
 APB write to a lane's register during a          the latest value reaches the lane; values written
 settings transfer                                in between may be skipped
+two APB writes to one lane's word before its     only the value in the lane's turn is sent, so the
+turn                                             earlier value may never reach the lane
 APB write and a reload request at one time       one transfer carries the current register values
 software clears a stall as the lane stalls again the new stall stays flagged
 ================================================ ==================================================
@@ -443,8 +445,29 @@ use.
 
 Settings reach a destination as a held word and a toggle. The destination
 takes the word two or three of its clocks after the toggle and answers by
-``cfg_ack``. A write that arrives during a transfer is sent when the
-transfer ends. After a reset of either end the destination's copy is at its
-reset value until a whole reload arrives, which the destination requests
-by ``cfg_reload`` and the APB side also starts after its own reset.
-Status snapshots travel the other way with the same scheme.
+``cfg_ack``.
+
+The lanes take their words in turn, one lane on each rising edge of ``apb_clk``,
+lane 0 to 7 and again from 0, so a lane's ``cfg_toggle`` can flip only on
+every eighth edge. A write counts from the first of its lane's turns that
+comes at least two edges after the edge at which ``apb_pready`` rises. A
+write that changes the word of an idle lane therefore flips its
+``cfg_toggle`` 2 to 9 edges after that edge. For example, if lane 5's turns
+fall on edges 4, 12, 20 and so on, a write whose ``apb_pready`` rises on
+edge 10 flips lane 5's toggle on edge 12, and one that rises on edge 11
+flips it on edge 20. A write to LANE_ENABLE reaches the lanes one per edge
+in that order, not all on one edge.
+
+A write that arrives during a transfer is sent in the lane's first turn
+after the transfer ends. A value that a later write replaces before the
+lane's turn is never sent. After a reset of either end the destination's
+copy is at its reset value until a whole reload arrives, which the
+destination requests by ``cfg_reload`` and the APB side sends in the lane's
+next turn, as it does after its own reset. A status read that follows a
+settings write may still show the lane on its old settings, because no
+order between the two is promised.
+
+Status snapshots travel the other way with the same scheme, and a read of
+LANE_STATUS_i, LANE_DROPS_i or STALL returns the last snapshot taken. The
+drop counts and stall flags of all eight lanes are taken in one core cycle,
+so one snapshot never mixes counts from different cycles.
