@@ -120,21 +120,30 @@ Top
 ==================== ===================================================================
 Unit                 Function
 ==================== ===================================================================
-``apb_regs``         register bank on the APB clock
-``config_sync``      carries settings to the core clock and to each lane as a held
-                     word and a toggle, and status back the same way
+``apb_regs``         register bank on the APB clock at the west end, which reads the
+                     lanes' status back over one return bus along the strip
+``config_sync``      the core's settings channel (a held word and a toggle), and an
+                     offer register that puts each lane's settings word on the strip
+                     in turn
+``lane_registers``   one per lane, on the APB clock beside the lane's partition pins:
+                     the lane's settings channel, its status snapshot, its drop
+                     counts and stall flag, and its stage of the return bus
+``status_hold``      one per lane, on the core clock: the writer's counts and stall
+                     flag held for the core status snapshot
 ``time_base``        48-bit binary counter on the core clock, Gray-coded in a register
                      at the tile centre and sent along both halves of the strip
 ``time_copy``        one per lane: a register that copies the Gray bus at the
                      partition's ``time_gray`` pins
 ``record_writer``    one per lane: capture filters, buffer writes, commit and rewind,
-                     and the lane's header queue with its refill
+                     the lane's header queue with its refill, and the one stamp that
+                     the merge's copies of the lane can take next
 ``record_ram``       wrapper of one ``fakeregfile_128x64`` two-port SRAM, both ports
                      on the core clock
 ``merge``            picks the oldest committed record across lanes and reads it out,
                      one word a cycle
-``read_path``        read address beside each lane's SRAMs and the mux tree to the
-                     centre, with flops only where its wire needs them
+``read_path``        a read port beside each lane's SRAMs, and one word bus along
+                     each half of the strip, from a pair stage at its outer end past
+                     joins at the two inner lanes to the capture FIFO
 ``capture_output``   output FIFO of 8 words, two port registers that take turns on the
                      capture port and six rows behind them
 ==================== ===================================================================
@@ -197,13 +206,32 @@ record every second cycle and keep the capture port busy in every cycle. In
 the first cycle it compares all 28 pairs of lane bounds. In the second it
 picks the oldest and updates the chosen lane's bound. The loop cannot be
 pipelined further, because each select depends on the bounds that the
-previous one updated. To keep long wires out of it, the merge holds the
-stamps and lengths of each lane's two oldest committed records, and the
-lane's marker time, in flops at the centre. A committed header's stamp goes
-from the partition's port flops straight to these copies, and a select moves
-the second entry up without waiting on the lane. The grant then goes out
-along the strip, and the lane's read address flops load the record's start
-from the lane's header queue.
+previous one updated. To keep long wires out of it, the merge holds copies
+of each lane's two oldest bounds (``head`` and ``next``) in flops at the
+centre, and a select moves ``next`` up without waiting on the lane. The
+grant then goes out along the strip, and the lane's read port loads the
+record's start from its header queue.
+
+Each lane feeds its two copies through one 48-bit bound stamp. In any cycle
+the copies take at most one stamp from the lane, and which one it is follows
+from the lane's queue count less the pop in flight, the count that the merge
+already uses. The writer has the same count and selects the stamp with it.
+
+=========== ============================================= =======================
+Count       Copies that can load from the lane            Bound stamp
+=========== ============================================= =======================
+0 or 1      ``head`` or ``next``, from a header, a        stamp on the port, or
+            marker or a refill                            of the refill
+2           ``next``, from a header that arrives with a   stamp on the port, or
+            select (``head`` takes ``next``)              of the refill
+3 or more   ``next``, on a select                         third queued stamp
+=========== ============================================= =======================
+
+So ``head`` takes ``next`` when two or more are queued and the bound stamp
+otherwise, and ``next`` always takes the bound stamp. The present design
+sends both the port's stamp and the third queued stamp of every lane to the
+centre. One stamp halves those wires and adds one gate to the writer's path
+in cycle 1.
 
 The merge issues a read only while the output FIFO's registered free count
 covers every word in flight plus one. Up to four words are between the read
@@ -233,6 +261,67 @@ merge for all lanes for as long as the run lasted. At 12G and 6G a lane that
 sends data continuously fills 16 data words in exactly 128 lane clocks, so
 the age limit and the length limit close such a record together.
 
+Read path
+~~~~~~~~~
+
+Each half of the strip carries one word bus to the capture FIFO, lanes 0 to
+3 from the west and lanes 7 to 4 from the east. Every word is written into
+the FIFO at the end of the second cycle after the one in which the merge's
+grant flops hold its grant, whichever lane it comes from. Words therefore
+arrive in the order in which they were granted, one a cycle, and the merge
+counts the words in flight as before.
+
+=================== =============================================================
+Stage               Operation
+=================== =============================================================
+read port (8)       read address beside the lane's SRAMs, loaded from the head
+                    entry's start at the pop and stepped once per granted word.
+                    In lanes 2 to 5 the merge's address and enables also pass a
+                    delay register there, so these lanes read one cycle later
+pair stage (2)      256 flops in four 64-bit slices. Takes the word of lane 0 or
+                    1 (7 or 6) as it leaves the SRAMs, picked by the two lanes'
+                    registered read flags
+join (4 x 4 slices) one AO22 cell a bit at each SRAM slice of lanes 2 to 5, fed
+                    by the lane's registered read flag and its inverse. Puts the
+                    lane's slice on the passing bus in place of the pair stage's
+                    when the flag is set
+half select         2:1 at the FIFO input, from the merge's own copy of the
+                    granted lane, with the word's tags
+=================== =============================================================
+
+Each slice of the pair stage stands beside the same slice of lane 1's (6's)
+SRAMs, and each join beside its own slice, so the bus stays one word wide at
+every point. Lane 0's data runs east slice by slice, and a cut through a
+lane's group crosses some slices that have joined and the others that have
+not yet, never both copies of one slice.
+
+For example, take a one-word record of lane 0 and then one of lane 2. The
+merge's grant flops hold lane 0's header in cycle t, its data word in t+1
+and lane 2's header in t+2. Lane 0's SRAMs read the header at the end of t,
+and it is in the pair stage at the end of t+1. In t+2 it passes lanes 2 and
+3, whose read flags are clear, and enters the FIFO. Lane 0's data word
+follows in t+3. Lane 2's header grant is held in lane 2's delay register at
+the end of t+2, read at the end of t+3, and joins the bus in t+4, two cycles
+after its grant, like the others.
+
+The writer's header refill takes a lane's read port in any cycle that the
+merge's read does not, which in lanes 2 to 5 is the delayed read. The refill
+data goes only to the writer, and the join ignores it, since the read flag
+is set only for the merge's reads. The read pointer moves when the SRAM
+reads a record's last word, which in lanes 2 to 5 is two cycles after the
+grant rather than one. The writer must move it on the delayed grant, or a
+record written into the freed space could overwrite that word before it is
+read. The ordering model takes this delay into its pipeline before the RTL
+is written, with one of its two lanes reading a cycle late.
+
+The read path holds 512 data flops in the two pair stages and about 40 in
+the delay registers, against 1,024 in the present pair side registers. The
+1,024 join cells and the 256 of the half select replace the 4:1
+multiplexer at the centre. Synthesis must keep the join cells, because
+joins merged across lanes into one gate would send two words along the
+strip to that gate. They stand behind a wrapper (``word_join``) like the
+clock gates, with the kit's AO22 cell inside.
+
 Lanes left out and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -251,6 +340,104 @@ a record, so the writer can tell whether the stream is inside one. After a
 clear, a reset or an enable, it waits for a marker of kind 2 or a header,
 which it discards, and starts with the next entry. It never commits the tail
 of a record whose start it did not see.
+
+Settings and status
+~~~~~~~~~~~~~~~~~~~
+
+The register bank stands at the west end, and each lane's own registers
+(``lane_registers``) stand beside its partition's pins. One set of buses
+along the strip joins them, so the nets that cross the strip no longer grow
+with the number of lanes beyond. Every crossing keeps its present form: a
+held word and a toggle, taken through a two-flop synchronizer and answered
+by an acknowledge.
+
+The bank keeps LANE_ENABLE and every LANE_CTRL_i as before. Its offer
+register puts one lane's settings word (LANE_CTRL_i[23:1] with
+LANE_ENABLE[i] in bit 0) on the strip with the lane's number and moves to
+the next lane on every APB clock, so each lane is offered its word once in
+eight cycles. A lane's registers hold the settings channel that
+``config_sync`` holds for it today, and the channel's held word drives
+``cfg_data``. The channel takes the offered word only in its own lane's
+turn, only while it is idle (its toggle equals the synchronized
+acknowledge), and only if the word differs from the held one or a reload is
+pending. This is the present rule with the offered word in place of the
+register, so the held word stays still from its toggle until its
+acknowledge. After the APB reset, and while ``cfg_reload`` is high after a
+lane reset, the channel sends the word offered in its next turn.
+
+For example, software writes LANE_CTRL_5 in an access cycle at whose end
+the offer register takes lane 2's word. Lanes 3, 4 and 5 follow in the next
+three cycles, lane 5 with the new word, and lane 5's channel flips
+``cfg_toggle`` at the end of the cycle after that. That is four cycles after
+the access cycle, where the present design takes one.
+
+A lane's registers also take its status snapshot (``status_data`` under
+``status_toggle`` and ``status_ack``) as the bank does today, on the APB
+clock. A read of LANE_STATUS_i, LANE_DROPS_i or STALL puts the register's
+word number (``apb_paddr[6:2]``) on the strip. Lane i's registers answer
+LANE_STATUS_i and LANE_DROPS_i with the whole word and STALL with their
+stall flag in bit i. Each lane adds its answer to a 32-bit return bus that
+runs from lane 7 to the bank through one AND-OR cell a bit in every lane,
+and the bank's read multiplexer takes the bus in place of its own snapshot
+registers. Outside a status read the word number is 0 (ID, which the bank
+answers itself), so the bus is 0. The chain's cells stand behind a wrapper
+(``return_join``, the kit's AO21 cell), because synthesis could otherwise
+merge the eight stages into one gate and bring all eight words to it.
+
+A read still completes in its access cycle. Lane 7's registers lie up to
+750 um from the bank, and the path from the address port flop to the
+``apb_prdata`` flop takes 100 ps in the flop, 110 ps to decode, 450 ps out,
+110 ps for the lane's match, 440 ps through eight chain cells, 450 ps back,
+165 ps in the read multiplexer and 30 ps of setup. These 1,855 ps leave
+about 3,000 ps of the 4,850 ps that an APB cycle has after its uncertainty.
+The offered word reaches lane 7 and is compared with its held word in
+about 1,100 ps.
+
+The core status snapshot (each lane's lost and filtered counts and stall
+flag, 264 bits) is split by lane in the same way but still taken whole.
+Each lane's 33 bits are held on the core clock in its ``status_hold`` and
+captured on the APB clock in its registers, both beside the partition. The
+snapshot's toggle and acknowledge stay at the west end, in ``u_core_status``
+and the bank. One enable from ``u_core_status`` loads all eight held parts
+in one core cycle, and one enable from the bank captures all eight in one
+APB cycle, so every read returns what it returns today. The core enable
+reaches lane 7 in about 700 ps of the core cycle's 913 ps (a flop, two
+gates, 750 um and the clock gate's setup).
+
+The core's settings channel (lane enables, filter and stall clears) stays
+at the west end with ``u_core_settings``, and its outputs still run to each
+writer. The west end gives up about 980 flops to the lanes: the held
+settings words (192), the lanes' status snapshots (256) and both sides of
+the core status snapshot (528).
+
+The interface specification sees the change as follows.
+
+============================================ ================================================
+Item                                         After this change
+============================================ ================================================
+register map, fields and reset values        unchanged
+APB access latency                           unchanged, one wait state for every register
+values read from LANE_STATUS_i,              unchanged, from the same handshakes on the
+LANE_DROPS_i and STALL                       same clocks, the core snapshot taken whole
+partition ports, their clocks and budgets    unchanged
+write to a lane's settings, channel idle     ``cfg_toggle`` flips 2 to 9 APB cycles after
+                                             the access cycle, against 1 before
+write during a transfer                      sent in the lane's first turn after the
+                                             acknowledge, up to 8 APB cycles later
+reload after a lane reset or the APB reset   sent in the lane's next turn, up to 8 APB
+                                             cycles later
+LANE_ENABLE written for several lanes        the lanes' toggles flip in turn, one lane a
+                                             cycle, instead of in one cycle
+settings write, then a status read           no order is promised, as before, and the
+                                             status can show the old setting up to 40 ns
+                                             longer
+============================================ ================================================
+
+The outcomes that the interface specification gives for a write during a
+transfer and for a write that meets a reload (section Collisions on one
+resource) still hold, because the latest value reaches the lane in both.
+Its sentence that such a write is sent when the transfer ends (section
+Registers) becomes "in the lane's first turn after the transfer ends".
 
 Clocks and modes
 ----------------
@@ -382,7 +569,7 @@ In a lane the FIFO alone is 2,064 flops (8 entries of 258 bits) and the
 record port 260. The rest is the decoders, the stamp pipeline and the record
 builder. At the top the header queues are 3,840 flops (8 lanes, 8 entries of
 60 bits), the output FIFO 2,130 (8 words of 256 data, last and user bits,
-with its pointers), the read path about 1,000, and the merge's copies of the
+with its pointers), the read path about 560, and the merge's copies of the
 lane bounds 768. Pointers, counters, the time base and the register bank
 make up the rest. The 32 SRAMs are 8.36 x 33.6 um each, 8,990 um2 in all.
 
@@ -491,29 +678,49 @@ basis. The SRAM figures are therefore estimates too.
 Cycle Work                                     Place       Gates  Longest   Slack
                                                                   wire      (ps)
 ===== ======================================== =========== ====== ========= =======
-1     header from the port flops to the SRAM   lane        2      330 um    473
-      write pins and the header queue, stamp   column,
-      to the merge's bound copy                centre
+1     header from the port flops to the SRAM   lane        3      370 um    396
+      write pins and the header queue, bound   group,
+      stamp to the merge's copies              centre
 2     modular compare of all 28 lane pairs     centre      10     local     213
 3     select and update, grant flops           centre      6      local     433
-4     grant along the strip, read address to   strip       2      330 um    448
-      the lane's SRAMs
-5     SRAM read, data to the side flops of     lane        1      20 um     548
-      the mux tree                             column
-6     mux tree to the centre, output FIFO      strip,      4      330 um    363
-      write                                    centre
+4     grant along the strip, read address to   strip       2      350 um    438
+      the SRAMs of lanes 0, 1, 6 and 7, and
+      to the delay registers of lanes 2 to 5
+5     SRAM read of lanes 0, 1, 6 and 7 into    lane        1      96 um     530
+      the pair stages, delayed read address    groups
+      to the SRAMs of lanes 2 to 5
+6     SRAM read of lanes 2 to 5, joins and     strip,      4      335 um    267
+      the pair stage's word along the strip,   centre
+      half select, FIFO write
 7     FIFO head register on the capture port   centre      0      local     368
 8     spare
 ===== ======================================== =========== ====== ========= =======
 
+Cycle 1 has one gate more than before, the writer's select of the bound
+stamp, and its longest wire is lane 0's stamp, whose pins lie at the west
+end of its partition's north edge, 370 um from the merge. In cycle 4 the
+grant reaches lane 0's read port, 350 um from the merge, since lane 0's
+group now stands over its partition's centre. In cycle 5 the pair stage's
+path is the SRAM's 240 ps, a lane pitch of wire from lane 0's slice to lane
+1's (58 ps), one join and the setup, and the delayed address of lanes 2 to 5
+(a flop, two gates and 20 um into the SRAM's setup) keeps 636 ps. Cycle 6
+has two paths through the same four gates (two joins, the half select and
+the FIFO's write multiplexer). From the pair stage in lane 1's group to the
+far side of the FIFO is 335 um, which leaves 362 ps. From lane 2's first
+SRAM it is 260 um, but the path starts with the SRAM's 240 ps and leaves 267
+ps, the figure in the table.
+
 In cycle 6 the word goes straight into the FIFO's head register when the
 FIFO is empty, and that register is the port flop. In cycle 7 the slack is
 what remains after the 425 ps output budget. The compare in cycle 2 is the
-tightest stage, and it has no long wire.
+tightest stage, and it has no long wire. The record still reaches the
+capture port in cycle 7, as before. The time base's copy register at each
+partition delays every lane's time by one core cycle alike, which moves no
+record's order and is not part of this count.
 
 Where a stage cannot make its cycle with its wire, we schedule clock
 latency rather than add a cycle. The candidates are the SRAM read clocks
-(early) and the flops of the mux tree and the merge (late), each by at most
+(early) and the flops of the pair stages and the merge (late), each by at most
 150 ps. The SRAM write clocks are scheduled 40 ps early from the start,
 which covers the SRAMs' hold without a buffer on each write pin (see Hold
 buffers). We keep a table of intended and achieved latency at the slow
@@ -589,15 +796,17 @@ time for the write control.
 A held word with a toggle needs its data settled within one period of the
 destination clock after it was launched, because the toggle takes at least
 that long through its synchronizer. Into a lane that is 1,777 ps, shared as
-600 ps inside the partition and 1,100 ps in the top, which reaches lane 7
-from the register bank at the west end over about 640 um (about 500 ps with
-the launching flop). Towards the APB clock it is 5,000 ps, shared as 600 ps
-and 4,300 ps. The resets are bounded only to keep their wires short, and the
-scan ports take 45% of the scan period at the tile pins (4,500 ps each way,
-as APB takes 2.25 of 5 ns) plus 1,000 ps of the top's wire to the farthest
-partition. For a crossing, reset or scan port the partition's figure is a
-maximum delay from the pin to the first synchronizer stage or capturing
-flop, or from the launching flop to the pin.
+600 ps inside the partition and 1,100 ps in the top. Towards the APB clock it
+is 5,000 ps, shared as 600 ps and 4,300 ps. The top's flops on both sides now
+stand beside the partition's pins (see Settings and status) and use about
+150 ps of either share. The shares stay as they were set when the bank drove
+lane 7 over about 640 um, so the partition keeps its budgets. The resets
+are bounded only to keep their wires short, and the scan ports take 45% of
+the scan period at the tile pins (4,500 ps each way, as APB takes 2.25 of
+5 ns) plus 1,000 ps of the top's wire to the farthest partition. For a
+crossing, reset or scan port the partition's figure is a maximum delay from
+the pin to the first synchronizer stage or capturing flop, or from the
+launching flop to the pin.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -741,6 +950,21 @@ the 1 um channel and two margins of 0.54 um) and 92.9 um tall. The north
 strip of 40.3 um is above the 34.5 um that the SRAMs need standing
 upright, so the arrangement below holds.
 
+At RTL freeze the outline became the specification's die-area goal of at
+most 105,800 um2, for partitions of 94.99 x 91.78 um at their own 58%. At
+770.2 um wide that allows 137.37 um. Whole rows of 0.27 um give a core of
+135.0 um and a die of 770.2 x 137.16 um (105,640 um2). The port strip
+rounds up to 3.24 um, so the partitions stand from y = 4.32 to 96.10 um.
+Above the 1 um channel the north strip has 38.98 um of rows (97.10 to
+136.08 um). The SRAMs stand in the middle of it, from 99.63 to 133.23 um,
+which leaves 2.53 um of rows below them and 2.85 um above. The read and
+header paths of this plan change the top's cells by about -90 um2 and the
+time base's copy registers by about +140 um2. The settings and status
+buses add 35 flops (the offer register and a reset flop in each held part)
+and about 290 other cells net, mostly the return bus's cells, about +40 um2.
+All three are within the rounding of the last row, so the outline and the
+area table stand.
+
 The eight partitions stand in a row above the 3 um port strip, all in R0.
 Each takes its PHY pins and ``lane_rclk`` on its south edge, in bit order
 under the tile pins. The record port, ``time_gray``, ``core_clk``, the
@@ -751,31 +975,175 @@ partitions on M6 and M7. M8 and M9 carry power only.
 The buffer strip holds the 32 SRAMs in one row, four above each lane, in
 pairs whose pin edges face a logic column between them. The SRAM's pins lie
 on one long edge on M4, so in each pair the west macro is mirrored (MY) and
-the east one is not (R0). The lane's ``record_writer``, header queue, read
-address flops and half of its pair's side register sit in a region over
-its SRAM group, with the gates that feed only them. The merge, the time
-base, the output FIFO, the core reset synchronizer and the read path's tags
-sit in the gap at the centre, under the capture port, and ``apb_regs`` is
-at the west end. The read mux tree runs along the strip on M6.
+the east one is not (R0). A lane's group is 59.44 um wide: two pairs of two
+8.36 um SRAMs about a 12 um column, with 1 um between pairs. The placer
+keeps all other cells out of a region, so the regions cover only the SRAMs'
+height (33.6 um). The rows above and below them take the port buffers and
+the repeaters of the nets that run along the strip.
 
-The placer keeps all other cells out of a region, so the regions cover only
-the SRAMs' height (33.6 um). The rows above and below them take the port
-buffers and the repeaters of the nets that run along the strip. The centre
-gap is the centre group's area (1,711 um2 from synthesis), grown by the top's
-placement growth of 55% and spread at 55% density over the SRAMs' height,
-which gives 144 um. Each half of the row then has
-(770 / 2 - 144 / 2 - 20) / 4 = 73 um for each lane's group of 59.4 um,
-after a 20 um zone at the end, and the groups are centred in those slots.
-Each group's centre is then at most 60 um from its partition's centre.
-The partition's ``time_gray`` pins take the middle of its north edge,
-which puts lanes 0 and 7 equally far from the Gray register at the centre
-(about 330 um). Each lane's copy of the Gray bus belongs just north of
-those pins. Its registers are named
+The centre gap is the centre group's area (1,711 um2 from synthesis),
+grown by the top's placement growth of 55% and spread at 55% density over
+the SRAMs' height, which gives 144 um (x = 313.1 to 457.1 um). Each lane's
+group stands over its own partition wherever the gap leaves room, so that
+its record port rises straight to its SRAMs and crosses no lane boundary.
+Lanes 0, 1, 6 and 7 are centred on their partitions. Lane 3 stands against
+the gap (253.7 to 313.1 um), lane 2 against lane 3 (194.2 to 253.7 um),
+and lanes 4 and 5 mirror them. Only lanes 3 and 4 reach over a neighbour's
+partition, each with one pair of SRAMs, so 128 bits of each of their
+record ports cross a lane boundary. Lanes 0 and 7 may stand up to 17 um
+inward, still over their own partitions, if the west end's units need
+more room than the 18 um left there.
+
+The register stages and units are placed by query on their instance names,
+as the present scripts do for the writers.
+
+=========================================================== =====================================
+Instances                                                   Placed in
+=========================================================== =====================================
+``gen_lane[k].u_record_writer``,                            lane k's group
+``u_read_path.gen_port[k].u_read_port``
+``u_read_path.u_pair_west``, ``u_read_path.u_pair_east``    lane 1's and lane 6's groups, slices
+                                                            0 and 1 in the west column, 2 and 3
+                                                            in the east one
+``u_read_path.gen_join[k].gen_slice[s].u_word_join``        lane k's group (k = 2 to 5), slice s
+                                                            beside the SRAM of slice s
+``u_merge``, ``u_time_base``, ``u_capture_output``,         centre gap
+``u_core_reset_sync``, the rest of ``u_read_path``
+``gen_lane[k].u_lane_registers``,                           rows between lane k's partition and
+``gen_lane[k].u_status_hold``                               the SRAMs, within lane k's pitch,
+                                                            over the partition's settings and
+                                                            status pins
+``u_apb_regs``, ``u_config_sync``, ``u_core_settings``,     west end
+``u_core_status``
+=========================================================== =====================================
+
+A lane's registers and held part come to about 130 flops and 58 um2 of
+cells, a quarter of the 243 um2 of rows below the SRAMs in one lane pitch.
+For lanes 3 and 4 these rows lie partly under the centre gap, whose width
+counts only the rows beside the SRAMs.
+
+The time base's copy registers (one 48-bit Gray bus along each half, a copy
+at each partition's ``time_gray`` pins) stand just north of those pins,
+which take the middle of the partition's north edge. They are named
 ``gen_time_copy[<lane>].u_time_copy.time_gray[<bit>]`` in the netlist.
 
 The floorplan scripts find every object by query: SRAMs by their master,
 partitions by their module, ports by their name pattern. Channels, halos and
 pin positions are derived from the figures above.
+
+Cuts through the strip
+~~~~~~~~~~~~~~~~~~~~~~
+
+We count the nets that cross a vertical line through the whole tile at each
+lane boundary and at the centre, and set them against the horizontal tracks
+on which a net can run a whole lane pitch (96 um) about that line. M3, M5
+and M7 are vertical, the partitions block M1 to M5, and M8 and M9 carry
+power only. Short nets also use tracks that the supply grid interrupts
+between its straps, and those are not counted.
+
+=================== ============================================ ========= ========= ========
+Layer and region    Taken out                                    Tracks    Height    Tracks
+                                                                 per um    (um)
+=================== ============================================ ========= ========= ========
+M2, strip rows      the rail on one of the 7 tracks of a row     22.2      5.38      120
+M4, strip rows      the M4 landings of the rail vias under       13.9      5.38      75
+                    every M5 strap, about 2 of 5.6 tracks a row
+M6, strip rows      6 tracks under each M8 strap (4-row stacks   13.4      5.38      72
+                    from the M5 straps), 12 of 94 per 6 um
+M6, over the SRAMs  11 tracks under each M8 strap (8-row stacks  11.9      33.6      400
+                    from the SRAM straps)
+M2, M4 over SRAMs   the SRAM's obstruction on M1 to M4           0         33.6      0
+M6, over the        6 tracks under each M8 strap (4-row stacks   13.6      91.78     1,248
+partitions          on the partitions' M5 pins)
+all                                                                                  1,915
+=================== ============================================ ========= ========= ========
+
+The rates are counted on the floorplan of ``route_06_tile``, whose grid
+and SRAM abstract are the ones above, and agree with the pitches within 2%.
+At the centre no SRAM lies within 48 um, so M2, M4 and M6 have their row
+rates over the whole 38.98 um, and the line has 3,178 tracks.
+
+The nets are counted by group, for the lanes on either side of the line.
+
+==================== ======================================================================
+Group                Nets
+==================== ======================================================================
+word bus             the half's read bus (256), and at the lane 2|3 and 4|5 boundaries
+                     the 128 record-port bits of lane 3 (4) that reach over the boundary
+tags                 valid, lane (3), header and last, between the centre's tag flops
+                     and the FIFO, so only at the centre line
+stamps               one bound stamp (48) per lane between the line and the merge
+controls             per lane: queue count (4), marker valid, stamp load, refill waiting,
+                     head length (5), pop and grant (14); per half the last-word grant
+                     and the outer lane's read flag to the pair stage (2)
+Gray                 one 48-bit Gray bus per half
+settings, status     along the whole strip: the offered settings word and its lane (27),
+                     the read's word number (5), the return bus (32), the APB clock and
+                     reset (2) and the core status snapshot's two enables (2), so 68.
+                     Per lane beyond the line its enable and stall clear from the core's
+                     settings (2), and the filter setting (5). At the 2|3 and 4|5
+                     boundaries also lane 3's (4's) counts and stall flag to its held
+                     part (33), since its group reaches over that boundary
+scan, reset          8 scan ports per partition beyond the line, 16 crossings of the
+                     top's chains (one a band of ten rows), and 6 others (``scan_en``,
+                     ``test_mode``, ``core_rst_n``, the core reset, the core clock trunk
+                     and the partitions' scan clock)
+==================== ======================================================================
+
+The core's settings stand at the west end, so only their enables and stall
+clears count the lanes east of the line, at most 19 nets with the filter.
+A lane's own settings and status nets stay within its pitch, except that
+lanes 3 and 4 may bring their writers' counts over the boundary that their
+groups reach across.
+
+========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
+Cut        x (um)  Word  Tags Stamps Controls Gray  Settings, Scan,  Total  Share
+                                                    status    reset
+========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
+0|1        97.1    256   0    48     16       48    87        78     533    28%
+1|2        193.1   256   0    96     30       48    85        70     585    31%
+2|3        289.1   384   0    144    44       48    116       62     798    42%
+centre     385.1   256   6    192    58       48    81        54     695    22%
+4|5        481.1   384   0    144    44       48    112       46     778    41%
+5|6        577.1   256   0    96     30       48    77        38     545    28%
+6|7        673.1   256   0    48     16       48    75        30     473    25%
+========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
+
+The share is of 1,915 tracks at a lane boundary and 3,178 at the centre.
+The present read and header paths in this floorplan would give 1,695 nets
+(88%) at the 2|3 boundary, of which the read and header paths take 1,100:
+the pair register of lanes 0 and 1 (256), the three half-words of lanes 2
+and 3's pair register (384), lane 3's 128 record-port bits, two stamps per
+lane (288) and 44 controls.
+
+We want the counted nets to take at most half of the tracks at any line, on
+each layer and in total. The other half is for the nets that no count lists:
+the repeaters' stubs, the logic beside the groups, the pin access at the
+SRAM edges and the detours around the via stacks. For scale, the routed
+layout of ``route_06_tile`` (28%) crosses x = 289.1 um with 1,773 wire
+segments in the strip, 67% of that outline's 2,655 long-haul strip tracks,
+and routed with 17 gcell edges over capacity by one track. The same nets
+would fill 92% of the 34% outline's strip (1,934 tracks) and 175% of the 52%
+one's (1,013), which ``route_02_tile`` left with 428 gcell edges over
+capacity after repair and 78,907 at the first global route. That layout also
+used only 48 tracks of M6 over the partitions at that line, so the floorplan
+must steer the long nets there.
+
+Every line is now under the 50% target. The 2|3 boundary is the worst at
+798 nets (42%), and the 4|5 boundary follows at 41%. The read and header
+paths with the Gray bus take at most 32% of any line (620 nets at the 2|3
+boundary). The settings and status nets, which took up to 677 nets in
+their former form (one channel per lane from the west end, at the 0|1
+boundary), take at most 116.
+
+The layers are shared as follows, by net name through the router's layer
+settings. Slices 0 and 1 of the read bus and the controls run on M6 in the
+strip (172 tracks at the 2|3 boundary, 36% of 472). Slices 2 and 3, the
+record-port bits that reach over a boundary, the stamps and the Gray bus run
+on M6 over the partitions (448, 36% of 1,248), with their repeaters in the
+rows just above the partitions. The settings and status buses and lane 3's
+counts join them there (549, 44% of 1,248). The core's settings and the
+scan and reset nets take M2 and M4 in the strip rows (77, 39% of 195).
 
 Clock trees
 -----------
@@ -797,6 +1165,14 @@ Each lane clock enters its partition at the south edge and clocks the lane
 side of that partition only. Every clock passes a clock mux at each level's
 input, which selects ``scan_clk`` in ``shift``. Clock gates carry a test
 enable held by ``scan_en``.
+
+``apb_clk`` enters at the west end. Its tree runs along the strip to every
+lane's registers, about 100 sinks beside each partition, as well as the
+bank. The specification sets no insertion or skew for it, and the paths
+between the bank and the lanes keep about 3,000 ps of slack (see Settings
+and status), so the tree is balanced only to hold them. In shift mode the
+top's chains change between the core and APB trees at every lane, with a
+lockup latch at each change.
 
 A partition's ``scan_clk`` pin is fed from the top's core clock tree, not
 from the tile's ``scan_clk`` pin, through one more clock mux that passes the
@@ -877,6 +1253,7 @@ cells, flops and area of each level                  first synthesis of each lev
 ``RS_SYMBOLS_PER_CLOCK``                             first synthesis of the lane
 outline, partition size, strip height                first placement of the lane and the top
 stage slack, wire delay, scheduled offsets           first placement, then the clock tree
+cut counts and track supply of the strip             first global route of the tile at 52%
 SRAM clock-to-output and setup                       none, as the SRAM has only a typical view
 hold-buffer area                                     first hold repair of each level
 insertion and skew                                   first clock tree of each level
