@@ -63,13 +63,16 @@ dict for {lane inst} $lane_insts {
 
 # Register groups
 # Each lane's writer, read address and half of its pair's side register sit
-# in the lane's SRAM group, and the merge, time base, output FIFO, core reset
-# synchronizer and the read path's tags at the centre. Only registers keep
-# their module's name in the flat netlist.
+# in the lane's SRAM group, and so do its settings and status registers and
+# its copy of the time base, which drive its partition's pins below. The
+# merge, time base, output FIFO, core reset synchronizer and the read path's
+# tags sit at the centre. Only registers keep their module's name in the
+# flat netlist.
 proc group_of {name} {
   global centre_modules
   set name [string map {\\ {}} $name]
-  if {[regexp {^gen_lane\[(\d)\]\.u_record_writer\.} $name -> lane]} { return $lane }
+  if {[regexp {^gen_lane\[(\d)\]\.(u_record_writer|u_lane_registers|u_status_hold)\.} $name -> lane]} { return $lane }
+  if {[regexp {^gen_time_copy\[(\d)\]\.} $name -> lane]} { return $lane }
   if {[regexp {^u_read_path\.read_address\[(\d)\]} $name -> lane]} { return $lane }
   if {[regexp {^u_read_path\.gen_pair\[(\d)\]\.word\[(\d+)\]} $name -> pair bit]} {
     return [expr {2 * $pair + ($bit >= 128)}]
@@ -151,11 +154,13 @@ foreach key [concat centre [dict keys $sram_insts]] {
 
 # SRAM row
 # Above each partition stand its four slices in two pairs, each pair's pin
-# edges facing a logic column (MY on the west, R0 on the east). The centre
-# gap is sized for its group, and each half of the row spreads its four
-# lane groups evenly between the gap and the end zone, which keeps every
-# group close to its partition. SRAMs that stand back to back keep a small
-# gap, since place_macro snaps them to the tracks.
+# edges facing a logic column (MY on the west, R0 on the east). A lane's
+# group is centred over its own partition where the centre gap leaves room,
+# so that its record port rises straight to its SRAMs. The groups next to
+# the gap stand against it, and each group further out against its inner
+# neighbour if its own partition's centre is nearer the gap than that. SRAMs
+# that stand back to back keep a small gap, since place_macro snaps them to
+# the tracks.
 set strip_y0 [expr {$margin + $lane_row_top}]
 set strip_y1 [expr {$margin + $core_height}]
 set sram_y [expr {$strip_y1 - $sram_height - ($strip_y1 - $strip_y0 - $sram_height) / 2}]
@@ -164,19 +169,31 @@ set centre_gap [expr {[dict get $group_area centre] * (1.0 + $placement_growth) 
 set centre_gap [snap_up $centre_gap $site_width]
 set pair_width [expr {2 * $sram_width + $logic_column + $sram_gap}]
 set group_width [expr {2 * $pair_width}]
-set slot_width [expr {($core_width / 2 - $centre_gap / 2 - $end_zone) / 4}]
-if {$slot_width < $group_width} {
-  error [format "a centre gap of %.1f um leaves %.1f um for each lane's SRAM group of %.1f um" $centre_gap $slot_width $group_width]
-}
+set centre_x0 [expr {$margin_x + ($core_width - $centre_gap) / 2}]
+set centre_x1 [expr {$centre_x0 + $centre_gap}]
 set group_x [dict create]
-dict for {lane slices} $sram_insts {
-  if {$lane < 4} {
-    set slot_x [expr {$margin_x + $end_zone + $lane * $slot_width}]
-  } else {
-    set slot_x [expr {$margin_x + $core_width / 2 + $centre_gap / 2 + ($lane - 4) * $slot_width}]
-  }
-  set x0 [snap_down [expr {$slot_x + ($slot_width - $group_width) / 2}] $site_width]
+set limit $centre_x0
+foreach lane {3 2 1 0} {
+  set centred [expr {$margin_x + ($lane + 0.5) * $lane_pitch - $group_width / 2}]
+  set x0 [snap_down [expr {min($centred, $limit - $group_width)}] $site_width]
   dict set group_x $lane $x0
+  set limit $x0
+}
+if {$limit < $margin_x + $end_zone} {
+  error [format "a centre gap of %.1f um leaves lane 0's SRAM group at %.1f um, inside the %.1f um end zone" $centre_gap $limit $end_zone]
+}
+set limit $centre_x1
+foreach lane {4 5 6 7} {
+  set centred [expr {$margin_x + ($lane + 0.5) * $lane_pitch - $group_width / 2}]
+  set x0 [snap_up [expr {max($centred, $limit)}] $site_width]
+  dict set group_x $lane $x0
+  set limit [expr {$x0 + $group_width}]
+}
+if {$limit > $margin_x + $core_width - $end_zone} {
+  error [format "a centre gap of %.1f um pushes lane 7's SRAM group to %.1f um, inside the end zone" $centre_gap $limit]
+}
+dict for {lane slices} $sram_insts {
+  set x0 [dict get $group_x $lane]
   dict for {slice inst} $slices {
     set pair [expr {$slice / 2}]
     set x [expr {$x0 + $sram_gap / 2 + $pair * $pair_width}]
@@ -189,7 +206,8 @@ dict for {lane slices} $sram_insts {
     place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $sram_y] -orientation $orientation
   }
 }
-puts [format "SRAM row: groups of %.2f um in slots of %.2f um, centre gap %.2f um" $group_width $slot_width $centre_gap]
+puts [format "SRAM row: groups of %.2f um from x = %s, centre gap %.2f um" $group_width \
+  [join [lmap lane {0 1 2 3 4 5 6 7} { format %.1f [dict get $group_x $lane] }] ", "] $centre_gap]
 
 # Regions
 # The placer keeps every other cell out of a region, so the regions cover
@@ -204,7 +222,6 @@ proc make_region {name x0 y0 x1 y1 members} {
   foreach inst $members { $group addInst $inst }
 }
 
-set centre_x0 [expr {$margin_x + ($core_width - $centre_gap) / 2}]
 set band_y1 [expr {$sram_y + $sram_height}]
 make_region centre $centre_x0 $sram_y [expr {$centre_x0 + $centre_gap}] $band_y1 [dict get $group_members centre]
 dict for {lane x0} $group_x {

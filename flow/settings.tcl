@@ -59,7 +59,7 @@ if {$level eq "hunter_lane"} {
   # scan at the west end).
   set logic_column 12.0
   set sram_gap 1.0
-  set end_zone 20.0
+  set end_zone 18.0
   # The centre gap holds these and the logic that only they read, at the
   # density below.
   set centre_modules {u_merge u_time_base u_capture_output u_core_reset_sync}
