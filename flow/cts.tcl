@@ -45,8 +45,13 @@ if {$level eq "hunter_lane"} {
   set_dont_touch [lmap inst $trunk_cells { $inst getName }]
   detailed_placement
 
+  # The APB clock mux stands beside its pin. Among its loads, which now run
+  # along the strip, the pin's wire to it had 0.388 ns of slew.
   set block [ord::get_db_block]
-  set apb_root [[[$block findInst u_apb_clock_mux.u_mux] findITerm Y] getNet]
+  set apb_mux [$block findInst u_apb_clock_mux.u_mux]
+  lassign [trunk_centre [$block findBTerm apb_clk]] apb_x apb_y
+  trunk_place $apb_mux [expr {$apb_x + 4.0}] $apb_y
+  set apb_root [[$apb_mux findITerm Y] getNet]
   split_clock_gates $apb_root $lane_pitch 16 $gate_max_loads
   resize_clock_gates
   detailed_placement

@@ -12,11 +12,12 @@ set clock_schedule {
   {partitions     pin      u_lane*                           core_clk   0}
   {sram_read      pin      gen_lane*.u_record_ram.u_macro    rclk       0}
   {sram_write     pin      gen_lane*.u_record_ram.u_macro    wclk     -40}
-  {lane_writers   register gen_lane*                         CLK        0}
+  {lane_writers   register gen_lane*.u_record_writer*        CLK        0}
   {read_path      register u_read_path*                      CLK        0}
   {merge          register u_merge*                          CLK        0}
   {capture_output register u_capture_output*                 CLK        0}
   {time_base      register u_time_base*                      CLK        0}
+  {time_copies    register gen_time_copy*                    CLK        0}
   {core_status    register u_core_status*                    CLK        0}
   {core_settings  register u_core_settings*                  CLK        0}
 }

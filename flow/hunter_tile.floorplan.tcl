@@ -62,22 +62,22 @@ dict for {lane inst} $lane_insts {
 }
 
 # Register groups
-# Each lane's writer, read address and half of its pair's side register sit
-# in the lane's SRAM group, and so do its settings and status registers and
-# its copy of the time base, which drive its partition's pins below. The
-# merge, time base, output FIFO, core reset synchronizer and the read path's
-# tags sit at the centre. Only registers keep their module's name in the
-# flat netlist.
+# Each lane's writer and read port sit in the lane's SRAM group, and so do
+# its settings and status registers and its copy of the time base, which
+# drive its partition's pins below. The pair stages of the read path stand
+# in lane 1's and lane 6's groups, and the joins of lanes 2 to 5 in their
+# own. The merge, time base, output FIFO, core reset synchronizer and the
+# rest of the read path sit at the centre. Only registers and the kit's
+# cells that the RTL places by hand keep their module's name in the flat
+# netlist.
 proc group_of {name} {
   global centre_modules
   set name [string map {\\ {}} $name]
   if {[regexp {^gen_lane\[(\d)\]\.(u_record_writer|u_lane_registers|u_status_hold)\.} $name -> lane]} { return $lane }
   if {[regexp {^gen_time_copy\[(\d)\]\.} $name -> lane]} { return $lane }
-  if {[regexp {^u_read_path\.read_address\[(\d)\]} $name -> lane]} { return $lane }
-  if {[regexp {^u_read_path\.gen_pair\[(\d)\]\.word\[(\d+)\]} $name -> pair bit]} {
-    return [expr {2 * $pair + ($bit >= 128)}]
-  }
-  if {[regexp {^u_read_path\.gen_pair} $name]} { return "" }
+  if {[regexp {^u_read_path\.gen_(port|join)\[(\d)\]\.} $name -> kind lane]} { return $lane }
+  if {[regexp {^u_read_path\.u_pair_west\.} $name]} { return 1 }
+  if {[regexp {^u_read_path\.u_pair_east\.} $name]} { return 6 }
   if {[regexp {^u_read_path\.} $name]} { return centre }
   foreach module $centre_modules {
     if {[string first "$module." $name] == 0} { return centre }

@@ -45,6 +45,13 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # scan_clk (10.31 ns, from a lane_rclk launch into a scan_clk capture).
 set_clock_groups -physically_exclusive -group scan_clk -group {core_clk lane_rclk}
 unset_path_exceptions -to [get_ports {scan_out[*]}]
+# The settings and status ports are crossings in the functional mode, where
+# their hold is cut, but in shift mode both sides run on scan_clk and the
+# partition's own shift constraints check their hold. The view keeps those
+# hold arcs, so that the top's shift repair sees the paths that flat timing
+# checks (-243.6 ps in route_06_tile's flat run, which the view had hidden).
+unset_path_exceptions -hold -from [get_ports {cfg_data[*] cfg_toggle status_ack}]
+unset_path_exceptions -hold -to [get_ports {cfg_ack cfg_reload status_data[*] status_toggle}]
 set_input_delay -clock scan_clk 0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk 0 [get_ports {scan_out[*]}]
 set_propagated_clock [all_clocks]
