@@ -70,12 +70,15 @@ module test_sequencer (
   bit                scan_noise;
   bench_random       noise;
 
+  // Functional mode throughout. These are constants rather than variables that the initial block sets, so
+  // the simulator folds them into the tile's clock muxes and gates instead of evaluating those at every step.
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
+
   initial begin
     core_rst_n = 0;
     apb_rst_n = 0;
     lane_rst_n = 8'h00;
-    test_mode = 0;
-    scan_en = 0;
     scan_in = '0;
     scan_noise = 0;
     stall_expected = 8'h00;
