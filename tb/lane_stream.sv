@@ -70,6 +70,12 @@ class lane_stream;
     encoder.positive = 0;
   endfunction
 
+  // The wait sits in the class because the simulator then watches stopped only while a transmitter waits.
+  // A wait on stream.stopped in the transmitter would be watched from time 0, before any stream exists.
+  task wait_running();
+    wait (!stopped);
+  endtask
+
   function void clear_counts();
     code_violations = 0;
     corrected_codewords = 0;

@@ -16,7 +16,15 @@ module lane_transmitter (
     stream = bench_registry::streams[lane_index];
     forever begin
       if (stream.stopped) begin
-        #0.1;
+        realtime stopped_at;
+        longint  waited_ps;
+        stopped_at = $realtime;
+        stream.wait_running();
+
+        // The clock restarts on a 0.1 ns grid counted from the stop. The grid is part of the stimulus of the
+        // runs that stop a clock, and their records and figures were taken with it.
+        waited_ps = longint'(($realtime - stopped_at) * 1000.0);
+        #(real'((100 - waited_ps % 100) % 100) / 1000.0);
       end else begin
         realtime high;
         high = real'(int'(stream.period * 500.0)) / 1000.0;
