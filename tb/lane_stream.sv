@@ -16,8 +16,8 @@ class lane_stream;
   longint     lane_clock;
   int         pending_offset;
 
-  // Bits waiting to be sent, bit 0 first
-  logic [1023:0] bits;
+  // Bits waiting to be sent, bit 0 first, never more than 39 bits and a codeword
+  logic [383:0]  bits;
   int            fill;
   longint        bits_in;
   longint        bits_out;
@@ -83,10 +83,10 @@ class lane_stream;
   endfunction
 
   function void append(logic [299:0] value, int count);
-    logic [1023:0] wide;
+    logic [383:0] wide;
     wide = '0;
     wide[299:0] = value;
-    if (count < 300) wide = wide & ((1024'h1 << count) - 1);
+    if (count < 300) wide = wide & ((384'h1 << count) - 1);
     bits = bits | (wide << fill);
     fill += count;
     bits_in += count;
@@ -184,10 +184,14 @@ class lane_stream;
       if (items[k].control && k < 4) control_a = 1;
       if (items[k].control && k >= 4) control_b = 1;
     end
-    for (int n = 0; n < 256; n++) begin
-      scrambled[n] = payload[n] ^ scramble_history[38] ^ scramble_history[57];
-      scramble_history = {scramble_history[56:0], scrambled[n]};
+
+    // A dword at a time. The taps lie 39 and 58 bits back, so every tap of a dword was sent before it. The
+    // history holds the newest bit in bit 0.
+    for (int k = 0; k < 8; k++) begin
+      scrambled[32 * k +: 32] = payload[32 * k +: 32] ^ reversed(scramble_history[38:7] ^ scramble_history[57:26]);
+      scramble_history = {scramble_history[25:0], reversed(scrambled[32 * k +: 32])};
     end
+
     codeword = '0;
     codeword[1:0] = control_a ? 2'b10 : 2'b01;
     codeword[129:2] = scrambled[127:0];
@@ -213,9 +217,10 @@ class lane_stream;
 
     // A correct decoder hands on the codeword when it can correct it and what was received otherwise
     received_payload = failed ? {received[259:132], received[129:2]} : scrambled;
-    for (int n = 0; n < 256; n++) begin
-      descrambled[n] = received_payload[n] ^ receive_history[38] ^ receive_history[57];
-      receive_history = {receive_history[56:0], received_payload[n]};
+    for (int k = 0; k < 8; k++) begin
+      descrambled[32 * k +: 32] = received_payload[32 * k +: 32] ^
+                                  reversed(receive_history[38:7] ^ receive_history[57:26]);
+      receive_history = {receive_history[25:0], reversed(received_payload[32 * k +: 32])};
     end
 
     append(received, 300);
@@ -231,6 +236,11 @@ class lane_stream;
       d.capture_mark = items[k].capture_mark;
       hold_for_report(d);
     end
+  endfunction
+
+  // Bit 0 of the result is bit 31 of the value
+  static function logic [31:0] reversed(logic [31:0] value);
+    return {<<{value}};
   endfunction
 
   // Error symbols for one codeword. Correctable errors leave the two header bits alone, because the
