@@ -384,8 +384,23 @@ module test_sequencer (
 
   task automatic release_lane(input int lane);
     if (streams[lane].stopped) #1;
-    else @(negedge lane_rclk[lane]);
+    else lane_clock_fall(lane);
     lane_rst_n[lane] = 1;
+  endtask
+
+  // Each arm names its lane's clock, because an edge of a clock picked by a variable is watched on every
+  // step of the simulation, once for each place that waits for it
+  task automatic lane_clock_fall(input int lane);
+    case (lane)
+      0: @(negedge lane_rclk[0]);
+      1: @(negedge lane_rclk[1]);
+      2: @(negedge lane_rclk[2]);
+      3: @(negedge lane_rclk[3]);
+      4: @(negedge lane_rclk[4]);
+      5: @(negedge lane_rclk[5]);
+      6: @(negedge lane_rclk[6]);
+      default: @(negedge lane_rclk[7]);
+    endcase
   endtask
 
   // Bring-up
@@ -449,7 +464,7 @@ module test_sequencer (
     window = scoreboard.open_window(lane, lane_window::VANISH, "lane reset");
     scoreboard.left_out(lane);
     streams[lane].inject = 0;
-    @(negedge lane_rclk[lane]);
+    lane_clock_fall(lane);
     lane_rst_n[lane] = 0;
     if (sources[lane].sata) begin
       sources[lane].active = 0;
