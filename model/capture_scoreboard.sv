@@ -24,7 +24,7 @@ class capture_scoreboard;
     if (r.lane != r.header_lane()) begin
       bench_report::fail($sformatf("cap_tuser lane %0d differs from the header's: %s", r.lane, r.describe()));
     end
-    order.check(r.lane, r.stamp(), bench_time::core_cycle, r.describe());
+    order.check(r.lane, r.stamp(), bench_time::core_cycle, r);
     if (keep_history) history.push_back(r);
     if (lanes[r.lane].before_start(r)) begin
       lanes[r.lane].before_capture++;

@@ -74,9 +74,11 @@ class order_checker;
     return 0;
   endfunction
 
-  function void check(int lane, logic [47:0] stamp, longint now, string what);
+  // The record is described only when it fails, since formatting every record costs more than the check
+  function void check(int lane, logic [47:0] stamp, longint now, capture_record record);
     if (lane_seen[lane] && older(stamp, lane_last[lane])) begin
-      bench_report::fail($sformatf("lane %0d stamp went back from %0d to %0d: %s", lane, lane_last[lane], stamp, what));
+      bench_report::fail($sformatf("lane %0d stamp went back from %0d to %0d: %s", lane, lane_last[lane], stamp,
+                                   label(record)));
     end
     lane_seen[lane] = 1;
     lane_last[lane] = stamp;
@@ -88,8 +90,12 @@ class order_checker;
       exemptions++;
     end else begin
       bench_report::fail($sformatf("out of order: lane %0d stamp %0d after lane %0d stamp %0d: %s",
-                                   lane, stamp, max_lane, max_stamp, what));
+                                   lane, stamp, max_lane, max_stamp, label(record)));
     end
+  endfunction
+
+  static function string label(capture_record record);
+    return record == null ? "wrap probe" : record.describe();
   endfunction
 
   // No run reaches the time base's wrap after about three days, so the comparison is checked here
@@ -112,10 +118,10 @@ class order_checker;
     good &= older(48'd0, 48'h7FFF_FFFF_FFFF);
     good &= !older(48'd0, 48'h8000_0000_0000);
     probe = new();
-    probe.check(1, top - 1, 0, "wrap probe");
-    probe.check(0, top, 0, "wrap probe");
-    probe.check(3, 48'd0, 0, "wrap probe");
-    probe.check(3, 48'd9, 0, "wrap probe");
+    probe.check(1, top - 1, 0, null);
+    probe.check(0, top, 0, null);
+    probe.check(3, 48'd0, 0, null);
+    probe.check(3, 48'd9, 0, null);
     good &= probe.max_stamp == 48'd9 && probe.max_lane == 3;
     return good;
   endfunction
