@@ -1,0 +1,153 @@
+Bench time: the tile bench's eleven runs
+========================================
+
+The sign-off builds the tile bench in Verilator and runs its eleven runs
+three at a time. It adds up their times as ``rtl_simulation_s`` and warns
+above 40 s, because the gate-level runs and the mutants repeat the runs
+many times. Both levels run the same bench, and before this work the
+runs took 39.7 to 41.3 s on a shared machine. We profiled the sign-off's
+own build and made the bench cheaper without touching what it sends or
+what it checks. Every run prints the same log as before, line for line,
+in both simulators.
+
+Profile
+-------
+
+We copied the sign-off's Verilator command into a scratch folder and
+profiled its binary with ``perf record`` and ``valgrind --tool=callgrind``,
+whose instruction counts do not depend on the machine's load. The bench's
+classes and the reference model took only 5 to 7% of a run. The rest was
+the evaluation of the tile and the simulator's scheduler. In the workload
+run callgrind counted 9.98 billion instructions over 198,825 time steps,
+with 3.7 passes of the active region a step, and the triggers of those
+passes alone took 23%::
+
+   9,975,944,860 (100.0%)  PROGRAM TOTALS
+   2,273,043,489 (22.79%)  Vbench___024root___eval_triggers_vec__act
+   1,380,378,779 (13.84%)  Vbench___024root___timing_resume
+     476,519,807 ( 4.78%)  lane_stream::next_word
+     157,370,877 ( 1.58%)  Vbench___024root___act_comb__TOP__2
+     124,502,352 ( 1.25%)  Vbench___024root___act_comb__TOP__0
+      93,395,693 ( 0.94%)  capture_record::describe
+
+A time step is the unit of cost, and the design sets their number: eight
+lane clocks at their own periods, the core clock, the APB clock and the
+scan clock, about 11 steps a nanosecond at 24G.
+
+Causes and fixes
+----------------
+
+The sequencer set ``test_mode`` and ``scan_en`` to 0 in its initial block.
+A variable that a process with delays writes may change whenever any such
+process wakes, so the simulator evaluated every clock mux and clock gate of
+the tile that reads them at every time step (``act_comb__TOP__0`` to
+``__2`` above). Both are now constant assignments, which fold into the
+tile's logic. This saved 11.9% of the stall run and about 10% of the
+workload run.
+
+The transmitter of a stopped lane polled its stream every 0.1 ns, which
+added ten time steps a nanosecond to the stall and core-reset runs. It now
+waits for the restart in a task of the stream, and restarts on the same
+0.1 ns grid, so its edges do not move. The stall run went from 129,063 to
+101,971 time steps.
+
+The lane stream shifted a 1,024-bit vector on every lane clock and
+scrambled each 24G block bit by bit. It now holds 384 bits, which is more
+than the 39 bits and one codeword that can wait, and scrambles a dword at a
+time, since both taps of the x^58 + x^39 scrambler lie at least 39 bits
+back. This is about 2% of the 24G runs.
+
+The lane reset tasks waited for ``negedge lane_rclk[lane]``, and the
+simulator kept one edge with a variable index for every place that called
+them (21, each tested at every step). A case over the eight lanes needs
+eight fixed edges. The scoreboard formatted every captured record into a
+string that the order check printed only on a failure (0.9% of the
+workload run). It now passes the record.
+
+Results
+-------
+
+The sign-off runs are ``signoff run signoff/hunter_tile.toml --only
+design,bench -j 3`` and its lane equivalent, before on commit 7ac31ab and
+after on de1c37e, each pair run back to back. The single runs are the
+scratch builds of the same sources, one run at a time on one thread. Times
+are seconds of wall clock; the bench is single-threaded, and the CPU time
+that Verilator reports is within 1% of it.
+
+=============== ========== ========== ========== ========== ========== ==========
+Run             Tile       Tile       Lane       Lane       Single     Single
+                before     after      before     after      before     after
+=============== ========== ========== ========== ========== ========== ==========
+traffic_6g      2.00       1.10       2.17       1.87       1.32       1.00
+traffic_12g     2.21       2.31       3.31       2.54       1.72       1.37
+traffic_24g     6.37       5.04       6.06       5.85       3.85       3.30
+workload        4.10       4.84       4.50       4.00       2.66       2.29
+reset_core      3.21       1.86       3.63       3.20       2.07       1.72
+reset_lane      4.42       3.82       4.24       3.74       2.63       2.21
+reset_apb       2.64       2.35       2.93       2.06       1.72       1.48
+overflow        5.06       4.91       5.32       4.20       3.32       2.85
+filters         2.73       2.96       2.76       2.42       1.65       1.43
+stall           3.01       2.21       2.57       1.51       1.41       1.08
+rate_change     4.13       2.61       4.02       2.89       2.38       2.13
+total           39.74      33.99      41.31      34.16      24.73      20.86
+load            10.9-10.4  10.2-9.1   8.7-11.2   9.4-8.7    4.6-4.0    4.6-4.0
+=============== ========== ========== ========== ========== ========== ==========
+
+The load is the one-minute load average of the 15 cores at the start and
+end of each measurement. Three runs share the machine inside a sign-off
+run, so each run takes 1.3 to 1.9 times its single time there, and single
+runs differ by up to 20% from one measurement to the next. The instruction
+counts do not move with the load:
+
+=============== ================= ================= ==========
+Run             before (billion)  after (billion)   change
+=============== ================= ================= ==========
+stall           5.75              4.36              -24.1%
+workload        9.98              8.55              -14.3%
+traffic_24g     14.54             12.57             -13.5%
+=============== ================= ================= ==========
+
+The stall figure is with the first three changes. The sign-off reported
+40.2 s for the tile before this work at a load of 0.1 to 7.1, and 33.0 s
+after at a load of 3.7 to 8.2.
+
+The project's own ``make bench``, which runs the same runs in the
+simulator with the capture latency monitor bound in, passed before and
+after with the same logs. It took 59 s before and 70 s after with one
+thread at a load near 10, which is within its noise; the changes above
+address the sign-off's simulator. The latency monitor is not in the
+sign-off's build and was left as it is.
+
+Tried and left out
+------------------
+
+Copying each clock port from a separate waveform on its edges took the
+tile's clock gates off the every-step list, but added a pass of the active
+region to every step, and the workload run gained only 1.6%. Copying the
+resets in the same way moved the core-cycle count of the first cycle of a
+core reset, so that the stamp lead of every lane grew by one cycle, and it
+was dropped. The simulator's compile cache for ``make bench`` gave no
+measurable gain on this design.
+
+Mutants
+-------
+
+The sign-off's mutants run the bench on one build of a mutated netlist, a
+run at a time until one fails, and a surviving mutant runs all eleven. In
+the last CI the tile's mutant runs took 32 minutes of its function step
+(07:15 to 07:47), after 16 minutes of drawing and building, and the eleven
+runs of the unmutated netlist took 118 s, three times the RTL's. The mutant
+runs are bound by the bench's time, so they shrink with it, by about 15%
+or 5 minutes a CI if the netlist gains as the RTL does.
+
+What was not reached or checked
+-------------------------------
+
+* The target of under 30 s was not reached. The runs now take 34.0 s at
+  the tile and 34.2 s at the lane in the sign-off at a load near 10, which
+  is 6 s of headroom under the 40 s, about two short runs. The rest of the
+  time is the tile's own evaluation at each time step (the triggers of its
+  clock gates and the scheduler's passes), which neither the bench nor the
+  model sets.
+* Gate-level runs, coverage and the full mutant check were not run on the
+  new bench.

@@ -147,7 +147,9 @@ Open (each with its figure in `signoff/pending`):
 * The sign-off command's own check_placement stops on the tile (a `tool:`
   row); the router's check in the flow stands in. Rows under the
   partitions would give it the row index that it expects.
-* The bench runs take 37 to 41 s of the 40 s that the sign-off allows.
+* The bench runs take 34 s of the 40 s that the sign-off allows, down
+  from 40 s, at a load near 10 (`runs/bench_time.rst`). The 30 s aimed at
+  was not reached; the rest is the tile's own evaluation at each step.
 * CI takes about 33 minutes, against the 20 aimed at; the tile's mutants
   are most of it.
 * Known weaknesses of the specification, found by the testbench: a frame
