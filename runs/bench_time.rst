@@ -30,9 +30,9 @@ passes alone took 23%::
      124,502,352 ( 1.25%)  Vbench___024root___act_comb__TOP__0
       93,395,693 ( 0.94%)  capture_record::describe
 
-A time step is the unit of cost, and the design sets their number: eight
+A time step is the unit of cost, and the clocks set their number: eight
 lane clocks at their own periods, the core clock, the APB clock and the
-scan clock, about 11 steps a nanosecond at 24G.
+scan clock give about 11 steps a nanosecond at 24G.
 
 Causes and fixes
 ----------------
@@ -42,7 +42,7 @@ A variable that a process with delays writes may change whenever any such
 process wakes, so the simulator evaluated every clock mux and clock gate of
 the tile that reads them at every time step (``act_comb__TOP__0`` to
 ``__2`` above). Both are now constant assignments, which fold into the
-tile's logic. This saved 11.9% of the stall run and about 10% of the
+tile's logic. This saved 11.9% of the stall run and about 9% of the
 workload run.
 
 The transmitter of a stopped lane polled its stream every 0.1 ns, which
@@ -95,7 +95,7 @@ load            10.9-10.4  10.2-9.1   8.7-11.2   9.4-8.7    4.6-4.0    4.6-4.0
 
 The load is the one-minute load average of the 15 cores at the start and
 end of each measurement. Three runs share the machine inside a sign-off
-run, so each run takes 1.3 to 1.9 times its single time there, and single
+run, so each run takes 1.1 to 2.1 times its single time there, and single
 runs differ by up to 20% from one measurement to the next. The instruction
 counts do not move with the load:
 
@@ -123,22 +123,27 @@ Tried and left out
 
 Copying each clock port from a separate waveform on its edges took the
 tile's clock gates off the every-step list, but added a pass of the active
-region to every step, and the workload run gained only 1.6%. Copying the
-resets in the same way moved the core-cycle count of the first cycle of a
-core reset, so that the stamp lead of every lane grew by one cycle, and it
-was dropped. The simulator's compile cache for ``make bench`` gave no
-measurable gain on this design.
+region to the steps of those clocks. With all eleven clocks copied the
+workload run gained 1.6%, and with the core, APB and scan clocks alone
+0.5%, so neither was kept. Copying the resets in the same way moved the
+core-cycle count of the first cycle of a core reset, so that the stamp
+lead of every lane grew by one cycle, and it was dropped. The simulator's
+compile cache for ``make bench`` gave no measurable gain on this design.
 
 Mutants
 -------
 
 The sign-off's mutants run the bench on one build of a mutated netlist, a
 run at a time until one fails, and a surviving mutant runs all eleven. In
-the last CI the tile's mutant runs took 32 minutes of its function step
-(07:15 to 07:47), after 16 minutes of drawing and building, and the eleven
-runs of the unmutated netlist took 118 s, three times the RTL's. The mutant
+the tile's last whole sign-off run (2026-12-21) its mutant runs took 32
+minutes with four cores (07:15 to 07:47), after 16 minutes of drawing and
+building, and the eleven runs of the unmutated netlist took 118 s, three
+times the RTL's. CI runs the same check. The mutant
 runs are bound by the bench's time, so they shrink with it, by about 15%
-or 5 minutes a CI if the netlist gains as the RTL does.
+or 5 minutes a CI if the netlist gains as the RTL does. The command draws
+its mutants and cannot run a chosen few, and a build of the mutated
+netlist with the new bench did not finish within this work, so this
+figure is an estimate.
 
 What was not reached or checked
 -------------------------------
@@ -150,4 +155,4 @@ What was not reached or checked
   clock gates and the scheduler's passes), which neither the bench nor the
   model sets.
 * Gate-level runs, coverage and the full mutant check were not run on the
-  new bench.
+  new bench, and the mutants' gain is not measured.
