@@ -137,13 +137,30 @@ The sign-off's mutants run the bench on one build of a mutated netlist, a
 run at a time until one fails, and a surviving mutant runs all eleven. In
 the tile's last whole sign-off run (2026-12-21) its mutant runs took 32
 minutes with four cores (07:15 to 07:47), after 16 minutes of drawing and
-building, and the eleven runs of the unmutated netlist took 118 s, three
-times the RTL's. CI runs the same check. The mutant
-runs are bound by the bench's time, so they shrink with it, by about 15%
-or 5 minutes a CI if the netlist gains as the RTL does. The command draws
-its mutants and cannot run a chosen few, and a build of the mutated
-netlist with the new bench did not finish within this work, so this
-figure is an estimate.
+building, so they are bound by the bench's time. The command draws its
+mutants and cannot run a chosen few, so we built the sign-off's mutated
+netlist of that run (its ``mutated.v``, with the RTL of 7ac31ab) once more
+with the new bench, using the sign-off's own Verilator command, and ran
+both builds side by side at a load of 5.6 to 7.3, with the mutant
+selected by ``+signoff_mutant``:
+
+============================ ========== ==========
+Run                          before (s) after (s)
+============================ ========== ==========
+eleven runs, no mutant       90.9       42.9
+traffic_6g, mutant 5         6.0        2.7
+workload, mutant 2           12.4       3.8
+stall, mutant 6              15.0       6.3
+traffic_24g, mutant 1        17.8       6.3
+rate_change, mutant 8        2.4        1.3
+============================ ========== ==========
+
+The logs are the same, and each mutant fails with the same errors. The
+mutated netlist is one flat module, where the constant ``test_mode`` and
+``scan_en`` can fold into every partition's clock muxes and gates as
+well, and its runs gain more than the RTL's, 53% without a mutant. The mutant runs of a CI should
+shrink by about half, some 15 minutes of the tile's function step. The
+gate-level runs, whose netlists are flat too, were not measured.
 
 What was not reached or checked
 -------------------------------
@@ -155,4 +172,5 @@ What was not reached or checked
   clock gates and the scheduler's passes), which neither the bench nor the
   model sets.
 * Gate-level runs, coverage and the full mutant check were not run on the
-  new bench, and the mutants' gain is not measured.
+  new bench. The mutants' gain is measured on five mutants and the
+  unmutated netlist, not on a whole mutant check.

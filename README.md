@@ -151,7 +151,8 @@ Open (each with its figure in `signoff/pending`):
   from 40 s, at a load near 10 (`runs/bench_time.rst`). The 30 s aimed at
   was not reached; the rest is the tile's own evaluation at each step.
 * CI takes about 33 minutes, against the 20 aimed at; the tile's mutants
-  are most of it.
+  are most of it. Their runs take about half as long on the bench of
+  `runs/bench_time.rst`, which no CI has run yet.
 * Known weaknesses of the specification, found by the testbench: a frame
   whose last piece is closed by the 128-clock age or a 64-clock pause just
   before its end gets no record with its CRC result; a 24G lane that is sent
