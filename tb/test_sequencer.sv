@@ -74,13 +74,15 @@ module test_sequencer (
   // (index 0) or a pause (index 1) with 0, 1, 2 or more dwords after the cut
   bit                lane_loss_wanted[8];
   bit                cut_end_wanted[8][2][4];
+  // Functional mode throughout. These are constants rather than variables that the initial block sets, so
+  // the simulator folds them into the tile's clock muxes and gates instead of evaluating those at every step.
+  assign test_mode = 1'b0;
+  assign scan_en = 1'b0;
 
   initial begin
     core_rst_n = 0;
     apb_rst_n = 0;
     lane_rst_n = 8'h00;
-    test_mode = 0;
-    scan_en = 0;
     scan_in = '0;
     scan_noise = 0;
     stall_expected = 8'h00;
@@ -387,8 +389,23 @@ module test_sequencer (
 
   task automatic release_lane(input int lane);
     if (streams[lane].stopped) #1;
-    else @(negedge lane_rclk[lane]);
+    else lane_clock_fall(lane);
     lane_rst_n[lane] = 1;
+  endtask
+
+  // Each arm names its lane's clock, because an edge of a clock picked by a variable is watched on every
+  // step of the simulation, once for each place that waits for it
+  task automatic lane_clock_fall(input int lane);
+    case (lane)
+      0: @(negedge lane_rclk[0]);
+      1: @(negedge lane_rclk[1]);
+      2: @(negedge lane_rclk[2]);
+      3: @(negedge lane_rclk[3]);
+      4: @(negedge lane_rclk[4]);
+      5: @(negedge lane_rclk[5]);
+      6: @(negedge lane_rclk[6]);
+      default: @(negedge lane_rclk[7]);
+    endcase
   endtask
 
   // Bring-up
@@ -452,7 +469,7 @@ module test_sequencer (
     window = scoreboard.open_window(lane, lane_window::VANISH, "lane reset");
     scoreboard.left_out(lane);
     streams[lane].inject = 0;
-    @(negedge lane_rclk[lane]);
+    lane_clock_fall(lane);
     lane_rst_n[lane] = 0;
     if (sources[lane].sata) begin
       sources[lane].active = 0;

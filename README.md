@@ -160,16 +160,18 @@ Open (each with its figure in `signoff/pending`):
 * The sign-off command's own check_placement stops on the tile (a `tool:`
   row); the router's check in the flow stands in. Rows under the
   partitions would give it the row index that it expects.
-* The bench runs take 36.5 to 43.5 s of the 40 s that the sign-off
-  allows, with the twelve runs of `rtl_03_lane_records` (the eleven
-  before took 37 to 41 s).
+* The bench runs take 34 s of the 40 s that the sign-off allows, down
+  from 40 s, at a load near 10 (`runs/bench_time.rst`), before the runs
+  added since. The 30 s aimed at was not reached; the rest is the tile's own
+  evaluation at each step.
 * A known weakness of the specification: the lane's count of records that
   it could not queue travels in its next record, and is lost with that
   record when the top drops or filters it. The top's drop count or
   LANE_DROPS then shows that a record was lost, but not how many lane
   losses it carried.
 * CI takes about 33 minutes, against the 20 aimed at; the tile's mutants
-  are most of it.
+  are most of it. Their runs take about half as long on the bench of
+  `runs/bench_time.rst`, which no CI has run yet.
 
 ## Building and testing
 
