@@ -191,17 +191,20 @@ grant then goes out along the strip, and the lane's read port loads the
 record's start from its header queue.
 
 Each lane feeds its two copies through one 48-bit bound stamp. In any cycle
-the copies take at most one stamp from the lane, and which one it is follows
-from the lane's queue count less the pop in flight, the count that the merge
-already uses. The writer has the same count and selects the stamp with it.
+the copies take at most one stamp from the lane. The merge decides what to
+load from the lane's queue count less the pop in flight, the count that it
+already uses for the compare. The writer picks the stamp with its own
+registered queue count, in which every pop that has reached it is already
+applied.
 
 =========== ============================================= =======================
 Count       Copies that can load from the lane            Bound stamp
 =========== ============================================= =======================
 0 or 1      ``head`` or ``next``, from a header, a        stamp on the port, or
             marker or a refill                            of the refill
-2           ``next``, from a header that arrives with a   stamp on the port, or
-            select (``head`` takes ``next``)              of the refill
+2           ``next``, from a header or a refill that      stamp on the port, or
+            arrives with a select (``head`` takes         of the refill
+            ``next``)
 3 or more   ``next``, on a select                         third queued stamp
 =========== ============================================= =======================
 
@@ -210,6 +213,29 @@ otherwise, and ``next`` always takes the bound stamp. The present design
 sends both the port's stamp and the third queued stamp of every lane to the
 centre. One stamp halves those wires and adds one gate to the writer's path
 in cycle 1.
+
+The two counts differ only in the cycle in which a pop is on its way to
+the writer, and they pick the same stamp whenever a copy loads. The merge
+never selects a lane while its pop is in flight, because the loop takes
+two cycles, so a copy then loads only from a refill, a header or a marker.
+Its count is then one less than the writer's, and both are below three. In
+the cycle of a select no pop is in flight and the counts are equal. The
+ordering model checks this in every cycle in which a copy loads.
+
+The port's entry, a header or a marker, may reach the queue and the copies
+only while no committed header of the lane waits in the buffer and no
+refill read is in flight. Otherwise a committed header is written to the
+buffer only and comes back through the refill like the ones before it, and
+a marker moves nothing. Without this rule the port's stamp could overtake a
+waiting header. Take a lane with eight queued headers and a ninth, R9,
+committed while the queue was full. The merge reads the lane's two-word
+records back to back, so the lane's read port is busy in every cycle and
+no refill runs. At count 2 the merge selects R7 in the cycle in which
+header H10 arrives, and ``next`` would take H10's stamp. Two cycles later
+``head`` holds H10's stamp, past R9's, and a record of another lane that is
+younger than R9 could leave first. With the rule, the port and a refill
+never compete for the one stamp, and a lane's records enter the queue in
+the order in which they were committed.
 
 The merge issues a read only while the output FIFO's registered free count
 covers every word in flight plus one. Up to four words are between the read
@@ -388,7 +414,9 @@ writer. The west end gives up about 980 flops to the lanes: the held
 settings words (192), the lanes' status snapshots (256) and both sides of
 the core status snapshot (528).
 
-The interface specification sees the change as follows.
+The interface specification and the partition see the changes of this
+plan (the settings and status buses, the read and header paths and the
+time base's copy registers) as follows.
 
 ============================================ ================================================
 Item                                         After this change
@@ -397,7 +425,15 @@ register map, fields and reset values        unchanged
 APB access latency                           unchanged, one wait state for every register
 values read from LANE_STATUS_i,              unchanged, from the same handshakes on the
 LANE_DROPS_i and STALL                       same clocks, the core snapshot taken whole
-partition ports, their clocks and budgets    unchanged
+partition ports and their clocks             unchanged
+partition's record port budget               output 450 ps (was 300 ps), since the port
+(``rec_*``)                                  also feeds the merge's copies through the
+                                             writer's stamp select (see Port budgets)
+other partition budgets                      unchanged
+record stamps (time base's copy registers)   one count smaller than before for the same
+                                             dword arrival, because the time at the
+                                             partition pins trails the time base by two
+                                             core cycles instead of one
 write to a lane's settings, channel idle     ``cfg_toggle`` flips 2 to 9 APB cycles after
                                              the access cycle, against 1 before
 write during a transfer                      sent in the lane's first turn after the
@@ -612,7 +648,7 @@ basis. The SRAM figures are therefore estimates too.
 Cycle Work                                     Place       Gates  Longest   Slack
                                                                   wire      (ps)
 ===== ======================================== =========== ====== ========= =======
-1     header from the port flops to the SRAM   lane        3      370 um    396
+1     header from the port flops to the SRAM   lane        3      370 um    376
       write pins and the header queue, bound   group,
       stamp to the merge's copies              centre
 2     modular compare of all 28 lane pairs     centre      10     local     213
@@ -626,13 +662,18 @@ Cycle Work                                     Place       Gates  Longest   Slac
 6     SRAM read of lanes 2 to 5, joins and     strip,      4      335 um    267
       the pair stage's word along the strip,   centre
       half select, FIFO write
-7     FIFO head register on the capture port   centre      0      local     368
+7     port register through the 2:1 port       centre      1      local     258
+      multiplexer onto the capture port
 8     spare
 ===== ======================================== =========== ====== ========= =======
 
 Cycle 1 has one gate more than before, the writer's select of the bound
 stamp, and its longest wire is lane 0's stamp, whose pins lie at the west
-end of its partition's north edge, 370 um from the merge. In cycle 4 the
+end of its partition's north edge, 370 um from the merge. In the top the
+stamp takes three gates (165 ps), 370 um of wire (222 ps) and the copy's
+setup (30 ps), 417 ps in all. With the partition's expected 120 ps from
+its port flop to its pin, that leaves 376 ps. The record port's output
+budget (see Port budgets) is derived from this path. In cycle 4 the
 grant reaches lane 0's read port, 350 um from the merge, since lane 0's
 group now stands over its partition's centre. In cycle 5 the pair stage's
 path is the SRAM's 240 ps, a lane pitch of wire from lane 0's slice to lane
@@ -644,13 +685,22 @@ far side of the FIFO is 335 um, which leaves 362 ps. From lane 2's first
 SRAM it is 260 um, but the path starts with the SRAM's 240 ps and leaves 267
 ps, the figure in the table.
 
-In cycle 6 the word goes straight into the FIFO's head register when the
-FIFO is empty, and that register is the port flop. In cycle 7 the slack is
-what remains after the 425 ps output budget. The compare in cycle 2 is the
+In cycle 6 the word goes straight into a free port register of the FIFO
+when the FIFO is empty. In cycle 7 one of the two port registers drives the
+capture port through a 2:1 multiplexer, whose select comes from eight
+copies of the port pointer, one for each 32 data bits. The path is the
+pointer copy (100 ps), one buffer stage for its 32 loads (55 ps), the
+multiplexer (55 ps), 20 ps of local wire and the 425 ps output budget, 655
+ps in all, which leaves 258 ps. A single pointer with 258 loads would need
+two buffer stages and leave 203 ps. The compare in cycle 2 is the
 tightest stage, and it has no long wire. The record still reaches the
 capture port in cycle 7, as before. The time base's copy register at each
-partition delays every lane's time by one core cycle alike, which moves no
-record's order and is not part of this count.
+partition delays every lane's time by one core cycle alike. That moves no
+record's order and is not part of this count, but every stamp is one count
+smaller than before for the same dword arrival, and the stamps are data on
+the capture port. The interface specification (section Records) defines
+the time at the pins as the time base's count two cycles late, and the
+testbench's reference model follows it.
 
 Where a stage cannot make its cycle with its wire, we schedule clock
 latency rather than add a cycle. The candidates are the SRAM read clocks
@@ -667,8 +717,15 @@ Port budgets
 Port budgets count from the mean clock arrival at the port registers. Every
 tile input and output has a flop at the port except ``cap_tready``, which
 reaches only the D pins of the output FIFO's port pointer, valid flags and
-free count, so its budget never reaches the merge or a clock gate. The tile's budgets are given in the integration notes (section Ports).
-The partition's budgets follow from them and from the top's wire.
+free count, so its budget never reaches the merge or a clock gate. The
+capture outputs (``cap_tdata``, ``cap_tlast``, ``cap_tuser`` and
+``cap_tvalid``) are the exception on the output side. Each of them comes
+from one of the FIFO's two port registers through a 2:1 multiplexer
+selected by a copy of the port pointer, so the port check sees two
+registers behind each of these pins, and the pointer copies count as port
+registers too. The tile's budgets are given in the integration notes
+(section Ports). The partition's budgets follow from them and from the
+top's wire.
 
 ===================================== ============ =================================== ===================
 Partition port                        Clock        Top's share                         Partition budget
@@ -676,8 +733,8 @@ Partition port                        Clock        Top's share                  
 ``lane_rx_data``, ``lane_rx_rate``    lane_rclk    30 ps through the port strip        input 650 ps
 ``time_gray[47:0]``                   crossing     arrivals at the partition pins      0 to 150 ps from
                                                    within 250 ps                       pin to first stage
-``rec_valid``, ``rec_kind``,          core_clk     300 ps to the SRAM pins and the     output 300 ps
-``rec_data``, ``rec_lane_reset``                   writer                              (hold 0)
+``rec_valid``, ``rec_kind``,          core_clk     450 ps to the SRAM pins, the writer  output 450 ps
+``rec_data``, ``rec_lane_reset``                   and the merge's bound copies        (hold 0)
 ``cfg_data``, ``cfg_toggle``,         crossing     1,100 ps from the APB-side flops    600 ps
 ``status_ack``
 ``status_data``, ``status_toggle``,   crossing     4,300 ps to the APB-side flops      600 ps
@@ -715,17 +772,22 @@ short wire from each copy. The copy adds one core cycle, the same for every
 lane, so the time at every partition's pins trails the count in the time
 base by two cycles (the Gray register and the copy).
 
-The record port drives the SRAM write pins and the writer in the lane column
-above. The output budget is the time that the top needs from the partition
-pin to the SRAM: up to 80 um of wire (60 ps), two gates of write control
-that set the enable and choose between the header slot and the write pointer
-(110 ps), the SRAM's setup (55 ps) and the 40 ps early write clock. That is
-265 ps, and we round it up to 300 ps for the few hold buffers that remain.
-The partition then has 941 - 28 - 300 = 613 ps for its port flop's
-clock-to-output and the wire to its pin, of which it needs about 120. The
-top adds any hold delay on these paths, so the partition's hold budget is
-0. A budget of wire and setup alone (about 120 ps) would leave the top no
-time for the write control.
+The record port drives the SRAM write pins, the writer in the lane group
+above and, through the writer's stamp select, the merge's bound copies at
+the centre. The output budget is the time that the top needs from the
+partition pin on the longer of two paths. To the SRAM it is up to 80 um of
+wire (60 ps), two gates of write control that set the enable and choose
+between the header slot and the write pointer (110 ps), the SRAM's setup
+(55 ps) and the 40 ps early write clock, 265 ps in all. To the copies it is
+the writer's stamp select and the copy's load multiplexer (three gates, 165
+ps), 370 um of wire from lane 0 (222 ps) and the copy's setup (30 ps), 417
+ps in all. We set the budget at 450 ps, which covers the stamp path and the
+few hold buffers that remain. The partition then has 941 - 28 - 450 = 463
+ps for its port flop's clock-to-output and the wire to its pin, of which it
+needs about 120. The top adds any hold delay on these paths, so the
+partition's hold budget is 0. The earlier budget of 300 ps covered only the
+SRAM path, and a partition that used all of its 613 ps would have left the
+stamp path 117 ps short.
 
 A held word with a toggle needs its data settled within one period of the
 destination clock after it was launched, because the toggle takes at least
@@ -856,13 +918,26 @@ most 105,800 um2, for partitions of 94.99 x 91.78 um at their own 58%. At
 rounds up to 3.24 um, so the partitions stand from y = 4.32 to 96.10 um.
 Above the 1 um channel the north strip has 38.98 um of rows (97.10 to
 136.08 um). The SRAMs stand in the middle of it, from 99.63 to 133.23 um,
-which leaves 2.53 um of rows below them and 2.85 um above. The read and
-header paths of this plan change the top's cells by about -90 um2 and the
-time base's copy registers by about +140 um2. The settings and status
-buses add 35 flops (the offer register and a reset flop in each held part)
-and about 290 other cells net, mostly the return bus's cells, about +40 um2.
-All three are within the rounding of the last row, so the outline and the
-area table stand.
+which leaves 2.53 um of rows below them and 2.85 um above.
+
+The top's own area at this outline is its core (768.04 x 135.0 um) less
+the eight partitions (94.99 x 91.78 um each), 33,940 um2. Before the
+changes of this plan its cells and SRAMs came to about 18,019 um2, 53.1%
+of that area. The read and header paths change the top's cells by about
+-90 um2, the time base's copy registers by about +140 um2, and the settings
+and status buses, with 35 flops (the offer register and a reset flop in
+each held part) and about 290 other cells net, mostly the return bus's
+cells, by about +40 um2. That gives about 18,109 um2, or 53.4%, against the
+specification's 52%. The outline cannot take it, because one more row gives
+a die of 770.2 x 137.43 um (105,848 um2), over the die-area goal. The first
+placement of the top at this outline replaces the estimate (see
+Estimates). If it confirms more than 52%, the top's own cells must come
+down by the excess, about 460 um2 at this estimate, before the outline or
+the partitions change. The first places to take it from are the
+placement's repair growth and the hold buffers, which the early SRAM write
+clocks are meant to keep low. Whatever remains is listed as a miss of the
+utilization target with its figure. Neither the die-area goal nor the
+partitions' own 58% gives way.
 
 The eight partitions stand in a row above the 3 um port strip, all in R0.
 Each takes its PHY pins and ``lane_rclk`` on its south edge, in bit order
@@ -945,7 +1020,7 @@ Layer and region    Taken out                                    Tracks    Heigh
                                                                  per um    (um)
 =================== ============================================ ========= ========= ========
 M2, strip rows      the rail on one of the 7 tracks of a row     22.2      5.38      120
-M4, strip rows      the M4 landings of the rail vias under       13.9      5.38      75
+M4, strip rows      the M4 landings of the rail vias under       13.3      5.38      72
                     every M5 strap, about 2 of 5.6 tracks a row
 M6, strip rows      6 tracks under each M8 strap (4-row stacks   13.4      5.38      72
                     from the M5 straps), 12 of 94 per 6 um
@@ -954,13 +1029,15 @@ M6, over the SRAMs  11 tracks under each M8 strap (8-row stacks  11.9      33.6 
 M2, M4 over SRAMs   the SRAM's obstruction on M1 to M4           0         33.6      0
 M6, over the        6 tracks under each M8 strap (4-row stacks   13.6      91.78     1,248
 partitions          on the partitions' M5 pins)
-all                                                                                  1,915
+all                                                                                  1,912
 =================== ============================================ ========= ========= ========
 
 The rates are counted on the floorplan of ``route_06_tile``, whose grid
 and SRAM abstract are the ones above, and agree with the pitches within 2%.
-At the centre no SRAM lies within 48 um, so M2, M4 and M6 have their row
-rates over the whole 38.98 um, and the line has 3,178 tracks.
+M4 takes its rate from the pitch rule (3.6 free tracks in a row of 0.27
+um), which is 4% below the count. At the centre no SRAM lies within 48 um,
+so M2, M4 and M6 have their row rates over the whole 38.98 um, and the line
+has 3,153 tracks.
 
 The nets are counted by group, for the lanes on either side of the line.
 
@@ -986,7 +1063,13 @@ settings, status     along the whole strip: the offered settings word and its la
 scan, reset          8 scan ports per partition beyond the line, 16 crossings of the
                      top's chains (one a band of ten rows), and 6 others (``scan_en``,
                      ``test_mode``, ``core_rst_n``, the core reset, the core clock trunk
-                     and the partitions' scan clock)
+                     and the partitions' scan clock). West of the centre also the feed
+                     from the tile's ``scan_clk`` pin at the north centre to the APB
+                     clock mux at the west end (1)
+group over the line  at the 2|3 (4|5) boundary, lane 3's (4's) west pair of SRAMs takes
+                     its write and read addresses and enables (16) and the read flag of
+                     its joins (1) over the line, and returns the stamp and length of a
+                     refilled header to the writer (53)
 ==================== ======================================================================
 
 The core's settings stand at the west end, so only their enables and stall
@@ -995,20 +1078,30 @@ A lane's own settings and status nets stay within its pitch, except that
 lanes 3 and 4 may bring their writers' counts over the boundary that their
 groups reach across.
 
-========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
-Cut        x (um)  Word  Tags Stamps Controls Gray  Settings, Scan,  Total  Share
-                                                    status    reset
-========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
-0|1        97.1    256   0    48     16       48    87        78     533    28%
-1|2        193.1   256   0    96     30       48    85        70     585    31%
-2|3        289.1   384   0    144    44       48    116       62     798    42%
-centre     385.1   256   6    192    58       48    81        54     695    22%
-4|5        481.1   384   0    144    44       48    112       46     778    41%
-5|6        577.1   256   0    96     30       48    77        38     545    28%
-6|7        673.1   256   0    48     16       48    75        30     473    25%
-========== ======= ===== ==== ====== ======== ===== ========= ====== ====== =======
+Lane 3's writer and read port stand in the logic column of its east pair
+of SRAMs (slices 2 and 3), over its own partition, and lane 4's mirror
+them. The record port then rises straight to the writer, and its stamp
+and controls run to the merge without crossing the 2|3 line. What crosses
+the line is the west pair's share: 128 record-port bits, the write and
+read addresses and enables, the joins' read flag and the refill's header
+fields, which lie in slice 0. With the writer in the west column instead,
+its stamp and controls (62) and the east pair's addresses and enables (16)
+would cross, 8 nets more.
 
-The share is of 1,915 tracks at a lane boundary and 3,178 at the centre.
+========== ======= ===== ==== ====== ======== ===== ========= ====== ===== ====== =======
+Cut        x (um)  Word  Tags Stamps Controls Gray  Settings, Scan,  Group Total  Share
+                                                    status    reset  over
+========== ======= ===== ==== ====== ======== ===== ========= ====== ===== ====== =======
+0|1        97.1    256   0    48     16       48    87        79     0     534    28%
+1|2        193.1   256   0    96     30       48    85        71     0     586    31%
+2|3        289.1   384   0    144    44       48    116       63     70    869    45%
+centre     385.1   256   6    192    58       48    81        55     0     696    22%
+4|5        481.1   384   0    144    44       48    112       46     70    848    44%
+5|6        577.1   256   0    96     30       48    77        38     0     545    29%
+6|7        673.1   256   0    48     16       48    75        30     0     473    25%
+========== ======= ===== ==== ====== ======== ===== ========= ====== ===== ====== =======
+
+The share is of 1,912 tracks at a lane boundary and 3,153 at the centre.
 The present read and header paths in this floorplan would give 1,695 nets
 (88%) at the 2|3 boundary, of which the read and header paths take 1,100:
 the pair register of lanes 0 and 1 (256), the three half-words of lanes 2
@@ -1029,20 +1122,42 @@ used only 48 tracks of M6 over the partitions at that line, so the floorplan
 must steer the long nets there.
 
 Every line is now under the 50% target. The 2|3 boundary is the worst at
-798 nets (42%), and the 4|5 boundary follows at 41%. The read and header
-paths with the Gray bus take at most 32% of any line (620 nets at the 2|3
+869 nets (45%), and the 4|5 boundary follows at 44%. The read and header
+paths with the Gray bus take at most 36% of any line (690 nets at the 2|3
 boundary). The settings and status nets, which took up to 677 nets in
 their former form (one channel per lane from the west end, at the 0|1
 boundary), take at most 116.
 
-The layers are shared as follows, by net name through the router's layer
-settings. Slices 0 and 1 of the read bus and the controls run on M6 in the
-strip (172 tracks at the 2|3 boundary, 36% of 472). Slices 2 and 3, the
-record-port bits that reach over a boundary, the stamps and the Gray bus run
-on M6 over the partitions (448, 36% of 1,248), with their repeaters in the
-rows just above the partitions. The settings and status buses and lane 3's
-counts join them there (549, 44% of 1,248). The core's settings and the
-scan and reset nets take M2 and M4 in the strip rows (77, 39% of 195).
+The layers are shared by net name through the router's layer settings.
+Slices 0 and 1 of the read bus, the tags, the controls, the core's
+settings and the addresses, enables and read flag of lane 3's (4's) west
+pair run on M6 in the strip. Slices 2 and 3, the record-port bits that
+reach over a boundary, the stamps, the Gray bus, the settings and status
+buses, lane 3's (4's) counts and the refill's header fields run on M6 over
+the partitions, with their repeaters in the rows just above the
+partitions. Only the scan and reset nets take M2 and M4 in the strip rows,
+because those layers are the first that the SRAM edges and the cells'
+pins block. The core's settings moved from M2 and M4 to M6 in the strip,
+where at the 0|1 boundary they would otherwise have brought M2 and M4 to
+98 of 192 tracks, over half.
+
+========== =============== =============== ==================
+Cut        M2 and M4,      M6, strip       M6, over the
+           strip rows      (of 472)        partitions
+           (of 192)                        (of 1,248)
+========== =============== =============== ==================
+0|1        79 (41%)        163 (35%)       292 (23%)
+1|2        71 (37%)        175 (37%)       340 (27%)
+2|3        63 (33%)        204 (43%)       602 (48%)
+centre     55 (4%)         205 (39%)       436 (35%)
+4|5        46 (24%)        200 (42%)       602 (48%)
+5|6        38 (20%)        167 (35%)       340 (27%)
+6|7        30 (16%)        151 (32%)       292 (23%)
+========== =============== =============== ==================
+
+At the centre the strip has 1,383 tracks on M2 and M4 and 522 on M6. The
+fullest layer is M6 over the partitions at the 2|3 and 4|5 boundaries,
+with 22 tracks to spare below half.
 
 Clock trees
 -----------
@@ -1149,6 +1264,8 @@ cells, flops and area of each level                  first synthesis of each lev
 outline, partition size, strip height                first placement of the lane and the top
 stage slack, wire delay, scheduled offsets           first placement, then the clock tree
 cut counts and track supply of the strip             first global route of the tile at 52%
+top's utilization at the locked outline (53.4%)      first placement of the top at the locked
+                                                     outline
 SRAM clock-to-output and setup                       none, as the SRAM has only a typical view
 hold-buffer area                                     first hold repair of each level
 insertion and skew                                   first clock tree of each level
