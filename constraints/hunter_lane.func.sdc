@@ -32,13 +32,14 @@ set_input_delay {*}[at_mean_arrival lane_rclk] -max 650 $phy_inputs
 set_input_delay {*}[at_mean_arrival lane_rclk] -min 0 $phy_inputs
 
 # Record port
-# The port flops drive the SRAM write pins in the top directly. The top keeps
-# 300 ps: 55 ps for the SRAM setup (50 ps in its typical-only view, plus the
-# 10% derate), 60 ps for up to 100 um of wire with one repeater, 110 ps for
-# the writer's header-field mux and write-enable gates, and 75 ps of margin
-# for the top's clock skew to the SRAMs.
+# The port flops drive the SRAM write pins in the top directly, and through
+# the writer's stamp select the merge's bound copies at the centre. The top
+# keeps 450 ps for the longer of the two. The stamp path takes three gates
+# (165 ps), 370 um of wire from lane 0 to the centre (222 ps) and the copy's
+# setup (30 ps), 417 ps. The SRAM path takes 265 ps (wire, the writer's two
+# gates of write control, the SRAM's setup and its 40 ps early write clock).
 set record_outputs [get_ports {rec_valid rec_kind[*] rec_data[*] rec_lane_reset}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 300 $record_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 450 $record_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $record_outputs
 
 # Time base

@@ -35,7 +35,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[timing.port]]
 name = "rec_*"
 modes = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_*"
