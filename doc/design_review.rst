@@ -3,8 +3,11 @@ Hunter-CAP design review
 
 The plan was reviewed twice before design work, each time by working
 concrete cases through it and recomputing its budgets. The first review
-raised R1 to R10 and the review of the revised plan raised S1 to S6. Every
-finding but R10 held, and the plan was changed as shown. A finding is
+raised R1 to R10 and the review of the revised plan raised S1 to S6. After
+the RTL freeze the plan's change to the read and header paths, the settings
+and status buses, the capture output and the time base's copies was
+reviewed in the same way and raised F1 to F8. Every finding but R10 held,
+and the plan was changed as shown. A finding is
 critical when records can be lost, duplicated or reordered or the capture
 stream can stop, major when a stated case gives a wrong result or a target
 is missed, and minor otherwise. The last column names the runs of the tile
@@ -182,3 +185,94 @@ testbench, as its test plan lists them, or the run records in runs/.
        its write side is empty. A lane whose clock has stopped keeps the
        FIFO's core side in reset.
      - reset_core, ordering model
+   * - F1
+     - Lane 2 has eight queued headers and a ninth record, R9, committed
+       while the queue was full. The merge reads lane 2's two-word records
+       back to back, so the delayed read port is never free for a refill.
+       At count 2 the merge selects R7 as header H10 arrives, ``next`` takes
+       H10's stamp, and two cycles later lane 2's bound is past R9. A
+       younger record of another lane leaves first, and R9 leaves out of
+       order or is never refilled.
+     - critical
+     - The port's header or marker reaches the queue and the bound copies
+       only while no committed header waits in the buffer and no refill is
+       in flight. Otherwise the header goes to the buffer only and comes
+       back by the refill, so the port and a refill never compete for the
+       one bound stamp.
+     - read_refill, ordering model (``PORT_AFTER_REFILL``)
+   * - F2
+     - The record port's output budget of 300 ps covered only the SRAM
+       write path (265 ps). Through the writer's stamp select the same
+       pins reach the merge's copies in 417 ps, so a partition that used
+       its 613 ps left the path 117 ps short.
+     - major
+     - The budget follows from the longer path and is 450 ps, which leaves
+       the partition 463 ps of which it needs about 120. The partition's
+       constraints and sign-off configuration carry it, and the plan's
+       budget and impact tables list it.
+     - partition sign-off (port budget check), flat timing of the tile
+   * - F3
+     - Two port registers that take turns on the capture port need a 2:1
+       multiplexer on every output bit, selected by the port pointer. Cycle
+       7 then has a gate and a select tree, not a bare flop, and the plan's
+       statement that every output has a flop at the port was wrong.
+     - minor
+     - Cycle 7 shows the multiplexer and its select from eight copies of
+       the pointer (258 ps of slack), and the statement about port flops
+       names the capture outputs as the exception.
+     - tile sign-off (port budgets and port register skew), flat timing
+   * - F4
+     - A writer that subtracts the pop in flight from its count must use
+       the grant as it arrives from the centre. That path (727 ps) is
+       tighter than the compare and is in no latency table.
+     - minor
+     - The writer picks the stamp with its own registered count. Only the
+       merge subtracts the pop in flight. Both pick the same stamp in every
+       cycle in which a copy loads, since a lane is never selected while
+       its pop is in flight.
+     - ordering model (assertion in every cycle in which a copy loads)
+   * - F5
+     - At the 0|1 boundary the core's settings and the scan and reset nets
+       took 97 of the 195 tracks of M2 and M4, and the scan clock's feed
+       from the centre to the APB clock mux was not counted, which gave
+       50.3%. The M4 rate was also 4% over the pitch rule.
+     - minor
+     - The core's settings run on M6 in the strip, the scan clock's feed is
+       counted west of the centre, M4 takes 13.3 tracks a um, and the plan
+       gives the split by layer at every line (at most 41% on M2 and M4).
+     - first global route of the tile at the locked outline, not yet run
+   * - F6
+     - Lane 3's group reaches over the 2|3 boundary. Besides its 128
+       record-port bits, the nets to its west pair of SRAMs and, with the
+       writer placed west of the line, its stamp and controls cross the
+       line and were not counted.
+     - minor
+     - Lane 3's writer and read port stand over its own partition, and the
+       70 nets of its west pair that cross the line are counted. The 2|3
+       boundary rises to 869 nets (45%), and M6 over the partitions to 48%.
+       Lane 4 mirrors lane 3.
+     - first global route of the tile at the locked outline, not yet run
+   * - F7
+     - The change adds about 90 um2 to the top, which the plan put within
+       the rounding of the last row. The die cannot take another row
+       within its area goal, and the top was already at 53.1% of its area,
+       rising to 53.4%, against 52%.
+     - minor
+     - The plan gives the top's utilization and its basis, lists it as an
+       estimate for the first placement of the top at the locked outline,
+       and states that the top's cells must come down if that placement
+       confirms more than 52%.
+     - first placement and global route of the tile at the locked outline,
+       not yet run
+   * - F8
+     - With the copy register at each partition, the time at the pins
+       trails the time base by two core cycles instead of one, so every
+       stamp on the capture port is one count smaller than before. The plan
+       called the shift invisible, and its impact table had no row for it.
+     - minor
+     - The impact table has a row for the stamps. The interface
+       specification (section Records) already defines the time at the
+       pins as the count two cycles late, and the reference model follows
+       it.
+     - every testbench run (stamps compared word for word), time base
+       check at the partition pins
