@@ -120,8 +120,7 @@ module hunter_tile (
   logic [3:0]   queue_count [8];
   logic [7:0]   marker_valid;
   logic [7:0]   stamp_load;
-  logic [47:0]  update_stamp [8];
-  logic [47:0]  third_stamp [8];
+  logic [47:0]  bound_stamp [8];
   logic [7:0]   refill_waiting;
   logic [7:0]   stalled;
   logic [15:0]  lost_count [8];
@@ -513,8 +512,7 @@ module hunter_tile (
       .queue_count       (queue_count[lane]),
       .marker_valid      (marker_valid[lane]),
       .stamp_load        (stamp_load[lane]),
-      .update_stamp      (update_stamp[lane]),
-      .third_stamp       (third_stamp[lane]),
+      .bound_stamp       (bound_stamp[lane]),
       .refill_waiting    (refill_waiting[lane]),
       .stalled           (stalled[lane]),
       .lost_count        (lost_count[lane]),
@@ -542,8 +540,7 @@ module hunter_tile (
     .queue_count     (queue_count),
     .marker_valid    (marker_valid),
     .stamp_load      (stamp_load),
-    .update_stamp    (update_stamp),
-    .third_stamp     (third_stamp),
+    .bound_stamp     (bound_stamp),
     .refill_waiting  (refill_waiting),
     .head_length     (head_length),
     .words_in_ram    (words_in_ram),

@@ -16,8 +16,7 @@ module merge (
   input  logic [3:0]  queue_count [8],
   input  logic [7:0]  marker_valid,
   input  logic [7:0]  stamp_load,
-  input  logic [47:0] update_stamp [8],
-  input  logic [47:0] third_stamp [8],
+  input  logic [47:0] bound_stamp [8],
   input  logic [7:0]  refill_waiting,
   input  logic [4:0]  head_length [8],
 
@@ -142,16 +141,17 @@ module merge (
     logic [47:0] head;
     logic [47:0] next;
 
-    // The data selects follow from the queue count alone, so the pop and the
+    // The data select follows from the queue count alone, so the pop and the
     // stamp load reach only the clock gates. With two or more queued headers
-    // a gate can only open for a shift, with fewer only for a load, or for
-    // the writer's bound when the last header leaves.
+    // the head gate can only open for a shift, with fewer only for a load,
+    // or for the writer's bound when the last header leaves. The next copy
+    // always takes the lane's bound stamp.
     always_ff @(posedge head_clock[lane]) begin
-      head <= (count[lane] >= 4'd2) ? next : update_stamp[lane];
+      head <= (count[lane] >= 4'd2) ? next : bound_stamp[lane];
     end
 
     always_ff @(posedge next_clock[lane]) begin
-      next <= (count[lane] >= 4'd3) ? third_stamp[lane] : update_stamp[lane];
+      next <= bound_stamp[lane];
     end
 
     assign head_stamp[lane] = head;

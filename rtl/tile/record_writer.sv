@@ -4,8 +4,9 @@
 // record that is lost or filtered sends the write pointer back to the commit
 // pointer. The eight oldest committed headers are queued here, with the
 // stamps of the first two in the merge, and later ones are read back from
-// the buffer in cycles the merge leaves free. The merge's pop arrives from a
-// register, a cycle after its select.
+// the buffer in cycles in which the merge leaves the lane's read port free.
+// The merge's pop arrives from a register, a cycle after its select, and the
+// writer sends the merge one bound stamp, picked by its own queue count.
 module record_writer #(
   parameter int LANE = 0
 ) (
@@ -38,8 +39,7 @@ module record_writer #(
   output logic [3:0]   queue_count,
   output logic         marker_valid,
   output logic         stamp_load,
-  output logic [47:0]  update_stamp,
-  output logic [47:0]  third_stamp,
+  output logic [47:0]  bound_stamp,
   output logic         refill_waiting,
 
   output logic         stalled,
@@ -104,6 +104,7 @@ module record_writer #(
   logic [6:0]  entry_start [8];
   logic [4:0]  entry_length [8];
   logic [47:0] entry_stamp [8];
+  logic [47:0] update_stamp;
 
   // Local reset and settings
   // The synchronizer's reset and the core settings come from the centre. A
@@ -309,9 +310,11 @@ module record_writer #(
   end
 
   // Header queue and refill
-  // A committed header goes straight into the queue only when no older
-  // committed header waits in the buffer. Otherwise it is counted, and the
-  // refill reads the headers back in order, one at a time.
+  // A committed header goes straight into the queue, and its stamp or a
+  // marker's to the merge, only when no older committed header waits in the
+  // buffer and no refill is in flight. Otherwise it is counted, and the
+  // refill reads the headers back in order, one at a time. The port's
+  // stamp and a refill's then never meet at the bound stamp.
   // The room checks use the count before a pop that arrives in the same
   // cycle, since the pop comes from the centre and the stamp load goes back
   // there. A header that finds the queue full in that cycle goes to the
@@ -335,12 +338,16 @@ module record_writer #(
                     | (header_taken & ~aborted & ~pending_any & (queue_count != 4'd8))
                     | (marker_taken & (queue_count == 4'd0) & ~pending_any);
 
-  // Stamp for the merge's copies
-  // Without a stamp load it is the stamp of any header or marker on the port,
-  // else the last marker's time. Every one of them is a lower bound for the
-  // lane's later records, which is all that the merge needs when its last
-  // queued header leaves, and the merge then selects its copy's input by the
-  // queue count alone.
+  // Bound stamp for the merge's copies
+  // With three or more queued headers the merge can only load its next copy
+  // on a select, and it takes the third queued stamp. Otherwise it is the
+  // refill's stamp, the stamp of any header or marker on the port, or the
+  // last marker's time. Each is a lower bound for the lane's later records,
+  // which is all that the merge needs when its last queued header leaves.
+  // The count is the writer's own register. The merge never selects this
+  // lane while its pop is in flight, and with fewer than three queued a copy
+  // loads only from a refill, a header or a marker, so this count and the
+  // merge's count less the pop pick the same stamp whenever a copy loads.
   assign port_stamp = rec_valid & (rec_kind != KIND_DATA);
 
   always_comb begin
@@ -352,6 +359,8 @@ module record_writer #(
       update_stamp = marker_time;
     end
   end
+
+  assign bound_stamp = (queue_count >= 4'd3) ? entry_stamp[2] : update_stamp;
 
   always_ff @(posedge clk) begin
     if (local_reset) begin
@@ -451,7 +460,6 @@ module record_writer #(
 
   assign head_start = entry_start[0];
   assign head_length = entry_length[0];
-  assign third_stamp = entry_stamp[2];
   assign refill_waiting = pending_any;
 
 endmodule
