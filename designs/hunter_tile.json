@@ -6,6 +6,7 @@
     "rtl/common/sync_cell.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/word_join.sv",
     "rtl/common/clock_mux.sv",
     "rtl/lane/lane_input.sv",
     "rtl/lane/lane_settings.sv",
@@ -38,6 +39,8 @@
     "rtl/tile/apb_regs.sv",
     "rtl/tile/record_writer.sv",
     "rtl/tile/merge.sv",
+    "rtl/tile/read_port.sv",
+    "rtl/tile/read_pair.sv",
     "rtl/tile/read_path.sv",
     "rtl/tile/capture_output.sv",
     "rtl/tile/hunter_tile.sv"

@@ -1,3 +1,4 @@
+rtl/common/word_join.sv
 rtl/tile/fakeregfile_128x64_model.sv
 rtl/tile/record_ram.sv
 rtl/tile/time_base.sv
@@ -9,6 +10,8 @@ rtl/tile/snapshot_source.sv
 rtl/tile/apb_regs.sv
 rtl/tile/record_writer.sv
 rtl/tile/merge.sv
+rtl/tile/read_port.sv
+rtl/tile/read_pair.sv
 rtl/tile/read_path.sv
 rtl/tile/capture_output.sv
 rtl/tile/hunter_tile.sv

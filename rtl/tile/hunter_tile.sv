@@ -131,6 +131,8 @@ module hunter_tile (
   logic         grant_last;
   logic         granting;
   logic [2:0]   grant_lane;
+  logic [7:0]   port_read;
+  logic [7:0]   port_last;
   logic         words_in_ram;
   logic         words_in_side;
   logic [3:0]   free_count;
@@ -502,8 +504,8 @@ module hunter_tile (
       .ram_write_address (ram_write_address[lane]),
       .ram_write_data    (ram_write_data[lane]),
       .pop               (pop[lane]),
-      .grant             (grant_lanes[lane]),
-      .grant_last        (grant_last),
+      .port_read         (port_read[lane]),
+      .port_last         (port_last[lane]),
       .refill_read       (refill_read[lane]),
       .refill_address    (refill_address[lane]),
       .refill_data       (ram_data[lane][127:0]),
@@ -567,6 +569,8 @@ module hunter_tile (
     .grant_lane      (grant_lane),
     .words_in_ram    (words_in_ram),
     .words_in_side   (words_in_side),
+    .port_read       (port_read),
+    .port_last       (port_last),
     .refill_read     (refill_read),
     .refill_address  (refill_address),
     .ram_read_low    (ram_read_low),

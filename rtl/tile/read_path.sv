@@ -1,11 +1,11 @@
 // Buffer read path from the merge's grants to the capture FIFO.
-// Each lane's read address flops sit beside its SRAMs. The header grant, which
-// comes with the registered pop, reads at the head entry's start straight from
-// the header queue, and the flops then step once per granted word. Cycles
-// without a grant are left to the writer's header refill. A granted word is
-// read at the end of the grant's cycle, lands in the side register of its
-// lane pair in the next, and reaches the FIFO through a 4:1 multiplexer in the
-// one after.
+// Each lane's read port sits beside its SRAMs and steps its address once per
+// granted word, starting from the head entry's start at the pop. Lanes 0, 1,
+// 6 and 7 read in the grant's cycle into a pair stage at the outer end of
+// their half, while lanes 2 to 5 pass the grant through a delay register,
+// read a cycle later and put their word on the passing bus through AO22
+// joins. Either way a word reaches the FIFO two cycles after its grant, so
+// each half of the strip carries a single 256-bit bus.
 module read_path (
   input  logic         clk,
   input  logic         rst,
@@ -21,6 +21,8 @@ module read_path (
   output logic         words_in_ram,
   output logic         words_in_side,
 
+  output logic [7:0]   port_read,
+  output logic [7:0]   port_last,
   input  logic [7:0]   refill_read,
   input  logic [6:0]   refill_address [8],
 
@@ -36,63 +38,45 @@ module read_path (
   output logic [2:0]   write_lane
 );
 
-  logic [6:0]   read_address [8];
-  logic [7:0]   ram_lanes;
-  logic [3:0]   pair_upper;
+  logic [1:0]   pair_full;
   logic         ram_valid;
   logic [2:0]   ram_lane;
   logic         ram_header;
   logic         ram_last;
-  logic [3:0]   pair_clock;
-  logic [255:0] pair_data [4];
+  logic [255:0] west_word;
+  logic [255:0] east_word;
+  logic [255:0] bus_into [2:5];
+  logic [255:0] bus_out_of [2:5];
 
-  // Read address beside each lane's SRAMs
-  // The pop reaches a lane together with its header grant, and the writer's
-  // queue still holds that record at its head in this cycle.
-  for (genvar lane = 0; lane < 8; lane++) begin : gen_address
-    always_ff @(posedge clk) begin
-      if (pop[lane]) begin
-        read_address[lane] <= head_start[lane] + 7'd1;
-      end else if (grant_lanes[lane]) begin
-        read_address[lane] <= read_address[lane] + 7'd1;
-      end
-    end
-
-    always_comb begin
-      if (pop[lane]) begin
-        ram_address[lane] = head_start[lane];
-      end else if (grant_lanes[lane]) begin
-        ram_address[lane] = read_address[lane];
-      end else begin
-        ram_address[lane] = refill_address[lane];
-      end
-    end
+  // Read ports, those of lanes 2 to 5 a cycle late
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_port
+    read_port #(.DELAYED((lane >= 2) && (lane <= 5))) u_read_port (
+      .clk            (clk),
+      .rst            (rst),
+      .pop            (pop[lane]),
+      .head_start     (head_start[lane]),
+      .grant          (grant_lanes[lane]),
+      .grant_last     (grant_last),
+      .refill_read    (refill_read[lane]),
+      .refill_address (refill_address[lane]),
+      .port_read      (port_read[lane]),
+      .port_last      (port_last[lane]),
+      .ram_read_low   (ram_read_low[lane]),
+      .ram_read_high  (ram_read_high[lane]),
+      .ram_address    (ram_address[lane])
+    );
   end
 
-  // Refill reads need only the two low slices
-  assign ram_read_low = grant_lanes | refill_read;
-  assign ram_read_high = grant_lanes;
-
-  // Word tags beside the data
-  // The tags and pair selects come from the merge's own copies of the grant,
-  // since the grant lines run out to the lanes.
+  // Word tags at the centre
+  // The tags and the half select come from the merge's own copies of the
+  // grant, since the grant lines run out to the lanes.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ram_lanes <= '0;
       ram_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      ram_lanes <= grant_lanes;
       ram_valid <= granting;
       write_valid <= ram_valid;
-    end
-  end
-
-  // The pair multiplexers' selects have their own flops, which keeps their
-  // 256 loads off the clock gate enables.
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      pair_upper[pair] <= grant_lane[0];
     end
   end
 
@@ -108,25 +92,71 @@ module read_path (
   assign words_in_ram = ram_valid;
   assign words_in_side = write_valid;
 
-  // Lane pair side registers
-  for (genvar pair = 0; pair < 4; pair++) begin : gen_pair
-    logic [255:0] word;
+  // Pair stages at the outer ends
+  read_pair u_pair_west (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .outer_read (port_read[0]),
+    .inner_read (port_read[1]),
+    .outer_word (ram_data[0]),
+    .inner_word (ram_data[1]),
+    .full       (pair_full[0]),
+    .word       (west_word)
+  );
 
-    clock_gate u_pair_gate (
-      .clk         (clk),
-      .enable      (ram_lanes[2 * pair] | ram_lanes[2 * pair + 1]),
-      .test_enable (scan_en),
-      .gated_clk   (pair_clock[pair])
-    );
+  read_pair u_pair_east (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .outer_read (port_read[7]),
+    .inner_read (port_read[6]),
+    .outer_word (ram_data[7]),
+    .inner_word (ram_data[6]),
+    .full       (pair_full[1]),
+    .word       (east_word)
+  );
 
-    always_ff @(posedge pair_clock[pair]) begin
-      word <= pair_upper[pair] ? ram_data[2 * pair + 1] : ram_data[2 * pair];
+  // Joins of lanes 2 to 5
+  // The west bus passes lane 2 and then lane 3, the east bus lane 5 and then
+  // lane 4. Each slice has its own flops for the read flag and its inverse,
+  // which keeps the 64 AO22 loads of a slice on one flop each.
+  assign bus_into[2] = west_word;
+  assign bus_into[3] = bus_out_of[2];
+  assign bus_into[5] = east_word;
+  assign bus_into[4] = bus_out_of[5];
+
+  for (genvar lane = 2; lane <= 5; lane++) begin : gen_join
+    for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
+      logic take;
+      logic pass;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          take <= 1'b0;
+          pass <= 1'b1;
+        end else begin
+          take <= port_read[lane];
+          pass <= ~port_read[lane];
+        end
+      end
+
+      word_join u_word_join (
+        .take      (take),
+        .pass      (pass),
+        .lane_word (ram_data[lane][64 * slice +: 64]),
+        .bus_in    (bus_into[lane][64 * slice +: 64]),
+        .bus_out   (bus_out_of[lane][64 * slice +: 64])
+      );
     end
-
-    assign pair_data[pair] = word;
   end
 
-  // Multiplexer to the centre
-  assign write_data = pair_data[write_lane[2:1]];
+  // Half select at the FIFO
+  assign write_data = write_lane[2] ? bus_out_of[4] : bus_out_of[3];
+
+  // A pair stage's word and a joined word never travel in one cycle
+  one_word_on_the_buses : assert property (@(posedge clk) disable iff (rst)
+    $onehot0({$past(pair_full[0]), $past(pair_full[1]), gen_join[2].gen_slice[0].take, gen_join[3].gen_slice[0].take,
+              gen_join[4].gen_slice[0].take, gen_join[5].gen_slice[0].take}));
 
 endmodule

@@ -28,8 +28,8 @@ module record_writer #(
   output logic [255:0] ram_write_data,
 
   input  logic         pop,
-  input  logic         grant,
-  input  logic         grant_last,
+  input  logic         port_read,
+  input  logic         port_last,
   output logic         refill_read,
   output logic [6:0]   refill_address,
   input  logic [127:0] refill_data,
@@ -235,12 +235,14 @@ module record_writer #(
     end
   end
 
-  // The read pointer moves when the SRAM reads the record's last word, one
-  // cycle after its grant, so a write never meets that read.
+  // The read pointer moves at the edge at which the SRAM reads the record's
+  // last word, so a write into the freed word comes a cycle after that read.
+  // In lanes 2 to 5 the port reads a cycle after the grant, and the pointer
+  // waits for that delayed read.
   always_ff @(posedge clk) begin
     if (local_reset) begin
       read_pointer <= '0;
-    end else if (grant & grant_last) begin
+    end else if (port_read & port_last) begin
       read_pointer <= read_pointer + {3'b000, release_length} + 8'd1;
     end
   end
@@ -322,7 +324,7 @@ module record_writer #(
   assign pending_any = (pending != 7'd0) | refill_arriving;
   assign direct = commit & ~pending_any & (queue_count != 4'd8);
   assign refill_request = (pending != 7'd0) & ~refill_arriving & (queue_count != 4'd8);
-  assign refill_read = refill_request & ~grant;
+  assign refill_read = refill_request & ~port_read;
   assign push = direct | refill_arriving;
 
   // Queue entries are written for every header, and the merge's stamp copies
