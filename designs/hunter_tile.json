@@ -198,7 +198,8 @@
       "+test=overflow",
       "+test=filters",
       "+test=stall",
-      "+test=rate_change"
+      "+test=rate_change",
+      "+test=read_refill"
     ]
   },
   "spec": "doc/interface.rst",

@@ -102,6 +102,7 @@ module test_sequencer (
       "filters":     run_filters();
       "stall":       run_stall();
       "rate_change": run_rate_change();
+      "read_refill": run_read_refill();
       default: begin
         bench_report::fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -1300,6 +1301,52 @@ module test_sequencer (
       #1500;
     end
     #2000;
+    finish_run();
+  endtask
+
+  // Header refills against the merge's reads
+  task automatic run_read_refill();
+    logic [31:0] known[3];
+    for (int i = 0; i < 8; i++) begin
+      set_line(i, (i >= 2 && i <= 5) ? CODING_24G : CODING_12G, 0, (37 * i + 5) % 40);
+      sas_traffic(i, 20, 60);
+    end
+    known = '{traffic_source::ACK, traffic_source::NAK, traffic_source::RRDY};
+    bring_up(8'hFF, 8'h07, 6000.0);
+    #200;
+
+    // Lane 2 sends primitive records without a break while the port is held and released twelve times. Each
+    // hold leaves its header queue full and more records in its buffer. After each release the merge reads
+    // lane 2 back to back, which starves the refill, and new headers arrive with selects at falling queue
+    // counts while committed records are still outside the queue. Two or three idles between records keep
+    // the lane within one FIFO entry a lane clock.
+    for (int k = 0; k < 470; k++) begin
+      sources[2].push_primitive(known[k % 3], 1);
+      sources[2].push_filler(2 + k % 2);
+    end
+    for (int r = 0; r < 12; r++) begin
+      capture.mode = capture_control::HELD;
+      #(65 + (7 * r) % 25);
+      capture.mode = capture_control::READY;
+      #(125 + (5 * r) % 20);
+    end
+    drain_source(2);
+    #300;
+
+    // Lanes 2 to 5 read a cycle after their grant, and each commits more records than its queue holds
+    // behind a held port. Their refills then take the cycles between the delayed reads, while lanes 0 and 7
+    // put words on the pair stages between the joined ones.
+    capture.mode = capture_control::HELD;
+    for (int k = 0; k < 12; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        if (i == 1 || i == 6) continue;
+        sources[i].push_primitive(known[(k + i) % 3], 1);
+        sources[i].push_filler(2 + (k + i) % 2);
+      end
+    end
+    #300;
+    capture.mode = capture_control::READY;
+    #300;
     finish_run();
   endtask
 
