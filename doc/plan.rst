@@ -1241,7 +1241,10 @@ and treats an entry that a state does not expect as an error. It checks that
 no record is lost, duplicated or emitted out of order, that a record's data
 stays with its header, and that nothing deadlocks. ``make model`` runs it
 outside CI. Its findings go into this plan, and each counterexample becomes
-a testbench run.
+a testbench run. The pipeline model of the writers and the merge follows
+the read path and the bound stamp of this plan cycle by cycle, with one of
+its two lanes reading a cycle late as lanes 2 to 5 do, and a queue of three
+headers on that lane so that every row of the count table is reached.
 
 Sign-off is the ``signoff`` command with one configuration for the partition
 and one for the top. Our own scripts cover what it does not measure: a scan

@@ -1,18 +1,27 @@
--- Record writer, header queue refill, merge loop and read path, cycle by cycle
+-- Record writer, header queue refill, merge loop, bound copies and read path, cycle by cycle
 
 const
   LANES: 2;
-  BUFFER_WORDS: 5;
-  QUEUE_DEPTH: 1;
-  FIFO_DEPTH: 3;
+  BUFFER_WORDS: 8;
+  QUEUE_DEPTH: 3;
+
+  -- Lane 0 keeps the size of the first version of this model, a buffer of
+  -- five words and a queue of one header
+  OTHER_WORDS: 5;
+  OTHER_DEPTH: 1;
+  FIFO_DEPTH: 5;
 
   -- Quiet cycles with cap_tready high in which every committed record must
   -- leave, from two full buffers
-  DRAIN_CYCLES: 24;
+  DRAIN_CYCLES: 32;
   MAX_WORDS: 1;
-  SEQUENCES: 4;
+  SEQUENCES: 6;
   TIME_STEPS: 4;
   NOW: 0;
+
+  -- The lane whose read port takes the merge's address through a delay
+  -- register, as lanes 2 to 5 do in the tile
+  DELAYED_LANE: 1;
 
   -- Free a record's words when the SRAM has read its last word, not when the
   -- merge issues that word's address. Set to false to replay the overwrite.
@@ -21,6 +30,11 @@ const
   -- Hold the merge while a lane with an empty header queue has committed
   -- headers still in its buffer. Set to false to replay the overtaking record.
   HOLD_ON_REFILL: true;
+
+  -- Let an entry on the record port reach the queue and the bound copies only
+  -- while no committed header waits in the buffer and no refill is in
+  -- flight. Set to false to replay the header that passes a waiting one.
+  PORT_AFTER_REFILL: true;
 
 type
   lane_t: 0..LANES-1;
@@ -48,6 +62,15 @@ type
   header_entry_t: record
     start: pointer_t;
     length: words_t;
+    stamp: time_t;
+  end;
+
+  -- A bound copy in the merge. A copy loaded from a queued or refilled
+  -- header names that header by its start; one loaded from the port's
+  -- marker or as the lower bound of an empty queue has no start.
+  bound_t: record
+    named: boolean;
+    start: pointer_t;
     stamp: time_t;
   end;
 
@@ -95,18 +118,22 @@ var
   marker_valid: array [lane_t] of boolean;
   marker_time: array [lane_t] of time_t;
 
-  -- merge
+  -- merge: the compare and select loop, the pop register towards each
+  -- writer, and the head and next copies of each lane's bound
   select_phase: boolean;
   winner_valid: boolean;
   winner: lane_t;
   current: record_t;
-  pending: record_t;
+  pop_flight: array [lane_t] of boolean;
+  head_copy: array [lane_t] of bound_t;
+  next_copy: array [lane_t] of bound_t;
 
-  -- read path: centre address flops, then per lane the side address flops
-  -- and the SRAM output
+  -- read path: the merge's grant flops, the delay register of the delayed
+  -- lane, the SRAM output of each lane and the pair stage of the other
   address_stage: stage_t;
-  side_stage: array [lane_t] of stage_t;
-  data_stage: array [lane_t] of stage_t;
+  delay_stage: stage_t;
+  sram_stage: array [lane_t] of stage_t;
+  pair_stage: stage_t;
 
   -- capture FIFO
   fifo: array [fifo_index_t] of fifo_word_t;
@@ -164,6 +191,24 @@ begin
   return NOW;
 end;
 
+-- Sizes of each lane
+
+function words(l: lane_t): 0..BUFFER_WORDS;
+begin
+  if l = DELAYED_LANE then
+    return BUFFER_WORDS;
+  end;
+  return OTHER_WORDS;
+end;
+
+function depth(l: lane_t): queue_count_t;
+begin
+  if l = DELAYED_LANE then
+    return QUEUE_DEPTH;
+  end;
+  return OTHER_DEPTH;
+end;
+
 -- Lane state seen by the merge
 
 function waiting(l: lane_t): boolean;
@@ -171,36 +216,48 @@ begin
   return refill_pointer[l] != commit_pointer[l] | refill_busy[l];
 end;
 
+-- The merge's own count, without the pop that is on its way to the writer
+function merge_count(l: lane_t): queue_count_t;
+begin
+  if pop_flight[l] then
+    return queue_count[l] - 1;
+  end;
+  return queue_count[l];
+end;
+
 function blocked(l: lane_t): boolean;
 begin
-  return HOLD_ON_REFILL & queue_count[l] = 0 & waiting(l);
+  return HOLD_ON_REFILL & merge_count(l) = 0 & waiting(l);
 end;
 
 function has_bound(l: lane_t): boolean;
 begin
-  return queue_count[l] > 0 | marker_valid[l];
+  return merge_count(l) > 0 | marker_valid[l];
 end;
 
 function bound(l: lane_t): time_t;
 begin
-  if queue_count[l] > 0 then
-    return queue[l][0].stamp;
+  if merge_count(l) > 0 then
+    return head_copy[l].stamp;
   end;
   return marker_time[l];
 end;
 
-function in_flight(): 0..1+2*LANES;
-var count: 0..1+2*LANES;
+function in_flight(): 0..4;
+var count: 0..4;
 begin
   count := 0;
   if address_stage.valid then
     count := count + 1;
   end;
+  if delay_stage.valid then
+    count := count + 1;
+  end;
+  if pair_stage.valid then
+    count := count + 1;
+  end;
   for l: lane_t do
-    if side_stage[l].valid & side_stage[l].kind = MERGE_READ then
-      count := count + 1;
-    end;
-    if data_stage[l].valid & data_stage[l].kind = MERGE_READ then
+    if sram_stage[l].valid & sram_stage[l].kind = MERGE_READ then
       count := count + 1;
     end;
   end;
@@ -213,7 +270,7 @@ procedure write_word(l: lane_t; p: pointer_t; w: word_t);
 begin
   assert distance(read_pointer[l], p) >= distance(read_pointer[l], commit_pointer[l])
     "write into words between the read and commit pointers";
-  assert distance(read_pointer[l], p) < BUFFER_WORDS "write beyond the buffer";
+  assert distance(read_pointer[l], p) < words(l) "write beyond the buffer";
   buffer[l][slot(p)] := w;
 end;
 
@@ -238,10 +295,14 @@ begin
   end;
 end;
 
+-- A push lands behind the entries that stay, so one place lower when the
+-- pop reaches the writer in the same cycle.
 procedure push_header(l: lane_t; start: pointer_t; length: words_t; stamp: time_t);
+var place: queue_count_t;
 begin
-  assert queue_count[l] < QUEUE_DEPTH "header queue overrun";
-  if queue_count[l] > 0 then
+  place := merge_count(l);
+  assert queue_count[l] < depth(l) "header queue overrun";
+  if place > 0 then
     assert !older(stamp, queue[l][queue_count[l] - 1].stamp) "header queue out of stamp order";
   end;
   queue[l][queue_count[l]].start := start;
@@ -250,73 +311,15 @@ begin
   queue_count[l] := queue_count[l] + 1;
 end;
 
-procedure take_input(l: lane_t; entry: input_t);
-var w: word_t;
-    start: pointer_t;
+procedure pop_header(l: lane_t);
 begin
-  switch entry
-  case QUIET:
-
-  case MARKER:
-    marker_valid[l] := true;
-    marker_time[l] := lane_time(l);
-
-  case DATA:
-    if writer[l] = IDLE then
-      if distance(read_pointer[l], write_pointer[l]) + 2 > BUFFER_WORDS then
-        writer[l] := DROP;
-      else
-        header_slot[l] := write_pointer[l];
-        undefine w;
-        w.sequence := commit_sequence[l];
-        w.index := 1;
-        write_word(l, advance(write_pointer[l], 1), w);
-        write_pointer[l] := advance(write_pointer[l], 2);
-        writer_words[l] := 1;
-        writer[l] := OPEN;
-      end;
-    elsif writer[l] = OPEN then
-      if distance(read_pointer[l], write_pointer[l]) + 1 > BUFFER_WORDS then
-        rewind(l);
-        writer[l] := DROP;
-      else
-        undefine w;
-        w.sequence := commit_sequence[l];
-        w.index := writer_words[l] + 1;
-        write_word(l, write_pointer[l], w);
-        write_pointer[l] := advance(write_pointer[l], 1);
-        writer_words[l] := writer_words[l] + 1;
-      end;
+  for q: queue_index_t do
+    if q + 1 < queue_count[l] then
+      queue[l][q] := queue[l][q + 1];
     end;
-
-  case HEADER:
-    if writer[l] = OPEN then
-      undefine w;
-      w.sequence := commit_sequence[l];
-      w.index := 0;
-      w.stamp := lane_stamp[l];
-      w.length := writer_words[l];
-      write_word(l, header_slot[l], w);
-      start := header_slot[l];
-      if !waiting(l) & queue_count[l] < QUEUE_DEPTH then
-        push_header(l, start, writer_words[l], lane_stamp[l]);
-        refill_pointer[l] := write_pointer[l];
-      end;
-      commit_pointer[l] := write_pointer[l];
-      commit_sequence[l] := (commit_sequence[l] + 1) % SEQUENCES;
-      undefine header_slot[l];
-      undefine writer_words[l];
-      writer[l] := IDLE;
-    elsif writer[l] = DROP then
-      writer[l] := IDLE;
-    end;
-
-  case ABORT:
-    if writer[l] = OPEN then
-      rewind(l);
-    end;
-    writer[l] := IDLE;
   end;
+  undefine queue[l][queue_count[l] - 1];
+  queue_count[l] := queue_count[l] - 1;
 end;
 
 -- Sequence numbers count from the next record due on the capture port, so
@@ -330,8 +333,11 @@ begin
       buffer[l][a].sequence := (buffer[l][a].sequence + SEQUENCES - 1) % SEQUENCES;
     end;
   end;
-  if data_stage[l].valid & !isundefined(data_stage[l].word.sequence) then
-    data_stage[l].word.sequence := (data_stage[l].word.sequence + SEQUENCES - 1) % SEQUENCES;
+  if sram_stage[l].valid & !isundefined(sram_stage[l].word.sequence) then
+    sram_stage[l].word.sequence := (sram_stage[l].word.sequence + SEQUENCES - 1) % SEQUENCES;
+  end;
+  if pair_stage.valid & pair_stage.lane = l then
+    pair_stage.word.sequence := (pair_stage.word.sequence + SEQUENCES - 1) % SEQUENCES;
   end;
   for i: fifo_index_t do
     if i < fifo_count & fifo[i].lane = l then
@@ -340,6 +346,64 @@ begin
   end;
   if out_valid & out_lane = l then
     out_sequence := (out_sequence + SEQUENCES - 1) % SEQUENCES;
+  end;
+end;
+
+-- Buffer positions count from each lane's read pointer, so states that
+-- differ only by where the lane's records lie in its buffer are one state.
+
+function back(p: pointer_t; r: pointer_t): pointer_t;
+begin
+  return (p + 2 * BUFFER_WORDS - r) % (2 * BUFFER_WORDS);
+end;
+
+procedure shift_stage(l: lane_t; r: pointer_t; var g: stage_t);
+begin
+  if g.valid & g.lane = l then
+    g.pointer := back(g.pointer, r);
+  end;
+end;
+
+procedure normalize(l: lane_t);
+var
+  r: pointer_t;
+  saved: array [address_t] of word_t;
+begin
+  r := read_pointer[l];
+  if r != 0 then
+    saved := buffer[l];
+    for a: address_t do
+      buffer[l][a] := saved[(a + r) % BUFFER_WORDS];
+    end;
+    write_pointer[l] := back(write_pointer[l], r);
+    commit_pointer[l] := back(commit_pointer[l], r);
+    refill_pointer[l] := back(refill_pointer[l], r);
+    read_pointer[l] := 0;
+    if !isundefined(header_slot[l]) then
+      header_slot[l] := back(header_slot[l], r);
+    end;
+    for q: queue_index_t do
+      if q < queue_count[l] then
+        queue[l][q].start := back(queue[l][q].start, r);
+      end;
+    end;
+    if !isundefined(head_copy[l].named) then
+      if head_copy[l].named then
+        head_copy[l].start := back(head_copy[l].start, r);
+      end;
+    end;
+    if !isundefined(next_copy[l].named) then
+      if next_copy[l].named then
+        next_copy[l].start := back(next_copy[l].start, r);
+      end;
+    end;
+    if current.valid & current.lane = l then
+      current.pointer := back(current.pointer, r);
+    end;
+    shift_stage(l, r, address_stage);
+    shift_stage(l, r, delay_stage);
+    shift_stage(l, r, sram_stage[l]);
+    shift_stage(l, r, pair_stage);
   end;
 end;
 
@@ -381,6 +445,108 @@ begin
   end;
 end;
 
+-- Whether the port's entry goes into the queue and to the bound copies.
+-- Without the rule it still gives way to a refill that lands in the same
+-- cycle, as the count table alone would have it.
+function port_feeds(l: lane_t; refill: boolean): boolean;
+begin
+  if PORT_AFTER_REFILL then
+    return !waiting(l);
+  end;
+  return !refill;
+end;
+
+function commits(l: lane_t; entry: input_t): boolean;
+begin
+  return entry = HEADER & writer[l] = OPEN;
+end;
+
+-- Writer side of the bound stamp. The writer has one 48-bit stamp towards
+-- the merge and picks it with its own registered count, which still holds a
+-- pop that reaches it in this cycle. The merge's copies load it as the
+-- count table of the plan says, from the merge's count less that pop.
+
+procedure bound_stamp(l: lane_t; entry: input_t; refill: boolean; arrived: header_entry_t; var b: bound_t);
+begin
+  undefine b;
+  if queue_count[l] >= 3 then
+    b.named := true;
+    b.start := queue[l][2].start;
+    b.stamp := queue[l][2].stamp;
+  elsif refill then
+    b.named := true;
+    b.start := arrived.start;
+    b.stamp := arrived.stamp;
+  elsif entry = HEADER & writer[l] = OPEN then
+    b.named := true;
+    b.start := header_slot[l];
+    b.stamp := lane_stamp[l];
+  elsif entry = MARKER then
+    b.named := false;
+    b.stamp := lane_time(l);
+  elsif marker_valid[l] then
+    b.named := false;
+    b.stamp := marker_time[l];
+  else
+    b.named := false;
+  end;
+end;
+
+procedure update_copies(l: lane_t; entry: input_t; refill: boolean; arrived: header_entry_t; take: boolean);
+var
+  count: queue_count_t;
+  position: 0..QUEUE_DEPTH;
+  load: boolean;
+  b: bound_t;
+  head_loads: boolean;
+  next_loads: boolean;
+  old_next: bound_t;
+begin
+  count := merge_count(l);
+  cover "select at count 3 or more" take & count >= 3;
+  cover "select at count 2 with a header that loads next" take & count = 2 & commits(l, entry) & port_feeds(l, refill);
+  cover "select at count 2 with a refill" take & count = 2 & refill;
+  cover "select at count 1 with a header while a header waits" take & count = 1 & commits(l, entry) & waiting(l);
+  cover "select at count 2 with a header while a header waits" take & count = 2 & commits(l, entry) & waiting(l);
+  cover "refill of the delayed lane" refill & l = DELAYED_LANE;
+  cover "header in the cycle in which a refill lands" refill & commits(l, entry);
+  position := count;
+  if take then
+    position := count - 1;
+  end;
+  load := refill
+          | (commits(l, entry) & port_feeds(l, refill) & queue_count[l] < depth(l))
+          | (entry = MARKER & queue_count[l] = 0 & port_feeds(l, refill));
+  bound_stamp(l, entry, refill, arrived, b);
+  old_next := next_copy[l];
+
+  head_loads := false;
+  next_loads := false;
+  if take & count >= 2 then
+    head_copy[l] := old_next;
+  elsif load & position = 0 then
+    head_copy[l] := b;
+    head_loads := true;
+  elsif take & count = 1 & !waiting(l) then
+    head_copy[l] := b;
+    head_loads := true;
+  end;
+  if take & count >= 3 then
+    next_copy[l] := b;
+    next_loads := true;
+  elsif load & position = 1 then
+    next_copy[l] := b;
+    next_loads := true;
+  end;
+
+  -- The writer's choice by its own count must be the stamp that the merge's
+  -- count asks for in every cycle in which a copy loads.
+  if head_loads | next_loads then
+    assert (queue_count[l] >= 3) = (take & count >= 3)
+      "writer's count and merge's count pick different bound stamps";
+  end;
+end;
+
 -- Ordering check at selection. A lane that gains a bound between the
 -- compare and the select joins the next compare, so only lanes that the
 -- compare saw are checked.
@@ -413,6 +579,77 @@ begin
   end;
 end;
 
+procedure take_input(l: lane_t; entry: input_t; direct: boolean; idle: boolean);
+var w: word_t;
+    start: pointer_t;
+begin
+  switch entry
+  case QUIET:
+
+  case MARKER:
+    marker_valid[l] := true;
+    marker_time[l] := lane_time(l);
+
+  case DATA:
+    if writer[l] = IDLE then
+      if distance(read_pointer[l], write_pointer[l]) + 2 > words(l) then
+        writer[l] := DROP;
+      else
+        header_slot[l] := write_pointer[l];
+        undefine w;
+        w.sequence := commit_sequence[l];
+        w.index := 1;
+        write_word(l, advance(write_pointer[l], 1), w);
+        write_pointer[l] := advance(write_pointer[l], 2);
+        writer_words[l] := 1;
+        writer[l] := OPEN;
+      end;
+    elsif writer[l] = OPEN then
+      if distance(read_pointer[l], write_pointer[l]) + 1 > words(l) then
+        rewind(l);
+        writer[l] := DROP;
+      else
+        undefine w;
+        w.sequence := commit_sequence[l];
+        w.index := writer_words[l] + 1;
+        write_word(l, write_pointer[l], w);
+        write_pointer[l] := advance(write_pointer[l], 1);
+        writer_words[l] := writer_words[l] + 1;
+      end;
+    end;
+
+  case HEADER:
+    if writer[l] = OPEN then
+      undefine w;
+      w.sequence := commit_sequence[l];
+      w.index := 0;
+      w.stamp := lane_stamp[l];
+      w.length := writer_words[l];
+      write_word(l, header_slot[l], w);
+      start := header_slot[l];
+      if direct then
+        push_header(l, start, writer_words[l], lane_stamp[l]);
+        if idle then
+          refill_pointer[l] := write_pointer[l];
+        end;
+      end;
+      commit_pointer[l] := write_pointer[l];
+      commit_sequence[l] := (commit_sequence[l] + 1) % SEQUENCES;
+      undefine header_slot[l];
+      undefine writer_words[l];
+      writer[l] := IDLE;
+    elsif writer[l] = DROP then
+      writer[l] := IDLE;
+    end;
+
+  case ABORT:
+    if writer[l] = OPEN then
+      rewind(l);
+    end;
+    writer[l] := IDLE;
+  end;
+end;
+
 startstate
 begin
   for l: lane_t do
@@ -433,20 +670,23 @@ begin
     undefine lane_words[l];
     undefine lane_stamp[l];
     commit_sequence[l] := 0;
-    undefine side_stage[l];
-    side_stage[l].valid := false;
-    undefine data_stage[l];
-    data_stage[l].valid := false;
+    undefine sram_stage[l];
+    sram_stage[l].valid := false;
+    pop_flight[l] := false;
+    undefine head_copy[l];
+    undefine next_copy[l];
   end;
   select_phase := false;
   winner_valid := false;
   undefine winner;
   undefine current;
   current.valid := false;
-  undefine pending;
-  pending.valid := false;
   undefine address_stage;
   address_stage.valid := false;
+  undefine delay_stage;
+  delay_stage.valid := false;
+  undefine pair_stage;
+  pair_stage.valid := false;
   undefine fifo;
   fifo_count := 0;
   out_valid := false;
@@ -471,6 +711,15 @@ ruleset entry0: input_t; entry1: input_t; ready: boolean do
     best: lane_t;
     entry: input_t;
     credit: boolean;
+    writes: 0..2;
+    refill: array [lane_t] of boolean;
+    arrived: array [lane_t] of header_entry_t;
+    direct: array [lane_t] of boolean;
+    idle: array [lane_t] of boolean;
+    take: array [lane_t] of boolean;
+    popping: array [lane_t] of boolean;
+    port_busy: boolean;
+    fresh: stage_t;
   begin
     if ready & entry0 = QUIET & entry1 = QUIET then
       if quiet_cycles < DRAIN_CYCLES then
@@ -514,100 +763,108 @@ ruleset entry0: input_t; entry1: input_t; ready: boolean do
       fifo_count := fifo_count - 1;
     end;
 
-    -- SRAM output to the capture FIFO or the header queue
+    -- FIFO write from the pair stage or from the delayed lane's SRAM, which
+    -- must never meet at the join
+    writes := 0;
+    if pair_stage.valid then
+      writes := writes + 1;
+      assert fifo_count < FIFO_DEPTH "capture word lost on a full FIFO";
+      fifo[fifo_count].lane := pair_stage.lane;
+      fifo[fifo_count].sequence := pair_stage.word.sequence;
+      fifo[fifo_count].index := pair_stage.word.index;
+      fifo[fifo_count].last := pair_stage.last;
+      fifo_count := fifo_count + 1;
+    end;
+    undefine pair_stage;
+    pair_stage.valid := false;
+
+    -- SRAM outputs: a merge word of the delayed lane goes to the FIFO, one of
+    -- the other lane to the pair stage, and a refill to the writer, which
+    -- pushes it at the end of this cycle
     for l: lane_t do
-      if data_stage[l].valid then
-        word := data_stage[l].word;
-        if data_stage[l].kind = MERGE_READ then
-          if FREE_AFTER_READ & data_stage[l].last then
-            release(l, advance(data_stage[l].pointer, 1));
+      refill[l] := false;
+      undefine arrived[l];
+      if sram_stage[l].valid then
+        word := sram_stage[l].word;
+        if sram_stage[l].kind = MERGE_READ then
+          if FREE_AFTER_READ & sram_stage[l].last then
+            release(l, advance(sram_stage[l].pointer, 1));
           end;
-          assert fifo_count < FIFO_DEPTH "capture word lost on a full FIFO";
-          fifo[fifo_count].lane := l;
-          fifo[fifo_count].sequence := word.sequence;
-          fifo[fifo_count].index := word.index;
-          fifo[fifo_count].last := data_stage[l].last;
-          fifo_count := fifo_count + 1;
+          if l = DELAYED_LANE then
+            writes := writes + 1;
+            assert writes = 1 "two words meet at a join";
+            assert fifo_count < FIFO_DEPTH "capture word lost on a full FIFO";
+            fifo[fifo_count].lane := l;
+            fifo[fifo_count].sequence := word.sequence;
+            fifo[fifo_count].index := word.index;
+            fifo[fifo_count].last := sram_stage[l].last;
+            fifo_count := fifo_count + 1;
+          else
+            pair_stage := sram_stage[l];
+          end;
         else
           assert word.index = 0 "refill read a word that is not a header";
-          push_header(l, data_stage[l].pointer, word.length, word.stamp);
-          assert refill_pointer[l] = data_stage[l].pointer "refill returned the wrong header";
-          refill_pointer[l] := advance(data_stage[l].pointer, word.length + 1);
-          refill_busy[l] := false;
+          assert refill_pointer[l] = sram_stage[l].pointer "refill returned the wrong header";
+          refill[l] := true;
+          arrived[l].start := sram_stage[l].pointer;
+          arrived[l].length := word.length;
+          arrived[l].stamp := word.stamp;
         end;
       end;
     end;
 
-    -- SRAM read from the side address flops
+    -- SRAM reads: the undelayed lane from the grant flops, the delayed lane
+    -- from its delay register, and a refill on a lane's port when neither
+    -- uses it. The refill goes by the writer's registered count, which
+    -- still holds a pop in flight.
     for l: lane_t do
-      data_stage[l] := side_stage[l];
-      if side_stage[l].valid then
-        assert !isundefined(buffer[l][slot(side_stage[l].pointer)].index) "read of a free buffer word";
-        data_stage[l].word := buffer[l][slot(side_stage[l].pointer)];
+      undefine fresh;
+      fresh.valid := false;
+      if l = DELAYED_LANE then
+        if delay_stage.valid then
+          fresh := delay_stage;
+        end;
+      elsif address_stage.valid & address_stage.lane = l then
+        fresh := address_stage;
       end;
-    end;
-
-    -- Read address to the lane's side flops, or a refill read when the
-    -- merge leaves the port free
-    for l: lane_t do
-      undefine side_stage[l];
-      side_stage[l].valid := false;
-      if address_stage.valid & address_stage.lane = l then
-        side_stage[l] := address_stage;
-      elsif !refill_busy[l] & refill_pointer[l] != commit_pointer[l] & queue_count[l] < QUEUE_DEPTH then
-        side_stage[l].valid := true;
-        side_stage[l].kind := REFILL_READ;
-        side_stage[l].lane := l;
-        side_stage[l].pointer := refill_pointer[l];
-        side_stage[l].last := false;
+      port_busy := fresh.valid;
+      if fresh.valid then
+        assert !isundefined(buffer[l][slot(fresh.pointer)].index) "read of a free buffer word";
+        fresh.word := buffer[l][slot(fresh.pointer)];
+      elsif !refill_busy[l] & !refill[l] & refill_pointer[l] != commit_pointer[l] & queue_count[l] < depth(l) then
+        fresh.valid := true;
+        fresh.kind := REFILL_READ;
+        fresh.lane := l;
+        fresh.pointer := refill_pointer[l];
+        fresh.last := false;
+        fresh.word := buffer[l][slot(refill_pointer[l])];
         refill_busy[l] := true;
       end;
+      sram_stage[l] := fresh;
+    end;
+    undefine delay_stage;
+    delay_stage.valid := false;
+    if address_stage.valid & address_stage.lane = DELAYED_LANE then
+      delay_stage := address_stage;
     end;
 
-    -- Merge issue under the capture FIFO credit
-    undefine address_stage;
-    address_stage.valid := false;
-    issued := false;
-    if current.valid & credit then
-      address_stage.valid := true;
-      address_stage.kind := MERGE_READ;
-      address_stage.lane := current.lane;
-      address_stage.pointer := current.pointer;
-      address_stage.last := current.remaining = 1;
-      if !FREE_AFTER_READ & current.remaining = 1 then
-        release(current.lane, advance(current.pointer, 1));
-      end;
-      current.pointer := advance(current.pointer, 1);
-      current.remaining := current.remaining - 1;
-      issued := true;
+    -- Select and update, then compare of the lane bounds. As in the merge,
+    -- a select waits until the last word of the record before has been
+    -- granted and the FIFO's credit allows a word, and the header's grant
+    -- and the pop towards the writer are loaded at the end of its cycle.
+    for l: lane_t do
+      take[l] := false;
     end;
-    if !current.valid | (issued & current.remaining = 0) then
-      current := pending;
-      undefine pending;
-      pending.valid := false;
-    end;
-
-    -- Select and update, then compare of the lane bounds
     if select_phase then
-      if winner_valid & !pending.valid & queue_count[winner] > 0 then
-        check_order(winner, queue[winner][0].stamp);
-        pending.valid := true;
-        pending.lane := winner;
-        pending.pointer := queue[winner][0].start;
-        pending.length := queue[winner][0].length;
-        pending.remaining := queue[winner][0].length + 1;
-        for q: queue_index_t do
-          if q + 1 < queue_count[winner] then
-            queue[winner][q] := queue[winner][q + 1];
-          end;
-        end;
-        undefine queue[winner][queue_count[winner] - 1];
-        queue_count[winner] := queue_count[winner] - 1;
-        if !current.valid then
-          current := pending;
-          undefine pending;
-          pending.valid := false;
-        end;
+      if winner_valid & !current.valid & credit & merge_count(winner) > 0 then
+        assert !pop_flight[winner] "lane selected while its pop is in flight";
+        check_order(winner, head_copy[winner].stamp);
+        take[winner] := true;
+        current.valid := true;
+        current.lane := winner;
+        current.pointer := queue[winner][0].start;
+        current.length := queue[winner][0].length;
+        current.remaining := queue[winner][0].length + 1;
       end;
       winner_valid := false;
       undefine winner;
@@ -616,11 +873,11 @@ ruleset entry0: input_t; entry1: input_t; ready: boolean do
     else
       best_valid := false;
       for l: lane_t do
-        if queue_count[l] > 0 & !best_valid then
+        if merge_count(l) > 0 & !best_valid then
           best_valid := true;
           best := l;
           for other: lane_t do
-            if other != l & (blocked(other) | (has_bound(other) & !ahead(queue[l][0].stamp, l, bound(other), other))) then
+            if other != l & (blocked(other) | (has_bound(other) & !ahead(head_copy[l].stamp, l, bound(other), other))) then
               best_valid := false;
             end;
           end;
@@ -640,15 +897,61 @@ ruleset entry0: input_t; entry1: input_t; ready: boolean do
     end;
     select_phase := !select_phase;
 
-    -- Writer input from the partition's port flops
+    -- Merge issue under the capture FIFO credit
+    undefine address_stage;
+    address_stage.valid := false;
+    issued := false;
+    if current.valid & credit then
+      address_stage.valid := true;
+      address_stage.kind := MERGE_READ;
+      address_stage.lane := current.lane;
+      address_stage.pointer := current.pointer;
+      address_stage.last := current.remaining = 1;
+      if !FREE_AFTER_READ & current.remaining = 1 then
+        release(current.lane, advance(current.pointer, 1));
+      end;
+      current.pointer := advance(current.pointer, 1);
+      current.remaining := current.remaining - 1;
+      issued := true;
+    end;
+    if issued & current.remaining = 0 then
+      undefine current;
+      current.valid := false;
+    end;
+
+    -- Bound copies, from the one stamp of each writer
     for l: lane_t do
       if l = 0 then
         entry := entry0;
       else
         entry := entry1;
       end;
-      take_input(l, entry);
+      update_copies(l, entry, refill[l], arrived[l], take[l]);
+    end;
+
+    -- Writer: the pop that arrives ends, the refill lands, and the entry
+    -- from the partition's port flops is taken
+    for l: lane_t do
+      if l = 0 then
+        entry := entry0;
+      else
+        entry := entry1;
+      end;
+      popping[l] := pop_flight[l];
+      idle[l] := !waiting(l);
+      direct[l] := commits(l, entry) & port_feeds(l, refill[l]) & queue_count[l] < depth(l);
+      if refill[l] then
+        push_header(l, arrived[l].start, arrived[l].length, arrived[l].stamp);
+        refill_pointer[l] := advance(arrived[l].start, arrived[l].length + 1);
+        refill_busy[l] := false;
+      end;
+      take_input(l, entry, direct[l], idle[l]);
       lane_step(l, entry);
+      if popping[l] then
+        pop_header(l);
+      end;
+      pop_flight[l] := take[l];
+      normalize(l);
     end;
   end;
 end;
@@ -656,11 +959,24 @@ end;
 invariant "pointers keep their order"
   forall l: lane_t do
     distance(read_pointer[l], commit_pointer[l]) <= distance(read_pointer[l], write_pointer[l])
-    & distance(read_pointer[l], write_pointer[l]) <= BUFFER_WORDS
+    & distance(read_pointer[l], write_pointer[l]) <= words(l)
     & distance(read_pointer[l], refill_pointer[l]) <= distance(read_pointer[l], commit_pointer[l])
+  end;
+
+-- The merge's copies hold the first two headers that its count still has
+invariant "bound copies follow the header queue"
+  forall l: lane_t do
+    (merge_count(l) < 1
+     | (head_copy[l].named
+        & head_copy[l].start = queue[l][queue_count[l] - merge_count(l)].start
+        & head_copy[l].stamp = queue[l][queue_count[l] - merge_count(l)].stamp))
+    & (merge_count(l) < 2
+     | (next_copy[l].named
+        & next_copy[l].start = queue[l][queue_count[l] - merge_count(l) + 1].start
+        & next_copy[l].stamp = queue[l][queue_count[l] - merge_count(l) + 1].stamp))
   end;
 
 invariant "committed records drain"
   quiet_cycles < DRAIN_CYCLES
-  | (fifo_count = 0 & !current.valid & !pending.valid
+  | (fifo_count = 0 & !current.valid
      & (forall l: lane_t do commit_pointer[l] = read_pointer[l] end))
