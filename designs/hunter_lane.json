@@ -62,6 +62,7 @@
   "bench": {
     "top": "hunter_tile_tb",
     "files": [
+      "rtl/common/word_join.sv",
       "rtl/tile/record_ram.sv",
       "rtl/tile/time_base.sv",
       "rtl/tile/time_copy.sv",
@@ -72,6 +73,8 @@
       "rtl/tile/apb_regs.sv",
       "rtl/tile/record_writer.sv",
       "rtl/tile/merge.sv",
+      "rtl/tile/read_port.sv",
+      "rtl/tile/read_pair.sv",
       "rtl/tile/read_path.sv",
       "rtl/tile/capture_output.sv",
       "rtl/tile/hunter_tile.sv",
