@@ -63,19 +63,20 @@ dict for {lane inst} $lane_insts {
 }
 
 # Register groups
-# Each lane's writer, read address and half of its pair's side register sit
-# in the lane's SRAM group, and the merge, time base, output FIFO, core reset
-# synchronizer and the read path's tags at the centre. Only registers keep
-# their module's name in the flat netlist.
+# Each lane's writer and read port sit in the lane's SRAM group, the pair
+# stages in lane 1's and lane 6's groups and the joins of lanes 2 to 5 in
+# their own lanes' groups. The merge, time base, output FIFO, core reset
+# synchronizer and the read path's tags and half select are at the centre.
+# Only registers and instantiated kit cells keep their module's name in the
+# flat netlist.
 proc group_of {name} {
   global centre_modules
   set name [string map {\\ {}} $name]
   if {[regexp {^gen_lane\[(\d)\]\.u_record_writer\.} $name -> lane]} { return $lane }
-  if {[regexp {^u_read_path\.read_address\[(\d)\]} $name -> lane]} { return $lane }
-  if {[regexp {^u_read_path\.gen_pair\[(\d)\]\.word\[(\d+)\]} $name -> pair bit]} {
-    return [expr {2 * $pair + ($bit >= 128)}]
-  }
-  if {[regexp {^u_read_path\.gen_pair} $name]} { return "" }
+  if {[regexp {^u_read_path\.gen_port\[(\d)\]\.} $name -> lane]} { return $lane }
+  if {[regexp {^u_read_path\.gen_join\[(\d)\]\.} $name -> lane]} { return $lane }
+  if {[regexp {^u_read_path\.u_pair_west\.} $name]} { return 1 }
+  if {[regexp {^u_read_path\.u_pair_east\.} $name]} { return 6 }
   if {[regexp {^u_read_path\.} $name]} { return centre }
   foreach module $centre_modules {
     if {[string first "$module." $name] == 0} { return centre }
