@@ -219,7 +219,8 @@ testbench, as its test plan lists them, or the run records in runs/.
      - minor
      - Cycle 7 shows the multiplexer and its select from eight copies of
        the pointer (258 ps of slack), and the statement about port flops
-       names the capture outputs as the exception.
+       names the capture outputs as the exception. The RTL already copies
+       the pointer for each 32 data bits, finer than the 64 suggested.
      - tile sign-off (port budgets and port register skew), flat timing
    * - F4
      - A writer that subtracts the pop in flight from its count must use
@@ -240,6 +241,9 @@ testbench, as its test plan lists them, or the run records in runs/.
      - The core's settings run on M6 in the strip, the scan clock's feed is
        counted west of the centre, M4 takes 13.3 tracks a um, and the plan
        gives the split by layer at every line (at most 41% on M2 and M4).
+       The settings go on M6 in the strip, not over the partitions as
+       suggested, because M6 over the partitions is the fullest layer at
+       the 2|3 boundary (48%).
      - first global route of the tile at the locked outline, not yet run
    * - F6
      - Lane 3's group reaches over the 2|3 boundary. Besides its 128
@@ -248,7 +252,8 @@ testbench, as its test plan lists them, or the run records in runs/.
        line and were not counted.
      - minor
      - Lane 3's writer and read port stand over its own partition, and the
-       70 nets of its west pair that cross the line are counted. The 2|3
+       70 nets of its west pair that cross the line are counted, the
+       refilled header's stamp and length (53) among them. The 2|3
        boundary rises to 869 nets (45%), and M6 over the partitions to 48%.
        Lane 4 mirrors lane 3.
      - first global route of the tile at the locked outline, not yet run

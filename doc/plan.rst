@@ -1139,7 +1139,9 @@ partitions. Only the scan and reset nets take M2 and M4 in the strip rows,
 because those layers are the first that the SRAM edges and the cells'
 pins block. The core's settings moved from M2 and M4 to M6 in the strip,
 where at the 0|1 boundary they would otherwise have brought M2 and M4 to
-98 of 192 tracks, over half.
+98 of 192 tracks, over half. They go in the strip rather than over the
+partitions, because M6 over the partitions is the fullest layer at the
+2|3 and 4|5 boundaries.
 
 ========== =============== =============== ==================
 Cut        M2 and M4,      M6, strip       M6, over the
