@@ -6,6 +6,7 @@
     "rtl/common/sync_cell.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/clock_gate.sv",
+    "rtl/common/word_join.sv",
     "rtl/common/clock_mux.sv",
     "rtl/lane/lane_input.sv",
     "rtl/lane/lane_settings.sv",
@@ -41,6 +42,8 @@
     "rtl/tile/apb_regs.sv",
     "rtl/tile/record_writer.sv",
     "rtl/tile/merge.sv",
+    "rtl/tile/read_port.sv",
+    "rtl/tile/read_pair.sv",
     "rtl/tile/read_path.sv",
     "rtl/tile/capture_output.sv",
     "rtl/tile/hunter_tile.sv"
@@ -199,7 +202,8 @@
       "+test=filters",
       "+test=stall",
       "+test=rate_change",
-      "+test=lane_records"
+      "+test=lane_records",
+      "+test=read_refill"
     ]
   },
   "spec": "doc/interface.rst",

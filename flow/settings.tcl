@@ -14,8 +14,10 @@ set tap_distance 25
 set lane_master hunter_lane
 set sram_master fakeregfile_128x64
 # Repairs take neither the sub-x1 cells, which crowd the pins, nor SLVT,
-# whose share of cells is bounded.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+# whose share of cells is bounded. The scan flops may be resized, since a
+# register that drives a wide select is otherwise left as an SDFHx1 (237 ps
+# into 24 fF at the slow corner).
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL SDFL* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # Floorplan
 # The PHY's lane pitch, an eighth of the tile's width at 5.5:1 for the

@@ -125,8 +125,7 @@ module hunter_tile (
   logic [3:0]   queue_count [8];
   logic [7:0]   marker_valid;
   logic [7:0]   stamp_load;
-  logic [47:0]  update_stamp [8];
-  logic [47:0]  third_stamp [8];
+  logic [47:0]  bound_stamp [8];
   logic [7:0]   refill_waiting;
   logic [7:0]   stalled;
   logic [15:0]  lost_count [8];
@@ -137,6 +136,8 @@ module hunter_tile (
   logic         grant_last;
   logic         granting;
   logic [2:0]   grant_lane;
+  logic [7:0]   port_read;
+  logic [7:0]   port_last;
   logic         words_in_ram;
   logic         words_in_side;
   logic [3:0]   free_count;
@@ -500,8 +501,8 @@ module hunter_tile (
       .ram_write_address (ram_write_address[lane]),
       .ram_write_data    (ram_write_data[lane]),
       .pop               (pop[lane]),
-      .grant             (grant_lanes[lane]),
-      .grant_last        (grant_last),
+      .port_read         (port_read[lane]),
+      .port_last         (port_last[lane]),
       .refill_read       (refill_read[lane]),
       .refill_address    (refill_address[lane]),
       .refill_data       (ram_data[lane][127:0]),
@@ -510,8 +511,7 @@ module hunter_tile (
       .queue_count       (queue_count[lane]),
       .marker_valid      (marker_valid[lane]),
       .stamp_load        (stamp_load[lane]),
-      .update_stamp      (update_stamp[lane]),
-      .third_stamp       (third_stamp[lane]),
+      .bound_stamp       (bound_stamp[lane]),
       .refill_waiting    (refill_waiting[lane]),
       .stalled           (stalled[lane]),
       .lost_count        (lost_count[lane]),
@@ -571,8 +571,7 @@ module hunter_tile (
     .queue_count     (queue_count),
     .marker_valid    (marker_valid),
     .stamp_load      (stamp_load),
-    .update_stamp    (update_stamp),
-    .third_stamp     (third_stamp),
+    .bound_stamp     (bound_stamp),
     .refill_waiting  (refill_waiting),
     .head_length     (head_length),
     .words_in_ram    (words_in_ram),
@@ -599,6 +598,8 @@ module hunter_tile (
     .grant_lane      (grant_lane),
     .words_in_ram    (words_in_ram),
     .words_in_side   (words_in_side),
+    .port_read       (port_read),
+    .port_last       (port_last),
     .refill_read     (refill_read),
     .refill_address  (refill_address),
     .ram_read_low    (ram_read_low),
