@@ -82,20 +82,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 3_cts_before_repair
 
-# Control and enable nets
-# The clock gates now sit by their registers, far from their enable logic and
-# the scan_en buffers that placement sized, so those nets are repaired again
-# with the controls freed as at placement.
-if {$level eq "hunter_tile"} {
-  set control_ports [get_ports {scan_en test_mode}]
-  unset_case_analysis $control_ports
-  estimate_parasitics -placement
-  repair_design -slew_margin 15 -cap_margin 15
-  detailed_placement
-  set_case_analysis 0 $control_ports
-  estimate_parasitics -placement
-}
-
 # Setup, then hold at the fast corner
 if {[info exists ::env(REPAIR_SETTINGS)]} { source $::env(REPAIR_SETTINGS) }
 repair_timing -setup

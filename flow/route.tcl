@@ -46,6 +46,19 @@ if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
 global_route -start_incremental
 
 if {[info exists ::env(REPAIR_SETTINGS)]} { source $::env(REPAIR_SETTINGS) }
+# The clock gates moved to their registers in the tree stage, far from their
+# enable logic and the scan_en buffers that placement sized, so those nets
+# are repaired again on the routed estimates with the controls freed as at
+# placement. Done at the tree stage on placement estimates, the same repair
+# buffered 2,080 nets with BUFx2 chains and cost 160 ps of setup.
+if {$level eq "hunter_tile"} {
+  set control_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $control_ports
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 15 -cap_margin 15
+  set_case_analysis 0 $control_ports
+  estimate_parasitics -global_routing
+}
 # Buffers stay, since those on the shift paths do nothing in this mode.
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin

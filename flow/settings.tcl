@@ -46,8 +46,12 @@ if {$level eq "hunter_lane"} {
   set utilization 0.52
   # The specification's 52% of the frozen design's placed top cells and
   # SRAMs (8,711 and 8,989 um2) over the tile less the partitions gives a
-  # die of at most 770.2 x 137.37 um. Whole rows give a core of 135.0 um.
-  set core_rows 500
+  # die of at most 770.2 x 137.37 um, a core of 500 rows. At that outline
+  # the first global route left 357,975 tracks over, most of them across the
+  # SRAM band, where only M6 runs along the strip (route_07_tile). Until the
+  # band is mended the tile is laid out at 567 rows (a die of 770.2 x
+  # 155.25 um), where the top comes to about 40%.
+  set core_rows 567
   # Timing-driven placement and repair buffer the long wires along the strip,
   # which added 50 to 60% to the top's cells on its first placements.
   set placement_growth 0.55
