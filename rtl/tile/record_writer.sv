@@ -57,6 +57,15 @@ module record_writer #(
   logic [7:0]  commit_pointer;
   logic [7:0]  read_pointer;
   logic [7:0]  used;
+  logic [7:0]  committed;
+  logic [7:0]  release_step;
+  logic        released;
+  logic [7:0]  used_grown;
+  logic [7:0]  used_freed;
+  logic [7:0]  grown_freed;
+  logic [7:0]  committed_freed;
+  logic [7:0]  used_kept;
+  logic [7:0]  used_after_release;
   logic        rewind;
   logic        synced;
   logic        record_open;
@@ -158,7 +167,6 @@ module record_writer #(
   assign held_off = ~enable_copy | stalled;
   assign leave = rec_lane_reset | held_off | stall_now;
   assign taking = synced & ~rec_lane_reset & ~held_off;
-  assign used = write_pointer - read_pointer;
   assign fits_first = used < 8'd127;
   assign fits_next = ~used[7];
 
@@ -252,6 +260,53 @@ module record_writer #(
       release_length <= entry_length[0];
     end
   end
+
+  // Buffer fill
+  // The room checks read two registers that follow the pointers: used is
+  // write_pointer less read_pointer, committed is commit_pointer less
+  // read_pointer. Every candidate count is formed from registers, and the
+  // port decode and the release only pick one of them, so no adder sits
+  // between the write pointer and the SRAM write enable.
+  assign release_step = {3'b000, release_length} + 8'd1;
+  assign released = port_read & port_last;
+  assign used_grown = used + (record_open ? 8'd1 : 8'd2);
+  assign used_freed = used - release_step;
+  assign grown_freed = used_grown - release_step;
+  assign committed_freed = committed - release_step;
+
+  always_comb begin
+    if (rewind) begin
+      used_kept = committed;
+      used_after_release = committed_freed;
+    end else if (data_written) begin
+      used_kept = used_grown;
+      used_after_release = grown_freed;
+    end else begin
+      used_kept = used;
+      used_after_release = used_freed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      used <= '0;
+    end else begin
+      used <= released ? used_after_release : used_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_reset) begin
+      committed <= '0;
+    end else if (commit) begin
+      committed <= released ? used_freed : used;
+    end else if (released) begin
+      committed <= committed_freed;
+    end
+  end
+
+  fill_follows_pointers : assert property (@(posedge clk) disable iff (local_reset)
+    (used == 8'(write_pointer - read_pointer)) && (committed == 8'(commit_pointer - read_pointer)));
 
   // Buffer write straight from the port flops
   assign can_data = synced & ~held_off & (record_open ? fits_next : fits_first);
