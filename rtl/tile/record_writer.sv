@@ -58,14 +58,16 @@ module record_writer #(
   logic [7:0]  read_pointer;
   logic [7:0]  used;
   logic [7:0]  committed;
-  logic [7:0]  release_step;
+  logic [7:0]  release_drop;
+  logic [7:0]  open_drop;
+  logic [7:0]  first_drop;
   logic        released;
   logic [7:0]  used_grown;
   logic [7:0]  used_freed;
   logic [7:0]  grown_freed;
   logic [7:0]  committed_freed;
-  logic [7:0]  used_kept;
-  logic [7:0]  used_after_release;
+  (* keep *) logic [7:0] used_kept;
+  (* keep *) logic [7:0] used_after_release;
   logic        rewind;
   logic        synced;
   logic        record_open;
@@ -267,12 +269,19 @@ module record_writer #(
   // read_pointer. Every candidate count is formed from registers, and the
   // port decode and the release only pick one of them, so no adder sits
   // between the write pointer and the SRAM write enable.
-  assign release_step = {3'b000, release_length} + 8'd1;
+  // A release frees release_length + 1 words, which in 8 bits is adding the
+  // inverse of release_length. A data word adds one more for an open record
+  // and two for the first word, so each candidate is a single adder. Both
+  // choices are kept whole, so that synthesis does not move the release
+  // select, whose wire from the merge is long, in front of the adders.
+  assign release_drop = {3'b111, ~release_length};
+  assign open_drop = release_drop + 8'd1;
+  assign first_drop = release_drop + 8'd2;
   assign released = port_read & port_last;
   assign used_grown = used + (record_open ? 8'd1 : 8'd2);
-  assign used_freed = used - release_step;
-  assign grown_freed = used_grown - release_step;
-  assign committed_freed = committed - release_step;
+  assign used_freed = used + release_drop;
+  assign grown_freed = used + (record_open ? open_drop : first_drop);
+  assign committed_freed = committed + release_drop;
 
   always_comb begin
     if (rewind) begin
