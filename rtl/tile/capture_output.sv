@@ -28,6 +28,8 @@ module capture_output (
   localparam int ENTRY_BITS = 261;
   localparam int SELECT_COPIES = 8;
   localparam int SELECT_BITS = 256 / SELECT_COPIES;
+  localparam int ROW_COPIES = 16;
+  localparam int ROW_BITS = 256 / ROW_COPIES;
 
   logic [ENTRY_BITS-1:0] write_entry;
   logic [ENTRY_BITS-1:0] row_entry [ROWS];
@@ -46,7 +48,7 @@ module capture_output (
   logic [255:0]          slot_data [SLOTS];
   logic [4:0]            slot_control [SLOTS];
   logic [ENTRY_BITS-1:0] slot_next;
-  logic                  slot_from_row;
+  logic [ROW_COPIES:0]   slot_from_row;
   logic                  fill_pointer;
   logic                  port_pointer;
   logic [SELECT_COPIES-1:0] port_select;
@@ -125,12 +127,13 @@ module capture_output (
     end
   end
 
-  // The port registers' data select has its own copy of the row flag
+  // The port registers' data select has its own copies of the row flag, one
+  // for every 16 data bits and one for the control bits
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_from_row <= 1'b0;
+      slot_from_row <= '0;
     end else begin
-      slot_from_row <= (stored_next != 3'd0);
+      slot_from_row <= {(ROW_COPIES + 1){stored_next != 3'd0}};
     end
   end
 
@@ -193,7 +196,12 @@ module capture_output (
 
   // Port registers
   // The control bits are reset, so the gates also open during reset.
-  assign slot_next = slot_from_row ? row_output : write_entry;
+  for (genvar part = 0; part < ROW_COPIES; part++) begin : gen_next
+    assign slot_next[ROW_BITS * part +: ROW_BITS] = slot_from_row[part] ? row_output[ROW_BITS * part +: ROW_BITS]
+                                                                        : write_entry[ROW_BITS * part +: ROW_BITS];
+  end
+
+  assign slot_next[260:256] = slot_from_row[ROW_COPIES] ? row_output[260:256] : write_entry[260:256];
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
     clock_gate u_slot_gate (

@@ -12,6 +12,9 @@ module read_pair (
   output logic [255:0] word
 );
 
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = 64 / GROUP_BITS;
+
   logic outer_flag;
   logic inner_flag;
 
@@ -28,15 +31,7 @@ module read_pair (
   assign full = outer_flag | inner_flag;
 
   for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
-    logic        outer_select;
     logic        slice_clock;
-    logic [63:0] slice_word;
-
-    // The select has its own flop in each slice, which keeps its 64 loads
-    // off the clock gate enable.
-    always_ff @(posedge clk) begin
-      outer_select <= outer_read;
-    end
 
     clock_gate u_slice_gate (
       .clk         (clk),
@@ -45,11 +40,24 @@ module read_pair (
       .gated_clk   (slice_clock)
     );
 
-    always_ff @(posedge slice_clock) begin
-      slice_word <= outer_select ? outer_word[64 * slice +: 64] : inner_word[64 * slice +: 64];
-    end
+    // Every 16 bits have their own select flop, which keeps the select's
+    // loads off the clock gate enable and next to their multiplexers.
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+      localparam int LSB = 64 * slice + GROUP_BITS * group;
 
-    assign word[64 * slice +: 64] = slice_word;
+      logic                  outer_select;
+      logic [GROUP_BITS-1:0] group_word;
+
+      always_ff @(posedge clk) begin
+        outer_select <= outer_read;
+      end
+
+      always_ff @(posedge slice_clock) begin
+        group_word <= outer_select ? outer_word[LSB +: GROUP_BITS] : inner_word[LSB +: GROUP_BITS];
+      end
+
+      assign word[LSB +: GROUP_BITS] = group_word;
+    end
   end
 
 endmodule

@@ -38,7 +38,12 @@ module read_path (
   output logic [2:0]   write_lane
 );
 
+  localparam int GROUP_BITS = 16;
+  localparam int GROUPS = 64 / GROUP_BITS;
+  localparam int HALF_COPIES = 256 / GROUP_BITS;
+
   logic [1:0]   pair_full;
+  logic [HALF_COPIES-1:0] half_select;
   logic         ram_valid;
   logic [2:0]   ram_lane;
   logic         ram_header;
@@ -119,8 +124,9 @@ module read_path (
 
   // Joins of lanes 2 to 5
   // The west bus passes lane 2 and then lane 3, the east bus lane 5 and then
-  // lane 4. Each slice has its own flops for the read flag and its inverse,
-  // which keeps the 64 AO22 loads of a slice on one flop each.
+  // lane 4. Every 16 bits of a slice have their own flops for the read flag
+  // and its inverse, placed with their 16 AO22 cells, so no select needs a
+  // buffer tree along the slice.
   assign bus_into[2] = west_word;
   assign bus_into[3] = bus_out_of[2];
   assign bus_into[5] = east_word;
@@ -128,35 +134,48 @@ module read_path (
 
   for (genvar lane = 2; lane <= 5; lane++) begin : gen_join
     for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
-      logic take;
-      logic pass;
+      for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+        localparam int LSB = 64 * slice + GROUP_BITS * group;
 
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          take <= 1'b0;
-          pass <= 1'b1;
-        end else begin
-          take <= port_read[lane];
-          pass <= ~port_read[lane];
+        logic take;
+        logic pass;
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            take <= 1'b0;
+            pass <= 1'b1;
+          end else begin
+            take <= port_read[lane];
+            pass <= ~port_read[lane];
+          end
         end
-      end
 
-      word_join u_word_join (
-        .take      (take),
-        .pass      (pass),
-        .lane_word (ram_data[lane][64 * slice +: 64]),
-        .bus_in    (bus_into[lane][64 * slice +: 64]),
-        .bus_out   (bus_out_of[lane][64 * slice +: 64])
-      );
+        word_join #(.WIDTH(GROUP_BITS)) u_word_join (
+          .take      (take),
+          .pass      (pass),
+          .lane_word (ram_data[lane][LSB +: GROUP_BITS]),
+          .bus_in    (bus_into[lane][LSB +: GROUP_BITS]),
+          .bus_out   (bus_out_of[lane][LSB +: GROUP_BITS])
+        );
+      end
     end
   end
 
   // Half select at the FIFO
-  assign write_data = write_lane[2] ? bus_out_of[4] : bus_out_of[3];
+  // The select has a copy of the lane's top bit for every 16 bits of the word
+  always_ff @(posedge clk) begin
+    half_select <= {HALF_COPIES{ram_lane[2]}};
+  end
+
+  for (genvar group = 0; group < HALF_COPIES; group++) begin : gen_half
+    assign write_data[GROUP_BITS * group +: GROUP_BITS] = half_select[group] ? bus_out_of[4][GROUP_BITS * group +: GROUP_BITS]
+                                                                             : bus_out_of[3][GROUP_BITS * group +: GROUP_BITS];
+  end
 
   // A pair stage's word and a joined word never travel in one cycle
   one_word_on_the_buses : assert property (@(posedge clk) disable iff (rst)
-    $onehot0({$past(pair_full[0]), $past(pair_full[1]), gen_join[2].gen_slice[0].take, gen_join[3].gen_slice[0].take,
-              gen_join[4].gen_slice[0].take, gen_join[5].gen_slice[0].take}));
+    $onehot0({$past(pair_full[0]), $past(pair_full[1]), gen_join[2].gen_slice[0].gen_group[0].take,
+              gen_join[3].gen_slice[0].gen_group[0].take, gen_join[4].gen_slice[0].gen_group[0].take,
+              gen_join[5].gen_slice[0].gen_group[0].take}));
 
 endmodule
