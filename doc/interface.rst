@@ -209,6 +209,22 @@ one cycle for its Gray register and one for the copy register at the pins.
 The lane synchronizes this time to its own clock, so a stamp is the time as
 the lane saw it at the stamping point.
 
+The copy registers at the pins have no reset, so in a core reset the pins
+follow the time base one cycle behind it, as at any other time. At the
+first rising edge of ``core_clk`` after ``core_rst_n`` is asserted they take
+one more step of the count, from the Gray code of n to that of n + 1. From
+the second edge they carry 0, and they stay at 0 until the count restarts
+as above. After power-up they are unknown until that second edge.
+
+===================================================== ====================
+Edge of ``core_clk``                                  Pins after the edge
+===================================================== ====================
+last edge before ``core_rst_n`` is asserted           Gray code of n
+first edge in the reset                               Gray code of n + 1
+second edge in the reset to edge 4 after the release  0
+edge k after the release (k of 5 or more)             Gray code of k - 4
+===================================================== ====================
+
 As an example, a 6G SATA Data FIS of 40 data dwords that HOLD stops for
 100 lane clocks after its 20th dword leaves as a first record of 20 dwords,
 closed 64 clocks into the pause, and a last record of the other 20 dwords

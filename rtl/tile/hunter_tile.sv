@@ -201,7 +201,6 @@ module hunter_tile (
   for (genvar lane = 0; lane < 8; lane++) begin : gen_time_copy
     time_copy u_time_copy (
       .clk       (core_clock),
-      .rst       (core_reset),
       .time_in   (time_gray),
       .time_gray (lane_time_gray[lane])
     );
