@@ -306,13 +306,14 @@ read port (8)       read address beside the lane's SRAMs, loaded from the head
                     delay register there, so these lanes read one cycle later
 pair stage (2)      256 flops in four 64-bit slices. Takes the word of lane 0 or
                     1 (7 or 6) as it leaves the SRAMs, picked by the two lanes'
-                    registered read flags
+                    registered read flags, with a copy of the outer lane's flag
+                    for every 16 bits
 join (4 x 4 slices) one AO22 cell a bit at each SRAM slice of lanes 2 to 5, fed
-                    by the lane's registered read flag and its inverse. Puts the
-                    lane's slice on the passing bus in place of the pair stage's
-                    when the flag is set
-half select         2:1 at the FIFO input, from the merge's own copy of the
-                    granted lane, with the word's tags
+                    by the lane's registered read flag and its inverse, one pair
+                    of flops for every 16 bits. Puts the lane's slice on the
+                    passing bus in place of the pair stage's when the flag is set
+half select         2:1 at the FIFO input, from 16 copies of the merge's own copy
+                    of the granted lane's top bit, with the word's tags
 =================== =============================================================
 
 Each slice of the pair stage stands beside the same slice of lane 1's (6's)
@@ -340,6 +341,15 @@ record written into the freed space could overwrite that word before it is
 read. The ordering model takes this delay into its pipeline before the RTL
 is written, with one of its two lanes reading a cycle late.
 
+The writer's room checks read two registers that step with the pointers,
+the words in use (write pointer less read pointer) and the committed words
+(commit pointer less read pointer). A rewind copies the second into the
+first, and both drop by the record's length plus one on the same delayed
+release as the read pointer. At the tile's first placement the subtraction
+itself, a carry chain ending in a full adder's weak sum output, sat between
+the write pointer and the SRAM write enable and missed by 193 ps. With the
+counts in registers the enable is a few gates from the record port.
+
 The read path holds 512 data flops in the two pair stages and about 40 in
 the delay registers, against 1,024 in the present pair side registers. The
 1,024 join cells and the 256 of the half select replace the 4:1
@@ -347,6 +357,15 @@ multiplexer at the centre. Synthesis must keep the join cells, because
 joins merged across lanes into one gate would send two words along the
 strip to that gate. They stand behind a wrapper (``word_join``) like the
 clock gates, with the kit's AO22 cell inside.
+
+Every select of the word path has a flop for each 16 bits, placed with the
+16 cells that it drives. The tile's first placement at its locked outline
+gave each join slice a single pair of select flops, and the layout's repair
+built a chain of 12 buffers (about 470 ps) to reach the 64 cells along the
+slice, which cycle 6 cannot afford. The FIFO's choice between its rows and
+the incoming word has 17 copies of its flag for the same reason (16 for the
+data, one for the tags). The copies cost 152 flops in all, and synthesis
+keeps them, as it keeps the port pointer's copies.
 
 Lanes left out and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -837,6 +856,15 @@ skew at the pins is then the clock skew between the eight copies plus a
 short wire from each copy. The copy adds one core cycle, the same for every
 lane, so the time at every partition's pins trails the count in the time
 base by two cycles (the Gray register and the copy).
+
+The copy registers have no reset. With one, synthesis shared the term
+``rst ? 0 : gray`` between the copies of several lanes, and the path from the
+reset synchronizer ran through the reset's buffer tree and that shared gate
+before the 330 um hop to a far copy. Without it, each copy's input is the
+Gray register alone. The Gray register is cleared in reset, so the copies
+reach 0 one edge later, still inside every core reset, and the time at the
+pins after the release is unchanged (the interface specification, section
+Records, lists the values around a reset).
 
 The record port drives the SRAM write pins, the writer in the lane group
 above and, through the writer's stamp select, the merge's bound copies at
