@@ -48,3 +48,4 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_06_tile", "2026-12-21", "top", "GDS", "core -184.5, bounds +60.9, apb +1,871 (route_05_tile with plain buffer names)", "-9,389.1", "+8.3", "17", "0", "10,104"
    "signoff_03_tile", "2026-12-21", "top", "sign-off", "func -180.7 at SS (71 ends), TT +16.2; shift met; 0 judged DRC markers; IR 1.74%", "-9,214", "+8.2", "17", "0", "10,194"
    "rtl_03_lane_records", "2026-12-21", "partition", "synthesis and bench", "n/m (RTL change, no layout)", "n/m", "n/m", "n/m", "n/m", "n/m (4,310.1 synthesized)"
+   "rtl_06_placement_paths", "2026-12-21", "top", "synthesis and bench", "n/m (RTL change for the first placement at the outline, core -193.1 there; no layout)", "n/m", "n/m", "n/m", "n/m", "n/m (5,452.5 synthesized)"
