@@ -28,7 +28,7 @@ module capture_output (
   localparam int ENTRY_BITS = 261;
   localparam int SELECT_COPIES = 8;
   localparam int SELECT_BITS = 256 / SELECT_COPIES;
-  localparam int ROW_COPIES = 16;
+  localparam int ROW_COPIES = 8;
   localparam int ROW_BITS = 256 / ROW_COPIES;
 
   logic [ENTRY_BITS-1:0] write_entry;
@@ -128,7 +128,7 @@ module capture_output (
   end
 
   // The port registers' data select has its own copies of the row flag, one
-  // for every 16 data bits and one for the control bits
+  // for every 32 data bits and one for the control bits
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_from_row <= '0;

@@ -12,7 +12,7 @@ module read_pair (
   output logic [255:0] word
 );
 
-  localparam int GROUP_BITS = 16;
+  localparam int GROUP_BITS = 32;
   localparam int GROUPS = 64 / GROUP_BITS;
 
   logic outer_flag;
@@ -40,7 +40,7 @@ module read_pair (
       .gated_clk   (slice_clock)
     );
 
-    // Every 16 bits have their own select flop, which keeps the select's
+    // Every 32 bits have their own select flop, which keeps the select's
     // loads off the clock gate enable and next to their multiplexers.
     for (genvar group = 0; group < GROUPS; group++) begin : gen_group
       localparam int LSB = 64 * slice + GROUP_BITS * group;

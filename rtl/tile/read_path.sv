@@ -38,7 +38,7 @@ module read_path (
   output logic [2:0]   write_lane
 );
 
-  localparam int GROUP_BITS = 16;
+  localparam int GROUP_BITS = 32;
   localparam int GROUPS = 64 / GROUP_BITS;
   localparam int HALF_COPIES = 256 / GROUP_BITS;
 
@@ -124,8 +124,8 @@ module read_path (
 
   // Joins of lanes 2 to 5
   // The west bus passes lane 2 and then lane 3, the east bus lane 5 and then
-  // lane 4. Every 16 bits of a slice have their own flops for the read flag
-  // and its inverse, placed with their 16 AO22 cells, so no select needs a
+  // lane 4. Every 32 bits of a slice have their own flops for the read flag
+  // and its inverse, placed with their 32 AO22 cells, so no select needs a
   // buffer tree along the slice.
   assign bus_into[2] = west_word;
   assign bus_into[3] = bus_out_of[2];
@@ -162,7 +162,7 @@ module read_path (
   end
 
   // Half select at the FIFO
-  // The select has a copy of the lane's top bit for every 16 bits of the word
+  // The select has a copy of the lane's top bit for every 32 bits of the word
   always_ff @(posedge clk) begin
     half_select <= {HALF_COPIES{ram_lane[2]}};
   end
