@@ -220,7 +220,7 @@ testbench, as its test plan lists them, or the run records in runs/.
        in flight. Otherwise the header goes to the buffer only and comes
        back by the refill, so the port and a refill never compete for the
        one bound stamp.
-     - read_refill, ordering model (``PORT_AFTER_REFILL``)
+     - traffic_24g (refill phase), ordering model (``PORT_AFTER_REFILL``)
    * - F2
      - The record port's output budget of 300 ps covered only the SRAM
        write path (265 ps). Through the writer's stamp select the same

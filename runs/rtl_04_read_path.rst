@@ -137,7 +137,9 @@ What was not run
   columns, which the plan's cut count assumes.
 * Mutants, coverage, gate-level simulation and equivalence were not run.
 * The partition's bench runs the tile bench's first eleven runs, not
-  ``read_refill``, which tests the top.
+  ``read_refill``, which tests the top. The sign-off allows twelve runs, so
+  ``read_refill`` later became the refill phase at the end of
+  ``traffic_24g``, which both levels run (``rtl_06_placement_paths``).
 * The sign-off bench takes 38.1 s of its 40 s here, with a load average of
   about 8 on the machine.
 * The scheduled latency table still counts the frozen read path's 1,104

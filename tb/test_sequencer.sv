@@ -110,7 +110,6 @@ module test_sequencer (
       "stall":       run_stall();
       "rate_change": run_rate_change();
       "lane_records": run_lane_records();
-      "read_refill": run_read_refill();
       default: begin
         bench_report::fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -941,6 +940,11 @@ module test_sequencer (
       if (streams[i].codewords < 1000) bench_report::fail($sformatf("lane %0d sent only %0d codewords", i, streams[i].codewords));
     end
     latency_probe(8'hFF);
+
+    // Refills on the quiet tile, without random traffic or coding errors
+    traffic_off(8'hFF);
+    for (int i = 0; i < 8; i++) streams[i].inject = 0;
+    read_refill();
     finish_run();
   endtask
 
@@ -1504,15 +1508,10 @@ module test_sequencer (
     sources[lane].push_spaced_frame(20 + after, gaps, crc_error);
   endfunction
 
-  // Header refills against the merge's reads
-  task automatic run_read_refill();
+  // Header refills against the merge's reads, on a quiet tile whose lanes 2 to 5 run at 24G
+  task automatic read_refill();
     logic [31:0] known[3];
-    for (int i = 0; i < 8; i++) begin
-      set_line(i, (i >= 2 && i <= 5) ? CODING_24G : CODING_12G, 0, (37 * i + 5) % 40);
-      sas_traffic(i, 20, 60);
-    end
     known = '{traffic_source::ACK, traffic_source::NAK, traffic_source::RRDY};
-    bring_up(8'hFF, 8'h07, 6000.0);
     #200;
 
     // Lane 2 sends primitive records without a break while the port is held and released twelve times. Each
@@ -1547,7 +1546,6 @@ module test_sequencer (
     #300;
     capture.mode = capture_control::READY;
     #300;
-    finish_run();
   endtask
 
   task automatic rate_change(input int lane, input int coding);
