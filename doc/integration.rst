@@ -1,165 +1,399 @@
 Hunter-CAP integration notes
 ============================
 
-Hunter-CAP is a hard tile of about 640 x 117 um that captures the eight
-lanes of one SAS wide port and sends time-stamped records on a 256-bit
-AXI4-Stream port. The chip carries four of them, each placed between its
-PHY row to the south and the capture memory writer to the north. The tile
-routes its signals on M1 to M7 and its power mesh on M8 and M9, so no chip
-wire can cross it. The outline and the pin positions are estimates until
-RTL freeze, when they are fixed and the LEF view gives them.
+Hunter-CAP is a hard tile that captures the eight lanes of one SAS wide port
+and sends time-stamped records on a 256-bit AXI4-Stream port. The chip
+carries four of them, each between its PHY row to the south and the capture
+memory writer to the north. A tile holds eight hardened lane partitions
+(``hunter_lane``) in a row along its south edge and the top (``hunter_tile``)
+with 32 record SRAMs above them. It routes signals on M1 to M7 and its power
+mesh on M8 and M9, so no chip wire can cross it.
 
-The function of each port is specified in the interface specification.
-The plan describes the design, its floorplan and clocking, and how the
-budgets below are shared inside the tile.
+What each port does is specified in the interface specification, and the
+plan describes the design behind it. These notes give what the chip needs
+to place, clock, power and test the tile. The design is not signed off yet,
+and the README's table of targets against measured results gives its state.
 
-Ports
------
+Outline and placement
+---------------------
 
-Input budgets give the latest arrival at the tile pin, and output budgets
-the time that the receiver needs after the tile pin. Both count from the
-clock edge as it arrives, on average, at the tile's port registers, so they
-already include the tile's clock insertion. Every port has a flop behind it
-except ``cap_tready``, which reaches only flop D pins in the capture FIFO.
-The capture outputs pass a 2:1 multiplexer after their two port registers.
-Every minimum budget is 0.
+The outline is not final. The locked outline did not route, and the layout
+now goes on at a taller one until the SRAM band is laid out again.
 
-=============== ============================================ ================== =============== ======================
-Interface       Pins                                         Place              Clock           Budget
-=============== ============================================ ================== =============== ======================
-PHY, lane i     ``lane_rclk_<i>``, ``lane_rst_n_<i>``,       south edge, under  ``lane_rclk_i`` input 620 ps
-                ``lane_rx_data_<i>[39:0]``,                  lane i at a 96 um
-                ``lane_rx_rate_<i>[1:0]``                    pitch, lane 0
-                                                             westmost, in bit
-                                                             order
-capture         ``cap_tdata[255:0]``, ``cap_tvalid``,        north edge,        ``core_clk``    output 425 ps
-                ``cap_tlast``, ``cap_tuser[7:0]``            centre
-capture ready   ``cap_tready``                               north edge,        ``core_clk``    input 470 ps
-                                                             centre
-core            ``core_clk``, ``core_rst_n``                 north edge,
-                                                             centre
-APB             ``apb_clk``, ``apb_rst_n``, ``apb_psel``,    west end           ``apb_clk``     input and output
-                ``apb_penable``, ``apb_pwrite``,                                                2,250 ps
-                ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
-                ``apb_prdata[31:0]``, ``apb_pready``,
-                ``apb_pslverr``
-test            ``scan_clk``, ``test_mode``, ``scan_en``,    west end           ``scan_clk``    input and output
-                ``scan_in[35:0]``, ``scan_out[35:0]``                                           4,500 ps in shift
-=============== ============================================ ================== =============== ======================
+================================== ===================== =================================
+Object                             Size (um)             State
+================================== ===================== =================================
+lane partition                     94.986 x 91.800       fixed (336 rows, 58% utilization)
+tile, locked outline               770.2 x 137.16        500 rows; the global route of
+                                                         ``route_07_tile`` left 357,975
+                                                         tracks over capacity, most of
+                                                         them across the SRAM band
+tile, current layout               770.2 x 155.25        567 rows, about 40% at the top
+================================== ===================== =================================
 
-The PHY's lane pitch must match the tile's partition pitch of 96 um, and its
-lanes must come in the tile's order. ``test_mode`` and ``scan_en`` are
-static and must be 0 in function mode.
+The width is eight lane pitches of 96 um inside core margins of 1.08 um, and
+it does not change with the height. The partitions stand in R0 at
+x = 1.587 + 96i um and y = 4.32 um for lane i, lane 0 at the west end, above
+a port strip of 3.24 um. A taller outline only moves the north edge, with
+the capture port on it. The tile has been built and checked in R0 only,
+with its south edge facing the PHY. A mirrored tile would reverse the lane
+order and put the APB pins at the east end, and it has not been checked.
+
+Pins
+----
+
+================ ======= ==================================================== ====================================
+Edge             Layer   Ports                                                Position
+================ ======= ==================================================== ====================================
+south            M5      ``lane_rx_data_<i>[39:0]``, ``lane_rclk_<i>``,       straight below partition i, from
+                         ``lane_rst_n_<i>``, ``lane_rx_rate_<i>[1:0]``        x = 4.0 + 96i to 94.2 + 96i um
+north            M5      ``cap_tdata[255:0]``, ``cap_tvalid``,                over the centre gap of the SRAM row
+                         ``cap_tlast``, ``cap_tuser[7:0]``, ``cap_tready``,   (150.9 um wide about x = 385.1 um
+                         ``core_clk``, ``core_rst_n``, ``scan_clk``           in ``route_07_tile``)
+west             M4      ``apb_*``, ``scan_in[35:0]``, ``scan_out[35:0]``,    along the edge
+                         ``scan_en``, ``test_mode``
+top              M9      ``VDD``, ``VSS``                                     the supply straps (see Power)
+================ ======= ==================================================== ====================================
+
+The PHY row must have the tile's lane pitch of 96 um and its lane order,
+lane 0 westmost. A lane's 44 pins run west to east as data bits 0 to 19,
+``lane_rclk_<i>`` and ``lane_rst_n_<i>`` (at x = 45.8 + 96i um), data bits
+20 to 39 and the two rate bits. The south-edge positions were measured on
+the floorplan of ``route_07_tile`` and follow the partition's own pins, so
+they stay as they are when the height changes.
+
+Every input is checked driven by a ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 25 fF.
 
 Clocks
 ------
 
-=================== ================================= =================== =====================================
-Clock               Frequency                         Source              Insertion in the tile
-=================== ================================= =================== =====================================
-``core_clk``        1.0625 GHz                        chip PLL            at most 595 ps
-``lane_rclk_<i>``   562.5, 300 or 150 MHz at 24G, 12G PHY lane i          at most 350 ps
-                    or 6G, spread down to -5,000 ppm
-``apb_clk``         200 MHz                           management
-                                                      subsystem
-``scan_clk``        100 MHz                           tester              shift only
-=================== ================================= =================== =====================================
+All four clocks are asynchronous to each other.
 
-All clocks are asynchronous to each other. The core clock's setup
-uncertainty inside the tile is 28 ps, and the PLL's jitter must fit in it.
-A lane clock may stop at any time, for instance when its PHY loses the
-signal. The tile then flags that lane stalled, and the other lanes go on.
-The Liberty views give each clock's insertion, and the chip's clock tree
-must balance ``core_clk`` at the tile pin against it.
+=================== ====================== ========== ============= ======================= =======
+Clock               Source                 Period     Uncertainty   Insertion, tile pin to  Skew
+                                                      setup / hold  any register or macro
+=================== ====================== ========== ============= ======================= =======
+``core_clk``        chip PLL, 1.0625 GHz   941 ps     28 / 8 ps     595 ps                  100 ps
+``lane_rclk_<i>``   PHY lane i             1,777 ps   45 / 8 ps     350 ps                  80 ps
+``apb_clk``         management subsystem   5,000 ps   150 / 8 ps    not specified
+``scan_clk``        tester                 10,000 ps  150 / 8 ps    test modes only
+=================== ====================== ========== ============= ======================= =======
+
+The PLL's jitter must fit in the core clock's 28 ps. A lane clock runs at
+562.5, 300 or 150 MHz at 24G, 12G or 6G, spread down to -5,000 ppm, so
+1,777 ps is its shortest period. A lane clock may stop at any time, for
+instance when its PHY loses the signal. The tile then flags that lane
+stalled after 256 core cycles, and the other lanes go on.
+
+The insertion limits are shared between the levels as below.
+
+=============================================== ============ ==========================================
+Share                                           Budget       Measured
+=============================================== ============ ==========================================
+core clock, tile pin to a partition's pin       280 ps       283.1 ps at the clock tree stage of
+                                                             ``route_07_tile``, whose root buffer was
+                                                             pushed 35 um out of place and has since
+                                                             moved (247.9 ps in the trial of
+                                                             ``cts_03_tile``)
+core clock, partition pin to its registers      200 ps       162.9 ps (``cts_03_tile``)
+core clock, the top's registers and SRAMs       the          balanced to the partitions' mean register
+                                                partitions'  arrival, with the SRAM write clocks
+                                                mean, 480 ps scheduled 40 ps early
+lane clock, tile pin to the partition's pin     40 ps        34 ps (``route_06_tile``)
+lane clock, inside the partition                260 ps       208.8 ps (``cts_03_tile``)
+=============================================== ============ ==========================================
+
+No tile of this RTL has been routed yet. The last routed tile
+(``route_06_tile``, frozen RTL, before the clock trees of ``cts_03_tile``)
+came to 780.1 ps of core clock insertion and 367.5 ps of lane clock
+insertion, both misses. The chip's core clock tree must balance the tile
+pin against the tile's insertion, which the Liberty views of a hand-off
+give. Until there is one, 595 ps is the figure to plan with.
+
+``core_clk`` and ``scan_clk`` enter side by side at the north centre,
+where the core clock mux stands. In test mode ``scan_clk`` runs from there
+down the core clock trunk into the partitions and along the strip to the
+APB clock mux at the west end. ``apb_clk`` enters at the west end, and each
+lane clock at its partition's south edge.
 
 Resets
 ------
 
 ``core_rst_n``, ``apb_rst_n`` and each ``lane_rst_n_<i>`` are asynchronous
-and active low. Each may be asserted at any time and for any length,
-alone or with the others. Inside the tile a reset takes effect at once and
-is released two clocks of its own domain after the pin rises, so a lane
-reset is released only once its lane clock runs. What each reset does alone
-is specified in the interface specification (section Resets). While the
-APB reset lasts ``apb_pready`` is low, and while the core reset lasts
-``cap_tvalid`` is low.
+and active low. Each may be asserted at any time, alone or with the others,
+and what each does alone is given in the interface specification (section
+Resets). Inside the tile a reset takes effect at once and is released two
+clocks of its own domain after the pin rises, so a lane reset is released
+only once its lane clock runs. A lane whose clock has stopped is treated as
+in reset until the clock runs again.
 
-A core reset restarts the tile's time base at 0. To compare stamps across
-the four tiles, their ``core_rst_n`` pins must be released in the same core
-clock cycle. Even then two tiles can differ by one count, because each
+The three kinds may be released in any order. No port accepts a transfer
+while the logic behind it is in reset: ``apb_pready`` is low while the APB
+reset lasts and ``cap_tvalid`` while the core reset lasts. After an APB
+reset every lane is disabled (LANE_ENABLE reads 0), so the tile records
+nothing until software enables the lanes.
+
+A core reset restarts the time base at 0. To compare stamps across the four
+tiles, their ``core_rst_n`` pins must be released in the same core clock
+cycle. Even then two tiles can differ by one count, because each
 synchronizes the release on its own.
 
-Test
+Modes
+-----
+
+=============== ============= =========== ===================================================
+Mode            ``test_mode`` ``scan_en`` Clocks
+=============== ============= =========== ===================================================
+functional      0             0           ``core_clk``, ``lane_rclk_<i>``, ``apb_clk``;
+                                          ``scan_clk`` held low
+shift           1             1           ``scan_clk`` at up to 100 MHz; the functional clocks
+                                          held low
+scan capture    1             0           ``scan_clk`` pulses; the functional clocks held low
+=============== ============= =========== ===================================================
+
+``test_mode`` and ``scan_en`` are static in functional mode. In test mode a
+clock mux at every functional clock input of each level passes ``scan_clk``,
+and every reset synchronizer holds its output inactive. The muxes are plain
+AND-OR cells, not glitch-free switches, so ``test_mode`` must change only
+while ``scan_clk`` and the functional clocks are low. Because test mode
+holds the resets off, the registers keep scan data when it ends, and all
+three kinds of reset must be asserted before functional operation.
+
+Port budgets
+------------
+
+Input budgets give the latest arrival at the tile pin, and output budgets
+the time that the receiver needs after the tile pin. Both count from the
+clock as it arrives, on average, at the tile's port registers, so they
+include the tile's clock insertion. Every minimum is 0, so new data must not
+reach a tile input before the clock reaches the port registers. Every port
+has a flop behind it except ``cap_tready``, which reaches only flop D pins
+in the capture FIFO. The capture outputs come from one of two port
+registers through a 2:1 multiplexer, whose select flops count as port
+registers too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 12 30
+
+   * - Ports
+     - Clock
+     - Mode
+     - Budget
+   * - ``lane_rx_data_<i>``, ``lane_rx_rate_<i>``
+     - lane_rclk_i
+     - functional
+     - input 620 ps
+   * - ``cap_tdata``, ``cap_tvalid``, ``cap_tlast``, ``cap_tuser``
+     - core_clk
+     - functional
+     - output 425 ps
+   * - ``cap_tready``
+     - core_clk
+     - functional
+     - input 470 ps
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - apb_clk
+     - functional
+     - input 2,250 ps
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - apb_clk
+     - functional
+     - output 2,250 ps
+   * - ``core_rst_n``, ``apb_rst_n``, ``lane_rst_n_<i>``
+     - asynchronous
+     - both
+     - 600 ps from the pin to every flop that it reaches
+   * - ``scan_in``, ``scan_out`` and every other data port
+     - scan_clk
+     - shift
+     - input and output 2,000 ps
+   * - ``scan_in``, ``scan_out``
+     - core_clk
+     - functional
+     - not used, and ``scan_out`` is not timed
+   * - ``test_mode``, ``scan_en``
+     - static
+     -
+     -
+
+Scan
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are 1, and every clock in the
-tile is ``scan_clk``. The tile has 36 chains. Lane i's chains are on bits
-4i to 4i+3 of ``scan_in`` and ``scan_out`` and the top's on bits 32 to 35.
-The longest chain is expected to hold about 2,130 flops, 21.3 us of shift at
-100 MHz. The ASAP7 scan flop has only an inverted output, so a chain
-inverts between flops, and the netlist gives each chain's order.
+Scan is full. Every flop except the synchronizers' first stages and the
+reset synchronizers is on a chain. The tile has 36 chains.
+
+=========== ============================= ======= =================== ====================
+Level       Ports                         Flops   Chain length        Lockup latches
+=========== ============================= ======= =================== ====================
+partition i ``scan_in[4i+3:4i]``,         7,357   1,839 to 1,840      1, in chain 0, from
+            ``scan_out[4i+3:4i]``                                     the core to the lane
+                                                                      clock tree
+top         ``scan_in[35:32]``,           9,903   2,475 to 2,476      1, between the core
+            ``scan_out[35:32]``                                       and APB clock trees
+=========== ============================= ======= =================== ====================
+
+The lengths come from the scan stitching of commit a82c544 (``route_07_tile``
+and its partition). One load of the longest chain takes 2,476 cycles of
+``scan_clk``, 24.8 us at 100 MHz. The chains are stitched by location after
+placement, so their order changes with every layout, and the hand-off
+netlist gives it. The lockup latches are ``DLLx1`` cells named
+``scan_lockup_*``. ASAP7's scan flop has only an inverted output, so a
+chain inverts between flops. The last flop of each chain drives its
+``scan_out`` in functional mode too, untimed, so the chip must not use
+``scan_out`` outside test.
+
+In the capture cycle ``scan_en`` is low and ``scan_clk`` reaches every
+register through the clock mux of its domain. No set of constraints is
+written for this cycle. A path inside one functional domain runs through the
+same tree below its clock mux as in functional mode, so its hold is that of
+the functional mode, which the functional constraints check. A path between
+domains (APB, core, a lane) is a crossing. The functional constraints give
+crossings no hold check, and in shift mode the Gray bus into the partitions'
+synchronizers has its hold cut, while the partitions' settings registers
+still miss hold (flat timing on ``route_06_tile``, -243.6 ps at SS).
+Nothing guarantees what a crossing captures, so the tester's patterns must
+mask every register that captures across a crossing, listed below. The
+SRAMs are on no chain, and the patterns must treat their read data as
+unknown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Kind
+     - Level
+     - Registers
+   * - synchronizer first stages (on no chain, state unknown after a shift),
+       and the second stages behind them
+     - partition
+     - the time base (48 bits, core to lane), the FIFO's write pointer (lane
+       to core) and read pointer (core to lane), the FIFO's reset request and
+       acknowledge, the settings toggle and the status acknowledge (APB to
+       lane)
+   * -
+     - top
+     - each lane's status toggle and its settings channel's acknowledge and
+       reload (lane to APB), the core settings toggle (APB to core), the core
+       channel's acknowledge and reload and the core status toggle (core to
+       APB), the core status acknowledge (APB to core)
+   * - held-word registers, which take a word from another domain once a
+       synchronized toggle or pointer shows it
+     - partition
+     - the record port registers, which take the FIFO's rows (lane to core),
+       and the settings register, which takes ``cfg_data`` (APB to lane)
+   * -
+     - top
+     - the core settings (APB to core), and in each lane's registers the
+       status snapshot (lane to APB) and the drop counts and stall flag (core
+       to APB)
 
 Power
 -----
 
-The tile has one supply, VDD and VSS, with its pins on M9. The integrator
-places a VDD and a VSS bump every 50 um over the tile. The tile keeps its
-static IR drop within 3% per rail measured from those bumps, 1% inside each
-lane partition and 2% in the top, with each SRAM counted at 2.5 mW (80 mW
-for the 32). The drop in the package and the bumps is outside that figure.
+The tile has one supply, VDD and VSS. Its supply pins are the M9 straps of
+its mesh, four straps of each net under each column of bumps. The chip
+places a VDD and a VSS bump every 50 um along each row: VSS columns at
+x = 11.08 + 50k um and VDD columns at x = 36.08 + 50k um from the tile's
+south-west corner, and rows 50 um apart centred on the tile's height, three
+rows at either outline. The sign-off takes each bump as three feed points,
+6 um apart, on every strap under its pad.
+
+The static IR-drop limit of 3% per rail is shared as 1% inside each
+partition and 2% in the top, measured from those bumps, with each SRAM
+counted at 2.5 mW on top of its Liberty power. The drop in the package and
+the bumps is outside that figure. The partition has 0.095% (``signoff_06_lane``)
+and the top 1.74% on VDD and 1.76% on VSS (``signoff_03_tile``), both on the
+frozen RTL. The top's figure is of the 179.55 um outline of ``route_06_tile``
+with four rows of bumps. It has not been measured at the current outlines,
+and the sign-off's bump file still holds that outline's four rows. The same
+run gives 324.9 mW for the tile at the workload's activity, 312.0 mW of it
+in the partitions and the SRAMs.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff LEVEL=<level> RUN=<run>`` writes one level's views from its
+final routed database into ``build/handoff/<level>``, and ``make
+handoff-all LANE_RUN=<run> TILE_RUN=<run>`` writes both. The run must have
+its record in ``runs/``. A MANIFEST names the run, the commit, whether the
+tree was clean, and each file's sum, and the tile's hand-off checks that the
+partition files that its layout read equal those of the partition's
+hand-off. The chip needs both levels, because the tile's netlist
+instantiates ``hunter_lane``. No hand-off of this RTL has been made yet.
 
-======================= ==============================================================
-View                    Contents
-======================= ==============================================================
-GDS                     the tile, with the top and the eight partitions merged
-LEF                     the tile's outline, pins, signal obstructions up to M7 and
-                        supply pins on M9
-Liberty                 the tile's timing at the slow, typical and fast corners,
-                        function mode
-netlist                 Verilog of the tile with scan, each partition as its own
-                        module
-SPEF                    parasitics of the top and of each partition
-SDC                     each level in function and shift mode
-databases               the routed layout of the top and of the partition
-latency table           intended and achieved core-clock latency of each SRAM and
-                        each scheduled register group at the slow corner
-======================= ==============================================================
+=================== ===================================================================
+View                Contents
+=================== ===================================================================
+GDS                 the level; the tile's has the routed partitions merged in, and its
+                    SRAM cells are empty, since the kit has no SRAM layout
+LEF                 the tile's abstract, every layer that it uses covered as an
+                    obstruction, supply pins on M9; the partition's from its own views
+Liberty             slow (SS), typical (TT) and fast (FF), each written alone. One view
+                    serves both modes, with ``scan_clk`` exclusive of the functional
+                    clocks
+netlist             Verilog without taps, fillers and decaps, with the scan chains
+SPEF                one file, which every corner reads, since the kit has one set of
+                    extraction rules
+SDC                 functional and shift mode, written from the final database with the
+                    clock trees built, so the port budgets refer to a register at the
+                    mean clock arrival
+database            the routed database and its DEF
+=================== ===================================================================
 
-What the integrator provides
-----------------------------
+The table of intended and achieved core clock latency at the slow corner is
+the document "Core-clock latency at the slow corner", made by ``make
+check-latency``, and is not part of the hand-off.
 
-* The PHY row to the south, at the tile's lane pitch and order, with each
-  lane's data at the tile pin within 620 ps of its recovered clock.
-* ``core_clk`` at the north centre and a tree that balances it against the
-  tile's insertion.
-* A capture memory writer to the north that meets the capture port's
-  budgets and follows AXI4-Stream, holding ``cap_tready`` low for as long as
-  it must.
-* APB from the management subsystem on the west.
-* The three kinds of reset, the scan clock and the static test controls.
-* VDD and VSS bumps every 50 um, and no chip wiring over the tile.
+Estimates from the SRAM model
+-----------------------------
+
+The SRAMs are the kit's ``fakeregfile_128x64``, with a typical-only Liberty
+view and no layout. The layout uses an abstract of our own whose M4 rails
+stand back from the pins. These figures rest on that view and are estimates:
+
+* the SRAM's clock-to-output (218 ps typical, 240 ps with the 10% derate
+  that the constraints put on it at every corner) and its setup and hold,
+  and so the slack of the read and write paths and the 40 ps early SRAM
+  write clocks that give the write pins their hold;
+* every arc of the tile's slow and fast Liberty views that passes an SRAM;
+* the tile's power and so its IR drop, since each SRAM draws its typical
+  Liberty power plus 2.5 mW (about 8.4 mW in all).
+
+DRC and LVS see the SRAMs as black boxes.
+
+Changes in this release
+-----------------------
+
+These changes of the RTL since its freeze are seen at the tile's ports.
+
+* The time at the partitions' pins now trails the time base by two core
+  cycles instead of one, because each partition takes it from a copy
+  register beside its pins. A record's stamp is therefore one count smaller
+  than before for the same dword arrival.
+* The capture outputs come from two port registers that take turns, through
+  a 2:1 multiplexer. ``cap_tready`` reaches only the D pins of 15 flops and
+  no clock gate. The capture latency is still seven core cycles.
+* A settings write reaches its lane 2 to 9 APB cycles after the access,
+  against one before, because the lanes take their words in turn, one a
+  cycle. A write to LANE_ENABLE reaches the lanes one per cycle, and a value
+  that a second write replaces before the lane's turn is never sent.
+* A frame whose last piece the age or pause limit closed just before its
+  end now ends with an end record, a last piece of one data word with a
+  dword count of 0 that carries the CRC result. The capture memory writer
+  must accept it.
+* Each header carries the number of records that the lane could not queue
+  since its previous record (bits [201:194], saturating at 255).
 
 Known limits
 ------------
 
-* The design is not signed off yet. The README's table of targets against
-  measured results gives its state, and the plan's sizes are estimates
-  until the first synthesis and placement records replace them.
-* The SRAMs are the kit's ``fakeregfile_128x64``. They have an abstract
-  layout and a typical-only Liberty view, so their timing and power are
-  estimates and their cells are empty in the GDS.
-* There is no scan capture mode in this release. The chains can be shifted
-  and checked, but no test pattern can be captured.
 * The capture port carries one word per core cycle and the merge retires at
   most one record every two cycles. Eight lanes at 24G use about 60% of the
-  port with frame records. A lane that records every primitive can exceed
-  its buffer, and the loss is reported by the drop flag of its next record
-  and in ``LANE_DROPS``.
+  port with frame records. A lane that records every primitive loses about
+  half of them, and counts them in its headers.
 * A core reset cuts a record that is leaving the capture port without
   ``cap_tlast``. The capture memory writer must treat a header word
   (``cap_tuser[3]``) that arrives before ``cap_tlast`` as the end of a cut
@@ -168,10 +402,21 @@ Known limits
   later than newer records of other lanes, by at most the time for which it
   was left out.
 * A stalled lane stays stalled until software clears it in the STALL
-  register. After a core reset, a lane whose clock has stopped stays in
-  reset until its clock runs again.
-* Stamps count core clocks (941 ps) and wrap after 2^48 of them, about
-  3.1 days. Two stamps compare correctly only while they are less than 2^47
-  counts (about 1.5 days) apart.
-* ``RS_SYMBOLS_PER_CLOCK`` may change after the first synthesis. It changes
-  neither the ports nor the line rate.
+  register.
+* Stamps count core clocks (941 ps) and wrap after 2^48 of them, about 3.1
+  days. Two stamps compare correctly only while they are less than 2^47
+  counts apart.
+
+What the chip provides
+----------------------
+
+* The PHY row to the south, at the tile's lane pitch and order, with each
+  lane's data at the tile pin within 620 ps of its recovered clock.
+* ``core_clk`` and ``scan_clk`` at the north centre, and a core clock tree
+  that balances the tile's insertion.
+* A capture memory writer to the north that meets the capture port's
+  budgets and follows AXI4-Stream.
+* APB from the management subsystem at the west end.
+* The three kinds of reset, the static test controls, and scan patterns that
+  mask the crossings.
+* VDD and VSS bumps in the pattern above, and no chip wiring over the tile.
