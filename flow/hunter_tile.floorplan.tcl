@@ -165,7 +165,10 @@ set strip_y0 [expr {$margin + $lane_row_top}]
 set strip_y1 [expr {$margin + $core_height}]
 set sram_y [expr {$strip_y1 - $sram_height - ($strip_y1 - $strip_y0 - $sram_height) / 2}]
 set sram_y [snap_down $sram_y $row_height]
-set centre_gap [expr {[dict get $group_area centre] * (1.0 + $placement_growth) / $centre_density / $sram_height}]
+# The centre's region reaches from the SRAMs' lower edge to the top of the
+# strip, since no SRAM stands there, so the gap is no wider than its area
+# needs and the groups of lanes 3 and 4 stay near their partitions.
+set centre_gap [expr {[dict get $group_area centre] * (1.0 + $placement_growth) / $centre_density / ($strip_y1 - $sram_y)}]
 set centre_gap [snap_up $centre_gap $site_width]
 set pair_width [expr {2 * $sram_width + $logic_column + $sram_gap}]
 set group_width [expr {2 * $pair_width}]
@@ -210,9 +213,9 @@ puts [format "SRAM row: groups of %.2f um from x = %s, centre gap %.2f um" $grou
   [join [lmap lane {0 1 2 3 4 5 6 7} { format %.1f [dict get $group_x $lane] }] ", "] $centre_gap]
 
 # Regions
-# The placer keeps every other cell out of a region, so the regions cover
-# only the SRAMs' height. The rows above and below stay free for the port
-# buffers and the repeaters of the nets along the strip.
+# The placer keeps every other cell out of a region, so the lanes' regions
+# cover only the SRAMs' height. The rows above and below stay free for the
+# port buffers and the repeaters of the nets along the strip.
 proc make_region {name x0 y0 x1 y1 members} {
   global block dbu
   set region [odb::dbRegion_create $block $name]
@@ -223,7 +226,7 @@ proc make_region {name x0 y0 x1 y1 members} {
 }
 
 set band_y1 [expr {$sram_y + $sram_height}]
-make_region centre $centre_x0 $sram_y [expr {$centre_x0 + $centre_gap}] $band_y1 [dict get $group_members centre]
+make_region centre $centre_x0 $sram_y [expr {$centre_x0 + $centre_gap}] $strip_y1 [dict get $group_members centre]
 dict for {lane x0} $group_x {
   make_region lane$lane $x0 $sram_y [expr {$x0 + $group_width}] $band_y1 [dict get $group_members $lane]
 }

@@ -200,8 +200,8 @@ proc build_core_trunk {} {
   set leaves [lsort -real -index 1 $leaves]
   set trunk_spine_y [expr {$lane_top + 2.0}]
 
-  # Mux and root buffer beside the port, in the rows above the centre's
-  # region, which keeps other cells out; then the drop to the spine
+  # Mux and root buffer beside the port, then the drop to the spine. Both
+  # join the centre's region, which keeps other cells out.
   set port [$block findBTerm core_clk]
   lassign [trunk_centre $port] port_x port_y
   trunk_place $mux $port_x [expr {$port_y - 1.5}]
@@ -211,6 +211,11 @@ proc build_core_trunk {} {
   }
   set drop [trunk_buffer core_trunk_root $trunk_buffer_cell $port_x [expr {$port_y - 2.5}] $root]
   set spine [trunk_buffer core_trunk $trunk_buffer_cell $centre_x $trunk_spine_y $drop]
+  set centre_group [$block findGroup centre]
+  if {$centre_group ne "NULL"} {
+    $centre_group addInst $mux
+    $centre_group addInst [net_driver $drop]
+  }
 
   # The partitions' scan clock mux feeds their scan clock pins in shift mode
   # from the spine's centre, whose tree cts.tcl builds in that mode.
