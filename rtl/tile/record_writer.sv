@@ -314,8 +314,15 @@ module record_writer #(
     end
   end
 
-  fill_follows_pointers : assert property (@(posedge clk) disable iff (local_reset)
+`ifndef SYNTHESIS
+  // The counts follow the pointers from the writer's first reset on. Before
+  // it, in a gate-level run with random power-up values, they need not.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) if (local_reset) reset_seen <= 1'b1;
+
+  fill_follows_pointers : assert property (@(posedge clk) disable iff (local_reset || !reset_seen)
     (used == 8'(write_pointer - read_pointer)) && (committed == 8'(commit_pointer - read_pointer)));
+`endif
 
   // Buffer write straight from the port flops
   assign can_data = synced & ~held_off & (record_open ? fits_next : fits_first);
