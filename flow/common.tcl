@@ -57,6 +57,9 @@ proc read_constraints {} {
   global level platform_dir
   read_sdc constraints/$level.func.sdc
   source $platform_dir/setRC.tcl
+  if {[info exists ::signal_wire_rc]} {
+    set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+  }
   set_dont_use $::dont_use
 }
 

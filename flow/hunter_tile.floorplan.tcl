@@ -62,12 +62,12 @@ dict for {lane inst} $lane_insts {
 }
 
 # Register groups
-# Each lane's writer and read port sit in the lane's SRAM group, and so do
-# its settings and status registers and its copy of the time base, which
-# drive its partition's pins below. The pair stages of the read path stand
-# in lane 1's and lane 6's groups, and the joins of lanes 2 to 5 in their
-# own. The merge, time base, output FIFO, core reset synchronizer and the
-# rest of the read path sit at the centre. Only registers and the kit's
+# Each lane's writer and read port belong to the lane's group, and so do its
+# settings and status registers and its copy of the time base. The pair
+# stages of the read path count with lanes 1 and 6, and the joins of lanes 2
+# to 5 with their own. The merge, time base, output FIFO, core reset
+# synchronizer and the rest of the read path form the centre's group, which
+# takes only the logic that no lane's group claims. Only registers and the kit's
 # cells that the RTL places by hand keep their module's name in the flat
 # netlist.
 proc group_of {name} {
@@ -152,30 +152,35 @@ foreach key [concat centre [dict keys $sram_insts]] {
   puts [format "group %s: %d registers, %d gates, %.0f um2" $key [llength $members] [llength $logic] $area]
 }
 
-# SRAM row
-# Above each partition stand its four slices in two pairs, each pair's pin
-# edges facing a logic column (MY on the west, R0 on the east). A lane's
-# group is centred over its own partition where the centre gap leaves room,
-# so that its record port rises straight to its SRAMs. The groups next to
-# the gap stand against it, and each group further out against its inner
-# neighbour if its own partition's centre is nearer the gap than that. SRAMs
-# that stand back to back keep a small gap, since place_macro snaps them to
-# the tracks.
+# SRAM rows
+# The SRAMs lie turned (R90), 33.6 um wide and 8.36 um high, with their pins
+# on the lower edge. Upright, they filled the strip's height along most of
+# its length, and only M6 could carry the nets along the strip over them
+# (route_07_tile). Turned, they stand in two rows, one at the strip's top and
+# one lower down, and the rows under each SRAM row stay open along the whole
+# strip for its pin logic and for the buses on M2, M4 and M6. A lane's four
+# slices stand two in each row, centred over its own partition where the
+# centre gap leaves room. The groups next to the gap stand a corridor away
+# from it, which takes the logic and repeaters of the nets that enter the
+# centre's region from either side, and
+# each group further out against its inner neighbour if its own partition's
+# centre is nearer the gap than that.
 set strip_y0 [expr {$margin + $lane_row_top}]
 set strip_y1 [expr {$margin + $core_height}]
-set sram_y [expr {$strip_y1 - $sram_height - ($strip_y1 - $strip_y0 - $sram_height) / 2}]
-set sram_y [snap_down $sram_y $row_height]
-# The centre's region reaches from the SRAMs' lower edge to the top of the
-# strip, since no SRAM stands there, so the gap is no wider than its area
-# needs and the groups of lanes 3 and 4 stay near their partitions.
-set centre_gap [expr {[dict get $group_area centre] * (1.0 + $placement_growth) / $centre_density / ($strip_y1 - $sram_y)}]
+set sram_long $sram_height
+set sram_short $sram_width
+set upper_y [snap_down [expr {$strip_y1 - $sram_short}] $row_height]
+set lower_y [snap_down [expr {$strip_y0 + $trunk_rows_height + $lower_channel}] $row_height]
+if {$lower_y + $sram_short + $upper_channel_min > $upper_y} {
+  error [format "SRAM rows: the upper channel is %.2f um, %.1f um wanted" [expr {$upper_y - $lower_y - $sram_short}] $upper_channel_min]
+}
+set centre_gap [expr {[dict get $group_area centre] * (1.0 + $placement_growth) / $centre_density / ($strip_y1 - $strip_y0)}]
 set centre_gap [snap_up $centre_gap $site_width]
-set pair_width [expr {2 * $sram_width + $logic_column + $sram_gap}]
-set group_width [expr {2 * $pair_width}]
+set group_width [expr {2 * ($sram_long + $sram_gap)}]
 set centre_x0 [expr {$margin_x + ($core_width - $centre_gap) / 2}]
 set centre_x1 [expr {$centre_x0 + $centre_gap}]
 set group_x [dict create]
-set limit $centre_x0
+set limit [expr {$centre_x0 - $centre_corridor}]
 foreach lane {3 2 1 0} {
   set centred [expr {$margin_x + ($lane + 0.5) * $lane_pitch - $group_width / 2}]
   set x0 [snap_down [expr {min($centred, $limit - $group_width)}] $site_width]
@@ -185,7 +190,7 @@ foreach lane {3 2 1 0} {
 if {$limit < $margin_x + $end_zone} {
   error [format "a centre gap of %.1f um leaves lane 0's SRAM group at %.1f um, inside the %.1f um end zone" $centre_gap $limit $end_zone]
 }
-set limit $centre_x1
+set limit [expr {$centre_x1 + $centre_corridor}]
 foreach lane {4 5 6 7} {
   set centred [expr {$margin_x + ($lane + 0.5) * $lane_pitch - $group_width / 2}]
   set x0 [snap_up [expr {max($centred, $limit)}] $site_width]
@@ -195,41 +200,35 @@ foreach lane {4 5 6 7} {
 if {$limit > $margin_x + $core_width - $end_zone} {
   error [format "a centre gap of %.1f um pushes lane 7's SRAM group to %.1f um, inside the end zone" $centre_gap $limit]
 }
+
+# Slices 0 and 1 in the lower row, nearest the record port, and 2 and 3 in
+# the upper one
 dict for {lane slices} $sram_insts {
   set x0 [dict get $group_x $lane]
   dict for {slice inst} $slices {
-    set pair [expr {$slice / 2}]
-    set x [expr {$x0 + $sram_gap / 2 + $pair * $pair_width}]
-    if {$slice % 2} {
-      set x [expr {$x + $sram_width + $logic_column}]
-      set orientation R0
-    } else {
-      set orientation MY
-    }
-    place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $sram_y] -orientation $orientation
+    set x [expr {$x0 + $sram_gap / 2 + ($slice % 2) * ($sram_long + $sram_gap)}]
+    set y [expr {$slice < 2 ? $lower_y : $upper_y}]
+    place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $y] -orientation R90
   }
 }
-puts [format "SRAM row: groups of %.2f um from x = %s, centre gap %.2f um" $group_width \
+puts [format "SRAM rows at y = %.2f and %.2f um: groups of %.2f um from x = %s, centre gap %.2f um" $lower_y $upper_y $group_width \
   [join [lmap lane {0 1 2 3 4 5 6 7} { format %.1f [dict get $group_x $lane] }] ", "] $centre_gap]
 
-# Regions
-# The placer keeps every other cell out of a region, so the lanes' regions
-# cover only the SRAMs' height. The rows above and below stay free for the
-# port buffers and the repeaters of the nets along the strip.
-proc make_region {name x0 y0 x1 y1 members} {
-  global block dbu
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {int($x0 * $dbu)}] [expr {int($y0 * $dbu)}] [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members { $group addInst $inst }
-}
-
-set band_y1 [expr {$sram_y + $sram_height}]
-make_region centre $centre_x0 $sram_y [expr {$centre_x0 + $centre_gap}] $strip_y1 [dict get $group_members centre]
-dict for {lane x0} $group_x {
-  make_region lane$lane $x0 $sram_y [expr {$x0 + $group_width}] $band_y1 [dict get $group_members $lane]
-}
+# Centre region
+# The placer keeps every other cell out of a region, so only the centre's
+# logic has one, which keeps the merge and the output FIFO under the capture
+# port. It leaves the rows above the partitions free for the clock trunk,
+# the port buffers and the repeaters of the nets that cross the centre. The
+# lanes' logic has no region: their SRAMs' pins and their partitions' pins
+# hold it above its lane, while a region there kept the repeaters of the
+# nets along the strip out of its channels.
+set region_y0 [expr {$strip_y0 + $trunk_rows_height}]
+set region [odb::dbRegion_create $block centre]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {int($centre_x0 * $dbu)}] [expr {int($region_y0 * $dbu)}] \
+  [expr {int($centre_x1 * $dbu)}] [expr {int($strip_y1 * $dbu)}]
+set group [odb::dbGroup_create $region centre]
+foreach inst [dict get $group_members centre] { $group addInst $inst }
 
 # Grid: rails on M1 and M2, M5 straps over the top's own rows and SRAMs,
 # and the M8 and M9 mesh to the bumps, which reaches the partitions' M5
@@ -265,18 +264,12 @@ proc power_grid {} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $lane_master -halo {0.5 0.5 0.5 0.5}
   add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
-  # SRAM straps
-  # Each SRAM draws about 8 mW at sign-off through its M4 rails, so it gets
-  # two VDD and VSS pairs, 0.216 um wide for three columns of cuts, with
-  # stacks of eight rows up to M8: one pair on its centre line and one 2.7 um
-  # from it, away from the pins. Stacks near the pin edge block the M6 wires
-  # that the router brings down to the pins.
-  foreach {orientation offset} {R0 4.036 MY 1.336} {
-    define_pdn_grid -name srams_$orientation -voltage_domains CORE -macro -cells $sram_master -orient $orientation -halo {1.0 1.0 1.0 1.0}
-    add_pdn_stripe -grid srams_$orientation -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset $offset -number_of_straps 2
-    add_pdn_connect -grid srams_$orientation -layers {M4 M5}
-    add_pdn_connect -grid srams_$orientation -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
-  }
+  # SRAM rails
+  # Turned, the SRAM's M4 rails run north to south under the M8 straps, so
+  # each rail meets the mesh by a via stack at every strap of its net. Each
+  # SRAM draws about 8 mW at sign-off.
+  define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -orient R90 -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch {0.078 0.078} -max_rows 4
 }
 
 # Pins

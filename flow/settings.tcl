@@ -46,30 +46,39 @@ if {$level eq "hunter_lane"} {
   set utilization 0.52
   # The specification's 52% of the frozen design's placed top cells and
   # SRAMs (8,711 and 8,989 um2) over the tile less the partitions gives a
-  # die of at most 770.2 x 137.37 um, a core of 500 rows. At that outline
-  # the first global route left 357,975 tracks over, most of them across the
-  # SRAM band, where only M6 runs along the strip (route_07_tile). Until the
-  # band is mended the tile is laid out at 567 rows (a die of 770.2 x
-  # 155.25 um), where the top comes to about 40%.
-  set core_rows 567
+  # die of at most 770.2 x 137.37 um, a core of 500 rows.
+  set core_rows 500
   # Timing-driven placement and repair buffer the long wires along the strip,
   # which added 50 to 60% to the top's cells on its first placements.
   set placement_growth 0.55
   set core_margin 1.08
   set max_routing_layer M7
   set supply_pin_layer M9
+  # Wire resistance and capacitance per um for the placement's estimates,
+  # weighted by each layer's share of the first global route at this
+  # floorplan (M2 to M7: 14, 12, 17, 13, 26 and 18%). The platform's figure
+  # is that of M2 and M3, which put a repeater every 25 um on the top's long
+  # nets where they run on M6 and M7.
+  set signal_wire_rc {0.0223 0.171}
   set port_strip 3.0
   set min_strip_height 34.5
-  # Logic column between the pin edges of an SRAM pair, which holds a lane's
-  # writer and read address flops, and the free zone at each end (APB and
-  # scan at the west end).
-  set logic_column 12.0
+  # Rows above the partitions kept free of regions for the clock trunk's
+  # spine and taps, the channel from there to the lower SRAM row, and the
+  # least channel under the upper row
+  set trunk_rows_height 6.0
+  set lower_channel 8.0
+  set upper_channel_min 6.0
   set sram_gap 1.0
-  set end_zone 18.0
+  # Free zone at each end (APB and scan at the west end)
+  set end_zone 12.0
   # The centre gap holds these and the logic that only they read, at the
   # density below.
   set centre_modules {u_merge u_time_base u_capture_output u_core_reset_sync}
   set centre_density 0.55
+  # Free rows between the centre's region and the SRAM groups of lanes 3
+  # and 4. With the groups against the region, the nets into the centre
+  # left 1,068 gcell edges over at its two sides.
+  set centre_corridor 10.0
   set bump_pitch 50.0
 }
 

@@ -191,7 +191,7 @@ foreach bterm [$block getBTerms] {
     set wanted south
   } elseif {$level eq $lane_master} {
     set wanted north
-  } elseif {[regexp {^(cap_|core_)} $name]} {
+  } elseif {[regexp {^(cap_|core_|scan_clk$)} $name]} {
     set wanted north
   } else {
     set wanted west
@@ -229,21 +229,24 @@ if {$level eq $lane_master} {
 if {$level ne $lane_master} {
   set turned [lmap inst $partitions { expr {[$inst getOrient] eq "R0" ? [continue] : [$inst getName]} }]
   verdict [expr {[llength $turned] == 0}] "partitions in R0" [expr {[llength $turned] ? $turned : "8"}]
+  # Each SRAM lies turned with its pins on its lower edge, and no macro
+  # stands within the channel under that edge.
   set faults {}
   foreach inst $srams {
-    if {[$inst getOrient] ne "MY"} continue
     set box [$inst getBBox]
-    set partner ""
-    foreach other $srams {
+    if {[$inst getOrient] ne "R90"} { lappend faults "[$inst getName] [$inst getOrient]"; continue }
+    set channel_y0 [expr {[$box yMin] - int($upper_channel_min * $dbu)}]
+    foreach other [concat $srams $partitions] {
+      if {$other eq $inst} continue
       set other_box [$other getBBox]
-      set gap [expr {([$other_box xMin] - [$box xMax]) / $dbu}]
-      if {[$other getOrient] eq "R0" && abs($gap - $logic_column) < 1.0 && [$other_box yMin] == [$box yMin]} { set partner $other }
+      if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax] && \
+          [$other_box yMax] > $channel_y0 && [$other_box yMin] < [$box yMin]} {
+        lappend faults "[$inst getName] over [$other getName]"
+      }
     }
-    if {$partner eq ""} { lappend faults [$inst getName] }
   }
-  set mirrored [llength [lmap inst $srams { expr {[$inst getOrient] eq "MY" ? $inst : [continue]} }]]
-  verdict [expr {[llength $srams] == 32 && $mirrored == 16 && [llength $faults] == 0}] "32 SRAMs in MY and R0 pairs around a $logic_column um column" \
-    [expr {[llength $faults] ? "unpaired: [lrange $faults 0 3]" : "[llength $srams] SRAMs, $mirrored in MY"}]
+  verdict [expr {[llength $srams] == 32 && [llength $faults] == 0}] "32 SRAMs in R90, each with a free $upper_channel_min um channel under its pins" \
+    [expr {[llength $faults] ? [lrange $faults 0 3] : "[llength $srams] SRAMs"}]
   set far {}
   foreach inst $srams {
     set driver [sram_writer $inst]
