@@ -45,12 +45,17 @@ if {$level eq "hunter_lane"} {
   set_dont_touch [lmap inst $trunk_cells { $inst getName }]
   detailed_placement
 
-  # The APB clock mux stands beside its pin. Among its loads, which now run
-  # along the strip, the pin's wire to it had 0.388 ns of slew.
+  # The APB clock mux stands beside the core clock mux at the north centre,
+  # so that in shift mode scan_clk reaches both trees from the same point.
+  # From the west end, where the pin is, its tree came 214 ps after the core
+  # tree in shift mode, and the hold repair put about 6,000 cells on the paths
+  # between the two. Its tree also spans only half the strip from there. The
+  # pin's wire to it is buffered below, once the trees stand.
   set block [ord::get_db_block]
   set apb_mux [$block findInst u_apb_clock_mux.u_mux]
-  lassign [trunk_centre [$block findBTerm apb_clk]] apb_x apb_y
-  trunk_place $apb_mux [expr {$apb_x + 4.0}] $apb_y
+  lassign [trunk_centre [$block findBTerm core_clk]] core_x core_y
+  trunk_place $apb_mux [expr {$core_x - 3.0}] [expr {$core_y - 1.5}]
+  [$block findGroup centre] addInst $apb_mux
   set apb_root [[$apb_mux findITerm Y] getNet]
   split_clock_gates $apb_root $lane_pitch 16 $gate_max_loads
   resize_clock_gates
@@ -61,6 +66,8 @@ if {$level eq "hunter_lane"} {
   clock_tree_synthesis -clk_nets [lmap net $clock_nets { $net getName }] -root_buf $clock_root_buffer \
     -buf_list $clock_buffers -max_skew $clock_max_skew -no_gate_clones
   set_propagated_clock [all_clocks]
+  repair_clock_nets
+  detailed_placement
   estimate_parasitics -placement
   unset_timing_derate
   balance_core_trunk 3_cts_trunk.txt $trunk_eco_headroom
@@ -103,10 +110,8 @@ report_clock_trees 3_cts
 set_mode shift
 read_sdc constraints/$level.shift.sdc
 set_propagated_clock [all_clocks]
-# At the tile two clock nets exist only in this mode: the partitions' scan
-# clock, which their mux holds low in the functional mode where the trees
-# were built, and the scan clock's wire from the north centre to the APB
-# clock mux at the west end.
+# At the tile the partitions' scan clock exists only in this mode, since
+# their mux holds it low in the functional mode where the trees were built.
 if {$level eq "hunter_tile"} {
   set scan_net [get_full_name [get_nets -of_objects [get_pins u_partition_scan_clock_mux.u_mux/Y]]]
   unset_dont_use [get_lib_cells $clock_buffers]
