@@ -686,7 +686,7 @@ Region           Size                       Contents
 port strip       770 x 3 um, south          port buffers of the PHY pins
 partitions       8 of 95 x 94 um, pitch 96  lanes 0 to 7, west to east, 1 um
                  um                         channels
-buffer strip     770 x 40 um, north         32 SRAMs in one row and the top's logic
+buffer strip     770 x 39 um, north         32 SRAMs in two rows and the top's logic
 ================ ========================== ======================================
 
 The channels are well under the 10 um limit, because the top routes over
@@ -715,6 +715,10 @@ um for each lane, and a gap of about 90 um at the centre. The centre holds
 the merge, the time base and the output FIFO, about 1,900 um2 of cells. The
 four SRAM groups of each half then sit in slots of about 69 um, up to 40 um
 from the centre of their lane.
+
+The upright row did not route at the outline of the die-area goal, and the
+SRAMs now lie turned in two rows (see Floorplan), which needs 16.7 um of
+the strip and leaves both channels to the top's logic and buses.
 
 Latency allocation
 ~~~~~~~~~~~~~~~~~~
@@ -1038,7 +1042,8 @@ aspect                         3.8:1      5.3:1      5.5:1
 We take 96 um. The partition's core is then 93.9 um wide (the pitch less
 the 1 um channel and two margins of 0.54 um) and 92.9 um tall. The north
 strip of 40.3 um is above the 34.5 um that the SRAMs need standing
-upright, so the arrangement below holds.
+upright. They lie turned all the same, for the routing along the strip
+(see below).
 
 At RTL freeze the outline became the specification's die-area goal of at
 most 105,800 um2, for partitions of 94.99 x 91.78 um at their own 58%. At
@@ -1046,8 +1051,7 @@ most 105,800 um2, for partitions of 94.99 x 91.78 um at their own 58%. At
 135.0 um and a die of 770.2 x 137.16 um (105,640 um2). The port strip
 rounds up to 3.24 um, so the partitions stand from y = 4.32 to 96.10 um.
 Above the 1 um channel the north strip has 38.98 um of rows (97.10 to
-136.08 um). The SRAMs stand in the middle of it, from 99.63 to 133.23 um,
-which leaves 2.53 um of rows below them and 2.85 um above.
+136.08 um). The two SRAM rows take 16.72 um of it.
 
 The top's own area at this outline is its core (768.04 x 135.0 um) less
 the eight partitions (94.99 x 91.78 um each), 33,940 um2. Before the
@@ -1075,41 +1079,71 @@ settings and status ports and the scan ports are on its north edge.
 Partitions route on M1 to M5. The top routes to M7 and crosses the
 partitions on M6 and M7. M8 and M9 carry power only.
 
-The buffer strip holds the 32 SRAMs in one row, four above each lane, in
-pairs whose pin edges face a logic column between them. The SRAM's pins lie
-on one long edge on M4, so in each pair the west macro is mirrored (MY) and
-the east one is not (R0). A lane's group is 59.44 um wide: two pairs of two
-8.36 um SRAMs about a 12 um column, with 1 um between pairs. The placer
-keeps all other cells out of a region, so the regions cover only the SRAMs'
-height (33.6 um). The rows above and below them take the port buffers and
-the repeaters of the nets that run along the strip.
+The buffer strip holds the 32 SRAMs in two rows, turned (R90), so that each
+lies 33.6 um wide and 8.36 um high with its pins on its lower edge. Each
+lane has two SRAMs in each row above its partition, slices 0 and 1 in the
+lower row, nearest the record port, and slices 2 and 3 in the upper one. A
+lane's group is 69.2 um wide: two SRAMs with 1 um beside each. The upper
+row stands against the strip's top (y = 127.71 um). The lower row stands
+13.8 um above the strip's foot (y = 110.70 um), which leaves 6 um of rows
+over the partitions for the clock trunk and a 7.8 um channel under the
+lower row's pins, and an 8.65 um channel lies between the rows under the
+upper row's pins. Both channels run the whole width of the tile.
 
-The centre gap is the centre group's area (1,711 um2 from synthesis),
-grown by the top's placement growth of 55% and spread at 55% density over
-the SRAMs' height, which gives 144 um (x = 313.1 to 457.1 um). Each lane's
+The SRAMs stood upright at first, in pairs whose pin edges faced a 12 um
+logic column. Upright, they filled 33.6 um of the strip's 38.98 um along
+most of its length, so only M6 carried the nets along the strip over them,
+and the rows above and below (2.5 and 2.9 um) took every repeater. The
+first global route at this outline (``route_07_tile``) ended 357,975 tracks
+over, 6.75 times what the band could carry at its tightest. Turned, the
+SRAM rows take 16.7 um of the strip's height, and M2, M4 and M6 run along
+the strip in both channels, 22.5 um of rows, besides M6 over the SRAMs and
+the partitions. A vertical line through a lane's group crosses these
+horizontal tracks:
+
+======================== ============== ========== ==========
+Rows                     Height         M2 and M4  M6
+======================== ============== ========== ==========
+trunk rows and channels  22.5 um        1,092      351
+over the SRAM rows       16.7 um        none       261
+over a partition         91.8 um        none       1,434
+upright SRAMs, for       5.4 um         261        84, and
+comparison                                         525 over
+                                                   the SRAMs
+======================== ============== ========== ==========
+
+The SRAM's M4 rails run north to south when it is turned, so each meets
+the M8 straps of its net by a via stack (M4 to M8) wherever they cross.
+
+The centre gap is the centre group's area (1,808 um2 from synthesis), grown
+by the top's placement growth of 55% and spread at 55% density over the
+strip's height, which gives 130 um (x = 320.1 to 450.1 um). Each lane's
 group stands over its own partition wherever the gap leaves room, so that
-its record port rises straight to its SRAMs and crosses no lane boundary.
-Lanes 0, 1, 6 and 7 are centred on their partitions. Lane 3 stands against
-the gap (253.7 to 313.1 um), lane 2 against lane 3 (194.2 to 253.7 um),
-and lanes 4 and 5 mirror them. Only lanes 3 and 4 reach over a neighbour's
-partition, each with one pair of SRAMs, so 128 bits of each of their
-record ports cross a lane boundary. Lanes 0 and 7 may stand up to 17 um
-inward, still over their own partitions, if the west end's units need
-more room than the 18 um left there.
+its record port rises straight to its SRAMs. Lanes 0, 1, 6 and 7 are
+centred on their partitions. Lane 3 stands against the gap (250.9 to 320.1
+um), lane 2 against lane 3 (181.7 to 250.9 um), and lanes 4 and 5 mirror
+them. The end zones keep 12 um free at each end.
 
-The register stages and units are placed by query on their instance names,
-as the present scripts do for the writers.
+Only the centre's logic has a region, since the placer keeps every other
+cell out of a region. Lane regions over the channels, in a first placement
+of this floorplan, kept the repeaters of the nets along the strip out of
+both channels from x = 181.7 to 320.1 um, and its global route ended 30,472
+tracks over, nine tenths of them there. Without them the lanes' logic stays
+above its lane, held there by its SRAMs' pins and its partition's pins.
+
+The centre's units are found by query on their instance names and placed
+in the centre's region. The lanes' units have no region, and their pins
+place them as below.
 
 =========================================================== =====================================
 Instances                                                   Placed in
 =========================================================== =====================================
-``gen_lane[k].u_record_writer``,                            lane k's group
+``gen_lane[k].u_record_writer``,                            lane k's channels
 ``u_read_path.gen_port[k].u_read_port``
-``u_read_path.u_pair_west``, ``u_read_path.u_pair_east``    lane 1's and lane 6's groups, slices
-                                                            0 and 1 in the west column, 2 and 3
-                                                            in the east one
+``u_read_path.u_pair_west``, ``u_read_path.u_pair_east``    channels of lane 1's and lane 6's
+                                                            groups
 ``u_read_path.gen_join[k].gen_slice[s].u_word_join``        lane k's group (k = 2 to 5), slice s
-                                                            beside the SRAM of slice s
+                                                            under the pins of the SRAM of slice s
 ``u_merge``, ``u_time_base``, ``u_capture_output``,         centre gap
 ``u_core_reset_sync``, the rest of ``u_read_path``
 ``gen_lane[k].u_lane_registers``,                           rows between lane k's partition and
@@ -1121,9 +1155,8 @@ Instances                                                   Placed in
 =========================================================== =====================================
 
 A lane's registers and held part come to about 130 flops and 58 um2 of
-cells, a quarter of the 243 um2 of rows below the SRAMs in one lane pitch.
-For lanes 3 and 4 these rows lie partly under the centre gap, whose width
-counts only the rows beside the SRAMs.
+cells, under 5% of the 1,325 um2 of rows between a partition and the lower
+SRAM row in one lane pitch.
 
 The time base's copy registers (one 48-bit Gray bus along each half, a copy
 at each partition's ``time_gray`` pins) stand just north of those pins,
