@@ -35,6 +35,7 @@ if {$level eq "hunter_tile"} {
     [expr {double([$scan_clock_pin yCenter]) / $dbu}]]
   insert_buffer -net scan_clk -buffer_cell $clock_root_buffer -location $scan_clock_at \
     -buffer_name scan_clk_port_buffer -net_name scan_clk_buffered
+  if {[info exists ::env(REPAIR_SETTINGS)]} { source $::env(REPAIR_SETTINGS) }
   repair_design -slew_margin 15 -cap_margin 15
 } else {
   repair_design
