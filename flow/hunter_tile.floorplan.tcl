@@ -201,6 +201,25 @@ if {$limit > $margin_x + $core_width - $end_zone} {
   error [format "a centre gap of %.1f um pushes lane 7's SRAM group to %.1f um, inside the end zone" $centre_gap $limit]
 }
 
+# The turned SRAM's pins are 24 nm squares on M4 at a pitch of 144 nm along
+# its lower edge, which the router reaches from M5 above. Where their
+# centres fell 18 nm off the M5 tracks, four SRAMs had no access point at
+# all (DRT-0073), so each SRAM moves west until its pins sit on the tracks.
+proc align_pins_to_tracks {inst pin_name layer_name} {
+  global block
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  set tracks [$grid getGridX]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set box [[$inst findITerm $pin_name] getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set shift [expr {($centre - [lindex $tracks 0]) % $pitch}]
+  lassign [$inst getLocation] x y
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - $shift}] $y
+  $inst setPlacementStatus $status
+}
+
 # Slices 0 and 1 in the lower row, nearest the record port, and 2 and 3 in
 # the upper one
 dict for {lane slices} $sram_insts {
@@ -209,6 +228,7 @@ dict for {lane slices} $sram_insts {
     set x [expr {$x0 + $sram_gap / 2 + ($slice % 2) * ($sram_long + $sram_gap)}]
     set y [expr {$slice < 2 ? $lower_y : $upper_y}]
     place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $y] -orientation R90
+    align_pins_to_tracks $inst {rdata_out[0]} M5
   }
 }
 puts [format "SRAM rows at y = %.2f and %.2f um: groups of %.2f um from x = %s, centre gap %.2f um" $lower_y $upper_y $group_width \
