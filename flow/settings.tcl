@@ -46,8 +46,10 @@ if {$level eq "hunter_lane"} {
   set utilization 0.52
   # The specification's 52% of the frozen design's placed top cells and
   # SRAMs (8,711 and 8,989 um2) over the tile less the partitions gives a
-  # die of at most 770.2 x 137.37 um, a core of 500 rows.
-  set core_rows 500
+  # die of at most 770.2 x 137.37 um, a core of 500 rows. With the SRAMs
+  # turned and the repair's noise cures off, the top places 6,681 um2 of
+  # cells there, 46.19%, and 485 rows bring that to about 51%.
+  set core_rows 485
   # Timing-driven placement and repair buffer the long wires along the strip,
   # which added 50 to 60% to the top's cells on its first placements.
   set placement_growth 0.55
@@ -65,8 +67,8 @@ if {$level eq "hunter_lane"} {
   # Rows above the partitions kept free of regions for the clock trunk's
   # spine and taps, the channel from there to the lower SRAM row, and the
   # least channel under the upper row
-  set trunk_rows_height 6.0
-  set lower_channel 8.0
+  set trunk_rows_height 5.5
+  set lower_channel 6.4
   set upper_channel_min 6.0
   set sram_gap 1.0
   # Free zone at each end (APB and scan at the west end)
@@ -78,7 +80,7 @@ if {$level eq "hunter_lane"} {
   # Free rows between the centre's region and the SRAM groups of lanes 3
   # and 4. With the groups against the region, the nets into the centre
   # left 1,068 gcell edges over at its two sides.
-  set centre_corridor 10.0
+  set centre_corridor 15.0
   set bump_pitch 50.0
 }
 
