@@ -17,26 +17,20 @@ and the README's table of targets against measured results gives its state.
 Outline and placement
 ---------------------
 
-The outline is not final. The locked outline did not route, and the layout
-now goes on at a taller one until the SRAM band is laid out again.
-
 ================================== ===================== =================================
-Object                             Size (um)             State
+Object                             Size (um)             Rows
 ================================== ===================== =================================
-lane partition                     94.986 x 91.800       fixed (336 rows, 58% utilization)
-tile, locked outline               770.2 x 137.16        500 rows; the global route of
-                                                         ``route_07_tile`` left 357,975
-                                                         tracks over capacity, most of
-                                                         them across the SRAM band
-tile, current layout               770.2 x 155.25        567 rows, about 40% at the top
+lane partition                     94.986 x 91.800       336 (58% utilization)
+tile                               770.202 x 133.110     485, inside the die-area goal of
+                                                         105,800 um2 (770.2 x 137.37 um)
 ================================== ===================== =================================
 
 The width is eight lane pitches of 96 um inside core margins of 1.08 um, and
 it does not change with the height. The partitions stand in R0 at
 x = 1.587 + 96i um and y = 4.32 um for lane i, lane 0 at the west end, above
-a port strip of 3.24 um. A taller outline only moves the north edge, with
-the capture port on it. The tile has been built and checked in R0 only,
-with its south edge facing the PHY. A mirrored tile would reverse the lane
+a port strip of 3.24 um. The 32 SRAMs lie turned in two rows in the north
+strip, and the top's logic fills the channels under them. The tile has
+been built and checked in R0 only, with its south edge facing the PHY. A mirrored tile would reverse the lane
 order and put the APB pins at the east end, and it has not been checked.
 
 Pins
@@ -48,8 +42,8 @@ Edge             Layer   Ports                                                Po
 south            M5      ``lane_rx_data_<i>[39:0]``, ``lane_rclk_<i>``,       straight below partition i, from
                          ``lane_rst_n_<i>``, ``lane_rx_rate_<i>[1:0]``        x = 4.0 + 96i to 94.2 + 96i um
 north            M5      ``cap_tdata[255:0]``, ``cap_tvalid``,                over the centre gap of the SRAM row
-                         ``cap_tlast``, ``cap_tuser[7:0]``, ``cap_tready``,   (150.9 um wide about x = 385.1 um
-                         ``core_clk``, ``core_rst_n``, ``scan_clk``           in ``route_07_tile``)
+                         ``cap_tlast``, ``cap_tuser[7:0]``, ``cap_tready``,   (145.0 um wide about x = 385.1 um)
+                         ``core_clk``, ``core_rst_n``, ``scan_clk``
 west             M4      ``apb_*``, ``scan_in[35:0]``, ``scan_out[35:0]``,    along the edge
                          ``scan_en``, ``test_mode``
 top              M9      ``VDD``, ``VSS``                                     the supply straps (see Power)
@@ -112,10 +106,11 @@ pin against the tile's insertion, which the Liberty views of a hand-off
 give. Until there is one, 595 ps is the figure to plan with.
 
 ``core_clk`` and ``scan_clk`` enter side by side at the north centre,
-where the core clock mux stands. In test mode ``scan_clk`` runs from there
-down the core clock trunk into the partitions and along the strip to the
-APB clock mux at the west end. ``apb_clk`` enters at the west end, and each
-lane clock at its partition's south edge.
+where the core and APB clock muxes stand. In test mode ``scan_clk`` runs
+from there down the core clock trunk into the partitions and into the APB
+tree, so that both trees start from the same point. ``apb_clk`` enters at
+the west end and runs along the strip to its mux, and each lane clock
+enters at its partition's south edge.
 
 Resets
 ------

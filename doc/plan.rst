@@ -1047,14 +1047,16 @@ upright. They lie turned all the same, for the routing along the strip
 
 At RTL freeze the outline became the specification's die-area goal of at
 most 105,800 um2, for partitions of 94.99 x 91.78 um at their own 58%. At
-770.2 um wide that allows 137.37 um. Whole rows of 0.27 um give a core of
-135.0 um and a die of 770.2 x 137.16 um (105,640 um2). The port strip
+770.2 um wide that allows 137.37 um, or 500 rows of 0.27 um (a die of
+770.2 x 137.16 um). The tile is laid out at 485 rows, a core of 130.95 um
+and a die of 770.2 x 133.11 um (102,522 um2), where the top's placed cells
+and SRAMs come to 51.13% of its own area (see below). The port strip
 rounds up to 3.24 um, so the partitions stand from y = 4.32 to 96.10 um.
-Above the 1 um channel the north strip has 38.98 um of rows (97.10 to
-136.08 um). The two SRAM rows take 16.72 um of it.
+Above the 1 um channel the north strip has 35.15 um of rows (96.88 to
+132.03 um). The two SRAM rows take 16.72 um of it.
 
-The top's own area at this outline is its core (768.04 x 135.0 um) less
-the eight partitions (94.99 x 91.78 um each), 33,940 um2. Before the
+The top's own area at 500 rows is its core (768.04 x 135.0 um) less the
+eight partitions (94.99 x 91.78 um each), 33,940 um2. Before the
 changes of this plan its cells and SRAMs came to about 18,019 um2, 53.1%
 of that area. The read and header paths change the top's cells by about
 -90 um2, the time base's copy registers by about +140 um2, and the settings
@@ -1070,7 +1072,10 @@ the partitions change. The first places to take it from are the
 placement's repair growth and the hold buffers, which the early SRAM write
 clocks are meant to keep low. Whatever remains is listed as a miss of the
 utilization target with its figure. Neither the die-area goal nor the
-partitions' own 58% gives way.
+partitions' own 58% gives way. The first placements at 500 rows came to
+53.29% with the SRAMs turned and lane regions, and to 46.19% once the
+regions and the repair's noise cures had gone (6,681 um2 of cells). At 485
+rows the same placement comes to 51.13%.
 
 The eight partitions stand in a row above the 3 um port strip, all in R0.
 Each takes its PHY pins and ``lane_rclk`` on its south edge, in bit order
@@ -1084,11 +1089,13 @@ lies 33.6 um wide and 8.36 um high with its pins on its lower edge. Each
 lane has two SRAMs in each row above its partition, slices 0 and 1 in the
 lower row, nearest the record port, and slices 2 and 3 in the upper one. A
 lane's group is 69.2 um wide: two SRAMs with 1 um beside each. The upper
-row stands against the strip's top (y = 127.71 um). The lower row stands
-13.8 um above the strip's foot (y = 110.70 um), which leaves 6 um of rows
-over the partitions for the clock trunk and a 7.8 um channel under the
-lower row's pins, and an 8.65 um channel lies between the rows under the
-upper row's pins. Both channels run the whole width of the tile.
+row stands against the strip's top (y = 123.66 um). The lower row stands
+11.66 um above the strip's foot (y = 108.54 um), which leaves 5.5 um of
+rows over the partitions for the clock trunk and a 6.16 um channel under
+the lower row's pins, and a 6.76 um channel lies between the rows under the
+upper row's pins. Each SRAM is moved west by up to one M5 pitch so that its
+pins, 24 nm squares at a 144 nm pitch, sit on the M5 tracks, from which the
+router reaches them. Both channels run the whole width of the tile.
 
 The SRAMs stood upright at first, in pairs whose pin edges faced a 12 um
 logic column. Upright, they filled 33.6 um of the strip's 38.98 um along
@@ -1097,14 +1104,14 @@ and the rows above and below (2.5 and 2.9 um) took every repeater. The
 first global route at this outline (``route_07_tile``) ended 357,975 tracks
 over, 6.75 times what the band could carry at its tightest. Turned, the
 SRAM rows take 16.7 um of the strip's height, and M2, M4 and M6 run along
-the strip in both channels, 22.5 um of rows, besides M6 over the SRAMs and
+the strip in both channels, 18.4 um of rows, besides M6 over the SRAMs and
 the partitions. A vertical line through a lane's group crosses these
 horizontal tracks:
 
 ======================== ============== ========== ==========
 Rows                     Height         M2 and M4  M6
 ======================== ============== ========== ==========
-trunk rows and channels  22.5 um        1,092      351
+trunk rows and channels  18.4 um        896        288
 over the SRAM rows       16.7 um        none       261
 over a partition         91.8 um        none       1,434
 upright SRAMs, for       5.4 um         261        84, and
@@ -1117,12 +1124,17 @@ the M8 straps of its net by a via stack (M4 to M8) wherever they cross.
 
 The centre gap is the centre group's area (1,808 um2 from synthesis), grown
 by the top's placement growth of 55% and spread at 55% density over the
-strip's height, which gives 130 um (x = 320.1 to 450.1 um). Each lane's
+strip's height, which gives 145 um (x = 312.6 to 457.6 um). Each lane's
 group stands over its own partition wherever the gap leaves room, so that
 its record port rises straight to its SRAMs. Lanes 0, 1, 6 and 7 are
-centred on their partitions. Lane 3 stands against the gap (250.9 to 320.1
-um), lane 2 against lane 3 (181.7 to 250.9 um), and lanes 4 and 5 mirror
-them. The end zones keep 12 um free at each end.
+centred on their partitions. Lane 3 stands a 15 um corridor from the gap
+(228.4 to 297.6 um), lane 2 against lane 3 (159.1 to 228.4 um), lane 1
+against lane 2 (89.9 to 159.1 um), and lanes 4 to 6 mirror them. The
+corridors take the logic and repeaters of the nets that enter the centre's
+region from either side: with the groups against the region, the route
+after repair at 500 rows left 1,068 edges over at its two sides, and with
+10 um corridors at 485 rows 858. The end zones keep 12 um free at each
+end.
 
 Only the centre's logic has a region, since the placer keeps every other
 cell out of a region. Lane regions over the channels, in a first placement

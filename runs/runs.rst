@@ -49,3 +49,8 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "signoff_03_tile", "2026-12-21", "top", "sign-off", "func -180.7 at SS (71 ends), TT +16.2; shift met; 0 judged DRC markers; IR 1.74%", "-9,214", "+8.2", "17", "0", "10,194"
    "rtl_03_lane_records", "2026-12-21", "partition", "synthesis and bench", "n/m (RTL change, no layout)", "n/m", "n/m", "n/m", "n/m", "n/m (4,310.1 synthesized)"
    "rtl_06_placement_paths", "2026-12-21", "top", "synthesis and bench", "n/m (RTL change for the first placement at the outline, core -193.1 there; no layout)", "n/m", "n/m", "n/m", "n/m", "n/m (5,452.5 synthesized)"
+   "cts_03_tile", "2026-12-21", "top", "clock tree", "SLVT trunk, SRAM taps of their own, faster clock gates: partition pins 248 ps against 358 ps (trial); no routed layout", "n/m", "n/m", "n/m", "n/m", "n/m"
+   "route_07_tile", "2026-12-21", "top", "global route", "locked outline, upright SRAMs: placement -193.1, tree -404.3; global route failed, 357,975 tracks over", "-4,706 (placement)", "n/m", "357,975 tracks", "n/m", "10,143"
+   "route_08_tile", "2026-12-21", "top", "global route", "567 rows, upright SRAMs: placement -213.5, tree -228.4; global route failed, 136,775 tracks over", "-11,809 (tree)", "+6.2", "136,775 tracks", "n/m", "n/m"
+   "route_09_tile (step 2)", "2026-12-21", "top", "global route", "locked outline, turned SRAMs: placement +72.7, tree +57.1, global route after repair +23.6; 1,068 edges over at the centre's sides", "0", "+7.9", "1,068", "n/m", "n/m"
+   "route_09_tile (step 5)", "2026-12-21", "top", "global route", "with the corridor and the APB mux at the centre: control repair's noise cures took setup to -436.6; route over capacity", "-24,957", "+4.3", "GRT-0232", "n/m", "n/m"
