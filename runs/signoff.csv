@@ -1,18 +1,18 @@
 name,figure,value
 hunter_lane,bench_capture_words_pct,100
-hunter_lane,cell_area_um2,5417.3
-hunter_lane,core_area_um2,8721.99
-hunter_lane,die_area_um2,8924.88
+hunter_lane,cell_area_um2,5251.12
+hunter_lane,core_area_um2,8519.15
+hunter_lane,die_area_um2,8719.71
 hunter_lane,excepted_endpoints,882
 hunter_lane,exceptions,21
-hunter_lane,hold_slack_ns,0.011793
+hunter_lane,hold_slack_ns,0.010375
 hunter_lane,max_delays_ns,1.991
 hunter_lane,period_ns,0.941
-hunter_lane,power_mw,5.59899
-hunter_lane,setup_slack_ns,0.097162
-hunter_lane,synth_cells,26948
-hunter_lane,timed_endpoints,30104
-hunter_lane,wire_length_um,145160
+hunter_lane,power_mw,5.60284
+hunter_lane,setup_slack_ns,0.09902
+hunter_lane,synth_cells,27420
+hunter_lane,timed_endpoints,30200
+hunter_lane,wire_length_um,145812
 hunter_tile,bench_capture_words_pct,100
 hunter_tile,cell_area_um2,10193.7
 hunter_tile,core_area_um2,136243
