@@ -6,6 +6,10 @@ class encoder_8b10b;
   logic [3:0] four_minus[8];
   logic [3:0] four_plus[8];
 
+  // Every code and the disparity after it, by {positive, control, value}. Applying the rules below to each
+  // byte cost a quarter of the time that a lane took to send a dword.
+  logic [10:0] codes[1024];
+
   function new();
     // abcdei, a in the most significant bit as the tables are usually written
     six_minus = '{6'b100111, 6'b011101, 6'b101101, 6'b110001, 6'b110101, 6'b101001, 6'b011001, 6'b111000,
@@ -15,7 +19,20 @@ class encoder_8b10b;
     // fghj
     four_minus = '{4'b1011, 4'b1001, 4'b0101, 4'b1100, 4'b1101, 4'b1010, 4'b0110, 4'b1110};
     four_plus  = '{4'b0100, 4'b1001, 4'b0101, 4'b0011, 4'b0010, 4'b1010, 4'b0110, 4'b0001};
+    for (int index = 0; index < 1024; index++) begin
+      logic [9:0] code;
+      positive = index[9];
+      code = encode_by_rules(index[7:0], index[8]);
+      codes[index] = {positive, code};
+    end
     positive = 0;
+  endfunction
+
+  function logic [9:0] encode(logic [7:0] value, bit control);
+    logic [10:0] entry;
+    entry = codes[{positive, control, value}];
+    positive = entry[10];
+    return entry[9:0];
   endfunction
 
   static function int ones(logic [9:0] code);
@@ -33,7 +50,7 @@ class encoder_8b10b;
     return code;
   endfunction
 
-  function logic [9:0] encode(logic [7:0] value, bit control);
+  function logic [9:0] encode_by_rules(logic [7:0] value, bit control);
     logic [5:0] six;
     logic [3:0] four;
     bit middle;
