@@ -76,6 +76,16 @@ class lane_stream;
     wait (!stopped);
   endtask
 
+  // The next falling edge of the lane clock, counted by the transmitter, for the same reason. An edge that the
+  // sequencer waits for directly costs the simulator two calls at every step of the run, waiting or not.
+  longint falls;
+
+  task wait_fall();
+    longint seen;
+    seen = falls;
+    wait (falls != seen);
+  endtask
+
   function void clear_counts();
     code_violations = 0;
     corrected_codewords = 0;

@@ -31,6 +31,7 @@ module lane_transmitter (
         lane_rclk = 1;
         #(high);
         lane_rclk = 0;
+        stream.falls++;
         lane_rx_data = stream.next_word();
         lane_rx_rate = stream.port_rate;
         #(stream.period - high);

@@ -393,19 +393,8 @@ module test_sequencer (
     lane_rst_n[lane] = 1;
   endtask
 
-  // Each arm names its lane's clock, because an edge of a clock picked by a variable is watched on every
-  // step of the simulation, once for each place that waits for it
   task automatic lane_clock_fall(input int lane);
-    case (lane)
-      0: @(negedge lane_rclk[0]);
-      1: @(negedge lane_rclk[1]);
-      2: @(negedge lane_rclk[2]);
-      3: @(negedge lane_rclk[3]);
-      4: @(negedge lane_rclk[4]);
-      5: @(negedge lane_rclk[5]);
-      6: @(negedge lane_rclk[6]);
-      default: @(negedge lane_rclk[7]);
-    endcase
+    streams[lane].wait_fall();
   endtask
 
   // Bring-up
