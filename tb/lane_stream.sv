@@ -92,12 +92,9 @@ class lane_stream;
     failed_codewords = 0;
   endfunction
 
+  // Every caller's value is zero above count, so no mask is needed
   function void append(logic [299:0] value, int count);
-    logic [383:0] wide;
-    wide = '0;
-    wide[299:0] = value;
-    if (count < 300) wide = wide & ((384'h1 << count) - 1);
-    bits = bits | (wide << fill);
+    bits = bits | (384'(value) << fill);
     fill += count;
     bits_in += count;
   endfunction

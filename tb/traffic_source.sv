@@ -24,6 +24,7 @@ class traffic_source;
   int          lane;
   bench_random random;
   tx_dword     queue[$];
+  tx_dword     idle;
   logic [31:0] filler;
   bit          sata;
   bit          active;
@@ -78,8 +79,8 @@ class traffic_source;
       if (active) generate_item();
     end
     if (queue.size() == 0) begin
-      item = new(filler, 1);
-      return item;
+      if (idle == null || idle.value != filler) idle = new(filler, 1);
+      return idle;
     end
     item = queue.pop_front();
     return item;
