@@ -3,8 +3,23 @@
 class frame_crc;
   logic [31:0] value;
 
+  // The remainder of each top byte, so that a dword takes four steps rather than 32
+  static logic [31:0] byte_step[256];
+  static bit          built = 0;
+
   function new();
+    if (!built) build();
     restart();
+  endfunction
+
+  static function void build();
+    for (int top = 0; top < 256; top++) begin
+      logic [31:0] remainder;
+      remainder = 32'(top) << 24;
+      for (int n = 0; n < 8; n++) remainder = remainder[31] ? {remainder[30:0], 1'b0} ^ 32'h04C11DB7 : {remainder[30:0], 1'b0};
+      byte_step[top] = remainder;
+    end
+    built = 1;
   endfunction
 
   function void restart();
@@ -12,12 +27,7 @@ class frame_crc;
   endfunction
 
   function void add(logic [31:0] dword);
-    for (int n = 31; n >= 0; n--) begin
-      logic feedback;
-      feedback = value[31] ^ dword[n];
-      value = {value[30:0], 1'b0};
-      if (feedback) value = value ^ 32'h04C11DB7;
-    end
+    for (int k = 3; k >= 0; k--) value = {value[23:0], 8'h0} ^ byte_step[value[31:24] ^ dword[8 * k +: 8]];
   endfunction
 
   function logic [31:0] good_dword();
