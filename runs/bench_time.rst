@@ -174,3 +174,154 @@ What was not reached or checked
 * Gate-level runs, coverage and the full mutant check were not run on the
   new bench. The mutants' gain is measured on five mutants and the
   unmutated netlist, not on a whole mutant check.
+
+Attempt 2
+=========
+
+The tile's list now holds twelve runs, and the sign-off's last figure for
+them was 31.9 s against a goal of under 30 s. The bench and the model were
+changed again, and the tile was not. Every run prints the same log as
+before in the sign-off's simulator, apart from the source line of
+``$finish``, and ``make bench`` prints the same logs and figures.
+
+Profile
+-------
+
+We ran the sign-off's own binaries under ``valgrind --tool=callgrind``,
+whose instruction counts do not move with the machine's load, and under
+``perf record`` for a first look. The binaries are the sign-off's builds of
+9681fba before and of b8bcd60 after, run as the sign-off runs them::
+
+   valgrind --tool=callgrind bench +verilator+seed+1 +test=stall +period_ns=0.941
+
+The stall run took 4.43 billion instructions over 101,971 time steps, about
+43,000 a step. Each step runs the active region twice, first to resume the
+processes whose delays end and then for the clock edges that they make, so
+the tile's trigger vector is evaluated four times a step. Inclusive counts
+of the stall run (the lines overlap)::
+
+   4,427,618,172 (100.0%)  PROGRAM TOTALS
+   1,422,781,780 (32.13%)  Vbench___024root___eval_act
+   1,202,550,773 (27.16%)  Vbench___024root___eval_triggers_vec__act
+   1,082,584,855 (24.45%)  Vbench___024root___eval_nba
+     531,351,335 (12.00%)  Vbench___024root___timing_resume
+     211,931,171 ( 4.79%)  VlDelayScheduler::delay ... await_suspend
+     154,303,418 ( 3.49%)  lane_stream::next_word
+      55,463,014 ( 1.25%)  VlTriggerScheduler::resume
+
+The reference model and the scoreboard took 0.8% of the stall run and 1.4%
+of the workload run. Their largest parts, matching captured records and
+taking in sent dwords, were 0.3 to 0.7% each, so they were left as they
+are.
+
+Causes
+------
+
+Every edge that a process waits for with ``@`` inside a task gets a list in
+the simulator, which moves and resumes it at every time step whether
+anything waits or not, and each edge is also one more entry of the trigger
+vector, evaluated four times a step. The sequencer's lane resets and
+releases waited for the falling edges of the eight lane clocks, so eight
+of the bench's eleven lists and eight triggers did nothing for almost the
+whole run. The lists
+alone took 2.24 million calls each of ``resume`` and ``moveToResumeQueue``
+in the stall run, 22 a step.
+
+The lane stream spent about 3,600 instructions on each 8b/10b dword. The
+encoder applied the code rules to every byte (28 million instructions in
+the stall run), and ``append`` built a 384-bit mask for each dword (38
+million) that no caller needed. Every idle dword was a new object. The
+frame CRC took 32 steps a dword, and every frame's scrambler worked out
+the same masks bit by bit.
+
+Each clock edge costs the simulator one delay, about 2,000 instructions to
+queue and as many to resume, and there are 1.04 of them a step. They are
+7% of the workload run, but every edge needs its wake-up and edges of two
+clocks rarely share a step, so one process for all clocks would save only a
+few percent of them. This was not changed.
+
+Fixes
+-----
+
+* The transmitter counts its falling edges in its stream, and a lane reset
+  waits in the stream for the count to move, which the simulator evaluates
+  only while a reset waits. The reset lands in the same step as before.
+* Each encoder builds all 1,024 codes once from its rules and looks them up.
+* ``append`` drops the mask, and a source hands out one idle item until its
+  filler changes.
+* The CRC steps a byte at a time through a table, and the scrambler masks
+  are kept by position in the frame and shared.
+
+Results
+-------
+
+Instruction counts of the sign-off's binaries with the callgrind command
+above:
+
+=============== ============= ============= ==========
+Run             9681fba       b8bcd60       change
+                (million)     (million)
+=============== ============= ============= ==========
+stall           4,427.6       4,090.8       -7.6%
+workload        8,829.7       8,158.9       -7.6%
+traffic_24g     14,907.0      13,764.2      -7.7%
+lane_records    5,320.6       4,913.7       -7.6%
+=============== ============= ============= ==========
+
+The sign-off's figures come from ``signoff run signoff/hunter_tile.toml
+--only bench -j 3 --out DIR``, with the bench's sources of the commit in the
+column checked out, nothing else of ours running, and ``rtl_simulation_s``
+and the runs' wall times read from ``DIR/report.json`` and the run logs.
+All six passed 25 of 25 items. Times are seconds, and the load is the
+one-minute load average of the 15 cores at the start and end:
+
+============== ========= ========= ========= ========= ========= =========
+Run            9681fba   b8bcd60   9681fba   b8bcd60   9681fba   b8bcd60
+               12:38     13:12     13:15     13:18     13:30     13:33
+============== ========= ========= ========= ========= ========= =========
+traffic_6g     1.18      1.69      2.12      1.61      1.83      1.76
+traffic_12g    1.96      2.32      2.50      2.67      2.60      2.36
+traffic_24g    4.77      5.50      7.26      6.49      6.49      4.51
+workload       2.44      3.38      4.39      4.18      3.86      3.75
+reset_core     1.98      1.94      3.40      2.85      2.95      2.85
+reset_lane     3.14      3.73      4.94      4.25      3.69      3.55
+reset_apb      1.93      2.63      3.07      2.52      2.92      2.76
+overflow       3.14      4.37      5.69      5.21      4.71      4.63
+filters        1.58      2.45      2.87      2.17      2.84      2.36
+stall          1.78      1.64      2.05      1.83      2.21      1.78
+rate_change    2.37      3.62      4.30      3.64      2.90      2.66
+lane_records   2.32      2.48      2.87      2.63      2.75      2.47
+total          28.57     35.72     44.71     39.87     39.67     35.44
+load           7.3-6.4   3.4-3.4   3.1-4.2   4.1-4.4   9.0-5.9   5.0-2.9
+============== ========= ========= ========= ========= ========= =========
+
+The same binary took 28.6 s at 12:38 and 44.7 s at 13:15, and the load
+average does not explain it, so the machine's speed moved by more than the
+change. Measured back to back, the runs went from 44.7 to 39.9 s and from
+39.7 to 35.4 s, about 11%. That is more than the 7.6% fewer instructions,
+so part of it is the machine's drift between the two runs of a pair.
+
+The project's own ``make bench`` passed all twelve runs before and after,
+with the same logs, a capture latency of 7 cycles in every run and a
+capture word share of 100.00% in the workload run. It took 72 s before and
+95 s after, within the machine's noise.
+
+What was not reached
+--------------------
+
+* The goal of under 30 s was not shown. The last sign-off's 31.9 s less
+  7.6% would be about 29.5 s, but the figures above for the same sources
+  ranged from 28.6 to 44.7 s, and the three after the change from 35.4 to
+  39.9 s. Whether a sign-off comes in under 30 s now depends more on the
+  machine than on the bench.
+* About 84% of every run is the tile's own evaluation at each time step,
+  and another 7% is the simulator's cost of one delay for each clock edge.
+  The bench sets neither, and the number of steps is fixed by the clocks
+  that the sign-off checks. The classes of the bench and the model
+  are now 3 to 5% of a run, and the remaining edges that the bench waits
+  for (``apb_clk`` both ways and the falling edge of ``core_clk``) are
+  about 0.5%.
+* Moving the scan noise off the falling edge of ``scan_clk`` onto a 10 ns
+  delay was tried, and it saved nothing (4,097.5 against 4,098.0 million
+  instructions in the stall run), so it was left out.
+* Gate-level runs, coverage and mutants were not run on the new bench.
