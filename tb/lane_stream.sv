@@ -76,18 +76,25 @@ class lane_stream;
     wait (!stopped);
   endtask
 
+  // The next falling edge of the lane clock, counted by the transmitter, for the same reason. An edge that the
+  // sequencer waits for directly costs the simulator two calls at every step of the run, waiting or not.
+  longint falls;
+
+  task wait_fall();
+    longint seen;
+    seen = falls;
+    wait (falls != seen);
+  endtask
+
   function void clear_counts();
     code_violations = 0;
     corrected_codewords = 0;
     failed_codewords = 0;
   endfunction
 
+  // Every caller's value is zero above count, so no mask is needed
   function void append(logic [299:0] value, int count);
-    logic [383:0] wide;
-    wide = '0;
-    wide[299:0] = value;
-    if (count < 300) wide = wide & ((384'h1 << count) - 1);
-    bits = bits | (wide << fill);
+    bits = bits | (384'(value) << fill);
     fill += count;
     bits_in += count;
   endfunction
