@@ -6,7 +6,7 @@ The partition was laid out at its locked outline (336 rows, a die of
 of the record fix and the SLVT clock buffers, and signed off twice, each
 with ``--record`` at four jobs beside the tile's layout runs.
 
-The first run (main at 9681fba's parent, 43 minutes) passed 26 checks and
+The first run (main at 8c83a8e, 43 minutes) passed 26 checks and
 failed ``gatesim``, 0 of 24 items::
 
   %Error: record_writer.sv:317: Assertion failed in
