@@ -15,7 +15,7 @@ route was worse from the start and did not fall::
   iteration   0       1       2       3       4       5       6       7       8       9       10      11
   violations  59,164  34,756  31,523  25,475  28,256  31,172  18,268  27,003  25,669  25,765  24,288  26,538
 
-At the first optimization iteration, 6,573 M6 and 7,114 M7 shorts and
+At 27,003 violations, 6,573 were M6 shorts, 7,114 M7 shorts and
 4,374 V6 cut spacing. The straps take the M6 and M7 tracks over the SRAMs
 along their whole length, where the stacks left gaps between them, so the
 run was stopped and the grid of ``route_10_tile`` kept.

@@ -8,170 +8,131 @@ capture port. It is built in ASAP7 at a core clock of 1.0625 GHz as eight
 hardened lane partitions (`hunter_lane`) under one top (`hunter_tile`) with
 32 record SRAMs.
 
-![Routed tile, 770.2 x 179.6 um: eight partitions along the south edge, the SRAM strip above](doc/images/tile_routed.png)
+![Placed tile, 770.2 x 133.1 um: eight partitions along the south edge, two rows of turned SRAMs above](doc/images/tile_placed.png)
 
-The picture is the routed tile of run `route_06_tile` (commit 3d9e54d),
-drawn by `scripts/layout_picture.tcl`; `doc/images/lane_routed.png` is the
-routed partition.
+The picture is the placed tile of run `route_10_tile` at its locked
+outline, drawn by `scripts/layout_picture.tcl`; `doc/images/lane_routed.png`
+is the routed partition.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken from RTL to
-GDS and through the full sign-off run and the project's own checks, and the
-RTL is frozen at commit 1f166fc. The partition passes its own sign-off
-(`signoff_06_lane`: SIGNOFF PASS); the top does not (`signoff_03_tile`).
-Its core clock now runs on a trunk of our own (`cts_02_tile`), which cut
-the hold cells from 18.9% to 10.9% of the top's cell area; the routed tree
-still comes out later than the clock-tree stage balanced it, so insertion,
-skew and the latency table are missed, and the capture output's clock-gate
-enables miss setup. Every miss stands in `signoff/pending`. The figures
-below come from the layouts of commit 3d9e54d, which the final commit
-rebuilds byte for byte (partition: run `route_02_lane`, rebuilt with the
-same result; top: run `route_06_tile`),
-the sign-off runs `signoff_06_lane` and `signoff_03_tile` on them and the
-own checks run on the same databases, unless a row says otherwise.
+The design is **not signed off**. The partition passes its sign-off at its
+locked outline (`signoff_07_lane`: **SIGNOFF PASS**, 27 checks). The top
+now fits its locked outline: with the SRAMs turned in two rows it places
+at 51.13% in a die of 770.2 x 133.11 um, and its global route after
+repair has setup and hold met with 178 gcell edges a few tracks over their
+adjusted capacity, all with free tracks (`route_10_tile`). Its detailed
+route had not closed when these figures were taken (see Open), so the
+top's clock, flat-timing, latency and sign-off figures of its final
+layout are still to come, and every miss stands in `signoff/pending`.
+Unless a row says otherwise, the figures below are from main at 65edc81:
+the partition's layout and `signoff_07_lane` (run on 9681fba, whose
+partition is unchanged since), and the top's runs `route_09_tile` and
+`route_10_tile`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +97.2 ps; **top -180.7 ps** at 71 ends, all from `cap_tready` into the capture output's clock gates (the flow's extraction: -184.5 ps at 73); flat **-176.0 ps** | `signoff_06_lane`, `signoff_03_tile`, `route_06_tile`, flat timing |
-| Lane clocks 1,777 ps, 45 ps uncertainty | partition met; flat across the hierarchy **-223.0 ps** on the time base into lane 7 (lanes 0, 1, 5, 6, 7 miss) | flat timing |
-| Hold at SS and FF, both modes | partition and top met in sign-off; flat **-243.6 ps** (SS) and **-155.8 ps** (FF) in shift mode, into the partitions' settings registers | `signoff_03_tile`, flat timing |
-| Utilization 58% in partitions, 52% at the top, after placement with scan | partition 56.64%; **top 26.69%**, since at 52% the global route overflowed | `check-utilization`, `route_02_tile` |
-| Channels between partitions at most 10 um | 1.014 um | `check-channels` |
-| Core clock insertion 595 ps through the hierarchy | **780.1 ps** (partitions' registers 624 to 647 ps, SRAMs 744 ps, top registers 780 ps) | `check-insertion` |
-| Lane clock insertion 350 ps | partition alone 339.5 ps; **367.5 ps** from the tile pin | `check-insertion` |
-| Skew 100 ps core, 80 ps lane, outside scheduled offsets | partition 19.7 and 47.6 ps; **top core 213.5 ps**, lanes 47.1 ps | `check-skew` |
-| Scheduled latency within 15 ps of intent, each macro and register group | **40 of 91 rows within 15 ps**: all eight partitions, the capture output and the core status; the SRAM clocks and the other groups are late, up to 106.6 ps (`doc/latency_table.rst`) | `check-latency` |
-| Time-base Gray bus skew under 400 ps | **420.7 ps** | `check-gray-skew` |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 6.59%; **top 10.79%** (12,228 cells) | `check-hold-area` |
-| SLVT at most 32% of cells | 0.04% partition, 0.03% top | `check-slvt` |
-| About 24,000 cells a lane (limit 48,000) | 27,324 cells after synthesis with the lane's record fix (26,948 at freeze), 33,130 placed after routing at freeze | `rtl_03_lane_records`, `check-utilization` |
-| About 18,000 cells in the top (limit 36,000) | 33,600 cells after synthesis | synthesis |
-| Capture throughput (goal at least 99%) | 100% (`bench_capture_words_pct`) | `signoff_03_tile` |
-| At most eight core cycles from partition port to capture port | seven cycles for every record held to the bound, all twelve runs | `make bench` |
-| Coverage 90% of lines and branches | tile 99.35% and 98.20%, partition 99.26% and 97.57% | sign-off coverage, `rtl_03_lane_records` |
-| Static IR drop 1% partition, 2% top | partition 0.095%; top 1.74% on VDD and 1.76% on VSS | `signoff_06_lane`, `signoff_03_tile` |
-| Routing, DRC, LVS | both levels routed with no router violation and pass sign-off's routing and LVS; the partition passes DRC, and so does the tile: 0 judged markers in 281 windows (165,247 markers in stock rules) | `signoff_06_lane`, `signoff_03_tile`, `signoff_02_tile` |
+| Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2 | `signoff_07_lane` |
+| Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; **51.13%** (check within 2 points: pass) | `route_10_tile`, `check-utilization` |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +42.4 ps on the global route after repair | `signoff_07_lane`, `route_10_tile` |
+| Hold at SS and FF, both modes | partition +10.4 ps; top +8.7 ps on the global route | `signoff_07_lane`, `route_10_tile` |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 8.56% after the clock tree (11.04% before the APB clock mux moved) | flow reports, `route_09_tile` |
+| Routing with no violation | partition 0; **top: detailed route not closed** | `signoff_07_lane`, `route_10_tile` |
+| Core clock insertion 595 ps, skew 100 ps, latency table within 15 ps | partition 146.9 ps mean arrival, 51.8 ps skew; **top not measured on a routed layout of this RTL** | `signoff_07_lane` |
+| Lane clock insertion 350 ps | partition 188.5 ps mean arrival; top not measured | `signoff_07_lane` |
+| Time-base Gray bus skew under 400 ps | **not measured on a routed layout of this RTL** (420.7 ps on `route_06_tile`) | |
+| IR drop 1% partition, 2% top | partition 0.15%; top not measured | `signoff_07_lane` |
+| About 24,000 cells a lane (limit 48,000) | 27,420 synthesized, 31,079 placed | `signoff_07_lane` |
+| About 18,000 cells in the top (ceiling 36,000) | **36,164** synthesized | synthesis of 65edc81 |
+| Capture throughput (goal 99%) | 100% | CI on 65edc81 |
+| At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs | `make bench` |
+| Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | CI on 65edc81 |
+| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | CI on 65edc81 |
+| Bench runs under 30 s together (the sign-off allows 40 s) | **28.6 to 44.7 s** for the same sources over one afternoon; 7.6% fewer instructions than before (`runs/bench_time.rst`) | `signoff run --only bench` |
 
 ### Sign-off runs
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
-| `signoff_06_lane` | partition | **SIGNOFF PASS**, all 26 checks (DRC, LVS, IR 0.095%, power 5.6 mW, gate-level runs, mutants, coverage, slack at every corner in both modes), on the partition's layout streamed without timestamps | none |
-| `signoff_03_tile` | top | SIGNOFF FAIL, 22 checks passed, among them DRC (0 judged markers), LVS, routing, IR 1.74%, crossings, equivalence, bench, gate-level runs, mutants, coverage and power (324.9 mW); its FAILs of ir, drc, constrained and levels are the stale pending rows of run 1, since removed | setup at SS -180.7 ps (71 ends), slew 0.388 ns at 5 pins, check_placement (a `tool:` row) |
-| `signoff_02_tile` | top | SIGNOFF PARTIAL (`--only drc` on the layout of `route_04_tile`, 76 minutes) | 480 markers of M6.W.2 at the SRAM grid's via stacks, since mended |
-| `signoff_01_tile` | top | SIGNOFF FAIL, 22 checks passed, on `route_04_tile` | setup -217.7 ps, slew 0.587 ns, IR 10.26%, unbounded scan-input crossings, shift min_period -307 ps, levels, check_placement; DRC left to `signoff_02_tile` |
+| `signoff_07_lane` | partition | **SIGNOFF PASS**, 27 checks, at the locked outline | none |
+| `signoff_07_lane` (first run) | partition | SIGNOFF FAIL, 26 passed | gate-level runs, from the writer's fill check firing before any reset; mended in 9681fba |
+| `signoff_03_tile` | top | SIGNOFF FAIL, on the frozen RTL at the 179.6 um outline | setup -180.7 ps, slew 0.388 ns, check_placement (a `tool:` row) |
 
-Every failed item, and every miss of the own checks, stands in
-`signoff/pending` with its figure. Short excerpts of the reports are in
-the run records under `runs/`, and `runs/signoff.csv` holds the figures
-that the runs recorded. The own checks stand in where the sign-off
-command cannot serve: the router's check_placement in the flow, which
-passed, for the command's check_placement on the tile, which stops with an
-index error on the tile's partial rows.
+The top has no sign-off run of this RTL. Every miss of the last runs, and
+of the own checks, stands in `signoff/pending` with its figure. Short
+excerpts of the reports are in the run records under `runs/`, and
+`runs/signoff.csv` holds the figures that the runs recorded.
 
-The IR limit counts each SRAM at 2.5 mW on top of its Liberty power, as
-the sign-off's `macro_mw` adds to a macro's own power, so each SRAM draws
-about 8.4 mW in the IR and power checks against the requirements' 2.5 mW.
-The top's grid was sized for what the check measures.
+## Changes since the RTL freeze
 
-## RTL freeze
+The RTL was frozen at commit 1f166fc. Each later change names its reason
+and run:
 
-The RTL is frozen at commit 1f166fc. The last changes before it came from
-the first routed tile: the partitions' scan clock now comes from the core
-clock tree (shift-mode hold into the SRAMs missed by 940.6 ps with it on
-the tile pin, `cts_01_tile`) through a clock mux that holds it low outside
-test mode (the partition's bench and power checks failed with it toggling,
-`signoff_03_lane`). From now on an RTL change needs a reason from a report,
-a review or a failing test.
-
-The first such change is the lane's record fix (`rtl_03_lane_records`),
-for two weaknesses that the testbench had found. A frame whose last piece
-the 128-clock age or a 64-clock pause closed just before its end got no
-record with its CRC result, and now gets an end record that carries it. A
-lane that is sent distinct recorded primitives back to back lost some of
-their records with no flag or count, and now counts every record that it
-cannot queue in the header of its next record. The partition grew from
-26,948 to 27,324 cells and from 7,397 to 7,406 flops in synthesis. Its
-bench, design check, coverage and synthesis have been run, but not its
-mutants, equivalence, layout or full sign-off, so the layout and sign-off
-figures in this README are still those of the frozen RTL.
-
-From the frozen design's layouts:
-
-| Level | Cell area | Utilization (placed cells and SRAMs over the level's area) | Outline now | Outline at the target |
-|---|---|---|---|---|
-| partition | 4,940.2 um2 placed, 5,417.3 um2 routed | 56.64% after placement | die 94.986 x 93.960 um | 58%: core 92.799 x 91.785 um, or 93.906 x 90.703 um at the 96 um pitch's width (die 94.986 x 91.783 um) |
-| top | 8,710.9 um2 of cells and 8,988.7 um2 of SRAMs placed, 11,200.4 um2 of cells routed | 27.30% after placement | die 770.202 x 179.550 um | 52%: die 770.202 x 139.440 um at the same width (core 768.042 x 137.280 um); this outline's strip does not route (`route_02_tile`) |
+* The lane's end record and its count of records that it could not queue
+  (`rtl_03_lane_records`): the testbench had found a frame without a record
+  of its CRC result, and records lost without a count.
+* The capture output's two port registers, so that `cap_tready` reaches
+  only flop D pins, and a copy of the time base at each partition
+  (`rtl_02_output_and_time_base`): setup into the clock-gate enables and
+  the Gray bus skew of `signoff_03_tile`.
+* One word bus per half of the strip, with pair stages and joins
+  (`rtl_04_read_path`): the read path's cut counts at the locked outline,
+  with the plan's change reviewed in `doc/design_review.rst`.
+* A shared settings offer bus and status return chain
+  (`rtl_05_settings_bus`), and the writer's fill registers, kept adders,
+  select flops for every 32 bits of the word path and time copies without
+  reset (`rtl_06_placement_paths`): paths of the first placement at the
+  locked outline.
+* The writer's fill check starts at its first reset (`signoff_07_lane`),
+  outside synthesis: the partition's gate-level runs.
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification (`doc/plan.rst`, `doc/interface.rst`), the design
-  review table (`doc/design_review.rst`) and the integration notes.
-* Two Murphi models of the record protocol and of the writer and merge
-  pipeline (`make model`, outside CI), whose findings are in the
-  specification and the RTL.
-* The full RTL of both levels, frozen, with the lane's record fix since;
-  the reference model and the self-checking tile testbench (twelve runs,
-  all passing); coverage above 90% at both levels; mutants over their bars
-  at both levels before the record fix.
-* Constraints by level and mode, synthesis, floorplans, power grids with
-  the M8 and M9 mesh and bumps at the top, scan swap and stitching,
-  placement, clock trees, routing, a hold ECO stage, extraction, GDS and
-  the partition's views, and `make signoff`, which rebuilds all of it.
-* Own checks, each with a bad case that it must fail: scan shift through
-  every chain at both levels (4 and 36 chains), the four-state reset check
-  on the RTL and on the routed netlists, the floorplan and scan target
-  check, utilization, channels, hold-buffer area, SLVT share, flat timing
-  across the hierarchy, insertion, skew, the latency table, the Gray bus
-  skew, the capture latency bound and the bump file against the floorplan.
-* At the top, since `signoff_01_tile`: static IR drop under 2% (grid over
-  the SRAMs rebuilt), the scan inputs' crossings bounded, the `scan_clk`
-  port buffered, shift min_period at the partitions' scan clock pins met
-  (the partition's views now keep the scan clock apart from the functional
-  clocks), the M6.W.2 markers of the SRAM grid removed, the core clock on a
-  trunk of our own with clock-gate copies and balancing, and the levels
-  check reading a partition run on the same GDS.
+* The partition at its locked outline, signed off (`signoff_07_lane`).
+* The top's outline: the SRAMs lie turned in two rows, the lanes' logic has
+  no region, a corridor of 15 um lies each side of the centre's region, and
+  each SRAM stands on the M5 tracks; the global route went from 357,975
+  tracks over (`route_07_tile`) to 39 at placement and 178 edges after
+  repair, at 51.13% (`route_09_tile`, `route_10_tile`).
+* The shift-mode clocks: the APB clock mux stands beside the core clock mux,
+  so that `scan_clk` reaches both trees from one point; the hold cells after
+  the clock tree fell from 11.04% to 6.46% of the top's cell area.
+* The router's repair no longer buffers nets into and over the partitions
+  against noise that no limit asks for (13,642 buffers, `route_09_tile`).
+* The specification, integration notes and constraints by mode, with a
+  written reason beside every clock, port budget and exception.
+* CI: `make ci` passes, 8 of 8 steps, in 24.5 minutes on 65edc81.
 
 Open (each with its figure in `signoff/pending`):
 
-* The top's core clock: the trunk reaches the partitions' pins as planned
-  (about 380 ps), but the tree builder's nets below the taps came out up to
-  about 100 ps later routed than the clock-tree stage had priced them, so
-  the top's registers and SRAMs are late: 780.1 ps of insertion, 213.5 ps
-  of skew, and 51 of 91 rows of the latency table out of tolerance. The
-  balancing is to move to the routed database, as an ECO stage.
-* Setup at the top, -180.7 ps: `cap_tready` into the capture output's clock
-  gates, whose clocks come a gate and a buffer ahead of their registers.
-  Registering `cap_tready` before it gates the rows would remove the path,
-  an RTL change after freeze whose reason is this report.
-* Slew of 0.388 ns at the APB clock mux's functional input and at one long
-  wire's buffer (5 pins at SS).
-* The top's utilization, 26.69% against 52%: at 52% the read and header
-  buses that converge on the centre overflowed the strip
-  (`route_02_tile`).
-* The Gray time-base bus skew, 420.7 ps against 400 ps, and the flat setup
-  misses of the same paths.
-* Lane clock insertion from the tile pin, 367.5 ps against 350 ps.
-* Flat shift-mode hold into the partitions' settings registers, -243.6 ps.
-* The hold buffers at the top, 10.79% against 10%.
+* The top's detailed route: on `route_10_tile` the router's violations,
+  mostly shorts and spacing on M6 and M7 and V6 cut spacing over the SRAM
+  rows, fell from 34,224 to 746 in ten iterations and had not closed. The
+  turned SRAMs' rails met the M8 straps by 132 stacks an SRAM, each with M6
+  and M7 pads the width of a strap. A grid with one M6 strap of each net
+  across each SRAM and four pairs of M7 straps to the mesh is being tried
+  (`route_11_tile`).
+* Everything measured on the top's final layout: insertion, skew and the
+  latency table of the core clock (595 ps, 100 ps, 15 ps), lane clock
+  insertion from the tile pin (350 ps), the Gray bus skew (400 ps), flat
+  timing across the hierarchy in both modes, slew, IR drop, DRC, LVS and
+  the top's sign-off.
+* The top's synthesized cells, 36,164 against the ceiling of 36,000, after
+  the select copies and fill registers that the first placement at the
+  locked outline asked for.
+* The bench's time: 28.6 to 44.7 s for the same sources on this machine
+  over one afternoon, against the 30 s aimed at, after two attempts
+  (`runs/bench_time.rst`); about 84% of a run is the tile's own
+  evaluation.
+* CI takes 24.5 minutes against the 20 aimed at; the tile's mutants are
+  most of it.
 * The sign-off command's own check_placement stops on the tile (a `tool:`
-  row); the router's check in the flow stands in. Rows under the
-  partitions would give it the row index that it expects.
-* The bench runs take 34 s of the 40 s that the sign-off allows, down
-  from 40 s, at a load near 10 (`runs/bench_time.rst`), before the runs
-  added since. The 30 s aimed at was not reached; the rest is the tile's own
-  evaluation at each step.
+  row); the router's check in the flow stands in.
 * A known weakness of the specification: the lane's count of records that
   it could not queue travels in its next record, and is lost with that
-  record when the top drops or filters it. The top's drop count or
-  LANE_DROPS then shows that a record was lost, but not how many lane
-  losses it carried.
-* CI takes about 33 minutes, against the 20 aimed at; the tile's mutants
-  are most of it. Their runs take about half as long on the bench of
-  `runs/bench_time.rst`, which no CI has run yet.
+  record when the top drops or filters it.
 
 ## Building and testing
 
@@ -184,12 +145,12 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit d3f6caf passed all eight
-steps in about 34 minutes on 15 cores, 31 of them in the tile's function
-run, which is over the 20 minutes aimed at. The later commits move the
-trunk's layer command into a hook under `tools/` and touch the layout
-stages, which CI does not run, and the run records; a rebuild of the tile
-from them gave the DEF, netlist and GDS of `route_06_tile` byte for byte.
+`N passed, N failed`. A clean clone of commit 65edc81, run as CI runs it
+(empty HOME, `.ci/run`), passed all eight steps in 24.5 minutes on 15
+cores beside a tile layout run, against the 20 minutes aimed at. The
+tile's function run, most of it mutants, takes the whole time, and the
+other steps run beside it. The later commits touch
+the tile's layout scripts, which CI does not run, and the documents.
 
 The full rebuild and sign-off, outside CI:
 
