@@ -204,19 +204,25 @@ if {$limit > $margin_x + $core_width - $end_zone} {
 # The turned SRAM's pins are 24 nm squares on M4 at a pitch of 144 nm along
 # its lower edge, which the router reaches from M5 above. Where their
 # centres fell 18 nm off the M5 tracks, four SRAMs had no access point at
-# all (DRT-0073), so each SRAM moves west until its pins sit on the tracks.
-proc align_pins_to_tracks {inst pin_name layer_name} {
+# all (DRT-0073), and where they fell 12 nm off the M4 tracks, every pin's
+# landing broke M4's on-grid rule (6,714 markers), so each SRAM moves west
+# and down until its pins' centres sit on both.
+proc track_offset {layer_name centre direction} {
   global block
   set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
-  set tracks [$grid getGridX]
+  set tracks [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
   set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  expr {($centre - [lindex $tracks 0]) % $pitch}
+}
+
+proc align_pins_to_tracks {inst pin_name} {
   set box [[$inst findITerm $pin_name] getBBox]
-  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  set shift [expr {($centre - [lindex $tracks 0]) % $pitch}]
+  set shift_x [track_offset M5 [expr {([$box xMin] + [$box xMax]) / 2}] x]
+  set shift_y [track_offset M4 [expr {([$box yMin] + [$box yMax]) / 2}] y]
   lassign [$inst getLocation] x y
   set status [$inst getPlacementStatus]
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x - $shift}] $y
+  $inst setLocation [expr {$x - $shift_x}] [expr {$y - $shift_y}]
   $inst setPlacementStatus $status
 }
 
@@ -228,7 +234,7 @@ dict for {lane slices} $sram_insts {
     set x [expr {$x0 + $sram_gap / 2 + ($slice % 2) * ($sram_long + $sram_gap)}]
     set y [expr {$slice < 2 ? $lower_y : $upper_y}]
     place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $y] -orientation R90
-    align_pins_to_tracks $inst {rdata_out[0]} M5
+    align_pins_to_tracks $inst {rdata_out[0]}
   }
 }
 puts [format "SRAM rows at y = %.2f and %.2f um: groups of %.2f um from x = %s, centre gap %.2f um" $lower_y $upper_y $group_width \
