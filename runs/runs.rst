@@ -54,3 +54,7 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_08_tile", "2026-12-21", "top", "global route", "567 rows, upright SRAMs: placement -213.5, tree -228.4; global route failed, 136,775 tracks over", "-11,809 (tree)", "+6.2", "136,775 tracks", "n/m", "n/m"
    "route_09_tile (step 2)", "2026-12-21", "top", "global route", "locked outline, turned SRAMs: placement +72.7, tree +57.1, global route after repair +23.6; 1,068 edges over at the centre's sides", "0", "+7.9", "1,068", "n/m", "n/m"
    "route_09_tile (step 5)", "2026-12-21", "top", "global route", "with the corridor and the APB mux at the centre: control repair's noise cures took setup to -436.6; route over capacity", "-24,957", "+4.3", "GRT-0232", "n/m", "n/m"
+   "signoff_07_lane", "2026-12-21", "partition", "sign-off", "SIGNOFF PASS at the locked outline, 27 checks (first run: gate-level runs failed on the writer's fill check)", "0", "+10.4", "0", "0 (deck)", "5,251"
+   "route_10_tile", "2026-12-21", "top", "detailed route", "485 rows: placement +87.3, tree +74.4, global route after repair +42.4; 178 edges over; router stopped at 7,592 violations", "0 (global route)", "+8.7", "178", "7,592", "6,768"
+   "route_11_tile", "2026-12-21", "top", "detailed route", "M6 and M7 straps over the SRAMs: global route +66.2, 831 edges over; router 24,000 to 27,000 violations, stopped", "0 (global route)", "+6.0", "831", "26,538", "n/m"
+   "route_12_tile (capacity cut)", "2026-12-21", "top", "global route", "SRAMs on the M4 tracks; M6 and M7 over the SRAMs cut by 70/50% and 15/35%: both global routes failed (6,914 and 1,036 tracks over)", "n/m", "n/m", "GRT-0116", "n/m", "n/m"
