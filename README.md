@@ -36,7 +36,7 @@ partition is unchanged since), and the top's runs `route_09_tile` and
 | Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; **51.13%** (check within 2 points: pass) | `route_10_tile`, `check-utilization` |
 | Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +42.4 ps on the global route after repair | `signoff_07_lane`, `route_10_tile` |
 | Hold at SS and FF, both modes | partition +10.4 ps; top +8.7 ps on the global route | `signoff_07_lane`, `route_10_tile` |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 8.56% after the clock tree (11.04% before the APB clock mux moved) | flow reports, `route_09_tile` |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 8.60% after the clock tree (11.04% before the APB clock mux moved) | flow reports, `route_09_tile` |
 | Routing with no violation | partition 0; **top: detailed route not closed** | `signoff_07_lane`, `route_10_tile` |
 | Core clock insertion 595 ps, skew 100 ps, latency table within 15 ps | partition 146.9 ps mean arrival, 51.8 ps skew; **top not measured on a routed layout of this RTL** | `signoff_07_lane` |
 | Lane clock insertion 350 ps | partition 188.5 ps mean arrival; top not measured | `signoff_07_lane` |
@@ -108,12 +108,15 @@ Closed:
 Open (each with its figure in `signoff/pending`):
 
 * The top's detailed route: on `route_10_tile` the router's violations,
-  mostly shorts and spacing on M6 and M7 and V6 cut spacing over the SRAM
-  rows, fell from 34,224 to 746 in ten iterations and had not closed. The
-  turned SRAMs' rails met the M8 straps by 132 stacks an SRAM, each with M6
-  and M7 pads the width of a strap. A grid with one M6 strap of each net
-  across each SRAM and four pairs of M7 straps to the mesh is being tried
-  (`route_11_tile`).
+  mostly shorts and spacing on M6 and M7 and V6 cut spacing, fell from
+  34,224 to 746 in ten iterations, and the router stopped at 7,592, 6,714
+  of them one at each SRAM pin, whose centres lay 12 nm off the M4 tracks.
+  A strap grid over the SRAMs did worse (`route_11_tile`), and cutting the
+  global route's M6 and M7 over the SRAMs to what their supply stacks leave
+  overflowed it (`route_12_tile`). Each SRAM now also stands on the M4
+  tracks, and `route_12_tile`'s last run, with setup +39.4 ps and hold
+  +9.1 ps after repair on the global route and 236 edges a few tracks over,
+  was in detailed routing when these figures were taken.
 * Everything measured on the top's final layout: insertion, skew and the
   latency table of the core clock (595 ps, 100 ps, 15 ps), lane clock
   insertion from the tile pin (350 ps), the Gray bus skew (400 ps), flat
