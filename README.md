@@ -35,8 +35,8 @@ partition is unchanged since), and the top's runs `route_09_tile` and
 | Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2 | `signoff_07_lane` |
 | Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; **51.13%** (check within 2 points: pass) | `route_10_tile`, `check-utilization` |
 | Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +42.4 ps on the global route after repair | `signoff_07_lane`, `route_10_tile` |
-| Hold at SS and FF, both modes | partition +10.4 ps; top +8.7 ps on the global route | `signoff_07_lane`, `route_10_tile` |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 8.60% after the clock tree (11.04% before the APB clock mux moved) | flow reports, `route_09_tile` |
+| Hold at SS and FF, both modes | partition +10.4 ps; top +8.7 ps in the functional mode on the global route | `signoff_07_lane`, `route_10_tile` |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 8.60% after the clock tree (11.04% before the APB clock mux moved) | flow reports, `route_10_tile`, `route_09_tile` |
 | Routing with no violation | partition 0; **top: detailed route not closed** | `signoff_07_lane`, `route_10_tile` |
 | Core clock insertion 595 ps, skew 100 ps, latency table within 15 ps | partition 146.9 ps mean arrival, 51.8 ps skew; **top not measured on a routed layout of this RTL** | `signoff_07_lane` |
 | Lane clock insertion 350 ps | partition 188.5 ps mean arrival; top not measured | `signoff_07_lane` |
