@@ -103,7 +103,7 @@ Closed:
   against noise that no limit asks for (13,642 buffers, `route_09_tile`).
 * The specification, integration notes and constraints by mode, with a
   written reason beside every clock, port budget and exception.
-* CI: `make ci` passes, 8 of 8 steps, in 24.5 minutes on 65edc81.
+* CI: `make ci` passes, 8 of 8 steps, in 25.6 minutes on 3b6e514.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -129,7 +129,7 @@ Open (each with its figure in `signoff/pending`):
   over one afternoon, against the 30 s aimed at, after two attempts
   (`runs/bench_time.rst`); about 84% of a run is the tile's own
   evaluation.
-* CI takes 24.5 minutes against the 20 aimed at; the tile's mutants are
+* CI takes 25.6 minutes against the 20 aimed at; the tile's mutants are
   most of it.
 * The sign-off command's own check_placement stops on the tile (a `tool:`
   row); the router's check in the flow stands in.
@@ -148,12 +148,12 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit 65edc81, run as CI runs it
-(empty HOME, `.ci/run`), passed all eight steps in 24.5 minutes on 15
-cores beside a tile layout run, against the 20 minutes aimed at. The
-tile's function run, most of it mutants, takes the whole time, and the
-other steps run beside it. The later commits touch
-the tile's layout scripts, which CI does not run, and the documents.
+`N passed, N failed`. A clean clone of commit 3b6e514, run as CI runs it
+(empty HOME, `.ci/run`), passed all eight steps in 25.6 minutes on 15
+cores beside the tile's detailed route (65edc81: 24.5 minutes), against
+the 20 minutes aimed at. The tile's function run, most of it mutants,
+takes the whole time, and the other steps run beside it. The later
+commits touch only the documents and run records.
 
 The full rebuild and sign-off, outside CI:
 
