@@ -28,3 +28,31 @@ traffic into the centre with no room, so the word buses of both halves need
 the M6 over those SRAMs, and the adjustments are not kept.
 
 The third run, without them, goes on to detailed routing.
+
+Detailed route on the M4 tracks
+-------------------------------
+
+Without the cuts, and with each SRAM on the M4 tracks, the clock tree came
+to setup +72.3 ps and hold +6.1 ps with 6,789 hold cells (8.03% of the
+top's cell area), and the global route after repair to setup +39.4 ps and
+hold +9.1 ps with 236 edges over, up to 8 tracks. The detailed route, beside
+a CI run, counted::
+
+  43,864  38,037  16,250  14,621  12,809  9,287  8,378
+
+in its first seven iterations, more slowly than ``route_10_tile`` and again
+mostly M6 and M7 shorts and spacing and V6 cut spacing (at 12,809: 3,495 M6
+and 3,187 M7 shorts, 2,138 V6 cut spacing). Its eighth iteration had run 26
+minutes when the session's work was committed, so this layout has no
+result yet.
+
+What is left to try
+-------------------
+
+The M6 and M7 violations sit over the SRAM rows next to the centre, where
+the word buses of both halves cross into the centre's region. Ways that
+these runs have not tried: letting the buses enter the centre below the
+SRAM rows (a centre region that leaves the lower channel free, or the
+groups of lanes 3 and 4 further out), signal routing on M8 between the
+straps over the strip, and a supply grid over the SRAMs with fewer stacks
+under each M8 strap.

@@ -116,7 +116,9 @@ Open (each with its figure in `signoff/pending`):
   overflowed it (`route_12_tile`). Each SRAM now also stands on the M4
   tracks, and `route_12_tile`'s last run, with setup +39.4 ps and hold
   +9.1 ps after repair on the global route and 236 edges a few tracks over,
-  was in detailed routing when these figures were taken.
+  was still in detailed routing at 8,378 violations after seven
+  iterations, again mostly on M6 and M7 over the SRAM rows next to the
+  centre.
 * Everything measured on the top's final layout: insertion, skew and the
   latency table of the core clock (595 ps, 100 ps, 15 ps), lane clock
   insertion from the tile pin (350 ps), the Gray bus skew (400 ps), flat
