@@ -242,8 +242,8 @@ puts [format "SRAM rows at y = %.2f and %.2f um: groups of %.2f um from x = %s, 
 
 # Centre region
 # The placer keeps every other cell out of a region, so only the centre's
-# logic has one, which keeps the merge and the output FIFO under the capture
-# port. It leaves the rows above the partitions free for the clock trunk,
+# logic and the joins below have one. The centre's keeps the merge and the
+# output FIFO under the capture port. It leaves the rows above the partitions free for the clock trunk,
 # the port buffers and the repeaters of the nets that cross the centre. The
 # lanes' logic has no region: their SRAMs' pins and their partitions' pins
 # hold it above its lane, while a region there kept the repeaters of the
@@ -255,6 +255,48 @@ odb::dbBox_create $region [expr {int($centre_x0 * $dbu)}] [expr {int($region_y0 
   [expr {int($centre_x1 * $dbu)}] [expr {int($strip_y1 * $dbu)}]
 set group [odb::dbGroup_create $region centre]
 foreach inst [dict get $group_members centre] { $group addInst $inst }
+
+# Join regions
+# The AO22 joins of lanes 2 to 5 put a slice's word on the passing bus, so
+# that each half of the strip carries one 256-bit bus. Without a place of
+# their own, the placer took every join to the centre region's edges (all
+# four slices of lanes 4 and 5 at x = 450 to 460 um in route_12_tile), and
+# the SRAMs' read words ran there instead, 512 nets past lane 4's SRAMs on
+# the east side: the detailed route's violations gathered at those SRAMs'
+# ends and over the partitions below. Each slice's joins and their select
+# flops get a small region in the rows under that SRAM's read data pins,
+# which lie on the last 9.2 um of its lower edge at its east end. With the
+# denser centre, the check of routability on the placement went from 26,288
+# violations of a first detailed route (3.1 a net) without these regions to
+# none foreseen with them (route_13_tile).
+foreach lane {2 3 4 5} {
+  foreach slice {0 1 2 3} {
+    set sram [dict get $sram_insts $lane $slice]
+    if {[string map {\\ {}} [$sram getName]] ne "gen_lane\[$lane\].gen_slice\[$slice\].u_record_ram.u_macro"} {
+      error "join region of lane $lane, slice $slice: the SRAM written by that slice is [$sram getName]"
+    }
+    set box [$sram getBBox]
+    set x1 [snap_down [expr {double([$box xMax]) / $dbu}] $site_width]
+    set x0 [snap_up [expr {$x1 - $join_region_width}] $site_width]
+    set y1 [expr {$margin + [snap_down [expr {double([$box yMin]) / $dbu - $macro_halo - $margin}] $row_height]}]
+    set y0 [expr {$y1 - $join_region_rows * $row_height}]
+    set name "join_${lane}_$slice"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string first "u_read_path.gen_join\[$lane\].gen_slice\[$slice\]." [string map {\\ {}} [$inst getName]]] == 0} {
+        $group addInst $inst
+        incr count
+      }
+    }
+    if {$count == 0} { error "join region $name: no cells" }
+    puts [format "join region %s: %d cells in %.2f %.2f %.2f %.2f" $name $count $x0 $y0 $x1 $y1]
+  }
+}
 
 # Grid: rails on M1 and M2, M5 straps over the top's own rows and SRAMs,
 # and the M8 and M9 mesh to the bumps, which reaches the partitions' M5

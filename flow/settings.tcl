@@ -74,13 +74,23 @@ if {$level eq "hunter_lane"} {
   # Free zone at each end (APB and scan at the west end)
   set end_zone 12.0
   # The centre gap holds these and the logic that only they read, at the
-  # density below.
+  # density below. Each partition's 256 record data pins spread over its
+  # whole north edge and run to its own SRAMs' write pins, so the SRAM groups
+  # that the centre gap pushes sideways (lanes 2 to 5) carry their write
+  # buses along the partitions' north edges; the check of routability on the
+  # placement found those edges at lanes 3 to 5 the tightest of the die. A
+  # denser centre (0.70 against 0.55, 113.9 um against 145.0) and narrower
+  # corridors (5 um against 15) move lanes 3 and 4's groups 25 um nearer
+  # their partitions; at 0.80 and 2 um the centre itself grew crowded.
   set centre_modules {u_merge u_time_base u_capture_output u_core_reset_sync}
-  set centre_density 0.55
+  set centre_density 0.70
   # Free rows between the centre's region and the SRAM groups of lanes 3
-  # and 4. With the groups against the region, the nets into the centre
-  # left 1,068 gcell edges over at its two sides.
-  set centre_corridor 15.0
+  # and 4, for the logic and repeaters of the nets that enter the centre
+  set centre_corridor 5.0
+  # Region of each slice's joins under its SRAM's read data pins: 64 AO22
+  # cells and four flops, about 8 um2, in 11 um by eight rows (23.8 um2)
+  set join_region_width 11.0
+  set join_region_rows 8
   set bump_pitch 50.0
 }
 
