@@ -104,19 +104,43 @@ check_placement
 detailed_route -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter $detail_route_iterations \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
-set count 0
-if {[file exists $reports_dir/5_eco_drc.rpt]} {
-  set in [open $reports_dir/5_eco_drc.rpt]
-  foreach line [split [read $in] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} { incr count }
+# Closing calls, as in the route stage
+proc count_markers {file} {
+  set count 0
+  if {[file exists $file]} {
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $in
   }
-  close $in
+  return $count
+}
+
+set count [count_markers $reports_dir/5_eco_drc.rpt]
+set counts [list $count]
+for {set call 2} {$call <= 3 && $count > 0} {incr call} {
+  if {$call == 3} {
+    set in [open $reports_dir/5_eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $in]]]
+    close $in
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter $detail_route_iterations \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+  set count [count_markers $reports_dir/5_eco_drc.rpt]
+  lappend counts $count
 }
 set out [open $reports_dir/5_eco_summary.txt w]
 puts $out "hold buffers added [llength $added]"
 puts $out "cells resized [llength $resized]"
 puts $out "nets rerouted [dict size $touched]"
 puts $out "router violations $count"
+puts $out "after each call [join $counts {, }]"
 close $out
 file delete $results_dir/5_eco_scratch.spef
 
