@@ -1,24 +1,32 @@
-# Clock and hold ECO on the routed database
+# Clock, setup and hold ECO on the routed database, in two rounds
 #
-# Detailed routing moves clock arrivals and hold slacks from what the
-# estimates showed. This stage times the extracted wires at both corners,
-# balances the tile's core clock groups, adds hold buffers where a path
-# misses the margin, and routes only the nets that changed.
+# Detailed routing moves clock arrivals and slacks from what the estimates
+# showed. The first round times the extracted wires at both corners,
+# balances the tile's core clock groups, repairs setup and then hold, and
+# routes only the nets that changed. Shift mode's hold repair cannot see the
+# functional mode's setup, since the modes take one session each, so the
+# second round, on the first round's routed and extracted wires, repairs
+# setup again by sizing alone, keeping every hold buffer, and then the hold
+# ends that still miss.
 
 source flow/common.tcl
 source scripts/hold_cells.tcl
 
+# The partition closes in one round, the tile takes two.
+set round $::env(ECO_ROUND)
+set rounds [expr {$level eq "hunter_tile" ? 2 : 1}]
+set stage [expr {$round == $rounds ? "5_eco" : "5_eco_$round"}]
 set ::clock_tree_built 1
-load_stage $results_dir/5_route.odb
+load_stage $results_dir/[expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}].odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 proc extract_both_corners {} {
   global platform_dir results_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/5_eco_scratch.spef
-  read_spef -corner slow $results_dir/5_eco_scratch.spef
-  read_spef -corner fast $results_dir/5_eco_scratch.spef
+  write_spef $results_dir/${::stage}_scratch.spef
+  read_spef -corner slow $results_dir/${::stage}_scratch.spef
+  read_spef -corner fast $results_dir/${::stage}_scratch.spef
 }
 
 proc instance_names {} {
@@ -26,7 +34,7 @@ proc instance_names {} {
 }
 
 extract_both_corners
-report_stage_timing 5_eco_before
+report_stage_timing ${stage}_before
 
 # Cells that exist now keep their places, so only new buffers move.
 set before [dict create]
@@ -41,10 +49,14 @@ global_route -start_incremental
 # on estimated wires. Here each group is delayed until it meets the
 # partitions' register arrival on the extracted ones, before hold repair
 # sees the final clocks.
-if {$level eq "hunter_tile"} {
+if {$level eq "hunter_tile" && $round == 1} {
   source scripts/clock_trunk.tcl
   source scripts/sram_clocks.tcl
   find_trunk_taps
+  set ::trunk_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match core_trunk* [$inst getName]]} { lappend ::trunk_cells $inst }
+  }
   unset_timing_derate
   # A gate is only delayed here, never fed from higher up, since that would
   # move a routed pin to another net.
@@ -55,6 +67,16 @@ if {$level eq "hunter_tile"} {
   trunk_net_routing
 }
 
+# Setup ahead of hold, since the balance delays whole groups. The routes
+# of the changed nets took 4.6 ps more than the repair left at the tile
+# (route_13_tile), so the repair keeps 10 ps in hand.
+if {$level eq "hunter_tile"} {
+  if {$round == 1} {
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal
+  } else {
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering
+  }
+}
 repair_timing -hold -hold_margin $hold_margin
 
 # The new buffers have no wires yet, so shift mode reads the same extraction,
@@ -62,9 +84,13 @@ repair_timing -hold -hold_margin $hold_margin
 set_mode shift
 read_sdc constraints/$level.shift.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner slow $results_dir/5_eco_scratch.spef
-read_spef -corner fast $results_dir/5_eco_scratch.spef
-repair_timing -hold -hold_margin $hold_margin
+read_spef -corner slow $results_dir/${stage}_scratch.spef
+read_spef -corner fast $results_dir/${stage}_scratch.spef
+if {$round == 1} {
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  repair_timing -hold -hold_margin 0 -hold_missed_only
+}
 
 # Repair also resizes cells, which move with the new buffers.
 set added {}
@@ -101,7 +127,7 @@ global_route -end_incremental
 filler_placement $filler_cells
 global_connect
 check_placement
-detailed_route -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter $detail_route_iterations \
+detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter $detail_route_iterations \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 # Closing calls, as in the route stage
@@ -117,11 +143,11 @@ proc count_markers {file} {
   return $count
 }
 
-set count [count_markers $reports_dir/5_eco_drc.rpt]
+set count [count_markers $reports_dir/${stage}_drc.rpt]
 set counts [list $count]
 for {set call 2} {$call <= 3 && $count > 0} {incr call} {
   if {$call == 3} {
-    set in [open $reports_dir/5_eco_drc.rpt]
+    set in [open $reports_dir/${stage}_drc.rpt]
     set names [lsort -unique [regexp -all -inline {net:\S+} [read $in]]]
     close $in
     foreach name $names {
@@ -130,18 +156,18 @@ for {set call 2} {$call <= 3 && $count > 0} {incr call} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $reports_dir/5_eco_drc.rpt -droute_end_iter $detail_route_iterations \
+  detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter $detail_route_iterations \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-  set count [count_markers $reports_dir/5_eco_drc.rpt]
+  set count [count_markers $reports_dir/${stage}_drc.rpt]
   lappend counts $count
 }
-set out [open $reports_dir/5_eco_summary.txt w]
+set out [open $reports_dir/${stage}_summary.txt w]
 puts $out "hold buffers added [llength $added]"
 puts $out "cells resized [llength $resized]"
 puts $out "nets rerouted [dict size $touched]"
 puts $out "router violations $count"
 puts $out "after each call [join $counts {, }]"
 close $out
-file delete $results_dir/5_eco_scratch.spef
+file delete $results_dir/${stage}_scratch.spef
 
-save_stage 5_eco
+save_stage $stage
