@@ -108,10 +108,12 @@ place: global_place
 lane-views:
 	$(MAKE) views LEVEL=hunter_lane
 
-# Picture of the placed level, drawn by OpenROAD's viewer without a display
-PICTURE := $(REPORTS_DIR)/$(subst hunter_,,$(LEVEL))_placed.png
+# Picture of the placed level, or of the routed one with PICTURE_STAGE=6_final,
+# drawn by OpenROAD's viewer without a display
+PICTURE_STAGE ?= 2_place
+PICTURE := $(REPORTS_DIR)/$(subst hunter_,,$(LEVEL))_$(if $(filter 6_final,$(PICTURE_STAGE)),routed,placed).png
 picture: place
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=2_place PICTURE_FILE=$(PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_FILE=$(PICTURE) \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 	@echo "picture: $(PICTURE)"
 

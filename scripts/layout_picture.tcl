@@ -15,9 +15,10 @@ if {$level eq "hunter_tile"} {
 }
 read_def $results_dir/$stage.def
 
-# Cells and macros only: the power grid and the pins would hide them.
+# Cells and macros only: the power grid, the pins and, on a routed level,
+# the fillers would hide them.
 set hidden {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Pins} {
+foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Pins {Instances/Physical/Fill cell}} {
   lappend hidden -display_option [list $control false]
 }
 
