@@ -140,12 +140,12 @@ final database:
 ============================= ======= ========
 End of the chain              Cells   um2
 ============================= ======= ========
-scan input of a top flop      3,430   278.8
+scan input of a top flop      3,430   278.7
 partition ``lane_rx_data``    2,899   272.3
 SRAM ``wdata_in``             3,428   260.2
 partition ``cfg_data``        1,664   163.8
-data input of a top flop      491     38.9
-other                         1,153   99.2
+data input of a top flop      493     38.9
+other                         1,151   99.2
 ============================= ======= ========
 
 The PHY inputs need their hold cells because the tile's budget counts from
