@@ -44,6 +44,14 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# At the tile, taps, SRAMs and partitions stay where the floorplan put them.
+set fixed [dict create]
+foreach inst [$block getInsts] {
+  if {$level eq "hunter_tile" && [$inst getPlacementStatus] in {FIRM FIXED}} {
+    dict set fixed [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
+  }
+}
+
 # Core clock balance on the extracted wires
 # The tree stage balanced the top's taps, gates and SRAM taps a little early
 # on estimated wires. Here each group is delayed until it meets the
@@ -69,15 +77,18 @@ if {$level eq "hunter_tile" && $round == 1} {
 
 # Setup ahead of hold, since the balance delays whole groups. The routes
 # of the changed nets took 4.6 ps more than the repair left at the tile
-# (route_13_tile), so the repair keeps 10 ps in hand.
+# (route_13_tile), so the repair keeps 10 ps in hand. At the tile no
+# repair moves a cell, since only new and resized cells are routed again,
+# and the cell moves of the first ECO took taps out of their rows.
+set repair_args [expr {$level eq "hunter_tile" ? {-skip_cell_moves} : {}}]
 if {$level eq "hunter_tile"} {
   if {$round == 1} {
-    repair_timing -setup -setup_margin 10 -skip_buffer_removal
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal {*}$repair_args
   } else {
-    repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering {*}$repair_args
   }
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_args
 
 # The new buffers have no wires yet, so shift mode reads the same extraction,
 # in which their nets count as wireless.
@@ -87,9 +98,9 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $results_dir/${stage}_scratch.spef
 read_spef -corner fast $results_dir/${stage}_scratch.spef
 if {$round == 1} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$repair_args
 } else {
-  repair_timing -hold -hold_margin 0 -hold_missed_only
+  repair_timing -hold -hold_margin 0 -hold_missed_only {*}$repair_args
 }
 
 # Repair also resizes cells, which move with the new buffers.
@@ -106,6 +117,13 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+dict for {name place} $fixed {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne [lindex $place 1]} {
+    error "ECO: $name moved from [lindex $place 1] to [$inst getLocation]"
+  }
+  $inst setPlacementStatus [lindex $place 0]
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }

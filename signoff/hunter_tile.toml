@@ -156,9 +156,9 @@ reason = "scan data, which reaches only scan inputs, unselected outside shift mo
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.*", "gen_lane[*].u_lane_registers.*"]
+from = ["u_apb_regs.*"]
 to = ["scan_out"]
-reason = "last flop of a scan chain that ends on the APB clock, in the bank or in a lane's registers along the strip; its scan output carries nothing outside shift mode"
+reason = "last flop of the scan chain that ends on the APB clock, in the register bank; its scan output carries nothing outside shift mode"
 
 [[crossing]]
 scheme = "other"
