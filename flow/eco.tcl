@@ -47,7 +47,7 @@ global_route -start_incremental
 # At the tile, taps, SRAMs and partitions stay where the floorplan put them.
 set fixed [dict create]
 foreach inst [$block getInsts] {
-  if {$level eq "hunter_tile" && [$inst getPlacementStatus] in {FIRM FIXED}} {
+  if {$level eq "hunter_tile" && [$inst getPlacementStatus] in {FIRM LOCKED}} {
     dict set fixed [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
   }
 }
@@ -82,6 +82,9 @@ if {$level eq "hunter_tile" && $round == 1} {
 # and the cell moves of the first ECO took taps out of their rows.
 set repair_args [expr {$level eq "hunter_tile" ? {-skip_cell_moves} : {}}]
 if {$level eq "hunter_tile"} {
+  # Long nets that the router took round the crowded strip on the lower
+  # layers broke the slew limit at 46 pins (0.575 ns against 0.32 ns).
+  repair_design -slew_margin 10 -cap_margin 10
   if {$round == 1} {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal {*}$repair_args
   } else {
@@ -106,6 +109,7 @@ if {$round == 1} {
 # Repair also resizes cells, which move with the new buffers.
 set added {}
 set resized {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -114,6 +118,7 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
@@ -122,10 +127,15 @@ dict for {name place} $fixed {
   if {[$inst getLocation] ne [lindex $place 1]} {
     error "ECO: $name moved from [lindex $place 1] to [$inst getLocation]"
   }
-  $inst setPlacementStatus [lindex $place 0]
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+# Only the cells locked here are freed again. The partition's ECO, signed off
+# as it is, frees every locked cell, its taps too, which nothing moves later.
+if {$level eq "hunter_tile"} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+} else {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
 }
 
 # The nets of new and resized cells lose their wires and are routed again.
