@@ -61,6 +61,11 @@ if {$level eq "hunter_tile" && $round == 1} {
   source scripts/clock_trunk.tcl
   source scripts/sram_clocks.tcl
   find_trunk_taps
+  # The tree stage builds toward 163 ps inside the partitions, from an older
+  # partition; the latency check measured 140.1 ps behind the partitions'
+  # pins at the slow corner on route_13_tile, so the balance here aims at
+  # the registers' real arrival.
+  set ::partition_clock_latency 140.0
   set ::trunk_cells {}
   foreach inst [$block getInsts] {
     if {[string match core_trunk* [$inst getName]]} { lappend ::trunk_cells $inst }
@@ -83,8 +88,10 @@ if {$level eq "hunter_tile" && $round == 1} {
 set repair_args [expr {$level eq "hunter_tile" ? {-skip_cell_moves} : {}}]
 if {$level eq "hunter_tile"} {
   # Long nets that the router took round the crowded strip on the lower
-  # layers broke the slew limit at 46 pins (0.575 ns against 0.32 ns).
-  repair_design -slew_margin 10 -cap_margin 10
+  # layers broke the slew limit at 46 pins (0.575 ns against 0.32 ns). With
+  # 10% kept in hand the routes of the repair's own buffers left 6 pins
+  # over (0.385 ns).
+  repair_design -slew_margin 20 -cap_margin 20
   if {$round == 1} {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal {*}$repair_args
   } else {
