@@ -292,9 +292,10 @@ The tile has one supply, VDD and VSS. Its supply pins are the M9 straps of
 its mesh, four straps of each net under each column of bumps. The chip
 places a VDD and a VSS bump every 50 um along each row: VSS columns at
 x = 11.08 + 50k um and VDD columns at x = 36.08 + 50k um from the tile's
-south-west corner, and rows 50 um apart centred on the tile's height, three
-rows at either outline. The sign-off takes each bump as three feed points,
-6 um apart, on every strap under its pad.
+south-west corner, and three rows 50 um apart at y = 20.27, 70.27 and
+120.27 um. The highest row stands midway between the two SRAM rows, which
+draw most of the tile's current. The sign-off takes each bump as three feed
+points, 6 um apart, on every strap under its pad.
 
 The static IR-drop limit of 3% per rail is shared as 1% inside each
 partition and 2% in the top, measured from those bumps, with each SRAM
