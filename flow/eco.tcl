@@ -1,20 +1,21 @@
-# Clock, setup and hold ECO on the routed database, in two rounds
+# Clock, setup and hold ECO on the routed database, in rounds
 #
 # Detailed routing moves clock arrivals and slacks from what the estimates
 # showed. The first round times the extracted wires at both corners,
-# balances the tile's core clock groups, repairs setup and then hold, and
-# routes only the nets that changed. Shift mode's hold repair cannot see the
-# functional mode's setup, since the modes take one session each, so the
-# second round, on the first round's routed and extracted wires, repairs
-# setup again by sizing alone, keeping every hold buffer, and then the hold
-# ends that still miss.
+# balances the tile's core clock groups, repairs slew, setup and then hold,
+# and routes only the nets that changed. Shift mode's hold repair cannot see
+# the functional mode's setup, since the modes take one session each, so
+# each later round, on the last round's routed and extracted wires, repairs
+# setup again, keeping every hold buffer, and then the hold ends that still
+# miss. The last round sizes cells only, so that its few changes route
+# without surprises.
 
 source flow/common.tcl
 source scripts/hold_cells.tcl
 
-# The partition closes in one round, the tile takes two.
+# The partition closes in one round, the tile takes three.
 set round $::env(ECO_ROUND)
-set rounds [expr {$level eq "hunter_tile" ? 2 : 1}]
+set rounds [expr {$level eq "hunter_tile" ? 3 : 1}]
 set stage [expr {$round == $rounds ? "5_eco" : "5_eco_$round"}]
 set ::clock_tree_built 1
 load_stage $results_dir/[expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}].odb
@@ -92,7 +93,7 @@ if {$level eq "hunter_tile"} {
   # 10% kept in hand the routes of the repair's own buffers left 6 pins
   # over (0.385 ns).
   repair_design -slew_margin 20 -cap_margin 20
-  if {$round == 1} {
+  if {$round < $rounds} {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal {*}$repair_args
   } else {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering {*}$repair_args
