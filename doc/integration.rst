@@ -42,7 +42,7 @@ Edge             Layer   Ports                                                Po
 south            M5      ``lane_rx_data_<i>[39:0]``, ``lane_rclk_<i>``,       straight below partition i, from
                          ``lane_rst_n_<i>``, ``lane_rx_rate_<i>[1:0]``        x = 4.0 + 96i to 94.2 + 96i um
 north            M5      ``cap_tdata[255:0]``, ``cap_tvalid``,                over the centre gap of the SRAM row
-                         ``cap_tlast``, ``cap_tuser[7:0]``, ``cap_tready``,   (145.0 um wide about x = 385.1 um)
+                         ``cap_tlast``, ``cap_tuser[7:0]``, ``cap_tready``,   (113.9 um wide about x = 385.1 um)
                          ``core_clk``, ``core_rst_n``, ``scan_clk``
 west             M4      ``apb_*``, ``scan_in[35:0]``, ``scan_out[35:0]``,    along the edge
                          ``scan_en``, ``test_mode``
@@ -226,13 +226,13 @@ Level       Ports                         Flops   Chain length        Lockup lat
 partition i ``scan_in[4i+3:4i]``,         7,357   1,839 to 1,840      1, in chain 0, from
             ``scan_out[4i+3:4i]``                                     the core to the lane
                                                                       clock tree
-top         ``scan_in[35:32]``,           9,903   2,475 to 2,476      1, between the core
+top         ``scan_in[35:32]``,           10,007  2,501 to 2,502      1, between the core
             ``scan_out[35:32]``                                       and APB clock trees
 =========== ============================= ======= =================== ====================
 
-The lengths come from the scan stitching of commit a82c544 (``route_07_tile``
-and its partition). One load of the longest chain takes 2,476 cycles of
-``scan_clk``, 24.8 us at 100 MHz. The chains are stitched by location after
+The lengths come from the scan stitching of ``route_15_tile`` and of its
+partition (``signoff_07_lane``). One load of the longest chain takes 2,502
+cycles of ``scan_clk``, 25.0 us at 100 MHz. The chains are stitched by location after
 placement, so their order changes with every layout, and the hand-off
 netlist gives it. The lockup latches are ``DLLx1`` cells named
 ``scan_lockup_*``. ASAP7's scan flop has only an inverted output, so a
