@@ -7,9 +7,16 @@ module lane_transmitter (
   output logic [1:0]  lane_rx_rate
 );
   lane_stream stream;
+  logic       wave;
+
+  // The clock is copied from a waveform on its edges. A clock that a process with delays writes makes the
+  // simulator evaluate every clock gate behind it at every time step, since any delay may have moved it,
+  // and the eight lanes' gates took a seventh of every run.
+  initial lane_rclk = 0;
+  always @(posedge wave or negedge wave) lane_rclk = wave;
 
   initial begin
-    lane_rclk = 0;
+    wave = 0;
     lane_rx_data = '0;
     lane_rx_rate = 2'd3;
     while (!bench_registry::ready) #1;
@@ -28,9 +35,9 @@ module lane_transmitter (
       end else begin
         realtime high;
         high = real'(int'(stream.period * 500.0)) / 1000.0;
-        lane_rclk = 1;
+        wave = 1;
         #(high);
-        lane_rclk = 0;
+        wave = 0;
         stream.falls++;
         lane_rx_data = stream.next_word();
         lane_rx_rate = stream.port_rate;
