@@ -325,3 +325,182 @@ What was not reached
   delay was tried, and it saved nothing (4,097.5 against 4,098.0 million
   instructions in the stall run), so it was left out.
 * Gate-level runs, coverage and mutants were not run on the new bench.
+
+Attempt 3
+=========
+
+The twelve runs took 28.6 to 44.7 s in the sign-off for the same sources,
+against the 30 s aimed at. This attempt went after the simulator's own work
+at each time step rather than the bench's classes. The tile and the model
+were not changed. Every run prints the same log as before, line for line,
+apart from the wall and CPU times in the simulator's closing report.
+
+Profile
+-------
+
+We built the sources of 9bbecd4 with ``signoff run signoff/hunter_tile.toml
+--only design,bench -j 2`` and ran its binary under ``valgrind
+--tool=callgrind`` for all twelve runs, each as the sign-off runs it::
+
+   valgrind --tool=callgrind bench +verilator+seed+1 +test=traffic_24g +period_ns=0.941
+
+The twelve runs took 85.2 billion instructions together. The largest,
+traffic_24g, took 13.76 billion over 336,652 time steps, about 40,900 a
+step, with 3.6 passes of the active region a step. Its exclusive counts::
+
+   13,757,173,339 (100.0%)  PROGRAM TOTALS
+      935,991,210 ( 6.80%)  Vbench___024root___eval_triggers_vec__act__1
+      921,404,334 ( 6.70%)  Vbench___024root___eval_triggers_vec__act__0
+      820,511,775 ( 5.96%)  Vbench___024root___eval_triggers_vec__act__2
+      734,206,092 ( 5.34%)  Vbench___024root___eval_triggers_vec__act__3
+      207,359,519 ( 1.51%)  Vbench___024root___act_sequent__TOP__122
+      170,144,744 ( 1.24%)  Vbench___024root___act_sequent__TOP__121
+
+Grouped by what they do, 47% of the run is the logic of the tile and of the
+bench's modules, 25% the trigger vector, 13% the dispatch of the active and
+NBA regions, and 9% the simulator's scheduler, mostly its queue of delays.
+The classes of the bench and the model are 3.1%, and 2.6% over all twelve
+runs. The largest of them, ``lane_stream::next_word``, is 0.45% of all
+twelve.
+
+Causes
+------
+
+The two ``act_sequent`` functions above, together with ``__120`` and
+``__123`` and one ``act_sequent`` and two ``nba_comb`` functions of each
+lane, are the latches and gated clocks of the clock gates. Each ran at
+every time step (101,971 calls each in the stall run, which has 101,971
+steps), although a given clock moves at only a few of them. The simulator
+cannot tell which process a delay resumes, so it evaluates any logic that
+reads a variable written by a process with delays whenever a delay ends,
+and every clock of the bench was written by such a process. In
+traffic_24g the eight lanes' gates took 14.1% and the tile's gates on the
+core and APB clocks 4.5%, and the shares of the other runs are the same
+within 0.5%.
+
+A clock that an ``always`` block copies from a waveform on its edges is not
+written by a process with delays, so the gates behind it run only when it
+moves. The copy costs one more pass of the active region at each edge of
+that clock, however. In traffic_24g the extra passes cost 5,500
+instructions each (3,100 for the trigger vector and 2,400 for the
+dispatch), against 5,800 a step for the gates of all eight lanes and 725
+for those of one. For a lane clock the trade pays, since each lane moves
+at one step in ten at 24G and at fewer at the lower rates. For the core
+clock, which moves at one step in five, it pays only where all eight lanes
+run at 24G, and for the APB clock not at all (see below). Attempt 1 copied
+all eleven clocks and gained 1.6% in the workload run, because the core and
+APB clocks took back most of what the lanes saved.
+
+Fix
+---
+
+Each lane transmitter drives a waveform, and an ``always`` block copies it
+onto ``lane_rclk`` at both edges. The clock's initial value is set in an
+``initial`` block of its own, because one write from the transmitter's
+process puts the gates back on the every-step list. The edges keep their
+times. Within a step the clock now moves one pass after the transmitter,
+so at a falling edge the new ``lane_rx_data`` appears just before the clock
+falls rather than just after, which the lane cannot see because it samples
+the data at the rising edge.
+
+Results
+-------
+
+The instruction counts are of the sign-off's binaries of 9bbecd4 and
+e91df20, with the callgrind command above. The single times are seconds of
+wall clock, one run at a time on one core, with both binaries run back to
+back for each run: before then after in the first measurement (19:13, load
+4.9 to 4.3) and after then before in the second (19:15, load 4.6 to 4.9).
+
+=============== ========== ========== ======== ====== ====== ====== ======
+Run             before     after      change   first  first  second second
+                (million)  (million)           before after  before after
+=============== ========== ========== ======== ====== ====== ====== ======
+traffic_6g      3,897.0    3,657.9    -6.1%    1.56   1.56   1.36   1.71
+traffic_12g     5,119.2    4,931.7    -3.7%    1.55   1.50   1.95   1.87
+traffic_24g     13,757.2   13,527.7   -1.7%    5.98   6.67   5.79   5.38
+workload        8,154.4    8,019.0    -1.7%    4.13   4.61   2.95   3.68
+reset_core      6,487.8    6,259.4    -3.5%    2.49   1.92   3.46   2.13
+reset_lane      9,535.7    9,201.2    -3.5%    3.68   3.66   2.96   2.83
+reset_apb       5,790.0    5,597.9    -3.3%    2.26   2.90   1.70   2.03
+overflow        10,178.9   9,932.7    -2.4%    5.75   5.55   5.76   3.30
+filters         5,357.0    5,160.9    -3.7%    2.96   2.83   2.04   2.59
+stall           4,087.5    3,914.8    -4.2%    2.23   1.90   1.58   1.46
+rate_change     7,918.7    7,626.0    -3.7%    3.96   3.81   3.20   4.15
+lane_records    4,911.9    4,795.2    -2.4%    2.51   2.63   2.38   2.09
+total           85,195.3   82,624.3   -3.0%    39.05  39.53  35.13  33.21
+=============== ========== ========== ======== ====== ====== ====== ======
+
+Every run takes fewer instructions, most where the lanes run slowest,
+since a lane's extra passes scale with its edges. The wall times do not
+show the 3%. In five repeats of each binary at a load of 4.7 to 2.8, the
+old one took 1.15 to 2.30 s of CPU time for the stall run and 3.87 to
+7.73 s for traffic_24g, so a single run moves by up to a factor of two with
+the rest of the machine. The medians of those repeats, before and after,
+were 1.63 and 1.72 s for stall, 4.14 and 4.11 s for workload, and 5.59 and
+5.51 s for traffic_24g.
+
+The sign-off's own figures come from ``--only design,bench -j 2`` pinned
+to two cores, in the order run, with the one-minute load average of the 15
+cores at the start and end:
+
+=========== ========== ====== ====== ===================== ===========
+Level       Commit     Start  Items  ``rtl_simulation_s``  Load
+=========== ========== ====== ====== ===================== ===========
+tile        9bbecd4    17:28  25/25  38.8                  1.2-5.7
+tile        e91df20    18:51  25/25  42.8                  6.3-13.1
+tile        e91df20    19:18  25/25  41.8                  1.9-5.5
+lane        e91df20    19:22  17/17  45.1                  5.5-4.7
+lane        9bbecd4    19:27  17/17  26.3                  2.2-2.4
+lane        e91df20    19:30  17/17  38.6                  3.4-14.3
+tile        9bbecd4    19:33  25/25  43.4                  14.3-16.5
+tile        e91df20    19:36  25/25  43.2                  16.4-16.6
+=========== ========== ====== ====== ===================== ===========
+
+The old sources took 26.3 to 43.4 s and the new ones 38.6 to 45.1 s. Run
+back to back, the tile went from 43.4 to 43.2 s at a steady load, and the
+lane from 26.3 to 38.6 s while the load rose from 2 to 14 during the second
+run. Each new run's logs were the same as the old sources' on its level,
+apart from the times, except that the tile's run at 19:18 and the lane's at
+19:22 were replaced by later runs before they were compared.
+
+The project's own ``make bench``, which runs the same runs in the
+simulator with the latency, time base and settings monitors bound in,
+passed all twelve before and after with the same logs. Every run had a
+capture latency of 7 cycles and its slowest settings transfer 9 APB cycles
+after the write, and the workload run a capture word share of 100.00%. It
+took 61 s before and 72 s after on two threads.
+
+Tried and left out
+------------------
+
+* The core clock copied as well, on top of the lanes: the stall run took
+  1.6% more instructions and traffic_24g 1.0% fewer. The copy pays only
+  where about five other steps fall between two core-clock edges, which
+  needs all eight lanes at 24G, so most runs would lose.
+* The APB clock copied as well: 0.6% more in the stall run and 0.2% more in
+  traffic_24g. It moves at one step in 17 to 29, but its gates are a small
+  part of the tile's every-step set.
+* A copy is undone by any write from a process with delays. With the
+  transmitter's ``lane_rclk = 0`` left at the top of its process, the gates
+  stayed on the every-step list, the extra passes came on top, and the
+  stall run took 10.2% more instructions.
+* One process for all eleven clocks would still need a delay for every time
+  step that has an edge. The workload run has 203,341 delays over 198,825
+  steps, so at most the 2% of delays that share a step could go, about 0.1%
+  of the run.
+* The classes of the bench and the model were left as they are. All of
+  them together are 2.6% of the twelve runs.
+
+What was not reached or checked
+-------------------------------
+
+* The target of under 30 s was not reached. The new sources took 38.6 to
+  45.1 s in five sign-off runs, and the machine moved the figure by far
+  more than the 3% that the instruction counts show.
+* The trigger vector is now 32% of traffic_24g and the dispatch of the two
+  regions 18%. Both grow with the tile's 322 clocks and gated clocks, each
+  a trigger, and are paid at every pass, and the passes follow the clocks'
+  edges. The bench could still take the core and APB clocks' gates off the
+  every-step list only by adding passes, which costs more than it saves.
+* Gate-level runs, coverage and mutants were not run on the new bench.
