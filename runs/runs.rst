@@ -58,3 +58,8 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_10_tile", "2026-12-21", "top", "detailed route", "485 rows: placement +87.3, tree +74.4, global route after repair +42.4; 178 edges over; router stopped at 7,592 violations", "0 (global route)", "+8.7", "178", "7,592", "6,768"
    "route_11_tile", "2026-12-21", "top", "detailed route", "M6 and M7 straps over the SRAMs: global route +66.2, 831 edges over; router 24,000 to 27,000 violations, stopped", "0 (global route)", "+6.0", "831", "26,538", "n/m"
    "route_12_tile (capacity cut)", "2026-12-21", "top", "global route", "SRAMs on the M4 tracks; M6 and M7 over the SRAMs cut by 70/50% and 15/35%: both global routes failed (6,914 and 1,036 tracks over)", "n/m", "n/m", "GRT-0116", "n/m", "n/m"
+   "route_12_tile", "2026-12-21", "top", "detailed route", "SRAMs on the M4 tracks: tree +72.3, global route after repair +39.4; router at 8,378 violations after seven iterations when stopped", "0 (global route)", "+9.1", "236", "8,378", "n/m"
+   "route_13_tile", "2026-12-21", "top", "GDS", "joins under their SRAMs, centre at 0.70 with 5 um corridors: tree +56.5, global route after repair +57.0; router 63, 1, 0 in three calls; first two-round ECO +14.5", "0", "+6.2", "50", "0", "8,322"
+   "signoff_04_tile", "2026-12-21", "top", "sign-off (--only, no bench, mutants or DRC)", "SIGNOFF FAIL: slack, LVS and routing met; taps, a crossing entry, slew at 46 pins, IR 2.92%", "0", "+4.1", "n/m", "n/m", "8,413"
+   "route_14_tile", "2026-12-21", "top", "detailed route", "tree toward the measured partition latency: tree +49.2; router 1,009, 154, 130 in three calls; ECO's extraction refused ten shorts", "n/m", "+6.6 (tree)", "n/m", "130", "n/m"
+   "route_15_tile", "2026-12-21", "top", "GDS", "route_13_tile's route with the three-round ECO toward 427.8 ps: final +10.4; hold cells 11.54%", "0", "+11.0", "50", "0", "8,144"

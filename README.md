@@ -8,59 +8,61 @@ capture port. It is built in ASAP7 at a core clock of 1.0625 GHz as eight
 hardened lane partitions (`hunter_lane`) under one top (`hunter_tile`) with
 32 record SRAMs.
 
-![Placed tile, 770.2 x 133.1 um: eight partitions along the south edge, two rows of turned SRAMs above](doc/images/tile_placed.png)
+![Routed tile, 770.2 x 133.1 um: eight partitions along the south edge, two rows of turned SRAMs above, the top's logic around them and at the centre](doc/images/tile_routed.png)
 
-The picture is the placed tile of run `route_10_tile` at its locked
-outline, drawn by `scripts/layout_picture.tcl`; `doc/images/lane_routed.png`
-is the routed partition.
+The picture is the routed tile of run `route_15_tile` at its locked
+outline, with the fillers hidden, drawn by `scripts/layout_picture.tcl`;
+`doc/images/lane_routed.png` is the routed partition.
 
 ## Status
 
 The design is **not signed off**. The partition passes its sign-off at its
 locked outline (`signoff_07_lane`: **SIGNOFF PASS**, 27 checks). The top
-now fits its locked outline: with the SRAMs turned in two rows it places
-at 51.13% in a die of 770.2 x 133.11 um, and its global route after
-repair has setup and hold met with 178 gcell edges a few tracks over their
-adjusted capacity, all with free tracks (`route_10_tile`). Its detailed
-route had not closed when these figures were taken (see Open), so the
-top's clock, flat-timing, latency and sign-off figures of its final
-layout are still to come, and every miss stands in `signoff/pending`.
-Unless a row says otherwise, the figures below are from main at 65edc81:
-the partition's layout and `signoff_07_lane` (run on 9681fba, whose
-partition is unchanged since), and the top's runs `route_09_tile` and
-`route_10_tile`.
+is routed at its locked outline with no router violation, and its sign-off
+run (`signoff_05_tile`) meets timing in both modes at every corner, LVS,
+routing and the clock checks; it stays open on the top's IR drop on VSS
+(2.402% against 2%) and on the `tool:` row of the command's own
+check_placement. Three own checks of the top miss: the hold-cell share,
+26 SRAM rows of the latency table and the flat check's hold at output
+ports in shift mode. Every miss stands in `signoff/pending` with its
+figure. Unless a row says otherwise, the figures below are from the
+partition's layout and `signoff_07_lane` (run on 9681fba, whose partition
+is unchanged since) and from the top's layout `route_15_tile` (flow of
+b9ba7e9), its sign-off run `signoff_05_tile` and the own checks on it.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2 | `signoff_07_lane` |
-| Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; **51.13%** (check within 2 points: pass) | `route_10_tile`, `check-utilization` |
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +42.4 ps on the global route after repair | `signoff_07_lane`, `route_10_tile` |
-| Hold at SS and FF, both modes | partition +10.4 ps; top +8.7 ps in the functional mode on the global route | `signoff_07_lane`, `route_10_tile` |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 8.60% after the clock tree (11.04% before the APB clock mux moved) | flow reports, `route_10_tile`, `route_09_tile` |
-| Routing with no violation | partition 0; **top: detailed route not closed** | `signoff_07_lane`, `route_10_tile` |
-| Core clock insertion 595 ps, skew 100 ps, latency table within 15 ps | partition 146.9 ps mean arrival, 51.8 ps skew; **top not measured on a routed layout of this RTL** | `signoff_07_lane` |
-| Lane clock insertion 350 ps | partition 188.5 ps mean arrival; top not measured | `signoff_07_lane` |
-| Time-base Gray bus skew under 400 ps | **not measured on a routed layout of this RTL** (420.7 ps on `route_06_tile`) | |
-| IR drop 1% partition, 2% top | partition 0.15%; top not measured | `signoff_07_lane` |
+| Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; 51.12% (check within 2 points: pass) | `route_15_tile`, `check-utilization` |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +10.4 ps in the flow's final timing | `signoff_07_lane`, `route_15_tile` |
+| Hold at SS and FF, both modes | partition +10.4 ps; top +11.0 ps in the functional mode in the flow's final timing | `signoff_07_lane`, `route_15_tile` |
+| Flat timing across the hierarchy, both modes | 36 of 37 items pass; shift mode at FF misses hold at 47 output ports, worst -23.4 ps (see Open) | `check-flat-timing` on `route_15_tile` |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; **top 11.41%** | flow reports, `check-hold-area` on `route_15_tile` |
+| Routing with no violation | partition 0; top 0 | `signoff_07_lane`, `route_15_tile` |
+| Core clock insertion 595 ps, skew 100 ps | top 476.6 ps, skew 81.5 ps after the scheduled offsets | `check-insertion`, `check-skew` on `route_15_tile` |
+| Latency table within 15 ps of intent | **67 of 93 rows**; the 26 others are SRAM clock pins (`doc/latency_table.rst`) | `check-latency` on `route_15_tile` |
+| Lane clock insertion 350 ps, skew 80 ps | 223.0 ps from the tile pin, skew 33.8 ps | `check-insertion`, `check-skew` on `route_15_tile` |
+| Time-base Gray bus skew under 400 ps | 185.4 ps | `check-gray-skew` on `route_15_tile` |
+| IR drop 1% partition, 2% top | partition 0.15%; top VDD 1.829%, **VSS 2.402%** | `signoff_07_lane`, `signoff_05_tile` |
 | About 24,000 cells a lane (limit 48,000) | 27,420 synthesized, 31,079 placed | `signoff_07_lane` |
 | About 18,000 cells in the top (ceiling 36,000) | **36,164** synthesized | synthesis of 65edc81 |
+| SLVT share | top 2.10% of cells | `check-slvt` on `route_15_tile` |
 | Capture throughput (goal 99%) | 100% | CI on 65edc81 |
 | At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs | `make bench` |
 | Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | CI on 65edc81 |
 | Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | CI on 65edc81 |
-| Bench runs under 30 s together (the sign-off allows 40 s) | **28.6 to 44.7 s** for the same sources over one afternoon; 7.6% fewer instructions than before (`runs/bench_time.rst`) | `signoff run --only bench` |
+| Bench runs under 30 s together (the sign-off allows 40 s) | **38.6 to 45.1 s** for the sources of e91df20, after three attempts (`runs/bench_time.rst`) | `signoff run --only bench` |
 
 ### Sign-off runs
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
 | `signoff_07_lane` | partition | **SIGNOFF PASS**, 27 checks, at the locked outline | none |
-| `signoff_07_lane` (first run) | partition | SIGNOFF FAIL, 26 passed | gate-level runs, from the writer's fill check firing before any reset; mended in 9681fba |
+| `signoff_05_tile` | top | SO5_VERDICT | SO5_MISSES |
+| `signoff_04_tile` | top | SIGNOFF FAIL, the first routed tile of this RTL (`--only`, no bench, mutants or DRC) | taps moved by the ECO, a crossing entry that matched nothing, slew at 46 pins, IR drop, two stale pending rows |
 | `signoff_03_tile` | top | SIGNOFF FAIL, on the frozen RTL at the 179.6 um outline | setup -180.7 ps, slew 0.388 ns, check_placement (a `tool:` row) |
 
-The top has no sign-off run of this RTL. Every miss of the last runs, and
-of the own checks, stands in `signoff/pending` with its figure. Short
-excerpts of the reports are in the run records under `runs/`, and
+Short excerpts of the reports are in the run records under `runs/`, and
 `runs/signoff.csv` holds the figures that the runs recorded.
 
 ## Changes since the RTL freeze
@@ -91,53 +93,68 @@ and run:
 Closed:
 
 * The partition at its locked outline, signed off (`signoff_07_lane`).
-* The top's outline: the SRAMs lie turned in two rows, the lanes' logic has
-  no region, a corridor of 15 um lies each side of the centre's region, and
-  each SRAM stands on the M5 tracks; the global route went from 357,975
-  tracks over (`route_07_tile`) to 39 at placement and 178 edges after
-  repair, at 51.13% (`route_09_tile`, `route_10_tile`).
+* The top's outline: the SRAMs lie turned in two rows, each standing on the
+  M5 and M4 tracks, with a corridor of 5 um each side of the centre's
+  region (at a density of 0.70), and at 51.12% the top places within its
+  52% (`route_10_tile` to `route_15_tile`).
+* The top's detailed route at that outline: the read path's joins now
+  stand under their SRAMs' read pins, and the SRAM groups of lanes 3 and 4
+  25 um nearer their partitions, which took the router from 8,378
+  violations left (`route_12_tile`) to none after three calls
+  (`route_13_tile`). The route stage and the ECO now make those calls
+  themselves.
+* The top's timing in both modes at every corner, after an ECO in three
+  rounds that balances the clock groups toward the partitions' measured
+  register arrival, repairs slew, setup and hold, keeps every fixed cell in
+  place and routes only what it changed (`route_15_tile`); LVS, routing,
+  slew, clocks, constraints and gate-level runs pass in `signoff_05_tile`.
+* Clock insertion and skew of the core and lane clocks, and the Gray bus
+  skew, on the routed tile.
 * The shift-mode clocks: the APB clock mux stands beside the core clock mux,
-  so that `scan_clk` reaches both trees from one point; the hold cells after
-  the clock tree fell from 11.04% to 6.46% of the top's cell area.
+  so that `scan_clk` reaches both trees from one point.
 * The router's repair no longer buffers nets into and over the partitions
-  against noise that no limit asks for (13,642 buffers, `route_09_tile`).
+  against noise that no limit asks for.
 * The specification, integration notes and constraints by mode, with a
   written reason beside every clock, port budget and exception.
-* CI: `make ci` passes, 8 of 8 steps, in 25.6 minutes on 3b6e514.
+* Hand-off views of both levels (`make handoff`), the latency table and
+  the size breakdown from the routed tile.
+* CI: `make ci` passes, CI_FIGURE.
 
 Open (each with its figure in `signoff/pending`):
 
-* The top's detailed route: on `route_10_tile` the router's violations,
-  mostly shorts and spacing on M6 and M7 and V6 cut spacing, fell from
-  34,224 to 746 in ten iterations, and the router stopped at 7,592, 6,714
-  of them one at each SRAM pin, whose centres lay 12 nm off the M4 tracks.
-  A strap grid over the SRAMs did worse (`route_11_tile`), and cutting the
-  global route's M6 and M7 over the SRAMs to what their supply stacks leave
-  overflowed it (`route_12_tile`). Each SRAM now also stands on the M4
-  tracks, and `route_12_tile`'s last run, with setup +39.4 ps and hold
-  +9.1 ps after repair on the global route and 236 edges a few tracks over,
-  was still in detailed routing at 8,378 violations after seven
-  iterations, again mostly on M6 and M7 over the SRAM rows next to the
-  centre.
-* Everything measured on the top's final layout: insertion, skew and the
-  latency table of the core clock (595 ps, 100 ps, 15 ps), lane clock
-  insertion from the tile pin (350 ps), the Gray bus skew (400 ps), flat
-  timing across the hierarchy in both modes, slew, IR drop, DRC, LVS and
-  the top's sign-off.
+* The top's IR drop on VSS, 2.402% against 2% (`signoff_05_tile`); VDD
+  meets it at 1.829%. The bump rows now stand with the highest between the
+  two SRAM rows (VSS was 2.923% with the rows centred on the die). The
+  worst SRAMs stand midway between two VSS bump columns.
+* The top's hold cells, 11.41% of its cell area against 10%, after three
+  attempts. Most are the PHY inputs' delay, which the partition's budget
+  leaves to the top, the scan chains, the partitions' settings inputs in
+  shift mode and the SRAM write pins.
+* 26 of the latency table's 93 rows, all SRAM clock pins: a lane's four
+  SRAMs share one tap, and their pins lie 21.6 to 33.4 ps apart.
+* The flat timing check misses hold at 47 output ports in shift mode (worst
+  -23.4 ps), because flat it counts the ports' budgets from every
+  register's clock, the partitions' too, where the sign-off counts the
+  top's own registers and passes those ports. This is a weakness of the
+  check rather than of the layout, and it stands as a miss until the check
+  or the layout agrees with the sign-off.
 * The top's synthesized cells, 36,164 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
   locked outline asked for.
-* The bench's time: 28.6 to 44.7 s for the same sources on this machine
-  over one afternoon, against the 30 s aimed at, after two attempts
-  (`runs/bench_time.rst`); about 84% of a run is the tile's own
-  evaluation.
-* CI takes 25.6 minutes against the 20 aimed at; the tile's mutants are
-  most of it.
+* The bench's time: 38.6 to 45.1 s in the sign-off for the same sources on
+  this machine, against the 30 s aimed at, after three attempts
+  (`runs/bench_time.rst`). CI takes about 25 minutes against the 20 aimed
+  at; the tile's mutants are most of it.
 * The sign-off command's own check_placement stops on the tile (a `tool:`
-  row); the router's check in the flow stands in.
+  row, tried again with signoff 1.6d); the router's check in the flow
+  stands in.
 * A known weakness of the specification: the lane's count of records that
   it could not queue travels in its next record, and is lost with that
   record when the top drops or filters it.
+* A known weakness of the floorplan: the turned SRAM's 24 nm pins stand
+  144 nm apart along M4, so each landing of M4's least area leaves little
+  room, and a changed placement (`route_14_tile`) left 130 minimum-area
+  markers at those pins.
 
 ## Building and testing
 
@@ -172,7 +189,7 @@ Other targets:
 
 | Command | What it does |
 |---|---|
-| `make finish LEVEL=hunter_lane` or `LEVEL=hunter_tile` | synthesis, floorplan, scan swap, placement, clock trees, routing, the hold ECO, extraction and GDS of a level |
+| `make finish LEVEL=hunter_lane` or `LEVEL=hunter_tile` | synthesis, floorplan, scan swap, placement, clock trees, routing, the ECO (three rounds at the tile), extraction and GDS of a level |
 | `make views LEVEL=hunter_lane` | the partition's abstract and one timing view a corner |
 | `make check-floorplan LEVEL=... STAGE=2_place` | floorplan and scan targets of a placed level |
 | `make scan-shift LEVEL=... SCAN_STAGE=6_final`, `make xcheck LEVEL=...` | scan shift through every chain and the four-state reset check |
@@ -181,7 +198,9 @@ Other targets:
 | `make bench`, `make bench-latency-bad` | the bench with the capture latency monitor, and its failing case |
 | `make bumps`, `make bumps-check` | the tile's supply bumps for its sign-off, from the floorplan |
 | `make model` | the Murphi models (installs rumur) |
-| `make picture LEVEL=hunter_tile` | the layout picture |
+| `make picture LEVEL=hunter_tile PICTURE_STAGE=6_final` | the layout picture of the routed level (of the placed one without `PICTURE_STAGE`) |
+| `make handoff LEVEL=... RUN=...`, `make handoff-all LANE_RUN=... TILE_RUN=...` | the hand-off views of a level's final database, with a MANIFEST naming run and commit |
+| `make size-report LANE_RUN=... TILE_RUN=...` | `doc/size_breakdown.rst` from the synthesized netlists and final databases |
 
 Each own check has a `-bad` target that passes only when the check fails
 on a bad input for the right reason.
