@@ -85,25 +85,25 @@ The insertion limits are shared between the levels as below.
 =============================================== ============ ==========================================
 Share                                           Budget       Measured
 =============================================== ============ ==========================================
-core clock, tile pin to a partition's pin       280 ps       283.1 ps at the clock tree stage of
-                                                             ``route_07_tile``, whose root buffer was
-                                                             pushed 35 um out of place and has since
-                                                             moved (247.9 ps in the trial of
-                                                             ``cts_03_tile``)
-core clock, partition pin to its registers      200 ps       162.9 ps (``cts_03_tile``)
+core clock, tile pin to a partition's pin       280 ps       287.8 ps, mean of the eight pins
+                                                             (``route_15_tile``, ECO report)
+core clock, partition pin to its registers      200 ps       140.1 ps mean (``route_15_tile``,
+                                                             latency check)
 core clock, the top's registers and SRAMs       the          balanced to the partitions' mean register
-                                                partitions'  arrival, with the SRAM write clocks
-                                                mean, 480 ps scheduled 40 ps early
-lane clock, tile pin to the partition's pin     40 ps        34 ps (``route_06_tile``)
-lane clock, inside the partition                260 ps       208.8 ps (``cts_03_tile``)
+                                                partitions'  arrival, 427.9 ps, with the SRAM write
+                                                mean, 480 ps clocks scheduled 40 ps early; latest
+                                                             476.6 ps
+lane clock, tile pin to the partition's pin     40 ps        16.8 ps (``route_15_tile``)
+lane clock, inside the partition                260 ps       206.2 ps (``signoff_07_lane``)
 =============================================== ============ ==========================================
 
-No tile of this RTL has been routed yet. The last routed tile
-(``route_06_tile``, frozen RTL, before the clock trees of ``cts_03_tile``)
-came to 780.1 ps of core clock insertion and 367.5 ps of lane clock
-insertion, both misses. The chip's core clock tree must balance the tile
-pin against the tile's insertion, which the Liberty views of a hand-off
-give. Until there is one, 595 ps is the figure to plan with.
+The routed tile (``route_15_tile``) comes to 476.6 ps of core clock
+insertion with 81.5 ps of skew outside the scheduled offsets, and 223.0 ps
+of lane clock insertion, all within the limits. The trunk to the
+partitions' pins is 7.8 ps over its share, which the partitions' shorter
+trees make up. The chip's core clock tree must balance the tile pin
+against the tile's insertion, which the Liberty views of the hand-off
+give.
 
 ``core_clk`` and ``scan_clk`` enter side by side at the north centre,
 where the core and APB clock muxes stand. In test mode ``scan_clk`` runs
@@ -248,7 +248,7 @@ the functional mode, which the functional constraints check. A path between
 domains (APB, core, a lane) is a crossing. The functional constraints give
 crossings no hold check, and in shift mode the Gray bus into the partitions'
 synchronizers has its hold cut, while the partitions' settings registers
-still miss hold (flat timing on ``route_06_tile``, -243.6 ps at SS).
+meet hold in flat timing across the hierarchy (``route_15_tile``).
 Nothing guarantees what a crossing captures, so the tester's patterns must
 mask every register that captures across a crossing, listed below. The
 SRAMs are on no chain, and the patterns must treat their read data as
@@ -300,13 +300,11 @@ points, 6 um apart, on every strap under its pad.
 The static IR-drop limit of 3% per rail is shared as 1% inside each
 partition and 2% in the top, measured from those bumps, with each SRAM
 counted at 2.5 mW on top of its Liberty power. The drop in the package and
-the bumps is outside that figure. The partition has 0.095% (``signoff_06_lane``)
-and the top 1.74% on VDD and 1.76% on VSS (``signoff_03_tile``), both on the
-frozen RTL. The top's figure is of the 179.55 um outline of ``route_06_tile``
-with four rows of bumps. It has not been measured at the current outlines,
-and the sign-off's bump file still holds that outline's four rows. The same
-run gives 324.9 mW for the tile at the workload's activity, 312.0 mW of it
-in the partitions and the SRAMs.
+the bumps is outside that figure. The partition has 0.15% (``signoff_07_lane``). The top has 1.829% on VDD
+and 2.402% on VSS (``signoff_05_tile``), over its share on VSS, at the
+SRAMs that stand midway between two VSS bump columns. The same run gives
+326.5 mW for the tile at the workload's activity, 312.0 mW of it in the
+partitions and the SRAMs.
 
 Hand-off views
 --------------
@@ -318,7 +316,10 @@ its record in ``runs/``. A MANIFEST names the run, the commit, whether the
 tree was clean, and each file's sum, and the tile's hand-off checks that the
 partition files that its layout read equal those of the partition's
 hand-off. The chip needs both levels, because the tile's netlist
-instantiates ``hunter_lane``. No hand-off of this RTL has been made yet.
+instantiates ``hunter_lane``. The tile's views of ``route_15_tile`` were
+written with ``make handoff LEVEL=hunter_tile RUN=route_15_tile``, and the
+partition's of ``signoff_07_lane``; the tile is not signed off, so neither
+is a release.
 
 =================== ===================================================================
 View                Contents
