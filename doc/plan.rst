@@ -1123,25 +1123,34 @@ The SRAM's M4 rails run north to south when it is turned, so each meets
 the M8 straps of its net by a via stack (M4 to M8) wherever they cross.
 
 The centre gap is the centre group's area (1,808 um2 from synthesis), grown
-by the top's placement growth of 55% and spread at 55% density over the
-strip's height, which gives 145 um (x = 312.6 to 457.6 um). Each lane's
+by the top's placement growth of 55% and spread at 70% density over the
+strip's height, which gives 113.9 um (x = 328.1 to 442.1 um). Each lane's
 group stands over its own partition wherever the gap leaves room, so that
 its record port rises straight to its SRAMs. Lanes 0, 1, 6 and 7 are
-centred on their partitions. Lane 3 stands a 15 um corridor from the gap
-(228.4 to 297.6 um), lane 2 against lane 3 (159.1 to 228.4 um), lane 1
-against lane 2 (89.9 to 159.1 um), and lanes 4 to 6 mirror them. The
-corridors take the logic and repeaters of the nets that enter the centre's
-region from either side: with the groups against the region, the route
-after repair at 500 rows left 1,068 edges over at its two sides, and with
-10 um corridors at 485 rows 858. The end zones keep 12 um free at each
-end.
+centred on their partitions. Lane 3 stands a 5 um corridor from the gap
+(253.9 to 323.1 um), lane 2 against lane 3 (184.7 to 253.9 um), and lanes
+4 and 5 mirror them; the end zones keep 12 um free at each end.
 
-Only the centre's logic has a region, since the placer keeps every other
-cell out of a region. Lane regions over the channels, in a first placement
-of this floorplan, kept the repeaters of the nets along the strip out of
-both channels from x = 181.7 to 320.1 um, and its global route ended 30,472
-tracks over, nine tenths of them there. Without them the lanes' logic stays
-above its lane, held there by its SRAMs' pins and its partition's pins.
+Each partition's 256 record data pins spread over its whole north edge and
+run to its own SRAMs' write pins, so a group that the gap pushes sideways
+carries its write bus along the partition's north edge. At a density of
+0.55 and with 15 um corridors the groups of lanes 3 and 4 stood 74 um from
+their partitions, and the router's check of the placement foresaw 30,346
+violations of a first detailed route, most over the partitions of lanes 3
+to 5. A denser centre and narrower corridors move them 25 um nearer; at
+0.80 and 2 um the centre itself grew crowded (``route_13_tile``).
+
+Only the centre's logic and the read path's joins have regions, since the
+placer keeps every other cell out of a region. Each slice of lanes 2 to 5
+has its 64 AO22 joins and four select flops in a region of 11 um by eight
+rows under its SRAM's read data pins, because without one the placer took
+every join to the centre region's edges and the SRAMs' read words ran
+there, 512 nets past lane 4's SRAMs. With both changes the detailed route
+closed (``route_13_tile``). Lane regions over the channels, in a first
+placement of this floorplan, kept the repeaters of the nets along the
+strip out of both channels from x = 181.7 to 320.1 um, and its global route
+ended 30,472 tracks over. Without them the lanes' logic stays above its
+lane, held there by its SRAMs' pins and its partition's pins.
 
 The centre's units are found by query on their instance names and placed
 in the centre's region. The lanes' units have no region, and their pins
