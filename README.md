@@ -34,11 +34,11 @@ b9ba7e9), its sign-off run `signoff_05_tile` and the own checks on it.
 |---|---|---|
 | Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2 | `signoff_07_lane` |
 | Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; 51.12% (check within 2 points: pass) | `route_15_tile`, `check-utilization` |
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +10.4 ps in the flow's final timing | `signoff_07_lane`, `route_15_tile` |
-| Hold at SS and FF, both modes | partition +10.4 ps; top +11.0 ps in the functional mode in the flow's final timing | `signoff_07_lane`, `route_15_tile` |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +27.6 ps (functional mode), +275.0 ps (shift) | `signoff_07_lane`, `signoff_05_tile` |
+| Hold at SS and FF, both modes | partition +10.4 ps; top +3.9 ps (functional mode at FF), +10.8 ps (shift) | `signoff_07_lane`, `signoff_05_tile` |
 | Flat timing across the hierarchy, both modes | 36 of 37 items pass; shift mode at FF misses hold at 47 output ports, worst -23.4 ps (see Open) | `check-flat-timing` on `route_15_tile` |
 | Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; **top 11.41%** | flow reports, `check-hold-area` on `route_15_tile` |
-| Routing with no violation | partition 0; top 0 | `signoff_07_lane`, `route_15_tile` |
+| Routing with no violation, DRC and LVS clean | partition and top: routing, DRC and LVS pass | `signoff_07_lane`, `signoff_05_tile` |
 | Core clock insertion 595 ps, skew 100 ps | top 476.6 ps, skew 81.5 ps after the scheduled offsets | `check-insertion`, `check-skew` on `route_15_tile` |
 | Latency table within 15 ps of intent | **67 of 93 rows**; the 26 others are SRAM clock pins (`doc/latency_table.rst`) | `check-latency` on `route_15_tile` |
 | Lane clock insertion 350 ps, skew 80 ps | 223.0 ps from the tile pin, skew 33.8 ps | `check-insertion`, `check-skew` on `route_15_tile` |
@@ -51,14 +51,15 @@ b9ba7e9), its sign-off run `signoff_05_tile` and the own checks on it.
 | At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs | `make bench` |
 | Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | CI on 65edc81 |
 | Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | CI on 65edc81 |
-| Bench runs under 30 s together (the sign-off allows 40 s) | **38.6 to 45.1 s** for the sources of e91df20, after three attempts (`runs/bench_time.rst`) | `signoff run --only bench` |
+| Bench runs under 30 s together (the sign-off allows 40 s) | **36.2 s** in `signoff_05_tile`; 38.6 to 45.1 s for the sources of e91df20 under load, after three attempts (`runs/bench_time.rst`) | `signoff_05_tile`, `signoff run --only bench` |
 
 ### Sign-off runs
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
 | `signoff_07_lane` | partition | **SIGNOFF PASS**, 27 checks, at the locked outline | none |
-| `signoff_05_tile` | top | SO5_VERDICT | SO5_MISSES |
+| `signoff_06_tile` | top | SO6_VERDICT | SO6_MISSES |
+| `signoff_05_tile` | top | SIGNOFF FAIL on the record check alone: 27 checks passed, placement and IR open | the record of figures in `runs/signoff.csv` still held the frozen RTL's; IR drop on VSS 2.402%; check_placement (a `tool:` row) |
 | `signoff_04_tile` | top | SIGNOFF FAIL, the first routed tile of this RTL (`--only`, no bench, mutants or DRC) | taps moved by the ECO, a crossing entry that matched nothing, slew at 46 pins, IR drop, two stale pending rows |
 | `signoff_03_tile` | top | SIGNOFF FAIL, on the frozen RTL at the 179.6 um outline | setup -180.7 ps, slew 0.388 ns, check_placement (a `tool:` row) |
 
@@ -118,7 +119,7 @@ Closed:
   written reason beside every clock, port budget and exception.
 * Hand-off views of both levels (`make handoff`), the latency table and
   the size breakdown from the routed tile.
-* CI: `make ci` passes, CI_FIGURE.
+* CI: `make ci` passes, 8 of 8 steps, in 26.4 minutes on a clean clone of 0c3afe8, beside the tile's sign-off run.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -167,12 +168,12 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit 3b6e514, run as CI runs it
-(empty HOME, `.ci/run`), passed all eight steps in 25.6 minutes on 15
-cores beside the tile's detailed route (65edc81: 24.5 minutes), against
-the 20 minutes aimed at. The tile's function run, most of it mutants,
-takes the whole time, and the other steps run beside it. The later
-commits touch only the documents and run records.
+`N passed, N failed`. A clean clone of commit 0c3afe8, run as CI runs it
+(empty HOME, `.ci/run`), passed all eight steps in 26.4 minutes on 15
+cores beside the tile's sign-off run (3b6e514: 25.6 minutes), against the
+20 minutes aimed at. The tile's function run, most of it mutants, takes
+the whole time, and the other steps run beside it. The later commits touch
+only the documents, the pending list and run records.
 
 The full rebuild and sign-off, outside CI:
 
