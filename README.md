@@ -47,10 +47,10 @@ b9ba7e9), its sign-off run `signoff_05_tile` and the own checks on it.
 | About 24,000 cells a lane (limit 48,000) | 27,420 synthesized, 31,079 placed | `signoff_07_lane` |
 | About 18,000 cells in the top (ceiling 36,000) | **36,164** synthesized | synthesis of 65edc81 |
 | SLVT share | top 2.10% of cells | `check-slvt` on `route_15_tile` |
-| Capture throughput (goal 99%) | 100% | CI on 65edc81 |
+| Capture throughput (goal 99%) | 100% | `signoff_05_tile` |
 | At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs | `make bench` |
-| Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | CI on 65edc81 |
-| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | CI on 65edc81 |
+| Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | `signoff_05_tile`, `signoff_07_lane` |
+| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | `signoff_05_tile`, `signoff_07_lane` |
 | Bench runs under 30 s together (the sign-off allows 40 s) | **36.2 s** in `signoff_05_tile`; 38.6 to 45.1 s for the sources of e91df20 under load, after three attempts (`runs/bench_time.rst`) | `signoff_05_tile`, `signoff run --only bench` |
 
 ### Sign-off runs
