@@ -28,7 +28,7 @@ ports in shift mode. Every miss stands in `signoff/pending` with its
 figure. Unless a row says otherwise, the figures below are from the
 partition's layout and `signoff_07_lane` (run on 9681fba, whose partition
 is unchanged since) and from the top's layout `route_15_tile` (flow of
-b9ba7e9), its sign-off run `signoff_05_tile` and the own checks on it.
+b9ba7e9), its sign-off run `signoff_05_tile` (commit f225329) and the own checks on it.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
