@@ -64,3 +64,4 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_14_tile", "2026-12-21", "top", "detailed route", "tree toward the measured partition latency: tree +49.2; router 1,009, 154, 130 in three calls; ECO's extraction refused ten shorts", "n/m", "+6.6 (tree)", "n/m", "130", "n/m"
    "route_15_tile", "2026-12-21", "top", "GDS", "route_13_tile's route with the three-round ECO toward 427.8 ps: final +10.4; hold cells 11.54%", "0", "+11.0", "50", "0", "8,144"
    "signoff_05_tile", "2026-12-21", "top", "sign-off", "SIGNOFF FAIL on the record check alone; 27 checks passed; func +27.6 at SS, shift +275.0; IR VSS 2.402% and the tool: row open", "0", "+3.9", "n/m", "0", "8,235"
+   "signoff_06_tile", "2026-12-21", "top", "sign-off", "SIGNOFF OPEN, 27 checks passed, figures recorded; IR VSS 2.402% and the tool: row open", "0", "+3.9", "n/m", "0", "8,235"

@@ -19,16 +19,17 @@ outline, with the fillers hidden, drawn by `scripts/layout_picture.tcl`;
 The design is **not signed off**. The partition passes its sign-off at its
 locked outline (`signoff_07_lane`: **SIGNOFF PASS**, 27 checks). The top
 is routed at its locked outline with no router violation, and its sign-off
-run (`signoff_05_tile`) meets timing in both modes at every corner, LVS,
-routing and the clock checks; it stays open on the top's IR drop on VSS
-(2.402% against 2%) and on the `tool:` row of the command's own
-check_placement. Three own checks of the top miss: the hold-cell share,
+(`signoff_06_tile`: **SIGNOFF OPEN**, 27 checks passed) meets timing in
+both modes at every corner, DRC, LVS, routing, slew and the clock checks;
+it stays open on the top's IR drop on VSS (2.402% against 2%) and on the
+`tool:` row of the command's own check_placement, both on the pending
+list. Three own checks of the top miss: the hold-cell share,
 26 SRAM rows of the latency table and the flat check's hold at output
 ports in shift mode. Every miss stands in `signoff/pending` with its
 figure. Unless a row says otherwise, the figures below are from the
 partition's layout and `signoff_07_lane` (run on 9681fba, whose partition
 is unchanged since) and from the top's layout `route_15_tile` (flow of
-b9ba7e9), its sign-off run `signoff_05_tile` (commit f225329) and the own checks on it.
+b9ba7e9), its sign-off runs `signoff_05_tile` (commit f225329) and `signoff_06_tile` (b1fef38, the same figures) and the own checks on it.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -58,7 +59,7 @@ b9ba7e9), its sign-off run `signoff_05_tile` (commit f225329) and the own checks
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
 | `signoff_07_lane` | partition | **SIGNOFF PASS**, 27 checks, at the locked outline | none |
-| `signoff_06_tile` | top | SO6_VERDICT | SO6_MISSES |
+| `signoff_06_tile` | top | **SIGNOFF OPEN**: 27 checks passed, figures recorded (`--record`) | IR drop on VSS 2.402% and check_placement (a `tool:` row), both on the pending list |
 | `signoff_05_tile` | top | SIGNOFF FAIL on the record check alone: 27 checks passed, placement and IR open | the record of figures in `runs/signoff.csv` still held the frozen RTL's; IR drop on VSS 2.402%; check_placement (a `tool:` row) |
 | `signoff_04_tile` | top | SIGNOFF FAIL, the first routed tile of this RTL (`--only`, no bench, mutants or DRC) | taps moved by the ECO, a crossing entry that matched nothing, slew at 46 pins, IR drop, two stale pending rows |
 | `signoff_03_tile` | top | SIGNOFF FAIL, on the frozen RTL at the 179.6 um outline | setup -180.7 ps, slew 0.388 ns, check_placement (a `tool:` row) |
