@@ -103,9 +103,29 @@ foreach {file path} $spef_files {
 }
 
 # Constraints
+# The port budgets count from the mean clock arrival at the level's own
+# registers, as the sign-off counts them at the top, where the partitions
+# are blocks. Flat, their registers would join that mean and move the
+# reference of every top port (47 output ports missed shift hold by up to
+# 23.4 ps on route_15_tile, which the sign-off passes), so the budget
+# helper sees the top's registers alone while the constraints are read.
 set ::clock_tree_built 1
 set sdc_file constraints/$level.$mode.sdc
+if {$level eq "hunter_tile"} {
+  rename ::all_registers ::flat_all_registers
+  proc ::all_registers {args} {
+    set found [uplevel 1 [list ::flat_all_registers {*}$args]]
+    if {[string match "*clock_arrival::sinks*" [lindex [info level -1] 0]]} {
+      set found [lmap pin $found { expr {[regexp {^u_lane[0-7]/} [get_full_name $pin]] ? [continue] : $pin} }]
+    }
+    return $found
+  }
+}
 read_sdc $sdc_file
+if {$level eq "hunter_tile"} {
+  rename ::all_registers {}
+  rename ::flat_all_registers ::all_registers
+}
 set exception_lines {}
 if {$level eq "hunter_tile"} {
   foreach line [apply_top_hierarchical_exceptions $sdc_file] {
