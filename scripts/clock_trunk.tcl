@@ -222,12 +222,17 @@ proc build_core_trunk {} {
   $scan_mux_pin connect $spine
   trunk_place [$scan_mux_pin getInst] [expr {$centre_x + 3.0}] [expr {$trunk_spine_y + 1.0}]
 
-  # Centre of each lane's SRAM group along the strip
+  # Centre of each lane's SRAM clock pins along the strip. The pins lie at
+  # the west end of each SRAM, so a tap at the centre of the SRAMs stood
+  # beside one column's pins and 31 um from the other's, which came out
+  # 21.6 to 33.4 ps later (route_15_tile).
   set group_x [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::sram_master} continue
     if {![regexp {gen_lane\\?\[([0-9])\\?\]} [$inst getName] -> lane]} continue
-    dict lappend group_x $lane [lindex [trunk_centre $inst] 0]
+    foreach pin {rclk wclk} {
+      dict lappend group_x $lane [lindex [trunk_centre [$inst findITerm $pin]] 0]
+    }
   }
 
   # Leaves over the partitions' pins, each with two register taps on each
@@ -400,8 +405,9 @@ proc move_clock_input {inst pin net} {
 
 # One delay buffer ahead of a cell's clock input
 set clock_delays 0
-proc delay_clock_input {inst pin} {
+proc delay_clock_input {inst pin {cell ""}} {
   global delay_buffer_cell
+  if {$cell eq ""} { set cell $delay_buffer_cell }
   set name [$inst getName]
   set touched [$inst isDoNotTouch]
   if {$touched} { unset_dont_touch $name }
@@ -412,32 +418,63 @@ proc delay_clock_input {inst pin} {
   # Plain names, since the flat netlist's escaped brackets in a net name
   # break the sign-off's parasitics files.
   set index [incr ::clock_delays]
-  set cell [insert_buffer -buffer_cell $delay_buffer_cell -load_pins [list $name/$pin] \
+  set added [insert_buffer -buffer_cell $cell -load_pins [list $name/$pin] \
     -location [list [expr {$x - 1.0}] $y] -buffer_name clock_delay_$index -net_name clock_delay_${index}_net]
-  if {[catch {get_full_name $cell} added]} { set added [$cell getName] }
-  set_dont_touch $added
+  if {[catch {get_full_name $added} added_name]} { set added_name [$added getName] }
+  set_dont_touch $added_name
   if {$touched} { set_dont_touch $name }
   if {$net_touched} {
     set_dont_touch [$net getName]
     set_dont_touch [[[$inst findITerm $pin] getNet] getName]
   }
-  return [[ord::get_db_block] findInst $added]
+  return [[ord::get_db_block] findInst $added_name]
 }
 
-# Delays a cell's clock input, a buffer at a time, until the mean arrival at
-# the pins lies within the tolerance of the target or one more buffer would
-# overshoot further than the mean falls short. Returns the buffers added.
+# Takes a delay buffer out again, its loads back on its input's net
+proc remove_clock_delay {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    move_clock_input [$iterm getInst] [[$iterm getMTerm] getName] $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Delay cells from the slowest to the fastest. One BUFx4 step came to 25 to
+# 35 ps, so a tap or SRAM group that lay 9 to 14 ps early stayed there or
+# ended as far late (route_16_tile); the faster cells give the finer steps.
+set clock_delay_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Delays a cell's clock input, a buffer at a time, while the mean arrival at
+# the pins lies more than half the tolerance before the target. Each step
+# tries the cells from the slowest and keeps the one that ends nearest the
+# target, and none where every cell would leave the mean further from it.
+# Returns the buffers added and the mean arrival.
 proc delay_to {inst pin pins target} {
-  global trunk_balance_tolerance
+  global trunk_balance_tolerance clock_delay_cells
   set now [mean_arrival $pins]
   set added 0
-  set step 25.0
-  while {$now ne "" && $target - $now > max($trunk_balance_tolerance, $step / 2.0) && $added < 8} {
-    set inst [delay_clock_input $inst [expr {$added ? "A" : $pin}]]
-    set pin A
-    set before $now
+  while {$now ne "" && $target - $now > $trunk_balance_tolerance / 2.0 && $added < 8} {
+    set input [expr {$added ? "A" : $pin}]
+    set best ""
+    set best_error [expr {$target - $now}]
+    foreach cell $clock_delay_cells {
+      set trial [delay_clock_input $inst $input $cell]
+      set time [mean_arrival $pins]
+      remove_clock_delay $trial
+      if {$time eq ""} continue
+      if {abs($target - $time) < $best_error} {
+        set best $cell
+        set best_error [expr {abs($target - $time)}]
+      }
+      # A faster cell only falls further short.
+      if {$time <= $target} break
+    }
+    if {$best eq ""} break
+    set inst [delay_clock_input $inst $input $best]
     set now [mean_arrival $pins]
-    set step [expr {max(5.0, $now - $before)}]
     incr added
   }
   return [list $added $now]
