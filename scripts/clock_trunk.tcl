@@ -438,6 +438,8 @@ proc remove_clock_delay {buffer} {
     if {[$iterm getInst] eq $buffer} continue
     move_clock_input [$iterm getInst] [[$iterm getMTerm] getName] $input
   }
+  $buffer setDoNotTouch 0
+  $output setDoNotTouch 0
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
 }
