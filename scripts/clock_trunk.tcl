@@ -438,10 +438,11 @@ proc remove_clock_delay {buffer} {
     if {[$iterm getInst] eq $buffer} continue
     move_clock_input [$iterm getInst] [[$iterm getMTerm] getName] $input
   }
-  $buffer setDoNotTouch 0
-  $output setDoNotTouch 0
+  set input_touched [$input isDoNotTouch]
+  foreach object [list $input $buffer $output] { $object setDoNotTouch 0 }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
+  if {$input_touched} { $input setDoNotTouch 1 }
 }
 
 # Delay cells from the slowest to the fastest. One BUFx4 step came to 25 to
