@@ -52,6 +52,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 power_grid
 pdngen
+if {[llength [info procs power_grid_cuts]]} { power_grid_cuts }
 
 # Pins
 place_level_pins

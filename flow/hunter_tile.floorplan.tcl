@@ -337,7 +337,57 @@ proc power_grid {} {
   # each rail meets the mesh by a via stack at every strap of its net. Each
   # SRAM draws about 8 mW at sign-off.
   define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_master -orient R90 -halo {1.0 1.0 1.0 1.0}
-  add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch {0.078 0.078} -max_rows 4
+  add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch {0.078 0.098} -max_rows 6
+}
+
+# V5 cuts of the SRAM stacks
+# The stack's M5 landing is only the V4 cut's 24 nm, too narrow for a V5
+# array, so the grid generator puts one V5 cut in each stack, about 60% of
+# the stack's resistance at 11.8 ohm a cut. Each of those single cuts over an
+# SRAM becomes a column of six at the stack's 98 nm pitch, on an M5 landing
+# of 0.12 um, a width that M5 allows.
+proc power_grid_cuts {} {
+  global sram_master
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set via [odb::dbVia_create $block sram_stack_v5_6x1]
+  # The M6 landing is the stack's own (54 x 522 nm), so the two make one
+  # rectangle; the M5 landing encloses the cuts by 11 nm at their ends.
+  odb::dbBox_create $via [$tech findLayer M5] -60 -272 60 272
+  odb::dbBox_create $via [$tech findLayer M6] -27 -261 27 261
+  foreach row {-245 -147 -49 49 147 245} {
+    odb::dbBox_create $via [$tech findLayer V5] -12 [expr {$row - 16}] 12 [expr {$row + 16}]
+  }
+
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { lappend srams [$inst getBBox] }
+  }
+  set replaced 0
+  foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+      set singles {}
+      foreach box [$wire getWires] {
+        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+        if {![string match via5_6_*_1_1_* [[$box getBlockVia] getName]]} continue
+        lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+        foreach sram $srams {
+          if {$x > [$sram xMin] && $x < [$sram xMax] && $y > [$sram yMin] && $y < [$sram yMax]} {
+            lappend singles [list $box $x $y]
+            break
+          }
+        }
+      }
+      foreach single $singles {
+        lassign $single box x y
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $wire $via $x $y STRIPE
+        incr replaced
+      }
+    }
+  }
+  puts "SRAM stacks: $replaced single V5 cuts became columns of six"
+  if {$replaced == 0} { error "no single V5 cut found over an SRAM" }
 }
 
 # Pins
