@@ -92,7 +92,14 @@ if {$level eq "hunter_tile"} {
   # layers broke the slew limit at 46 pins (0.575 ns against 0.32 ns). With
   # 10% kept in hand the routes of the repair's own buffers left 6 pins
   # over (0.385 ns).
+  #
+  # The test controls are constants under the mode's case analysis, which
+  # hides their nets' slew from repair, and the sign-off checks them anyway:
+  # test_mode reached the APB clock mux's select at 0.372 ns
+  # (route_19_tile).
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   if {$round < $rounds} {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal {*}$repair_args
   } else {
