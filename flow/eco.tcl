@@ -81,6 +81,22 @@ if {$level eq "hunter_tile" && $round == 1} {
   trunk_net_routing
 }
 
+# The SRAM taps once more in the last round, on the wires that the earlier
+# rounds left. Their repairs had moved lane 5's read tap 5.5 ps early after
+# its balance, which left one of its SRAMs 15.5 ps early (route_20_tile).
+if {$level eq "hunter_tile" && $round == $rounds} {
+  source scripts/clock_trunk.tcl
+  source scripts/sram_clocks.tcl
+  find_trunk_taps
+  set ::partition_clock_latency 140.0
+  unset_timing_derate
+  set ::trunk_reference [partition_reference]
+  balance_sram_taps 5_eco_clock.txt $sram_write_lead
+  read_constraints
+  set_propagated_clock [all_clocks]
+  trunk_net_routing
+}
+
 # Setup ahead of hold, since the balance delays whole groups. The routes
 # of the changed nets took 4.6 ps more than the repair left at the tile
 # (route_13_tile), so the repair keeps 10 ps in hand. At the tile no
