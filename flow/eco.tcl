@@ -82,8 +82,10 @@ if {$level eq "hunter_tile" && $round == 1} {
 }
 
 # The SRAM taps once more in the last round, on the wires that the earlier
-# rounds left. Their repairs had moved lane 5's read tap 5.5 ps early after
-# its balance, which left one of its SRAMs 15.5 ps early (route_20_tile).
+# rounds left and counted as the latency table counts them, midway between
+# the early and the late arrival. The first round's balance, on the late
+# arrival, had left lane 5's read tap 9 ps early by that count and one of
+# its SRAMs 15.5 ps early (route_20_tile).
 if {$level eq "hunter_tile" && $round == $rounds} {
   source scripts/clock_trunk.tcl
   source scripts/sram_clocks.tcl
@@ -91,6 +93,15 @@ if {$level eq "hunter_tile" && $round == $rounds} {
   set ::partition_clock_latency 140.0
   unset_timing_derate
   set ::trunk_reference [partition_reference]
+  # The SRAM pins' arrivals from here on are midway between the early and
+  # the late one, and the reference stays the first round's.
+  proc pin_arrival {name} {
+    with_output_to_variable text { report_arrival -digits 2 -scene slow [get_pins $name] }
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+  }
   balance_sram_taps 5_eco_clock.txt $sram_write_lead
   read_constraints
   set_propagated_clock [all_clocks]
