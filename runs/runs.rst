@@ -65,3 +65,11 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_15_tile", "2026-12-21", "top", "GDS", "route_13_tile's route with the three-round ECO toward 427.8 ps: final +10.4; hold cells 11.54%", "0", "+11.0", "50", "0", "8,144"
    "signoff_05_tile", "2026-12-21", "top", "sign-off", "SIGNOFF FAIL on the record check alone; 27 checks passed; func +27.6 at SS, shift +275.0; IR VSS 2.402% and the tool: row open", "0", "+3.9", "n/m", "0", "8,235"
    "signoff_06_tile", "2026-12-21", "top", "sign-off", "SIGNOFF OPEN, 27 checks passed, figures recorded; IR VSS 2.402% and the tool: row open", "0", "+3.9", "n/m", "0", "8,235"
+   "route_16_tile", "2026-12-21", "top", "GDS", "SRAM taps at the centre of their clock pins: latency rows over 15 ps 26 -> 5; router 67, 67, 108, first ECO round 58, 0; final +15.7; hold cells 10.73%", "0", "+6.4", "45", "0", "8,084"
+   "route_17_tile", "2026-12-21", "top", "GDS", "delay steps from three cell sizes: latency rows 0 of 93; router 71, 71, 76, first ECO round 42, 0; final +11.9; hold cells 10.33%", "0", "+8.7", "57", "0", "8,111"
+   "signoff_07_tile", "2026-12-21", "top", "sign-off", "SIGNOFF OPEN, 27 checks passed on route_17_tile; func +14.8 at SS; IR VSS 2.402% and the tool: row open", "0", "+7.3", "n/m", "0", "8,202"
+   "route_18_tile", "2026-12-21", "top", "detailed route", "M5 straps on every other SRAM rail for the IR drop: global route 174 edges over; router 4,699, 4,617, 4,488 (3,760 on M4); stopped, not kept", "0 (global route)", "n/m", "174", "4,488", "n/m"
+   "route_19_tile", "2026-12-21", "top", "GDS", "six-cut stacks on the SRAM rails (a column of six V5 cuts for the single one): router 124, 54, 3, first ECO round 2, 2, 0; final +10.3; hold cells 9.99%", "0", "+6.9", "6", "0", "8,132"
+   "signoff_08_tile", "2026-12-21", "top", "sign-off (stopped before rtl, mutants and DRC)", "IR met (VDD 1.34%, VSS 1.88%); slew at five pins of the test_mode net, 0.372 ns", "0", "n/m", "n/m", "n/m", "8,132"
+   "route_20_tile", "2026-12-22", "top", "GDS", "route_19_tile's route, the ECO's slew repair on the test controls' nets: final +10.0; hold cells 9.99%; one latency row at -15.5 ps", "0", "+6.9", "6", "0", "8,133"
+   "route_21_tile", "2026-12-22", "top", "GDS", "route_19_tile's route, the last ECO round balancing the SRAM taps on the table's count: final +10.7; latency rows 0 of 93; hold cells 10.16%", "0", "+6.9", "6", "0", "8,150"
