@@ -943,8 +943,12 @@ partitions' pins, which leaves the tap trees about 130 ps. The tree stage
 balances each group 25 ps early on estimated wires, since the routed wires
 below the taps came out 10 to 50 ps later than estimated in route_06_tile.
 An ECO stage on the routed database then measures each group on extracted
-wires and delays it to the reference. A group that still comes out late
-cannot be mended there, and is listed.
+wires and delays it to the reference. Each delay is the one of three
+buffer sizes (BUFx4, BUFx6f, BUFx12f) that ends nearest the reference,
+since one size alone (BUFx4, 25 to 35 ps a step) left groups 9 to 14 ps
+early or as far late. The last ECO round balances the SRAM taps once more, on the arrival
+midway between early and late, as the latency table counts it. A group that
+still comes out late cannot be mended there, and is listed.
 
 =============== =============== ============== ================== =========
 Clock           Tile limit      Top's share    Partition's share  Skew
@@ -973,6 +977,14 @@ and M9 mesh and the via stacks, which is why the top gets the larger share.
 A partition is analyzed alone, with its supply pins as ideal sources. The
 top is analyzed with the bumps as sources, each SRAM at 2.5 mW (80 mW for
 all 32), and each partition as the load of its own workload power.
+
+Note that the sign-off does not count the SRAMs that way. Its power setting
+for the SRAM adds the 2.5 mW to the power that the SRAM's own Liberty view
+gives at the workload's activity (5.85 mW), so each SRAM draws 8.35 mW in the
+top's analysis, 267 mW for all 32 (``signoff_05_tile``). The top's drop that
+the sign-off reports is therefore taken at more than three times the SRAM
+power that the requirements assume, and no run measures the drop at 2.5 mW
+an SRAM. We design the grid to meet 2% at the sign-off's power anyway.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -1121,6 +1133,11 @@ comparison                                         525 over
 
 The SRAM's M4 rails run north to south when it is turned, so each meets
 the M8 straps of its net by a via stack (M4 to M8) wherever they cross.
+Each stack has six cuts on every via layer. The grid generator gives V5 a
+single cut there, since the stack's M5 landing is only a cut wide, so the
+floorplan replaces that cut by a column of six on an M5 landing of 0.12 um
+(``route_19_tile``). The stacks then carry about a third of the resistance
+that they had, at 6.7 ohm a stack.
 
 The centre gap is the centre group's area (1,808 um2 from synthesis), grown
 by the top's placement growth of 55% and spread at 70% density over the
@@ -1355,7 +1372,11 @@ registers, and one each for the read and the write clock pins of the lane's
 four SRAMs. The tree builder builds only below the register taps and the
 gates. The SRAM pins take taps of their own because they get different
 offsets, and because an SRAM clock hung on a register tree loaded that tree
-after it was balanced (route_06_tile: registers up to 130 ps late). The
+after it was balanced (route_06_tile: registers up to 130 ps late). An
+SRAM's clock pins lie at its west end, so each SRAM tap stands at the mean
+position of its eight pins, midway between the lane's two SRAM columns; at
+the centre of the SRAMs it stood beside one column, whose pins came 21.6 to
+33.4 ps earlier than the other's (route_15_tile). The
 partition is built first, and its timing views give its core clock
 latency, to which the top balances its own sinks. The intended offsets are
 40 ps early on the SRAM write clocks and none elsewhere.
