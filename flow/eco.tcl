@@ -102,7 +102,11 @@ if {$level eq "hunter_tile" && $round == $rounds} {
     }
     return ""
   }
-  balance_sram_taps 5_eco_clock.txt $sram_write_lead
+  # A write tap is moved here only when over 10 ps early, within the
+  # table's 15 ps: in route_21_tile this round delayed the write taps of
+  # lanes 0 and 7, whose pins were 5 to 9 ps early, by about 11 ps, and the
+  # round's hold repair then added 234 cells on their SRAMs' write inputs.
+  balance_sram_taps 5_eco_clock.txt $sram_write_lead 10.0
   read_constraints
   set_propagated_clock [all_clocks]
   trunk_net_routing

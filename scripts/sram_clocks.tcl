@@ -65,8 +65,11 @@ proc connect_sram_taps {write_lead} {
   balance_sram_taps 3_cts_trunk.txt $write_lead
 }
 
-# Delays each SRAM tap until its pins' mean arrival meets the schedule
-proc balance_sram_taps {report write_lead} {
+# Delays each SRAM tap until its pins' mean arrival meets the schedule. A
+# write tap whose pins lie no more than write_early ps early is left as it
+# is: each ps that it comes later costs hold on its four SRAMs' write
+# inputs, while a later read tap costs none.
+proc balance_sram_taps {report write_lead {write_early 0.0}} {
   global sram_tap_nets trunk_reference reports_dir
   set out [open $reports_dir/$report a]
   puts $out [format "\n%-44s %9s %9s %9s %6s" "SRAM clock tap" target_ps before_ps after_ps delays]
@@ -81,6 +84,10 @@ proc balance_sram_taps {report write_lead} {
       set target [expr {$trunk_reference - ($kind eq "write" ? $write_lead : 0.0)}]
       set tap [net_driver $net]
       set before [mean_arrival $pins]
+      if {$kind eq "write" && $before ne "" && $target - $before <= $write_early} {
+        puts $out [format "%-44s %9.1f %9.1f %9.1f %6d" [$tap getName] $target $before $before 0]
+        continue
+      }
       lassign [delay_to $tap A $pins $target] added after
       puts $out [format "%-44s %9.1f %9.1f %9.1f %6d" [$tap getName] $target $before $after $added]
     }
