@@ -947,8 +947,13 @@ wires and delays it to the reference. Each delay is the one of three
 buffer sizes (BUFx4, BUFx6f, BUFx12f) that ends nearest the reference,
 since one size alone (BUFx4, 25 to 35 ps a step) left groups 9 to 14 ps
 early or as far late. The last ECO round balances the SRAM taps once more, on the arrival
-midway between early and late, as the latency table counts it. A group that
-still comes out late cannot be mended there, and is listed.
+midway between early and late, as the latency table counts it. There a
+write tap is moved only when it is over 10 ps early: each ps that a write
+clock comes later costs hold on its four SRAMs' write inputs, and in
+route_21_tile the round had delayed two write taps that were 5 to 9 ps
+early by about 11 ps, for 234 hold cells. A read tap is moved when over
+5 ps early, since a later read clock costs no hold. A group that still
+comes out late cannot be mended there, and is listed.
 
 =============== =============== ============== ================== =========
 Clock           Tile limit      Top's share    Partition's share  Skew

@@ -73,3 +73,6 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "signoff_08_tile", "2026-12-21", "top", "sign-off (stopped before rtl, mutants and DRC)", "IR met (VDD 1.34%, VSS 1.88%); slew at five pins of the test_mode net, 0.372 ns", "0", "n/m", "n/m", "n/m", "8,132"
    "route_20_tile", "2026-12-22", "top", "GDS", "route_19_tile's route, the ECO's slew repair on the test controls' nets: final +10.0; hold cells 9.99%; one latency row at -15.5 ps", "0", "+6.9", "6", "0", "8,133"
    "route_21_tile", "2026-12-22", "top", "GDS", "route_19_tile's route, the last ECO round balancing the SRAM taps on the table's count: final +10.7; latency rows 0 of 93; hold cells 10.16%", "0", "+6.9", "6", "0", "8,150"
+   "signoff_09_tile", "2026-12-22", "top", "sign-off (cut off by a machine shutdown)", "route_20_tile: electrical (slew met), slack, IR (VDD 1.34%, VSS 1.88%) and rtl passed; mutants, DRC and the rest did not report", "n/m", "n/m", "n/m", "n/m", "8,133"
+   "signoff_10_tile", "2026-12-22", "top", "sign-off (cut off by a machine shutdown)", "route_21_tile: routing passed, then the machine went down; a clean rebuild at fce2a3a gave route_21_tile's figures again", "n/m", "n/m", "n/m", "n/m", "8,150"
+   "route_22_tile", "2026-12-22", "top", "GDS", "last ECO round leaves the write SRAM taps alone unless over 10 ps early: 23 hold cells added in it (234 before); final +10.3; hold cells 9.998%", "0", "+6.9", "6", "0", "8,134"
