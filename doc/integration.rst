@@ -85,22 +85,23 @@ The insertion limits are shared between the levels as below.
 =============================================== ============ ==========================================
 Share                                           Budget       Measured
 =============================================== ============ ==========================================
-core clock, tile pin to a partition's pin       280 ps       287.8 ps, mean of the eight pins
-                                                             (``route_15_tile``, ECO report)
-core clock, partition pin to its registers      200 ps       140.1 ps mean (``route_15_tile``,
+core clock, tile pin to a partition's pin       280 ps       287.4 ps, mean of the eight pins
+                                                             (``route_22_tile``, ECO report)
+core clock, partition pin to its registers      200 ps       139.7 ps mean (``route_22_tile``,
                                                              latency check)
 core clock, the top's registers and SRAMs       the          balanced to the partitions' mean register
-                                                partitions'  arrival, 427.9 ps, with the SRAM write
+                                                partitions'  arrival, 427.1 ps, with the SRAM write
                                                 mean, 480 ps clocks scheduled 40 ps early; latest
-                                                             476.6 ps
-lane clock, tile pin to the partition's pin     40 ps        16.8 ps (``route_15_tile``)
+                                                             450.7 ps
+lane clock, tile pin to the partition's pin     40 ps        16.8 ps (``route_22_tile``)
 lane clock, inside the partition                260 ps       206.2 ps (``signoff_07_lane``)
 =============================================== ============ ==========================================
 
-The routed tile (``route_15_tile``) comes to 476.6 ps of core clock
-insertion with 81.5 ps of skew outside the scheduled offsets, and 223.0 ps
-of lane clock insertion, all within the limits. The trunk to the
-partitions' pins is 7.8 ps over its share, which the partitions' shorter
+The routed tile (``route_22_tile``) comes to 450.7 ps of core clock
+insertion with 49.0 ps of skew outside the scheduled offsets, and 223.0 ps
+of lane clock insertion, all within the limits, and every row of the
+latency table lies within 15 ps of its intent. The trunk to the
+partitions' pins is 7.4 ps over its share, which the partitions' shorter
 trees make up. The chip's core clock tree must balance the tile pin
 against the tile's insertion, which the Liberty views of the hand-off
 give.
@@ -230,7 +231,7 @@ top         ``scan_in[35:32]``,           10,007  2,501 to 2,502      1, between
             ``scan_out[35:32]``                                       and APB clock trees
 =========== ============================= ======= =================== ====================
 
-The lengths come from the scan stitching of ``route_15_tile`` and of its
+The lengths come from the scan stitching of ``route_22_tile`` and of its
 partition (``signoff_07_lane``). One load of the longest chain takes 2,502
 cycles of ``scan_clk``, 25.0 us at 100 MHz. The chains are stitched by location after
 placement, so their order changes with every layout, and the hand-off
@@ -248,7 +249,7 @@ the functional mode, which the functional constraints check. A path between
 domains (APB, core, a lane) is a crossing. The functional constraints give
 crossings no hold check, and in shift mode the Gray bus into the partitions'
 synchronizers has its hold cut, while the partitions' settings registers
-meet hold in flat timing across the hierarchy (``route_15_tile``).
+meet hold in flat timing across the hierarchy (``route_22_tile``).
 Nothing guarantees what a crossing captures, so the tester's patterns must
 mask every register that captures across a crossing, listed below. The
 SRAMs are on no chain, and the patterns must treat their read data as
@@ -298,13 +299,16 @@ draw most of the tile's current. The sign-off takes each bump as three feed
 points, 6 um apart, on every strap under its pad.
 
 The static IR-drop limit of 3% per rail is shared as 1% inside each
-partition and 2% in the top, measured from those bumps, with each SRAM
-counted at 2.5 mW on top of its Liberty power. The drop in the package and
-the bumps is outside that figure. The partition has 0.15% (``signoff_07_lane``). The top has 1.829% on VDD
-and 2.402% on VSS (``signoff_05_tile``), over its share on VSS, at the
-SRAMs that stand midway between two VSS bump columns. The same run gives
-326.5 mW for the tile at the workload's activity, 312.0 mW of it in the
-partitions and the SRAMs.
+partition and 2% in the top, measured from those bumps. The requirements
+assume 2.5 mW an SRAM; the sign-off adds those 2.5 mW to the 5.85 mW that
+the SRAM's Liberty view gives at the workload, so it counts each SRAM at
+8.35 mW. The drop in the package and the bumps is outside that figure. The
+partition has 0.15% (``signoff_07_lane``). The top has 1.369% on VDD and
+1.882% on VSS (release 1.0's sign-off, ``runs/release_1_0.rst``), at the SRAMs that stand midway between
+two VSS bump columns. Each SRAM rail reaches the M8 straps by via stacks of
+six cuts on every via layer; with a single V5 cut in each stack the top
+had 2.402% on VSS. The same run gives 326.4 mW for the tile at the
+workload's activity, most of it in the partitions and the SRAMs.
 
 Hand-off views
 --------------
@@ -316,10 +320,12 @@ its record in ``runs/``. A MANIFEST names the run, the commit, whether the
 tree was clean, and each file's sum, and the tile's hand-off checks that the
 partition files that its layout read equal those of the partition's
 hand-off. The chip needs both levels, because the tile's netlist
-instantiates ``hunter_lane``. The tile's views of ``route_15_tile`` were
-written with ``make handoff LEVEL=hunter_tile RUN=route_15_tile``, and the
-partition's of ``signoff_07_lane``; the tile is not signed off, so neither
-is a release.
+instantiates ``hunter_lane``. The views of release 1.0 were written with
+``make handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile`` at
+commit 3554adb from a clean tree, on the layouts that release 1.0's
+``make signoff`` rebuilt (``runs/release_1_0.rst``). The partition is
+signed off; the top's sign-off is open only on the command's own
+check_placement (a ``tool:`` row), so the top's views are not signed off.
 
 =================== ===================================================================
 View                Contents
