@@ -495,12 +495,38 @@ Tried and left out
 What was not reached or checked
 -------------------------------
 
-* The target of under 30 s was not reached. The new sources took 38.6 to
-  45.1 s in five sign-off runs, and the machine moved the figure by far
-  more than the 3% that the instruction counts show.
+* The target of under 30 s was not reached on the earlier machine. The new
+  sources took 38.6 to 45.1 s in five sign-off runs there, and the machine
+  moved the figure by far more than the 3% that the instruction counts
+  show. On the machine of 2026-12-22 they take 15.7 to 17.2 s (below).
 * The trigger vector is now 32% of traffic_24g and the dispatch of the two
   regions 18%. Both grow with the tile's 322 clocks and gated clocks, each
   a trigger, and are paid at every pass, and the passes follow the clocks'
   edges. The bench could still take the core and APB clocks' gates off the
   every-step list only by adding passes, which costs more than it saves.
 * Gate-level runs, coverage and mutants were not run on the new bench.
+
+On the machine of 2026-12-22
+----------------------------
+
+The project's machine was replaced between sessions; the new one has 15
+cores of an AMD EPYC. The bench's sources are those of e91df20, unchanged
+since. Its figures on this machine:
+
+=========== ========== ====== ====== ===================== ===========
+Level       Commit     Start  Items  ``rtl_simulation_s``  Load
+=========== ========== ====== ====== ===================== ===========
+tile        1115367    02:56  25/25  17.2                  about 12
+                                                           (``-j 12``,
+                                                           release run)
+tile        92a5ee7    03:30  25/25  15.7                  2.3-4.0
+lane        92a5ee7    03:32  17/17  16.3                  4.0-4.0
+=========== ========== ====== ====== ===================== ===========
+
+The first row is the tile's sign-off in ``make signoff`` of release 1.0
+(``runs/release_1_0.rst``), with its other checks running beside the bench;
+the other two are ``--only design,bench -j 2`` pinned to two cores, as
+above. Every run is now under the 30 s aimed at, with 12.8 s in hand at
+the worst. The gain is the machine's, not the bench's: on a machine of
+the earlier kind the same sources took 38.6 to 45.1 s, and would miss
+again.
