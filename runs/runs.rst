@@ -76,3 +76,4 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "signoff_09_tile", "2026-12-22", "top", "sign-off (cut off by a machine shutdown)", "route_20_tile: electrical (slew met), slack, IR (VDD 1.34%, VSS 1.88%) and rtl passed; mutants, DRC and the rest did not report", "n/m", "n/m", "n/m", "n/m", "8,133"
    "signoff_10_tile", "2026-12-22", "top", "sign-off (cut off by a machine shutdown)", "route_21_tile: routing passed, then the machine went down; a clean rebuild at fce2a3a gave route_21_tile's figures again", "n/m", "n/m", "n/m", "n/m", "8,150"
    "route_22_tile", "2026-12-22", "top", "GDS", "last ECO round leaves the write SRAM taps alone unless over 10 ps early: 23 hold cells added in it (234 before); final +10.3; hold cells 9.998%", "0", "+6.9", "6", "0", "8,134"
+   "release_1_0", "2026-12-22", "both", "make signoff from a clean checkout of 1115367", "partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 29 passed, open only on the tool: row of check_placement; own checks 16 of 16; 64.4 minutes; the top's layout is route_22_tile's", "0", "+6.7", "n/m", "0", "8,134"
