@@ -80,7 +80,7 @@ The bench's twelve runs took 17.2 s together (``rtl_simulation_s``), under
 the 30 s aimed at, while the other checks ran beside it
 (``runs/bench_time.rst``). The record check compared the figures with
 ``runs/signoff.csv``, which then held ``signoff_06_tile``'s, and found all
-within 2%; a later ``--record`` run renewed them (below).
+within 2%; later ``--record`` runs renewed them (below).
 
 Own checks
 ----------
@@ -121,3 +121,20 @@ What failed or went unchecked
 * The run does not build the hand-off views; they were built by ``make
   handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile`` at 3554adb,
   whose layouts are the same.
+
+Figures recorded
+----------------
+
+``make signoff`` does not record. The top's figures in ``runs/signoff.csv``
+were renewed afterwards on ``route_22_tile``'s layout (the same as the
+release's) at 3554adb, with ``signoff run signoff/hunter_tile.toml --only
+design,bench,size,placement,routing,power,slack,exceptions,constrained,sdc,record
+--record -j 8`` and its own ``--out``. That run had no sign-off report of
+the partition in its build folder, so its power check counted each
+partition at its Liberty power alone and recorded 281.5 mW for the tile.
+With the partition's report of this release in place, ``--only power
+--record`` then recorded 326.4 mW, as in the release run. The committed
+file holds: setup +0.018983 ns, hold +0.006654 ns, 326.364 mW, 8,225.15
+um2 of cells, 1.02591e+06 um of wire, 48,090 timed endpoints, the rest as
+before. The partition's figures were not renewed, since they equal the
+release's.

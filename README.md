@@ -10,61 +10,82 @@ hardened lane partitions (`hunter_lane`) under one top (`hunter_tile`) with
 
 ![Routed tile, 770.2 x 133.1 um: eight partitions along the south edge, two rows of turned SRAMs above, the top's logic around them and at the centre](doc/images/tile_routed.png)
 
-The picture is the routed tile of run `route_15_tile` at its locked
+The picture is the routed tile of run `route_22_tile` at its locked
 outline, with the fillers hidden, drawn by `scripts/layout_picture.tcl`;
 `doc/images/lane_routed.png` is the routed partition.
 
 ## Status
 
-The design is **not signed off**. The partition passes its sign-off at its
-locked outline (`signoff_07_lane`: **SIGNOFF PASS**, 27 checks). The top
-is routed at its locked outline with no router violation, and its sign-off
-(`signoff_06_tile`: **SIGNOFF OPEN**, 27 checks passed) meets timing in
-both modes at every corner, DRC, LVS, routing, slew and the clock checks;
-it stays open on the top's IR drop on VSS (2.402% against 2%) and on the
-`tool:` row of the command's own check_placement, both on the pending
-list. Two own checks of the top miss: the hold-cell share and 26 SRAM
-rows of the latency table. Every miss stands in `signoff/pending` with its
-figure. Unless a row says otherwise, the figures below are from the
-partition's layout and `signoff_07_lane` (run on 9681fba, whose partition
-is unchanged since) and from the top's layout `route_15_tile` (flow of
-b9ba7e9), its sign-off runs `signoff_05_tile` (commit f225329) and `signoff_06_tile` (b1fef38, the same figures) and the own checks on it.
+**Release 1.0 is commit 1115367.** One `make signoff` from a clean checkout
+of it (`runs/release_1_0.rst`, 64.4 minutes) rebuilt both levels to GDS and
+gave:
+
+* the partition: **SIGNOFF PASS**, 28 checks passed;
+* the top: **SIGNOFF OPEN**, 29 checks passed, open only on the `tool:` row
+  of the command's own check_placement, which stops on the tile (the
+  flow's check stands in);
+* the own checks: all pass (16 of 16 steps), namely scan shift, the
+  four-state reset check, the area and the timing checks at both levels,
+  and the bench with its latency monitor.
+
+The design is therefore **not signed off**: only SIGNOFF PASS at both
+levels would sign it off, and the top's verdict waits on the sign-off
+command's check_placement. One own target stays open: the top synthesizes
+to 36,164 cells against the ceiling of 36,000. Every miss stands in
+`signoff/pending` with its figure. The release's partition comes from the
+same sources as `signoff_07_lane`'s, with the same figures, and its top is
+byte for byte the layout of `route_22_tile` (flow of f87fbb7). The figures
+below are from the release run unless a row names another.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2 | `signoff_07_lane` |
-| Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; 51.12% (check within 2 points: pass) | `route_15_tile`, `check-utilization` |
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +27.6 ps (functional mode), +275.0 ps (shift) | `signoff_07_lane`, `signoff_05_tile` |
-| Hold at SS and FF, both modes | partition +10.4 ps; top +3.9 ps (functional mode at FF), +10.8 ps (shift) | `signoff_07_lane`, `signoff_05_tile` |
-| Flat timing across the hierarchy, both modes | all 37 items pass: setup +10.4 ps, hold +11.0 ps in both modes | `check-flat-timing` on `route_15_tile` |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; **top 11.41%** | flow reports, `check-hold-area` on `route_15_tile` |
-| Routing with no violation, DRC and LVS clean | partition and top: routing, DRC and LVS pass | `signoff_07_lane`, `signoff_05_tile` |
-| Core clock insertion 595 ps, skew 100 ps | top 476.6 ps, skew 81.5 ps after the scheduled offsets | `check-insertion`, `check-skew` on `route_15_tile` |
-| Latency table within 15 ps of intent | **67 of 93 rows**; the 26 others are SRAM clock pins (`doc/latency_table.rst`) | `check-latency` on `route_15_tile` |
-| Lane clock insertion 350 ps, skew 80 ps | 223.0 ps from the tile pin, skew 33.8 ps | `check-insertion`, `check-skew` on `route_15_tile` |
-| Time-base Gray bus skew under 400 ps | 185.4 ps | `check-gray-skew` on `route_15_tile` |
-| IR drop 1% partition, 2% top | partition 0.15%; top VDD 1.829%, **VSS 2.402%** | `signoff_07_lane`, `signoff_05_tile` |
-| About 24,000 cells a lane (limit 48,000) | 27,420 synthesized, 31,079 placed | `signoff_07_lane` |
-| About 18,000 cells in the top (ceiling 36,000) | **36,164** synthesized | synthesis of 65edc81 |
-| SLVT share | top 2.10% of cells | `check-slvt` on `route_15_tile` |
-| Capture throughput (goal 99%) | 100% | `signoff_05_tile` |
-| At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs | `make bench` |
-| Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | `signoff_05_tile`, `signoff_07_lane` |
-| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | `signoff_05_tile`, `signoff_07_lane` |
-| Bench runs under 30 s together (the sign-off allows 40 s) | **36.2 s** in `signoff_05_tile`; 38.6 to 45.1 s for the sources of e91df20 under load, after three attempts (`runs/bench_time.rst`) | `signoff_05_tile`, `signoff run --only bench` |
+| Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2 | `release_1_0` |
+| Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; 51.09% (check within 2 points: pass) | `release_1_0` |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +19.0 ps in the functional mode, +184.6 ps in shift | `release_1_0` |
+| Hold at SS and FF, both modes | partition +10.4 ps; top +6.7 ps at FF in both modes | `release_1_0` |
+| Flat timing across the hierarchy, both modes | all 37 items pass: setup +10.3 ps and hold +6.9 ps on the core clock | `release_1_0` |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 9.998% (822.3 of 8,225.1 um2) | `release_1_0` |
+| Routing with no violation, DRC and LVS clean | partition and top: routing, DRC and LVS pass | `release_1_0` |
+| Core clock insertion 595 ps, skew 100 ps | top 450.7 ps, skew 49.0 ps after the scheduled offsets | `release_1_0` |
+| Latency table within 15 ps of intent | all 93 rows, from -12.6 to +12.6 ps (`doc/latency_table.rst`) | `release_1_0` |
+| Lane clock insertion 350 ps, skew 80 ps | 223.0 ps from the tile pin, skew 33.8 ps | `release_1_0` |
+| Time-base Gray bus skew under 400 ps | 200.4 ps | `release_1_0` |
+| IR drop 1% partition, 2% top | partition 0.15%; top VDD 1.369%, VSS 1.882%, with each SRAM at 8.35 mW | `release_1_0` |
+| About 24,000 cells a lane (limit 48,000) | 27,420 synthesized, 31,079 placed | `release_1_0` |
+| About 18,000 cells in the top (ceiling 36,000) | **36,164** synthesized | `release_1_0` |
+| SLVT share | top 2.20% of cells | `release_1_0` |
+| Capture throughput (goal 99%) | 100% | `release_1_0` |
+| At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs | `release_1_0` (`make bench`) |
+| Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | `release_1_0` |
+| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | `release_1_0` |
+| Bench runs under 30 s together (the sign-off allows 40 s) | 17.2 s beside the other checks; 15.7 s (tile) and 16.3 s (partition) on two pinned cores; the same sources took 38.6 to 45.1 s on the earlier machine (`runs/bench_time.rst`) | `release_1_0`, `signoff run --only design,bench` |
+
+The sign-off counts each SRAM at 8.35 mW in the IR analysis: its power
+setting adds the specification's 2.5 mW to the 5.85 mW that the SRAM's
+Liberty view gives at the workload, where the requirements assume 2.5 mW an
+SRAM. The top meets its 2% at that higher power.
 
 ### Sign-off runs
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
+| `release_1_0` | partition | **SIGNOFF PASS**, 28 checks, `make signoff` at 1115367 | none |
+| `release_1_0` | top | **SIGNOFF OPEN**: 29 checks passed, `make signoff` at 1115367 | check_placement (a `tool:` row) |
+| `signoff_10_tile` | top | cut off by a machine shutdown after routing passed (`route_21_tile`) | every check after routing |
+| `signoff_09_tile` | top | cut off by a machine shutdown; electrical, slack, IR and rtl had passed (`route_20_tile`) | placement, mutants, DRC, levels |
+| `signoff_08_tile` | top | stopped after 76 minutes, before rtl, mutants and DRC (`route_19_tile`) | slew at five pins of the `test_mode` net; the IR row, met, still on the pending list |
+| `signoff_07_tile` | top | SIGNOFF OPEN, 27 checks passed (`route_17_tile`) | IR drop on VSS 2.402%; check_placement (a `tool:` row) |
 | `signoff_07_lane` | partition | **SIGNOFF PASS**, 27 checks, at the locked outline | none |
-| `signoff_06_tile` | top | **SIGNOFF OPEN**: 27 checks passed, figures recorded (`--record`) | IR drop on VSS 2.402% and check_placement (a `tool:` row), both on the pending list |
+| `signoff_06_tile` | top | SIGNOFF OPEN, 27 checks passed, figures recorded (`route_15_tile`) | IR drop on VSS 2.402%; check_placement (a `tool:` row) |
 | `signoff_05_tile` | top | SIGNOFF FAIL on the record check alone: 27 checks passed, placement and IR open | the record of figures in `runs/signoff.csv` still held the frozen RTL's; IR drop on VSS 2.402%; check_placement (a `tool:` row) |
 | `signoff_04_tile` | top | SIGNOFF FAIL, the first routed tile of this RTL (`--only`, no bench, mutants or DRC) | taps moved by the ECO, a crossing entry that matched nothing, slew at 46 pins, IR drop, two stale pending rows |
 | `signoff_03_tile` | top | SIGNOFF FAIL, on the frozen RTL at the 179.6 um outline | setup -180.7 ps, slew 0.388 ns, check_placement (a `tool:` row) |
 
 Short excerpts of the reports are in the run records under `runs/`, and
-`runs/signoff.csv` holds the figures that the runs recorded.
+`runs/signoff.csv` holds the figures that the runs recorded. The top's
+come from `--record` runs of the figure checks on `route_22_tile`'s
+layout, the release's, at 3554adb, and equal release 1.0's figures
+(`runs/release_1_0.rst`).
 
 ## Changes since the RTL freeze
 
@@ -93,66 +114,75 @@ and run:
 
 Closed:
 
-* The partition at its locked outline, signed off (`signoff_07_lane`).
+* The partition at its locked outline, signed off (`signoff_07_lane`, and
+  again in `release_1_0`).
 * The top's outline: the SRAMs lie turned in two rows, each standing on the
   M5 and M4 tracks, with a corridor of 5 um each side of the centre's
-  region (at a density of 0.70), and at 51.12% the top places within its
-  52% (`route_10_tile` to `route_15_tile`).
-* The top's detailed route at that outline: the read path's joins now
-  stand under their SRAMs' read pins, and the SRAM groups of lanes 3 and 4
-  25 um nearer their partitions, which took the router from 8,378
-  violations left (`route_12_tile`) to none after three calls
-  (`route_13_tile`). The route stage and the ECO now make those calls
-  themselves.
+  region (at a density of 0.70), and at 51.09% the top places within its
+  52% (`route_10_tile` to `route_22_tile`).
+* The top's detailed route at that outline: the read path's joins stand
+  under their SRAMs' read pins, and the route stage and the ECO make the
+  router's closing calls themselves (`route_13_tile`).
+* The top's IR drop: each SRAM rail's via stack to the M8 straps had a
+  single V5 cut, and the floorplan now gives every stack six cuts on each
+  via layer, which took VSS from 2.402% to 1.882% and VDD from 1.829% to
+  1.369% (`route_19_tile`, `release_1_0`).
+* The latency table: each SRAM tap now stands at the centre of its SRAMs'
+  clock pins, the balance picks among three delay sizes, and the ECO's last
+  round balances the SRAM taps once more on the table's own count, which
+  took the table from 26 rows over 15 ps to none (`route_16_tile`,
+  `route_17_tile`, `route_21_tile`).
+* The top's hold cells: the ECO's last round now moves a write SRAM tap
+  only when it is over 10 ps early, since a later write clock costs hold on
+  its SRAMs' write inputs, which took the share from 10.16% to 9.998%
+  (`route_22_tile`). The margin is 0.25 um2, about three hold cells.
 * The top's timing in both modes at every corner, after an ECO in three
   rounds that balances the clock groups toward the partitions' measured
-  register arrival, repairs slew, setup and hold, keeps every fixed cell in
-  place and routes only what it changed (`route_15_tile`); LVS, routing,
-  slew, clocks, constraints and gate-level runs pass in `signoff_05_tile`.
+  register arrival, repairs slew (now on the test controls' nets too,
+  `route_20_tile`), setup and hold, keeps every fixed cell in place and
+  routes only what it changed; LVS, DRC, routing, slew, clocks,
+  constraints and gate-level runs pass in `release_1_0`.
 * Clock insertion and skew of the core and lane clocks, the Gray bus
   skew and flat timing across the hierarchy in both modes, on the routed
-  tile. The flat check now counts the ports' budgets from the top's own
-  registers, as the sign-off does; counted from every register, the
-  partitions' too, it had missed hold at 47 output ports in shift mode.
+  tile.
 * The shift-mode clocks: the APB clock mux stands beside the core clock mux,
   so that `scan_clk` reaches both trees from one point.
-* The router's repair no longer buffers nets into and over the partitions
-  against noise that no limit asks for.
 * The specification, integration notes and constraints by mode, with a
   written reason beside every clock, port budget and exception.
-* Hand-off views of both levels (`make handoff`), the latency table and
-  the size breakdown from the routed tile.
-* CI: `make ci` passes, 8 of 8 steps, in 26.4 minutes on a clean clone of 0c3afe8, beside the tile's sign-off run.
+* Hand-off views of both levels (`make handoff-all LANE_RUN=signoff_07_lane
+  TILE_RUN=route_22_tile`, built at 3554adb from a clean tree), the
+  latency table and the size breakdown from the routed tile.
+* The bench's time: its twelve runs take 15.7 to 17.2 s together on this
+  machine, under the 30 s aimed at (`release_1_0`, `runs/bench_time.rst`).
+* CI: a clean clone of 92d88f6, run as CI runs it (empty HOME,
+  `.ci/run`), passed all eight steps in 19.8 minutes beside two sign-off
+  runs of figure checks, within the 20 minutes aimed at (fce2a3a: 19.7
+  minutes). The later commits touch only the documents, the run records
+  and `runs/signoff.csv`.
 
-Open (each with its figure in `signoff/pending`):
+Open (the first two stand in `signoff/pending` with their figures), and
+known weaknesses:
 
-* The top's IR drop on VSS, 2.402% against 2% (`signoff_05_tile`); VDD
-  meets it at 1.829%. The bump rows now stand with the highest between the
-  two SRAM rows (VSS was 2.923% with the rows centred on the die). The
-  worst SRAMs stand midway between two VSS bump columns.
-* The top's hold cells, 11.41% of its cell area against 10%, after three
-  attempts. Most are the PHY inputs' delay, which the partition's budget
-  leaves to the top, the scan chains, the partitions' settings inputs in
-  shift mode and the SRAM write pins.
-* 26 of the latency table's 93 rows, all SRAM clock pins: a lane's four
-  SRAMs share one tap, and their pins lie 21.6 to 33.4 ps apart.
 * The top's synthesized cells, 36,164 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
   locked outline asked for.
-* The bench's time: 38.6 to 45.1 s in the sign-off for the same sources on
-  this machine, against the 30 s aimed at, after three attempts
-  (`runs/bench_time.rst`). CI takes about 25 minutes against the 20 aimed
-  at; the tile's mutants are most of it.
 * The sign-off command's own check_placement stops on the tile (a `tool:`
-  row, tried again with signoff 1.6d); the router's check in the flow
-  stands in.
+  row, tried again in `release_1_0` on `route_22_tile`'s layout); the
+  flow's own check_placement after the ECO's last placement stands in.
 * A known weakness of the specification: the lane's count of records that
   it could not queue travels in its next record, and is lost with that
   record when the top drops or filters it.
 * A known weakness of the floorplan: the turned SRAM's 24 nm pins stand
   144 nm apart along M4, so each landing of M4's least area leaves little
-  room, and a changed placement (`route_14_tile`) left 130 minimum-area
-  markers at those pins.
+  room. The route stage's own calls left 3 to 108 markers there in
+  `route_16_tile` to `route_19_tile`, which only the first ECO round's calls
+  closed, and a changed placement (`route_14_tile`) left 130.
+* A weakness of the bench's time: it meets the 30 s on this machine
+  (17.2 s in `release_1_0`), but the same sources took 38.6 to 45.1 s on
+  the machine of the earlier sessions, after three attempts that took out
+  7.6% and then 3.0% of their instructions (`runs/bench_time.rst`).
+* A weakness of the hold-cell figure: it passes by 0.25 um2, so any change
+  to the top's clocks or placement can take it over 10% again.
 
 ## Building and testing
 
@@ -165,12 +195,11 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit 0c3afe8, run as CI runs it
-(empty HOME, `.ci/run`), passed all eight steps in 26.4 minutes on 15
-cores beside the tile's sign-off run (3b6e514: 25.6 minutes), against the
-20 minutes aimed at. The tile's function run, most of it mutants, takes
-the whole time, and the other steps run beside it. The later commits touch
-only the documents, the pending list and run records.
+`N passed, N failed`. A clean clone of commit 92d88f6, run as CI runs it
+(empty HOME, `.ci/run`), passed all eight steps in 19.8 minutes on 15
+cores, within the 20 minutes aimed at (0c3afe8 had taken 26.4 minutes on
+the earlier machine). The tile's function run, most of it mutants, takes
+most of the time, and the other steps run beside it.
 
 The full rebuild and sign-off, outside CI:
 
@@ -181,7 +210,9 @@ content changes), checks the committed bump file against the tile's
 floorplan, runs `signoff run` on the partition and then on the tile, and
 runs the own checks of both levels. Each step's log is in
 `build/signoff-logs/`, and the last line counts the steps that passed and
-failed; its failures are the next work.
+failed; its failures are the next work. From a clean checkout it took 64.4
+minutes on this machine for release 1.0, with `SIGNOFF_JOBS=12` (the
+sign-off's parallel checks; the layout stages run at eight threads).
 
 Other targets:
 
