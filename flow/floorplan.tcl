@@ -41,9 +41,14 @@ source flow/$level.floorplan.tcl
 # Routing layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Taps
+# Rows: cut around the macros, then the level's own row pieces
+cut_rows -endcap_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+if {[llength [info procs level_rows]]} { level_rows }
+
+# Taps in the rows as they now stand, which the cut above already keeps
+# clear of the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x 0 -halo_width_y 0
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

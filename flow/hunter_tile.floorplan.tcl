@@ -302,7 +302,7 @@ foreach lane {2 3 4 5} {
 # and the M8 and M9 mesh to the bumps, which reaches the partitions' M5
 # supply pins by via stacks
 proc power_grid {} {
-  global supply_pin_layer bump_pitch lane_master sram_master
+  global supply_pin_layer bump_pitch lane_master sram_master lane_pitch
   define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -329,7 +329,16 @@ proc power_grid {} {
   add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $lane_master -halo {0.5 0.5 0.5 0.5}
+  # A pair of M5 straps down the middle of each channel between partitions
+  # feeds the rails of the channel's rows (see level_rows), and meets the M8
+  # straps over it
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $lane_pitch \
+    -offset [channel_strap_offset 0.312] -number_of_straps 14
+
+  # The partitions' grid keeps the top's grid 0.5 um from their north and
+  # south edges, where their pins are, but not from their east and west
+  # edges, which have none, so that the channel rows get their rails
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $lane_master -halo {0.0 0.5 0.0 0.5}
   add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
   # SRAM rails
@@ -388,6 +397,81 @@ proc power_grid_cuts {} {
   }
   puts "SRAM stacks: $replaced single V5 cuts became columns of six"
   if {$replaced == 0} { error "no single V5 cut found over an SRAM" }
+  trim_channel_straps
+}
+
+# The channel straps serve only the channel rows, and over the strips they
+# would run through the clock trunk's buffers, which stand at the lane
+# pitch's boundaries just above the partitions. Each channel pair, with its
+# via stacks, is cut back to the channel rows' height: a stack that reaches
+# more than 0.1 um beyond them goes, as does the M8 stack at the band's top,
+# whose M6 and M7 landings would stand under the trunk.
+proc trim_channel_straps {} {
+  global lane_master
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    if {[string match channel_* [$row getName]]} { lappend rows [$row getBBox] }
+  }
+  if {![llength $rows]} { error "no channel rows to trim the channel straps to" }
+  set y0 [tcl::mathfunc::min {*}[lmap box $rows { $box yMin }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $rows { $box yMax }]]
+  # The channels' x ranges
+  set channels {}
+  foreach box $rows {
+    dict set channels [$box xMin] [list [$box xMin] [$box xMax]]
+  }
+  set removed 0
+  set clipped 0
+  foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+      # The shapes of the channel pairs, and the centres of the stacks that
+      # reach beyond the rows by more than 0.1 um
+      set shapes {}
+      set strips {}
+      set beyond {}
+      foreach box [$wire getWires] {
+        set inside 0
+        foreach span [dict values $channels] {
+          if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} { set inside 1 }
+        }
+        if {!$inside} continue
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box xMax] - [$box xMin] == 120} {
+          lappend strips $box
+          continue
+        }
+        lappend shapes $box
+        if {[$box yMin] < $y0 - 100 || [$box yMax] > $y1 + 100} {
+          dict set beyond [expr {[$box xMin] + [$box xMax]}],[expr {[$box yMin] + [$box yMax]}] 1
+        }
+      }
+      # Every shape of such a stack goes
+      set kept_y {}
+      foreach box $shapes {
+        if {[dict exists $beyond [expr {[$box xMin] + [$box xMax]}],[expr {[$box yMin] + [$box yMax]}]]} {
+          odb::dbSBox_destroy $box
+          incr removed
+        } else {
+          lappend kept_y [$box yMin] [$box yMax]
+        }
+      }
+      foreach box $strips {
+        set layer [$box getTechLayer]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 bottom x1 top
+        odb::dbSBox_destroy $box
+        if {$top < $y0 || $bottom > $y1} {
+          incr removed
+          continue
+        }
+        set bottom [expr {max($bottom, [tcl::mathfunc::min {*}$kept_y])}]
+        set top [expr {min($top, [tcl::mathfunc::max {*}$kept_y])}]
+        odb::dbSBox_create $wire $layer $x0 $bottom $x1 $top STRIPE
+        incr clipped
+      }
+    }
+  }
+  puts "channel straps: $clipped cut back to the channel rows, $removed shapes above and below them removed"
+  if {$clipped != 14} { error "channel straps: $clipped straps cut back, 14 wanted" }
 }
 
 # Pins
@@ -426,4 +510,78 @@ proc place_level_pins {} {
   set_io_pin_constraint -region top:$centre_from-$centre_to -pin_names $north
   set_io_pin_constraint -region left:* -pin_names $west
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+}
+
+# Channel rows
+# The tap insertion cuts the rows within the macro halo, which left no row at
+# any row position across the partitions' band: 348 of the core's 485. Each
+# channel between two partitions, 1.014 um wide, gets a row piece at each of
+# those positions, one site clear of either partition, so that every row
+# position of the core holds a row. The partitions' pins are all on their
+# north and south edges, so no logic of the top belongs beside their east
+# and west edges, and a cell in a channel would reach its pins only through
+# the channel's few M2 and M3 tracks: a hard placement blockage between the
+# end taps keeps each channel's logic and fill out. The tap insertion puts
+# its end taps into each piece, and the rails of the pieces are fed by a pair
+# of M5 straps down the middle of each channel (power_grid).
+proc level_rows {} {
+  global block dbu site_object lane_master tap_cell
+  set site_step [$site_object getWidth]
+  set row_step [$site_object getHeight]
+  set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+  set core [$block getCoreArea]
+  set orient [dict create]
+  foreach row [$block getRows] {
+    dict set orient [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  # Rows alternate in orientation from the core's bottom edge
+  set known [lindex [dict keys $orient] 0]
+  set known_index [expr {($known - [$core yMin]) / $row_step}]
+  set known_orient [dict get $orient $known]
+  set flipped [expr {$known_orient eq "R0" ? "MX" : "R0"}]
+
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} { lappend lanes [$inst getBBox] }
+  }
+  set lanes [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $lanes]
+
+  set pieces 0
+  set channel_y [dict create]
+  for {set y [$core yMin]} {$y + $row_step <= [$core yMax]} {incr y $row_step} {
+    if {[dict exists $orient $y]} continue
+    set index [expr {($y - [$core yMin]) / $row_step}]
+    set row_orient [expr {($index - $known_index) % 2 ? $flipped : $known_orient}]
+    for {set i 0} {$i < [llength $lanes] - 1} {incr i} {
+      set first [expr {int(ceil(double([[lindex $lanes $i] xMax] - [$core xMin]) / $site_step)) + 1}]
+      set end [expr {int(floor(double([[lindex $lanes [expr {$i + 1}]] xMin] - [$core xMin]) / $site_step)) - 1}]
+      set x [expr {[$core xMin] + $first * $site_step}]
+      odb::dbRow_create $block channel_${i}_$index $site_object $x $y $row_orient HORIZONTAL [expr {$end - $first}] $site_step
+      dict lappend channel_y $i [list $x [expr {[$core xMin] + $end * $site_step}] $y]
+      incr pieces
+    }
+  }
+  foreach i [dict keys $channel_y] {
+    set spans [dict get $channel_y $i]
+    lassign [lindex $spans 0] x0 x1
+    set ys [lmap span $spans { lindex $span 2 }]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + $row_step}]
+    create_blockage -region [list [expr {double($x0 + $tap_width) / $dbu}] [expr {double($y0) / $dbu}] \
+      [expr {double($x1 - $tap_width) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
+  puts [format "channel rows: %d pieces in %d channels" $pieces [dict size $channel_y]]
+}
+
+# Offset from the core's west edge of the channel straps, a set of the given
+# width centred in the first channel
+proc channel_strap_offset {set_width} {
+  global block lane_master dbu
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lane_master} { lappend lanes [$inst getBBox] }
+  }
+  set lanes [lsort -command {apply {{a b} { expr {[$a xMin] - [$b xMin]} }}} $lanes]
+  set centre [expr {([[lindex $lanes 0] xMax] + [[lindex $lanes 1] xMin]) / 2.0}]
+  expr {($centre - [[$block getCoreArea] xMin]) / $dbu - $set_width / 2.0}
 }
