@@ -153,11 +153,47 @@ if {$level eq $lane_master} {
   verdict [expr {$aspect >= 4.5 && $aspect <= 6.5}] "tile aspect about 5.5:1" [format "%.3f x %.3f um, %.2f:1" $width $height $aspect]
 }
 
-# Keep-outs: no cell within the halo of a macro, and narrow channels
+# Keep-outs: no cell within the halo of a macro, and narrow channels. The
+# channels between partitions hold row pieces whose end taps stand one site
+# from the partitions' east and west edges, which carry no pins; every other
+# cell keeps the halo, and no cell but those taps stands in a channel.
+# A channel runs over the partitions' height and their halo, out to the
+# next row boundary.
+set row_step [[lindex [$block getRows] 0] getSite]
+set row_step [$row_step getHeight]
+set channel_boxes {}
+foreach west $partitions {
+  set w [$west getBBox]
+  foreach east $partitions {
+    set e [$east getBBox]
+    if {[$e xMin] <= [$w xMax] || [$e xMin] - [$w xMax] > 10 * $dbu} continue
+    set y0 [expr {[$w yMin] - round($macro_halo * $dbu)}]
+    set y1 [expr {[$w yMax] + round($macro_halo * $dbu)}]
+    set y0 [expr {$y0 - ($y0 - [$core yMin]) % $row_step}]
+    set y1 [expr {$y1 + ($row_step - ($y1 - [$core yMin]) % $row_step) % $row_step}]
+    lappend channel_boxes [list [$w xMax] $y0 [$e xMin] $y1]
+  }
+}
+proc in_channel {box} {
+  foreach channel $::channel_boxes {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} { return 1 }
+  }
+  return 0
+}
 set near 0
+set channel_cells 0
+set channel_taps 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
   set box [$inst getBBox]
+  if {[in_channel $box]} {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      incr channel_taps
+      continue
+    }
+    incr channel_cells
+  }
   foreach macro $macros {
     set keep [$macro getBBox]
     set halo [expr {$macro_halo * $dbu - 1}]
@@ -167,6 +203,10 @@ foreach inst [$block getInsts] {
       break
     }
   }
+}
+if {[llength $partitions] > 1} {
+  verdict [expr {$channel_cells == 0}] "no cell but the end taps in the channels between partitions" \
+    "$channel_cells other cells, $channel_taps taps"
 }
 verdict [expr {$near == 0}] "no cell within $macro_halo um of a macro" "$near cells"
 if {[llength $partitions]} {
