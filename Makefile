@@ -63,13 +63,14 @@ define stage
 endef
 
 .PHONY: help synth floorplan global_place place cts route eco finish views picture ci-flow check-design check-floorplan \
-	check-floorplan-bad early early-lane early-tile equivalence clean-level ci bumps bumps-check signoff sram-abstract
+	check-floorplan-bad early early-lane early-tile place-signoff equivalence clean-level ci bumps bumps-check signoff sram-abstract
 
 help:
 	@echo "make synth|floorplan|global_place|place|cts|route|finish|views|picture LEVEL=hunter_lane|hunter_tile"
 	@echo "make ci-flow equivalence early early-lane early-tile"
 	@echo "make check-design|check-floorplan LEVEL=... STAGE=2_1_global_place|2_place"
 	@echo "make check-floorplan-bad"
+	@echo "make place-signoff LEVEL=hunter_lane|hunter_tile"
 
 # Synthesis
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(FILE_LISTS) $(call list_sources,$(FILE_LISTS))
@@ -201,6 +202,11 @@ early-lane:
 early-tile: sram-abstract
 	$(MAKE) synth LEVEL=hunter_tile
 	signoff run signoff/hunter_tile.toml -j $(THREADS) --early $(BUILD)/hunter_tile/synth.v
+
+# The sign-off's placement check on the placed database, before routing
+place-signoff:
+	$(MAKE) place LEVEL=$(LEVEL)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) -D layout=2_place --only placement --out $(BUILD)/signoff/$(LEVEL)_2_place
 
 # Equivalence of the last netlist of ci-flow with the RTL
 equivalence:

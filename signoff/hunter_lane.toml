@@ -2,9 +2,15 @@
 include = "signoff/hunter_lane.limits.toml"
 design = "designs/hunter_lane.json"
 
+# The layout that the layout checks read: the routed one, or with
+# -D layout=2_place the placed database, which the placement check judges
+# before routing (make place-signoff)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/hunter_lane/synth.v"
-def = "build/hunter_lane/6_final.def"
+def = "build/hunter_lane/$layout.def"
 gds = "build/hunter_lane/6_final.gds"
 
 # The tile bench around the lane reads the record buffers through this model

@@ -2,9 +2,15 @@
 include = ["signoff/hunter_tile.limits.toml", "signoff/hunter_tile.bumps.toml"]
 design = "designs/hunter_tile.json"
 
+# The layout that the layout checks read: the routed one, or with
+# -D layout=2_place the placed database, which the placement check judges
+# before routing (make place-signoff)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/hunter_tile/synth.v"
-def = "build/hunter_tile/6_final.def"
+def = "build/hunter_tile/$layout.def"
 gds = "build/hunter_tile/6_final.gds"
 
 [[mode]]
