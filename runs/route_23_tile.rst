@@ -68,8 +68,11 @@ channels between partitions: 0 other cells, 4872 taps``, and so did the
 halo item, which now leaves those taps out. With
 ``tests/cases/floorplan_buffer_in_channel.tcl``, which moves one BUFx2 into
 the channel between lanes 0 and 1, both items missed (``1 other cells``,
-``1 cells``), as they must. At the top the check's three scan items miss on
-this run as on release 1.0's layout (``4 chains from scan_in to scan_out:
-{scan_in[32]} ... 127``): its chain walk ends at the first lockup latch, so
-at the top it counts 230 of 10,007 scan flops. The check serves the
-partition in CI; the top's chains are judged by ``make scan-shift``.
+``1 cells``), as they must. The check's three scan items had missed at
+the top on this run and on release 1.0's layout alike (``4 chains from
+scan_in to scan_out``: two chains, of 127 and 103 flops): its chain walk
+passed buffers but not the pairs of inverters that the repair puts on some
+scan nets (``rebuffer*`` INV cells). It now passes inverters too, and on
+both placed databases finds four chains of 2,501 and 2,502 flops, 10,007 of
+10,007 scan flops chained and one lockup latch where it belongs; the
+partition's check and its failing case in CI are unchanged.

@@ -35,6 +35,12 @@ proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# The repair may put a pair of inverters on a net, a scan chain's too, so
+# the walks below pass inverters as they pass buffers.
+proc is_repeater {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
 # The instances that a net reaches through buffers
 proc reached_iterms {net} {
   set found {}
@@ -47,7 +53,7 @@ proc reached_iterms {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      if {[is_repeater $inst]} {
         set next [[$inst findITerm Y] getNet]
         if {$next ne "NULL"} { lappend queue $next }
       } else {
@@ -68,7 +74,7 @@ proc reached_bterms {net} {
     dict set seen [$net getId] 1
     foreach bterm [$net getBTerms] { lappend found $bterm }
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      if {![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
         if {$next ne "NULL"} { lappend queue $next }
       }
