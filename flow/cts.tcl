@@ -95,7 +95,7 @@ repair_timing -setup
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 
 estimate_parasitics -placement
@@ -123,7 +123,7 @@ if {$level eq "hunter_tile"} {
   detailed_placement
 }
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement
 global_connect

@@ -137,7 +137,7 @@ if {$level eq "hunter_tile"} {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering {*}$repair_args
   }
 }
-repair_timing -hold -hold_margin $hold_margin {*}$repair_args
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args {*}$repair_args
 
 # The new buffers have no wires yet, so shift mode reads the same extraction,
 # in which their nets count as wireless.
@@ -147,7 +147,7 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $results_dir/${stage}_scratch.spef
 read_spef -corner fast $results_dir/${stage}_scratch.spef
 if {$round == 1} {
-  repair_timing -hold -hold_margin $hold_margin {*}$repair_args
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args {*}$repair_args
 } else {
   repair_timing -hold -hold_margin 0 -hold_missed_only {*}$repair_args
 }

@@ -61,7 +61,7 @@ if {$level eq "hunter_tile"} {
 }
 # Buffers stay, since those on the shift paths do nothing in this mode.
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 estimate_parasitics -global_routing
 report_stage_timing 4_global_route
@@ -71,7 +71,7 @@ set_mode shift
 read_sdc constraints/$level.shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/4_global_route_congestion.rpt
 

@@ -147,6 +147,15 @@ set gate_max_loads 64
 # across a hierarchy can read hold inside a partition 4 to 6 ps worse than
 # the partition alone does.
 set hold_margin 6
+# The repair also pads ends that already meet that margin. At the top, whose
+# hold cells are bounded at 10% of its cell area, it pads none: in
+# route_22_tile every SRAM write data pin behind a hold buffer still had 30
+# to 60 ps of hold slack at the fast corner in both modes, and on that run's
+# tree database the global route stage's repair added 2,933 hold cells
+# (236 um2) with padding and 290 (24 um2) without, both leaving every path
+# group at 6.1 ps or more. The partition keeps the padding it was signed off
+# with.
+set hold_repair_args [expr {$level eq "hunter_tile" ? "-hold_missed_only" : ""}]
 
 # Routing
 # The low layers carry the pin access, so global routing leaves them more
