@@ -1011,6 +1011,14 @@ merge's bound copies, which may be scheduled late, and the scan chains take
 the rest of the budget. The first placement's hold repair gives the real
 figure.
 
+The router's hold repair also pads, by default, ends that already meet its
+hold margin. In ``route_22_tile`` that left 1,309 hold buffers on SRAM
+write data pins that still had 30 to 70 ps of hold slack at the end, and
+the global route stage alone added 2,933 hold cells where 290 met the same
+margin (``runs/hold_01_padding.rst``). The top's repairs therefore pad no
+end that meets the margin; the partition keeps the padding it was signed
+off with.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -1101,6 +1109,77 @@ under the tile pins. The record port, ``time_gray``, ``core_clk``, the
 settings and status ports and the scan ports are on its north edge.
 Partitions route on M1 to M5. The top routes to M7 and crosses the
 partitions on M6 and M7. M8 and M9 carry power only.
+
+Rows across the partitions' band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap insertion cuts the rows that lie within the 1 um macro halo. The
+channels between partitions are 1.014 um wide, and the band's two ends
+0.552 and 0.504 um, so up to release 1.0 no row stood at any of the 348
+row positions from 1 um under the partitions to 1 um over them (340
+across the partitions and four in each halo). The tile's 581 rows stood at
+the other 137 positions. The sign-off command's placement check stops on
+such a row table, and with a row at every position it judges the tile
+(``runs/route_23_tile.rst``). Two forms were weighed.
+
+(a) Row pieces in the channels. Each of the seven channels gets a piece at
+each of the 348 positions, made by the floorplan stage after the halo cut
+and before tap insertion, one whole site clear of either partition: 16
+sites (0.864 um) in six channels and 15 in the one whose sites fall less
+evenly, 2,436 pieces in all.
+
+(b) Rows across the band under the partitions, kept free by blockages. The
+tap insertion cuts the rows under every macro before it places a tap, and
+the grid generator draws rails along every row, so such rows would survive
+only if both were undone by hand. Their M1 and M2 rails would cross the
+partitions' abstract, which obstructs M1 to M5 over the whole partition,
+and no cell could use them. This form was not taken.
+
+Form (a) was taken, for these reasons:
+
+* Pin access and DRC. The partitions' pins are all on their north and
+  south edges (418 and 116 M5 pins), none on the east and west edges that
+  face the channels. A piece stands 0.054 to 0.102 um clear of the
+  partitions' outlines, and a partition's own rows and cells stand 0.54 um
+  inside its outline, so a piece's cells keep at least 0.59 um from any
+  shape of a partition on M1 and M2 and from its implants.
+* Rails. The M1 and M2 rails run along each piece. The partitions' grid
+  keeps the top's grid 0.5 um from their north and south edges only, where
+  the pins are (it kept 0.5 um on all four sides before), so the rails
+  reach the ends of the pieces. Each channel carries a VSS and VDD pair of
+  M5 straps (0.12 um wide, 0.072 um apart) down its middle, 0.35 um from
+  either partition, with via stacks down to the rails at every row and up
+  to the M8 straps that cross the channel, 15 of each net. The pairs are
+  cut back to the channel rows' height. Drawn over the whole core
+  (``route_23_tile``), they also ran through the strips, where they serve
+  no row of their own and where the clock trunk's buffers stand at the
+  same lane-pitch boundaries just above the partitions. The rails of the
+  pieces' outer rows are the strips' own, and the bump sources are
+  unchanged.
+* Taps. The tap insertion puts its end taps at both ends of every piece,
+  4,872 taps, so a cell in a piece stands within 0.8 um of a tap.
+* The placer keeps out of the channels. No logic of the top belongs beside
+  the partitions' east and west edges, since no pin is there, and a cell in
+  a channel would reach its pins only through the channel's M2 and M3
+  tracks between two obstructed partitions, past the straps' via stacks. A
+  hard placement blockage covers each channel between its end taps, so
+  placement, the ECO's legalization and fill keep out. The taps stand
+  outside it, since the placement check fails a fixed cell under a hard
+  blockage. A soft blockage, tried on this floorplan, let the legalizer put
+  191 cells, most of them port buffers, into the channels.
+* Fill. The fill stage skips the blocked sites, so each piece holds its two
+  taps alone, as the macro halos hold nothing.
+* Utilization. Taps are no logic cells, so the top's utilization as the
+  project counts it (its cells and SRAMs over its own area) is unchanged.
+  The sign-off's figure counts taps, which adds 142 um2, 0.14 points.
+* The band's two ends keep no rows: the channels already put a row at
+  every position, and no strap pair fits beside the ends inside the core.
+
+The channels stay at 1.014 um, and the outline, the partitions' places and
+the SRAM rows are unchanged. The global placement is that of release 1.0
+cell for cell, because the blockages take no area that it used, but the
+placement stage's legalization and repair see the new rows and grid shapes,
+so every later step differs from release 1.0 (``runs/route_24_tile.rst``).
 
 The buffer strip holds the 32 SRAMs in two rows, turned (R90), so that each
 lies 33.6 um wide and 8.36 um high with its pins on its lower edge. Each
