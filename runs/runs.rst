@@ -77,3 +77,7 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "signoff_10_tile", "2026-12-22", "top", "sign-off (cut off by a machine shutdown)", "route_21_tile: routing passed, then the machine went down; a clean rebuild at fce2a3a gave route_21_tile's figures again", "n/m", "n/m", "n/m", "n/m", "8,150"
    "route_22_tile", "2026-12-22", "top", "GDS", "last ECO round leaves the write SRAM taps alone unless over 10 ps early: 23 hold cells added in it (234 before); final +10.3; hold cells 9.998%", "0", "+6.9", "6", "0", "8,134"
    "release_1_0", "2026-12-22", "both", "make signoff from a clean checkout of 1115367", "partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 29 passed, open only on the tool: row of check_placement; own checks 16 of 16; 64.4 minutes; the top's layout is route_22_tile's", "0", "+6.7", "n/m", "0", "8,134"
+   "route_23_tile", "2026-12-22", "top", "GDS", "row pieces in the seven channels between partitions, straps over the whole core: the sign-off's placement check passes on the placed tile (4 of 4); router 66, 66, 147, ECO 5, 0, 0; final +10.7; hold cells 10.90%", "0", "+8.5", "51", "0", "n/m"
+   "route_24_tile", "2026-12-22", "top", "ECO (stopped)", "channel straps cut back to the rows: placement check 4 of 4; router 146, 116, 97; first ECO round added 2,322 hold cells and left 101 violations, the second stopped on shorts (RCX-0577); no GDS", "n/m", "+6.0 (global route)", "138", "101", "6,874 (placed)"
+   "route_25_tile", "2026-12-22", "top", "global route (stopped)", "APB tree's scan clock delayed by four buffers on route_24_tile's placement: hold cells 11.03% after the global route's repair; not kept", "n/m", "n/m", "n/m", "n/m", "n/m"
+   "hold_01_padding", "2026-12-22", "top", "global route (trial)", "route_22_tile's tree database, the route's hold repair without padding of ends that meet the margin: 290 hold cells added against 2,933, share 7.17% against 9.60%, setup +48.0 either way", "0", "+6.1", "2", "n/m", "n/m"
