@@ -196,6 +196,13 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "hold ECO: [llength $added] cells added, [llength $resized] resized, [dict size $touched] nets rerouted"
+# The SRAMs' pin patches follow their pins onto the nets that repair gave
+# them (scripts/sram_patches.tcl).
+if {$level eq "hunter_tile"} {
+  source scripts/sram_patches.tcl
+  sram_pin_patches_clear $block $sram_master M4
+  sram_pin_patches $block $sram_master M4 0.04
+}
 global_route -end_incremental
 
 filler_placement $filler_cells

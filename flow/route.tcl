@@ -111,6 +111,13 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# Patches on the SRAMs' pins, which the router left short of the minimum
+# area where it chose their sides one by one (scripts/sram_patches.tcl)
+if {$level eq "hunter_tile"} {
+  source scripts/sram_patches.tcl
+  sram_pin_patches $block $sram_master M4 0.04
+}
+
 # Detailed route
 # The kit has no antenna rules, so there is nothing to repair.
 detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter $detail_route_iterations \
