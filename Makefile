@@ -127,14 +127,14 @@ cts: place
 # Global routing, which fails on any overflow, repair on its wires, fill and
 # detailed routing. The global route is kept as 4_global_route.
 route: cts
-	$(call stage,5_route,$(OUT)/3_cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/route.tcl scripts/clock_trunk.tcl scripts/hold_cells.tcl scripts/sram_patches.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),$(call layout,flow/route.tcl,$(LOGS)/5_route.log) > /dev/null,$(LOGS)/5_route.log)
+	$(call stage,5_route,$(OUT)/3_cts.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/route.tcl scripts/clock_trunk.tcl scripts/hold_cells.tcl scripts/sram_patches.tcl scripts/closing_calls.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),$(call layout,flow/route.tcl,$(LOGS)/5_route.log) > /dev/null,$(LOGS)/5_route.log)
 	@cat $(REPORTS_DIR)/4_global_route_overflow.txt $(REPORTS_DIR)/4_global_route_timing.txt $(REPORTS_DIR)/4_global_route_shift_timing.txt $(REPORTS_DIR)/5_route_drc_count.txt
 
 # Clock balance, setup and hold repair on the extracted wires of the routed
 # database, which routes only the nets that it changed; three rounds at the tile
 ECO_ROUNDS := $(if $(filter hunter_tile,$(LEVEL)),1 2 3,1)
 eco: route
-	$(call stage,5_eco,$(OUT)/5_route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl scripts/clock_trunk.tcl scripts/sram_clocks.tcl scripts/hold_cells.tcl scripts/sram_patches.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),\
+	$(call stage,5_eco,$(OUT)/5_route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl scripts/clock_trunk.tcl scripts/sram_clocks.tcl scripts/hold_cells.tcl scripts/sram_patches.tcl scripts/closing_calls.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),\
 	  for round in $(ECO_ROUNDS); do ECO_ROUND=$$round $(call layout,flow/eco.tcl,$(LOGS)/5_eco_$$round.log) > /dev/null || exit 1; done,$(LOGS)/5_eco_*.log)
 	@cat $(REPORTS_DIR)/5_eco_*before_timing.txt $(REPORTS_DIR)/5_eco*_summary.txt
 

@@ -228,14 +228,8 @@ set count [count_markers $reports_dir/${stage}_drc.rpt]
 set counts [list $count]
 for {set call 2} {$call <= 3 && $count > 0} {incr call} {
   if {$call == 3} {
-    set in [open $reports_dir/${stage}_drc.rpt]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $in]]]
-    close $in
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-    }
+    source scripts/closing_calls.tcl
+    take_up_around_markers $block $reports_dir/${stage}_drc.rpt 3.0
   }
   detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter $detail_route_iterations \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1

@@ -128,27 +128,14 @@ set counts [list $left]
 # Closing calls
 # A call that stops with a few markers left can be followed by another,
 # which goes on from its wires. Before the last one, the nets at the markers
-# lose their wires and are laid anew. On the tile's first route at its
+# and those of the cells within 3 um of them lose their wires and are laid
+# anew (take_up_around_markers). On the tile's first route at its
 # outline the second call took 63 markers to one, a minimum area on M4 at an
 # SRAM pin (route_13_tile).
-proc marker_nets {file} {
-  set nets [dict create]
-  set in [open $file]
-  foreach line [split [read $in] "\n"] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] { dict set nets $name 1 }
-  }
-  close $in
-  return [dict keys $nets]
-}
-
 for {set call 2} {$call <= 3 && $left > 0} {incr call} {
   if {$call == 3} {
-    foreach name [marker_nets $reports_dir/5_route_drc.rpt] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      puts "closing call: wires of $name taken up"
-      odb::dbWire_destroy [$net getWire]
-    }
+    source scripts/closing_calls.tcl
+    take_up_around_markers $block $reports_dir/5_route_drc.rpt 3.0
   }
   detailed_route -output_drc $reports_dir/5_route_drc.rpt -droute_end_iter $detail_route_iterations \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
