@@ -82,4 +82,4 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_25_tile", "2026-12-22", "top", "global route (stopped)", "APB tree's scan clock delayed by four buffers on route_24_tile's placement: hold cells 11.03% after the global route's repair; not kept", "n/m", "n/m", "n/m", "n/m", "n/m"
    "hold_01_padding", "2026-12-22", "top", "global route (trial)", "route_22_tile's tree database, the route's hold repair without padding of ends that meet the margin: 290 hold cells added against 2,933, share 7.17% against 9.60%, setup +48.0 either way", "0", "+6.1", "2", "n/m", "n/m"
    "route_26_tile", "2026-12-22", "top", "ECO (stopped)", "release attempt at 0c4cb65, not a release: hold cells 6.57% after the tree and 7.61% after the route's repair; router 173, 118, 95 (84 minimum-area markers at SRAM pins); first ECO round 114, 106, 116, the second stopped on shorts (RCX-0577)", "n/m", "+6.1 (global route)", "108", "116", "n/m"
-   "route_27_tile", "2026-12-23", "top", "GDS", "SRAM pin patches before detailed routing (ac2789f) and the last closing call taking up nets within 3 um of its markers (8e46e15): router 0; ECO 0, 26, 8, 0 and 0; final +10.0; hold cells 7.65%", "0", "+5.3", "108", "0", "n/m"
+   "route_27_tile", "2026-12-22", "top", "GDS", "SRAM pin patches before detailed routing (ac2789f) and the last closing call taking up nets within 3 um of its markers (8e46e15): router 0; ECO 0, 26, 8, 0 and 0; final +10.0; hold cells 7.65%", "0", "+5.3", "108", "0", "n/m"
