@@ -7,15 +7,20 @@
 # the functional mode's setup, since the modes take one session each, so
 # each later round, on the last round's routed and extracted wires, repairs
 # setup again, keeping every hold buffer, and then the hold ends that still
-# miss. The last round sizes cells only, so that its few changes route
-# without surprises.
+# miss. The third round sizes cells only in its setup repair, so that its
+# few changes route without surprises. At the tile a fourth round repeats
+# the third without the SRAM taps' balance: the third round's slew repair
+# buffers nets on the extracted wires of the second, and its new buffers'
+# own routes through the crowded mouths of the centre's corridors took two
+# pins over the slew limit (0.404 and 0.393 ns against 0.32 ns in
+# route_27_tile), which nothing after it saw.
 
 source flow/common.tcl
 source scripts/hold_cells.tcl
 
-# The partition closes in one round, the tile takes three.
+# The partition closes in one round, the tile takes four.
 set round $::env(ECO_ROUND)
-set rounds [expr {$level eq "hunter_tile" ? 3 : 1}]
+set rounds [expr {$level eq "hunter_tile" ? 4 : 1}]
 set stage [expr {$round == $rounds ? "5_eco" : "5_eco_$round"}]
 set ::clock_tree_built 1
 load_stage $results_dir/[expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}].odb
@@ -81,12 +86,12 @@ if {$level eq "hunter_tile" && $round == 1} {
   trunk_net_routing
 }
 
-# The SRAM taps once more in the last round, on the wires that the earlier
+# The SRAM taps once more in the third round, on the wires that the earlier
 # rounds left and counted as the latency table counts them, midway between
 # the early and the late arrival. The first round's balance, on the late
 # arrival, had left lane 5's read tap 9 ps early by that count and one of
 # its SRAMs 15.5 ps early (route_20_tile).
-if {$level eq "hunter_tile" && $round == $rounds} {
+if {$level eq "hunter_tile" && $round == 3} {
   source scripts/clock_trunk.tcl
   source scripts/sram_clocks.tcl
   find_trunk_taps
@@ -131,7 +136,7 @@ if {$level eq "hunter_tile"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  if {$round < $rounds} {
+  if {$round < 3} {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal {*}$repair_args
   } else {
     repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_buffering {*}$repair_args
@@ -148,6 +153,12 @@ read_spef -corner slow $results_dir/${stage}_scratch.spef
 read_spef -corner fast $results_dir/${stage}_scratch.spef
 if {$round == 1} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args {*}$repair_args
+} elseif {$level eq "hunter_tile" && $round == $rounds} {
+  # The tile's last round takes the shift ends under the hold margin back
+  # to it, as the first round does: after three rounds at a margin of 0 here
+  # the sign-off read +3.6 ps of shift hold at FF on route_27_tile (a
+  # settings synchronizer's first stage), where release 1.0 had +6.7 ps.
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$repair_args
 } else {
   repair_timing -hold -hold_margin 0 -hold_missed_only {*}$repair_args
 }
@@ -208,6 +219,9 @@ global_route -end_incremental
 filler_placement $filler_cells
 global_connect
 check_placement
+if {$level eq "hunter_tile"} {
+  set sram_keepouts [sram_pin_keepouts_add $block $sram_master M4]
+}
 detailed_route -output_drc $reports_dir/${stage}_drc.rpt -droute_end_iter $detail_route_iterations \
   -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
@@ -245,4 +259,7 @@ puts $out "after each call [join $counts {, }]"
 close $out
 file delete $results_dir/${stage}_scratch.spef
 
+if {$level eq "hunter_tile"} {
+  sram_pin_keepouts_remove $sram_keepouts
+}
 save_stage $stage

@@ -116,6 +116,7 @@ check_placement
 if {$level eq "hunter_tile"} {
   source scripts/sram_patches.tcl
   sram_pin_patches $block $sram_master M4 0.04
+  set sram_keepouts [sram_pin_keepouts_add $block $sram_master M4]
 }
 
 # Detailed route
@@ -147,4 +148,7 @@ puts $out "router violations $left"
 puts $out "after each call [join $counts {, }]"
 close $out
 
+if {$level eq "hunter_tile"} {
+  sram_pin_keepouts_remove $sram_keepouts
+}
 save_stage 5_route

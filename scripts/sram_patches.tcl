@@ -98,3 +98,92 @@ proc sram_pin_patches_clear {block master_name layer_name} {
   }
   puts "sram patches: $taken taken up"
 }
+
+# Keep-outs for other nets' M4 beside the patches, held only while the
+# router runs
+#
+# The router does not check its rules against wiring that a script drew,
+# so it laid other nets' wire ends and corners on M4 closer to the patches
+# than the layer's end-of-line keep-out, end-of-line spacing and corner
+# spacing allow: the sign-off's routing check found 12 such faults at six
+# patches of route_27_tile, where the router had reported none. Two kinds
+# of them: a wire of another net on the pins' own track, in a gap between
+# pin groups, whose via ended 20 nm short of a patch; and a wire on the
+# track just south of the SRAM's edge that ended diagonally next to a
+# patch's corner. While the router runs, routing blockages on M4 therefore
+# cover, for each SRAM, the pins' track wherever it lies more than 70 nm
+# from a patch (end-of-line space and keep-out, 40 and 25 nm, with room for
+# the pin's own via to overhang its patch by 40 nm and keep 24 nm to the
+# blockage), and the track south of the edge along the whole row of
+# patches, 100 nm beyond its ends. No other net's M4 can then end near a
+# patch; wires in the blockages' reach run on the other tracks. The
+# blockages are taken out again before the database is written.
+proc sram_pin_keepouts_add {block master_name layer_name} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set layer [$tech findLayer $layer_name]
+  set width [$layer getWidth]
+  set pitch [$layer getPitch]
+  set margin [expr {round(0.070 * $dbu)}]
+  set reach [expr {round(0.100 * $dbu)}]
+  # The patches by SRAM edge: each SRAM's box and its patches' x ranges
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set box [$inst getBBox]
+      lappend srams [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set patches [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach wire [$net getSWires] {
+      set boxes [$wire getWires]
+      if {[llength $boxes] != 1} continue
+      set box [lindex $boxes 0]
+      if {[$box getTechLayer] ne $layer || [$box getDY] != $width} continue
+      foreach sram $srams {
+        lassign $sram sx0 sy0 sx1 sy1
+        if {[$box yMin] == $sy0 && [$box xMin] >= $sx0 && [$box xMax] <= $sx1} {
+          dict lappend patches $sram [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  if {[dict size $patches] != [llength $srams] || [llength $srams] == 0} {
+    error "sram keep-outs: patches found on [dict size $patches] of [llength $srams] SRAMs"
+  }
+  set made {}
+  dict for {sram list} $patches {
+    lassign $sram sx0 sy0 sx1 sy1
+    set list [lsort -integer -index 0 $list]
+    # The pins' own track, between the patches
+    set from $sx0
+    foreach patch $list {
+      lassign $patch px0 px1
+      set x0 $from
+      set x1 [expr {$px0 - $margin}]
+      if {$x1 - $x0 >= $width} {
+        lappend made [odb::dbObstruction_create $block $layer $x0 $sy0 $x1 [expr {$sy0 + $width}]]
+      }
+      set from [expr {$px1 + $margin}]
+    }
+    if {$sx1 - $from >= $width} {
+      lappend made [odb::dbObstruction_create $block $layer $from $sy0 $sx1 [expr {$sy0 + $width}]]
+    }
+    # The track south of the edge
+    set first [lindex $list 0 0]
+    set last [lindex $list end 1]
+    lappend made [odb::dbObstruction_create $block $layer [expr {$first - $reach}] [expr {$sy0 - $pitch}] \
+      [expr {$last + $reach}] [expr {$sy0 - $pitch + $width}]]
+  }
+  puts "sram keep-outs: [llength $made] routing blockages on $layer_name at [dict size $patches] SRAMs"
+  return $made
+}
+
+proc sram_pin_keepouts_remove {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "sram keep-outs: [llength $obstructions] routing blockages taken out"
+}
