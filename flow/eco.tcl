@@ -144,6 +144,15 @@ if {$level eq "hunter_tile"} {
 }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args {*}$repair_args
 
+# The registers of the APB and core clock trees, for the crossings below
+if {$level eq "hunter_tile" && $round == $rounds} {
+  set apb_clock_pins [all_registers -clock apb_clk -clock_pins]
+  set core_clock_pins [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set core_clock_pins [get_full_name $pin] $pin
+  }
+}
+
 # The new buffers have no wires yet, so shift mode reads the same extraction,
 # in which their nets count as wireless.
 set_mode shift
@@ -158,6 +167,31 @@ if {$round == 1} {
   # to it, as the first round does: after three rounds at a margin of 0 here
   # the sign-off read +3.6 ps of shift hold at FF on route_27_tile (a
   # settings synchronizer's first stage), where release 1.0 had +6.7 ps.
+  #
+  # In shift mode scan_clk runs down both the APB tree (about 160 ps) and
+  # the core trunk (about 315 ps), which part at the clock muxes, so a
+  # crossing from an APB register into a core register has no common clock
+  # path to take the extraction's error off. On route_28_tile's layout the
+  # sign-off's own extraction put the core capture clock of
+  # u_core_settings.settings[11] 9.5 ps later and the data 2.6 ps earlier
+  # than this flow's, and read -1.5 ps of hold where this session read
+  # +10.7 ps. Those capture registers therefore take 15 ps more hold
+  # uncertainty here than the constraints' 8 ps, and only here, so that
+  # repair leaves them that much more in hand.
+  set crossing [dict create]
+  foreach path [find_timing_paths -path_delay min -from $apb_clock_pins -slack_max 40 \
+      -group_path_count 10000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    set clock_pin [string range $end 0 [string last / $end]]CLK
+    if {[dict exists $core_clock_pins $clock_pin]} {
+      dict set crossing $clock_pin [dict get $core_clock_pins $clock_pin]
+    }
+  }
+  if {[dict size $crossing] == 0} {
+    error "ECO: no crossing from the APB tree into a core register found in shift mode"
+  }
+  set_clock_uncertainty -hold 23 [dict values $crossing]
+  puts "ECO: hold uncertainty of 23 ps at [dict size $crossing] core registers behind APB registers"
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$repair_args
 } else {
   repair_timing -hold -hold_margin 0 -hold_missed_only {*}$repair_args
