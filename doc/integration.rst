@@ -11,8 +11,10 @@ mesh on M8 and M9, so no chip wire can cross it.
 
 What each port does is specified in the interface specification, and the
 plan describes the design behind it. These notes give what the chip needs
-to place, clock, power and test the tile. The design is not signed off yet,
-and the README's table of targets against measured results gives its state.
+to place, clock, power and test the tile. The figures here are those of
+the release 1.1 candidate (``route_29_tile``, signed off at both levels by
+the sign-off command in ``signoff_12_tile``, but not released, since an own
+timing check misses); the README's table of targets gives its state.
 
 Outline and placement
 ---------------------
@@ -32,6 +34,17 @@ a port strip of 3.24 um. The 32 SRAMs lie turned in two rows in the north
 strip, and the top's logic fills the channels under them. The tile has
 been built and checked in R0 only, with its south edge facing the PHY. A mirrored tile would reverse the lane
 order and put the APB pins at the east end, and it has not been checked.
+
+From the release 1.1 candidate on, the tile has a placement row at each of its 485 row
+positions. Across the partitions' band the rows are short pieces in the
+seven channels of 1.014 um between partitions, each with an end tap at
+both ends and a hard placement blockage between them, so that no logic
+stands beside a partition; a VSS and VDD pair of M5 straps runs down each
+channel over the pieces' height. The plan's section "Rows across the
+partitions' band" gives the reasons. Every signal pin of each SRAM carries
+a short M4 patch of the layer's minimum area (84 x 24 nm), drawn as special
+wiring of the pin's own net; the DEF lists them under SPECIALNETS, and the
+GDS carries them as M4 shapes of those nets.
 
 Pins
 ----
@@ -85,23 +98,23 @@ The insertion limits are shared between the levels as below.
 =============================================== ============ ==========================================
 Share                                           Budget       Measured
 =============================================== ============ ==========================================
-core clock, tile pin to a partition's pin       280 ps       287.4 ps, mean of the eight pins
-                                                             (``route_22_tile``, ECO report)
-core clock, partition pin to its registers      200 ps       139.7 ps mean (``route_22_tile``,
+core clock, tile pin to a partition's pin       280 ps       284.5 ps, mean of the eight pins
+                                                             (``route_29_tile``, ECO report)
+core clock, partition pin to its registers      200 ps       140.7 ps mean (``route_29_tile``,
                                                              latency check)
 core clock, the top's registers and SRAMs       the          balanced to the partitions' mean register
-                                                partitions'  arrival, 427.1 ps, with the SRAM write
+                                                partitions'  arrival, 425.2 ps, with the SRAM write
                                                 mean, 480 ps clocks scheduled 40 ps early; latest
-                                                             450.7 ps
-lane clock, tile pin to the partition's pin     40 ps        16.8 ps (``route_22_tile``)
+                                                             454.6 ps
+lane clock, tile pin to the partition's pin     40 ps        16.8 ps (``route_29_tile``)
 lane clock, inside the partition                260 ps       206.2 ps (``signoff_07_lane``)
 =============================================== ============ ==========================================
 
-The routed tile (``route_22_tile``) comes to 450.7 ps of core clock
-insertion with 49.0 ps of skew outside the scheduled offsets, and 223.0 ps
+The routed tile of release 1.1 (``route_29_tile``) comes to 454.6 ps of core
+clock insertion with 54.7 ps of skew outside the scheduled offsets, and 223.0 ps
 of lane clock insertion, all within the limits, and every row of the
 latency table lies within 15 ps of its intent. The trunk to the
-partitions' pins is 7.4 ps over its share, which the partitions' shorter
+partitions' pins is 4.5 ps over its share, which the partitions' shorter
 trees make up. The chip's core clock tree must balance the tile pin
 against the tile's insertion, which the Liberty views of the hand-off
 give.
@@ -231,7 +244,7 @@ top         ``scan_in[35:32]``,           10,007  2,501 to 2,502      1, between
             ``scan_out[35:32]``                                       and APB clock trees
 =========== ============================= ======= =================== ====================
 
-The lengths come from the scan stitching of ``route_22_tile`` and of its
+The lengths come from the scan stitching of ``route_29_tile`` and of its
 partition (``signoff_07_lane``). One load of the longest chain takes 2,502
 cycles of ``scan_clk``, 25.0 us at 100 MHz. The chains are stitched by location after
 placement, so their order changes with every layout, and the hand-off
@@ -249,7 +262,7 @@ the functional mode, which the functional constraints check. A path between
 domains (APB, core, a lane) is a crossing. The functional constraints give
 crossings no hold check, and in shift mode the Gray bus into the partitions'
 synchronizers has its hold cut, while the partitions' settings registers
-meet hold in flat timing across the hierarchy (``route_22_tile``).
+meet hold in flat timing across the hierarchy (``route_29_tile``).
 Nothing guarantees what a crossing captures, so the tester's patterns must
 mask every register that captures across a crossing, listed below. The
 SRAMs are on no chain, and the patterns must treat their read data as
@@ -303,11 +316,11 @@ partition and 2% in the top, measured from those bumps. The requirements
 assume 2.5 mW an SRAM; the sign-off adds those 2.5 mW to the 5.85 mW that
 the SRAM's Liberty view gives at the workload, so it counts each SRAM at
 8.35 mW. The drop in the package and the bumps is outside that figure. The
-partition has 0.15% (``signoff_07_lane``). The top has 1.369% on VDD and
-1.882% on VSS (release 1.0's sign-off, ``runs/release_1_0.rst``), at the SRAMs that stand midway between
-two VSS bump columns. Each SRAM rail reaches the M8 straps by via stacks of
+partition has 0.15% (``signoff_07_lane``). The top has 1.412% on VDD and
+1.887% on VSS (``signoff_12_tile``; release 1.0 had 1.369% and 1.882%), at the SRAMs that stand midway between two VSS
+bump columns. Each SRAM rail reaches the M8 straps by via stacks of
 six cuts on every via layer; with a single V5 cut in each stack the top
-had 2.402% on VSS. The same run gives 326.4 mW for the tile at the
+had 2.402% on VSS. The same run gives 326.6 mW for the tile at the
 workload's activity, most of it in the partitions and the SRAMs.
 
 Hand-off views
@@ -323,9 +336,10 @@ hand-off. The chip needs both levels, because the tile's netlist
 instantiates ``hunter_lane``. The views of release 1.0 were written with
 ``make handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile`` at
 commit 3554adb from a clean tree, on the layouts that release 1.0's
-``make signoff`` rebuilt (``runs/release_1_0.rst``). The partition is
-signed off; the top's sign-off is open only on the command's own
-check_placement (a ``tool:`` row), so the top's views are not signed off.
+``make signoff`` rebuilt (``runs/release_1_0.rst``); its top was not signed
+off. No views were written from the release 1.1 candidate, which is not a
+release. From that candidate on, the DEF of the tile lists each SRAM pin's
+minimum-area patch as special wiring of the pin's net, under SPECIALNETS.
 
 =================== ===================================================================
 View                Contents

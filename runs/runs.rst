@@ -86,3 +86,4 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "signoff_11_tile", "2026-12-22", "both", "make signoff from a clean clone of d8d26b6 (not a release)", "partition SIGNOFF PASS, 28 checks; top SIGNOFF FAIL, 28 passed, failed routing (12 end-of-line and corner faults beside the SRAM pin patches) and electrical (slew at two pins, 0.404 ns); the placement check passed (4 of 4); own checks 15 of 16 steps; 64.2 minutes; route_27_tile's layout", "0", "+3.6", "n/m", "12 (sign-off)", "8,220"
    "route_28_tile", "2026-12-22", "top", "GDS", "M4 routing blockages beside the SRAM pin patches while the router runs, a fourth ECO round (4b7a7e6): router 0; ECO 11, 0 / 13, 11, 0 / 0 / 0; the sign-off's routing and electrical checks pass; slack fails on one shift hold crossing, -1.5 ps; final +8.8; hold cells 7.71%", "0", "+6.1", "108", "0", "n/m"
    "route_29_tile", "2026-12-22", "top", "GDS", "route_28_tile's fourth ECO round again, with 15 ps more hold margin at the 22 core registers behind APB registers (16d87d9): the sign-off's routing, electrical and slack checks pass, setup +8.0 ps, hold +4.7 ps; hold cells 7.74%", "0", "+6.1", "108", "0", "n/m"
+   "signoff_12_tile", "2026-12-22", "both", "make signoff from a clean clone of 16d87d9 (meant as release 1.1, not cut)", "partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks, placement 4 of 4; own checks 14 of 16 steps: flat timing misses setup at 8 capture outputs, -4.8 ps; 78.9 minutes; route_29_tile's layout", "-22.0 (flat check)", "+4.7", "n/m", "0", "8,169"
