@@ -74,8 +74,8 @@ What failed or went unchecked
   by up to 4.8 ps at ``cap_tdata[162]``, where the sign-off's output setup
   check reads +45.5 ps on the capture outputs (worst ``cap_tdata[9]``) and
   ``route_27_tile``'s flat check had passed (setup +10.0 ps). The cause of
-  the 50 ps between the two readings of the same output ports was not
-  found in this session; both timing steps fail on this one check, since
+  the 50 ps between the two readings of the same output ports is not yet
+  found; both timing steps fail on this one check, since
   each runs it. It stays a listed miss.
 * The hand-off views, ``runs/signoff.csv`` and the integration notes were
   not renewed from this run, since it is not a release.
