@@ -79,3 +79,18 @@ What failed or went unchecked
   each runs it. It stays a listed miss.
 * The hand-off views, ``runs/signoff.csv`` and the integration notes were
   not renewed from this run, since it is not a release.
+
+A first look at the miss, in the check's own session on the same layout
+(``scripts/signoff/timing_session.tcl`` with a path report added, func
+mode, slow corner): the path to ``cap_tdata[162]`` launches at
+``u_capture_output.gen_slot[1].data[162]`` (clock at 441.5 ps) and runs
+through its output mux (``_40579_``), the port buffer ``output23935`` and
+then a chain of five hold buffers (``hold47067`` to ``hold47071``, BUFx2)
+that the ECO's hold repair put on the port net for the output's hold
+budget; the last of them takes 113.8 ps to drive the wire to the port,
+against about 24 ps for each of the others. The capture side is the
+budget's reference register (``u_merge.gen_copy[4].head[0]``, 393.4 ps)
+less the 425 ps output budget. So the flat check's -4.8 ps comes from a
+weak hold buffer placed far from its port; the sign-off's +45.5 ps on the
+capture outputs reads that last wire differently. Not yet checked: where
+the repair placed that buffer, and why the sign-off's reading differs.

@@ -211,8 +211,11 @@ weaknesses:
   on eight capture outputs of `route_29_tile`, by up to 4.8 ps
   (`cap_tdata[162]`, TNS -22.0 ps), while the sign-off's output setup check
   reads +45.5 ps on the same ports and `route_27_tile`'s flat check had
-  passed. The cause of the difference between the two readings is the
-  next work; the check stays as it is, a listed miss.
+  passed. In the check's own session the path ends in a chain of five
+  hold buffers (BUFx2) on the port net, the last of which takes 113.8 ps
+  to drive the wire to the port (`runs/signoff_12_tile.rst`); why the
+  sign-off reads that wire so differently is the next work. The check
+  stays as it is, a listed miss.
 
 * The top's synthesized cells, 36,164 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
