@@ -123,7 +123,8 @@ the received bit XOR the received bits 39 and 58 places earlier.
 codeword whose two block headers are both valid counts as good. After 32
 good codewords in a row the lane is locked. An unlocked lane slips the
 boundary by one bit after any bad codeword. A locked lane loses lock after 8
-bad codewords within 32. The RS decoder runs only on locked codewords.
+bad codewords within 32, and slips the boundary by one bit at the eighth.
+The RS decoder runs only on locked codewords.
 
 Dwords and primitives
 ~~~~~~~~~~~~~~~~~~~~~
