@@ -130,8 +130,8 @@ Dwords and primitives
 ~~~~~~~~~~~~~~~~~~~~~
 
 After either path, a dword is a primitive when byte 0 is K28.5 (8'hBC) or
-K28.3 (8'h7C) and it was marked as a control character (12G and 6G) or
-appeared in a control block (24G). The lane knows these primitives.
+K28.3 (8'h7C) and was marked as a control character (12G and 6G), or when
+byte 0 is 8'hBC in a control block (24G). The lane knows these primitives.
 
 Dword values are written with byte 3 first, so 32'h7B4A4ABC has byte 0 =
 8'hBC.
