@@ -158,7 +158,11 @@ other        any other       0     unknown primitive
 ============ =============== ===== ===============================
 
 A frame is the dwords between a start (SOF or SATA_SOF) and the next end
-(EOF or SATA_EOF). Inside a frame, primitives are removed and never
+(EOF or SATA_EOF). A start inside a frame cuts that frame short and begins
+a new one. The cut frame's open piece leaves as a whole or last record with
+the CRC checked flag clear, and a cut frame whose last piece a pause or the
+age limit had already closed gets no further record. Inside a frame, other
+primitives are removed and never
 recorded. The data dwords of a frame, its last one being the CRC, are
 descrambled. The scrambler is a 16-bit register s[15:0], set to 16'hFFFF at
 each frame start. For each data dword it steps 32 times. Each step gives the
@@ -272,7 +276,8 @@ Bits       Field
 [101:99]   type: 0 frame, 1 primitive, 2 run
 [103:102]  piece: 0 whole, 1 first, 2 continued, 3 last
 [108:104]  length in data words, 1 to 16 (1 in an end record)
-[109]      CRC checked (last or whole piece of a frame)
+[109]      CRC checked (last or whole piece of a frame ended by an end
+           delimiter)
 [110]      CRC error (with [109])
 [111]      code error seen in the record's dwords (8b/10b) or invalid block header
 [112]      an RS codeword of the record was corrected
