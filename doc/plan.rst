@@ -88,7 +88,8 @@ them in each lane clock (3.33 ns). The lane cuts the frame into three
 records: a first record of 16 data words (128 dwords), a continued record of
 16 data words, and a last record of one data word that holds the remaining
 seven dwords and carries the CRC result. Each record carries the stamp of its
-own first dword and the stamp of the frame's start. In the lane FIFO the
+own first data dword and the stamp of the frame's first record. In the
+lane FIFO the
 first record shows up as a data entry on every eighth lane clock, a record
 marker (kind 3) with the record's stamp on the seven clocks in between, and
 its header after the sixteenth data word.
