@@ -197,7 +197,11 @@ data word is filled with zeros above the last dword.
   only data word, when its class bit is set in the lane's primitive mask and
   the lane records primitives.
 * When the lane counts repeats, a primitive that repeats opens a run
-  record. The run is closed when another dword arrives, when the count
+  record. Run records are made for classes in the primitive mask, whether
+  or not the lane records primitives. The count takes in every arrival of
+  the primitive, the first included, and the first makes no record of its
+  own, so five IDLE in a row give one run record with a count of 5. The
+  run is closed when another dword arrives, when the count
   reaches 65,535, and at the latest 128 lane clocks after its first dword.
   A run record has one data word holding the primitive in dword 0, and the
   repeat count in its header.
@@ -288,7 +292,7 @@ Bits       Field
 [115]      drop: records of this lane were lost before this one
 [131:116]  dropped record count since the previous committed record, saturating
 [133:132]  line rate of the lane
-[149:134]  repeat count of a run record, else 0
+[149:134]  repeat count of a run record, its first arrival included, else 0
 [157:150]  dwords in the record, 1 to 128, or 0 in an end record
 [189:158]  the primitive of a primitive or run record, the start dword of a frame
 [193:190]  primitive class of [189:158]
