@@ -209,8 +209,9 @@ data word is filled with zeros above the last dword.
 Every record is stamped with the time at which its first dword passed the
 stamping point in ``time_stamp``, and carries the stamp of its frame's
 first record. A frame record's first dword is its first data dword (an end
-record's is its end delimiter), so the start delimiter is not stamped.
-Between core resets, stamps of one lane never decrease.
+record's is its end delimiter), so the start delimiter is not stamped. A
+dword that arrives exactly 128 lane clocks after a record's first dword may
+fall in either record. Between core resets, stamps of one lane never decrease.
 
 The time is the tile's time base as it reaches the partition's
 ``time_gray`` pins. After the k-th rising edge of ``core_clk`` that follows
