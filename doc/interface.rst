@@ -396,7 +396,7 @@ when:
 * it does not fit between the write pointer and the read pointer;
 * its header has the abort bit set;
 * the lane's core side enters reset (``rec_lane_reset``);
-* the lane is flagged as stalled;
+* it is open when the lane is flagged as stalled;
 * the filters reject it at its header.
 
 The first four count as lost, and the lane's next committed record carries
@@ -410,7 +410,7 @@ discarded without a drop. The merge takes the lane's marker bound back at its fi
 
 A lane whose record port carries no entry for 256 core cycles is flagged
 stalled, its open record is dropped, and its later entries are discarded
-until software clears the flag.
+without a count until software clears the flag.
 
 Collisions on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
