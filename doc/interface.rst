@@ -479,7 +479,8 @@ Registers
 ---------
 
 APB transfers take one wait state: ``apb_pready`` rises in the second
-access cycle. An address that is not listed reads 0 and returns
+access cycle. The first access after ``apb_rst_n`` rises may take one more
+wait state. An address that is not listed reads 0 and returns
 ``apb_pslverr``. Writes to read-only registers are ignored without error.
 
 ======== =============== ==== =========== ======================================================

@@ -464,7 +464,7 @@ time base's copy registers) as follows.
 Item                                         After this change
 ============================================ ================================================
 register map, fields and reset values        unchanged
-APB access latency                           unchanged, one wait state for every register
+APB access latency                           unchanged for every register
 values read from LANE_STATUS_i,              unchanged, from the same handshakes on the
 LANE_DROPS_i and STALL                       same clocks, the core snapshot taken whole
 partition ports and their clocks             unchanged
