@@ -292,7 +292,9 @@ Bits       Field
 [114]      abort: the lane dropped this record (rate change, lock loss, core reset)
 [115]      drop: records of this lane were lost before this one
 [131:116]  dropped record count since the previous committed record, saturating
-[133:132]  line rate of the lane
+[133:132]  line rate in use as the lane builds the header, for a primitive or run
+           record as it leaves the lane, so a record near a rate change may show
+           the new rate
 [149:134]  repeat count of a run record, its first arrival included, else 0
 [157:150]  dwords in the record, 1 to 128, or 0 in an end record
 [189:158]  the primitive of a primitive or run record, the start dword of a frame
@@ -496,8 +498,10 @@ Offset   Name            Type Reset       Fields
                                           [5] count repeats, [23:8] primitive class mask
 0x040+4i LANE_STATUS_i   RO   0           [0] locked, [2:1] rate in use, [15:8] RS corrected
                                           codewords, [23:16] RS uncorrectable codewords,
-                                          [31:24] code errors; counters saturate, clear on lane
-                                          reset
+                                          [31:24] code errors (dwords with an 8b/10b
+                                          character in error, at 24G blocks with an invalid
+                                          header after RS correction); counters saturate,
+                                          clear on lane reset
 0x060+4i LANE_DROPS_i    RO   0           [15:0] lost records, [31:16] filtered records;
                                           saturating, clear on core reset
 ======== =============== ==== =========== ======================================================
