@@ -134,8 +134,12 @@ and active low. Each may be asserted at any time, alone or with the others,
 and what each does alone is given in the interface specification (section
 Resets). Inside the tile a reset takes effect at once and is released two
 clocks of its own domain after the pin rises, so a lane reset is released
-only once its lane clock runs. A lane whose clock has stopped is treated as
-in reset until the clock runs again.
+only once its lane clock runs. A lane reset reaches the core side only on
+lane clock edges. A lane whose clock is stopped during a core reset, or
+stops while its lane reset is asserted, is treated as in reset until the
+clock runs again. Otherwise a stopped lane clock flags the lane stalled
+after 256 core cycles, also when its lane reset is asserted while the clock
+is stopped.
 
 The three kinds may be released in any order. No port accepts a transfer
 while the logic behind it is in reset: ``apb_pready`` is low while the APB

@@ -473,9 +473,13 @@ one lane clock after it acknowledges, so that the core side is already in
 reset when the cleared pointer reaches it. The core side
 holds its read side empty from its own reset until the lane side has shown,
 through a synchronized acknowledge, that it has emptied its write side. A
-lane reset is seen by the core side through the same acknowledge. A lane
-whose clock has stopped therefore keeps its FIFO's core side in reset, and
-the lane is treated as in reset, until its clock runs again.
+lane reset is seen by the core side through the same acknowledge, so only
+on lane clock edges. A core reset while a lane's clock is stopped therefore
+keeps that lane's FIFO core side in reset, and the lane is treated as in
+reset, until its clock runs again, and so does a lane reset that is
+asserted when the clock stops. Otherwise a stopped lane clock flags the lane
+stalled after 256 core cycles, also when its lane reset is asserted while
+the clock is stopped.
 
 Registers
 ---------

@@ -534,8 +534,7 @@ Resets
 Each functional clock has its own reset pin (``core_rst_n``,
 ``lane_rst_n_<i>``, ``apb_rst_n``), asynchronous and active low. Each domain
 synchronizes its own reset, which asserts at once and releases on the
-domain's clock, so a lane whose recovered clock has stopped still enters
-reset. The synchronizer flops are the kit's set-reset flop behind the
+domain's clock. The synchronizer flops are the kit's set-reset flop behind the
 ``reset_sync`` wrapper. They stay off the scan chains and their outputs are
 held inactive in ``test_mode``. All other flops use a synchronous reset
 from these synchronizers, because no ASAP7 scan flop has an asynchronous
@@ -550,9 +549,12 @@ running logic ever sees a reset edge that is not aligned to its clock.
 The lane FIFO's two sides reset together by a handshake. From its own reset
 on, the core side holds its read side empty until the lane side has
 acknowledged, through a synchronized signal, that it has emptied its write
-side. A lane reset reaches the core side through the same acknowledge. A lane
-whose clock has stopped therefore keeps its FIFO's core side in reset, and
-the lane counts as in reset, until its clock runs again. Neither side can
+side. A lane reset reaches the core side through the same acknowledge, so
+only on lane clock edges. A core reset while a lane's clock is stopped
+therefore keeps its FIFO's core side in reset, and the lane counts as in
+reset, until its clock runs again. A lane reset asserted while the clock is
+stopped is not seen there, and the stall timer flags the lane (see Lanes
+left out and stalls). Neither side can
 read entries that the other side left from before a reset.
 
 What a reset of one domain alone does at the ports is given in the interface
