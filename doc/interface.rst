@@ -123,14 +123,15 @@ the received bit XOR the received bits 39 and 58 places earlier.
 codeword whose two block headers are both valid counts as good. After 32
 good codewords in a row the lane is locked. An unlocked lane slips the
 boundary by one bit after any bad codeword. A locked lane loses lock after 8
-bad codewords within 32. The RS decoder runs only on locked codewords.
+bad codewords within 32, and slips the boundary by one bit at the eighth.
+The RS decoder runs only on locked codewords.
 
 Dwords and primitives
 ~~~~~~~~~~~~~~~~~~~~~
 
 After either path, a dword is a primitive when byte 0 is K28.5 (8'hBC) or
-K28.3 (8'h7C) and it was marked as a control character (12G and 6G) or
-appeared in a control block (24G). The lane knows these primitives.
+K28.3 (8'h7C) and was marked as a control character (12G and 6G), or when
+byte 0 is 8'hBC in a control block (24G). The lane knows these primitives.
 
 Dword values are written with byte 3 first, so 32'h7B4A4ABC has byte 0 =
 8'hBC.
@@ -157,7 +158,11 @@ other        any other       0     unknown primitive
 ============ =============== ===== ===============================
 
 A frame is the dwords between a start (SOF or SATA_SOF) and the next end
-(EOF or SATA_EOF). Inside a frame, primitives are removed and never
+(EOF or SATA_EOF). A start inside a frame cuts that frame short and begins
+a new one. The cut frame's open piece leaves as a whole or last record with
+the CRC checked flag clear, and a cut frame whose last piece a pause or the
+age limit had already closed gets no further record. Inside a frame, other
+primitives are removed and never
 recorded. The data dwords of a frame, its last one being the CRC, are
 descrambled. The scrambler is a 16-bit register s[15:0], set to 16'hFFFF at
 each frame start. For each data dword it steps 32 times. Each step gives the
@@ -192,14 +197,21 @@ data word is filled with zeros above the last dword.
   only data word, when its class bit is set in the lane's primitive mask and
   the lane records primitives.
 * When the lane counts repeats, a primitive that repeats opens a run
-  record. The run is closed when another dword arrives, when the count
+  record. Run records are made for classes in the primitive mask, whether
+  or not the lane records primitives. The count takes in every arrival of
+  the primitive, the first included, and the first makes no record of its
+  own, so five IDLE in a row give one run record with a count of 5. The
+  run is closed when another dword arrives, when the count
   reaches 65,535, and at the latest 128 lane clocks after its first dword.
   A run record has one data word holding the primitive in dword 0, and the
   repeat count in its header.
 
 Every record is stamped with the time at which its first dword passed the
 stamping point in ``time_stamp``, and carries the stamp of its frame's
-start. Between core resets, stamps of one lane never decrease.
+first record. A frame record's first dword is its first data dword (an end
+record's is its end delimiter), so the start delimiter is not stamped. A
+dword that arrives exactly 128 lane clocks after a record's first dword may
+fall in either record. Between core resets, stamps of one lane never decrease.
 
 The time is the tile's time base as it reaches the partition's
 ``time_gray`` pins. After the k-th rising edge of ``core_clk`` that follows
@@ -271,7 +283,8 @@ Bits       Field
 [101:99]   type: 0 frame, 1 primitive, 2 run
 [103:102]  piece: 0 whole, 1 first, 2 continued, 3 last
 [108:104]  length in data words, 1 to 16 (1 in an end record)
-[109]      CRC checked (last or whole piece of a frame)
+[109]      CRC checked (last or whole piece of a frame ended by an end
+           delimiter)
 [110]      CRC error (with [109])
 [111]      code error seen in the record's dwords (8b/10b) or invalid block header
 [112]      an RS codeword of the record was corrected
@@ -279,8 +292,10 @@ Bits       Field
 [114]      abort: the lane dropped this record (rate change, lock loss, core reset)
 [115]      drop: records of this lane were lost before this one
 [131:116]  dropped record count since the previous committed record, saturating
-[133:132]  line rate of the lane
-[149:134]  repeat count of a run record, else 0
+[133:132]  line rate in use as the lane builds the header, for a primitive or run
+           record as it leaves the lane, so a record near a rate change may show
+           the new rate
+[149:134]  repeat count of a run record, its first arrival included, else 0
 [157:150]  dwords in the record, 1 to 128, or 0 in an end record
 [189:158]  the primitive of a primitive or run record, the start dword of a frame
 [193:190]  primitive class of [189:158]
@@ -383,7 +398,7 @@ when:
 * it does not fit between the write pointer and the read pointer;
 * its header has the abort bit set;
 * the lane's core side enters reset (``rec_lane_reset``);
-* the lane is flagged as stalled;
+* it is open when the lane is flagged as stalled;
 * the filters reject it at its header.
 
 The first four count as lost, and the lane's next committed record carries
@@ -397,7 +412,7 @@ discarded without a drop. The merge takes the lane's marker bound back at its fi
 
 A lane whose record port carries no entry for 256 core cycles is flagged
 stalled, its open record is dropped, and its later entries are discarded
-until software clears the flag.
+without a count until software clears the flag.
 
 Collisions on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,15 +473,20 @@ one lane clock after it acknowledges, so that the core side is already in
 reset when the cleared pointer reaches it. The core side
 holds its read side empty from its own reset until the lane side has shown,
 through a synchronized acknowledge, that it has emptied its write side. A
-lane reset is seen by the core side through the same acknowledge. A lane
-whose clock has stopped therefore keeps its FIFO's core side in reset, and
-the lane is treated as in reset, until its clock runs again.
+lane reset is seen by the core side through the same acknowledge, so only
+on lane clock edges. A core reset while a lane's clock is stopped therefore
+keeps that lane's FIFO core side in reset, and the lane is treated as in
+reset, until its clock runs again, and so does a lane reset that is
+asserted when the clock stops. Otherwise a stopped lane clock flags the lane
+stalled after 256 core cycles, also when its lane reset is asserted while
+the clock is stopped.
 
 Registers
 ---------
 
 APB transfers take one wait state: ``apb_pready`` rises in the second
-access cycle. An address that is not listed reads 0 and returns
+access cycle. The first access after ``apb_rst_n`` rises may take one more
+wait state. An address that is not listed reads 0 and returns
 ``apb_pslverr``. Writes to read-only registers are ignored without error.
 
 ======== =============== ==== =========== ======================================================
@@ -482,8 +502,10 @@ Offset   Name            Type Reset       Fields
                                           [5] count repeats, [23:8] primitive class mask
 0x040+4i LANE_STATUS_i   RO   0           [0] locked, [2:1] rate in use, [15:8] RS corrected
                                           codewords, [23:16] RS uncorrectable codewords,
-                                          [31:24] code errors; counters saturate, clear on lane
-                                          reset
+                                          [31:24] code errors (dwords with an 8b/10b
+                                          character in error, at 24G blocks with an invalid
+                                          header after RS correction); counters saturate,
+                                          clear on lane reset
 0x060+4i LANE_DROPS_i    RO   0           [15:0] lost records, [31:16] filtered records;
                                           saturating, clear on core reset
 ======== =============== ==== =========== ======================================================
