@@ -197,12 +197,12 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_lane",
-      "+test=reset_apb",
       "+test=overflow",
       "+test=filters",
       "+test=stall",
       "+test=rate_change",
-      "+test=lane_records"
+      "+test=lane_records",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/interface.rst",

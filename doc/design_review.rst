@@ -87,7 +87,7 @@ testbench, as its test plan lists them, or the run records in runs/.
      - After a reset of either end the settings are reloaded whole, on a
        request toggled by the destination (``cfg_reload``) and on the APB
        domain's own reset.
-     - reset_apb, reset_lane
+     - reset_edges, reset_lane
    * - R7
      - A codeword is 30 symbols, 7.5 lane words. A decoder that takes whole
        codewords needs 8 clocks for each at 4 symbols a clock, so it spends

@@ -62,6 +62,28 @@ module apb_driver (
     if (!after_reset && waits != 1) begin
       bench_report::fail($sformatf("APB transfer to %03h completed after %0d wait states, expected one", address, waits));
     end
+    end_transfer();
+  endtask
+
+  // Setup and access phases of a read, left open just after the edge at which apb_pready rises
+  task automatic open_read(input logic [11:0] address);
+    @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = address;
+    apb_pwdata = '0;
+    @(negedge apb_clk);
+    apb_penable = 1;
+    for (int waits = 0; waits < 16; waits++) begin
+      @(posedge apb_clk);
+      #0.001;
+      if (apb_pready) return;
+    end
+    bench_report::fail($sformatf("APB read of %03h never raised apb_pready", address));
+  endtask
+
+  task automatic end_transfer();
     @(negedge apb_clk);
     apb_psel = 0;
     apb_penable = 0;

@@ -47,6 +47,11 @@ module capture_sink (
     end
   end
 
+  // A core reset can fall between edges, and a sink that is ready then raises cap_tready at once
+  always @(negedge core_rst_n) begin
+    if (bench_registry::capture != null && bench_registry::capture.mode == capture_control::READY) cap_tready <= 1;
+  end
+
   always @(posedge core_clk) begin
     capture_control control;
     control = bench_registry::capture;

@@ -123,7 +123,9 @@ module hunter_tile_tb;
     .apb_pwdata  (apb_pwdata),
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr)
+    .apb_pslverr (apb_pslverr),
+    .cap_tvalid  (cap_tvalid),
+    .cap_tready  (cap_tready)
   );
 
   // Clocks

@@ -18,7 +18,9 @@ module test_sequencer (
   output logic [31:0] apb_pwdata,
   input  logic [31:0] apb_prdata,
   input  logic        apb_pready,
-  input  logic        apb_pslverr
+  input  logic        apb_pslverr,
+  input  logic        cap_tvalid,
+  input  logic        cap_tready
 );
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] ENABLE_ADDRESS = 12'h004;
@@ -104,12 +106,12 @@ module test_sequencer (
       "workload":    run_workload();
       "reset_core":  run_reset_core();
       "reset_lane":  run_reset_lane();
-      "reset_apb":   run_reset_apb();
       "overflow":    run_overflow();
       "filters":     run_filters();
       "stall":       run_stall();
       "rate_change": run_rate_change();
       "lane_records": run_lane_records();
+      "reset_edges": run_reset_edges();
       default: begin
         bench_report::fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -549,6 +551,103 @@ module test_sequencer (
   function void capture_control_ready();
     capture.mode = capture_control::READY;
   endfunction
+
+  // Core reset that falls lead ns before a core_clk edge while a word waits on the capture port, with
+  // cap_tready high from the fall on
+  task automatic core_reset_edge(input realtime lead, input realtime length);
+    lane_window windows[8];
+    realtime limit;
+    capture.mode = capture_control::HELD;
+    limit = $realtime + 2000.0;
+    do @(posedge core_clk); while (!(cap_tvalid === 1'b1 && cap_tready === 1'b0) && $realtime < limit);
+    if (cap_tvalid !== 1'b1) bench_report::fail("no word waited on the capture port before the core reset");
+    #(bench_time::core_period - lead);
+    capture.mode = capture_control::READY;
+    core_rst_n = 0;
+    bench_time::epoch++;
+    bench_time::core_cycle = 0;
+    scoreboard.core_reset_begin(windows);
+    #0.001;
+    if (cap_tvalid !== 1'b0) begin
+      bench_report::fail($sformatf("cap_tvalid %b at the fall of core_rst_n, %0.0f ps before the edge", cap_tvalid, 1000.0 * lead));
+    end
+    @(posedge core_clk);
+    if (cap_tvalid !== 1'b0) begin
+      bench_report::fail($sformatf("cap_tvalid %b at the first core_clk edge after core_rst_n fell %0.0f ps before it",
+                                   cap_tvalid, 1000.0 * lead));
+    end
+    #(length);
+    release_core();
+    scoreboard.core_reset_end();
+    foreach (windows[i]) windows[i].close($realtime + 2500.0);
+    bench_report::note($sformatf("core reset %0.0f ps before an edge with a word waiting", 1000.0 * lead));
+  endtask
+
+  // APB reset in the access phase of a read, lead ns before the edge after the one at which apb_pready rose.
+  // The requester keeps psel and penable high into the reset.
+  task automatic apb_reset_in_read(input logic [11:0] address, input realtime lead, input realtime length);
+    u_apb.open_read(address);
+    #(5.0 - 0.001 - lead);
+    apb_rst_n = 0;
+    #0.001;
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+      bench_report::fail($sformatf("apb_pready %b, apb_pslverr %b at the fall of apb_rst_n in a read of %03h, %0.1f ns before the edge",
+                                   apb_pready, apb_pslverr, address, lead));
+    end
+    @(posedge apb_clk);
+    if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+      bench_report::fail($sformatf("apb_pready %b, apb_pslverr %b at the first apb_clk edge after apb_rst_n fell in a read of %03h",
+                                   apb_pready, apb_pslverr, address));
+    end
+    u_apb.end_transfer();
+    #(length);
+    apb_reset_release();
+    bench_report::note($sformatf("APB reset %0.1f ns before the edge that would end a read of %03h", lead, address));
+  endtask
+
+  // Release of an APB reset. Registers read their reset values from the fall on, but the core and the lanes
+  // keep their settings until the reload after the release brings them the reset values, which disable every
+  // lane as a write of LANE_ENABLE would.
+  task automatic apb_reset_release();
+    logic [31:0] value;
+    bit error;
+    logic [7:0] old_enable;
+    logic [7:0] old_filter;
+    logic [23:0] old_ctrl[8];
+    old_enable = scoreboard.registers.lane_enable;
+    old_filter = scoreboard.registers.filter;
+    old_ctrl = scoreboard.registers.lane_ctrl;
+    @(negedge apb_clk);
+    apb_rst_n = 1;
+    u_apb.transfer(0, ID_ADDRESS, 32'h0, value, error, 1, 1);
+    if (error || value != ID_VALUE) bench_report::fail($sformatf("first read after APB reset: %08h, pslverr %0d", value, error));
+    scoreboard.registers.reset();
+    for (int i = 0; i < 8; i++) begin
+      ctrl_setting[i] = 24'h0;
+      scoreboard.lanes[i].settings_change(old_ctrl[i], old_enable[i], SETTLE);
+      if (old_enable[i]) begin
+        scoreboard.lanes[i].abort_open(0);
+        scoreboard.left_out(i);
+      end
+      if (old_filter != scoreboard.registers.filter) begin
+        lane_window window;
+        window = scoreboard.open_window(i, lane_window::FILTER, "filter reset");
+        window.close($realtime + SETTLE);
+      end
+    end
+  endtask
+
+  // Settings written again after an APB reset
+  task automatic restore_registers(input logic [23:0] wanted[8], input logic [7:0] filter, input logic [7:0] enable);
+    repeat (3) @(posedge apb_clk);
+    for (int i = 0; i < 8; i++) begin
+      ctrl_setting[i] = wanted[i];
+      reg_write(ctrl_address(i), {8'h0, wanted[i]});
+    end
+    if (filter != scoreboard.registers.filter) reg_write(FILTER_ADDRESS, {24'h0, filter});
+    reg_write(ENABLE_ADDRESS, {24'h0, enable});
+    #(SETTLE);
+  endtask
 
   // ---------------------------------------------------------------------------------------------------------
   // Traffic helpers
@@ -1153,57 +1252,6 @@ module test_sequencer (
     finish_run();
   endtask
 
-  // APB reset
-  task automatic run_reset_apb();
-    logic [31:0] value;
-    bit error;
-    logic [23:0] old_ctrl[8];
-    for (int i = 0; i < 8; i++) begin
-      int coding;
-      coding = i < 2 ? CODING_24G : (i < 6 ? CODING_12G : CODING_6G);
-      set_line(i, coding, i >= 6, (17 * i + 9) % 40);
-      if (i >= 6) sata_traffic(i, 20, 50);
-      else sas_traffic(i, 20, 50);
-    end
-    bring_up(8'hFF, 8'h07);
-    traffic_on(8'hFF);
-    #2000;
-    // Each lane takes only the word offered in its turn, so the writes are spaced for both to reach every
-    // lane and leave its toggle where it started
-    reg_write(ENABLE_ADDRESS, 32'h00);
-    #(SETTLE);
-    reg_write(ENABLE_ADDRESS, 32'hFF);
-    #2000;
-
-    old_ctrl = scoreboard.registers.lane_ctrl;
-    @(negedge apb_clk);
-    apb_rst_n = 0;
-    scoreboard.registers.reset();
-    for (int i = 0; i < 8; i++) begin
-      scoreboard.lanes[i].settings_change(old_ctrl[i], 1'b1, 100.0 + SETTLE + 200.0);
-      scoreboard.left_out(i);
-      ctrl_setting[i] = 24'h0;
-    end
-    #100;
-    @(negedge apb_clk);
-    apb_rst_n = 1;
-    u_apb.transfer(0, ID_ADDRESS, 32'h0, value, error, 1, 1);
-    if (error || value != ID_VALUE) bench_report::fail($sformatf("first read after APB reset: %08h, pslverr %0d", value, error));
-    reg_expect(ENABLE_ADDRESS, 32'h00, 32'hFF);
-    reg_expect(FILTER_ADDRESS, 32'h07, 32'h1F);
-    for (int i = 0; i < 8; i++) reg_expect(ctrl_address(i), 32'h0, 32'hFFFF3E);
-    bench_report::note("APB reset: registers back at their reset values, lanes disabled");
-    #3000;
-
-    for (int i = 0; i < 8; i++) begin
-      ctrl_setting[i] = sources[i].sata ? (RECORD | SATA_MASK) : (RECORD | SAS_MASK);
-      reg_write(ctrl_address(i), {8'h0, ctrl_setting[i]});
-    end
-    reg_write(ENABLE_ADDRESS, 32'hFF);
-    #4000;
-    finish_run();
-  endtask
-
   // Buffer overflow
   task automatic run_overflow();
     lane_window windows[8];
@@ -1496,6 +1544,101 @@ module test_sequencer (
     for (int j = 1; j <= after; j++) gaps.push_back(0);
     sources[lane].push_spaced_frame(20 + after, gaps, crc_error);
   endfunction
+
+  // Reset edges and the order in which an APB reset reaches the core and the lanes
+  task automatic run_reset_edges();
+    logic [23:0] wanted[8];
+    logic [31:0] drops_before[8];
+    longint reported_before[8];
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = i < 3 ? CODING_24G : (i < 6 ? CODING_12G : CODING_6G);
+      set_line(i, coding, i >= 6, (19 * i + 7) % 40);
+      if (i >= 6) sata_traffic(i, 10, 30);
+      else sas_traffic(i, 10, 30);
+      ctrl_setting[i] = RECORD | COUNT | 24'hFFFF00;
+    end
+    wanted = ctrl_setting;
+    bring_up(8'hFF, 8'h07);
+    capture.mode = capture_control::READY;
+    traffic_on(8'hFF);
+    #1000;
+
+    // 6A: core resets 350 and 920 ps before an edge, with a word waiting and cap_tready high from the fall
+    core_reset_edge(0.35, 60.0);
+    #600;
+    core_reset_edge(0.92, 60.0);
+    #600;
+
+    // 6B: APB resets in the access phase after apb_pready rose, of a read of ID and of an unlisted address
+    apb_reset_in_read(ID_ADDRESS, 0.2, 60.0);
+    reg_expect(ENABLE_ADDRESS, 32'h00, 32'hFF);
+    reg_expect(FILTER_ADDRESS, 32'h07, 32'h1F);
+    for (int i = 0; i < 8; i++) reg_expect(ctrl_address(i), 32'h0, 32'hFFFF3E);
+    bench_report::note("APB reset: registers back at their reset values, lanes disabled");
+    #1000;
+    restore_registers(wanted, 8'h07, 8'hFF);
+    apb_reset_in_read(12'h010, 1.7, 60.0);
+    restore_registers(wanted, 8'h07, 8'hFF);
+    #500;
+
+    // 7A: an APB reset in mid-traffic after one more transfer on lanes 0 to 3 than on lanes 4 to 7, so that
+    // some lanes' channels have had an odd number of transfers. No lane may be disabled before the writer,
+    // so no loss is counted.
+    for (int i = 0; i < 4; i++) begin
+      wanted[i][hunter_pkg::CFG_PRIM_MASK_LSB + hunter_pkg::PRIM_OTHER] = 1'b0;
+      reg_write(ctrl_address(i), {8'h0, wanted[i]});
+    end
+    #(SETTLE);
+    for (int i = 0; i < 8; i++) begin
+      u_apb.read(drops_address(i), drops_before[i]);
+      reported_before[i] = scoreboard.lanes[i].lost_reported;
+    end
+    @(negedge apb_clk);
+    apb_rst_n = 0;
+    #200;
+    apb_reset_release();
+
+    // The drop counts' snapshot is cleared by the APB reset, so they are read once a new one has been taken
+    #100;
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] drops;
+      u_apb.read(drops_address(i), drops);
+      if (drops[15:0] != drops_before[i][15:0]) begin
+        bench_report::fail($sformatf("LANE_DROPS_%0d lost %0d after the APB reset, %0d before it", i, drops[15:0],
+                                     drops_before[i][15:0]));
+      end
+    end
+    restore_registers(wanted, 8'h07, 8'hFF);
+    #1500;
+    for (int i = 0; i < 8; i++) begin
+      if (scoreboard.lanes[i].lost_reported != reported_before[i]) begin
+        bench_report::fail($sformatf("lane %0d: records after the APB reset report %0d lost, none was", i,
+                                     scoreboard.lanes[i].lost_reported - reported_before[i]));
+      end
+    end
+
+    // 7B: frames only, and one write of FILTER, so that the core's channel has had an odd number of
+    // transfers. Each lane ends a frame of 50 dwords just before a reset of 1 us, and it must be recorded.
+    for (int i = 0; i < 8; i++) begin
+      wanted[i] = wanted[i] & ~(RECORD | COUNT);
+      ctrl_setting[i] = wanted[i];
+      reg_write(ctrl_address(i), {8'h0, wanted[i]});
+    end
+    reg_write(FILTER_ADDRESS, 32'h0F);
+    #(SETTLE);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    for (int i = 0; i < 8; i++) sources[i].push_frame(50);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    @(negedge apb_clk);
+    apb_rst_n = 0;
+    traffic_on(8'hFF);
+    #1000;
+    apb_reset_release();
+    restore_registers(wanted, 8'h0F, 8'hFF);
+    #1000;
+    finish_run();
+  endtask
 
   // Header refills against the merge's reads, on a quiet tile whose lanes 2 to 5 run at 24G
   task automatic read_refill();
