@@ -56,7 +56,8 @@ foreach lane $lanes {
 # AXI4-Stream towards the capture memory writer, which takes 425 ps after
 # the outputs and drives cap_tready 470 ps into the cycle. The outputs come
 # from two port registers through a 2:1 multiplexer, whose select flops
-# count as port registers too. cap_tready reaches only flop D pins.
+# count as port registers too, and cap_tvalid also through a gate with the
+# core reset synchronizer's output. cap_tready reaches only flop D pins.
 set capture_outputs [get_ports {cap_tdata[*] cap_tvalid cap_tlast cap_tuser[*]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 425 $capture_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $capture_outputs
@@ -87,6 +88,11 @@ foreach lane $lanes {
 set reset_inputs [get_ports [concat core_rst_n apb_rst_n [lmap lane $lanes { string cat lane_rst_n_ $lane }]]]
 set_max_delay 600 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+# The core and APB resets also clear cap_tvalid, apb_pready and apb_pslverr
+# through their synchronizers' clear arcs and the gate at each port. That
+# edge is as asynchronous to the receiver as the reset pin itself, so it has
+# no output budget. The register paths to these ports keep theirs.
+set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [get_ports {cap_tvalid apb_pready apb_pslverr}]
 
 # Scan ports
 # The chains carry no functional data, and shift mode times them against

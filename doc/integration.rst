@@ -138,8 +138,9 @@ only once its lane clock runs. A lane whose clock has stopped is treated as
 in reset until the clock runs again.
 
 The three kinds may be released in any order. No port accepts a transfer
-while the logic behind it is in reset: ``apb_pready`` is low while the APB
-reset lasts and ``cap_tvalid`` while the core reset lasts. After an APB
+while the logic behind it is in reset: ``apb_pready`` and ``apb_pslverr``
+are low from the fall of ``apb_rst_n`` and ``cap_tvalid`` from the fall of
+``core_rst_n``, each until its reset is released. After an APB
 reset every lane is disabled (LANE_ENABLE reads 0), so the tile records
 nothing until software enables the lanes.
 
@@ -180,7 +181,10 @@ reach a tile input before the clock reaches the port registers. Every port
 has a flop behind it except ``cap_tready``, which reaches only flop D pins
 in the capture FIFO. The capture outputs come from one of two port
 registers through a 2:1 multiplexer, whose select flops count as port
-registers too.
+registers too. ``cap_tvalid``, ``apb_pready`` and ``apb_pslverr`` pass one
+more gate, with the output of their domain's reset synchronizer, so that
+they fall with the reset pin. That path from ``core_rst_n`` or ``apb_rst_n``
+to the port is asynchronous to the receiver and has no budget.
 
 .. list-table::
    :header-rows: 1

@@ -434,7 +434,8 @@ Reset alone               Effect
 ``core_rst_n``            Time base restarts at 0. Writers, header queues, merge and
                           capture FIFO are emptied. A record that was leaving the
                           capture port is cut without ``cap_tlast``; ``cap_tvalid`` is
-                          low while the reset lasts. Each lane drops its open record
+                          low from the fall of the pin until the release. Each lane
+                          drops its open record
                           and its stamp pipeline and restarts at the next frame start.
                           The lane FIFOs restart empty. Lanes keep their lock.
                           Settings in the core domain return to reset values and are
@@ -444,8 +445,9 @@ Reset alone               Effect
                           stay and leave in order. Lane i's settings are reloaded.
                           Other lanes and the capture stream go on.
 ``apb_rst_n``             Registers return to their reset values, which are then
-                          sent to the core and to every lane. ``apb_pready`` is low
-                          while the reset lasts. The lanes see the reset values
+                          sent to the core and to every lane. ``apb_pready`` and
+                          ``apb_pslverr`` are low from the fall of the pin until the
+                          release. The lanes see the reset values
                           only when that transfer arrives, some 100 ns after the
                           reset, and records that end before then are captured.
 ========================= ============================================================

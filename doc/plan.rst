@@ -538,7 +538,9 @@ reset. The synchronizer flops are the kit's set-reset flop behind the
 ``reset_sync`` wrapper. They stay off the scan chains and their outputs are
 held inactive in ``test_mode``. All other flops use a synchronous reset
 from these synchronizers, because no ASAP7 scan flop has an asynchronous
-reset.
+reset. A synchronous reset acts only at the next edge, so the port outputs
+that signal a transfer (``cap_tvalid``, ``apb_pready`` and ``apb_pslverr``)
+are gated with their synchronizer's output, which asserts with the pin.
 
 A copy of a reset that enters another domain (each lane reset into the core
 domain, the core reset into each lane domain) passes through a two-flop
@@ -813,7 +815,9 @@ capture outputs (``cap_tdata``, ``cap_tlast``, ``cap_tuser`` and
 from one of the FIFO's two port registers through a 2:1 multiplexer
 selected by a copy of the port pointer, so the port check sees two
 registers behind each of these pins, and the pointer copies count as port
-registers too. The tile's budgets are given in the integration notes
+registers too. ``cap_tvalid``, ``apb_pready`` and ``apb_pslverr`` also pass
+one gate with the output of their domain's reset synchronizer, whose second
+flop then counts as a port register as well. The tile's budgets are given in the integration notes
 (section Ports). The partition's budgets follow from them and from the
 top's wire.
 

@@ -14,10 +14,12 @@ module apb_driver (
 );
   int transfers;
   int reset_edges;
+  bit released;
 
   initial begin
     transfers = 0;
     reset_edges = 0;
+    released = 0;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
@@ -25,12 +27,15 @@ module apb_driver (
     apb_pwdata = '0;
   end
 
-  // No transfer completes while the register bank is in reset. The first
-  // edge in reset still samples the flop's value from before it, which is
-  // unknown at power-up.
+  // No transfer completes while the register bank is in reset, from the
+  // first edge on. Only the power-up reset may find the synchronizer not yet
+  // set.
   always @(posedge apb_clk) begin
     reset_edges = apb_rst_n ? 0 : reset_edges + 1;
-    if (reset_edges > 1 && apb_pready) bench_report::fail("apb_pready high during APB reset");
+    if (apb_rst_n) released = 1;
+    if ((released || reset_edges > 1) && !apb_rst_n && (apb_pready || apb_pslverr)) begin
+      bench_report::fail("apb_pready or apb_pslverr high during APB reset");
+    end
   end
 
   // One transfer. With at_once the setup phase starts now rather than at the next falling edge, and

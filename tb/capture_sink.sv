@@ -13,6 +13,7 @@ module capture_sink (
   bit            in_record;
   int            pause_left;
   int            reset_cycles;
+  bit            released;
   bit            held;
   logic [255:0]  held_data;
   logic          held_last;
@@ -23,6 +24,7 @@ module capture_sink (
     in_record = 0;
     pause_left = 0;
     reset_cycles = 0;
+    released = 0;
     held = 0;
   end
 
@@ -59,10 +61,11 @@ module capture_sink (
       reset_cycles++;
       in_record = 0;
       held = 0;
-      // The port flops take the synchronized reset within two cycles
-      if (reset_cycles > 2 && cap_tvalid) bench_report::fail("cap_tvalid high during core reset");
+      // Low from the fall of the pin. Only the power-up reset may find the synchronizer not yet set.
+      if ((released || reset_cycles > 2) && cap_tvalid) bench_report::fail("cap_tvalid high during core reset");
     end else begin
       reset_cycles = 0;
+      released = 1;
 
       // A word on offer stays, unchanged, until it is taken
       if (held) begin

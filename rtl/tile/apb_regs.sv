@@ -51,6 +51,8 @@ module apb_regs (
   logic [5:1]  control_low [8];
   logic [23:8] control_mask [8];
   logic        core_status_toggle_sync;
+  logic        response_ready;
+  logic        response_error;
 
   // Port flops
   always_ff @(posedge clk) begin
@@ -174,14 +176,19 @@ module apb_regs (
   // Response flops
   always_ff @(posedge clk) begin
     if (rst) begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      response_ready <= 1'b0;
+      response_error <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pready <= access;
-      apb_pslverr <= access & ~listed;
+      response_ready <= access;
+      response_error <= access & ~listed;
       apb_prdata <= (access & ~pwrite_port & listed) ? read_value : 32'd0;
     end
   end
+
+  // The flops take the reset only at the next edge, so the synchronizer's output, which asserts with the
+  // pin, ends a response at once
+  assign apb_pready = response_ready & ~rst;
+  assign apb_pslverr = response_error & ~rst;
 
 endmodule

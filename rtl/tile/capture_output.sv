@@ -237,7 +237,10 @@ module capture_output (
   end
 
   assign port_control = port_pointer ? slot_control[1] : slot_control[0];
-  assign cap_tvalid = slot_valid[port_pointer];
+
+  // The valid flags take the reset only at the next edge, so the synchronizer's output, which asserts with
+  // the pin, clears the port at once
+  assign cap_tvalid = slot_valid[port_pointer] & ~rst;
   assign cap_tlast = port_control[0];
   assign cap_tuser = {4'b0000, port_control[4], port_control[3:1]};
 
