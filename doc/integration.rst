@@ -142,7 +142,9 @@ while the logic behind it is in reset: ``apb_pready`` and ``apb_pslverr``
 are low from the fall of ``apb_rst_n`` and ``cap_tvalid`` from the fall of
 ``core_rst_n``, each until its reset is released. After an APB
 reset every lane is disabled (LANE_ENABLE reads 0), so the tile records
-nothing until software enables the lanes.
+nothing until software enables the lanes. The core and the lanes go on with
+their settings through the APB reset and are disabled by the reload that
+follows its release.
 
 A core reset restarts the time base at 0. To compare stamps across the four
 tiles, their ``core_rst_n`` pins must be released in the same core clock

@@ -444,12 +444,15 @@ Reset alone               Effect
                           i's open record and counts it. Lane i's committed records
                           stay and leave in order. Lane i's settings are reloaded.
                           Other lanes and the capture stream go on.
-``apb_rst_n``             Registers return to their reset values, which are then
-                          sent to the core and to every lane. ``apb_pready`` and
-                          ``apb_pslverr`` are low from the fall of the pin until the
-                          release. The lanes see the reset values
-                          only when that transfer arrives, some 100 ns after the
-                          reset, and records that end before then are captured.
+``apb_rst_n``             Registers return to their reset values, and reads after
+                          the release show them. ``apb_pready`` and ``apb_pslverr``
+                          are low from the fall of the pin until the release. The
+                          core and every lane keep their settings through the reset
+                          and take the reset values only with the reload that the
+                          APB side sends after the release, some 100 ns after it.
+                          Records that end before then are captured. The reload
+                          disables every lane as a write of LANE_ENABLE does, so no
+                          record is counted as lost.
 ========================= ============================================================
 
 The lane FIFO's two sides reset together by a handshake. The core side
@@ -519,10 +522,14 @@ in that order, not all on one edge.
 
 A write that arrives during a transfer is sent in the lane's first turn
 after the transfer ends. A value that a later write replaces before the
-lane's turn is never sent. After a reset of either end the destination's
-copy is at its reset value until a whole reload arrives, which the
-destination requests by ``cfg_reload`` and the APB side sends in the lane's
-next turn, as it does after its own reset. A status read that follows a
+lane's turn is never sent. After a reset of the destination its copy is at
+its reset value until a whole reload arrives, which the destination requests
+by ``cfg_reload`` and the APB side sends in the lane's next turn. An APB
+reset clears the toggle but not the held word, so a destination that sees
+the toggle change during the reset takes the word it already has, whatever
+the number of transfers before. The APB side then sends the reload in the
+lane's first turn after the release. The stall clears that the core's word
+carries are cleared by the reset, so they are never applied twice. A status read that follows a
 settings write may still show the lane on its old settings, because no
 order between the two is promised.
 

@@ -408,7 +408,11 @@ acknowledge), and only if the word differs from the held one or a reload is
 pending. This is the present rule with the offered word in place of the
 register, so the held word stays still from its toggle until its
 acknowledge. After the APB reset, and while ``cfg_reload`` is high after a
-lane reset, the channel sends the word offered in its next turn.
+lane reset, the channel sends the word offered in its next turn. The APB
+reset clears every channel's toggle but keeps its held word, so a
+destination whose acknowledge was 1 sees the toggle fall during the reset
+and takes the word it already has. The reset values thus reach the core and
+every lane only with that reload, and never early on some of them.
 
 For example, software writes LANE_CTRL_5 in an access cycle at whose end
 the offer register takes lane 2's word. Lanes 3, 4 and 5 follow in the next

@@ -9,6 +9,8 @@ class register_image;
     reset();
   endfunction
 
+  // At power-up, and at the release of an APB reset, whose reload is the first to bring the core and the
+  // lanes the reset values
   function void reset();
     lane_enable = 8'h00;
     filter = 8'h07;

@@ -1,7 +1,12 @@
-// Settings transfer, APB side of one destination
+// Settings transfer, APB side of one destination.
+// A reset of the APB side clears the toggle but keeps the held word, so a
+// destination that sees the toggle fall takes the word that it already has,
+// whatever the parity of the transfers before. The reset values reach it
+// only with the reload after the release. Request bits, which a destination
+// applies once as it takes the word, are cleared so that they do not repeat.
 module config_channel #(
   parameter int               WIDTH = 24,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] REQUEST_BITS = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -32,7 +37,7 @@ module config_channel #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held <= RESET_VALUE;
+      held <= held & ~REQUEST_BITS;
       toggle <= 1'b0;
       reload_pending <= 1'b1;
     end else if (started) begin

@@ -22,7 +22,7 @@ module config_sync (
   input  logic        core_reload
 );
 
-  localparam logic [20:0] CORE_RESET_VALUE = {8'h00, 5'h07, 8'h00};
+  localparam logic [20:0] CORE_REQUEST_BITS = {8'hFF, 5'h00, 8'h00};
 
   logic [2:0] next_lane;
   logic [7:0] clear_pending;
@@ -45,8 +45,8 @@ module config_sync (
 
   // Core channel
   config_channel #(
-    .WIDTH       (21),
-    .RESET_VALUE (CORE_RESET_VALUE)
+    .WIDTH        (21),
+    .REQUEST_BITS (CORE_REQUEST_BITS)
   ) u_core_channel (
     .clk     (clk),
     .rst     (rst),
