@@ -13,6 +13,7 @@ module capture_sink (
   bit            in_record;
   int            pause_left;
   int            reset_cycles;
+  bit            released;
   bit            held;
   logic [255:0]  held_data;
   logic          held_last;
@@ -23,6 +24,7 @@ module capture_sink (
     in_record = 0;
     pause_left = 0;
     reset_cycles = 0;
+    released = 0;
     held = 0;
   end
 
@@ -47,6 +49,11 @@ module capture_sink (
     end
   end
 
+  // A core reset can fall between edges, and a sink that is ready then raises cap_tready at once
+  always @(negedge core_rst_n) begin
+    if (bench_registry::capture != null && bench_registry::capture.mode == capture_control::READY) cap_tready <= 1;
+  end
+
   always @(posedge core_clk) begin
     capture_control control;
     control = bench_registry::capture;
@@ -54,10 +61,11 @@ module capture_sink (
       reset_cycles++;
       in_record = 0;
       held = 0;
-      // The port flops take the synchronized reset within two cycles
-      if (reset_cycles > 2 && cap_tvalid) bench_report::fail("cap_tvalid high during core reset");
+      // Low from the fall of the pin. Only the power-up reset may find the synchronizer not yet set.
+      if ((released || reset_cycles > 2) && cap_tvalid) bench_report::fail("cap_tvalid high during core reset");
     end else begin
       reset_cycles = 0;
+      released = 1;
 
       // A word on offer stays, unchanged, until it is taken
       if (held) begin
