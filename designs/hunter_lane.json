@@ -123,7 +123,8 @@
       "+test=filters",
       "+test=stall",
       "+test=rate_change",
-      "+test=lane_records"
+      "+test=lane_records",
+      "+test=line_codes"
     ]
   },
   "spec": "doc/interface.rst",

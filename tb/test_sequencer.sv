@@ -110,6 +110,7 @@ module test_sequencer (
       "stall":       run_stall();
       "rate_change": run_rate_change();
       "lane_records": run_lane_records();
+      "line_codes":  run_line_codes();
       default: begin
         bench_report::fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -1472,6 +1473,93 @@ module test_sequencer (
     for (int i = 0; i < 8; i++) drain_source(i);
     #1000;
     finish_run();
+  endtask
+
+  // Frames whose line dwords are the standards' own examples, with the records that they must give
+  task automatic run_line_codes();
+    logic [31:0] sas_line[$], sas_data[$], sata_line[$], sata_data[$];
+    for (int i = 0; i < 8; i++) begin
+      int coding;
+      coding = i == 2 ? CODING_6G : CODING_12G;
+      set_line(i, coding, i == 1 || i == 2, (17 * i + 9) % 40);
+    end
+    bring_up(8'h07, 8'h07);
+    scoreboard.keep_history = 1;
+
+    // SAS frame with an empty payload, its CRC dword scrambled with the first scrambler dword
+    sas_line = '{32'hC2D2768D};
+    sas_data = '{32'h00000000};
+    push_line_frame(0, 0, sas_line);
+    expect_line_frame(0, "SAS frame at 12G", sas_data);
+
+    // SATA frame of one dword and its CRC, at 12G and 6G
+    sata_line = '{32'hC2E2F6AA, 32'h0EC5E095};
+    sata_data = '{32'h00308027, 32'h11E353FD};
+    push_line_frame(1, 1, sata_line);
+    push_line_frame(2, 1, sata_line);
+    expect_line_frame(1, "SATA frame at 12G", sata_data);
+    expect_line_frame(2, "SATA frame at 6G", sata_data);
+
+    // The same with frames that have a CRC error rejected
+    reg_write(FILTER_ADDRESS, 32'h0F);
+    #(SETTLE);
+    push_line_frame(1, 1, sata_line);
+    push_line_frame(2, 1, sata_line);
+    expect_line_frame(1, "SATA frame at 12G, FILTER 0F", sata_data);
+    expect_line_frame(2, "SATA frame at 6G, FILTER 0F", sata_data);
+
+    scoreboard.keep_history = 0;
+    latency_probe(8'h07);
+    finish_run();
+  endtask
+
+  function automatic void push_line_frame(int lane, bit sata, logic [31:0] line[$]);
+    sources[lane].push_primitive(sata ? traffic_source::SATA_SOF : traffic_source::SOF, 1);
+    foreach (line[j]) sources[lane].push_data(line[j]);
+    sources[lane].push_primitive(sata ? traffic_source::SATA_EOF : traffic_source::EOF, 1);
+    sources[lane].push_filler(8);
+  endfunction
+
+  // The next frame record of a lane must be a whole one with these dwords, CRC checked and no CRC error
+  task automatic expect_line_frame(input int lane, input string name, input logic [31:0] data[$]);
+    capture_record found;
+    realtime limit;
+    string dwords;
+    int errors_before, stored;
+    errors_before = bench_report::errors;
+    limit = $realtime + 2000.0;
+    found = null;
+    while (found == null && $realtime < limit) begin
+      #20;
+      for (int k = 0; k < scoreboard.history.size(); k++) begin
+        if (scoreboard.history[k].lane == lane && scoreboard.history[k].kind() == hunter_pkg::TYPE_FRAME) begin
+          found = scoreboard.history[k];
+          scoreboard.history.delete(k);
+          break;
+        end
+      end
+    end
+    if (found == null) begin
+      bench_report::fail($sformatf("line codes, %s: no frame record on lane %0d within 2000 ns", name, lane));
+      return;
+    end
+    stored = found.dwords() < 8 * found.words.size() ? found.dwords() : 8 * found.words.size();
+    dwords = "";
+    for (int j = 0; j < stored; j++) dwords = {dwords, $sformatf(" %08h", found.dword(j))};
+    if (found.piece() != hunter_pkg::PIECE_WHOLE || found.dwords() != data.size() || !found.flag(hunter_pkg::HDR_CRC_CHECKED) ||
+        found.flag(hunter_pkg::HDR_CRC_ERROR)) begin
+      bench_report::fail($sformatf("line codes, %s: piece %0d, %0d dwords%s, CRC checked %0d, CRC error %0d", name,
+                                   found.piece(), found.dwords(), dwords, found.flag(hunter_pkg::HDR_CRC_CHECKED),
+                                   found.flag(hunter_pkg::HDR_CRC_ERROR)));
+    end
+    foreach (data[j]) begin
+      if (j < stored && found.dword(j) != data[j]) begin
+        bench_report::fail($sformatf("line codes, %s: data dword %0d is %08h, expected %08h", name, j, found.dword(j), data[j]));
+      end
+    end
+    if (bench_report::errors == errors_before) begin
+      bench_report::note($sformatf("line codes, %s: whole record%s, CRC checked, no CRC error", name, dwords));
+    end
   endtask
 
   function automatic void push_burst(int lane, int count);
