@@ -159,10 +159,13 @@ other        any other       0     unknown primitive
 A frame is the dwords between a start (SOF or SATA_SOF) and the next end
 (EOF or SATA_EOF). Inside a frame, primitives are removed and never
 recorded. The data dwords of a frame, its last one being the CRC, are
-descrambled. The scrambler is a 16-bit register s[15:0], set to 16'hFFFF at
-each frame start. For each data dword it steps 32 times. Each step gives the
-output bit s[15] and then shifts s to {s[14:0], s[15]^s[14]^s[12]^s[3]}. The
-output of step n is XORed into dword bit n. Primitives do not step it.
+descrambled. The scrambler is the SAS and SATA frame scrambler, with
+generator polynomial x^16 + x^15 + x^13 + x^4 + 1 in a 16-bit register
+s[15:0] that is set to 16'hFFFF at each frame start. For each data dword it
+steps 32 times. Each step gives the output bit s[15] and then shifts s to
+{s[14:0], 0}, XORed with 16'hA011 when the output bit is 1. The output of
+step n is XORed into dword bit n. Primitives do not step it. The first three
+dwords of the sequence are 32'hC2D2768D, 32'h1F26B368 and 32'hA508436C.
 
 The CRC is CRC-32 with polynomial 32'h04C11DB7 and initial value
 32'hFFFFFFFF over the descrambled data dwords before the CRC dword, each

@@ -28,7 +28,7 @@ class frame_scrambler;
     logic [31:0] mask;
     for (int n = 0; n < 32; n++) begin
       mask[n] = last_state[15];
-      last_state = {last_state[14:0], last_state[15] ^ last_state[14] ^ last_state[12] ^ last_state[3]};
+      last_state = {last_state[14:0], 1'b0} ^ (last_state[15] ? 16'hA011 : 16'h0000);
     end
     return mask;
   endfunction

@@ -30,6 +30,7 @@ module primitive_detect
 );
 
   localparam logic [15:0] SCRAMBLER_SEED = 16'hFFFF;
+  localparam logic [15:0] SCRAMBLER_TAPS = 16'hA011;
 
   function automatic logic [3:0] primitive_class(input logic [31:0] value);
     logic [3:0] result;
@@ -61,7 +62,7 @@ module primitive_detect
     shift = state;
     for (int step = 0; step < 32; step++) begin
       key[step] = shift[15];
-      shift = {shift[14:0], shift[15] ^ shift[14] ^ shift[12] ^ shift[3]};
+      shift = {shift[14:0], 1'b0} ^ (shift[15] ? SCRAMBLER_TAPS : 16'h0000);
     end
     return key;
   endfunction
@@ -70,7 +71,7 @@ module primitive_detect
     logic [15:0] shift;
     shift = state;
     for (int step = 0; step < 32; step++) begin
-      shift = {shift[14:0], shift[15] ^ shift[14] ^ shift[12] ^ shift[3]};
+      shift = {shift[14:0], 1'b0} ^ (shift[15] ? SCRAMBLER_TAPS : 16'h0000);
     end
     return shift;
   endfunction
