@@ -167,10 +167,21 @@ steps 32 times. Each step gives the output bit s[15] and then shifts s to
 step n is XORed into dword bit n. Primitives do not step it. The first three
 dwords of the sequence are 32'hC2D2768D, 32'h1F26B368 and 32'hA508436C.
 
-The CRC is CRC-32 with polynomial 32'h04C11DB7 and initial value
-32'hFFFFFFFF over the descrambled data dwords before the CRC dword, each
-dword from bit 31 down to bit 0, unreflected. The frame is good when the
-descrambled CRC dword equals the bitwise complement of the final register.
+The CRC is CRC-32 with polynomial 32'h04C11DB7 over the descrambled data
+dwords before the CRC dword, each dword from bit 31 down to bit 0,
+unreflected. Its initial value and the CRC dword that makes a frame good
+depend on the start delimiter.
+
+============ ============== ===============================================
+Start        Initial value  The frame is good when its CRC dword equals
+============ ============== ===============================================
+SOF          32'hFFFFFFFF   the bitwise complement of the final register
+SATA_SOF     32'h52325032   the final register
+============ ============== ===============================================
+
+For example, a SATA frame whose descrambled data dwords are 32'h00308027 and
+then its CRC dword 32'h11E353FD is good. On the line it reads 32'hC2E2F6AA,
+32'h0EC5E095.
 
 Records
 -------

@@ -2,13 +2,16 @@
 // CRC-32 of frame data, unreflected, most significant bit first
 class frame_crc;
   logic [31:0] value;
+  bit          sata;
 
   // The remainder of each top byte, so that a dword takes four steps rather than 32
   static logic [31:0] byte_step[256];
   static bit          built = 0;
 
-  function new();
+  // A SATA frame's CRC starts from SATA's seed and is the register itself, a SAS frame's its complement
+  function new(bit sata = 0);
     if (!built) build();
+    this.sata = sata;
     restart();
   endfunction
 
@@ -23,7 +26,7 @@ class frame_crc;
   endfunction
 
   function void restart();
-    value = 32'hFFFFFFFF;
+    value = sata ? 32'h52325032 : 32'hFFFFFFFF;
   endfunction
 
   function void add(logic [31:0] dword);
@@ -31,6 +34,6 @@ class frame_crc;
   endfunction
 
   function logic [31:0] good_dword();
-    return ~value;
+    return sata ? value : ~value;
   endfunction
 endclass

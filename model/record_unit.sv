@@ -60,7 +60,7 @@ class record_unit;
   function void check_crc();
     frame_crc crc;
     int last;
-    crc = new();
+    crc = new(start_class == hunter_pkg::PRIM_SATA_SOF);
     last = data.size() - 1;
     for (int k = 0; k < last; k++) crc.add(data[k]);
     crc_good = last >= 0 && data[last] == crc.good_dword();

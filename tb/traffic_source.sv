@@ -154,7 +154,7 @@ class traffic_source;
 
     attempts = 0;
     do begin
-      crc = new();
+      crc = new(sata);
       foreach (plain[j]) crc.add(plain[j]);
       check = crc.good_dword();
       if (crc_error) check = check ^ (32'h1 << random.range(0, 31));

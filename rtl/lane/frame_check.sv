@@ -1,7 +1,11 @@
 // CRC-32 over frame data, up to two dwords a clock.
 // The register always lags one data dword behind, because the frame's last
 // data dword is its CRC and is only known as such when the end arrives.
-module frame_check (
+// A frame started by SATA_SOF takes SATA's seed and carries the register
+// itself, any other frame all ones and the register's complement.
+module frame_check
+  import hunter_pkg::*;
+(
   input  logic              clk,
   input  logic              rst,
   input  logic              clear,
@@ -32,6 +36,7 @@ module frame_check (
 
   localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
   localparam logic [31:0] CRC_SEED = 32'hFFFFFFFF;
+  localparam logic [31:0] SATA_SEED = 32'h52325032;
 
   // Unreflected CRC step over one dword, bit 31 first
   function automatic logic [31:0] crc_step(input logic [31:0] crc, input logic [31:0] value);
@@ -48,9 +53,11 @@ module frame_check (
   logic [31:0] crc;
   logic [31:0] last_dword;
   logic        have_last;
+  logic        sata;
   logic [31:0] crc_after;
   logic [31:0] last_after;
   logic        have_after;
+  logic        sata_after;
   logic [1:0]  crc_error;
 
   // Candidate registers, each without a choice between its two steps
@@ -67,10 +74,13 @@ module frame_check (
     logic [31:0] slot_crc;
     logic [31:0] slot_dword;
     logic        slot_holding;
+    logic        slot_sata;
 
     // Slot 0
+    slot_sata = sata;
     if (in_start[0]) begin
-      slot_crc = CRC_SEED;
+      slot_sata = in_class[0] == PRIM_SATA_SOF;
+      slot_crc = slot_sata ? SATA_SEED : CRC_SEED;
       slot_dword = last_dword;
       slot_holding = 1'b0;
     end else if (in_data[0]) begin
@@ -82,14 +92,16 @@ module frame_check (
       slot_dword = last_dword;
       slot_holding = have_last;
     end
-    crc_error[0] = in_end[0] && (!have_last || last_dword != ~crc);
+    crc_error[0] = in_end[0] && (!have_last || (last_dword ^ {32{!sata}}) != crc);
 
     // Slot 1
     crc_after = slot_crc;
     last_after = slot_dword;
     have_after = slot_holding;
+    sata_after = slot_sata;
     if (in_start[1]) begin
-      crc_after = CRC_SEED;
+      sata_after = in_class[1] == PRIM_SATA_SOF;
+      crc_after = sata_after ? SATA_SEED : CRC_SEED;
       have_after = 1'b0;
     end else if (in_data[1]) begin
       if (in_data[0]) begin
@@ -100,7 +112,7 @@ module frame_check (
       last_after = in_dword[1];
       have_after = 1'b1;
     end
-    crc_error[1] = in_end[1] && (!slot_holding || slot_dword != ~slot_crc);
+    crc_error[1] = in_end[1] && (!slot_holding || (slot_dword ^ {32{!slot_sata}}) != slot_crc);
   end
 
   always_ff @(posedge clk) begin
@@ -108,6 +120,7 @@ module frame_check (
       crc <= CRC_SEED;
       last_dword <= '0;
       have_last <= 1'b0;
+      sata <= 1'b0;
       item_data <= '0;
       item_start <= '0;
       item_end <= '0;
@@ -123,6 +136,7 @@ module frame_check (
       crc <= crc_after;
       last_dword <= last_after;
       have_last <= have_after;
+      sata <= sata_after;
       item_data <= in_data;
       item_start <= in_start;
       item_end <= in_end;
