@@ -80,6 +80,11 @@ module = "rs_chien"
 text = ["found[b] = (|third_lane[b])", "end else if (roots[b] == 2'd1) begin", "roots[b] <= (3'(roots[b]) + 3'(found[b]) >= 3'd3)"]
 reason = "A third root never appears, because the search runs only on a locator of one or two errors, which rs_locator loads with a nonzero constant term (the determinant, or S0). Such a locator has degree two or less and at most two roots among the 32 slots, which are distinct field elements."
 
+[[coverage.exclude]]
+module = "frame_check"
+text = ["crc_after = sata_after ? SATA_SEED : CRC_SEED"]
+reason = "SATA_SOF never arrives in the second dword slot. Only 24G fills that slot, and a 24G primitive has 8'hBC in byte 0, where SATA_SOF has 8'h7C (SATA has no 24G rate)."
+
 # Crossings of the top
 [[crossing]]
 scheme = "synchroniser"
