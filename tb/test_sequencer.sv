@@ -110,7 +110,6 @@ module test_sequencer (
       "stall":       run_stall();
       "rate_change": run_rate_change();
       "lane_records": run_lane_records();
-      "line_codes":  run_line_codes();
       default: begin
         bench_report::fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -1370,6 +1369,7 @@ module test_sequencer (
     if (scoreboard.lanes[1].latency_samples == 0) bench_report::fail("lane 1 latency probe after the stall clear gave no record");
     traffic_on(8'hFF);
     #1000;
+    line_code_cases();
     finish_run();
   endtask
 
@@ -1475,42 +1475,54 @@ module test_sequencer (
     finish_run();
   endtask
 
-  // Frames whose line dwords are the standards' own examples, with the records that they must give
-  task automatic run_line_codes();
+  // Frames whose line dwords are the standards' own examples, with the records that they must give, on the
+  // quiet tile at the end of the stall run: lane 4 is SAS at 12G, lane 3 SATA at 12G and lane 6 SATA at 6G
+  task automatic line_code_cases();
     logic [31:0] sas_line[$], sas_data[$], sata_line[$], sata_data[$];
-    for (int i = 0; i < 8; i++) begin
-      int coding;
-      coding = i == 2 ? CODING_6G : CODING_12G;
-      set_line(i, coding, i == 1 || i == 2, (17 * i + 9) % 40);
-    end
-    bring_up(8'h07, 8'h07);
+    int lanes[3] = '{3, 4, 6};
+    realtime limit;
+    bit quiet;
+    traffic_off(8'hFF);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    capture.mode = capture_control::READY;
+
+    // Records of the earlier traffic leave first, so the next frame record of a lane is the one sent here
+    limit = $realtime + 5000.0;
+    do begin
+      #100;
+      quiet = 1;
+      foreach (lanes[k]) begin
+        if (scoreboard.lanes[lanes[k]].captured.size() > 0 || scoreboard.lanes[lanes[k]].units.size() > 0) quiet = 0;
+      end
+    end while (!quiet && $realtime < limit);
+    if (!quiet) bench_report::fail("line codes: lanes 3, 4 and 6 still had records under way");
     scoreboard.keep_history = 1;
 
     // SAS frame with an empty payload, its CRC dword scrambled with the first scrambler dword
     sas_line = '{32'hC2D2768D};
     sas_data = '{32'h00000000};
-    push_line_frame(0, 0, sas_line);
-    expect_line_frame(0, "SAS frame at 12G", sas_data);
+    push_line_frame(4, 0, sas_line);
+    expect_line_frame(4, "SAS frame at 12G", sas_data);
 
     // SATA frame of one dword and its CRC, at 12G and 6G
     sata_line = '{32'hC2E2F6AA, 32'h0EC5E095};
     sata_data = '{32'h00308027, 32'h11E353FD};
-    push_line_frame(1, 1, sata_line);
-    push_line_frame(2, 1, sata_line);
-    expect_line_frame(1, "SATA frame at 12G", sata_data);
-    expect_line_frame(2, "SATA frame at 6G", sata_data);
+    push_line_frame(3, 1, sata_line);
+    push_line_frame(6, 1, sata_line);
+    expect_line_frame(3, "SATA frame at 12G", sata_data);
+    expect_line_frame(6, "SATA frame at 6G", sata_data);
 
     // The same with frames that have a CRC error rejected
     reg_write(FILTER_ADDRESS, 32'h0F);
     #(SETTLE);
-    push_line_frame(1, 1, sata_line);
-    push_line_frame(2, 1, sata_line);
-    expect_line_frame(1, "SATA frame at 12G, FILTER 0F", sata_data);
-    expect_line_frame(2, "SATA frame at 6G, FILTER 0F", sata_data);
+    push_line_frame(3, 1, sata_line);
+    push_line_frame(6, 1, sata_line);
+    expect_line_frame(3, "SATA frame at 12G, FILTER 0F", sata_data);
+    expect_line_frame(6, "SATA frame at 6G, FILTER 0F", sata_data);
 
     scoreboard.keep_history = 0;
-    latency_probe(8'h07);
-    finish_run();
+    reg_write(FILTER_ADDRESS, 32'h07);
+    #(SETTLE);
   endtask
 
   function automatic void push_line_frame(int lane, bit sata, logic [31:0] line[$]);
