@@ -1417,6 +1417,7 @@ module test_sequencer (
     if (scoreboard.lanes[1].latency_samples == 0) bench_report::fail("lane 1 latency probe after the stall clear gave no record");
     traffic_on(8'hFF);
     #1000;
+    line_code_cases();
     finish_run();
   endtask
 
@@ -1520,6 +1521,105 @@ module test_sequencer (
     for (int i = 0; i < 8; i++) drain_source(i);
     #1000;
     finish_run();
+  endtask
+
+  // Frames whose line dwords are the standards' own examples, with the records that they must give, on the
+  // quiet tile at the end of the stall run: lane 4 is SAS at 12G, lane 3 SATA at 12G and lane 6 SATA at 6G
+  task automatic line_code_cases();
+    logic [31:0] sas_line[$], sas_data[$], sata_line[$], sata_data[$];
+    int lanes[3] = '{3, 4, 6};
+    realtime limit;
+    bit quiet;
+    traffic_off(8'hFF);
+    for (int i = 0; i < 8; i++) drain_source(i);
+    capture.mode = capture_control::READY;
+
+    // Records of the earlier traffic leave first, so the next frame record of a lane is the one sent here
+    limit = $realtime + 5000.0;
+    do begin
+      #100;
+      quiet = 1;
+      foreach (lanes[k]) begin
+        if (scoreboard.lanes[lanes[k]].captured.size() > 0 || scoreboard.lanes[lanes[k]].units.size() > 0) quiet = 0;
+      end
+    end while (!quiet && $realtime < limit);
+    if (!quiet) bench_report::fail("line codes: lanes 3, 4 and 6 still had records under way");
+    scoreboard.keep_history = 1;
+
+    // SAS frame with an empty payload, its CRC dword scrambled with the first scrambler dword
+    sas_line = '{32'hC2D2768D};
+    sas_data = '{32'h00000000};
+    push_line_frame(4, 0, sas_line);
+    expect_line_frame(4, "SAS frame at 12G", sas_data);
+
+    // SATA frame of one dword and its CRC, at 12G and 6G
+    sata_line = '{32'hC2E2F6AA, 32'h0EC5E095};
+    sata_data = '{32'h00308027, 32'h11E353FD};
+    push_line_frame(3, 1, sata_line);
+    push_line_frame(6, 1, sata_line);
+    expect_line_frame(3, "SATA frame at 12G", sata_data);
+    expect_line_frame(6, "SATA frame at 6G", sata_data);
+
+    // The same with frames that have a CRC error rejected
+    reg_write(FILTER_ADDRESS, 32'h0F);
+    #(SETTLE);
+    push_line_frame(3, 1, sata_line);
+    push_line_frame(6, 1, sata_line);
+    expect_line_frame(3, "SATA frame at 12G, FILTER 0F", sata_data);
+    expect_line_frame(6, "SATA frame at 6G, FILTER 0F", sata_data);
+
+    scoreboard.keep_history = 0;
+    reg_write(FILTER_ADDRESS, 32'h07);
+    #(SETTLE);
+  endtask
+
+  function automatic void push_line_frame(int lane, bit sata, logic [31:0] line[$]);
+    sources[lane].push_primitive(sata ? traffic_source::SATA_SOF : traffic_source::SOF, 1);
+    foreach (line[j]) sources[lane].push_data(line[j]);
+    sources[lane].push_primitive(sata ? traffic_source::SATA_EOF : traffic_source::EOF, 1);
+    sources[lane].push_filler(8);
+  endfunction
+
+  // The next frame record of a lane must be a whole one with these dwords, CRC checked and no CRC error
+  task automatic expect_line_frame(input int lane, input string name, input logic [31:0] data[$]);
+    capture_record found;
+    realtime limit;
+    string dwords;
+    int errors_before, stored;
+    errors_before = bench_report::errors;
+    limit = $realtime + 2000.0;
+    found = null;
+    while (found == null && $realtime < limit) begin
+      #20;
+      for (int k = 0; k < scoreboard.history.size(); k++) begin
+        if (scoreboard.history[k].lane == lane && scoreboard.history[k].kind() == hunter_pkg::TYPE_FRAME) begin
+          found = scoreboard.history[k];
+          scoreboard.history.delete(k);
+          break;
+        end
+      end
+    end
+    if (found == null) begin
+      bench_report::fail($sformatf("line codes, %s: no frame record on lane %0d within 2000 ns", name, lane));
+      return;
+    end
+    stored = found.dwords() < 8 * found.words.size() ? found.dwords() : 8 * found.words.size();
+    dwords = "";
+    for (int j = 0; j < stored; j++) dwords = {dwords, $sformatf(" %08h", found.dword(j))};
+    if (found.piece() != hunter_pkg::PIECE_WHOLE || found.dwords() != data.size() || !found.flag(hunter_pkg::HDR_CRC_CHECKED) ||
+        found.flag(hunter_pkg::HDR_CRC_ERROR)) begin
+      bench_report::fail($sformatf("line codes, %s: piece %0d, %0d dwords%s, CRC checked %0d, CRC error %0d", name,
+                                   found.piece(), found.dwords(), dwords, found.flag(hunter_pkg::HDR_CRC_CHECKED),
+                                   found.flag(hunter_pkg::HDR_CRC_ERROR)));
+    end
+    foreach (data[j]) begin
+      if (j < stored && found.dword(j) != data[j]) begin
+        bench_report::fail($sformatf("line codes, %s: data dword %0d is %08h, expected %08h", name, j, found.dword(j), data[j]));
+      end
+    end
+    if (bench_report::errors == errors_before) begin
+      bench_report::note($sformatf("line codes, %s: whole record%s, CRC checked, no CRC error", name, dwords));
+    end
   endtask
 
   function automatic void push_burst(int lane, int count);
