@@ -202,7 +202,8 @@
       "+test=filters",
       "+test=stall",
       "+test=rate_change",
-      "+test=lane_records"
+      "+test=lane_records",
+      "+test=record_edges"
     ]
   },
   "spec": "doc/interface.rst",
