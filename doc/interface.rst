@@ -196,6 +196,11 @@ data word is filled with zeros above the last dword.
   reaches 65,535, and at the latest 128 lane clocks after its first dword.
   A run record has one data word holding the primitive in dword 0, and the
   repeat count in its header.
+* A run closed by the age limit goes on in a new run record, stamped at its
+  next repeat, so the run records of one run count all its repeats. Such a
+  record is a run record even when it counts only 1. For example, 130 IDLE
+  in a row at 12G leave as run records of 129 and 1, whether or not the
+  lane records primitives.
 
 Every record is stamped with the time at which its first dword passed the
 stamping point in ``time_stamp``, and carries the stamp of its frame's
@@ -280,7 +285,7 @@ Bits       Field
 [115]      drop: records of this lane were lost before this one
 [131:116]  dropped record count since the previous committed record, saturating
 [133:132]  line rate of the lane
-[149:134]  repeat count of a run record, else 0
+[149:134]  repeat count of a run record, 1 to 65,535, else 0
 [157:150]  dwords in the record, 1 to 128, or 0 in an end record
 [189:158]  the primitive of a primitive or run record, the start dword of a frame
 [193:190]  primitive class of [189:158]

@@ -638,9 +638,6 @@ class lane_model;
             end
             if (loose_at < 0) loose_at = k;
           end
-        end else if (r.kind() == hunter_pkg::TYPE_PRIMITIVE && offset == u.count() - 1 && (u.complete || u.aborted)) begin
-          // A single repeat left over after a run was cut by age
-          return stamp_fits(u, offset, r) ? MATCH : LOOSE;
         end
       end
     endcase

@@ -3,7 +3,8 @@
 // pieces of at most 128 dwords, after a 64-clock pause and 128 clocks after a
 // piece's first dword. A frame end that finds its last piece already closed
 // gets an end record of its own, which carries the CRC result. Primitives
-// outside frames become primitive or run records. Data words and frame
+// outside frames become primitive or run records, and a run cut by its age
+// goes on in a new run record. Data words and frame
 // headers wait in a word queue, primitive and run records in a short queue of
 // their own fields, and every clock sends the oldest waiting entry or else a
 // time marker. A record that finds no room is counted, and the next record
@@ -54,7 +55,8 @@ module record_build
   } word_entry_t;
 
   // Short queue entry, a primitive or run record. It leaves once the word
-  // queue head reaches the position held in its order field.
+  // queue head reaches the position held in its order field. The count is
+  // 0 for a primitive record.
   typedef struct packed {
     logic [2:0]           order;
     logic [TIME_BITS-1:0] stamp;
@@ -116,11 +118,11 @@ module record_build
     fields = '0;
     fields.stamp = entry.stamp;
     fields.frame_stamp = entry.stamp;
-    fields.record_type = (entry.count > 16'd1) ? TYPE_RUN : TYPE_PRIMITIVE;
+    fields.record_type = (entry.count != 16'd0) ? TYPE_RUN : TYPE_PRIMITIVE;
     fields.piece = PIECE_WHOLE;
     fields.dwords = 8'd1;
     fields.flags = entry.flags;
-    fields.repeat_count = (entry.count > 16'd1) ? entry.count : 16'd0;
+    fields.repeat_count = entry.count;
     fields.primitive_dword = entry.dword;
     fields.primitive_class = entry.primitive_class;
     fields.lost = entry.lost;
@@ -160,8 +162,10 @@ module record_build
   logic [5:0]           piece_pause;
   logic [7:0][31:0]     word_buffer;
 
-  // Open primitive or run, a primitive that may repeat
+  // Open primitive or run, a primitive that may repeat. A run cut by its age
+  // stays continued until a dword other than its primitive arrives.
   logic                 run_open;
+  logic                 run_continued;
   logic [31:0]          run_dword;
   logic [3:0]           run_class;
   logic [TIME_BITS-1:0] run_stamp;
@@ -201,6 +205,7 @@ module record_build
   logic                 data_seen;
 
   logic                 next_run_open;
+  logic                 next_run_continued;
   logic [31:0]          next_run_dword;
   logic [3:0]           next_run_class;
   logic [TIME_BITS-1:0] next_run_stamp;
@@ -246,6 +251,9 @@ module record_build
     logic [2:0] position;
     logic [2:0] flags;
     logic       repeats;
+    logic       same;
+    logic       resumes;
+    logic       as_run;
     logic       close_run;
     logic       wanted;
     logic [1:0] words_before;
@@ -272,6 +280,7 @@ module record_build
     data_seen = 1'b0;
 
     next_run_open = run_open;
+    next_run_continued = run_continued;
     next_run_dword = run_dword;
     next_run_class = run_class;
     next_run_stamp = run_stamp;
@@ -290,6 +299,9 @@ module record_build
     position = '0;
     flags = {rs_failed, rs_corrected, code_error};
     repeats = 1'b0;
+    same = 1'b0;
+    resumes = 1'b0;
+    as_run = 1'b0;
     close_run = 1'b0;
     wanted = 1'b0;
     words_before = '0;
@@ -314,6 +326,7 @@ module record_build
       next_piece_open = 1'b0;
       next_piece_continued = 1'b0;
       next_run_open = 1'b0;
+      next_run_continued = 1'b0;
     end else if (accept) begin
 
       // Header left over from the last clock
@@ -337,7 +350,9 @@ module record_build
       for (int slot = 0; slot < 2; slot++) begin
 
         // Run count, and the end of an open primitive or run
-        repeats = item_primitive[slot] && next_run_open && (next_run_dword == item_dword[slot]);
+        same = item_primitive[slot] && (next_run_dword == item_dword[slot]);
+        repeats = same && next_run_open;
+        resumes = same && !next_run_open && next_run_continued;
         if (repeats) begin
           next_run_count = next_run_count + 16'd1;
           next_run_flags = next_run_flags | flags;
@@ -345,16 +360,21 @@ module record_build
         close_run = next_run_open &&
                     ((repeats && next_run_count == REPEAT_LIMIT) ||
                      (!repeats && (item_start[slot] || item_end[slot] || item_primitive[slot] || item_other[slot])));
+        as_run = next_run_count > 16'd1 || next_run_continued;
         words_before = 2'(data_push) + 2'(header_push && word_free != 3'd0);
         if (close_run) begin
-          if (next_run_count > 16'd1 || record_primitives) begin
+          if (as_run || record_primitives) begin
             short_index = int'(short_push[0]);
             short_push[short_index] = 1'b1;
             short_push_entry[short_index] = '{order: word_tail + 3'(words_before), stamp: next_run_stamp,
                                               dword: next_run_dword, primitive_class: next_run_class,
-                                              count: next_run_count, flags: next_run_flags, lost: '0};
+                                              count: as_run ? next_run_count : 16'd0, flags: next_run_flags,
+                                              lost: '0};
           end
           next_run_open = 1'b0;
+        end
+        if ((item_start[slot] || item_end[slot] || item_primitive[slot] || item_other[slot]) && !repeats && !resumes) begin
+          next_run_continued = 1'b0;
         end
 
         // A full piece closes when the next data dword arrives
@@ -486,10 +506,10 @@ module record_build
           end
         end
 
-        // A new primitive or run
-        wanted = item_primitive[slot] && !repeats && primitive_mask[item_class[slot]];
+        // A new primitive or run, or the next record of a run cut by its age
+        wanted = item_primitive[slot] && !repeats && !resumes && primitive_mask[item_class[slot]];
         words_before = 2'(data_push) + 2'(header_push && word_free != 3'd0);
-        if (wanted && count_repeats) begin
+        if (resumes || (wanted && count_repeats)) begin
           next_run_open = 1'b1;
           run_fresh = 1'b1;
           next_run_dword = item_dword[slot];
@@ -502,7 +522,7 @@ module record_build
           short_push[short_index] = 1'b1;
           short_push_entry[short_index] = '{order: word_tail + 3'(words_before), stamp: lane_time,
                                             dword: item_dword[slot], primitive_class: item_class[slot],
-                                            count: 16'd1, flags: flags, lost: '0};
+                                            count: 16'd0, flags: flags, lost: '0};
         end
       end
 
@@ -535,17 +555,19 @@ module record_build
         next_piece_continued = 1'b1;
       end
 
-      // Run age limit
+      // Run age limit. The run goes on in a new record from its next repeat.
       if (run_open && next_run_open && !run_fresh && run_age == 7'(AGE_CLOSE_CLOCKS - 1)) begin
-        if (next_run_count > 16'd1 || record_primitives) begin
+        as_run = next_run_count > 16'd1 || next_run_continued;
+        if (as_run || record_primitives) begin
           short_index = int'(short_push[0]);
           short_push[short_index] = 1'b1;
           short_push_entry[short_index] = '{order: word_tail + 3'(data_push) + 3'(header_push && word_free != 3'd0),
                                             stamp: next_run_stamp, dword: next_run_dword,
-                                            primitive_class: next_run_class, count: next_run_count,
+                                            primitive_class: next_run_class, count: as_run ? next_run_count : 16'd0,
                                             flags: next_run_flags, lost: '0};
         end
         next_run_open = 1'b0;
+        next_run_continued = as_run;
       end
     end
 
@@ -605,6 +627,7 @@ module record_build
       piece_age <= '0;
       piece_pause <= '0;
       run_open <= 1'b0;
+      run_continued <= 1'b0;
       run_dword <= '0;
       run_class <= '0;
       run_stamp <= '0;
@@ -636,6 +659,7 @@ module record_build
         piece_pause <= piece_pause + 6'd1;
       end
       run_open <= next_run_open;
+      run_continued <= next_run_continued;
       run_dword <= next_run_dword;
       run_class <= next_run_class;
       run_stamp <= next_run_stamp;
