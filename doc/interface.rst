@@ -188,6 +188,12 @@ data word is filled with zeros above the last dword.
   delimiter (EOF or SATA_EOF) in dword 0 and zeros above it. It is stamped
   at the end delimiter and carries the frame's CRC result, so every frame
   that ends has exactly one record with the CRC checked flag.
+* A frame whose end delimiter was lost on the line (in an uncorrectable
+  codeword, for instance) ends at the next start delimiter. Its open record
+  is closed there as a last or whole record without a CRC result, at every
+  rate and whatever the position of the two dwords in a lane clock. At 24G,
+  for example, a frame of 129 data dwords followed at once by the next SOF
+  leaves a first record of 128 dwords and a last record of one.
 * A primitive record holds one primitive outside a frame, in dword 0 of its
   only data word, when its class bit is set in the lane's primitive mask and
   the lane records primitives.

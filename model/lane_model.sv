@@ -153,7 +153,7 @@ class lane_model;
 
   // A frame's end record, after its last piece was cut by time, starts at the end delimiter
   static function bit end_record(record_unit u, int at);
-    return u.kind == hunter_pkg::TYPE_FRAME && at > 0 && at >= u.count();
+    return u.kind == hunter_pkg::TYPE_FRAME && !u.cut_by_start && at > 0 && at >= u.count();
   endfunction
 
   static function line_dword first_line(record_unit u, int at);
@@ -275,7 +275,7 @@ class lane_model;
       logic [3:0] primitive_class;
       primitive_class = class_of(d.value);
       if (primitive_class == hunter_pkg::PRIM_SOF || primitive_class == hunter_pkg::PRIM_SATA_SOF) begin
-        if (in_frame) abort_open(0);
+        if (in_frame) end_frame(d, 1);
         close_candidate(d);
         start_frame(d);
       end else if (in_frame && (primitive_class == hunter_pkg::PRIM_EOF ||
@@ -318,7 +318,7 @@ class lane_model;
     frame.unknown.push_back(d.unknown_bytes);
   endfunction
 
-  function void end_frame(line_dword d);
+  function void end_frame(line_dword d, bit by_start = 0);
     frame.gap_code.push_back(pending_code | d.code_error);
     frame.gap_corrected.push_back(pending_corrected | d.rs_corrected);
     frame.gap_failed.push_back(pending_failed | d.rs_failed);
@@ -331,8 +331,11 @@ class lane_model;
       frame = null;
       return;
     end
-    frame.check_crc();
-    frame.crc_known = !frame.has_unknown();
+    frame.cut_by_start = by_start;
+    if (!by_start) begin
+      frame.check_crc();
+      frame.crc_known = !frame.has_unknown();
+    end
     frame.complete = 1;
     frame = null;
   endfunction
@@ -516,7 +519,7 @@ class lane_model;
       if (settings[4] && u.gap_code[u.count()]) return 2;
       return 0;
     end
-    ends = to >= u.count() && u.complete;
+    ends = to >= u.count() && u.complete && !u.cut_by_start;
     single = to > from && piece_allowed(u, from, to - from) == YES;
     if (settings[3] && ends && single) begin
       if (!u.crc_known) return 2;
@@ -888,7 +891,7 @@ class lane_model;
         if (n == MAX_DWORDS) u.cut_reason = 0;
         else if (next - arrival(u, at + n - 1) >= PAUSE - CUT_TOLERANCE) u.cut_reason = PAUSE_CUT;
         else u.cut_reason = AGE_CUT;
-      end else if (ends && u.cut_reason != 0 && at > 0) begin
+      end else if (ends && !u.cut_by_start && u.cut_reason != 0 && at > 0) begin
         ends_after_cut[u.cut_reason - 1][n > 3 ? 3 : n]++;
       end
       expect_kind = hunter_pkg::TYPE_FRAME;
@@ -931,7 +934,7 @@ class lane_model;
         end
       end
       if (u.confirmed == at) u.confirmed = at + n;
-      if (ends) begin
+      if (ends && !u.cut_by_start) begin
         expect_crc_checked = 1;
         if (u.crc_known) begin
           expect_crc_error = !u.crc_good;

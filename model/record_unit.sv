@@ -22,6 +22,8 @@ class record_unit;
   bit          gap_failed[$];
 
   bit          complete;
+  // Ended by the next frame's start delimiter, so no record carries a CRC result
+  bit          cut_by_start;
   bit          aborted;
   bit          abort_counted;
   longint      abort_clock;

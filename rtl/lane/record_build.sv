@@ -150,7 +150,11 @@ module record_build
   logic                 piece_open;
   logic                 piece_continued;
   logic                 final_pending;
+  logic                 final_continued;
+  logic                 final_checked;
   logic                 final_crc_error;
+  logic [31:0]          final_start_dword;
+  logic [3:0]           final_start_class;
   logic [TIME_BITS-1:0] piece_stamp;
   logic [TIME_BITS-1:0] frame_stamp;
   logic [31:0]          start_dword;
@@ -191,7 +195,11 @@ module record_build
   logic                 next_piece_open;
   logic                 next_piece_continued;
   logic                 next_final_pending;
+  logic                 next_final_continued;
+  logic                 next_final_checked;
   logic                 next_final_crc_error;
+  logic [31:0]          next_final_start_dword;
+  logic [3:0]           next_final_start_class;
   logic [TIME_BITS-1:0] next_piece_stamp;
   logic [TIME_BITS-1:0] next_frame_stamp;
   logic [31:0]          next_start_dword;
@@ -244,9 +252,11 @@ module record_build
   assign short_free = 2'(SHORT_DEPTH) - (short_tail - short_head);
 
   // Items of one clock, slot 0 before slot 1. A clock queues at most one
-  // data word and one frame header, so a frame end that would need a second
-  // header (a piece of 128 dwords followed at once by the CRC dword and the
-  // end) leaves its header for the next clock.
+  // data word and one frame header, so a frame start or end that would need
+  // a second header (at 24G, a piece of 128 dwords closed by the next data
+  // dword and then the delimiter) leaves its header for the next clock. The
+  // deferred header keeps its own copy of the start dword, because a frame
+  // start in the same clock replaces it.
   always_comb begin
     logic [2:0] position;
     logic [2:0] flags;
@@ -266,7 +276,11 @@ module record_build
     next_piece_open = piece_open;
     next_piece_continued = piece_continued;
     next_final_pending = 1'b0;
+    next_final_continued = final_continued;
+    next_final_checked = final_checked;
     next_final_crc_error = final_crc_error;
+    next_final_start_dword = final_start_dword;
+    next_final_start_class = final_start_class;
     next_piece_stamp = piece_stamp;
     next_frame_stamp = frame_stamp;
     next_start_dword = start_dword;
@@ -336,14 +350,14 @@ module record_build
         header_fields.stamp = piece_stamp;
         header_fields.frame_stamp = frame_stamp;
         header_fields.record_type = TYPE_FRAME;
-        header_fields.piece = PIECE_LAST;
+        header_fields.piece = final_continued ? PIECE_LAST : PIECE_WHOLE;
         header_fields.dwords = piece_dwords;
-        header_fields.crc_checked = 1'b1;
+        header_fields.crc_checked = final_checked;
         header_fields.crc_error = final_crc_error;
         header_fields.flags = piece_flags;
         header_fields.aborted = piece_overrun;
-        header_fields.primitive_dword = start_dword;
-        header_fields.primitive_class = start_class;
+        header_fields.primitive_dword = final_start_dword;
+        header_fields.primitive_class = final_start_class;
         header_fields.lost = lost_count;
       end
 
@@ -400,19 +414,15 @@ module record_build
         // closed by age or a pause
         end_alone = item_end[slot] && next_frame_active && next_piece_continued && !next_piece_open;
 
-        // Frame start and end close the open piece. A frame that restarts
-        // right after a full piece loses that dword, as its header would be
-        // the second of the clock.
+        // Frame start and end close the open piece
         if ((item_start[slot] || item_end[slot]) && next_piece_open) begin
           position = next_piece_dwords[2:0];
-          if (!header_push || item_end[slot]) begin
-            if (position != 3'd0) begin
-              if (word_free >= 3'd2) begin
-                data_push = 1'b1;
-                data_word = filled_word(next_word_buffer, {1'b0, position});
-              end else begin
-                next_piece_overrun = 1'b1;
-              end
+          if (position != 3'd0) begin
+            if (word_free >= 3'd2) begin
+              data_push = 1'b1;
+              data_word = filled_word(next_word_buffer, {1'b0, position});
+            end else begin
+              next_piece_overrun = 1'b1;
             end
           end
           if (!header_push) begin
@@ -430,9 +440,13 @@ module record_build
             header_fields.primitive_dword = next_start_dword;
             header_fields.primitive_class = next_start_class;
             header_fields.lost = lost_count;
-          end else if (item_end[slot]) begin
+          end else begin
             next_final_pending = 1'b1;
-            next_final_crc_error = item_crc_error[slot];
+            next_final_continued = next_piece_continued;
+            next_final_checked = item_end[slot];
+            next_final_crc_error = item_end[slot] && item_crc_error[slot];
+            next_final_start_dword = next_start_dword;
+            next_final_start_class = next_start_class;
             next_piece_flags = next_piece_flags | flags;
           end
           next_piece_open = 1'b0;
@@ -616,7 +630,11 @@ module record_build
       piece_open <= 1'b0;
       piece_continued <= 1'b0;
       final_pending <= 1'b0;
+      final_continued <= 1'b0;
+      final_checked <= 1'b0;
       final_crc_error <= 1'b0;
+      final_start_dword <= '0;
+      final_start_class <= '0;
       piece_stamp <= '0;
       frame_stamp <= '0;
       start_dword <= '0;
@@ -640,7 +658,11 @@ module record_build
       piece_open <= next_piece_open;
       piece_continued <= next_piece_continued;
       final_pending <= next_final_pending;
+      final_continued <= next_final_continued;
+      final_checked <= next_final_checked;
       final_crc_error <= next_final_crc_error;
+      final_start_dword <= next_final_start_dword;
+      final_start_class <= next_final_start_class;
       piece_stamp <= next_piece_stamp;
       frame_stamp <= next_frame_stamp;
       start_dword <= next_start_dword;
