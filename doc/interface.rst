@@ -188,6 +188,12 @@ data word is filled with zeros above the last dword.
   delimiter (EOF or SATA_EOF) in dword 0 and zeros above it. It is stamped
   at the end delimiter and carries the frame's CRC result, so every frame
   that ends has exactly one record with the CRC checked flag.
+* A frame with no data dword (a start delimiter followed by an end
+  delimiter, with or without primitives between them) ends with one record
+  in the form of an end record, but as a whole piece. It holds the end
+  delimiter in dword 0 of its one data word, has a dword count of 0, is
+  stamped at the end delimiter and has the CRC checked and CRC error flags
+  set, because the frame has no CRC dword.
 * A frame whose end delimiter was lost on the line (in an uncorrectable
   codeword, for instance) ends at the next start delimiter. Its open record
   is closed there as a last or whole record without a CRC result, at every
@@ -250,11 +256,12 @@ The lane sends one FIFO entry a lane clock, and the shortest record needs
 two. Frame data words and headers wait in a queue of four entries, and
 primitive and run records in a queue of two records. A primitive or run
 record that finds its queue full is not recorded, and neither is an end
-record that finds fewer than two free entries. The lane counts each such
-record, and the next record that it queues carries the count in header bits
-[201:194] and restarts it. The count saturates at 255. It is carried by a
-record of any type. A header with the abort bit set may show the count, but
-it does not restart it, so the next record carries it again.
+record that finds fewer than two free entries or, at 24G, shares its lane
+clock with the closing words of the previous frame. The lane counts each
+such record, and the next record that it queues carries the count in header
+bits [201:194] and restarts it. The count saturates at 255. It is carried by
+a record of any type. A header with the abort bit set may show the count,
+but it does not restart it, so the next record carries it again.
 
 Distinct recorded primitives that arrive back to back always overflow this
 queue, at 24G (about 1.07 dwords a lane clock) as well as at 12G and 6G (one
@@ -292,7 +299,8 @@ Bits       Field
 [131:116]  dropped record count since the previous committed record, saturating
 [133:132]  line rate of the lane
 [149:134]  repeat count of a run record, 1 to 65,535, else 0
-[157:150]  dwords in the record, 1 to 128, or 0 in an end record
+[157:150]  dwords in the record, 1 to 128, or 0 in an end record and in the
+           record of a frame with no data dword
 [189:158]  the primitive of a primitive or run record, the start dword of a frame
 [193:190]  primitive class of [189:158]
 [201:194]  records lost in the lane since its previous queued record, saturating

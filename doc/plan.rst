@@ -111,8 +111,9 @@ The age and pause rules close a piece on a timer, so a frame can end just
 after its last piece was closed, with no data dword left for a last record.
 The lane then sends an end record, a last piece of one data word that holds
 the end delimiter and carries the CRC result, with a dword count of 0 to show
-that it adds no frame data. Every frame that ends thus has one record with
-its CRC result.
+that it adds no frame data. A frame with no data dword at all ends with the
+same record as a whole piece, flagged with a CRC error because it has no CRC
+dword. Every frame that ends thus has one record with its CRC result.
 
 Top
 ~~~

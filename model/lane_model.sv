@@ -151,9 +151,10 @@ class lane_model;
     return u.items[index].lane_clock;
   endfunction
 
-  // A frame's end record, after its last piece was cut by time, starts at the end delimiter
+  // A frame's end record, after its last piece was cut by time or in a frame without data, starts at the end
+  // delimiter
   static function bit end_record(record_unit u, int at);
-    return u.kind == hunter_pkg::TYPE_FRAME && !u.cut_by_start && at > 0 && at >= u.count();
+    return u.kind == hunter_pkg::TYPE_FRAME && !u.cut_by_start && at >= u.count() && (at > 0 || u.complete);
   endfunction
 
   static function line_dword first_line(record_unit u, int at);
@@ -325,8 +326,8 @@ class lane_model;
     frame.closer = d;
     frame.filter = registers.filter;
     in_frame = 0;
-    if (frame.count() == 0) begin
-      // A frame without data makes no record
+    if (frame.count() == 0 && by_start) begin
+      // A frame without data that the next start ends makes no record
       void'(units.pop_back());
       frame = null;
       return;
@@ -607,7 +608,8 @@ class lane_model;
         if (r.kind() != hunter_pkg::TYPE_FRAME || r.primitive_dword() != u.start_value) return NO_MATCH;
         n = r.dwords();
         if (n == 0) begin
-          if (r.piece() != hunter_pkg::PIECE_LAST || !u.complete || !end_record(u, offset)) return NO_MATCH;
+          if (r.piece() != (offset == 0 ? hunter_pkg::PIECE_WHOLE : hunter_pkg::PIECE_LAST) || !u.complete ||
+              !end_record(u, offset)) return NO_MATCH;
           return stamp_fits(u, offset, r) ? MATCH : LOOSE;
         end
         for (int k = offset; k < u.count(); k++) begin

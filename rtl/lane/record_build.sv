@@ -1,14 +1,14 @@
 // Record assembly and the lane's FIFO entry stream.
 // Frame data dwords are packed eight to a word, and a frame is cut into
 // pieces of at most 128 dwords, after a 64-clock pause and 128 clocks after a
-// piece's first dword. A frame end that finds its last piece already closed
-// gets an end record of its own, which carries the CRC result. Primitives
-// outside frames become primitive or run records, and a run cut by its age
-// goes on in a new run record. Data words and frame
-// headers wait in a word queue, primitive and run records in a short queue of
-// their own fields, and every clock sends the oldest waiting entry or else a
-// time marker. A record that finds no room is counted, and the next record
-// queued carries the count.
+// piece's first dword. A frame end that finds no piece open (its last piece
+// already closed, or no data dword at all) gets an end record of its own,
+// which carries the CRC result. Primitives outside frames become primitive
+// or run records, and a run cut by its age goes on in a new run record. Data
+// words and frame headers wait in a word queue, primitive and run records in
+// a short queue of their own fields, and every clock sends the oldest waiting
+// entry or else a time marker. A record that finds no room is counted, and
+// the next record queued carries the count.
 module record_build
   import hunter_pkg::*;
 (
@@ -410,9 +410,9 @@ module record_build
           next_piece_continued = 1'b1;
         end
 
-        // A frame end that finds no piece open after its last piece was
-        // closed by age or a pause
-        end_alone = item_end[slot] && next_frame_active && next_piece_continued && !next_piece_open;
+        // A frame end that finds no piece open, after its last piece was
+        // closed by age or a pause, or in a frame without data
+        end_alone = item_end[slot] && next_frame_active && !next_piece_open;
 
         // Frame start and end close the open piece
         if ((item_start[slot] || item_end[slot]) && next_piece_open) begin
@@ -452,28 +452,25 @@ module record_build
           next_piece_open = 1'b0;
         end
 
-        // The end record's one data word holds the end delimiter. Nothing
-        // else is queued in this clock before it, because frame data would
-        // have opened a piece and the timers act only after the items.
+        // The end record's one data word holds the end delimiter. A frame
+        // without data has no CRC dword, so it ends with a CRC error. At 24G
+        // the delimiter can share its clock with a frame start that closed
+        // the previous frame or with a deferred header, and the record is
+        // then counted as lost, as it is when the queue is full.
         if (end_alone) begin
-          next_piece_stamp = lane_time;
-          next_piece_dwords = '0;
-          next_piece_flags = flags;
-          next_word_buffer[0] = item_dword[slot];
-          word_write[0] = 1'b1;
-          if (word_free >= 3'd2) begin
+          if (word_free >= 3'd2 && !data_push && !header_push) begin
             data_push = 1'b1;
-            data_word = filled_word(next_word_buffer, 4'd1);
+            data_word = '0;
+            data_word[0] = item_dword[slot];
             header_push = 1'b1;
             header_fields = '0;
-            header_fields.stamp = next_piece_stamp;
-            header_fields.frame_stamp = next_frame_stamp;
+            header_fields.stamp = lane_time;
+            header_fields.frame_stamp = next_piece_continued ? next_frame_stamp : lane_time;
             header_fields.record_type = TYPE_FRAME;
-            header_fields.piece = PIECE_LAST;
-            header_fields.dwords = next_piece_dwords;
+            header_fields.piece = next_piece_continued ? PIECE_LAST : PIECE_WHOLE;
             header_fields.crc_checked = 1'b1;
-            header_fields.crc_error = item_crc_error[slot];
-            header_fields.flags = next_piece_flags;
+            header_fields.crc_error = item_crc_error[slot] || !next_piece_continued;
+            header_fields.flags = flags;
             header_fields.primitive_dword = next_start_dword;
             header_fields.primitive_class = next_start_class;
             header_fields.lost = lost_count;
