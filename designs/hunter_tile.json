@@ -202,8 +202,7 @@
       "+test=filters",
       "+test=stall",
       "+test=rate_change",
-      "+test=lane_records",
-      "+test=record_edges"
+      "+test=lane_records"
     ]
   },
   "spec": "doc/interface.rst",

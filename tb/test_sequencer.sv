@@ -110,7 +110,6 @@ module test_sequencer (
       "stall":       run_stall();
       "rate_change": run_rate_change();
       "lane_records": run_lane_records();
-      "record_edges": run_record_edges();
       default: begin
         bench_report::fail($sformatf("unknown test %s", test_name));
         verdict();
@@ -1472,6 +1471,7 @@ module test_sequencer (
 
     for (int i = 0; i < 8; i++) drain_source(i);
     #1000;
+    record_edges();
     finish_run();
   endtask
 
@@ -1498,37 +1498,20 @@ module test_sequencer (
     sources[lane].push_spaced_frame(20 + after, gaps, crc_error);
   endfunction
 
-  // Record edges: a run continued after its cut by age, frames cut by the next start delimiter right after
-  // a full piece at 24G, and frames without a data dword
-  task automatic run_record_edges();
-    int codings[8] = '{CODING_12G, CODING_12G, CODING_24G, CODING_24G, CODING_12G, CODING_24G, CODING_6G,
-                       CODING_12G};
+  // Record edges on the quiet lanes of lane_records: a run continued after its cut by age, frames cut by the
+  // next start delimiter right after a full piece at 24G, and frames without a data dword
+  task automatic record_edges();
+    int empty_lanes[3] = '{4, 3, 5};
     int from;
-    for (int i = 0; i < 8; i++) set_line(i, codings[i], 0, (5 * i + 9) % 40);
-
-    // Lanes 0 and 1 count repeats of every class, lane 1 records primitives as well. ALIGN is their idle,
-    // so the records of the one run of IDLE stand apart.
-    for (int i = 0; i < 2; i++) begin
-      sources[i].filler = traffic_source::ALIGN;
-      ctrl_setting[i] = COUNT | 24'hFFFF00 | (i == 1 ? RECORD : 24'h0);
-    end
-    bring_up(8'hFF, 8'h07);
-    capture.mode = capture_control::READY;
     scoreboard.keep_history = 1;
     from = scoreboard.history.size();
 
-    for (int i = 0; i < 2; i++) begin
-      sources[i].push_data(32'h0BAD_F00D);
-      sources[i].push_primitive(traffic_source::IDLE, 130);
-      sources[i].push_data(32'h0BAD_F00D);
-    end
-
-    // Frames of 129 (lane 2) and 257 (lane 3) data dwords without an end, each followed at once by a frame
+    // Frames of 129 (lane 6) and 257 (lane 7) data dwords without an end, each followed at once by a frame
     // of four. Each round is one dword longer than a multiple of eight, so the eight rounds put the last
     // dword of the cut frame at each position of a codeword.
     for (int k = 0; k < 8; k++) begin
-      for (int i = 2; i < 4; i++) begin
-        sources[i].push_frame(i == 2 ? 129 : 257);
+      for (int i = 6; i < 8; i++) begin
+        sources[i].push_frame(i == 6 ? 129 : 257);
         void'(sources[i].queue.pop_back());
         sources[i].push_frame(4);
         sources[i].push_filler(17);
@@ -1536,7 +1519,9 @@ module test_sequencer (
     end
 
     // Frames without a data dword at 12G, 24G and 6G
-    for (int i = 4; i < 7; i++) begin
+    foreach (empty_lanes[k]) begin
+      int i;
+      i = empty_lanes[k];
       sources[i].push_primitive(traffic_source::SOF, 1);
       sources[i].push_primitive(traffic_source::EOF, 1);
       sources[i].push_filler(20);
@@ -1546,13 +1531,30 @@ module test_sequencer (
       sources[i].push_filler(20);
     end
 
+    // One run of 130 IDLE at 12G, on lane 2 alone and on lane 4 once its frames have left
+    idle_run(2, 0);
+    drain_source(4);
+    idle_run(4, 1);
+
     for (int i = 0; i < 8; i++) drain_source(i);
     #1500;
-    check_run_edges(from);
-    check_cut_frames(from);
-    check_empty_frames(from);
+    check_run_edges(from, 2);
+    check_run_edges(from, 4);
+    check_cut_frames(from, 6, 129);
+    check_cut_frames(from, 7, 257);
+    foreach (empty_lanes[k]) check_empty_frames(from, empty_lanes[k]);
     scoreboard.keep_history = 0;
-    finish_run();
+  endtask
+
+  // The lane counts repeats of every class, and with record_all records primitives as well. ALIGN becomes
+  // its idle first, so the records of the one run of IDLE stand apart.
+  task automatic idle_run(input int lane, input bit record_all);
+    sources[lane].filler = traffic_source::ALIGN;
+    reg_write(ctrl_address(lane), {8'h0, COUNT | 24'hFFFF00 | (record_all ? RECORD : 24'h0)});
+    #(SETTLE);
+    sources[lane].push_data(32'h0BAD_F00D);
+    sources[lane].push_primitive(traffic_source::IDLE, 130);
+    sources[lane].push_data(32'h0BAD_F00D);
   endtask
 
   function automatic void lane_history(int lane, int from, output capture_record list[$]);
@@ -1563,101 +1565,93 @@ module test_sequencer (
   endfunction
 
   // 130 IDLE leave as run records of 129 and 1, whether or not the lane records primitives
-  function automatic void check_run_edges(int from);
-    for (int i = 0; i < 2; i++) begin
-      capture_record list[$];
-      int counts[$];
-      string text;
-      bit good;
-      lane_history(i, from, list);
-      good = 1;
-      text = "";
-      foreach (list[k]) begin
-        capture_record r;
-        r = list[k];
-        if (r.primitive_dword() != traffic_source::IDLE) continue;
-        counts.push_back(r.repeat_count());
-        text = {text, $sformatf(" type %0d repeat %0d dwords %0d;", r.kind(), r.repeat_count(), r.dwords())};
-        if (r.kind() != hunter_pkg::TYPE_RUN || r.dwords() != 1 || r.piece() != hunter_pkg::PIECE_WHOLE) good = 0;
-      end
-      if (counts.size() != 2 || counts[0] != 129 || counts[1] != 1) good = 0;
-      if (good) bench_report::note($sformatf("lane %0d: 130 IDLE left as run records of 129 and 1", i));
-      else bench_report::fail($sformatf("lane %0d: 130 IDLE left as%s, expected run records of 129 and 1", i,
-                                        text == "" ? " nothing" : text));
+  function automatic void check_run_edges(int from, int lane);
+    capture_record list[$];
+    int counts[$];
+    string text;
+    bit good;
+    lane_history(lane, from, list);
+    good = 1;
+    text = "";
+    foreach (list[k]) begin
+      capture_record r;
+      r = list[k];
+      if (r.primitive_dword() != traffic_source::IDLE) continue;
+      counts.push_back(r.repeat_count());
+      text = {text, $sformatf(" type %0d repeat %0d dwords %0d;", r.kind(), r.repeat_count(), r.dwords())};
+      if (r.kind() != hunter_pkg::TYPE_RUN || r.dwords() != 1 || r.piece() != hunter_pkg::PIECE_WHOLE) good = 0;
     end
+    if (counts.size() != 2 || counts[0] != 129 || counts[1] != 1) good = 0;
+    if (good) bench_report::note($sformatf("lane %0d: 130 IDLE left as run records of 129 and 1", lane));
+    else bench_report::fail($sformatf("lane %0d: 130 IDLE left as%s, expected run records of 129 and 1", lane,
+                                      text == "" ? " nothing" : text));
   endfunction
 
   // Each cut frame leaves its full pieces and a last piece of one dword without a CRC result, and the next
   // frame follows whole
-  function automatic void check_cut_frames(int from);
-    for (int i = 2; i < 4; i++) begin
-      capture_record list[$];
-      int pieces[$], dwords[$], checked[$];
-      int next, missing;
-      lane_history(i, from, list);
-      for (int k = 0; k < 8; k++) begin
-        pieces.push_back(hunter_pkg::PIECE_FIRST);
+  function automatic void check_cut_frames(int from, int lane, int length);
+    capture_record list[$];
+    int pieces[$], dwords[$], checked[$];
+    int full, next, missing;
+    lane_history(lane, from, list);
+    full = length / 128;
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < full; j++) begin
+        pieces.push_back(j == 0 ? hunter_pkg::PIECE_FIRST : hunter_pkg::PIECE_CONTINUED);
         dwords.push_back(128);
         checked.push_back(0);
-        if (i == 3) begin
-          pieces.push_back(hunter_pkg::PIECE_CONTINUED);
-          dwords.push_back(128);
-          checked.push_back(0);
-        end
-        pieces.push_back(hunter_pkg::PIECE_LAST);
-        dwords.push_back(1);
-        checked.push_back(0);
-        pieces.push_back(hunter_pkg::PIECE_WHOLE);
-        dwords.push_back(4);
-        checked.push_back(1);
       end
-      next = 0;
-      missing = 0;
-      foreach (list[k]) begin
-        capture_record r;
-        r = list[k];
-        if (r.kind() != hunter_pkg::TYPE_FRAME || next >= pieces.size()) continue;
-        // A record out of place stands for one missing in front of it
-        while (next < pieces.size() && (r.piece() != pieces[next] || r.dwords() != dwords[next] ||
-                                        r.flag(hunter_pkg::HDR_CRC_CHECKED) != checked[next])) begin
-          bench_report::fail($sformatf("lane %0d: round %0d has no frame record of piece %0d, %0d dwords, CRC checked %0d",
-                                       i, next / (i == 3 ? 4 : 3), pieces[next], dwords[next], checked[next]));
-          missing++;
-          next++;
-        end
-        if (next < pieces.size() && r.flag(hunter_pkg::HDR_CRC_ERROR)) begin
-          bench_report::fail($sformatf("lane %0d: CRC error flag: %s", i, r.describe()));
-        end
+      pieces.push_back(hunter_pkg::PIECE_LAST);
+      dwords.push_back(1);
+      checked.push_back(0);
+      pieces.push_back(hunter_pkg::PIECE_WHOLE);
+      dwords.push_back(4);
+      checked.push_back(1);
+    end
+    next = 0;
+    missing = 0;
+    foreach (list[k]) begin
+      capture_record r;
+      r = list[k];
+      if (r.kind() != hunter_pkg::TYPE_FRAME || next >= pieces.size()) continue;
+      // A record out of place stands for one missing in front of it
+      while (next < pieces.size() && (r.piece() != pieces[next] || r.dwords() != dwords[next] ||
+                                      r.flag(hunter_pkg::HDR_CRC_CHECKED) != checked[next])) begin
+        bench_report::fail($sformatf("lane %0d: round %0d has no frame record of piece %0d, %0d dwords, CRC checked %0d",
+                                     lane, next / (full + 2), pieces[next], dwords[next], checked[next]));
+        missing++;
         next++;
       end
-      missing += pieces.size() - next;
-      if (missing == 0) bench_report::note($sformatf("lane %0d: eight frames of %0d dwords cut by a start, each with its last piece of one dword",
-                                                     i, i == 2 ? 129 : 257));
-      else bench_report::fail($sformatf("lane %0d: %0d of %0d expected frame records missing", i, missing, pieces.size()));
+      if (next < pieces.size() && r.flag(hunter_pkg::HDR_CRC_ERROR)) begin
+        bench_report::fail($sformatf("lane %0d: CRC error flag: %s", lane, r.describe()));
+      end
+      next++;
     end
+    missing += pieces.size() - next;
+    if (missing == 0) bench_report::note($sformatf("lane %0d: eight frames of %0d dwords cut by a start, each with its last piece of one dword",
+                                                   lane, length));
+    else bench_report::fail($sformatf("lane %0d: %0d of %0d expected frame records missing", lane, missing, pieces.size()));
   endfunction
 
   // A frame without data leaves one whole record holding its end delimiter, with the CRC error flag
-  function automatic void check_empty_frames(int from);
-    for (int i = 4; i < 7; i++) begin
-      capture_record list[$];
-      int found;
-      lane_history(i, from, list);
-      found = 0;
-      foreach (list[k]) begin
-        capture_record r;
-        r = list[k];
-        if (r.kind() != hunter_pkg::TYPE_FRAME) continue;
-        found++;
-        if (r.piece() != hunter_pkg::PIECE_WHOLE || r.dwords() != 0 || r.length() != 1 || r.words.size() != 1 ||
-            r.dword(0) != traffic_source::EOF || r.primitive_dword() != traffic_source::SOF ||
-            !r.flag(hunter_pkg::HDR_CRC_CHECKED) || !r.flag(hunter_pkg::HDR_CRC_ERROR) || r.frame_stamp() != r.stamp()) begin
-          bench_report::fail($sformatf("lane %0d: record of a frame without data: %s", i, r.describe()));
-        end
+  function automatic void check_empty_frames(int from, int lane);
+    capture_record list[$];
+    int found;
+    lane_history(lane, from, list);
+    found = 0;
+    foreach (list[k]) begin
+      capture_record r;
+      r = list[k];
+      if (r.kind() != hunter_pkg::TYPE_FRAME) continue;
+      found++;
+      if (r.piece() != hunter_pkg::PIECE_WHOLE || r.dwords() != 0 || r.length() != 1 || r.words.size() != 1 ||
+          r.dword(0) != traffic_source::EOF || r.primitive_dword() != traffic_source::SOF ||
+          !r.flag(hunter_pkg::HDR_CRC_CHECKED) || !r.flag(hunter_pkg::HDR_CRC_ERROR) || r.frame_stamp() != r.stamp()) begin
+        bench_report::fail($sformatf("lane %0d: record of a frame without data: %s", lane, r.describe()));
       end
-      if (found == 2) bench_report::note($sformatf("lane %0d: two frames without data, one record each", i));
-      else bench_report::fail($sformatf("lane %0d: %0d records of the two frames without data, expected 2", i, found));
     end
+    if (found == 2) bench_report::note($sformatf("lane %0d: two frames without data, one record each", lane));
+    else bench_report::fail($sformatf("lane %0d: %0d records of the two frames without data, expected 2", lane, found));
   endfunction
 
   // Header refills against the merge's reads, on a quiet tile whose lanes 2 to 5 run at 24G
