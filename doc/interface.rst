@@ -207,6 +207,18 @@ data word is filled with zeros above the last dword.
   delimiter (EOF or SATA_EOF) in dword 0 and zeros above it. It is stamped
   at the end delimiter and carries the frame's CRC result, so every frame
   that ends has exactly one record with the CRC checked flag.
+* A frame with no data dword (a start delimiter followed by an end
+  delimiter, with or without primitives between them) ends with one record
+  in the form of an end record, but as a whole piece. It holds the end
+  delimiter in dword 0 of its one data word, has a dword count of 0, is
+  stamped at the end delimiter and has the CRC checked and CRC error flags
+  set, because the frame has no CRC dword.
+* A frame whose end delimiter was lost on the line (in an uncorrectable
+  codeword, for instance) ends at the next start delimiter. Its open record
+  is closed there as a last or whole record without a CRC result, at every
+  rate and whatever the position of the two dwords in a lane clock. At 24G,
+  for example, a frame of 129 data dwords followed at once by the next SOF
+  leaves a first record of 128 dwords and a last record of one.
 * A primitive record holds one primitive outside a frame, in dword 0 of its
   only data word, when its class bit is set in the lane's primitive mask and
   the lane records primitives.
@@ -219,6 +231,11 @@ data word is filled with zeros above the last dword.
   reaches 65,535, and at the latest 128 lane clocks after its first dword.
   A run record has one data word holding the primitive in dword 0, and the
   repeat count in its header.
+* A run closed by the age limit goes on in a new run record, stamped at its
+  next repeat, so the run records of one run count all its repeats. Such a
+  record is a run record even when it counts only 1. For example, 130 IDLE
+  in a row at 12G leave as run records of 129 and 1, whether or not the
+  lane records primitives.
 
 Every record is stamped with the time at which its first dword passed the
 stamping point in ``time_stamp``, and carries the stamp of its frame's
@@ -265,11 +282,12 @@ The lane sends one FIFO entry a lane clock, and the shortest record needs
 two. Frame data words and headers wait in a queue of four entries, and
 primitive and run records in a queue of two records. A primitive or run
 record that finds its queue full is not recorded, and neither is an end
-record that finds fewer than two free entries. The lane counts each such
-record, and the next record that it queues carries the count in header bits
-[201:194] and restarts it. The count saturates at 255. It is carried by a
-record of any type. A header with the abort bit set may show the count, but
-it does not restart it, so the next record carries it again.
+record that finds fewer than two free entries or, at 24G, shares its lane
+clock with the closing words of the previous frame. The lane counts each
+such record, and the next record that it queues carries the count in header
+bits [201:194] and restarts it. The count saturates at 255. It is carried by
+a record of any type. A header with the abort bit set may show the count,
+but it does not restart it, so the next record carries it again.
 
 Distinct recorded primitives that arrive back to back always overflow this
 queue, at 24G (about 1.07 dwords a lane clock) as well as at 12G and 6G (one
@@ -309,8 +327,10 @@ Bits       Field
 [133:132]  line rate in use as the lane builds the header, for a primitive or run
            record as it leaves the lane, so a record near a rate change may show
            the new rate
-[149:134]  repeat count of a run record, its first arrival included, else 0
-[157:150]  dwords in the record, 1 to 128, or 0 in an end record
+[149:134]  repeat count of a run record, its first arrival included, 1 to 65,535,
+           else 0
+[157:150]  dwords in the record, 1 to 128, or 0 in an end record and in the
+           record of a frame with no data dword
 [189:158]  the primitive of a primitive or run record, the start dword of a frame
 [193:190]  primitive class of [189:158]
 [201:194]  records lost in the lane since its previous queued record, saturating

@@ -1,13 +1,14 @@
 // Record assembly and the lane's FIFO entry stream.
 // Frame data dwords are packed eight to a word, and a frame is cut into
 // pieces of at most 128 dwords, after a 64-clock pause and 128 clocks after a
-// piece's first dword. A frame end that finds its last piece already closed
-// gets an end record of its own, which carries the CRC result. Primitives
-// outside frames become primitive or run records. Data words and frame
-// headers wait in a word queue, primitive and run records in a short queue of
-// their own fields, and every clock sends the oldest waiting entry or else a
-// time marker. A record that finds no room is counted, and the next record
-// queued carries the count.
+// piece's first dword. A frame end that finds no piece open (its last piece
+// already closed, or no data dword at all) gets an end record of its own,
+// which carries the CRC result. Primitives outside frames become primitive
+// or run records, and a run cut by its age goes on in a new run record. Data
+// words and frame headers wait in a word queue, primitive and run records in
+// a short queue of their own fields, and every clock sends the oldest waiting
+// entry or else a time marker. A record that finds no room is counted, and
+// the next record queued carries the count.
 module record_build
   import hunter_pkg::*;
 (
@@ -54,7 +55,8 @@ module record_build
   } word_entry_t;
 
   // Short queue entry, a primitive or run record. It leaves once the word
-  // queue head reaches the position held in its order field.
+  // queue head reaches the position held in its order field. The count is
+  // 0 for a primitive record.
   typedef struct packed {
     logic [2:0]           order;
     logic [TIME_BITS-1:0] stamp;
@@ -116,11 +118,11 @@ module record_build
     fields = '0;
     fields.stamp = entry.stamp;
     fields.frame_stamp = entry.stamp;
-    fields.record_type = (entry.count > 16'd1) ? TYPE_RUN : TYPE_PRIMITIVE;
+    fields.record_type = (entry.count != 16'd0) ? TYPE_RUN : TYPE_PRIMITIVE;
     fields.piece = PIECE_WHOLE;
     fields.dwords = 8'd1;
     fields.flags = entry.flags;
-    fields.repeat_count = (entry.count > 16'd1) ? entry.count : 16'd0;
+    fields.repeat_count = entry.count;
     fields.primitive_dword = entry.dword;
     fields.primitive_class = entry.primitive_class;
     fields.lost = entry.lost;
@@ -148,7 +150,11 @@ module record_build
   logic                 piece_open;
   logic                 piece_continued;
   logic                 final_pending;
+  logic                 final_continued;
+  logic                 final_checked;
   logic                 final_crc_error;
+  logic [31:0]          final_start_dword;
+  logic [3:0]           final_start_class;
   logic [TIME_BITS-1:0] piece_stamp;
   logic [TIME_BITS-1:0] frame_stamp;
   logic [31:0]          start_dword;
@@ -160,8 +166,10 @@ module record_build
   logic [5:0]           piece_pause;
   logic [7:0][31:0]     word_buffer;
 
-  // Open primitive or run, a primitive that may repeat
+  // Open primitive or run, a primitive that may repeat. A run cut by its age
+  // stays continued until a dword other than its primitive arrives.
   logic                 run_open;
+  logic                 run_continued;
   logic [31:0]          run_dword;
   logic [3:0]           run_class;
   logic [TIME_BITS-1:0] run_stamp;
@@ -187,7 +195,11 @@ module record_build
   logic                 next_piece_open;
   logic                 next_piece_continued;
   logic                 next_final_pending;
+  logic                 next_final_continued;
+  logic                 next_final_checked;
   logic                 next_final_crc_error;
+  logic [31:0]          next_final_start_dword;
+  logic [3:0]           next_final_start_class;
   logic [TIME_BITS-1:0] next_piece_stamp;
   logic [TIME_BITS-1:0] next_frame_stamp;
   logic [31:0]          next_start_dword;
@@ -201,6 +213,7 @@ module record_build
   logic                 data_seen;
 
   logic                 next_run_open;
+  logic                 next_run_continued;
   logic [31:0]          next_run_dword;
   logic [3:0]           next_run_class;
   logic [TIME_BITS-1:0] next_run_stamp;
@@ -239,13 +252,18 @@ module record_build
   assign short_free = 2'(SHORT_DEPTH) - (short_tail - short_head);
 
   // Items of one clock, slot 0 before slot 1. A clock queues at most one
-  // data word and one frame header, so a frame end that would need a second
-  // header (a piece of 128 dwords followed at once by the CRC dword and the
-  // end) leaves its header for the next clock.
+  // data word and one frame header, so a frame start or end that would need
+  // a second header (at 24G, a piece of 128 dwords closed by the next data
+  // dword and then the delimiter) leaves its header for the next clock. The
+  // deferred header keeps its own copy of the start dword, because a frame
+  // start in the same clock replaces it.
   always_comb begin
     logic [2:0] position;
     logic [2:0] flags;
     logic       repeats;
+    logic       same;
+    logic       resumes;
+    logic       as_run;
     logic       close_run;
     logic       wanted;
     logic [1:0] words_before;
@@ -258,7 +276,11 @@ module record_build
     next_piece_open = piece_open;
     next_piece_continued = piece_continued;
     next_final_pending = 1'b0;
+    next_final_continued = final_continued;
+    next_final_checked = final_checked;
     next_final_crc_error = final_crc_error;
+    next_final_start_dword = final_start_dword;
+    next_final_start_class = final_start_class;
     next_piece_stamp = piece_stamp;
     next_frame_stamp = frame_stamp;
     next_start_dword = start_dword;
@@ -272,6 +294,7 @@ module record_build
     data_seen = 1'b0;
 
     next_run_open = run_open;
+    next_run_continued = run_continued;
     next_run_dword = run_dword;
     next_run_class = run_class;
     next_run_stamp = run_stamp;
@@ -290,6 +313,9 @@ module record_build
     position = '0;
     flags = {rs_failed, rs_corrected, code_error};
     repeats = 1'b0;
+    same = 1'b0;
+    resumes = 1'b0;
+    as_run = 1'b0;
     close_run = 1'b0;
     wanted = 1'b0;
     words_before = '0;
@@ -314,6 +340,7 @@ module record_build
       next_piece_open = 1'b0;
       next_piece_continued = 1'b0;
       next_run_open = 1'b0;
+      next_run_continued = 1'b0;
     end else if (accept) begin
 
       // Header left over from the last clock
@@ -323,21 +350,23 @@ module record_build
         header_fields.stamp = piece_stamp;
         header_fields.frame_stamp = frame_stamp;
         header_fields.record_type = TYPE_FRAME;
-        header_fields.piece = PIECE_LAST;
+        header_fields.piece = final_continued ? PIECE_LAST : PIECE_WHOLE;
         header_fields.dwords = piece_dwords;
-        header_fields.crc_checked = 1'b1;
+        header_fields.crc_checked = final_checked;
         header_fields.crc_error = final_crc_error;
         header_fields.flags = piece_flags;
         header_fields.aborted = piece_overrun;
-        header_fields.primitive_dword = start_dword;
-        header_fields.primitive_class = start_class;
+        header_fields.primitive_dword = final_start_dword;
+        header_fields.primitive_class = final_start_class;
         header_fields.lost = lost_count;
       end
 
       for (int slot = 0; slot < 2; slot++) begin
 
         // Run count, and the end of an open primitive or run
-        repeats = item_primitive[slot] && next_run_open && (next_run_dword == item_dword[slot]);
+        same = item_primitive[slot] && (next_run_dword == item_dword[slot]);
+        repeats = same && next_run_open;
+        resumes = same && !next_run_open && next_run_continued;
         if (repeats) begin
           next_run_count = next_run_count + 16'd1;
           next_run_flags = next_run_flags | flags;
@@ -345,16 +374,21 @@ module record_build
         close_run = next_run_open &&
                     ((repeats && next_run_count == REPEAT_LIMIT) ||
                      (!repeats && (item_start[slot] || item_end[slot] || item_primitive[slot] || item_other[slot])));
+        as_run = next_run_count > 16'd1 || next_run_continued;
         words_before = 2'(data_push) + 2'(header_push && word_free != 3'd0);
         if (close_run) begin
-          if (next_run_count > 16'd1 || record_primitives) begin
+          if (as_run || record_primitives) begin
             short_index = int'(short_push[0]);
             short_push[short_index] = 1'b1;
             short_push_entry[short_index] = '{order: word_tail + 3'(words_before), stamp: next_run_stamp,
                                               dword: next_run_dword, primitive_class: next_run_class,
-                                              count: next_run_count, flags: next_run_flags, lost: '0};
+                                              count: as_run ? next_run_count : 16'd0, flags: next_run_flags,
+                                              lost: '0};
           end
           next_run_open = 1'b0;
+        end
+        if ((item_start[slot] || item_end[slot] || item_primitive[slot] || item_other[slot]) && !repeats && !resumes) begin
+          next_run_continued = 1'b0;
         end
 
         // A full piece closes when the next data dword arrives
@@ -376,23 +410,19 @@ module record_build
           next_piece_continued = 1'b1;
         end
 
-        // A frame end that finds no piece open after its last piece was
-        // closed by age or a pause
-        end_alone = item_end[slot] && next_frame_active && next_piece_continued && !next_piece_open;
+        // A frame end that finds no piece open, after its last piece was
+        // closed by age or a pause, or in a frame without data
+        end_alone = item_end[slot] && next_frame_active && !next_piece_open;
 
-        // Frame start and end close the open piece. A frame that restarts
-        // right after a full piece loses that dword, as its header would be
-        // the second of the clock.
+        // Frame start and end close the open piece
         if ((item_start[slot] || item_end[slot]) && next_piece_open) begin
           position = next_piece_dwords[2:0];
-          if (!header_push || item_end[slot]) begin
-            if (position != 3'd0) begin
-              if (word_free >= 3'd2) begin
-                data_push = 1'b1;
-                data_word = filled_word(next_word_buffer, {1'b0, position});
-              end else begin
-                next_piece_overrun = 1'b1;
-              end
+          if (position != 3'd0) begin
+            if (word_free >= 3'd2) begin
+              data_push = 1'b1;
+              data_word = filled_word(next_word_buffer, {1'b0, position});
+            end else begin
+              next_piece_overrun = 1'b1;
             end
           end
           if (!header_push) begin
@@ -410,36 +440,37 @@ module record_build
             header_fields.primitive_dword = next_start_dword;
             header_fields.primitive_class = next_start_class;
             header_fields.lost = lost_count;
-          end else if (item_end[slot]) begin
+          end else begin
             next_final_pending = 1'b1;
-            next_final_crc_error = item_crc_error[slot];
+            next_final_continued = next_piece_continued;
+            next_final_checked = item_end[slot];
+            next_final_crc_error = item_end[slot] && item_crc_error[slot];
+            next_final_start_dword = next_start_dword;
+            next_final_start_class = next_start_class;
             next_piece_flags = next_piece_flags | flags;
           end
           next_piece_open = 1'b0;
         end
 
-        // The end record's one data word holds the end delimiter. Nothing
-        // else is queued in this clock before it, because frame data would
-        // have opened a piece and the timers act only after the items.
+        // The end record's one data word holds the end delimiter. A frame
+        // without data has no CRC dword, so it ends with a CRC error. At 24G
+        // the delimiter can share its clock with a frame start that closed
+        // the previous frame or with a deferred header, and the record is
+        // then counted as lost, as it is when the queue is full.
         if (end_alone) begin
-          next_piece_stamp = lane_time;
-          next_piece_dwords = '0;
-          next_piece_flags = flags;
-          next_word_buffer[0] = item_dword[slot];
-          word_write[0] = 1'b1;
-          if (word_free >= 3'd2) begin
+          if (word_free >= 3'd2 && !data_push && !header_push) begin
             data_push = 1'b1;
-            data_word = filled_word(next_word_buffer, 4'd1);
+            data_word = '0;
+            data_word[0] = item_dword[slot];
             header_push = 1'b1;
             header_fields = '0;
-            header_fields.stamp = next_piece_stamp;
-            header_fields.frame_stamp = next_frame_stamp;
+            header_fields.stamp = lane_time;
+            header_fields.frame_stamp = next_piece_continued ? next_frame_stamp : lane_time;
             header_fields.record_type = TYPE_FRAME;
-            header_fields.piece = PIECE_LAST;
-            header_fields.dwords = next_piece_dwords;
+            header_fields.piece = next_piece_continued ? PIECE_LAST : PIECE_WHOLE;
             header_fields.crc_checked = 1'b1;
-            header_fields.crc_error = item_crc_error[slot];
-            header_fields.flags = next_piece_flags;
+            header_fields.crc_error = item_crc_error[slot] || !next_piece_continued;
+            header_fields.flags = flags;
             header_fields.primitive_dword = next_start_dword;
             header_fields.primitive_class = next_start_class;
             header_fields.lost = lost_count;
@@ -486,10 +517,10 @@ module record_build
           end
         end
 
-        // A new primitive or run
-        wanted = item_primitive[slot] && !repeats && primitive_mask[item_class[slot]];
+        // A new primitive or run, or the next record of a run cut by its age
+        wanted = item_primitive[slot] && !repeats && !resumes && primitive_mask[item_class[slot]];
         words_before = 2'(data_push) + 2'(header_push && word_free != 3'd0);
-        if (wanted && count_repeats) begin
+        if (resumes || (wanted && count_repeats)) begin
           next_run_open = 1'b1;
           run_fresh = 1'b1;
           next_run_dword = item_dword[slot];
@@ -502,7 +533,7 @@ module record_build
           short_push[short_index] = 1'b1;
           short_push_entry[short_index] = '{order: word_tail + 3'(words_before), stamp: lane_time,
                                             dword: item_dword[slot], primitive_class: item_class[slot],
-                                            count: 16'd1, flags: flags, lost: '0};
+                                            count: 16'd0, flags: flags, lost: '0};
         end
       end
 
@@ -535,17 +566,19 @@ module record_build
         next_piece_continued = 1'b1;
       end
 
-      // Run age limit
+      // Run age limit. The run goes on in a new record from its next repeat.
       if (run_open && next_run_open && !run_fresh && run_age == 7'(AGE_CLOSE_CLOCKS - 1)) begin
-        if (next_run_count > 16'd1 || record_primitives) begin
+        as_run = next_run_count > 16'd1 || next_run_continued;
+        if (as_run || record_primitives) begin
           short_index = int'(short_push[0]);
           short_push[short_index] = 1'b1;
           short_push_entry[short_index] = '{order: word_tail + 3'(data_push) + 3'(header_push && word_free != 3'd0),
                                             stamp: next_run_stamp, dword: next_run_dword,
-                                            primitive_class: next_run_class, count: next_run_count,
+                                            primitive_class: next_run_class, count: as_run ? next_run_count : 16'd0,
                                             flags: next_run_flags, lost: '0};
         end
         next_run_open = 1'b0;
+        next_run_continued = as_run;
       end
     end
 
@@ -594,7 +627,11 @@ module record_build
       piece_open <= 1'b0;
       piece_continued <= 1'b0;
       final_pending <= 1'b0;
+      final_continued <= 1'b0;
+      final_checked <= 1'b0;
       final_crc_error <= 1'b0;
+      final_start_dword <= '0;
+      final_start_class <= '0;
       piece_stamp <= '0;
       frame_stamp <= '0;
       start_dword <= '0;
@@ -605,6 +642,7 @@ module record_build
       piece_age <= '0;
       piece_pause <= '0;
       run_open <= 1'b0;
+      run_continued <= 1'b0;
       run_dword <= '0;
       run_class <= '0;
       run_stamp <= '0;
@@ -617,7 +655,11 @@ module record_build
       piece_open <= next_piece_open;
       piece_continued <= next_piece_continued;
       final_pending <= next_final_pending;
+      final_continued <= next_final_continued;
+      final_checked <= next_final_checked;
       final_crc_error <= next_final_crc_error;
+      final_start_dword <= next_final_start_dword;
+      final_start_class <= next_final_start_class;
       piece_stamp <= next_piece_stamp;
       frame_stamp <= next_frame_stamp;
       start_dword <= next_start_dword;
@@ -636,6 +678,7 @@ module record_build
         piece_pause <= piece_pause + 6'd1;
       end
       run_open <= next_run_open;
+      run_continued <= next_run_continued;
       run_dword <= next_run_dword;
       run_class <= next_run_class;
       run_stamp <= next_run_stamp;
