@@ -32,7 +32,12 @@ if {$level eq "hunter_tile"} {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $congestion_iterations \
+# The first route may end with a few edges short of free tracks, which the
+# repair's incremental routes move. The gate below judges the route after
+# repair. The repaired RTL's first route ended 2 edges short, by 0.4 tracks
+# a crowded gcell, at lane 5's north edge, where the route before had ended
+# with none.
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $reports_dir/4_global_route_first_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing 4_global_route_before_repair
@@ -61,6 +66,21 @@ if {$level eq "hunter_tile"} {
 }
 # Buffers stay, since those on the shift paths do nothing in this mode.
 repair_timing -setup -skip_buffer_removal
+
+# Hold on the placement estimates
+# In the crowded band over the partitions the global route gives up the wide
+# rule of clock nets (124 nets on the repaired RTL's first dev run, 37 of
+# them the core trunk's), and its estimate then puts the east half of the
+# trunk about 110 ps late at FF (core_trunk_1 83.3 ps against 32.6 ps for
+# its west twin). Hold repaired on that estimate took 3,155 buffers in this
+# mode and 1,397 in shift, against 985 and 290 on route_29_tile's layout,
+# and hung chains of up to five BUFx2 on 26 capture ports, whose budgets
+# count from a register on that half, at a cost of over 100 ps of their
+# setup. The clock arrivals of the placement estimate are those that the
+# tree stage balanced, so hold is repaired on them here, and on extracted
+# wires in the ECO.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 estimate_parasitics -global_routing
@@ -70,7 +90,7 @@ report_stage_timing 4_global_route
 set_mode shift
 read_sdc constraints/$level.shift.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/4_global_route_congestion.rpt
