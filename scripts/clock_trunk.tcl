@@ -154,8 +154,14 @@ proc trunk_net_routing {} {
     if {$rule eq "NULL" || [$rule getName] ne "core_trunk"} continue
     lappend names [$net getName]
   }
-  route_nets_on_layers $names M6-M7
-  puts "core trunk: [llength $names] nets on M6 and M7"
+  # The global route gave up the trunk's wide rule in the crowded band over
+  # the partitions and took its east half round that band, which made the
+  # routed trunk 48 ps later there (core_trunk_1 at 218.7 ps against 170.3
+  # ps on route_29_tile) and left 619 hold misses for the ECO on the
+  # repaired RTL's first dev run. Its nets now go first and keep to within
+  # 20% of their pins' span.
+  route_nets_first $names M6-M7 0.2
+  puts "core trunk: [llength $names] nets on M6 and M7, routed first"
 }
 
 proc build_core_trunk {} {
