@@ -138,7 +138,7 @@ reason = "FIFO rows written on the lane clock and read only once the synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane_fifo.gen_row[*].stored_word", "u_record_build.gen_word_row[*].stored", "u_frame_check.crc[10]", "u_record_build.run_dword[25]"]
+from = ["u_lane_fifo.gen_row[*].stored_word", "u_primitive_detect.dword_q[6]", "u_record_build.gen_short_row[1].stored[44]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last flop of a chain drives its scan output, which is read only in shift mode"
