@@ -1,18 +1,18 @@
 name,figure,value
 hunter_lane,bench_capture_words_pct,100
-hunter_lane,cell_area_um2,5251.12
+hunter_lane,cell_area_um2,5258.34
 hunter_lane,core_area_um2,8519.15
 hunter_lane,die_area_um2,8719.71
 hunter_lane,excepted_endpoints,882
 hunter_lane,exceptions,21
-hunter_lane,hold_slack_ns,0.010375
+hunter_lane,hold_slack_ns,0.010539
 hunter_lane,max_delays_ns,1.991
 hunter_lane,period_ns,0.941
-hunter_lane,power_mw,5.60284
-hunter_lane,setup_slack_ns,0.09902
-hunter_lane,synth_cells,27420
-hunter_lane,timed_endpoints,30200
-hunter_lane,wire_length_um,145812
+hunter_lane,power_mw,5.62219
+hunter_lane,setup_slack_ns,0.098786
+hunter_lane,synth_cells,27706
+hunter_lane,timed_endpoints,30360
+hunter_lane,wire_length_um,146100
 hunter_tile,bench_capture_words_pct,100
 hunter_tile,cell_area_um2,8225.15
 hunter_tile,core_area_um2,100575
