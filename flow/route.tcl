@@ -67,23 +67,22 @@ if {$level eq "hunter_tile"} {
 # Buffers stay, since those on the shift paths do nothing in this mode.
 repair_timing -setup -skip_buffer_removal
 
-# Capture outputs
-# Their budgets count from a register near the core clock's mean arrival.
-# Where the global route estimates the trunk's half that feeds it too late
-# at FF (about 110 ps on route_29_tile's tree database, core_trunk_1 at
-# 83.3 ps against 32.6 ps for its west twin), their hold reads 17 to 30 ps
-# short, while the tree stage and the extracted layout read 57 ps or more to
-# spare, and this repair hung chains of up to five BUFx2 on 26 capture
-# ports (route_29_tile) at a cost of over 100 ps of their setup. Their hold
-# is repaired on extracted wires only, in the ECO.
+# Hold on the placement estimate
+# In the crowded band over the partitions the global route gives up the
+# wide rule of clock nets (124 on the repaired RTL's layout, 37 of them the
+# core trunk's), and its estimate puts the trunk's east half about 110 ps
+# late at FF, so hold repaired on it took the top to 10.89% of hold cells
+# before the ECO and hung chains of up to five BUFx2 on 26 capture ports
+# (route_29_tile, route_31_tile). The placement estimate, with the clock
+# wires' M5 resistance of the tree stage, has the clock arrivals that the
+# tree stage balanced, and the routers keep the trunk near its span, so the
+# top's hold is repaired on it here and on extracted wires in the ECO. The
+# partition has no trunk and keeps the global route's estimate.
 if {$level eq "hunter_tile"} {
-  set capture_outputs [get_ports {cap_tdata[*] cap_tvalid cap_tlast cap_tuser[*]}]
-  set_false_path -hold -to $capture_outputs
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
-if {$level eq "hunter_tile"} {
-  unset_path_exceptions -hold -to $capture_outputs
-}
 detailed_placement
 estimate_parasitics -global_routing
 report_stage_timing 4_global_route
@@ -92,7 +91,11 @@ report_stage_timing 4_global_route
 set_mode shift
 read_sdc constraints/$level.shift.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+if {$level eq "hunter_tile"} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/4_global_route_congestion.rpt
