@@ -145,7 +145,7 @@ if {$level eq "hunter_tile"} {
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args {*}$repair_args
 
 # The registers of the APB and core clock trees, for the crossings below
-if {$level eq "hunter_tile" && $round == $rounds} {
+if {$level eq "hunter_tile" && $round >= 3} {
   set apb_clock_pins [all_registers -clock apb_clk -clock_pins]
   set core_clock_pins [dict create]
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -162,11 +162,16 @@ read_spef -corner slow $results_dir/${stage}_scratch.spef
 read_spef -corner fast $results_dir/${stage}_scratch.spef
 if {$round == 1} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args {*}$repair_args
-} elseif {$level eq "hunter_tile" && $round == $rounds} {
-  # The tile's last round takes the shift ends under the hold margin back
-  # to it, as the first round does: after three rounds at a margin of 0 here
-  # the sign-off read +3.6 ps of shift hold at FF on route_27_tile (a
+} elseif {$level eq "hunter_tile" && $round >= 3} {
+  # The tile's last two rounds take the shift ends under the hold margin
+  # back to it, as the first round does: after three rounds at a margin of
+  # 0 here the sign-off read +3.6 ps of shift hold at FF on route_27_tile (a
   # settings synchronizer's first stage), where release 1.0 had +6.7 ps.
+  # The third round does it too, so that the last round's setup repair sees
+  # the buffers that it adds: added in the last round alone, two of them
+  # took u_core_settings.settings[5] from the core reset synchronizer to
+  # -3.8 ps of setup at SS on the repaired RTL's layout (route_32_tile),
+  # after every setup repair had run.
   #
   # In shift mode scan_clk runs down both the APB tree (about 160 ps) and
   # the core trunk (about 315 ps), which part at the clock muxes, so a
