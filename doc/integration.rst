@@ -414,6 +414,24 @@ These changes of the RTL since its freeze are seen at the tile's ports.
 * Each header carries the number of records that the lane could not queue
   since its previous record (bits [201:194], saturating at 255).
 
+Release 1.2 changes what the capture memory and the management subsystem
+see in these ways:
+
+* Frame data is descrambled with the SAS and SATA scrambler sequence
+  (32'hC2D2768D first), and frames started by SATA_SOF are checked with
+  SATA's CRC. Earlier layouts recorded every real frame with wrong data and
+  a CRC error.
+* A run of repeats that the age limit cuts goes on in a further run record,
+  which may count 1. A frame with no data dword leaves one record, a whole
+  piece with a dword count of 0 that holds the end delimiter and carries
+  the CRC error flag. At 24G a frame cut by the next start delimiter keeps
+  its last dword in a last piece in every dword position.
+* ``cap_tvalid``, ``apb_pready`` and ``apb_pslverr`` fall with their reset
+  pins, not at the next clock edge.
+* An APB reset no longer reaches the core or the lanes before the reload
+  that follows it, so a lane that is disabled by that reload counts nothing
+  as lost, and frames that ended before the reset are recorded.
+
 Known limits
 ------------
 
