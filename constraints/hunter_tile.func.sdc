@@ -89,10 +89,9 @@ set reset_inputs [get_ports [concat core_rst_n apb_rst_n [lmap lane $lanes { str
 set_max_delay 600 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 # The core and APB resets also clear cap_tvalid, apb_pready and apb_pslverr
-# through their synchronizers' clear arcs and the gate at each port. That
-# edge is as asynchronous to the receiver as the reset pin itself, so it has
-# no output budget. The register paths to these ports keep theirs.
-set_false_path -from [get_ports {core_rst_n apb_rst_n}] -to [get_ports {cap_tvalid apb_pready apb_pslverr}]
+# at once, through their synchronizers' set and clear pins and the gate at
+# each port. Those pins start no timed path, so that edge needs no
+# exception, and the register paths to these ports keep their budgets.
 
 # Scan ports
 # The chains carry no functional data, and shift mode times them against
