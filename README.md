@@ -10,81 +10,109 @@ hardened lane partitions (`hunter_lane`) under one top (`hunter_tile`) with
 
 ![Routed tile, 770.2 x 133.1 um: eight partitions along the south edge, two rows of turned SRAMs above, the top's logic around them and at the centre](doc/images/tile_routed.png)
 
-The picture is the routed tile of run `route_29_tile`, release 1.1's
-layout, at its locked outline, with the fillers hidden, drawn by
-`scripts/layout_picture.tcl`;
-`doc/images/lane_routed.png` is the routed partition.
+The picture is the routed tile of run `route_33_tile`, the layout of the
+repaired RTL, at its locked outline, with the fillers hidden, drawn by
+`scripts/layout_picture.tcl`; `doc/images/lane_routed.png` is the routed
+partition of `signoff_13_lane`.
 
 ## Status
 
-**Release 1.0 (commit 1115367) stays the latest release; release 1.1 is
-not cut.** Its candidate, one `make signoff` from a clean checkout of
-commit 16d87d9 (`runs/signoff_12_tile.rst`, 78.9 minutes), rebuilt both
-levels to GDS and gave:
+**Release 1.0 (commit 1115367) stays the latest release. Release 1.2, the
+RTL repairs below laid out and signed off, is not cut**, and release 1.1
+was never cut. The figures of this section are from the repaired RTL's
+layouts, built at eight threads from empty build folders with the flow of
+commit b155d57 (the partition `signoff_13_lane`, the top `route_33_tile`):
 
-* the partition: **SIGNOFF PASS**, 28 checks passed;
-* the top: **SIGNOFF PASS**, 30 checks passed, the placement check among
-  them, which judges the tile now that it has a placement row at every row
-  position;
-* the own checks: 14 of 16 steps pass. Both timing steps fail on the one
-  flat timing check, which misses setup at SS on eight capture outputs by
-  up to 4.8 ps (`cap_tdata[162]`), where the sign-off's own output setup
-  check reads +45.5 ps; the cause of the difference is not yet found.
+* the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_13_lane`);
+* the top: SIGNOFF FAIL, 27 checks passed and two failed
+  (`signoff_13_tile`):
+  * `exceptions`: one false path of the constraints, from the reset pins to
+    `cap_tvalid`, `apb_pready` and `apb_pslverr`, matched no path in any
+    mode. It is removed at 04d81a9; the top rebuilt from that commit is
+    recorded in `runs/signoff_13_tile.rst`;
+  * `rtl`: 96 of 9,944 registers' next states differ from the RTL, all in
+    the APB side's settings path (`u_apb_regs.control_mask[*][15:8]`, and
+    behind them `apb_prdata[23:8]` and `u_config_sync.offer_word`). The
+    sign-off's own netlist-to-synthesis check (`equiv`) and the gate-level
+    bench (`gatesim`) pass on the same netlist. The cause is not yet
+    found (`runs/signoff_13_tile.rst`);
+* the own checks: all pass but one. The latency table misses two of its
+  93 rows by 0.4 and 0.5 ps (lane 3's SRAM read clocks up to +15.5 ps,
+  lane 7's write clocks down to -15.4 ps, against 15 ps). Flat timing
+  passes in both modes (setup +11.8 ps, hold +6.2 ps), and the capture
+  outputs have no hold buffer left.
 
-So the sign-off command signs off both levels of the candidate, but a
-release also needs every own check to pass, and one misses. One own target
-stays open as well: the top synthesizes to 36,164 cells against the
-ceiling of 36,000, which stands in `signoff/pending` with its figure (the
-command's own size check, whose bar is 54,000, passes). The candidate's
-partition comes from the same sources as `signoff_07_lane`'s, with the
-same figures, and its top is byte for byte the layout of `route_29_tile`.
-The figures below are from the candidate's run unless a row names another;
-release 1.0's are beside them.
+One own target stands in `signoff/pending` with its figure: the top
+synthesizes to 36,329 cells against the ceiling of 36,000 (the command's
+own size check, whose bar is 54,000, passes). The flat timing row of the
+release 1.1 candidate is gone, since the check passes on the new layout.
 
-| Target (specification) | Release 1.1 candidate (`signoff_12_tile`) | Release 1.0 (`release_1_0`) |
-|---|---|---|
-| Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2 | the same |
-| Tile die area at most 105,800 um2, utilization 52% at the top after placement with scan | die 770.202 x 133.110 um, 102,522 um2; 51.47% (check within 2 points: pass) | the same die; 51.09% |
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.0 ps; top +8.0 ps in the functional mode, +145.8 ps in shift | partition +99.0 ps; top +19.0 ps, +184.6 ps in shift |
-| Hold at SS and FF, both modes | partition +10.4 ps; top +4.7 ps at FF | +10.4 ps; +6.7 ps |
-| Flat timing across the hierarchy, both modes | **36 of 37 items pass**: setup -4.8 ps (a miss, at eight capture outputs) and hold +6.1 ps on the core clock | setup +10.3 ps, hold +6.9 ps |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | partition 2.85%; top 7.65% | 2.85%; 9.998% |
-| Routing with no violation, DRC and LVS clean | partition and top: routing, DRC and LVS pass | the same |
-| Placement check of the sign-off | partition and top pass (the top 4 of 4, on the placed and the routed tile) | the top stopped in the command (a `tool:` row) |
-| Core clock insertion 595 ps, skew 100 ps | top 454.6 ps, skew 54.7 ps after the scheduled offsets | 450.7 ps, 49.0 ps |
-| Latency table within 15 ps of intent | all rows, from -12.2 to +12.3 ps (`doc/latency_table.rst`) | -12.6 to +12.6 ps |
-| Lane clock insertion 350 ps, skew 80 ps | 223.0 ps from the tile pin, skew 33.8 ps | the same |
-| Time-base Gray bus skew under 400 ps | 177.8 ps | 200.4 ps |
-| IR drop 1% partition, 2% top | partition 0.15%; top VDD 1.412%, VSS 1.887%, with each SRAM at 8.35 mW | VDD 1.369%, VSS 1.882% |
-| About 24,000 cells a lane (limit 48,000) | 27,420 synthesized, 31,079 placed | the same |
-| About 18,000 cells in the top (ceiling 36,000) | **36,164** synthesized | the same |
-| SLVT share | top 2.32% of cells | 2.20% |
-| Capture throughput (goal 99%) | 100% | 100% |
-| At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs (`make bench`) | the same |
-| Coverage 90% of lines and branches | tile 99.37% and 98.31%, partition 99.26% and 97.57% | 99.37% and 98.31% |
-| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control 90.0%) | 90.0% (75.0%) |
-| Bench runs under 30 s together (the sign-off allows 40 s) | 12.2 s (`rtl_simulation_s`) | 17.2 s |
+| Target (specification) | Repaired RTL (`signoff_13_lane`, `signoff_13_tile`) | Release 1.1 candidate (`signoff_12_tile`) | Release 1.0 (`release_1_0`) |
+|---|---|---|---|
+| Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2; utilization 59.14% | the same; 59.04% | the same |
+| Tile die area at most 105,800 um2, utilization 52% after placement | 102,522 um2; 51.33% | 51.47% | 51.09% |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +98.8 ps; top +22.8 ps, +216.8 ps in shift | +99.0 ps; +8.0 ps, +145.8 ps | +99.0 ps; +19.0 ps, +184.6 ps |
+| Hold at SS and FF, both modes | partition +10.5 ps; top +4.7 ps in the functional mode, **+1.8 ps** in shift | +10.4 ps; +4.7 ps | +10.4 ps; +6.7 ps |
+| Flat timing across the hierarchy, both modes | all 37 items: setup +11.8 ps, hold +6.2 ps | setup -4.8 ps (a miss) | setup +10.3 ps, hold +6.9 ps |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | 2.83%; 7.24% | 2.85%; 7.65% | 2.85%; 9.998% |
+| Routing with no violation, DRC and LVS clean | both levels pass | the same | the same |
+| Core clock insertion 595 ps, skew 100 ps | **493.1 ps**, skew **87.9 ps** after the offsets (121.9 before) | 454.6 ps, 54.7 ps | 450.7 ps, 49.0 ps |
+| Latency table within 15 ps of intent | **91 of 93 rows**, from -15.4 to +15.5 ps (`doc/latency_table.rst`) | all, -12.2 to +12.3 ps | all, -12.6 to +12.6 ps |
+| Lane clock insertion 350 ps, skew 80 ps | 221.1 ps, 33.8 ps | 223.0 ps, 33.8 ps | the same |
+| Time-base Gray bus skew under 400 ps | 138.0 ps | 177.8 ps | 200.4 ps |
+| IR drop 1% partition, 2% top | 0.18%; VDD 1.491%, VSS 1.887% | 0.15%; 1.412%, 1.887% | 0.15%; 1.369%, 1.882% |
+| About 24,000 cells a lane (limit 48,000) | 27,706 synthesized, 31,313 placed | 27,420, 31,079 | the same |
+| About 18,000 cells in the top (ceiling 36,000) | **36,329** synthesized | 36,164 | 36,164 |
+| SLVT share | top 2.64% | 2.32% | 2.20% |
+| Capture throughput (goal 99%) | 100% | 100% | 100% |
+| At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs (`make bench`) | the same | the same |
+| Coverage 90% of lines and branches | tile 99.38% and 98.47%, partition 99.28% and 97.84% | 99.37%, 98.31%; 99.26%, 97.57% | 99.37%, 98.31% |
+| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control **85.0%**) | 90.0% (75.0%), 93.3% (90.0%) | the same |
+| Bench runs under 30 s together (the sign-off allows 40 s) | 17.3 s at the tile, 21.1 s at the partition | 12.2 s | 17.2 s |
+| Power (workload, TT) | 326.9 mW | 326.6 mW | 326.4 mW |
 
-Besides the flat timing miss, five figures are under release 1.0's, each
-within its target: the top's
-setup slack at SS (the capture port's `cap_tready` input to
-`u_capture_output`, whose slack the new placement set, and which the
-flow's last setup repair could not take to its 10 ps margin), its hold
-slack at FF (a scan path inside `u_capture_output`, left at the repair's
-6 ps margin in the flow's view), the utilization (the placement stage's
-new draw put 6,874 um2 of cells where release 1.0 had 6,755), the core
-clock insertion and the IR drop (VDD 1.412% and VSS 1.887% against 1.369%
-and 1.882%). The placement stage's repair is chaotic in its input: the
-channel rows alone gave it a new draw (`runs/route_24_tile.rst`), so no
-floorplan with rows in the channels could keep release 1.0's layout. They
-are listed under the weaknesses below.
+Figures under both earlier layouts, each within its target, and their
+causes as far as found:
 
-The sign-off counts each SRAM at 8.35 mW in the IR analysis: its power
-setting adds the specification's 2.5 mW to the 5.85 mW that the SRAM's
-Liberty view gives at the workload, where the requirements assume 2.5 mW an
-SRAM. The top meets its 2% at that higher power.
+* the top's shift hold at FF, +1.8 ps, on the APB tree's settings toggle
+  into partition `u_lane2`'s `cfg_toggle`. It is a crossing between trees
+  that part at the clock muxes, as the APB-to-core crossings are, which
+  the ECO gives 15 ps more hold margin; the crossings into the partitions
+  get none;
+* the core clock insertion, 493.1 ps, and the skew after the offsets,
+  87.9 ps: the latest register is a stamp flop of lane 0's record writer;
+  the partitions' register arrival, to which the ECO balances every
+  group, is 432.4 ps (425.2 ps before), and the spread of the other
+  groups was not analysed further;
+* the latency table's two rows, above;
+* the VDD drop (1.491%, at lane 2's SRAM write tap) and the SLVT share,
+  from the new placement draw;
+* the partition's control mutants (three survivors, listed in
+  `runs/signoff_13_lane.rst`).
 
 ### What changed since release 1.0, and why (on main, not released)
+
+The RTL repairs are listed under "Changes since the RTL freeze". In the
+flow:
+
+* **The core trunk routed first.** In the crowded band over the
+  partitions the routers took the trunk's east half round the band, 48 ps
+  later than its west half, which left 619 hold misses for the ECO. The
+  trunk's nets now go first and keep to within 20% of their pins' span
+  (`route_31_tile`, `route_32_tile`).
+* **The route stage's hold on the placement estimate.** The global route
+  gives up the wide rule of the clock nets in that band, and its estimate
+  put the trunk's east half 110 ps late at FF: hold repaired on it took
+  the top to 10.89% of hold cells and hung chains of hold buffers on 26
+  capture ports, which cost the flat timing check its setup at
+  `cap_tdata[162]` on `route_29_tile`. The top's hold is now repaired on
+  the placement estimate with the tree stage's clock wires, then on
+  extracted wires in the ECO (`route_31_tile`, `route_32_tile`).
+* **A first global route that may end a few edges short.** Its overflow is
+  judged after repair by the stage's own gate (`route_30_tile`).
+* **The crossings' extra shift hold margin from the third ECO round on**,
+  so that the last round's setup repair sees its buffers
+  (`route_33_tile`).
 
 * **Rows at every row position.** The sign-off command's placement check
   stopped on the tile's row table, whose 348 row positions across the
@@ -115,6 +143,8 @@ SRAM. The top meets its 2% at that higher power.
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
+| `signoff_13_tile` | top | SIGNOFF FAIL, 27 checks passed, `--record`, on `route_33_tile` (the repaired RTL) | rtl (96 registers of the APB settings path), exceptions (a false path that matches no path, removed at 04d81a9) |
+| `signoff_13_lane` | partition | **SIGNOFF PASS**, 27 checks, `--record`, the repaired RTL | none |
 | `signoff_12_tile` | partition | **SIGNOFF PASS**, 28 checks, `make signoff` at 16d87d9 | none (own flat timing check missed) |
 | `signoff_12_tile` | top | **SIGNOFF PASS**, 30 checks, `make signoff` at 16d87d9 (`route_29_tile`) | none (own flat timing check missed) |
 | `signoff_11_tile` | top | SIGNOFF FAIL, 28 checks passed (`route_27_tile`, `make signoff` at d8d26b6) | routing (12 faults beside the SRAM pin patches), electrical (slew at two pins) |
@@ -131,9 +161,8 @@ SRAM. The top meets its 2% at that higher power.
 | `signoff_03_tile` | top | SIGNOFF FAIL, on the frozen RTL at the 179.6 um outline | setup -180.7 ps, slew 0.388 ns, check_placement (a `tool:` row) |
 
 Short excerpts of the reports are in the run records under `runs/`, and
-`runs/signoff.csv` holds the figures that the runs recorded. The top's
-come from `--record` runs on release 1.0's layout (`runs/release_1_0.rst`);
-the candidate's record check compared its figures with them and passed.
+`runs/signoff.csv` holds the figures that the runs recorded, now those of
+`signoff_13_lane` and `signoff_13_tile` on the repaired RTL's layouts.
 
 ## Changes since the RTL freeze
 
@@ -158,87 +187,100 @@ and run:
 * The writer's fill check starts at its first reset (`signoff_07_lane`),
   outside synthesis: the partition's gate-level runs.
 
+Seven repairs after release 1.0, each with a bench case that failed before
+it and passes after it (the cases run inside the existing runs `stall`,
+`lane_records` and `reset_edges`, since the sign-off allows twelve runs):
+
+| Repair | Commit | Case that failed before |
+|---|---|---|
+| Frames descrambled with the SAS and SATA scrambler (first dword 32'hC2D2768D), in the RTL, the model and the interface specification | b1bf0a2 | `stall`: an empty SAS frame read back as 52228972h with a CRC error |
+| Frames started by SATA_SOF checked with SATA's CRC (seed 32'h52325032, the register itself) | d5dc76d | `stall`: SATA's example frame flagged with a CRC error, rejected with FILTER[3] |
+| A run cut by the age limit continues in a further run record, whose count may be 1 | 74fd089 | `lane_records`: 130 IDLE left as one run of 129 and a lost or primitive record |
+| At 24G a frame cut by the next start delimiter keeps its last dword | df82ac2 | `lane_records`: 4 of 24 and 4 of 32 last pieces missing |
+| A frame with no data dword leaves one record in the end record's form | 20f979d | `lane_records`: no record for SOF then EOF |
+| `cap_tvalid`, `apb_pready` and `apb_pslverr` low from the fall of their reset pin | 3615904 | `reset_edges`: each still high at the first edge |
+| An APB reset reaches the core and the lanes only with the reload after it | 69cf0a0 | `reset_edges`: a lost count on lanes with an odd number of transfers, and frames lost after one FILTER write |
+
+`reset_edges` took the place of `reset_apb` and keeps every check that it
+made. The interface specification, the integration notes and the plan
+state the repaired behaviour, and eleven further places of the documents
+now say what the design does (6622333).
+
 ## What is closed and what is open
 
 Closed:
 
-* Both levels signed off by the sign-off command in one `make signoff`
-  from a clean checkout (`signoff_12_tile`); not a release, since the own
-  flat timing check misses (below).
-* The sign-off's placement check on the tile: with a row at every row
-  position it judges the placed and the routed tile and passes (4 of 4,
-  `make place-signoff` on the placed database and `signoff_12_tile`); the
-  `tool:` row is gone from `signoff/pending`.
-* The partition at its locked outline (`signoff_07_lane`, again in
-  `release_1_0` and `signoff_12_tile`).
+* The seven RTL repairs, each with a bench case that failed before it, the
+  reference model and the specification changed with it (table above), and
+  the eleven places of the documents that now say what the design does.
+* The partition of the repaired RTL: SIGNOFF PASS (`signoff_13_lane`).
+* The top of the repaired RTL laid out through four ECO rounds with no
+  router violation; the sign-off's placement, routing, electrical, slack,
+  IR, DRC, LVS, power, clocks, crossings, equiv, gatesim, coverage and
+  mutants checks pass on it (`signoff_13_tile`).
+* Flat timing across the hierarchy in both modes on that layout, with no
+  hold buffer on a capture port (`route_33_tile`); the pending row of the
+  release 1.1 candidate's miss is gone.
+* The sign-off's placement check on the tile, with a row at every row
+  position (`signoff_12_tile`, `signoff_13_tile`).
 * The top's outline: the SRAMs lie turned in two rows, each standing on the
   M5 and M4 tracks, with a corridor of 5 um each side of the centre's
   region, and the top places within its 52% (`route_10_tile` onwards).
 * The top's detailed route: every SRAM pin gets its minimum-area patch
   before the router starts, with routing blockages beside the patches
-  while it runs, and the route stage and every ECO round end with no
-  router violation (`route_28_tile`, `signoff_12_tile`).
-* The top's IR drop: six cuts on each via layer of every SRAM rail's stack
-  to the M8 straps (`route_19_tile`).
-* The latency table: each SRAM tap at the centre of its SRAMs' clock pins,
-  and the ECO's third round balancing the SRAM taps on the table's own
-  count (`route_16_tile` to `route_21_tile`).
-* The top's hold cells: 7.7% of its cell area, against 10% allowed, since
-  hold repair pads no end that already meets its margin
-  (`hold_01_padding`).
-* The top's timing in both modes at every corner, after an ECO in four
-  rounds that balances the clock groups toward the partitions' measured
-  register arrival, repairs slew, setup and hold, keeps every fixed cell in
-  place and routes only what it changed.
-* Clock insertion and skew of the core and lane clocks, the Gray bus skew
-  and flat timing across the hierarchy in both modes, on the routed tile.
+  while it runs (`route_28_tile`).
+* The top's hold cells: 7.24% of its cell area, against 10% allowed.
+* Clock insertion and skew of the core and lane clocks and the Gray bus
+  skew, within their targets.
 * The shift-mode clocks: the APB clock mux stands beside the core clock mux,
   so that `scan_clk` reaches both trees from one point.
-* The specification, integration notes and constraints by mode, with a
-  written reason beside every clock, port budget and exception.
 * Hand-off views of both levels from release 1.0's layouts (`make
-  handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile` at 3554adb);
-  the latency table, the size breakdown and the layout picture from
+  handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile` at 3554adb).
+  The latency table, the layout pictures and the figures above are from
+  the repaired RTL's layouts; the size breakdown is still that of
   `route_29_tile`.
-* CI: a clean clone of cc60b8b, run as CI runs it (empty HOME, `.ci/run`),
-  passed all eight steps in 16.1 minutes, within the 20 minutes aimed at.
-  The later commits touch only the documents and the run records.
+* CI: a clean clone of c040f4d, run as CI runs it (empty HOME, `.ci/run`),
+  passed all eight steps beside a layout run (the tile's function run took
+  20.0 minutes). The later commits change the flow's ECO, the constraints'
+  one dead exception, the pending list, the run figures and the documents.
 
-Open (the first stands in `signoff/pending` with its figure), and known
-weaknesses:
+Open (the first two stand against release 1.2), and known weaknesses:
 
-* **Release 1.1 is not cut**: the own flat timing check misses setup at SS
-  on eight capture outputs of `route_29_tile`, by up to 4.8 ps
-  (`cap_tdata[162]`, TNS -22.0 ps), while the sign-off's output setup check
-  reads +45.5 ps on the same ports and `route_27_tile`'s flat check had
-  passed. In the check's own session the path ends in a chain of five
-  hold buffers (BUFx2) on the port net, the last of which takes 113.8 ps
-  to drive the wire to the port (`runs/signoff_12_tile.rst`); why the
-  sign-off reads that wire so differently is the next work. The check
-  stays as it is, a listed miss.
-
-* The top's synthesized cells, 36,164 against the ceiling of 36,000, after
+* **The top's `rtl` check fails** on 96 registers of the APB settings path
+  (`u_apb_regs.control_mask[*][15:8]` differ, `apb_prdata[23:8]` and
+  `u_config_sync.offer_word[23:8]` unmatched). The netlist names those
+  bits by their declared range [23:8], and the check names 64 registers
+  of the RTL `control_mask[0][7]` and down, which the declared range does
+  not hold. The same check passes on `route_29_tile` with the RTL of
+  569be92, so it comes with the repaired RTL or its netlist; its cause is
+  not yet found (`runs/signoff_13_tile.rst`). A 0-based declaration of
+  `control_mask`, with a new synthesis and layout, is the next step.
+* **The latency table misses two rows by 0.4 and 0.5 ps**: lane 3's four
+  SRAM read clocks are 9.7 to 15.5 ps late and lane 7's write clocks 7.1
+  to 15.4 ps early. The ECO only delays a tap, and moves a write tap only
+  when its SRAMs are over 10 ps early by its own count.
+* The top's exceptions check failed on a false path that matched no path;
+  it is removed at 04d81a9, which a rebuild of the top must confirm
+  (`runs/signoff_13_tile.rst`).
+* The top's synthesized cells, 36,329 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
-  locked outline asked for.
-* Figures under release 1.0's, each within its target: the top's setup
-  slack at the sign-off (+8.0 ps against +19.0 ps, on the capture port's
-  `cap_tready` input), its hold slack (+4.7 ps against +6.7 ps), the
-  utilization (51.47% against 51.09%) and the core clock insertion
-  (454.6 ps against 450.7 ps). The new placement draw set them; no fix at
-  their cause was made in this release.
-* The global route of the top has 108 gcell edges over capacity, up to 4
-  tracks, at the mouths of the corridors beside the centre region
-  (x = 300 to 330 um and 450 to 470 um). Detailed routing closes them, with
-  a wider last closing call, but wires there take detours: the slew of two
-  repair buffers' nets went over the limit in `route_27_tile`, which a
-  fourth ECO round now repairs on extracted wires.
+  locked outline asked for and the reset repairs.
+* Figures under release 1.0's and the candidate's, listed with their
+  causes under Status: the shift hold into the partitions (+1.8 ps), the
+  core insertion and skew, the VDD drop, the SLVT share and the
+  partition's control mutants. Mutants that survive at the top are
+  listed in `runs/signoff_13_tile.rst`, two of them in the repaired logic
+  (the settings channel's toggle, the continued run's flag).
+* The global route of the top has 548 gcell edges over capacity after
+  repair, up to 5 tracks, in the band over the partitions of lanes 2 to 5,
+  where the partitions' record buses run sideways to their SRAMs; routing
+  the trunk first added to it, and detailed routing took 28 iterations.
 * The flow's extraction and the sign-off's differ by about 3% on the core
-  trunk, which only crossings between the APB and the core trees in shift
-  mode feel in full; the ECO gives those 22 registers 15 ps more hold
-  margin (`route_29_tile`). Other crossings between trees that part high
-  up would need the same.
-* The placement stage's repair is chaotic in its input, so any floorplan
-  change gives a new draw whose figures move by several picoseconds.
+  trunk; the ECO gives the APB-to-core crossings 15 ps more hold margin,
+  but not the APB-to-partition crossings.
+* The placement stage's repair is chaotic in its input, so any netlist or
+  floorplan change gives a new draw whose figures move by several
+  picoseconds.
 * A known weakness of the specification: the lane's count of records that
   it could not queue travels in its next record, and is lost with that
   record when the top drops or filters it.
