@@ -2,10 +2,10 @@ Route 30: the repaired RTL's first layout, stopped at the first global route
 ============================================================================
 
 The first layout of both levels after the RTL repairs of commits 7eb1e1a,
-be9101b and 436d77f (the frame descrambler and SATA CRC, the run, cut and
+be9101b and 71ee8f1 (the frame descrambler and SATA CRC, the run, cut and
 empty-frame records, and the resets at the ports and in the settings
 channels), with the flow of route_29_tile unchanged, in a build folder of
-its own at eight threads (``make finish LEVEL=hunter_tile`` at 436d77f).
+its own at eight threads (``make finish LEVEL=hunter_tile`` at 71ee8f1).
 
 The partition went to its views without a fault: setup +98.6 ps on its
 bounded paths, +113.2 ps on the lane clock (262.7 ps before, the longer

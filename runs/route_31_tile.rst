@@ -5,7 +5,7 @@ Two runs of the top's route stage on route_30_tile's tree database, each at
 eight threads, with the first global route accepting its few edges short of
 free tracks.
 
-Run A: the route stage as before (commit 2934f5f's first form)
+Run A: the route stage as before (commit 6f4c54f's first form)
 ----------------------------------------------------------------
 
 The stage repaired hold on the global route's estimate, as in every run
@@ -31,7 +31,7 @@ spare; on route_29_tile this repair had hung chains of up to five BUFx2 on
 26 capture ports, which cost their setup over 100 ps and made the flat
 timing check's miss (-4.8 ps at ``cap_tdata[162]``, ``signoff_12_tile``).
 
-Run B: hold on the placement estimate (commit 2934f5f)
+Run B: hold on the placement estimate (commit 6f4c54f)
 -------------------------------------------------------
 
 The stage repaired hold on the placement estimate with the clock wires'
@@ -69,7 +69,7 @@ hook, called where the trunk's layers are set), so that neither router
 takes them round the band. The route stage repairs hold on the global
 route's estimate again, which had left route_29_tile's ECO with +2.6 ps,
 and keeps only the capture outputs out of that repair: their budgets' hold
-is repaired on extracted wires in the ECO. Commit 8ca4cc5;
+is repaired on extracted wires in the ECO. Commit f6bd9b5;
 ``runs/route_32_tile.rst`` has the result.
 
 What failed or went unchecked

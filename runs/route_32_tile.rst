@@ -2,14 +2,14 @@ Route 32: the core trunk routed first, hold on the placement estimate
 ======================================================================
 
 The top's route and ECO stages on route_30_tile's tree database, eight
-threads, with the flow of commit 77f78db: the core trunk's 85 nets are
+threads, with the flow of commit a86fea6: the core trunk's 85 nets are
 routed first on M6 and M7 and held to within 20% of their pins' span plus
 5 um (``route_nets_first``), and the route stage repairs the top's hold on
 the placement estimate with the tree stage's clock wire resistance. The
 partition is the one signed off in ``signoff_13_lane`` (its route stage
 keeps the global route's estimate, so its layout did not change).
 
-A run of commit 8ca4cc5 in between (the trunk first, hold back on the
+A run of commit f6bd9b5 in between (the trunk first, hold back on the
 global route's estimate) ended its first global route exactly as Run A of
 ``route_31_tile`` had: the global route still gave up the wide rule of 124
 clock nets and its estimate still added 3,155 and 1,397 hold buffers, so
@@ -76,7 +76,7 @@ Fix
 
 The third ECO round repairs the shift hold of those crossings with their
 extra uncertainty too, so that the last round's setup repair sees its
-buffers (commit b155d57, ``runs/route_33_tile.rst``).
+buffers (commit 97f66c4, ``runs/route_33_tile.rst``).
 
 What failed or went unchecked
 -----------------------------

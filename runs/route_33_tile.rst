@@ -2,7 +2,7 @@ Route 33: the third ECO round repairs the crossings' shift hold too
 ====================================================================
 
 The top's ECO stage and final stage run again on route_32_tile's routed
-database with the flow of commit b155d57, eight threads: the third round,
+database with the flow of commit 97f66c4, eight threads: the third round,
 and no longer the last alone, repairs shift hold at the 23 core registers
 behind APB registers with their 15 ps of extra hold uncertainty, so that
 the last round's setup repair sees those buffers. This is release 1.2's

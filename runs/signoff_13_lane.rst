@@ -2,11 +2,11 @@ Sign-off 13, partition: the repaired RTL's layout
 ==================================================
 
 ``signoff run signoff/hunter_lane.toml -j 4 --record`` on the partition's
-layout of the repaired RTL (synthesis of 436d77f, the flow of 77f78db,
+layout of the repaired RTL (synthesis of 71ee8f1, the flow of a86fea6,
 which leaves the partition's layout as route_30_tile built it), with the
-crossings entry of commit 211a7b6. It took 1,568 s beside the top's route
+crossings entry of commit 3b507e5. It took 1,568 s beside the top's route
 stage and wrote the partition's figures to ``runs/signoff.csv``
-(a47216a)::
+(b6f1420)::
 
   SIGNOFF PASS hunter_lane: 27 passed; not applicable: frozen, macros,
   antenna, rebuilt, levels, faults, record

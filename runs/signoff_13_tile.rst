@@ -2,7 +2,7 @@ Sign-off 13, top: the repaired RTL's layout
 ============================================
 
 ``signoff run signoff/hunter_tile.toml -j 12 --record`` on
-``route_33_tile``'s layout (the flow of b155d57) with ``signoff_13_lane``'s
+``route_33_tile``'s layout (the flow of 97f66c4) with ``signoff_13_lane``'s
 partition, from 07:57 to 08:25 UTC. It wrote the top's figures to
 ``runs/signoff.csv``::
 
@@ -33,9 +33,9 @@ The false path from the reset pins to ``cap_tvalid``, ``apb_pready`` and
 ``apb_pslverr``, added with the ports' reset repair, matches nothing: the
 reset synchronizers' set and clear pins start no timed path, in the
 sign-off as in the flow (a session on this layout found none with and
-without the exception). It is removed at 04d81a9. Since it matched nothing
+without the exception). It is removed at 635df86. Since it matched nothing
 in the flow either, the layout of that commit should be the same; the top
-was rebuilt from empty at 04d81a9 to show it (below).
+was rebuilt from empty at 635df86 to show it (below).
 
 ``rtl``::
 

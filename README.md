@@ -21,14 +21,14 @@ partition of `signoff_13_lane`.
 RTL repairs below laid out and signed off, is not cut**, and release 1.1
 was never cut. The figures of this section are from the repaired RTL's
 layouts, built at eight threads from empty build folders with the flow of
-commit b155d57 (the partition `signoff_13_lane`, the top `route_33_tile`):
+commit 97f66c4 (the partition `signoff_13_lane`, the top `route_33_tile`):
 
 * the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_13_lane`);
 * the top: SIGNOFF FAIL, 27 checks passed and two failed
   (`signoff_13_tile`):
   * `exceptions`: one false path of the constraints, from the reset pins to
     `cap_tvalid`, `apb_pready` and `apb_pslverr`, matched no path in any
-    mode. It is removed at 04d81a9; the top rebuilt from that commit is
+    mode. It is removed at 635df86; the top rebuilt from that commit is
     recorded in `runs/signoff_13_tile.rst`;
   * `rtl`: 96 of 9,944 registers' next states differ from the RTL, all in
     the APB side's settings path (`u_apb_regs.control_mask[*][15:8]`, and
@@ -143,7 +143,7 @@ flow:
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
-| `signoff_13_tile` | top | SIGNOFF FAIL, 27 checks passed, `--record`, on `route_33_tile` (the repaired RTL) | rtl (96 registers of the APB settings path), exceptions (a false path that matches no path, removed at 04d81a9) |
+| `signoff_13_tile` | top | SIGNOFF FAIL, 27 checks passed, `--record`, on `route_33_tile` (the repaired RTL) | rtl (96 registers of the APB settings path), exceptions (a false path that matches no path, removed at 635df86) |
 | `signoff_13_lane` | partition | **SIGNOFF PASS**, 27 checks, `--record`, the repaired RTL | none |
 | `signoff_12_tile` | partition | **SIGNOFF PASS**, 28 checks, `make signoff` at 16d87d9 | none (own flat timing check missed) |
 | `signoff_12_tile` | top | **SIGNOFF PASS**, 30 checks, `make signoff` at 16d87d9 (`route_29_tile`) | none (own flat timing check missed) |
@@ -195,9 +195,9 @@ it and passes after it (the cases run inside the existing runs `stall`,
 |---|---|---|
 | Frames descrambled with the SAS and SATA scrambler (first dword 32'hC2D2768D), in the RTL, the model and the interface specification | b1bf0a2 | `stall`: an empty SAS frame read back as 52228972h with a CRC error |
 | Frames started by SATA_SOF checked with SATA's CRC (seed 32'h52325032, the register itself) | d5dc76d | `stall`: SATA's example frame flagged with a CRC error, rejected with FILTER[3] |
-| A run cut by the age limit continues in a further run record, whose count may be 1 | 74fd089 | `lane_records`: 130 IDLE left as one run of 129 and a lost or primitive record |
-| At 24G a frame cut by the next start delimiter keeps its last dword | df82ac2 | `lane_records`: 4 of 24 and 4 of 32 last pieces missing |
-| A frame with no data dword leaves one record in the end record's form | 20f979d | `lane_records`: no record for SOF then EOF |
+| A run cut by the age limit continues in a further run record, whose count may be 1 | f2f4551 | `lane_records`: 130 IDLE left as one run of 129 and a lost or primitive record |
+| At 24G a frame cut by the next start delimiter keeps its last dword | d0df234 | `lane_records`: 4 of 24 and 4 of 32 last pieces missing |
+| A frame with no data dword leaves one record in the end record's form | 9c0aea4 | `lane_records`: no record for SOF then EOF |
 | `cap_tvalid`, `apb_pready` and `apb_pslverr` low from the fall of their reset pin | 3615904 | `reset_edges`: each still high at the first edge |
 | An APB reset reaches the core and the lanes only with the reload after it | 69cf0a0 | `reset_edges`: a lost count on lanes with an odd number of transfers, and frames lost after one FILTER write |
 
@@ -239,7 +239,7 @@ Closed:
   The latency table, the layout pictures and the figures above are from
   the repaired RTL's layouts; the size breakdown is still that of
   `route_29_tile`.
-* CI: a clean clone of c040f4d, run as CI runs it (empty HOME, `.ci/run`),
+* CI: a clean clone of 8749b9f, run as CI runs it (empty HOME, `.ci/run`),
   passed all eight steps beside a layout run (the tile's function run took
   20.0 minutes). The later commits change the flow's ECO, the constraints'
   one dead exception, the pending list, the run figures and the documents.
@@ -260,7 +260,7 @@ Open (the first two stand against release 1.2), and known weaknesses:
   to 15.4 ps early. The ECO only delays a tap, and moves a write tap only
   when its SRAMs are over 10 ps early by its own count.
 * The top's exceptions check failed on a false path that matched no path;
-  it is removed at 04d81a9, which a rebuild of the top must confirm
+  it is removed at 635df86, which a rebuild of the top must confirm
   (`runs/signoff_13_tile.rst`).
 * The top's synthesized cells, 36,329 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
