@@ -49,7 +49,7 @@ module apb_regs (
   logic [31:0] read_value;
 
   logic [5:1]  control_low [8];
-  logic [23:8] control_mask [8];
+  logic [15:0] control_mask [8];
   logic        core_status_toggle_sync;
   logic        response_ready;
   logic        response_error;
