@@ -34,8 +34,8 @@ The false path from the reset pins to ``cap_tvalid``, ``apb_pready`` and
 reset synchronizers' set and clear pins start no timed path, in the
 sign-off as in the flow (a session on this layout found none with and
 without the exception). It is removed at 635df86. Since it matched nothing
-in the flow either, the layout of that commit should be the same; the top
-was rebuilt from empty at 635df86 to show it (below).
+in the flow either, the layout of that commit should be the same; a
+rebuild of the top from empty at 635df86 was started to show it.
 
 ``rtl``::
 
@@ -56,14 +56,15 @@ synthesized one) and the gate-level bench pass on this netlist.
 
 The same check on route_29_tile's layout with the RTL of 569be92 (``signoff
 run --only rtl``, a worktree of that commit, 243 s) passed 6 of 6, so the
-check itself has not changed since release 1.0's run: the failure comes
-with the repaired RTL or its netlist. The 64 unpaired RTL names below
-``control_mask[0][8]`` show that in this run the check read the array's
-bits counted from 0, where the earlier run had paired them with the
-netlist's declared range; why the repaired RTL changes that, or whether
-the netlist really differs there, was not settled in the session. A
-0-based declaration of ``control_mask`` would remove the pairing question
-and needs a new synthesis and layout.
+check has not changed since release 1.0's run. On the placed netlist
+(``-D layout=2_place``, its own ``--out``) the check fails the same 96
+registers with the repaired RTL (245 s), and passes 6 of 6 (55 s) with the
+array declared ``[15:0]``, which holds the same sixteen bits in the same
+order. So the check pairs the bits of the ``[23:8]`` array with the wrong
+netlist registers in this RTL; the netlist's cone of
+``control_mask[0][8]`` is the same as release 1.0's (``pwdata_port[8]``,
+the address and the access flops). The declaration is 0-based from
+a88a343, whose layout is not yet built.
 
 Against the earlier layouts
 ---------------------------

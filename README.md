@@ -20,8 +20,11 @@ partition of `signoff_13_lane`.
 **Release 1.0 (commit 1115367) stays the latest release. Release 1.2, the
 RTL repairs below laid out and signed off, is not cut**, and release 1.1
 was never cut. The figures of this section are from the repaired RTL's
-layouts, built at eight threads from empty build folders with the flow of
-commit 97f66c4 (the partition `signoff_13_lane`, the top `route_33_tile`):
+layouts, built at eight threads from empty build folders with the RTL of
+71ee8f1 and the flow of commit 97f66c4 (the partition `signoff_13_lane`,
+the top `route_33_tile`). Main has two later changes that need a new
+layout of the top, the constraints' dead exception (635df86) and the lane
+mask registers' declaration (a88a343):
 
 * the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_13_lane`);
 * the top: SIGNOFF FAIL, 27 checks passed and two failed
@@ -30,12 +33,13 @@ commit 97f66c4 (the partition `signoff_13_lane`, the top `route_33_tile`):
     `cap_tvalid`, `apb_pready` and `apb_pslverr`, matched no path in any
     mode. It is removed at 635df86; the top rebuilt from that commit is
     recorded in `runs/signoff_13_tile.rst`;
-  * `rtl`: 96 of 9,944 registers' next states differ from the RTL, all in
-    the APB side's settings path (`u_apb_regs.control_mask[*][15:8]`, and
-    behind them `apb_prdata[23:8]` and `u_config_sync.offer_word`). The
-    sign-off's own netlist-to-synthesis check (`equiv`) and the gate-level
-    bench (`gatesim`) pass on the same netlist. The cause is not yet
-    found (`runs/signoff_13_tile.rst`);
+  * `rtl`: 96 of 9,944 registers' next states differed from the RTL, all
+    in the APB side's lane mask registers (`u_apb_regs.control_mask`,
+    declared [23:8]) and the registers behind them. The check paired that
+    array's bits with the wrong netlist registers: with the array declared
+    0-based (a88a343, the same sixteen bits) the check passes 6 of 6 on
+    the placed netlist, where the earlier RTL's placed netlist fails the
+    same 96. The layout of that commit is not yet built;
 * the own checks: all pass but one. The latency table misses two of its
   93 rows by 0.4 and 0.5 ps (lane 3's SRAM read clocks up to +15.5 ps,
   lane 7's write clocks down to -15.4 ps, against 15 ps). Flat timing
@@ -246,22 +250,15 @@ Closed:
 
 Open (the first two stand against release 1.2), and known weaknesses:
 
-* **The top's `rtl` check fails** on 96 registers of the APB settings path
-  (`u_apb_regs.control_mask[*][15:8]` differ, `apb_prdata[23:8]` and
-  `u_config_sync.offer_word[23:8]` unmatched). The netlist names those
-  bits by their declared range [23:8], and the check names 64 registers
-  of the RTL `control_mask[0][7]` and down, which the declared range does
-  not hold. The same check passes on `route_29_tile` with the RTL of
-  569be92, so it comes with the repaired RTL or its netlist; its cause is
-  not yet found (`runs/signoff_13_tile.rst`). A 0-based declaration of
-  `control_mask`, with a new synthesis and layout, is the next step.
+* **The top's layout of main is not built**: the declaration of the lane
+  mask registers (a88a343), which the `rtl` check needs, and the removal
+  of the dead exception (635df86) change the top's synthesis and
+  constraints, so the top must be laid out again and signed off; then
+  release 1.2 can be cut with `make signoff` from a clean checkout.
 * **The latency table misses two rows by 0.4 and 0.5 ps**: lane 3's four
   SRAM read clocks are 9.7 to 15.5 ps late and lane 7's write clocks 7.1
   to 15.4 ps early. The ECO only delays a tap, and moves a write tap only
   when its SRAMs are over 10 ps early by its own count.
-* The top's exceptions check failed on a false path that matched no path;
-  it is removed at 635df86, which a rebuild of the top must confirm
-  (`runs/signoff_13_tile.rst`).
 * The top's synthesized cells, 36,329 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
   locked outline asked for and the reset repairs.
