@@ -87,3 +87,9 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_28_tile", "2026-12-22", "top", "GDS", "M4 routing blockages beside the SRAM pin patches while the router runs, a fourth ECO round (4b7a7e6): router 0; ECO 11, 0 / 13, 11, 0 / 0 / 0; the sign-off's routing and electrical checks pass; slack fails on one shift hold crossing, -1.5 ps; final +8.8; hold cells 7.71%", "0", "+6.1", "108", "0", "n/m"
    "route_29_tile", "2026-12-22", "top", "GDS", "route_28_tile's fourth ECO round again, with 15 ps more hold margin at the 22 core registers behind APB registers (16d87d9): the sign-off's routing, electrical and slack checks pass, setup +8.0 ps, hold +4.7 ps; hold cells 7.74%", "0", "+6.1", "108", "0", "n/m"
    "signoff_12_tile", "2026-12-22", "both", "make signoff from a clean clone of 16d87d9 (meant as release 1.1, not cut)", "partition SIGNOFF PASS, 28 checks; top SIGNOFF PASS, 30 checks, placement 4 of 4; own checks 14 of 16 steps: flat timing misses setup at 8 capture outputs, -4.8 ps; 78.9 minutes; route_29_tile's layout", "-22.0 (flat check)", "+4.7", "n/m", "0", "8,169"
+   "route_30_tile", "2026-12-23", "top", "global route (stopped)", "the repaired RTL's first layout (71ee8f1): the first global route ended 2 edges short of free tracks at lane 5's north edge (GRT-0116); the partition closed at setup +98.6 ps, lane clock +113.2 ps", "n/m", "n/m", "716 (first route)", "n/m", "n/m"
+   "route_31_tile", "2026-12-23", "top", "ECO (stopped)", "Run A, hold on the global route's estimate: 10.89% hold cells after the route stage; Run B, hold on the placement estimate (6f4c54f): 7.11%, router 0, but the detoured core trunk left -150.8 ps and -83.5 ps for the ECO, whose 3,709 hold buffers ended with 26,198 router violations", "-4,607.5 (ECO start)", "-83.5", "17", "26,198", "n/m"
+   "route_32_tile", "2026-12-23", "top", "GDS", "core trunk routed first and held near its span, hold on the placement estimate (a86fea6): router 0 in every stage; final setup -3.8 ps at u_core_settings.settings[5]; sign-off slack, routing and electrical pass (setup +9.9, hold +1.3 ps); flat timing and the latency table miss", "-3.9", "+6.1", "548", "0", "n/m"
+   "route_33_tile", "2026-12-23", "top", "GDS", "the crossings' extra shift hold margin from the third ECO round on (97f66c4): final setup +10.7 ps, hold +6.2 ps, hold cells 7.32%; flat timing passes; the latency table misses two rows by 0.4 and 0.5 ps", "0", "+6.2", "548", "0", "8,079"
+   "signoff_13_lane", "2026-12-23", "partition", "signoff run --record", "the repaired RTL: SIGNOFF PASS, 27 checks; setup +98.8 ps, hold +10.5 ps, IR 0.18%, mutants 93.3% (control 85.0%)", "0", "+10.5", "n/m", "0", "5,258"
+   "signoff_13_tile", "2026-12-23", "top", "signoff run --record", "route_33_tile: SIGNOFF FAIL, 27 passed, rtl (96 registers, the [23:8] lane mask array, 0-based at a88a343) and exceptions (a dead false path, removed at 635df86) failed; setup +22.8 ps, hold +1.8 ps, IR 1.491 / 1.887%", "0", "+1.8", "n/m", "0", "8,170"
