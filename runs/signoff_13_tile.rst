@@ -33,9 +33,12 @@ The false path from the reset pins to ``cap_tvalid``, ``apb_pready`` and
 ``apb_pslverr``, added with the ports' reset repair, matches nothing: the
 reset synchronizers' set and clear pins start no timed path, in the
 sign-off as in the flow (a session on this layout found none with and
-without the exception). It is removed at 635df86. Since it matched nothing
-in the flow either, the layout of that commit should be the same; a
-rebuild of the top from empty at 635df86 was started to show it.
+without the exception). It is removed at 635df86. A rebuild of the top
+from an empty build folder at that commit (eight threads) gave the same
+synthesis, placement, tree and routed database, byte for byte (MD5 of
+``5_route.def`` 674c1befab94ac59b02a8e1ae9afd6a1 in both, the route stage
+1,645 s); it was stopped in the ECO's first round, for the build of
+a88a343.
 
 ``rtl``::
 

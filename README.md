@@ -31,8 +31,8 @@ mask registers' declaration (a88a343):
   (`signoff_13_tile`):
   * `exceptions`: one false path of the constraints, from the reset pins to
     `cap_tvalid`, `apb_pready` and `apb_pslverr`, matched no path in any
-    mode. It is removed at 635df86; the top rebuilt from that commit is
-    recorded in `runs/signoff_13_tile.rst`;
+    mode. It is removed at 635df86; the top rebuilt from that commit gave
+    the same routed database byte for byte (`runs/signoff_13_tile.rst`);
   * `rtl`: 96 of 9,944 registers' next states differed from the RTL, all
     in the APB side's lane mask registers (`u_apb_regs.control_mask`,
     declared [23:8]) and the registers behind them. The check paired that
