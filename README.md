@@ -243,10 +243,11 @@ Closed:
   The latency table, the layout pictures and the figures above are from
   the repaired RTL's layouts; the size breakdown is still that of
   `route_29_tile`.
-* CI: a clean clone of 8749b9f, run as CI runs it (empty HOME, `.ci/run`),
-  passed all eight steps beside a layout run (the tile's function run took
-  20.0 minutes). The later commits change the flow's ECO, the constraints'
-  one dead exception, the pending list, the run figures and the documents.
+* CI: a clean clone of a88a343, the last change of RTL, flow or
+  constraints, run as CI runs it (empty HOME, `.ci/run`), passed all eight
+  steps in about 21 minutes beside a layout run (the tile's function run
+  took 18.9 minutes). The later commits touch only the run records and
+  the documents.
 
 Open (the first two stand against release 1.2), and known weaknesses:
 
@@ -300,10 +301,11 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit cc60b8b, run as CI runs it
-(empty HOME, `.ci/run`), passed all eight steps in 16.1 minutes on 15
-cores, within the 20 minutes aimed at (92d88f6 had taken 19.8 minutes). The tile's function run, most of it mutants, takes
-most of the time, and the other steps run beside it.
+`N passed, N failed`. A clean clone of commit a88a343, run as CI runs it
+(empty HOME, `.ci/run`), passed all eight steps in about 21 minutes on 15
+cores beside a layout run (cc60b8b had taken 16.1 minutes on a quiet
+machine). The tile's function run, most of it mutants, takes most of the
+time, and the other steps run beside it.
 
 The full rebuild and sign-off, outside CI:
 
