@@ -240,9 +240,8 @@ Closed:
   so that `scan_clk` reaches both trees from one point.
 * Hand-off views of both levels from release 1.0's layouts (`make
   handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile` at 3554adb).
-  The latency table, the layout pictures and the figures above are from
-  the repaired RTL's layouts; the size breakdown is still that of
-  `route_29_tile`.
+  The latency table, the size breakdown, the layout pictures and the
+  figures above are from the repaired RTL's layouts.
 * CI: a clean clone of a88a343, the last change of RTL, flow or
   constraints, run as CI runs it (empty HOME, `.ci/run`), passed all eight
   steps in about 21 minutes beside a layout run (the tile's function run
