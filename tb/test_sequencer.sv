@@ -1786,8 +1786,40 @@ module test_sequencer (
     check_cut_frames(from, 6, 129);
     check_cut_frames(from, 7, 257);
     foreach (empty_lanes[k]) check_empty_frames(from, empty_lanes[k]);
+
+    // A run cut by age, then one SYNC and three IDLE on lane 2: the SYNC ends the continued run, so it
+    // leaves no record of its own and the three IDLE start a run of their own
+    from = scoreboard.history.size();
+    sources[2].push_data(32'h0BAD_F00D);
+    sources[2].push_primitive(traffic_source::IDLE, 130);
+    sources[2].push_primitive(traffic_source::SYNC, 1);
+    sources[2].push_primitive(traffic_source::IDLE, 3);
+    sources[2].push_data(32'h0BAD_F00D);
+    drain_source(2);
+    #1500;
+    check_run_after_cut(from, 2);
     scoreboard.keep_history = 0;
   endtask
+
+  // After a run cut by age, another primitive ends the continuation: 130 IDLE, SYNC and 3 IDLE leave IDLE
+  // run records of 129, 1 and 3 and no record of the SYNC
+  function automatic void check_run_after_cut(int from, int lane);
+    capture_record list[$];
+    int counts[$];
+    int syncs;
+    lane_history(lane, from, list);
+    syncs = 0;
+    foreach (list[k]) begin
+      if (list[k].primitive_dword() == traffic_source::IDLE) counts.push_back(list[k].repeat_count());
+      if (list[k].primitive_dword() == traffic_source::SYNC) syncs++;
+    end
+    if (counts.size() == 3 && counts[0] == 129 && counts[1] == 1 && counts[2] == 3 && syncs == 0) begin
+      bench_report::note($sformatf("lane %0d: a SYNC after a run cut by age ends it, runs of 129, 1 and 3", lane));
+    end else begin
+      bench_report::fail($sformatf("lane %0d: 130 IDLE, SYNC, 3 IDLE left %0d IDLE run records (%p) and %0d of the SYNC",
+                                   lane, counts.size(), counts, syncs));
+    end
+  endfunction
 
   // The lane counts repeats of every class, and with record_all records primitives as well. ALIGN becomes
   // its idle first, so the records of the one run of IDLE stand apart.
