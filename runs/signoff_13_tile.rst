@@ -89,8 +89,12 @@ Mutants that survived, as the check lists them::
   survivor 91 (control): rtl/lane/record_build.sv:390: next_run_continued's
     term stuck at 0
 
-Survivors 3 and 91 are in logic of the repairs; no test was added for
-them in this session.
+Survivors 3 and 91 are in logic of the repairs. For 91, ``lane_records``
+now sends 130 IDLE, a SYNC and three IDLE on lane 2 (c6716b0); with the
+mutant put into the RTL by hand that run failed ("130 IDLE, SYNC, 3 IDLE
+left 3 IDLE run records ('{'h81, 'h1, 'h3}) and 1 of the SYNC", besides the
+model's comparison), and it passes on the RTL. Survivor 3 has no new case
+yet.
 
 What failed or went unchecked
 -----------------------------

@@ -265,9 +265,11 @@ Open (the first two stand against release 1.2), and known weaknesses:
 * Figures under release 1.0's and the candidate's, listed with their
   causes under Status: the shift hold into the partitions (+1.8 ps), the
   core insertion and skew, the VDD drop, the SLVT share and the
-  partition's control mutants. Mutants that survive at the top are
-  listed in `runs/signoff_13_tile.rst`, two of them in the repaired logic
-  (the settings channel's toggle, the continued run's flag).
+  partition's control mutants. Mutants that survived at the top are
+  listed in `runs/signoff_13_tile.rst`, two of them in the repaired logic:
+  the continued run's flag, which a case in `lane_records` now kills
+  (c6716b0, seen to fail on that mutant), and the settings channel's
+  toggle, which has no new case yet.
 * The global route of the top has 548 gcell edges over capacity after
   repair, up to 5 tracks, in the band over the partitions of lanes 2 to 5,
   where the partitions' record buses run sideways to their SRAMs; routing
