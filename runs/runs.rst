@@ -93,3 +93,4 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "route_33_tile", "2026-12-23", "top", "GDS", "the crossings' extra shift hold margin from the third ECO round on (97f66c4): final setup +10.7 ps, hold +6.2 ps, hold cells 7.32%; flat timing passes; the latency table misses two rows by 0.4 and 0.5 ps", "0", "+6.2", "548", "0", "8,079"
    "signoff_13_lane", "2026-12-23", "partition", "signoff run --record", "the repaired RTL: SIGNOFF PASS, 27 checks; setup +98.8 ps, hold +10.5 ps, IR 0.18%, mutants 93.3% (control 85.0%)", "0", "+10.5", "n/m", "0", "5,258"
    "signoff_13_tile", "2026-12-23", "top", "signoff run --record", "route_33_tile: SIGNOFF FAIL, 27 passed, rtl (96 registers, the [23:8] lane mask array, 0-based at a88a343) and exceptions (a dead false path, removed at 635df86) failed; setup +22.8 ps, hold +1.8 ps, IR 1.491 / 1.887%", "0", "+1.8", "n/m", "0", "8,170"
+   "route_34_tile", "2026-12-23", "top", "GDS", "main at a88a343 (the lane mask registers 0-based, the dead exception gone): a new placement draw; router 0 in every stage; final setup -26.1 ps from the core reset synchronizer to u_core_settings.settings[15]; not signed off", "-26.1", "+6.1", "422", "0", "8,195"

@@ -24,7 +24,8 @@ layouts, built at eight threads from empty build folders with the RTL of
 71ee8f1 and the flow of commit 97f66c4 (the partition `signoff_13_lane`,
 the top `route_33_tile`). Main has two later changes that need a new
 layout of the top, the constraints' dead exception (635df86) and the lane
-mask registers' declaration (a88a343):
+mask registers' declaration (a88a343), whose layout (`route_34_tile`)
+misses setup by 26.1 ps on one path and was not signed off:
 
 * the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_13_lane`);
 * the top: SIGNOFF FAIL, 27 checks passed and two failed
@@ -250,11 +251,13 @@ Closed:
 
 Open (the first two stand against release 1.2), and known weaknesses:
 
-* **The top's layout of main is not built**: the declaration of the lane
-  mask registers (a88a343), which the `rtl` check needs, and the removal
-  of the dead exception (635df86) change the top's synthesis and
-  constraints, so the top must be laid out again and signed off; then
-  release 1.2 can be cut with `make signoff` from a clean checkout.
+* **The top's layout of main misses setup**: with the lane mask registers
+  declared 0-based (a88a343), which the `rtl` check needs, the top drew a
+  new placement (`route_34_tile`), which ends the flow with setup -26.1 ps
+  at SS from the core reset synchronizer to `u_core_settings.settings[15]`,
+  the path that `route_32_tile` missed by 3.8 ps. That path needs a cure at
+  its cause; then the top is laid out and signed off again, and release
+  1.2 can be cut with `make signoff` from a clean checkout.
 * **The latency table misses two rows by 0.4 and 0.5 ps**: lane 3's four
   SRAM read clocks are 9.7 to 15.5 ps late and lane 7's write clocks 7.1
   to 15.4 ps early. The ECO only delays a tap, and moves a write tap only
