@@ -14,7 +14,7 @@ edges over capacity (after      422, up to 5     548, up to 5
 repair)
 router violations               0 in every stage 0 in every stage
 ECO start, setup / hold         -137.8 / -9.4 ps -36.6 / -12.7 ps
-ECO hold buffers by round       406, 26, 38, ... 440, 51, 48, 3
+ECO hold buffers by round       406, 26, 38, 3   440, 51, 48, 3
 final setup at SS, flow         **-26.1 ps**     +10.7 ps
 final hold at FF, flow          +6.1 ps          +6.2 ps
 hold cells                      7.20%            7.32%
