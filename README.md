@@ -243,10 +243,10 @@ Closed:
   handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile` at 3554adb).
   The latency table, the size breakdown, the layout pictures and the
   figures above are from the repaired RTL's layouts.
-* CI: a clean clone of a88a343, the last change of RTL, flow or
+* CI: a clean clone of c6716b0, the last change of RTL, bench, flow or
   constraints, run as CI runs it (empty HOME, `.ci/run`), passed all eight
   steps in about 21 minutes beside a layout run (the tile's function run
-  took 18.9 minutes). The later commits touch only the run records and
+  took 18.5 minutes). The later commits touch only the run records and
   the documents.
 
 Open (the first two stand against release 1.2), and known weaknesses:
@@ -305,7 +305,7 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit a88a343, run as CI runs it
+`N passed, N failed`. A clean clone of commit c6716b0, run as CI runs it
 (empty HOME, `.ci/run`), passed all eight steps in about 21 minutes on 15
 cores beside a layout run (cc60b8b had taken 16.1 minutes on a quiet
 machine). The tile's function run, most of it mutants, takes most of the
