@@ -1350,6 +1350,7 @@ module test_sequencer (
   task automatic run_stall();
     lane_window window;
     realtime limit;
+    logic [23:0] setting;
     for (int i = 0; i < 8; i++) begin
       int coding;
       coding = i < 6 ? CODING_12G : CODING_6G;
@@ -1401,6 +1402,13 @@ module test_sequencer (
     #600;
     stall_expected = 8'h01;
     reg_expect(STALL_ADDRESS, {24'h0, stall_expected}, 32'hFF);
+
+    // A word written while the lane clock is stopped must wait for the clock. Lane 0 stops recording RRDY,
+    // and its toggle flips in its turn long before the clock runs again.
+    setting = ctrl_setting[0];
+    setting[hunter_pkg::CFG_PRIM_MASK_LSB + hunter_pkg::PRIM_RRDY] = 1'b0;
+    reg_write(ctrl_address(0), {8'h0, setting});
+    repeat (20) @(posedge apb_clk);
     streams[0].stopped = 0;
     sources[0].push_frame(200);
     limit = $realtime + 5000.0;
@@ -1415,10 +1423,45 @@ module test_sequencer (
     while (scoreboard.lanes[1].latency_samples == 0 && $realtime < limit) #20;
     scoreboard.lanes[1].latency_probe = 0;
     if (scoreboard.lanes[1].latency_samples == 0) bench_report::fail("lane 1 latency probe after the stall clear gave no record");
+    mask_after_stop(0);
     traffic_on(8'hFF);
     #1000;
     line_code_cases();
     finish_run();
+  endtask
+
+  // RRDY and then ACK on a lane whose mask lost RRDY while its clock was stopped: the ACK must be recorded
+  // and the RRDY not
+  task automatic mask_after_stop(input int lane);
+    capture_record list[$];
+    realtime limit;
+    int from, acks, rrdys;
+    drain_source(lane);
+    scoreboard.keep_history = 1;
+    from = scoreboard.history.size();
+    sources[lane].push_primitive(traffic_source::RRDY, 1);
+    sources[lane].push_filler(4);
+    sources[lane].push_primitive(traffic_source::ACK, 1);
+    sources[lane].push_filler(4);
+    drain_source(lane);
+    limit = $realtime + 2000.0;
+    do begin
+      #20;
+      lane_history(lane, from, list);
+      acks = 0;
+      rrdys = 0;
+      foreach (list[k]) begin
+        if (list[k].primitive_dword() == traffic_source::ACK) acks++;
+        if (list[k].primitive_dword() == traffic_source::RRDY) rrdys++;
+      end
+    end while (acks == 0 && $realtime < limit);
+    scoreboard.keep_history = 0;
+    if (acks == 1 && rrdys == 0) begin
+      bench_report::note($sformatf("lane %0d: the mask written while its clock was stopped took effect, ACK recorded, RRDY not", lane));
+    end else begin
+      bench_report::fail($sformatf("lane %0d: %0d ACK and %0d RRDY records after its mask lost RRDY with the clock stopped, expected 1 and 0",
+                                   lane, acks, rrdys));
+    end
   endtask
 
   // Rate changes
