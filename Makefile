@@ -120,7 +120,7 @@ picture: place
 
 # Clock trees with setup and hold repair
 cts: place
-	$(call stage,3_cts,$(OUT)/2_place.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/cts.tcl scripts/sram_clocks.tcl scripts/clock_trunk.tcl scripts/clock_report.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),$(call layout,flow/cts.tcl,$(LOGS)/3_cts.log) > /dev/null,$(LOGS)/3_cts.log)
+	$(call stage,3_cts,$(OUT)/2_place.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/cts.tcl scripts/sram_clocks.tcl scripts/clock_trunk.tcl scripts/crossing_hold.tcl scripts/clock_report.tcl scripts/hold_cells.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),$(call layout,flow/cts.tcl,$(LOGS)/3_cts.log) > /dev/null,$(LOGS)/3_cts.log)
 	@cat $(REPORTS_DIR)/3_cts_timing.txt $(REPORTS_DIR)/3_cts_shift_timing.txt $(REPORTS_DIR)/3_cts_hold_cells.txt
 	@head -n 5 $(REPORTS_DIR)/3_cts_clocks.txt
 

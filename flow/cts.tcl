@@ -121,6 +121,21 @@ if {$level eq "hunter_tile"} {
   set_propagated_clock [all_clocks]
   repair_clock_nets
   detailed_placement
+
+  # Crossings from the APB tree into the core
+  source scripts/crossing_hold.tcl
+  estimate_parasitics -placement
+  set apb_root [[[ord::get_db_block] findInst u_apb_clock_mux.u_mux] findITerm Y]
+  set apb_clock_pins [get_pins [registers_below [$apb_root getNet]]]
+  set core_data_pins {}
+  foreach tap $trunk_taps {
+    foreach clock_pin [registers_below $tap] {
+      set data_pin [regsub {/CLK$} $clock_pin /D]
+      if {![catch {get_pins $data_pin} pin] && [llength $pin]} { lappend core_data_pins $pin }
+    }
+  }
+  delay_crossing_branches $apb_clock_pins $core_data_pins $crossing_hold_slack $crossing_hold_cell
+  detailed_placement
 }
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args

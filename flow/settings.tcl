@@ -156,6 +156,12 @@ set hold_margin 6
 # group at 6.1 ps or more. The partition keeps the padding it was signed off
 # with.
 set hold_repair_args [expr {$level eq "hunter_tile" ? "-hold_missed_only" : ""}]
+# Shift hold of the APB-to-core crossings at the tile, put ahead of the gate
+# where each meets the core's own paths. The slack covers the margin, the
+# ECO's 23 ps of extra uncertainty on those ends and 11 ps for the routed
+# clocks.
+set crossing_hold_slack 40.0
+set crossing_hold_cell BUFx2_ASAP7_75t_R
 
 # Routing
 # The low layers carry the pin access, so global routing leaves them more
