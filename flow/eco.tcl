@@ -199,6 +199,17 @@ if {$round == 1} {
   }
   puts "ECO: hold uncertainty of 23 ps at [dict size $crossing] core registers behind APB registers"
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$repair_args
+
+  # The partitions' settings inputs behind the APB tree lack that common
+  # path too, but they are pins of a block, whose clock pin serves every
+  # input. They get the same 15 ps as delay on their own nets: without it
+  # the sign-off read -1.2 ps of shift hold at FF from
+  # gen_lane[2].u_lane_registers.u_channel.held[2] into u_lane2/cfg_data[2]
+  # on route_35_tile.
+  source scripts/crossing_hold.tcl
+  set settings_pins [concat [get_pins u_lane*/cfg_data*] [get_pins u_lane*/cfg_toggle] [get_pins u_lane*/status_ack]]
+  delay_crossing_branches $apb_clock_pins $settings_pins [expr {$hold_margin + 15.0}] $crossing_hold_cell 0 \
+    hold_crossing_eco$round
 } else {
   repair_timing -hold -hold_margin 0 -hold_missed_only {*}$repair_args
 }
