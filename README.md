@@ -10,96 +10,93 @@ hardened lane partitions (`hunter_lane`) under one top (`hunter_tile`) with
 
 ![Routed tile, 770.2 x 133.1 um: eight partitions along the south edge, two rows of turned SRAMs above, the top's logic around them and at the centre](doc/images/tile_routed.png)
 
-The picture is the routed tile of run `route_33_tile`, the layout of the
-repaired RTL, at its locked outline, with the fillers hidden, drawn by
+The picture is the routed tile of run `route_36_tile`, the layout of
+release 1.2, at its locked outline, with the fillers hidden, drawn by
 `scripts/layout_picture.tcl`; `doc/images/lane_routed.png` is the routed
-partition of `signoff_13_lane`.
+partition, the same layout as in `signoff_14_lane`.
 
 ## Status
 
-**Release 1.0 (commit 1115367) stays the latest release. Release 1.2, the
-RTL repairs below laid out and signed off, is not cut**, and release 1.1
-was never cut. The figures of this section are from the repaired RTL's
-layouts, built at eight threads from empty build folders with the RTL of
-71ee8f1 and the flow of commit 97f66c4 (the partition `signoff_13_lane`,
-the top `route_33_tile`). Main has two later changes that need a new
-layout of the top, the constraints' dead exception (635df86) and the lane
-mask registers' declaration (a88a343), whose layout (`route_34_tile`)
-misses setup by 26.1 ps on one path and was not signed off:
+**Release 1.2 (commit 174890a) is the latest release**: the seven RTL
+repairs below, laid out and signed off at both levels with `make signoff`
+from a clean checkout (`runs/release_1_2.rst`). Release 1.0 (1115367)
+stays in the history, and release 1.1 was never cut. The figures of this
+section are from the layouts of commit 174890a, built at eight threads
+(the partition `signoff_14_lane`, the top `route_36_tile` and its
+sign-off `signoff_15_tile`), which the release run rebuilt from empty
+build folders:
 
-* the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_13_lane`);
-* the top: SIGNOFF FAIL, 27 checks passed and two failed
-  (`signoff_13_tile`):
-  * `exceptions`: one false path of the constraints, from the reset pins to
-    `cap_tvalid`, `apb_pready` and `apb_pslverr`, matched no path in any
-    mode. It is removed at 635df86; the top rebuilt from that commit gave
-    the same routed database byte for byte (`runs/signoff_13_tile.rst`);
-  * `rtl`: 96 of 9,944 registers' next states differed from the RTL, all
-    in the APB side's lane mask registers (`u_apb_regs.control_mask`,
-    declared [23:8]) and the registers behind them. The check paired that
-    array's bits with the wrong netlist registers: with the array declared
-    0-based (a88a343, the same sixteen bits) the check passes 6 of 6 on
-    the placed netlist, where the earlier RTL's placed netlist fails the
-    same 96. The layout of that commit is not yet built;
-* the own checks: all pass but one. The latency table misses two of its
-  93 rows by 0.4 and 0.5 ps (lane 3's SRAM read clocks up to +15.5 ps,
-  lane 7's write clocks down to -15.4 ps, against 15 ps). Flat timing
-  passes in both modes (setup +11.8 ps, hold +6.2 ps), and the capture
-  outputs have no hold buffer left.
+* the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_14_lane`,
+  and 28 in `release_1_2`);
+* the top: **SIGNOFF PASS**, 29 checks passed (`signoff_15_tile`, and
+  30 in `release_1_2`);
+* the own checks: all pass at both levels, among them flat timing across
+  the hierarchy in both modes (setup +11.5 ps, hold +6.1 ps) and the
+  latency table (93 of 93 rows within 15 ps).
 
 One own target stands in `signoff/pending` with its figure: the top
 synthesizes to 36,329 cells against the ceiling of 36,000 (the command's
-own size check, whose bar is 54,000, passes). The flat timing row of the
-release 1.1 candidate is gone, since the check passes on the new layout.
+own size check, whose bar is 54,000, passes).
 
-| Target (specification) | Repaired RTL (`signoff_13_lane`, `signoff_13_tile`) | Release 1.1 candidate (`signoff_12_tile`) | Release 1.0 (`release_1_0`) |
+| Target (specification) | Release 1.2 (`signoff_14_lane`, `signoff_15_tile`) | Release 1.1 candidate (`signoff_12_tile`) | Release 1.0 (`release_1_0`) |
 |---|---|---|---|
 | Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2; utilization 59.14% | the same; 59.04% | the same |
-| Tile die area at most 105,800 um2, utilization 52% after placement | 102,522 um2; 51.33% | 51.47% | 51.09% |
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +98.8 ps; top +22.8 ps, +216.8 ps in shift | +99.0 ps; +8.0 ps, +145.8 ps | +99.0 ps; +19.0 ps, +184.6 ps |
-| Hold at SS and FF, both modes | partition +10.5 ps; top +4.7 ps in the functional mode, **+1.8 ps** in shift | +10.4 ps; +4.7 ps | +10.4 ps; +6.7 ps |
-| Flat timing across the hierarchy, both modes | all 37 items: setup +11.8 ps, hold +6.2 ps | setup -4.8 ps (a miss) | setup +10.3 ps, hold +6.9 ps |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | 2.83%; 7.24% | 2.85%; 7.65% | 2.85%; 9.998% |
+| Tile die area at most 105,800 um2, utilization 52% after placement | 102,522 um2; 51.54% | 51.47% | 51.09% |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +98.8 ps; top +31.0 ps, +181.9 ps in shift | +99.0 ps; +8.0 ps, +145.8 ps | +99.0 ps; +19.0 ps, +184.6 ps |
+| Hold at SS and FF, both modes | partition +10.5 ps; top +4.6 ps in both modes | +10.4 ps; +4.7 ps | +10.4 ps; +6.7 ps |
+| Flat timing across the hierarchy, both modes | all 37 items: setup +11.5 ps, hold +6.1 ps | setup -4.8 ps (a miss) | setup +10.3 ps, hold +6.9 ps |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | 2.83%; 7.11% | 2.85%; 7.65% | 2.85%; 9.998% |
 | Routing with no violation, DRC and LVS clean | both levels pass | the same | the same |
-| Core clock insertion 595 ps, skew 100 ps | **493.1 ps**, skew **87.9 ps** after the offsets (121.9 before) | 454.6 ps, 54.7 ps | 450.7 ps, 49.0 ps |
-| Latency table within 15 ps of intent | **91 of 93 rows**, from -15.4 to +15.5 ps (`doc/latency_table.rst`) | all, -12.2 to +12.3 ps | all, -12.6 to +12.6 ps |
-| Lane clock insertion 350 ps, skew 80 ps | 221.1 ps, 33.8 ps | 223.0 ps, 33.8 ps | the same |
-| Time-base Gray bus skew under 400 ps | 138.0 ps | 177.8 ps | 200.4 ps |
-| IR drop 1% partition, 2% top | 0.18%; VDD 1.491%, VSS 1.887% | 0.15%; 1.412%, 1.887% | 0.15%; 1.369%, 1.882% |
+| Core clock insertion 595 ps, skew 100 ps | 496.9 ps, skew 87.1 ps after the offsets (119.7 before) | 454.6 ps, 54.7 ps | 450.7 ps, 49.0 ps |
+| Latency table within 15 ps of intent | all 93 rows, from -15.0 to +10.6 ps (`doc/latency_table.rst`) | all, -12.2 to +12.3 ps | all, -12.6 to +12.6 ps |
+| Lane clock insertion 350 ps, skew 80 ps | 221.1 ps, 33.9 ps | 223.0 ps, 33.8 ps | the same |
+| Time-base Gray bus skew under 400 ps | 154.5 ps | 177.8 ps | 200.4 ps |
+| IR drop 1% partition, 2% top | 0.18%; VDD 1.530%, VSS 1.887% | 0.15%; 1.412%, 1.887% | 0.15%; 1.369%, 1.882% |
 | About 24,000 cells a lane (limit 48,000) | 27,706 synthesized, 31,313 placed | 27,420, 31,079 | the same |
 | About 18,000 cells in the top (ceiling 36,000) | **36,329** synthesized | 36,164 | 36,164 |
-| SLVT share | top 2.64% | 2.32% | 2.20% |
+| SLVT share | top 2.54% | 2.32% | 2.20% |
 | Capture throughput (goal 99%) | 100% | 100% | 100% |
 | At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs (`make bench`) | the same | the same |
 | Coverage 90% of lines and branches | tile 99.38% and 98.47%, partition 99.28% and 97.84% | 99.37%, 98.31%; 99.26%, 97.57% | 99.37%, 98.31% |
-| Mutants over their bars | tile 90.0% (control 75.0%), partition 93.3% (control **85.0%**) | 90.0% (75.0%), 93.3% (90.0%) | the same |
-| Bench runs under 30 s together (the sign-off allows 40 s) | 17.3 s at the tile, 21.1 s at the partition | 12.2 s | 17.2 s |
-| Power (workload, TT) | 326.9 mW | 326.6 mW | 326.4 mW |
+| Mutants over their bars | tile 93.3% (control 75.0%), partition 93.3% (control **85.0%**) | 90.0% (75.0%), 93.3% (90.0%) | the same |
+| Bench runs under 30 s together (the sign-off allows 40 s) | 16.8 s at the tile, 17.9 s at the partition | 12.2 s | 17.2 s |
+| Power (workload, TT) | 326.6 mW | 326.6 mW | 326.4 mW |
 
-Figures under both earlier layouts, each within its target, and their
-causes as far as found:
+Figures under release 1.0's and the candidate's, each within its target,
+and their causes as far as found:
 
-* the top's shift hold at FF, +1.8 ps, on the APB tree's settings toggle
-  into partition `u_lane2`'s `cfg_toggle`. It is a crossing between trees
-  that part at the clock muxes, as the APB-to-core crossings are, which
-  the ECO gives 15 ps more hold margin; the crossings into the partitions
-  get none;
-* the core clock insertion, 493.1 ps, and the skew after the offsets,
-  87.9 ps: the latest register is a stamp flop of lane 0's record writer;
+* the core clock insertion, 496.9 ps, and the skew after the offsets,
+  87.1 ps: the latest register is a stamp flop of lane 0's record writer;
   the partitions' register arrival, to which the ECO balances every
-  group, is 432.4 ps (425.2 ps before), and the spread of the other
-  groups was not analysed further;
-* the latency table's two rows, above;
-* the VDD drop (1.491%, at lane 2's SRAM write tap) and the SLVT share,
-  from the new placement draw;
-* the partition's control mutants (three survivors, listed in
-  `runs/signoff_13_lane.rst`).
+  group, is 435.9 ps (425.2 ps in the candidate), and the spread of the
+  other groups was not analysed further;
+* the top's hold at FF, +4.6 ps, inside lane 7's record writer in both
+  modes;
+* the latency table's lane 7 partition row, at -15.0 ps on its bound;
+* the VDD drop (1.530%, at lane 6's SRAM read tap) and the SLVT share,
+  from the repaired RTL's placement draw;
+* the partition's control mutants (survivors listed in
+  `runs/signoff_14_lane.rst`).
 
-### What changed since release 1.0, and why (on main, not released)
+### What changed since release 1.0, and why
 
 The RTL repairs are listed under "Changes since the RTL freeze". In the
 flow:
 
+* **The crossings' shift hold on their own branch.** In shift mode the
+  APB tree clocks its registers about 90 ps before the core trunk, and
+  hold repair put that delay on the core settings registers' data inputs,
+  which the core reset shares: 13 buffers there took the reset path to
+  -26.1 ps of setup (`route_34_tile`). The tree stage now delays each
+  APB-to-core crossing ahead of the gate where it meets the core's own
+  paths (`scripts/crossing_hold.tcl`, `route_35_tile`). Delaying the whole
+  APB tree in shift mode instead saved 346 hold cells and cost 818.
+* **Shift hold margin at the partitions' settings inputs.** The ECO gave
+  the APB-to-core crossings 15 ps more hold margin, but not the
+  partitions' `cfg_data`, `cfg_toggle` and `status_ack` pins, where the
+  sign-off read -1.2 ps on `route_35_tile` (`signoff_14_tile`). Its last
+  two rounds now delay those pins to 21 ps of shift hold slack
+  (`route_36_tile`).
 * **The core trunk routed first.** In the crowded band over the
   partitions the routers took the trunk's east half round the band, 48 ps
   later than its west half, which left 619 hold misses for the ECO. The
@@ -148,6 +145,10 @@ flow:
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
+| `release_1_2` | both | **SIGNOFF PASS** at both levels (28 and 30 checks), `make signoff` at 174890a, 16 of 16 steps | none |
+| `signoff_15_tile` | top | **SIGNOFF PASS**, 29 checks, `--record`, on `route_36_tile` | none |
+| `signoff_14_tile` | top | SIGNOFF FAIL, 27 checks passed, `--record`, on `route_35_tile` | slack (shift hold -1.2 ps into `u_lane2/cfg_data[2]`), levels (read a stale partition run) |
+| `signoff_14_lane` | partition | **SIGNOFF PASS**, 27 checks, `--record`, with the new `stall` case | none |
 | `signoff_13_tile` | top | SIGNOFF FAIL, 27 checks passed, `--record`, on `route_33_tile` (the repaired RTL) | rtl (96 registers of the APB settings path), exceptions (a false path that matches no path, removed at 635df86) |
 | `signoff_13_lane` | partition | **SIGNOFF PASS**, 27 checks, `--record`, the repaired RTL | none |
 | `signoff_12_tile` | partition | **SIGNOFF PASS**, 28 checks, `make signoff` at 16d87d9 | none (own flat timing check missed) |
@@ -167,7 +168,7 @@ flow:
 
 Short excerpts of the reports are in the run records under `runs/`, and
 `runs/signoff.csv` holds the figures that the runs recorded, now those of
-`signoff_13_lane` and `signoff_13_tile` on the repaired RTL's layouts.
+`signoff_14_lane` and `signoff_15_tile` on release 1.2's layouts.
 
 ## Changes since the RTL freeze
 
@@ -215,71 +216,67 @@ now say what the design does (6622333).
 
 Closed:
 
+* Release 1.2: `make signoff` from a clean checkout of 174890a passed
+  every step, with SIGNOFF PASS at both levels (`runs/release_1_2.rst`).
 * The seven RTL repairs, each with a bench case that failed before it, the
   reference model and the specification changed with it (table above), and
   the eleven places of the documents that now say what the design does.
-* The partition of the repaired RTL: SIGNOFF PASS (`signoff_13_lane`).
-* The top of the repaired RTL laid out through four ECO rounds with no
-  router violation; the sign-off's placement, routing, electrical, slack,
-  IR, DRC, LVS, power, clocks, crossings, equiv, gatesim, coverage and
-  mutants checks pass on it (`signoff_13_tile`).
-* Flat timing across the hierarchy in both modes on that layout, with no
-  hold buffer on a capture port (`route_33_tile`); the pending row of the
-  release 1.1 candidate's miss is gone.
+* The partition: SIGNOFF PASS (`signoff_14_lane`).
+* The top: SIGNOFF PASS (`signoff_15_tile` on `route_36_tile`), after the
+  reset path into the core settings registers (-26.1 ps on
+  `route_34_tile`) and the shift hold into the partitions' settings pins
+  (-1.2 ps on `route_35_tile`) were cured at their causes in the flow.
+* Flat timing across the hierarchy in both modes, with no hold buffer on a
+  capture port, and the latency table, all 93 rows within 15 ps
+  (`route_36_tile`).
+* The settings channel's surviving mutant (lane 0's toggle falling back
+  after a transfer): `stall` now writes lane 0's settings while its clock
+  is stopped, and fails on that mutant (1e2d3c6).
 * The sign-off's placement check on the tile, with a row at every row
-  position (`signoff_12_tile`, `signoff_13_tile`).
+  position (`signoff_12_tile` onwards).
 * The top's outline: the SRAMs lie turned in two rows, each standing on the
   M5 and M4 tracks, with a corridor of 5 um each side of the centre's
   region, and the top places within its 52% (`route_10_tile` onwards).
 * The top's detailed route: every SRAM pin gets its minimum-area patch
   before the router starts, with routing blockages beside the patches
   while it runs (`route_28_tile`).
-* The top's hold cells: 7.24% of its cell area, against 10% allowed.
+* The top's hold cells: 7.11% of its cell area, against 10% allowed.
 * Clock insertion and skew of the core and lane clocks and the Gray bus
   skew, within their targets.
-* The shift-mode clocks: the APB clock mux stands beside the core clock mux,
-  so that `scan_clk` reaches both trees from one point.
-* Hand-off views of both levels from release 1.0's layouts (`make
-  handoff-all LANE_RUN=signoff_07_lane TILE_RUN=route_22_tile` at 3554adb).
+* Hand-off views of both levels from release 1.2's layouts (`make handoff-all LANE_RUN=signoff_14_lane TILE_RUN=route_36_tile` in a clean clone of 174890a).
   The latency table, the size breakdown, the layout pictures and the
-  figures above are from the repaired RTL's layouts.
-* CI: a clean clone of c6716b0, the last change of RTL, bench, flow or
+  figures above are from the same layouts.
+* CI: a clean clone of 174890a, the last change of RTL, bench, flow or
   constraints, run as CI runs it (empty HOME, `.ci/run`), passed all eight
-  steps in about 21 minutes beside a layout run (the tile's function run
-  took 18.5 minutes). The later commits touch only the run records and
-  the documents.
+  steps in 18 minutes beside the release run. The later commits touch only
+  the run records and the documents.
 
-Open (the first two stand against release 1.2), and known weaknesses:
+Open, and known weaknesses:
 
-* **The top's layout of main misses setup**: with the lane mask registers
-  declared 0-based (a88a343), which the `rtl` check needs, the top drew a
-  new placement (`route_34_tile`), which ends the flow with setup -26.1 ps
-  at SS from the core reset synchronizer to `u_core_settings.settings[15]`,
-  the path that `route_32_tile` missed by 3.8 ps. That path needs a cure at
-  its cause; then the top is laid out and signed off again, and release
-  1.2 can be cut with `make signoff` from a clean checkout.
-* **The latency table misses two rows by 0.4 and 0.5 ps**: lane 3's four
-  SRAM read clocks are 9.7 to 15.5 ps late and lane 7's write clocks 7.1
-  to 15.4 ps early. The ECO only delays a tap, and moves a write tap only
-  when its SRAMs are over 10 ps early by its own count.
 * The top's synthesized cells, 36,329 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
   locked outline asked for and the reset repairs.
 * Figures under release 1.0's and the candidate's, listed with their
-  causes under Status: the shift hold into the partitions (+1.8 ps), the
-  core insertion and skew, the VDD drop, the SLVT share and the
-  partition's control mutants. Mutants that survived at the top are
-  listed in `runs/signoff_13_tile.rst`, two of them in the repaired logic:
-  the continued run's flag, which a case in `lane_records` now kills
-  (c6716b0, seen to fail on that mutant), and the settings channel's
-  toggle, which has no new case yet.
-* The global route of the top has 548 gcell edges over capacity after
-  repair, up to 5 tracks, in the band over the partitions of lanes 2 to 5,
-  where the partitions' record buses run sideways to their SRAMs; routing
-  the trunk first added to it, and detailed routing took 28 iterations.
-* The flow's extraction and the sign-off's differ by about 3% on the core
-  trunk; the ECO gives the APB-to-core crossings 15 ps more hold margin,
-  but not the APB-to-partition crossings.
+  causes under Status: the core insertion and skew, the top's hold at FF
+  (+4.6 ps), the latency table's lane 7 row on its bound, the VDD drop,
+  the SLVT share and the partition's control mutants.
+* Mutants that survived (`runs/signoff_15_tile.rst`,
+  `runs/signoff_14_lane.rst`) have no new case: at the top, the continued
+  run's flag in lane 7 (the `lane_records` case that kills it runs on lane
+  2), three clock-gate enables, a record writer's marker flag and a time
+  stamp term; in the partition, five, among them the reload request of
+  the lane's settings.
+* The global route of the top has 418 gcell edges over capacity after
+  repair, up to 3 tracks, in the band over the partitions of lanes 2 to 5,
+  where the partitions' record buses run sideways to their SRAMs.
+* The flow's extraction and the sign-off's differ by about 8 ps on the
+  crossings between the APB tree and the core trunk, which part at the
+  clock muxes; the flow gives those crossings 15 ps more hold margin.
+* The shift-mode crossings from the APB tree cost about 1,400 hold cells,
+  1,173 of them on the partitions' settings inputs at the tree stage of
+  `route_35_tile`, because the partitions' capture registers clock about
+  140 ps after the APB registers in that mode. Delaying the APB tree's
+  scan clock saved fewer cells than it cost on the paths back.
 * The placement stage's repair is chaotic in its input, so any netlist or
   floorplan change gives a new draw whose figures move by several
   picoseconds.
@@ -305,9 +302,9 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit c6716b0, run as CI runs it
-(empty HOME, `.ci/run`), passed all eight steps in about 21 minutes on 15
-cores beside a layout run (cc60b8b had taken 16.1 minutes on a quiet
+`N passed, N failed`. A clean clone of commit 174890a, run as CI runs it
+(empty HOME, `.ci/run`), passed all eight steps in 18 minutes on 15
+cores beside the release run (cc60b8b had taken 16.1 minutes on a quiet
 machine). The tile's function run, most of it mutants, takes most of the
 time, and the other steps run beside it.
 
@@ -321,9 +318,9 @@ floorplan, runs `signoff run` on the partition and then on the tile, and
 runs the own checks of both levels. Each step's log is in
 `build/signoff-logs/`, and the last line counts the steps that passed and
 failed; its failures are the next work. From a clean checkout it took 64.4
-minutes on this machine for release 1.0 and 78.9 minutes for the release
-1.1 candidate at 16d87d9 (four ECO rounds, and a CI run beside its last
-minutes), with `SIGNOFF_JOBS=12` (the sign-off's parallel checks; the
+minutes on this machine for release 1.0, 71.4 minutes for release 1.2
+(beside a CI run) and 78.9 minutes for the release 1.1 candidate at
+16d87d9 (four ECO rounds, and a CI run beside its last minutes), with `SIGNOFF_JOBS=12` (the sign-off's parallel checks; the
 layout stages run at eight threads).
 
 Other targets:
