@@ -282,11 +282,11 @@ The lane sends one FIFO entry a lane clock, and the shortest record needs
 two. Frame data words and headers wait in a queue of four entries, and
 primitive and run records in a queue of two records. A primitive or run
 record that finds its queue full is not recorded, and neither is an end
-record that finds fewer than two free entries or, at 24G, shares its lane
-clock with the closing words of the previous frame. The lane counts each
-such record, and the next record that it queues carries the count in header
-bits [201:194] and restarts it. The count saturates at 255. It is carried by
-a record of any type. A header with the abort bit set may show the count,
+record that finds fewer than two free entries once the words queued before
+it in its lane clock are counted. The lane counts each such record, and the
+next record that it queues carries the count in header bits [201:194] and
+restarts it. The count saturates at 255. It is carried by a record of any
+type. A header with the abort bit set may show the count,
 but it does not restart it, so the next record carries it again.
 
 Distinct recorded primitives that arrive back to back always overflow this

@@ -1804,6 +1804,18 @@ module test_sequencer (
       end
     end
 
+    // At 24G on lane 0, frames of 10 data dwords without an end, each followed at once by a frame without a
+    // data dword and then by data dwords outside frames. Each round is 33 dwords, one longer than a multiple
+    // of eight, so the eight rounds put the start delimiter of the frame without data at each position of a
+    // codeword, and at four of them its start and end delimiters leave the decoder in one lane clock.
+    for (int k = 0; k < 8; k++) begin
+      sources[0].push_frame(10);
+      void'(sources[0].queue.pop_back());
+      sources[0].push_primitive(traffic_source::SOF, 1);
+      sources[0].push_primitive(traffic_source::EOF, 1);
+      for (int j = 0; j < 20; j++) sources[0].push_data(32'h0BAD_F000 + j);
+    end
+
     // Frames without a data dword at 12G, 24G and 6G
     foreach (empty_lanes[k]) begin
       int i;
@@ -1828,6 +1840,7 @@ module test_sequencer (
     check_run_edges(from, 4);
     check_cut_frames(from, 6, 129);
     check_cut_frames(from, 7, 257);
+    check_cut_then_empty(from, 0);
     foreach (empty_lanes[k]) check_empty_frames(from, empty_lanes[k]);
 
     // A run cut by age, then one SYNC and three IDLE on lane 2: the SYNC ends the continued run, so it
@@ -1949,6 +1962,57 @@ module test_sequencer (
     if (missing == 0) bench_report::note($sformatf("lane %0d: eight frames of %0d dwords cut by a start, each with its last piece of one dword",
                                                    lane, length));
     else bench_report::fail($sformatf("lane %0d: %0d of %0d expected frame records missing", lane, missing, pieces.size()));
+  endfunction
+
+  // Each frame of 10 dwords cut by a start leaves a whole record of 10 dwords without a CRC result, and the
+  // frame without data that follows leaves its own record, at every codeword position. The queue is empty
+  // before each round, so no record may be lost in the lane and none may carry a lane loss count.
+  function automatic void check_cut_then_empty(int from, int lane);
+    capture_record list[$];
+    bit empty[$];
+    int next, missing, counted;
+    lane_history(lane, from, list);
+    for (int k = 0; k < 8; k++) begin
+      empty.push_back(0);
+      empty.push_back(1);
+    end
+    next = 0;
+    missing = 0;
+    counted = 0;
+    foreach (list[k]) begin
+      capture_record r;
+      bit good;
+      r = list[k];
+      counted += r.lane_lost();
+      if (r.lane_lost() != 0) bench_report::fail($sformatf("lane %0d: lane loss count %0d: %s", lane, r.lane_lost(), r.describe()));
+      if (r.kind() != hunter_pkg::TYPE_FRAME || next >= empty.size()) continue;
+      // A record out of place stands for one missing in front of it
+      do begin
+        if (empty[next]) begin
+          good = r.piece() == hunter_pkg::PIECE_WHOLE && r.dwords() == 0 && r.length() == 1 && r.words.size() == 1 &&
+                 r.dword(0) == traffic_source::EOF && r.primitive_dword() == traffic_source::SOF &&
+                 r.flag(hunter_pkg::HDR_CRC_CHECKED) && r.flag(hunter_pkg::HDR_CRC_ERROR) && r.frame_stamp() == r.stamp();
+        end else begin
+          good = r.piece() == hunter_pkg::PIECE_WHOLE && r.dwords() == 10 && !r.flag(hunter_pkg::HDR_CRC_CHECKED) &&
+                 !r.flag(hunter_pkg::HDR_CRC_ERROR);
+        end
+        if (!good) begin
+          bench_report::fail($sformatf("lane %0d: round %0d has no %s before %s", lane, next / 2,
+                                       empty[next] ? "record of its frame without data" : "whole record of 10 dwords",
+                                       r.describe()));
+          missing++;
+        end
+        next++;
+      end while (!good && next < empty.size());
+    end
+    missing += empty.size() - next;
+    if (missing == 0 && counted == 0) begin
+      bench_report::note($sformatf("lane %0d: eight frames of 10 dwords cut by a start, each followed by the record of a frame without data",
+                                   lane));
+    end else begin
+      bench_report::fail($sformatf("lane %0d: %0d of %0d expected frame records missing, lane loss counts %0d", lane,
+                                   missing, empty.size(), counted));
+    end
   endfunction
 
   // A frame without data leaves one whole record holding its end delimiter, with the CRC error flag
