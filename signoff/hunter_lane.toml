@@ -138,10 +138,10 @@ reason = "FIFO rows written on the lane clock and read only once the synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["u_lane_fifo.gen_row[*].stored_word", "u_primitive_detect.dword_q[6]", "u_record_build.gen_short_row[1].stored[44]"]
+from = ["u_*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the last flop of a chain drives its scan output, which is read only in shift mode"
+reason = "the last flop of a chain drives its scan output, which is read only in shift mode; the chains are stitched in placement order, so any lane clock flop may end one"
 
 # Coverage exclusions
 [[coverage.exclude]]
