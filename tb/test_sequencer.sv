@@ -1816,6 +1816,22 @@ module test_sequencer (
       for (int j = 0; j < 20; j++) sources[0].push_data(32'h0BAD_F000 + j);
     end
 
+    // At 24G on lane 1, frames of 129 data dwords without an end, each followed at once by a frame without a
+    // data dword, so that the cut frame's two pieces and the empty frame's record fall into two lane clocks.
+    // Each round is 193 dwords, one longer than a multiple of eight. The word queue then holds the cut
+    // frame's last data word and headers, and at some positions fewer than two entries are free for the
+    // empty frame's record after the words of its clock: it is lost there, and counted. A frame of four
+    // dwords at the end carries the last count.
+    for (int k = 0; k < 8; k++) begin
+      sources[1].push_frame(129);
+      void'(sources[1].queue.pop_back());
+      sources[1].push_primitive(traffic_source::SOF, 1);
+      sources[1].push_primitive(traffic_source::EOF, 1);
+      for (int j = 0; j < 61; j++) sources[1].push_data(32'h0BAD_F000 + j);
+    end
+    sources[1].push_frame(4);
+    sources[1].push_filler(17);
+
     // Frames without a data dword at 12G, 24G and 6G
     foreach (empty_lanes[k]) begin
       int i;
@@ -1841,6 +1857,7 @@ module test_sequencer (
     check_cut_frames(from, 6, 129);
     check_cut_frames(from, 7, 257);
     check_cut_then_empty(from, 0);
+    check_full_queue_empty(from, 1);
     foreach (empty_lanes[k]) check_empty_frames(from, empty_lanes[k]);
 
     // A run cut by age, then one SYNC and three IDLE on lane 2: the SYNC ends the continued run, so it
@@ -2012,6 +2029,62 @@ module test_sequencer (
     end else begin
       bench_report::fail($sformatf("lane %0d: %0d of %0d expected frame records missing, lane loss counts %0d", lane,
                                    missing, empty.size(), counted));
+    end
+  endfunction
+
+  // Each frame of 129 dwords cut by a start leaves a first record of 128 dwords and a last one of a single
+  // dword. The frame without data that follows leaves its record, or, where the queue has no room for it,
+  // is counted by the lane's next record. The sweep must reach both, and the closing frame of four dwords
+  // comes whole.
+  function automatic void check_full_queue_empty(int from, int lane);
+    capture_record list[$];
+    int step, kept, counted, rounds;
+    bit bad;
+    lane_history(lane, from, list);
+    step = 0;
+    kept = 0;
+    counted = 0;
+    rounds = 0;
+    bad = 0;
+    foreach (list[k]) begin
+      capture_record r;
+      r = list[k];
+      counted += r.lane_lost();
+      if (r.kind() != hunter_pkg::TYPE_FRAME) continue;
+      if (step == 2 && r.dwords() == 0) begin
+        if (r.piece() != hunter_pkg::PIECE_WHOLE || r.dword(0) != traffic_source::EOF ||
+            !r.flag(hunter_pkg::HDR_CRC_CHECKED) || !r.flag(hunter_pkg::HDR_CRC_ERROR)) begin
+          bench_report::fail($sformatf("lane %0d: record of a frame without data: %s", lane, r.describe()));
+          bad = 1;
+        end
+        kept++;
+        step = 0;
+        continue;
+      end
+      if (step == 2) step = 0;
+      if (step == 0 && rounds == 8) begin
+        if (r.piece() != hunter_pkg::PIECE_WHOLE || r.dwords() != 4 || !r.flag(hunter_pkg::HDR_CRC_CHECKED)) begin
+          bench_report::fail($sformatf("lane %0d: closing frame: %s", lane, r.describe()));
+          bad = 1;
+        end
+        rounds++;
+        continue;
+      end
+      if ((step == 0 && (r.piece() != hunter_pkg::PIECE_FIRST || r.dwords() != 128)) ||
+          (step == 1 && (r.piece() != hunter_pkg::PIECE_LAST || r.dwords() != 1)) ||
+          r.flag(hunter_pkg::HDR_CRC_CHECKED) || rounds > 8) begin
+        bench_report::fail($sformatf("lane %0d: round %0d, piece %0d of the cut frame: %s", lane, rounds, step, r.describe()));
+        bad = 1;
+      end
+      if (step == 1) rounds++;
+      step++;
+    end
+    if (!bad && rounds == 9 && kept + counted == 8 && kept > 0 && counted > 0) begin
+      bench_report::note($sformatf("lane %0d: eight frames of 129 dwords cut by a start, the frames without data after them %0d recorded and %0d counted",
+                                   lane, kept, counted));
+    end else begin
+      bench_report::fail($sformatf("lane %0d: %0d of 9 frames, frames without data %0d recorded and %0d counted, expected 8 in all and some of each",
+                                   lane, rounds, kept, counted));
     end
   endfunction
 
