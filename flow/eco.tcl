@@ -63,15 +63,18 @@ foreach inst [$block getInsts] {
 # on estimated wires. Here each group is delayed until it meets the
 # partitions' register arrival on the extracted ones, before hold repair
 # sees the final clocks.
+#
+# The tree stage builds toward 163 ps inside the partitions, from an older
+# partition. The balance here aims at the registers' real arrival: the
+# latency check put the partitions' mean register arrival 134.6 ps after
+# their pins' arrival as this stage counts it, on route_37_tile (the
+# partition of signoff_15_lane).
+set measured_partition_latency 134.6
 if {$level eq "hunter_tile" && $round == 1} {
   source scripts/clock_trunk.tcl
   source scripts/sram_clocks.tcl
   find_trunk_taps
-  # The tree stage builds toward 163 ps inside the partitions, from an older
-  # partition; the latency check measured 140.1 ps behind the partitions'
-  # pins at the slow corner on route_13_tile, so the balance here aims at
-  # the registers' real arrival.
-  set ::partition_clock_latency 140.0
+  set ::partition_clock_latency $::measured_partition_latency
   set ::trunk_cells {}
   foreach inst [$block getInsts] {
     if {[string match core_trunk* [$inst getName]]} { lappend ::trunk_cells $inst }
@@ -95,7 +98,7 @@ if {$level eq "hunter_tile" && $round == 3} {
   source scripts/clock_trunk.tcl
   source scripts/sram_clocks.tcl
   find_trunk_taps
-  set ::partition_clock_latency 140.0
+  set ::partition_clock_latency $::measured_partition_latency
   unset_timing_derate
   set ::trunk_reference [partition_reference]
   # The SRAM pins' arrivals from here on are midway between the early and
