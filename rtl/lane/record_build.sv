@@ -8,8 +8,8 @@
 // words and frame headers wait in a word queue, primitive and run records in
 // a short queue of their own fields, and every clock sends the oldest waiting
 // entry or else a time marker. A record that finds no room, once the words
-// queued before it in its clock are counted, is counted as lost, and the next
-// record queued carries the count.
+// queued before it in its clock are counted, is counted as lost, and the
+// next record queued carries the count.
 module record_build
   import hunter_pkg::*;
 (
@@ -151,6 +151,7 @@ module record_build
   logic                 piece_open;
   logic                 piece_continued;
   logic                 final_pending;
+  logic                 final_end;
   logic                 final_continued;
   logic                 final_checked;
   logic                 final_crc_error;
@@ -196,6 +197,7 @@ module record_build
   logic                 next_piece_open;
   logic                 next_piece_continued;
   logic                 next_final_pending;
+  logic                 next_final_end;
   logic                 next_final_continued;
   logic                 next_final_checked;
   logic                 next_final_crc_error;
@@ -228,11 +230,8 @@ module record_build
   logic                 header_push;
   logic                 header_first;
   header_t              header_fields;
-  logic                 end_push;
-  logic [31:0]          end_dword;
-  header_t              end_fields;
-  logic [2:0]           word_pushes;
-  word_entry_t [3:0]    word_push_entry;
+  logic [1:0]           word_pushes;
+  word_entry_t [1:0]    word_push_entry;
   logic [1:0]           short_push;
   short_entry_t [1:0]   short_push_entry;
 
@@ -255,14 +254,18 @@ module record_build
   assign word_free = 3'(WORD_DEPTH) - (word_tail - word_head);
   assign short_free = 2'(SHORT_DEPTH) - (short_tail - short_head);
 
-  // Items of one clock, slot 0 before slot 1. The pieces that a clock closes
-  // queue at most one data word and one frame header, so a frame start or
-  // end that would need a second header (at 24G, a piece of 128 dwords
-  // closed by the next data dword and then the delimiter) leaves its header
-  // for the next clock. The deferred header keeps its own copy of the start
-  // dword, because a frame start in the same clock replaces it. An end record
-  // (data word and header) follows whatever the clock queued before it, so a
-  // clock queues up to four words.
+  // Items of one clock, slot 0 before slot 1. A clock queues at most one
+  // data word and one frame header, so a frame start or end that would need
+  // a second header (at 24G, a piece of 128 dwords closed by the next data
+  // dword and then the delimiter) leaves its header for the next clock. The
+  // deferred header keeps its own copy of the start dword, because a frame
+  // start in the same clock replaces it. An end record whose clock has
+  // already queued words leaves its data word and header for the next
+  // clock, which queues them ahead of its own words; a primitive or run
+  // record queued after it waits for them. That next clock holds no open
+  // piece and no full one, since a frame end or a frame without data came
+  // just before, so nothing else in it queues a data word or a header
+  // before its own frame start.
   always_comb begin
     logic [2:0] position;
     logic [2:0] flags;
@@ -273,6 +276,7 @@ module record_build
     logic       close_run;
     logic       wanted;
     logic [2:0] words_before;
+    logic [1:0] words_deferred;
     int         short_index;
     logic       end_alone;
     logic       end_lost;
@@ -282,6 +286,7 @@ module record_build
     next_piece_open = piece_open;
     next_piece_continued = piece_continued;
     next_final_pending = 1'b0;
+    next_final_end = 1'b0;
     next_final_continued = final_continued;
     next_final_checked = final_checked;
     next_final_crc_error = final_crc_error;
@@ -313,9 +318,6 @@ module record_build
     header_push = 1'b0;
     header_first = 1'b0;
     header_fields = '0;
-    end_push = 1'b0;
-    end_dword = '0;
-    end_fields = '0;
     short_push = '0;
     short_push_entry = '0;
 
@@ -328,6 +330,7 @@ module record_build
     close_run = 1'b0;
     wanted = 1'b0;
     words_before = '0;
+    words_deferred = '0;
     short_index = 0;
     end_alone = 1'b0;
     end_lost = 1'b0;
@@ -352,10 +355,16 @@ module record_build
       next_run_continued = 1'b0;
     end else if (accept) begin
 
-      // Header left over from the last clock
+      // Header left over from the last clock, after the data word of an end
+      // record that waited with it
       if (final_pending) begin
         header_push = 1'b1;
-        header_first = 1'b1;
+        header_first = !final_end;
+        if (final_end) begin
+          data_push = 1'b1;
+          data_word = '0;
+          data_word[0] = word_buffer[0];
+        end
         header_fields.stamp = piece_stamp;
         header_fields.frame_stamp = frame_stamp;
         header_fields.record_type = TYPE_FRAME;
@@ -384,7 +393,7 @@ module record_build
                     ((repeats && next_run_count == REPEAT_LIMIT) ||
                      (!repeats && (item_start[slot] || item_end[slot] || item_primitive[slot] || item_other[slot])));
         as_run = next_run_count > 16'd1 || next_run_continued;
-        words_before = 3'(data_push) + 3'(header_push && word_free != 3'd0) + {end_push, 1'b0};
+        words_before = 3'(data_push) + 3'(header_push && word_free != 3'd0) + 3'(words_deferred);
         if (close_run) begin
           if (as_run || record_primitives) begin
             short_index = int'(short_push[0]);
@@ -464,26 +473,33 @@ module record_build
         // The end record's one data word holds the end delimiter. A frame
         // without data has no CRC dword, so it ends with a CRC error. At 24G
         // the delimiter can share its clock with a frame start that closed
-        // the previous frame or with a deferred header. The record then
-        // follows their words, and it is lost only when fewer than two
-        // entries are free after them.
+        // the previous frame. The record then waits for the next clock, its
+        // data word in the first dword of the packing buffer, which no piece
+        // holds after a frame end, and its stamps and flags in the piece's
+        // registers. It is lost only when fewer than two entries are free
+        // after this clock's words.
         words_before = 3'(data_push) + 3'(header_push && word_free != 3'd0);
         if (end_alone) begin
           if (word_free < 3'd2 + words_before) begin
             end_lost = 1'b1;
           end else if (data_push || header_push) begin
-            end_push = 1'b1;
-            end_dword = item_dword[slot];
-            end_fields.stamp = lane_time;
-            end_fields.frame_stamp = next_piece_continued ? next_frame_stamp : lane_time;
-            end_fields.record_type = TYPE_FRAME;
-            end_fields.piece = next_piece_continued ? PIECE_LAST : PIECE_WHOLE;
-            end_fields.crc_checked = 1'b1;
-            end_fields.crc_error = item_crc_error[slot] || !next_piece_continued;
-            end_fields.flags = flags;
-            end_fields.primitive_dword = next_start_dword;
-            end_fields.primitive_class = next_start_class;
-            end_fields.lost = header_push ? '0 : lost_count;
+            next_final_pending = 1'b1;
+            next_final_end = 1'b1;
+            next_word_buffer[0] = item_dword[slot];
+            word_write[0] = 1'b1;
+            words_deferred = 2'd2;
+            next_final_continued = next_piece_continued;
+            next_final_checked = 1'b1;
+            next_final_crc_error = item_crc_error[slot] || !next_piece_continued;
+            next_final_start_dword = next_start_dword;
+            next_final_start_class = next_start_class;
+            next_piece_stamp = lane_time;
+            if (!next_piece_continued) begin
+              next_frame_stamp = lane_time;
+            end
+            next_piece_dwords = '0;
+            next_piece_flags = flags;
+            next_piece_overrun = 1'b0;
           end else begin
             data_push = 1'b1;
             data_word = '0;
@@ -543,7 +559,7 @@ module record_build
 
         // A new primitive or run, or the next record of a run cut by its age
         wanted = item_primitive[slot] && !repeats && !resumes && primitive_mask[item_class[slot]];
-        words_before = 3'(data_push) + 3'(header_push && word_free != 3'd0) + {end_push, 1'b0};
+        words_before = 3'(data_push) + 3'(header_push && word_free != 3'd0) + 3'(words_deferred);
         if (resumes || (wanted && count_repeats)) begin
           next_run_open = 1'b1;
           run_fresh = 1'b1;
@@ -597,7 +613,7 @@ module record_build
           short_index = int'(short_push[0]);
           short_push[short_index] = 1'b1;
           short_push_entry[short_index] = '{order: word_tail + 3'(data_push) + 3'(header_push && word_free != 3'd0) +
-                                                   {1'b0, end_push, 1'b0},
+                                                   3'(words_deferred),
                                             stamp: next_run_stamp, dword: next_run_dword,
                                             primitive_class: next_run_class, count: as_run ? next_run_count : 16'd0,
                                             flags: next_run_flags, lost: '0};
@@ -612,7 +628,7 @@ module record_build
     // queue full, so the first accepted push takes what is left. An aborted
     // header also shows the count, but the top discards it, so the count
     // stays for the next record.
-    carried = ((header_push && !header_fields.aborted) || end_push) ? '0 : lost_count;
+    carried = (header_push && !header_fields.aborted) ? '0 : lost_count;
     if (end_lost) begin
       carried = one_more(carried);
     end
@@ -629,28 +645,20 @@ module record_build
     next_lost_count = carried;
   end
 
-  // Word queue pushes in order, an end record after the clock's other words
+  // Word queue pushes in order
   always_comb begin
     word_entry_t data_entry;
     word_entry_t header_entry;
-    word_entry_t end_data_entry;
-    word_entry_t end_header_entry;
-    logic        two_before;
     data_entry = '{header: 1'b0, word: data_word};
     header_entry = '{header: 1'b1, word: header_word(header_fields, rate)};
-    end_data_entry = '{header: 1'b0, word: WORD_BITS'(end_dword)};
-    end_header_entry = '{header: 1'b1, word: header_word(end_fields, rate)};
-    two_before = data_push && header_push && word_free != 3'd0;
-    word_pushes = 3'(data_push) + 3'(header_push && word_free != 3'd0) + {end_push, 1'b0};
+    word_pushes = 2'(data_push) + 2'(header_push && word_free != 3'd0);
     if (header_push && (header_first || !data_push)) begin
       word_push_entry[0] = header_entry;
-      word_push_entry[1] = two_before ? data_entry : end_data_entry;
+      word_push_entry[1] = data_entry;
     end else begin
       word_push_entry[0] = data_entry;
-      word_push_entry[1] = two_before ? header_entry : end_data_entry;
+      word_push_entry[1] = header_entry;
     end
-    word_push_entry[2] = two_before ? end_data_entry : end_header_entry;
-    word_push_entry[3] = end_header_entry;
   end
 
   // Record state
@@ -660,6 +668,7 @@ module record_build
       piece_open <= 1'b0;
       piece_continued <= 1'b0;
       final_pending <= 1'b0;
+      final_end <= 1'b0;
       final_continued <= 1'b0;
       final_checked <= 1'b0;
       final_crc_error <= 1'b0;
@@ -688,6 +697,7 @@ module record_build
       piece_open <= next_piece_open;
       piece_continued <= next_piece_continued;
       final_pending <= next_final_pending;
+      final_end <= next_final_end;
       final_continued <= next_final_continued;
       final_checked <= next_final_checked;
       final_crc_error <= next_final_crc_error;
@@ -754,7 +764,7 @@ module record_build
     word_entry_t stored;
 
     assign row_offset = 2'(row) - word_tail[1:0];
-    assign row_write = {1'b0, row_offset} < word_pushes;
+    assign row_write = (row_offset == 2'd0 && word_pushes != 2'd0) || (row_offset == 2'd1 && word_pushes == 2'd2);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -764,7 +774,7 @@ module record_build
     );
 
     always_ff @(posedge row_clock) begin
-      stored <= word_push_entry[row_offset];
+      stored <= word_push_entry[row_offset[0]];
     end
 
     assign word_queue[row] = stored;
