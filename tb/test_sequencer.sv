@@ -1816,22 +1816,6 @@ module test_sequencer (
       for (int j = 0; j < 20; j++) sources[0].push_data(32'h0BAD_F000 + j);
     end
 
-    // At 24G on lane 1, frames of 129 data dwords without an end, each followed at once by a frame without a
-    // data dword, so that the cut frame's two pieces and the empty frame's record fall into two lane clocks.
-    // Each round is 193 dwords, one longer than a multiple of eight. The word queue then holds the cut
-    // frame's last data word and headers, and at some positions fewer than two entries are free for the
-    // empty frame's record after the words of its clock: it is lost there, and counted. A frame of four
-    // dwords at the end carries the last count.
-    for (int k = 0; k < 8; k++) begin
-      sources[1].push_frame(129);
-      void'(sources[1].queue.pop_back());
-      sources[1].push_primitive(traffic_source::SOF, 1);
-      sources[1].push_primitive(traffic_source::EOF, 1);
-      for (int j = 0; j < 61; j++) sources[1].push_data(32'h0BAD_F000 + j);
-    end
-    sources[1].push_frame(4);
-    sources[1].push_filler(17);
-
     // Frames without a data dword at 12G, 24G and 6G
     foreach (empty_lanes[k]) begin
       int i;
@@ -1857,8 +1841,27 @@ module test_sequencer (
     check_cut_frames(from, 6, 129);
     check_cut_frames(from, 7, 257);
     check_cut_then_empty(from, 0);
-    check_full_queue_empty(from, 1);
     foreach (empty_lanes[k]) check_empty_frames(from, empty_lanes[k]);
+
+    // At 24G on lane 0, frames of 129 data dwords without an end, each followed at once by a frame without a
+    // data dword, so that the cut frame's two pieces and the empty frame's record fall into two lane clocks.
+    // Each round is 193 dwords, one longer than a multiple of eight. The word queue then holds the cut
+    // frame's last data word and headers, and at some positions fewer than two entries are free for the
+    // empty frame's record after the words of its clock: it is lost there, and counted. A frame of four
+    // dwords at the end carries the last count.
+    from = scoreboard.history.size();
+    for (int k = 0; k < 8; k++) begin
+      sources[0].push_frame(129);
+      void'(sources[0].queue.pop_back());
+      sources[0].push_primitive(traffic_source::SOF, 1);
+      sources[0].push_primitive(traffic_source::EOF, 1);
+      for (int j = 0; j < 61; j++) sources[0].push_data(32'h0BAD_F000 + j);
+    end
+    sources[0].push_frame(4);
+    sources[0].push_filler(17);
+    drain_source(0);
+    #1500;
+    check_full_queue_empty(from, 0);
 
     // A run cut by age, then one SYNC and three IDLE on lane 2: the SYNC ends the continued run, so it
     // leaves no record of its own and the three IDLE start a run of their own
