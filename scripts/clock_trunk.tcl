@@ -460,8 +460,9 @@ set clock_delay_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 # the pins lies more than half the tolerance before the target. Each step
 # tries the cells from the slowest and keeps the one that ends nearest the
 # target, and none where every cell would leave the mean further from it.
-# Returns the buffers added and the mean arrival.
-proc delay_to {inst pin pins target} {
+# With a limit, no step may end later than the limit. Returns the buffers
+# added and the mean arrival.
+proc delay_to {inst pin pins target {limit ""}} {
   global trunk_balance_tolerance clock_delay_cells
   set now [mean_arrival $pins]
   set added 0
@@ -474,6 +475,7 @@ proc delay_to {inst pin pins target} {
       set time [mean_arrival $pins]
       remove_clock_delay $trial
       if {$time eq ""} continue
+      if {$limit ne "" && $time > $limit} continue
       if {abs($target - $time) < $best_error} {
         set best $cell
         set best_error [expr {abs($target - $time)}]

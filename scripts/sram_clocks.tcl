@@ -62,14 +62,19 @@ proc connect_sram_taps {write_lead} {
     }
   }
   estimate_parasitics -placement
-  balance_sram_taps 3_cts_trunk.txt $write_lead
+  # The ECO can delay a tap but not advance it, so the tree stage, which
+  # balances early, never delays a tap past its target: one delay buffer
+  # that ended 11.5 ps past it left lane 4's write tap 17 ps late after
+  # routing, and one SRAM 15.9 ps past its intent (route_39_tile).
+  balance_sram_taps 3_cts_trunk.txt $write_lead 0.0 0.0
 }
 
 # Delays each SRAM tap until its pins' mean arrival meets the schedule. A
 # write tap whose pins lie no more than write_early ps early is left as it
 # is: each ps that it comes later costs hold on its four SRAMs' write
-# inputs, while a later read tap costs none.
-proc balance_sram_taps {report write_lead {write_early 0.0}} {
+# inputs, while a later read tap costs none. With late_limit, no tap is
+# delayed more than that past its target.
+proc balance_sram_taps {report write_lead {write_early 0.0} {late_limit ""}} {
   global sram_tap_nets trunk_reference reports_dir
   set out [open $reports_dir/$report a]
   puts $out [format "\n%-44s %9s %9s %9s %6s" "SRAM clock tap" target_ps before_ps after_ps delays]
@@ -88,7 +93,8 @@ proc balance_sram_taps {report write_lead {write_early 0.0}} {
         puts $out [format "%-44s %9.1f %9.1f %9.1f %6d" [$tap getName] $target $before $before 0]
         continue
       }
-      lassign [delay_to $tap A $pins $target] added after
+      set limit [expr {$late_limit eq "" ? "" : $target + $late_limit}]
+      lassign [delay_to $tap A $pins $target $limit] added after
       puts $out [format "%-44s %9.1f %9.1f %9.1f %6d" [$tap getName] $target $before $after $added]
     }
   }
