@@ -131,8 +131,8 @@ route: cts
 	@cat $(REPORTS_DIR)/4_global_route_overflow.txt $(REPORTS_DIR)/4_global_route_timing.txt $(REPORTS_DIR)/4_global_route_shift_timing.txt $(REPORTS_DIR)/5_route_drc_count.txt
 
 # Clock balance, setup and hold repair on the extracted wires of the routed
-# database, which routes only the nets that it changed; four rounds at the tile
-ECO_ROUNDS := $(if $(filter hunter_tile,$(LEVEL)),1 2 3 4,1)
+# database, which routes only the nets that it changed; five rounds at the tile
+ECO_ROUNDS := $(if $(filter hunter_tile,$(LEVEL)),1 2 3 4 5,1)
 eco: route
 	$(call stage,5_eco,$(OUT)/5_route.odb $(FLOW_COMMON) $(SHIFT_SDC) flow/eco.tcl scripts/crossing_hold.tcl scripts/clock_trunk.tcl scripts/sram_clocks.tcl scripts/hold_cells.tcl scripts/sram_patches.tcl scripts/closing_calls.tcl $(REPAIR_SETTINGS) $(NET_LAYERS),\
 	  for round in $(ECO_ROUNDS); do ECO_ROUND=$$round $(call layout,flow/eco.tcl,$(LOGS)/5_eco_$$round.log) > /dev/null || exit 1; done,$(LOGS)/5_eco_*.log)

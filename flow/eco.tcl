@@ -13,14 +13,19 @@
 # buffers nets on the extracted wires of the second, and its new buffers'
 # own routes through the crowded mouths of the centre's corridors took two
 # pins over the slew limit (0.404 and 0.393 ns against 0.32 ns in
-# route_27_tile), which nothing after it saw.
+# route_27_tile), which nothing after it saw. A fifth round repeats the
+# fourth on the fourth's wires for the same reason: the fourth's setup
+# repair timed its own slew buffers without wires, and one of them, routed
+# 46 fF long from the read path's join of lane 2 to that of lane 3, left
+# u_capture_output's data[217] at -24.7 ps of setup (route_40_tile), where
+# the repair had read +13.4 ps.
 
 source flow/common.tcl
 source scripts/hold_cells.tcl
 
-# The partition closes in one round, the tile takes four.
+# The partition closes in one round, the tile takes five.
 set round $::env(ECO_ROUND)
-set rounds [expr {$level eq "hunter_tile" ? 4 : 1}]
+set rounds [expr {$level eq "hunter_tile" ? 5 : 1}]
 set stage [expr {$round == $rounds ? "5_eco" : "5_eco_$round"}]
 set ::clock_tree_built 1
 load_stage $results_dir/[expr {$round == 1 ? "5_route" : "5_eco_[expr {$round - 1}]"}].odb
