@@ -13,7 +13,7 @@ BENCH_TOP := hunter_tile_tb
 # sign-off's bench may not hold, so only these runs carry them.
 BENCH_LISTS := rtl/lane/files.f rtl/tile/files.f tb/files.f
 BENCH_MONITOR := tb/latency_monitor.sv tb/latency_bind.sv tb/time_monitor.sv tb/time_bind.sv tb/settings_monitor.sv \
-	tb/settings_bind.sv
+	tb/settings_bind.sv tb/entry_monitor.sv tb/entry_bind.sv
 BENCH_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
 # Runs and the core clock period, as the sign-off takes them from the design

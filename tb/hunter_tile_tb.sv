@@ -95,34 +95,6 @@ module hunter_tile_tb;
     );
   end
 
-  // Each partition's record port: a header that is not aborted closes a
-  // record, so a data word comes ahead of it. The top ignores a header with
-  // no open record, so only the port shows one.
-  lane_entry_check u_entry_check0 (.lane(3'd0), .clk(dut.u_lane0.core_clk), .rec_valid(dut.u_lane0.rec_valid),
-    .rec_kind(dut.u_lane0.rec_kind), .rec_abort(dut.u_lane0.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane0.rec_lane_reset));
-  lane_entry_check u_entry_check1 (.lane(3'd1), .clk(dut.u_lane1.core_clk), .rec_valid(dut.u_lane1.rec_valid),
-    .rec_kind(dut.u_lane1.rec_kind), .rec_abort(dut.u_lane1.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane1.rec_lane_reset));
-  lane_entry_check u_entry_check2 (.lane(3'd2), .clk(dut.u_lane2.core_clk), .rec_valid(dut.u_lane2.rec_valid),
-    .rec_kind(dut.u_lane2.rec_kind), .rec_abort(dut.u_lane2.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane2.rec_lane_reset));
-  lane_entry_check u_entry_check3 (.lane(3'd3), .clk(dut.u_lane3.core_clk), .rec_valid(dut.u_lane3.rec_valid),
-    .rec_kind(dut.u_lane3.rec_kind), .rec_abort(dut.u_lane3.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane3.rec_lane_reset));
-  lane_entry_check u_entry_check4 (.lane(3'd4), .clk(dut.u_lane4.core_clk), .rec_valid(dut.u_lane4.rec_valid),
-    .rec_kind(dut.u_lane4.rec_kind), .rec_abort(dut.u_lane4.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane4.rec_lane_reset));
-  lane_entry_check u_entry_check5 (.lane(3'd5), .clk(dut.u_lane5.core_clk), .rec_valid(dut.u_lane5.rec_valid),
-    .rec_kind(dut.u_lane5.rec_kind), .rec_abort(dut.u_lane5.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane5.rec_lane_reset));
-  lane_entry_check u_entry_check6 (.lane(3'd6), .clk(dut.u_lane6.core_clk), .rec_valid(dut.u_lane6.rec_valid),
-    .rec_kind(dut.u_lane6.rec_kind), .rec_abort(dut.u_lane6.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane6.rec_lane_reset));
-  lane_entry_check u_entry_check7 (.lane(3'd7), .clk(dut.u_lane7.core_clk), .rec_valid(dut.u_lane7.rec_valid),
-    .rec_kind(dut.u_lane7.rec_kind), .rec_abort(dut.u_lane7.rec_data[hunter_pkg::HDR_LANE_ABORT]),
-    .rec_lane_reset(dut.u_lane7.rec_lane_reset));
-
   capture_sink u_sink (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -180,30 +152,5 @@ module hunter_tile_tb;
   always @(negedge core_clk) begin
     bench_time::abs_cycle++;
     if (core_rst_n) bench_time::core_cycle++;
-  end
-endmodule
-
-// A partition's record port sends each record's data words and then its
-// header; only an aborted header may come alone. A lane reset starts over.
-module lane_entry_check (
-  input logic [2:0] lane,
-  input logic       clk,
-  input logic       rec_valid,
-  input logic [1:0] rec_kind,
-  input logic       rec_abort,
-  input logic       rec_lane_reset
-);
-  bit data_before = 0;
-  always @(posedge clk) begin
-    if (rec_lane_reset) begin
-      data_before = 0;
-    end else if (rec_valid === 1'b1 && rec_kind == hunter_pkg::KIND_DATA) begin
-      data_before = 1;
-    end else if (rec_valid === 1'b1 && rec_kind == hunter_pkg::KIND_HEADER) begin
-      if (!data_before && rec_abort !== 1'b1) begin
-        bench_report::fail($sformatf("lane %0d: a header without a data word ahead of it on the record port", lane));
-      end
-      data_before = 0;
-    end
   end
 endmodule
