@@ -12,8 +12,8 @@ mesh on M8 and M9, so no chip wire can cross it.
 What each port does is specified in the interface specification, and the
 plan describes the design behind it. These notes give what the chip needs
 to place, clock, power and test the tile. The figures here are those of
-the routed tile of release 1.2 (``route_36_tile``). It passes the sign-off
-command at both levels (``signoff_15_tile`` for the top, ``signoff_14_lane``
+the routed tile of release 1.3 (``route_41_tile``). It passes the sign-off
+command at both levels (``signoff_17_tile`` for the top, ``signoff_17_lane``
 for the partition) and every own check, and the README's table of targets
 gives its state.
 
@@ -29,7 +29,7 @@ tile                               770.202 x 133.110     485, inside the die-are
 ================================== ===================== =================================
 
 The width is eight lane pitches of 96 um inside core margins of 1.08 um, and
-it does not change with the height. In ``route_36_tile`` the partitions
+it does not change with the height. In ``route_41_tile`` the partitions
 stand in R0 at x = 1.632 + 96i um and y = 4.32 um for lane i, lane 0 at the
 west end, above a port strip of 3.24 um. The 32 SRAMs lie turned in two
 rows in the north strip, and the top's logic fills the channels under them.
@@ -67,7 +67,7 @@ top              M9      ``VDD``, ``VSS``                                     th
 The PHY row must have the tile's lane pitch of 96 um and its lane order,
 lane 0 westmost. A lane's 44 pins run west to east as data bits 0 to 19,
 ``lane_rclk_<i>`` and ``lane_rst_n_<i>`` (at x = 45.8 + 96i um), data bits
-20 to 39 and the two rate bits, at the positions of ``route_36_tile``. The
+20 to 39 and the two rate bits, at the positions of ``route_41_tile``. The
 south-edge positions follow the partition's own pins, so they stay as they
 are when the height changes.
 
@@ -100,26 +100,26 @@ The insertion limits are shared between the levels as below.
 =============================================== ============ ==========================================
 Share                                           Budget       Measured
 =============================================== ============ ==========================================
-core clock, tile pin to a partition's pin       280 ps       294.3 ps, mean of the eight pins
-                                                             (``route_36_tile``, ECO report)
-core clock, partition pin to its registers      200 ps       141.6 ps mean (``route_36_tile``,
-                                                             latency check)
+core clock, tile pin to a partition's pin       280 ps       282.7 ps, mean of the eight pins
+                                                             (``route_41_tile``, ECO report)
+core clock, partition pin to its registers      200 ps       136.9 ps mean (``route_41_tile``,
+                                                             latency check less the ECO's pins)
 core clock, the top's registers and SRAMs       the          balanced to the partitions' mean register
-                                                partitions'  arrival, 435.9 ps, with the SRAM write
+                                                partitions'  arrival, 419.6 ps, with the SRAM write
                                                 mean, 480 ps clocks scheduled 40 ps early; latest
-                                                             496.9 ps
-lane clock, tile pin to the partition's pin     40 ps        24.1 to 24.2 ps (``route_36_tile``)
-lane clock, inside the partition                260 ps       204.5 ps (``signoff_14_lane``)
+                                                             470.8 ps
+lane clock, tile pin to the partition's pin     40 ps        16.7 to 16.8 ps (``route_41_tile``,
+                                                             insertion less the partition's own)
+lane clock, inside the partition                260 ps       207.9 ps (``signoff_17_lane``)
 =============================================== ============ ==========================================
 
-The routed tile of release 1.2 (``route_36_tile``) comes to 496.9 ps of
-core clock insertion with 87.1 ps of skew outside the scheduled offsets,
-and 221.1 ps of lane clock insertion, all within the limits, and every row
-of the latency table lies within 15 ps of its intent (lane 7's partition
-row sits on the bound, at -15.0 ps). The trunk to the partitions' pins is
-14.3 ps over its share, which the partitions' shorter trees make up. The
-top's latest register (a stamp flop of lane 0's record writer) is 16.9 ps
-past the 480 ps share, and within the 595 ps limit. The chip's core clock
+The routed tile of release 1.3 (``route_41_tile``) comes to 470.8 ps of
+core clock insertion with 75.7 ps of skew outside the scheduled offsets,
+and 224.7 ps of lane clock insertion, all within the limits, and every row
+of the latency table lies within 15 ps of its intent (from -11.5 to
++8.1 ps). The trunk to the partitions' pins is 2.7 ps over its share, which
+the partitions' shorter trees make up. The top's latest register (a stamp
+flop of lane 7's record writer) is within the 480 ps share. The chip's core clock
 tree must balance the tile pin against the tile's insertion, which the
 Liberty views of the hand-off give.
 
@@ -251,15 +251,15 @@ reset synchronizers is on a chain. The tile has 36 chains.
 =========== ============================= ======= =================== ====================
 Level       Ports                         Flops   Chain length        Lockup latches
 =========== ============================= ======= =================== ====================
-partition i ``scan_in[4i+3:4i]``,         7,397   1,849 to 1,850      1, in chain 0, from
+partition i ``scan_in[4i+3:4i]``,         7,374   1,843 to 1,844      1, in chain 0, from
             ``scan_out[4i+3:4i]``                                     the core to the lane
                                                                       clock tree
 top         ``scan_in[35:32]``,           10,007  2,501 to 2,502      1, between the core
             ``scan_out[35:32]``                                       and APB clock trees
 =========== ============================= ======= =================== ====================
 
-The lengths come from the scan stitching of ``route_36_tile`` and of its
-partition (``signoff_14_lane``). One load of the longest chain takes 2,502
+The lengths come from the scan stitching of ``route_41_tile`` and of its
+partition (``signoff_17_lane``). One load of the longest chain takes 2,502
 cycles of ``scan_clk``, 25.0 us at 100 MHz. The chains are stitched by location after
 placement, so their order changes with every layout, and the hand-off
 netlist gives it. The lockup latches are ``DLLx1`` cells named
@@ -276,7 +276,7 @@ the functional mode, which the functional constraints check. A path between
 domains (APB, core, a lane) is a crossing. The functional constraints give
 crossings no hold check, and in shift mode the Gray bus into the partitions'
 synchronizers has its hold cut, while the partitions' settings registers
-meet hold in flat timing across the hierarchy (``route_36_tile``).
+meet hold in flat timing across the hierarchy (``route_41_tile``).
 Nothing guarantees what a crossing captures, so the tester's patterns must
 mask every register that captures across a crossing, listed below. The
 SRAMs are on no chain, and the patterns must treat their read data as
@@ -330,12 +330,12 @@ partition and 2% in the top, measured from those bumps. The requirements
 assume 2.5 mW an SRAM; the sign-off adds those 2.5 mW to the 5.85 mW that
 the SRAM's Liberty view gives at the workload, so it counts each SRAM at
 8.35 mW. The drop in the package and the bumps is outside that figure. The
-partition has 0.18% (``signoff_14_lane``). The top has 1.530% on VDD and
-1.887% on VSS (``signoff_15_tile``, against 1.369% and 1.882% in release
+partition has 0.16% (``signoff_17_lane``). The top has 1.360% on VDD and
+1.887% on VSS (``signoff_17_tile``, against 1.369% and 1.882% in release
 1.0), at the SRAMs that stand midway between two VSS bump columns. Each
 SRAM rail reaches the M8 straps by via stacks of six cuts on every via
 layer. With a single V5 cut in each stack the top had 2.402% on VSS
-(``signoff_07_tile``). ``signoff_15_tile`` gives 326.6 mW for the tile at
+(``signoff_07_tile``). ``signoff_17_tile`` gives 326.6 mW for the tile at
 the workload's activity, most of it in the partitions and the SRAMs.
 
 Hand-off views
@@ -353,8 +353,10 @@ instantiates ``hunter_lane``. The views of release 1.0 were written with
 commit 3554adb from a clean tree, on the layouts that release 1.0's
 ``make signoff`` rebuilt (``runs/release_1_0.rst``); its top was not signed
 off. No views were written from the release 1.1 candidate, which was never
-released. The views of release 1.2 are written by its release run from the
-layout of ``route_36_tile``. Unlike release 1.0's, its tile DEF lists each
+released. The views of release 1.2 were written by its release run from the
+layout of ``route_36_tile``, and those of release 1.3 with ``make handoff-all
+LANE_RUN=signoff_17_lane TILE_RUN=route_41_tile`` from that layout's build.
+Unlike release 1.0's, their tile DEF lists each
 SRAM pin's minimum-area patch as special wiring of the pin's net, under
 SPECIALNETS.
 
@@ -438,6 +440,14 @@ see in these ways:
 * An APB reset no longer reaches the core or the lanes before the reload
   that follows it, so a lane that is disabled by that reload counts nothing
   as lost, and frames that ended before the reset are recorded.
+
+Release 1.3 changes one thing that the capture memory sees:
+
+* At 24G, a frame without a data dword that follows at once a frame cut
+  by its start delimiter keeps its record wherever its delimiters fall in
+  a codeword. Before, when its SOF and EOF came in one lane clock, the
+  record was lost and counted in the lane's next header. A lane loses such
+  a record only when its queue lacks room, as every other record.
 
 Known limits
 ------------

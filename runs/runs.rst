@@ -94,3 +94,18 @@ route_02_tile rows are side-by-side runs of that record at four threads.
    "signoff_13_lane", "2026-12-23", "partition", "signoff run --record", "the repaired RTL: SIGNOFF PASS, 27 checks; setup +98.8 ps, hold +10.5 ps, IR 0.18%, mutants 93.3% (control 85.0%)", "0", "+10.5", "n/m", "0", "5,258"
    "signoff_13_tile", "2026-12-23", "top", "signoff run --record", "route_33_tile: SIGNOFF FAIL, 27 passed, rtl (96 registers, the [23:8] lane mask array, 0-based at a88a343) and exceptions (a dead false path, removed at 635df86) failed; setup +22.8 ps, hold +1.8 ps, IR 1.491 / 1.887%", "0", "+1.8", "n/m", "0", "8,170"
    "route_34_tile", "2026-12-23", "top", "GDS", "main at a88a343 (the lane mask registers 0-based, the dead exception gone): a new placement draw; router 0 in every stage; final setup -26.1 ps from the core reset synchronizer to u_core_settings.settings[15]; not signed off", "-26.1", "+6.1", "422", "0", "8,195"
+   "route_35_tile", "2026-12-23", "top", "GDS", "the crossings' shift hold on their own branch (fd7b652): final setup +10.5 ps, hold +6.1 ps", "0", "+6.1", "418", "0", "n/m"
+   "signoff_14_lane", "2026-12-23", "partition", "signoff run --record", "SIGNOFF PASS, 27 checks, the stopped-clock settings case; setup +98.8 ps, hold +10.5 ps", "0", "+10.5", "n/m", "0", "5,258"
+   "signoff_14_tile", "2026-12-23", "top", "signoff run --record", "route_35_tile: SIGNOFF FAIL, 27 passed; shift hold -1.2 ps at u_lane2/cfg_data[2], levels read a stale run", "0", "-1.2", "n/m", "0", "n/m"
+   "route_36_tile", "2026-12-23", "top", "GDS", "15 ps more shift hold margin at the partitions' settings pins (57cf082): final setup +10.6 ps, hold +6.1 ps, hold cells 7.19%", "0", "+6.1", "418", "0", "n/m"
+   "signoff_15_tile", "2026-12-23", "top", "signoff run --record", "route_36_tile: SIGNOFF PASS, 29 checks; setup +31.0 ps, hold +4.6 ps (release 1.2)", "0", "+4.6", "n/m", "0", "8,211"
+   "signoff_15_lane", "2026-12-23", "partition", "signoff run --record", "the four-word queue (4d074cf): SIGNOFF PASS, 27 checks; own utilization 61.12%, a miss; superseded", "0", "+11.2", "n/m", "0", "5,450"
+   "route_37_tile", "2026-12-23", "top", "GDS", "over the four-word-queue partition: final setup +9.8 ps; latency table misses one SRAM read clock by 1.2 ps (+16.2 ps)", "0", "+6.0", "123", "0", "n/m"
+   "route_38_tile", "2026-12-23", "top", "ECO and final", "the ECO's partition latency 134.6 ps (a1ad075): latency table 93 of 93; final setup +10.0 ps", "0", "+6.1", "123", "0", "n/m"
+   "signoff_16_lane", "2026-12-23", "partition", "signoff run --record", "the deferred end record (b47ce6e): SIGNOFF PASS, 27 checks; utilization 59.43%; one new survivor", "0", "+9.3", "n/m", "0", "5,286"
+   "route_39_tile", "2026-12-23", "top", "GDS", "over the deferred-end-record partition: final setup +11.2 ps; latency table misses one SRAM write clock by 0.9 ps (+15.9 ps)", "0", "+6.1", "19", "0", "n/m"
+   "signoff_17_lane", "2026-12-23", "partition", "signoff run --record", "release 1.3's partition (1b42366): SIGNOFF PASS, 27 checks; setup +99.2 ps, hold +9.3 ps, IR 0.16%", "0", "+9.3", "n/m", "0", "5,286"
+   "route_40_tile", "2026-12-23", "top", "GDS", "SRAM taps no later than their target at the tree stage (1b42366): latency table 93 of 93; final setup -24.7 ps at two capture-port registers", "-24.7", "+6.1", "14", "0", "n/m"
+   "signoff_18_lane", "2026-12-23", "partition", "signoff run --out", "468a277: SIGNOFF FAIL, 25 passed; design (the bench reached inside) and gatesim failed", "0", "+9.3", "n/m", "0", "5,286"
+   "route_41_tile", "2026-12-23", "top", "ECO and final", "a fifth ECO round (159ea83): final setup +8.9 ps, hold +6.2 ps, hold cells 6.97%, latency table 93 of 93", "0", "+6.2", "14", "0", "n/m"
+   "signoff_17_tile", "2026-12-23", "top", "signoff run --record", "route_41_tile: SIGNOFF PASS, 29 checks; setup +28.4 ps, hold +2.5 ps, IR 1.360 / 1.887% (release 1.3)", "0", "+2.5", "n/m", "0", "7,887"
