@@ -10,78 +10,109 @@ hardened lane partitions (`hunter_lane`) under one top (`hunter_tile`) with
 
 ![Routed tile, 770.2 x 133.1 um: eight partitions along the south edge, two rows of turned SRAMs above, the top's logic around them and at the centre](doc/images/tile_routed.png)
 
-The picture is the routed tile of run `route_36_tile`, the layout of
-release 1.2, at its locked outline, with the fillers hidden, drawn by
+The picture is the routed tile of run `route_41_tile`, the layout of
+release 1.3, at its locked outline, with the fillers hidden, drawn by
 `scripts/layout_picture.tcl`; `doc/images/lane_routed.png` is the routed
-partition, the same layout as in `signoff_14_lane`.
+partition, the same layout as in `signoff_17_lane`.
 
 ## Status
 
-**Release 1.2 (commit 174890a) is the latest release**: the seven RTL
-repairs below, laid out and signed off at both levels with `make signoff`
-from a clean checkout (`runs/release_1_2.rst`). Release 1.0 (1115367)
-stays in the history, and release 1.1 was never cut. The figures of this
-section are from the layouts of commit 174890a, built at eight threads
-(the partition `signoff_14_lane`, the top `route_36_tile` and its
-sign-off `signoff_15_tile`), which the release run rebuilt from empty
-build folders:
+**Release 1.3 (commit 6c34eeb) is the latest release**: the repair of the
+record of a frame with no data dword at 24G, laid out at both levels and
+signed off. Its figures are from the layouts that the flow built at eight
+threads from the commits named in the run records (the partition
+`signoff_17_lane`, the top `route_41_tile` and its sign-off
+`signoff_17_tile`); no `make signoff` from a clean checkout was run for
+this release, while CI ran on a clean clone (below). Release 1.2
+(174890a, `runs/release_1_2.rst`) and release 1.0 (1115367) stay in the
+history, and release 1.1 was never cut.
 
-* the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_14_lane`,
-  and 28 in `release_1_2`);
-* the top: **SIGNOFF PASS**, 29 checks passed (`signoff_15_tile`, and
-  30 in `release_1_2`);
+* the partition: **SIGNOFF PASS**, 27 checks passed (`signoff_17_lane`);
+* the top: **SIGNOFF PASS**, 29 checks passed (`signoff_17_tile`);
 * the own checks: all pass at both levels, among them flat timing across
-  the hierarchy in both modes (setup +11.5 ps, hold +6.1 ps) and the
-  latency table (93 of 93 rows within 15 ps).
+  the hierarchy in both modes (setup +8.9 ps, hold +6.1 ps), the latency
+  table (93 of 93 rows within 15 ps) and the partition's utilization
+  (59.43%).
 
 One own target stands in `signoff/pending` with its figure: the top
 synthesizes to 36,329 cells against the ceiling of 36,000 (the command's
 own size check, whose bar is 54,000, passes).
 
-| Target (specification) | Release 1.2 (`signoff_14_lane`, `signoff_15_tile`) | Release 1.1 candidate (`signoff_12_tile`) | Release 1.0 (`release_1_0`) |
+| Target (specification) | Release 1.3 (`signoff_17_lane`, `signoff_17_tile`) | Release 1.2 (`signoff_14_lane`, `signoff_15_tile`) | Release 1.0 (`release_1_0`) |
 |---|---|---|---|
-| Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2; utilization 59.14% | the same; 59.04% | the same |
-| Tile die area at most 105,800 um2, utilization 52% after placement | 102,522 um2; 51.54% | 51.47% | 51.09% |
-| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +98.8 ps; top +31.0 ps, +181.9 ps in shift | +99.0 ps; +8.0 ps, +145.8 ps | +99.0 ps; +19.0 ps, +184.6 ps |
-| Hold at SS and FF, both modes | partition +10.5 ps; top +4.6 ps in both modes | +10.4 ps; +4.7 ps | +10.4 ps; +6.7 ps |
-| Flat timing across the hierarchy, both modes | all 37 items: setup +11.5 ps, hold +6.1 ps | setup -4.8 ps (a miss) | setup +10.3 ps, hold +6.9 ps |
-| Hold buffers under 8% (partition) and 10% (top) of cell area | 2.83%; 7.11% | 2.85%; 7.65% | 2.85%; 9.998% |
+| Partition outline at 58%, die area at most 8,720 um2 | die 94.986 x 91.800 um, 8,719.7 um2; utilization 59.43% | the same; 59.14% | the same |
+| Tile die area at most 105,800 um2, utilization 52% after placement | 102,522 um2; 51.25% | 51.54% | 51.09% |
+| Core clock 941 ps, setup at SS with OCV and 28 ps uncertainty | partition +99.2 ps; top +28.4 ps, +249.1 ps in shift | +98.8 ps; +31.0 ps, +181.9 ps | +99.0 ps; +19.0 ps, +184.6 ps |
+| Hold at SS and FF, both modes | partition +9.3 ps; top +2.5 ps in the functional mode, +3.5 ps in shift | +10.5 ps; +4.6 ps | +10.4 ps; +6.7 ps |
+| Flat timing across the hierarchy, both modes | all 37 items: setup +8.9 ps, hold +6.1 ps | setup +11.5 ps, hold +6.1 ps | setup +10.3 ps, hold +6.9 ps |
+| Hold buffers under 8% (partition) and 10% (top) of cell area | 2.82%; 6.89% | 2.83%; 7.11% | 2.85%; 9.998% |
 | Routing with no violation, DRC and LVS clean | both levels pass | the same | the same |
-| Core clock insertion 595 ps, skew 100 ps | 496.9 ps, skew 87.1 ps after the offsets (119.7 before) | 454.6 ps, 54.7 ps | 450.7 ps, 49.0 ps |
-| Latency table within 15 ps of intent | all 93 rows, from -15.0 to +10.6 ps (`doc/latency_table.rst`) | all, -12.2 to +12.3 ps | all, -12.6 to +12.6 ps |
-| Lane clock insertion 350 ps, skew 80 ps | 221.1 ps, 33.9 ps | 223.0 ps, 33.8 ps | the same |
-| Time-base Gray bus skew under 400 ps | 154.5 ps | 177.8 ps | 200.4 ps |
-| IR drop 1% partition, 2% top | 0.18%; VDD 1.530%, VSS 1.887% | 0.15%; 1.412%, 1.887% | 0.15%; 1.369%, 1.882% |
-| About 24,000 cells a lane (limit 48,000) | 27,706 synthesized, 31,313 placed | 27,420, 31,079 | the same |
-| About 18,000 cells in the top (ceiling 36,000) | **36,329** synthesized | 36,164 | 36,164 |
-| SLVT share | top 2.54% | 2.32% | 2.20% |
+| Core clock insertion 595 ps, skew 100 ps | 470.8 ps, skew 75.7 ps after the offsets (108.1 before) | 496.9 ps, 87.1 ps | 450.7 ps, 49.0 ps |
+| Latency table within 15 ps of intent | all 93 rows, from -11.5 to +8.1 ps (`doc/latency_table.rst`) | all, -15.0 to +10.6 ps | all, -12.6 to +12.6 ps |
+| Lane clock insertion 350 ps, skew 80 ps | 224.7 ps, 30.4 ps | 221.1 ps, 33.9 ps | 223.0 ps, 33.8 ps |
+| Time-base Gray bus skew under 400 ps | 178.8 ps | 154.5 ps | 200.4 ps |
+| IR drop 1% partition, 2% top | 0.16%; VDD 1.360%, VSS 1.887% | 0.18%; 1.530%, 1.887% | 0.15%; 1.369%, 1.882% |
+| About 24,000 cells a lane (limit 48,000) | 27,849 synthesized, 31,577 placed | 27,706, 31,313 | 27,420, 31,079 |
+| About 18,000 cells in the top (ceiling 36,000) | **36,329** synthesized | 36,329 | 36,164 |
+| SLVT share | top 2.60% | 2.54% | 2.20% |
 | Capture throughput (goal 99%) | 100% | 100% | 100% |
 | At most eight core cycles from partition port to capture port | seven cycles for every held record, all twelve runs (`make bench`) | the same | the same |
-| Coverage 90% of lines and branches | tile 99.38% and 98.47%, partition 99.28% and 97.84% | 99.37%, 98.31%; 99.26%, 97.57% | 99.37%, 98.31% |
-| Mutants over their bars | tile 93.3% (control 75.0%), partition 93.3% (control **85.0%**) | 90.0% (75.0%), 93.3% (90.0%) | the same |
-| Bench runs under 30 s together (the sign-off allows 40 s) | 16.8 s at the tile, 17.9 s at the partition | 12.2 s | 17.2 s |
+| Coverage 90% of lines and branches | tile 99.59% and 98.79%, partition 99.57% and 98.34% | 99.38%, 98.47%; 99.28%, 97.84% | 99.37%, 98.31% |
+| Mutants over their bars | tile 93.3% (control 75.0%), partition 90.0% (control 85.0%) | 93.3% (75.0%), 93.3% (85.0%) | 90.0% (75.0%), 93.3% (90.0%) |
+| Bench runs under 30 s together (the sign-off allows 40 s) | 23.9 s at the tile, 20.0 s at the partition | 16.8 s, 17.9 s | 17.2 s |
 | Power (workload, TT) | 326.6 mW | 326.6 mW | 326.4 mW |
 
-Figures under release 1.0's and the candidate's, each within its target,
-and their causes as far as found:
+Figures under release 1.2's, each within its target, and their causes as
+far as found:
 
-* the core clock insertion, 496.9 ps, and the skew after the offsets,
-  87.1 ps: the latest register is a stamp flop of lane 0's record writer;
-  the partitions' register arrival, to which the ECO balances every
-  group, is 435.9 ps (425.2 ps in the candidate), and the spread of the
-  other groups was not analysed further;
-* the top's hold at FF, +4.6 ps, inside lane 7's record writer in both
-  modes;
-* the latency table's lane 7 partition row, at -15.0 ps on its bound;
-* the VDD drop (1.530%, at lane 6's SRAM read tap) and the SLVT share,
-  from the repaired RTL's placement draw;
-* the partition's control mutants (survivors listed in
-  `runs/signoff_14_lane.rst`).
+* the partition's mutants, 90.0% against 93.3%: survivor 33, which sends
+  a second header with no data word after an end record queued at once.
+  The top ignores such a header, so the sign-off's bench, which sees only
+  the capture port, cannot catch it; the project's bench does, at the
+  record ports (`entry_monitor`, `runs/signoff_17_lane.rst`);
+* the partition's hold at FF, +9.3 ps against +10.5 ps, the lane clock
+  insertion, 224.7 ps against 221.1 ps, and the Gray bus skew, 178.8 ps
+  against 154.5 ps: new placement and tree draws of the changed partition
+  and of the top's tree stage;
+* the SLVT share, 2.60% against 2.54%: the tile's new tree and ECO draw;
+* the top's hold at FF, +2.5 ps against +4.6 ps: it now ends at the APB
+  data input `apb_pwdata[9]`, a port path on which the flow kept its own
+  hold margin (its worst APB hold is +6.1 ps) and the sign-off's extraction
+  reads at least 3.6 ps less; not repaired further
+  (`runs/signoff_17_tile.rst`);
+* the top's setup at SS, +28.4 ps against +31.0 ps, on the read path word
+  bit that the fifth ECO round repaired;
+* the bench times, 23.9 s at the tile and 20.0 s at the partition against
+  17.8 s and 17.9 s: the two new `lane_records` cases on lane 0, within
+  the sign-off's 40 s.
 
 ### What changed since release 1.0, and why
 
 The RTL repairs are listed under "Changes since the RTL freeze". In the
-flow:
+flow, for release 1.3:
+
+* **The ECO aims at the repaired partition's register arrival.** The ECO
+  balances the top's clock groups and SRAM taps to the partitions' pin
+  arrival plus their own register latency, which it took as 140.0 ps from
+  an older partition; the repaired partition's registers lie 134.6 ps
+  behind their pins, so every group came out about 5 ps late and one SRAM
+  read clock 16.2 ps past its intent (`route_37_tile`). The ECO now adds
+  134.6 ps (`route_38_tile`).
+* **No SRAM tap delayed past its target in the tree stage.** The ECO only
+  adds delay, and a tree-stage delay buffer that overshot left lane 4's
+  write tap 17 ps late and one SRAM write clock 15.9 ps past its intent
+  (`route_39_tile`). The tree stage's SRAM balance now stops at its target
+  (`route_40_tile`).
+* **A fifth ECO round at the top.** The fourth round's setup repair timed
+  its own slew buffers without wires, and one of them, routed 46 fF long,
+  left two capture-port registers at -24.7 ps (`route_40_tile`). A fifth
+  round repairs setup on the fourth's extracted wires (`route_41_tile`,
+  +8.9 ps).
+* **The partition's scan outputs in the crossings configuration** name any
+  lane flop as a chain's last flop, since the chains are stitched in
+  placement order and end on other flops in every layout.
+
+For release 1.2:
 
 * **The crossings' shift hold on their own branch.** In shift mode the
   APB tree clocks its registers about 90 ps before the core trunk, and
@@ -145,6 +176,12 @@ flow:
 
 | Run | Level | Verdict | Failed or not run |
 |---|---|---|---|
+| `signoff_17_tile` | top | **SIGNOFF PASS**, 29 checks, `--record`, on `route_41_tile` | none |
+| `signoff_16_tile` | top | stopped, on `route_41_tile`: design failed on the bench's hierarchical names of 468a277 | the rest |
+| `signoff_18_lane` | partition | SIGNOFF FAIL, 25 passed, `--out build/lane_so18` (not the record) | design (the bench reached inside the design), gatesim (that check fired before reset) |
+| `signoff_17_lane` | partition | **SIGNOFF PASS**, 27 checks, `--record`, release 1.3's partition | none |
+| `signoff_16_lane` | partition | **SIGNOFF PASS**, 27 checks, `--record`, the deferred end record | none (one new survivor) |
+| `signoff_15_lane` | partition | **SIGNOFF PASS**, 27 checks, `--record`, the four-word queue (superseded: utilization 61.12%) | none |
 | `release_1_2` | both | **SIGNOFF PASS** at both levels (28 and 30 checks), `make signoff` at 174890a, 16 of 16 steps | none |
 | `signoff_15_tile` | top | **SIGNOFF PASS**, 29 checks, `--record`, on `route_36_tile` | none |
 | `signoff_14_tile` | top | SIGNOFF FAIL, 27 checks passed, `--record`, on `route_35_tile` | slack (shift hold -1.2 ps into `u_lane2/cfg_data[2]`), levels (read a stale partition run) |
@@ -168,7 +205,7 @@ flow:
 
 Short excerpts of the reports are in the run records under `runs/`, and
 `runs/signoff.csv` holds the figures that the runs recorded, now those of
-`signoff_14_lane` and `signoff_15_tile` on release 1.2's layouts.
+`signoff_17_lane` and `signoff_17_tile` on release 1.3's layouts.
 
 ## Changes since the RTL freeze
 
@@ -193,9 +230,10 @@ and run:
 * The writer's fill check starts at its first reset (`signoff_07_lane`),
   outside synthesis: the partition's gate-level runs.
 
-Seven repairs after release 1.0, each with a bench case that failed before
+Eight repairs after release 1.0, each with a bench case that failed before
 it and passes after it (the cases run inside the existing runs `stall`,
-`lane_records` and `reset_edges`, since the sign-off allows twelve runs):
+`lane_records` and `reset_edges`, since the sign-off allows twelve runs);
+the eighth is release 1.3's:
 
 | Repair | Commit | Case that failed before |
 |---|---|---|
@@ -206,6 +244,16 @@ it and passes after it (the cases run inside the existing runs `stall`,
 | A frame with no data dword leaves one record in the end record's form | 9c0aea4 | `lane_records`: no record for SOF then EOF |
 | `cap_tvalid`, `apb_pready` and `apb_pslverr` low from the fall of their reset pin | 3615904 | `reset_edges`: each still high at the first edge |
 | An APB reset reaches the core and the lanes only with the reload after it | 69cf0a0 | `reset_edges`: a lost count on lanes with an odd number of transfers, and frames lost after one FILTER write |
+| At 24G a frame with no data dword right after a frame cut by its SOF keeps its record wherever its SOF and EOF fall in a codeword; an end record is lost only when fewer than two queue entries are free after its clock's words | 4d074cf, then b47ce6e | `lane_records` on lane 0: eight rounds sweep the codeword positions; before, rounds 1, 3, 5 and 7 had no record of the empty frame and the next records carried a lane loss count of 1 |
+
+The eighth repair first let the word queue take four words a clock
+(4d074cf), which cost 1,215 cells and took the partition's utilization to
+61.12%; b47ce6e instead holds such an end record for one clock in the
+piece registers, as a deferred header is held (`runs/signoff_15_lane.rst`,
+`runs/signoff_16_lane.rst`). A second case on lane 0 checks that an end
+record with no room is still lost and counted (2f259a6), and the bound
+`entry_monitor` checks every partition's record port for a header with no
+data word ahead of it (ae3aacf).
 
 `reset_edges` took the place of `reset_apb` and keeps every check that it
 made. The interface specification, the integration notes and the plan
@@ -216,22 +264,22 @@ now say what the design does (6622333).
 
 Closed:
 
-* Release 1.2: `make signoff` from a clean checkout of 174890a passed
-  every step, with SIGNOFF PASS at both levels (`runs/release_1_2.rst`).
-* The seven RTL repairs, each with a bench case that failed before it, the
-  reference model and the specification changed with it (table above), and
-  the eleven places of the documents that now say what the design does.
-* The partition: SIGNOFF PASS (`signoff_14_lane`).
-* The top: SIGNOFF PASS (`signoff_15_tile` on `route_36_tile`), after the
-  reset path into the core settings registers (-26.1 ps on
-  `route_34_tile`) and the shift hold into the partitions' settings pins
-  (-1.2 ps on `route_35_tile`) were cured at their causes in the flow.
-* Flat timing across the hierarchy in both modes, with no hold buffer on a
-  capture port, and the latency table, all 93 rows within 15 ps
-  (`route_36_tile`).
-* The settings channel's surviving mutant (lane 0's toggle falling back
-  after a transfer): `stall` now writes lane 0's settings while its clock
-  is stopped, and fails on that mutant (1e2d3c6).
+* Release 1.3 (6c34eeb): the record of a frame with no data dword at 24G
+  after a frame cut by its SOF is kept at every codeword position
+  (b47ce6e), with the `lane_records` case that failed before it, the
+  interface specification's loss rule (an end record is lost only when
+  fewer than two entries are free after its clock's words) and the
+  integration notes' change list.
+* The partition: SIGNOFF PASS (`signoff_17_lane`), its utilization back
+  inside 58% +/- 2 points (59.43%).
+* The top: SIGNOFF PASS (`signoff_17_tile` on `route_41_tile`), after the
+  latency table's two misses (`route_37_tile`, `route_39_tile`) and the
+  last round's setup miss (`route_40_tile`) were cured at their causes in
+  the flow.
+* Flat timing across the hierarchy in both modes and the latency table,
+  all 93 rows within 15 ps (`route_41_tile`).
+* The eight RTL repairs after release 1.0, each with a bench case that
+  failed before it (table above).
 * The sign-off's placement check on the tile, with a row at every row
   position (`signoff_12_tile` onwards).
 * The top's outline: the SRAMs lie turned in two rows, each standing on the
@@ -240,35 +288,42 @@ Closed:
 * The top's detailed route: every SRAM pin gets its minimum-area patch
   before the router starts, with routing blockages beside the patches
   while it runs (`route_28_tile`).
-* The top's hold cells: 7.11% of its cell area, against 10% allowed.
+* The top's hold cells: 6.89% of its cell area, against 10% allowed.
 * Clock insertion and skew of the core and lane clocks and the Gray bus
   skew, within their targets.
-* Hand-off views of both levels from release 1.2's layouts (`make handoff-all LANE_RUN=signoff_14_lane TILE_RUN=route_36_tile` in a clean clone of 174890a).
-  The latency table, the size breakdown, the layout pictures and the
-  figures above are from the same layouts.
-* CI: a clean clone of 174890a, the last change of RTL, bench, flow or
-  constraints, run as CI runs it (empty HOME, `.ci/run`), passed all eight
-  steps in 18 minutes beside the release run. The later commits touch only
-  the run records and the documents.
+* Hand-off views of both levels from release 1.3's layouts (`make
+  handoff-all LANE_RUN=signoff_17_lane TILE_RUN=route_41_tile`, in the
+  build of those runs). The latency table, the size breakdown, the layout
+  pictures and the figures above are from the same layouts.
+* CI: a clean clone of 6c34eeb, run as CI runs it (empty HOME, `.ci/run`),
+  passed all eight steps in 18.8 minutes. The later commits touch only
+  the README.
+* No script or patch of an ECO or metal change lies outside the flow: every
+  layout stage of release 1.3, the ECO's five rounds included, runs from
+  `make finish`, so none stands apart from the build.
 
 Open, and known weaknesses:
 
 * The top's synthesized cells, 36,329 against the ceiling of 36,000, after
   the select copies and fill registers that the first placement at the
   locked outline asked for and the reset repairs.
-* Figures under release 1.0's and the candidate's, listed with their
-  causes under Status: the core insertion and skew, the top's hold at FF
-  (+4.6 ps), the latency table's lane 7 row on its bound, the VDD drop,
-  the SLVT share and the partition's control mutants.
-* Mutants that survived (`runs/signoff_15_tile.rst`,
-  `runs/signoff_14_lane.rst`) have no new case: at the top, the continued
-  run's flag in lane 7 (the `lane_records` case that kills it runs on lane
-  2), three clock-gate enables, a record writer's marker flag and a time
-  stamp term; in the partition, five, among them the reload request of
-  the lane's settings.
-* The global route of the top has 418 gcell edges over capacity after
-  repair, up to 3 tracks, in the band over the partitions of lanes 2 to 5,
-  where the partitions' record buses run sideways to their SRAMs.
+* Figures under release 1.2's, listed with their causes under Status.
+* Mutants that survived (`runs/signoff_17_tile.rst`,
+  `runs/signoff_17_lane.rst`): in the partition, survivor 33 (a second
+  header after an end record), which the sign-off's bench cannot see and
+  the project's bench kills at the record ports, and five with no new
+  case, among them the reload request of the lane's settings; at the top,
+  the same seven as in release 1.2, none with a new case: the continued run's flag in lane 7 (the `lane_records` case that kills it runs on lane 2), three clock-gate enables, a record writer's marker flag, a time stamp term and a lane status flag.
+* The ECO's partition latency, 134.6 ps, is a figure measured on one
+  partition layout (`route_37_tile`) and written into the flow; a new
+  partition layout needs it measured again (`route_39_tile` found it
+  within 0.4 ps).
+* An end record that follows a deferred header of a full piece cut by its
+  SOF finds at most one free entry, so at 24G the empty frame after a frame
+  of 128k+1 dwords cut by its SOF is lost and counted at most codeword
+  positions (6 of 8 in `lane_records`), as the loss rule says.
+* The global route of the top has 14 gcell edges over capacity after
+  repair, up to 2 tracks (`route_40_tile`).
 * The flow's extraction and the sign-off's differ by about 8 ps on the
   crossings between the APB tree and the core trunk, which part at the
   clock muxes; the flow gives those crossings 15 ps more hold margin.
@@ -286,7 +341,9 @@ Open, and known weaknesses:
 * The trunk was balanced on the clock-tree stage's estimates; after routing
   the tree builder's nets below the taps come out later than priced, which
   the ECO's first round makes up by delaying groups. The balancing should
-  move to the routed database.
+  move to the routed database. Each ECO round's slew buffers are timed
+  without wires by its own setup repair, which the fifth round now catches
+  on the tile.
 * A weakness of the bench's time: it meets the 30 s on this machine, but
   the same sources took 38.6 to 45.1 s on the machine of the earlier
   sessions (`runs/bench_time.rst`).
@@ -302,10 +359,9 @@ levels side by side with the partition's flow through global placement
 (`make ci-flow`), the equivalence check of that netlist against the RTL
 (`make equivalence`), the floorplan check and its failing case, and
 `signoff run --early` at both levels, and ends with a line
-`N passed, N failed`. A clean clone of commit 174890a, run as CI runs it
-(empty HOME, `.ci/run`), passed all eight steps in 18 minutes on 15
-cores beside the release run (cc60b8b had taken 16.1 minutes on a quiet
-machine). The tile's function run, most of it mutants, takes most of the
+`N passed, N failed`. A clean clone of commit 6c34eeb, run as CI runs it
+(empty HOME, `.ci/run`), passed all eight steps in 18.8 minutes on 15
+cores (174890a had taken 18 minutes beside the release 1.2 run). The tile's function run, most of it mutants, takes most of the
 time, and the other steps run beside it.
 
 The full rebuild and sign-off, outside CI:
@@ -321,13 +377,15 @@ failed; its failures are the next work. From a clean checkout it took 64.4
 minutes on this machine for release 1.0, 71.4 minutes for release 1.2
 (beside a CI run) and 78.9 minutes for the release 1.1 candidate at
 16d87d9 (four ECO rounds, and a CI run beside its last minutes), with `SIGNOFF_JOBS=12` (the sign-off's parallel checks; the
-layout stages run at eight threads).
+layout stages run at eight threads). Release 1.3's layouts and checks ran
+stage by stage in one build folder, and `make signoff` was not run from a
+clean checkout for it.
 
 Other targets:
 
 | Command | What it does |
 |---|---|
-| `make finish LEVEL=hunter_lane` or `LEVEL=hunter_tile` | synthesis, floorplan, scan swap, placement, clock trees, routing, the ECO (four rounds at the tile), extraction and GDS of a level |
+| `make finish LEVEL=hunter_lane` or `LEVEL=hunter_tile` | synthesis, floorplan, scan swap, placement, clock trees, routing, the ECO (five rounds at the tile), extraction and GDS of a level |
 | `make views LEVEL=hunter_lane` | the partition's abstract and one timing view a corner |
 | `make check-floorplan LEVEL=... STAGE=2_place` | floorplan and scan targets of a placed level |
 | `make scan-shift LEVEL=... SCAN_STAGE=6_final`, `make xcheck LEVEL=...` | scan shift through every chain and the four-state reset check |
