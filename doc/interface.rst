@@ -557,9 +557,11 @@ in use relocks the lane and drops its open record.
 When a lane is disabled, its open record is dropped without being counted
 as lost, and the lane sends only markers. Once enabled again it records
 from the next frame start, so a frame that spans the enable is not
-recorded. LANE_STATUS right after a lane reset reads its reset value (0),
-then rate 3 (no rate) until the port gives a rate, and then the rate in
-use.
+recorded. Primitives are recorded from the enable on, so a run that spans
+the enable makes a run record of its repeats after the enable, stamped at
+the first of them. LANE_STATUS right after a lane reset reads its reset
+value (0), then rate 3 (no rate) until the port gives a rate, and then the
+rate in use.
 
 Settings reach a destination as a held word and a toggle. The destination
 takes the word two or three of its clocks after the toggle and answers by

@@ -297,7 +297,9 @@ Closed:
   pictures and the figures above are from the same layouts.
 * CI: a clean clone of 6c34eeb, run as CI runs it (empty HOME, `.ci/run`),
   passed all eight steps in 18.8 minutes. The later commits touch only
-  the README.
+  the README and the interface specification's paragraph on a lane's
+  enable, which now says what the lane records of primitives and of a run
+  that spans the enable; no figure depends on them.
 * No script or patch of an ECO or metal change lies outside the flow: every
   layout stage of release 1.3, the ECO's five rounds included, runs from
   `make finish`, so none stands apart from the build.
@@ -335,6 +337,10 @@ Open, and known weaknesses:
 * The placement stage's repair is chaotic in its input, so any netlist or
   floorplan change gives a new draw whose figures move by several
   picoseconds.
+* A gap in the specification's words: its row for `core_rst_n` says that
+  each lane "restarts at the next frame start" and leaves unsaid what the
+  lane records of primitives after the reset, as the enable paragraph did
+  before; that row is unchanged.
 * A known weakness of the specification: the lane's count of records that
   it could not queue travels in its next record, and is lost with that
   record when the top drops or filters it.
